@@ -372,7 +372,7 @@ The ring runs through the eight slices of the ASIC on ``ring_clk``. Every
 ring input is registered once on entry and every ring output is a register.
 The slice holds a 128-bit segment ``S``. In a cycle in which the registered
 ``shift`` is high, ``S`` takes ``{S[126:0], sdata}`` and ``ring_out_sdata``
-takes the old ``S[127]``. ``ring_out_shift``, ``ring_out_capture`` and
+takes the old ``S[127]``. In other cycles ``ring_out_sdata`` holds. ``ring_out_shift``, ``ring_out_capture`` and
 ``ring_out_update`` repeat the registered inputs one cycle later. On a
 registered ``capture``, ``S`` loads the status image. On a registered
 ``update``, the controls load from ``S``. If more than one is high, shift

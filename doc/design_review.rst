@@ -1,0 +1,181 @@
+..
+   ==========================================================================
+   design_review.rst      review findings against the slice plan
+   ==========================================================================
+
+===============================
+AARAU-RLC slice design review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by readers who had no part
+in it. Each finding below is a concrete case that failed on the plan, with
+the fix that the plan or the specification took and the testbench run or
+layout check that covers it. Runs are named by their ``+test`` argument
+(*AARAU-RLC verification plan*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Pad nibbles parsed one per cycle. An 8-word row of one copy token
+       and 29 pads took 30 parser cycles and put the next row's first word
+       36 cycles after its token.
+     - serious
+     - The pointer loop counts the row's words and jumps to the next link
+       word on the token that completes the row. Pads are never parsed.
+     - ``offsets``: rows of 8, 16 and 32 words coded as 1, 11, 22, 31 and
+       32 tokens at full link rate. Pointer loop in the placement timing
+       report.
+   * - DR-2
+     - With a two-word parser window shared by D1 and D2, a literal at
+       nibble 31 mid-row stalled D1 one cycle and a row word went missing.
+     - serious
+     - D1 reads a three-word view and D2 extracts from words 0 and 1.
+     - ``offsets``: 32 single-word tokens a row with a literal at every
+       nibble offset, no underrun.
+   * - DR-3
+     - Root gates of a disabled direction stayed shut during reset, so a
+       register behind them kept a random 1 (a macro enable or ``tready``)
+       through the idle run.
+     - serious
+     - The synchronized core reset forces the four root gates open. Macro
+       enables are qualified by the ungated running flag.
+     - Four-state reset simulation (``scripts/``), ``idle``, gate-level
+       runs from random and all-ones starts, macro-enable check.
+   * - DR-4
+     - After a format error the decoder went on after ``tlast`` while the
+       encoder's dictionary held an insert that the decoder had dropped, so
+       later rows decoded wrongly with ``underrun`` low.
+     - serious
+     - The rest of the stripe is blanked with ``underrun`` high and
+       decoding resumes at the next ``tuser`` word, where both sides clear.
+     - ``errors``: each error class in row 5 of a stripe whose row 6
+       names what row 5 inserted.
+   * - DR-5
+     - Enables, disables and the restart after a core reset ignored row
+       boundaries. A decoder restarted mid-literal parsed pixel nibbles.
+     - serious
+     - A starting direction drops input until a ``tuser`` word. A disable
+       takes effect at a row boundary after the pipeline drains.
+     - ``ring``: disable and re-enable at every word of a row, link
+       ``tready`` low at the disable. ``resets``: core reset mid-row.
+   * - DR-6
+     - With no logic allowed after ``lnk_encL_tready``, the encoder sent at
+       most a word every two cycles and all-literal 8-word rows stalled.
+     - serious
+     - ``tready`` drives only the load enables of a two-entry output skid
+       buffer.
+     - ``short_rows``: all-literal 8-word rows, ``enc_excess_cycles`` = 0.
+       Sign-off port budget on ``lnk_encL_tready``.
+   * - DR-7
+     - A core reset released during a ring update of ``row_words`` sampled
+       a mix of old and new bits, and the reset cleared the snapshot at a
+       time asynchronous to the capture.
+     - moderate
+     - ``row_words`` crosses under a handshake. The snapshot is written
+       only on a ring request and not cleared by a core reset.
+     - ``resets``: core reset release stepped through a ring period around
+       an update from 32 to 31. Sign-off crossings check.
+   * - DR-8
+     - The stripe clear was not ordered with inserts in the encoder
+       pipeline, so a late insert of the old stripe survived the clear.
+     - moderate
+     - Both sides clear in token order with no bypass across the stripe
+       boundary.
+     - ``hazards``: literal as the old stripe's last word, repeated as
+       words 0 and 9 of the new stripe. Dictionary pipeline model check.
+   * - DR-9
+     - ``enc_excess_cycles`` subtracted dictionary misses, so it went
+       negative and hid a stall at every row end.
+     - moderate
+     - The figure is input stall cycles less literal tokens, bounded at 0.
+     - ``workload`` and ``short_rows`` figures. Mutants.
+   * - DR-10
+     - Cell area of 0.058 um2 a cell beside 9,500 flops put the starting
+       utilization near 53%.
+     - moderate
+     - Cell area is taken from the first synthesis.
+     - Floorplan check in CI: starting utilization 48% within one point.
+   * - DR-11
+     - The macros' 50 ps hold at every corner costs two to five hold
+       buffers on each of about 1,700 macro inputs.
+     - moderate
+     - ``wmask`` tied high. Macro clock pins take an early tap.
+     - Hold-buffer count after the clock tree in the run record.
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below. Each was settled in the
+interface specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A row of a 20-word run, a literal and an 11-word run. The literal
+       completes only with the row-end flush about 11 cycles later, and
+       a row that waits for its second token starts in cycle 18.
+     - serious
+     - A row also starts on a first token that is a run of two or more
+       words, and a first token waits at most one cycle for the second.
+     - ``offsets``: second link word of such a row held back 11 cycles,
+       latency at most 9.
+   * - DR-13
+     - Writing the reserved M7 strips as obstructions in the hand-off LEF
+       keeps the chip top's bus off its own tracks and leaves the block's
+       M7 wires unprotected.
+     - serious
+     - The LEF obstructs the M7 areas that the block uses and leaves the
+       reserved strips open.
+     - Hand-off LEF check against the reserved strips (not built yet).
+   * - DR-14
+     - After a core reset alone, the direction restarted with the reset
+       value of ``row_words`` before the ring had sent it again.
+     - serious
+     - Enables and ``row_words`` cross together under one handshake. The
+       core holds no controls after its reset until the ring sends them
+       again, and no direction starts before.
+     - ``resets``: core reset alone with ``row_words`` 16, first stripe
+       after it decoded at 16.
+   * - DR-15
+     - A stripe start in mid-row (the far encoder was reset) was read as an
+       error, and the intact stripe that it starts was blanked.
+     - serious
+     - A ``tuser`` word always starts a stripe. The broken row is
+       completed with blanked words and decoding resumes at that word.
+     - ``errors``: stray ``tuser`` followed by an intact stripe.
+   * - DR-16
+     - A row with ``tlast`` on its 31st word at ``row_words`` 32 had no
+       defined encoder response. Counting words displaced every later row
+       without any error at the far end.
+     - serious
+     - The encoder ends the link row with a reserved token and ``tlast``
+       and drops input until ``tuser``, so the far decoder blanks the
+       stripe.
+     - ``errors``: early ``tlast``, missing ``tlast`` and ``tuser`` in a
+       row at the encoder.
+   * - DR-17
+     - With a disable pending and the next stripe sent without a gap, the
+       registered ``tready`` fell a cycle late and the next stripe's first
+       word was taken and lost.
+     - serious
+     - Input ``tvalid`` and ``tlast`` reach the ``tready`` register through
+       logic, which is the one exception to the port-path rule.
+     - ``ring``: disable pending at a stripe end with the next stripe
+       offered back to back. Sign-off port budgets on the input ports.

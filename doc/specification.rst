@@ -1,0 +1,310 @@
+..
+   ==========================================================================
+   specification.rst      implementation plan of rlc_slice
+   ==========================================================================
+
+=====================================
+AARAU-RLC slice specification
+=====================================
+
+1 Design
+========
+
+``rlc_slice`` is one flat hardened block in ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C). It carries two lanes of 1,024 pixels of 4 bits, and each lane has an
+encoder direction and a decoder direction. The ASIC holds eight slices. At
+the rasterizer end of the optical link the encoders run, and at the column
+end the decoders, so in service one direction of every slice is off.
+
+The behaviour at the ports and in the ring registers is given in the
+interface specification (*AARAU-RLC slice interface*). This document gives
+the implementation: units, memories, pipelines, clocks and resets, test,
+floorplan, power grid and the budgets that the layout is held to.
+
+2 Units
+=======
+
+The RTL has one module per file. The units are listed below with their
+clock and function.
+
+================== ========== ===========================================================
+Module             Clock      Function
+================== ========== ===========================================================
+rlc_enc_match      enc        window of three previous-row words, SHIFTS compares, dictionary compare
+rlc_dec_parser     dec        three-word view, one-cycle pointer loop, token extraction
+rlc_dec_core       dec        token queue, copy shifter, dictionary and literal path, output
+rlc_enc_packer     enc        nibble packing into 128-bit link words, row flush, output skid
+rlc_enc            enc        input stage, hash, history and dictionary control, token decision
+rlc_dec            dec        decoder lane top, history and dictionary control
+rlc_hash           none       128-bit word to 8-bit dictionary index
+rlc_hist_ram       enc, dec   two ``fakeregfile_64x64`` as one 64 x 128 1R1W array
+rlc_dict_ram       enc, dec   one ``fakeram_256x128`` and 256 valid flags
+rlc_lane           enc, dec   one lane, both directions and their six macros
+rlc_control        clk        direction state machines, root gate enables, counters, core side of the ring crossings
+rlc_ring           ring_clk   ring segment, control and status registers
+rlc_clock_gate     clk        wrapper of the ICG cell
+rlc_sync           any        two-flop synchronizer
+rlc_slice                     top, reset synchronizers, root clock gates
+================== ========== ===========================================================
+
+``enc`` and ``dec`` are the gated clocks of a lane's directions. The
+instance names are fixed because the layout scripts find the macros, gates
+and columns by them: ``u_lane0`` and ``u_lane1``, and in each lane
+``u_enc``, ``u_dec``, ``u_enc_hist``, ``u_dec_hist``, ``u_enc_dict`` and
+``u_dec_dict``; the root gates are ``u_gate_enc0``, ``u_gate_enc1``,
+``u_gate_dec0`` and ``u_gate_dec1``.
+
+The copy shift range ``SHIFTS`` is set from the first synthesis, as the even
+value from 8 to 32 whose cell count comes nearest 48,000 (section 10).
+
+3 Memories
+==========
+
+Each direction of each lane owns three macros, so the slice holds twelve.
+Their use is given below.
+
+============ ======================== ================= ================================================
+Use          Macro                    Organization      Accesses
+============ ======================== ================= ================================================
+Row history  two fakeregfile_64x64    64 x 128, 1R1W    one read of the previous row and one write of the
+                                                        current row every cycle
+Dictionary   one fakeram_256x128      256 x 128, 1RW    encoder: a read for every word, a write for every
+                                                        literal; decoder: a read for a dict token, a write
+                                                        for a literal
+============ ======================== ================= ================================================
+
+Words 0 to 31 of the history hold even rows and words 32 to 63 odd rows, so
+the read of the previous row and the write of the current row never meet.
+The ``wmask`` pins are tied high. A history read is issued two cycles ahead
+of the word that it serves, which sets the shortest row at 8 words.
+
+The dictionary has no reset, so 256 valid flags in flops mark the written
+entries. The flags are cleared at a stripe start in token order on both
+sides. The encoder clears once the old stripe's last word has left E3, and
+no bypass crosses the stripe boundary. The decoder clears at D4 as the new
+stripe's first token issues. A read of an entry written in the cycle before
+is served by a bypass register.
+
+Every macro's clock pin hangs on its direction's gated clock. The chip
+enables are qualified by the direction's ungated running flag and by
+``scan_en``, so they are low while the direction is off and in scan shift.
+
+The fake macros' timing views are typical only, so every timing and power
+figure that rests on them is an estimate.
+
+4 Pipelines
+===========
+
+4.1 Encoder
+-----------
+
+The encoder stages are listed below.
+
+====== ==================================================================
+Stage  Work
+====== ==================================================================
+E0     input skid register
+E1     hash, dictionary read, history write of word k, history read of
+       word k+2 of the previous row
+E2     window of words k-1, k and k+1, SHIFTS compares, dictionary data
+       and compare, bypass
+E3     token decision and literal insert
+E4     packer fill count and nibble shift
+E5     merge into the output word
+E6     output skid buffer of two entries
+====== ==================================================================
+
+A literal takes the dictionary port for its write in E3, so E1 of the next
+word waits one cycle. A row closes its open run and flushes the packer with
+pad nibbles and ``tlast`` without stopping the input. ``lnk_encL_tready``
+reaches only the load enables of the output skid buffer, whose first
+register drives ``tdata`` and ``tvalid``.
+
+4.2 Decoder
+-----------
+
+The decoder stages are listed below.
+
+====== ==================================================================
+Stage  Work
+====== ==================================================================
+D0     input skid register
+D1     pointer loop: opcode at the pointer, token length, row word count,
+       next pointer
+D2     token field extraction at the registered pointer
+D3     token queue of four entries
+D4     issue: shift select, dictionary read or literal write with its hash
+D5     window of three history words, copy shifter, dictionary data
+D6     output select and output register, history write
+====== ==================================================================
+
+The pointer update is one cycle because the next token's position depends
+on it. On the token that completes a row, the next pointer is the start of
+the next link word, so pad nibbles are never parsed. D1 reads its opcode
+from the window's second word or the skid word while D2 still extracts a
+literal from the first two, so a literal at nibble 31 costs no cycle.
+
+A token whose link word is transferred in cycle 0 reaches D1 in cycle 1, D3
+in cycle 3 and D4 in cycle 4, and its first pixel word is registered at the
+output in cycle 7. The row start rule of the interface specification
+(section 5.7) waits at most one cycle for a second token, so the latency is
+7 or 8 cycles against the limit of 9.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks and gating
+---------------------
+
+``clk`` (1.0 GHz) clocks the core and ``ring_clk`` (100 MHz) the ring; the
+two are asynchronous. Four root clock gates (ICG cells with their test
+enable on ``scan_en``) give the gated clocks of the four directions and
+their macros. The gate enables are registers on the ungated clock placed
+next to the gates, so the enable path is one flop and one wire. Only
+``rlc_control``, the reset synchronizers and ``rlc_ring`` are ungated.
+Synthesis adds clock gates on register enables below the root gates.
+
+5.2 Crossings
+-------------
+
+The crossings between ``clk`` and ``ring_clk`` are listed below.
+
+============================ ================ ===================================
+Signal                       Direction        Scheme
+============================ ================ ===================================
+controls request             ring to core     two-flop synchronizer
+enables, row_words, clear    ring to core     held data, qualified by the request
+controls acknowledge         core to ring     two-flop synchronizer
+status request               ring to core     two-flop synchronizer
+status snapshot              core to ring     held data, qualified by the acknowledge
+status acknowledge           core to ring     two-flop synchronizer
+core reset state             core to ring     two-flop synchronizer
+============================ ================ ===================================
+
+The enables travel with ``row_words`` under the controls handshake, so a
+direction never starts with an enable from one update and a row length from
+another, and after a core reset no direction starts before the ring has
+sent its controls again.
+
+5.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer into their
+domain, and all registers reset synchronously because the ASAP7 scan flops
+have no asynchronous reset. The minimum reset length is 40 ns (4
+``ring_clk`` cycles). It covers the ring synchronizer (2 cycles) and a
+margin of 2 cycles, and gives the core at least 38 reset edges. While the
+synchronized core reset is asserted, the four root gates are forced open,
+so every gated register sees at least 37 reset edges.
+
+6 Test
+======
+
+Full scan uses 16 chains on ``clk`` and one on ``ring_clk``, stitched by
+location after the first global placement. The scan flops are swapped in
+after the floorplan. A chain never ends on a synchronizer's first stage. In
+scan shift (``scan_en`` = 1) the clock gates are open through their test
+enable, the macro chip enables are low and ``clk`` runs at 10 ns.
+
+The modes are listed below.
+
+======= ========= =============== ===============
+Mode    scan_en   clk period      ring_clk period
+======= ========= =============== ===============
+func    0         1.0 ns          10.0 ns
+shift   1         10.0 ns         10.0 ns
+======= ========= =============== ===============
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of width to height 1.6 to 1, at a starting
+utilization of 48%, counted as the standard cells of the synthesized netlist
+plus the macros over the core area. The macros take 8 x 234.1 um2 (history)
+plus 4 x 1,404.5 um2 (dictionary), which is 7,491 um2. With the cell area
+``A`` of the first synthesis, the core area is ``(A + 7,491) / 0.48`` and
+the core width is ``sqrt(1.6 x core area)``. The outline is fixed at RTL
+freeze; its figures are given in the README.
+
+7.2 Columns and macros
+----------------------
+
+Lane 0 takes the west half and lane 1 the east half, as mirror images. Each
+half has an encoder column on the outer side and a decoder column toward the
+centre, and each column runs north to south from its link port to its pixel
+port. A direction's three macros stand at mid-height on the sides of its
+column with their pins (M4, on one vertical edge) facing it, so that the
+128-bit history buses run straight into the window and compare logic. The
+macros are placed R0 or MY, never rotated. The ring logic lies in the
+north-west corner beside its pins, and ``rlc_control`` and the four root
+gates at the top centre below ``clk``.
+
+7.3 Pins
+--------
+
+Link-side streams are on the north edge and pixel-side streams on the south
+edge, each in column order from west to east (encoder 0, decoder 0, decoder
+1, encoder 1). ``clk`` and ``rst_n`` are at the centre of the north edge. The
+ring, scan, ``ring_clk`` and ``ring_rst_n`` pins are on the west edge. Each
+of the north and south edges carries about 530 signal pins.
+
+7.4 Routing layers
+------------------
+
+Signals route on M1 to M7. The chip top runs its beam-data bus across the
+block on M7 and reserves a third of the M7 tracks. The reservation is
+modelled as evenly spaced M7 routing blockages over the full height. In the
+hand-off LEF the M7 areas that the block uses (its own wires and power
+straps) are written as obstructions and the reserved strips are left open,
+so that the chip top can route its bus on them.
+
+8 Power grid and IR drop
+========================
+
+The grid has M1 and M2 rails, an M5 and M6 mesh, M7 straps only where they
+join M6 to M8, and an M8 and M9 mesh that carries the current from the
+bumps. The bumps lie on a 50 um pitch in x and y, VDD and VSS in a
+checkerboard, with the first bump 25 um in from the south-west die corner.
+Each bump feeds the M9 straps under a 16 um square pad, and these points are
+the sign-off power sources.
+
+Static IR drop is linear in current, so 3% at 1.25 times full-load power is
+2.4% at full load, which is the specification's limit. Full-load power
+counts each 1R1W macro at 1.5 mW and each 256x128 macro at 3 mW on top of
+the standard cells of the workload run.
+
+9 Clock tree
+============
+
+The tree is built from the four root gates at the top centre. Registers on
+port paths lie within 30 ps of the mean arrival at every corner, and the
+clock pin slew at the typical corner is under 60 ps. The macro clock pins
+take a tap about 40 ps ahead of the registers that drive them, because the
+macros need 50 ps of hold at every corner.
+
+10 Budgets
+==========
+
+The budgets are listed below. Each is checked by sign-off or by the
+project's own scripts (``scripts/``).
+
+=============================== ============================================ ==================
+Item                            Budget                                       Checked by
+=============================== ============================================ ==================
+Input port to first register    no logic, except input ``tvalid`` and        sign-off port budgets
+                                ``tlast`` into their ``tready`` register
+Last register to output port    no logic
+``lnk_encL_tready``             into the output skid buffer's load enables   sign-off port budget
+Root gate enable                one flop next to the gate                    placement script
+Setup margin at placement       within 5% of the period at SS                flow report
+SLVT share                      at most 32% of cells                         own script
+Gated flops                     at least 90%                                 own script
+Idle standard-cell power        at most 15% of full load                     own script
+One direction, standard cells   at most 65% of full load, each direction     own script
+Macro chip enables              low in every cycle of the idle and           own script
+                                one-direction runs
+Static IR drop                  2.4% at full load                            sign-off
+=============================== ============================================ ==================
