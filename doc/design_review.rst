@@ -92,7 +92,8 @@ layout check that covers it. Runs are named by their ``+test`` argument
      - Both sides clear in token order with no bypass across the stripe
        boundary.
      - ``hazards``: literal as the old stripe's last word, repeated as
-       words 0 and 9 of the new stripe. Dictionary pipeline model check.
+       word 1 of the new stripe after 0 to 3 idle cycles. Dictionary
+       pipeline model check.
    * - DR-9
      - ``enc_excess_cycles`` subtracted dictionary misses, so it went
        negative and hid a stall at every row end.

@@ -265,7 +265,9 @@ in both the encoder and the decoder.
 
 Requests meeting on one entry are handled in token order: a word or dict
 token always sees every insert of the tokens before it, including the one
-just before it. A dict token whose entry is invalid is a format error.
+just before it. A dict token whose entry is invalid is a format error, so a
+dict token as the first token of a stripe is always one. The first word of
+a stripe is never coded as a dict token.
 
 5.4 Encoder
 -----------
@@ -318,21 +320,30 @@ stray stripe start       ``tuser`` on a link word that does not start a row
 On a format error, the error counter of the lane counts once. The words of
 the row decoded before the error are sent as usual. The rest of the row is
 sent as zero words with ``underrun`` high, up to ``row_words`` words, with
-``tlast`` on the last. Link words are then dropped up to the next link word
-with ``tuser``. For each dropped link word with ``tlast``, one row of zero
-words with ``underrun`` high is sent. The word with ``tuser`` starts a new
-stripe, where the dictionary and history are cleared. A stray stripe start
-is itself that word: the decoder completes the broken row and then decodes
-the word as the start of a stripe. No decoded word leaves the block after an
-error without ``underrun`` until the next stripe starts. No further error is
-counted until then.
+``tlast`` on the last. The broken row's link words are dropped up to and
+including the first link word with ``tlast`` at or after the word in which
+the error was found. Link words are then dropped up to the next link word
+with ``tuser``, and for each dropped link word with ``tlast`` one row of
+zero words with ``underrun`` high is sent. The word with ``tuser`` starts a
+new stripe, where the dictionary and history are cleared. A stray stripe
+start is itself that word: the decoder completes the broken row, and a
+token that ran into the word is lost with it. No decoded word leaves the
+block after an error without ``underrun`` until the next stripe starts. A
+blanked first word of a stripe keeps ``tuser``. Only the first error of a
+stripe is counted, and the errors of one row are taken in nibble order.
+
+Link words before the first ``tuser`` word after a start are dropped
+without a count.
 
 5.6 Encoder framing errors
 --------------------------
 
-The encoder counts a framing error in the cases below, sends a reserved
-token (1110) after the row's tokens, pads the link word and sends it with
-``tlast``, so that the far decoder blanks the rest of the stripe.
+The encoder counts a framing error in the cases below. It closes the row's
+open run, sends the row's link words without ``tlast``, and then sends one
+more link word that holds the reserved token 1110 at nibble 0, pads and
+``tlast``. The far decoder therefore always meets an error: a pad or the
+reserved token where a token is due (reserved opcode), or a complete row
+without ``tlast`` (row too long). It then blanks the rest of the stripe.
 
 ======================== =====================================================
 Case                     Encoder action
@@ -342,7 +353,8 @@ Case                     Encoder action
 no ``tlast`` on word     the word that completes ``row_words`` words ends the
 ``row_words - 1``        row; input words are dropped up to the next ``tuser``
 ``tuser`` in a row       the row ends before that word, which starts a new
-                         stripe
+                         stripe; if that word also has ``tlast``, a second
+                         framing error is counted
 ======================== =====================================================
 
 5.7 Decoder output timing

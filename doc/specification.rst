@@ -80,10 +80,16 @@ of the word that it serves, which sets the shortest row at 8 words.
 
 The dictionary has no reset, so 256 valid flags in flops mark the written
 entries. The flags are cleared at a stripe start in token order on both
-sides. The encoder clears once the old stripe's last word has left E3, and
-no bypass crosses the stripe boundary. The decoder clears at D4 as the new
-stripe's first token issues. A read of an entry written in the cycle before
-is served by a bypass register.
+sides. The encoder reads the flags in E2 and clears them on the edge that
+ends the cycle in which the new stripe's first word is in E2. The clear wins
+over the flag set of the old stripe's last literal in E3, and the first word
+of a stripe is forced to miss, so no bypass crosses the stripe boundary. The
+decoder clears at D4 as the new stripe's first token issues, and an insert
+by that token wins over the clear for its own entry. In the encoder, a read
+of the entry that E3 writes in the same cycle is served by a bypass
+register. E1 issues no read in a cycle in which E3 writes. The decoder needs
+no bypass, because a read issued in the cycle after a write returns the new
+word. These rules were model-checked (*AARAU-RLC dictionary model check*).
 
 Every macro's clock pin hangs on its direction's gated clock. The chip
 enables are qualified by the direction's ungated running flag and by
