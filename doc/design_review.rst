@@ -180,3 +180,96 @@ interface specification before the RTL was written.
        logic, which is the one exception to the port-path rule.
      - ``ring``: disable pending at a stripe end with the next stripe
        offered back to back. Sign-off port budgets on the input ports.
+
+3 Review of the specification
+=============================
+
+The interface specification and the implementation plan changed the plan
+in several places, so they were reviewed again in the
+same way before the RTL was complete. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-18
+     - Rows of one 8-word copy token sent back to back: the decoder took a
+       row a cycle while sending a row every 8 cycles, so the k-th row's
+       latency was 7 + 7k cycles.
+     - serious
+     - The decoder takes the first link word of a row only when at most 6
+       words of earlier rows remain to be sent.
+     - ``workload`` and ``offsets``: ``dec_latency_cycles`` over every row
+       with the link always valid.
+   * - DR-19
+     - The encoder's reads for a stripe's first words are issued while the
+       old row is in the pipeline. A first word equal to the old row's
+       word matched at shift 0 and was sent as a copy, which the decoder
+       rebuilt from zeros.
+     - moderate
+     - A first-row bit set from ``tuser`` forces the history window to zero
+       for every word of a stripe's first row.
+     - ``hazards``: old stripe's last row and new stripe's first row of the
+       same words.
+   * - DR-20
+     - With the link output holding the encoder while a stripe's first
+       word sat in E2, the flag clear and the old stripe's last flag set
+       could fall on different edges and leave an old entry valid.
+     - moderate
+     - The clear, E3's flag set and its macro write take place on the edge
+       that moves the first word from E2 to E3.
+     - ``hazards``: link ``tready`` low for 1 to 3 cycles at the stripe
+       change.
+   * - DR-21
+     - A row that lost its ``tlast`` just before a stripe start: one
+       reading dropped the whole next stripe, another decoded it.
+     - moderate
+     - A ``tuser`` link word always ends the drop and starts a stripe.
+     - ``errors``.
+   * - DR-22
+     - A ``tuser`` bit set by a link error in mid-row starts a stripe there,
+       and a few words are decoded from zero history with ``underrun`` low.
+     - moderate
+     - None. Such a word cannot be told apart from the first word after a
+       far encoder's reset (DR-15), which must decode. Like other link bit
+       errors it is caught when the framing breaks.
+     - Listed as a limitation in the integration notes.
+   * - DR-23
+     - A disable cannot complete while the link partner holds ``tready``
+       low or never ends its row. Only a core reset recovers, and it also
+       cuts the other lane.
+     - moderate
+     - None in the design. The integration notes give the order in which
+       directions are disabled, and a core reset clears a stuck stop.
+     - Integration notes.
+   * - DR-24
+     - A clock slew target at the typical corner only.
+     - moderate
+     - The typical-corner limit is sign-off's own. The SDC sets no
+       clock-path slew limit, so no corner figure is owed beyond it.
+     - Sign-off ``clocks``.
+   * - DR-25
+     - A lost ``tlast`` in mid-stripe takes the next row's ``tlast`` as the
+       end of the broken row, so the stripe comes out one row short.
+     - minor
+     - None. The decoder blanks the stripe and counts the error, which
+       marks it.
+     - ``errors``.
+   * - DR-26
+     - The block's bump grid starts 25 um in from its own corner, which
+       need not hold once slices abut in the chip.
+     - minor
+     - The sign-off sources follow the block's own grid. The integration
+       notes state it.
+     - Sign-off ``ir``.
+   * - DR-27
+     - Outputs could fall at the fourth ``clk`` edge after ``rst_n``, not the
+       third, when ``rst_n`` falls in the synchronizer's setup window.
+     - minor
+     - The specification says third or fourth edge.
+     - ``resets``.

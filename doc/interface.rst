@@ -118,9 +118,9 @@ Reset                Effect
 ==================== =========================================================
 core (rst_n)         Clears every encoder and decoder, the error counters and
                      the core copies of the ring controls. Every ``tready``
-                     and ``tvalid`` output is low from the third ``clk``
-                     edge after ``rst_n`` falls until the direction has
-                     started again. The ring keeps its registers and its
+                     and ``tvalid`` output is low from the third or fourth
+                     ``clk`` edge after ``rst_n`` falls until the
+                     direction has started again. The ring keeps its registers and its
                      status snapshot. A stream row in flight is cut short.
 ring (ring_rst_n)    Returns the ring segment and control registers to their
                      defaults (all enables 0, ``row_words`` 32) and the
@@ -190,7 +190,9 @@ completes ``row_words`` words) is the last one, and input ``tready`` is low
 in the next cycle. For this, input ``tvalid`` and ``tlast`` reach the
 ``tready`` register through logic, which is the one exception to the rule
 of no logic between an input port and its first register. A direction with
-no row open (starting, or between rows) closes its input at once.
+no row open closes its input at once. A direction has no row open while it
+is starting, between rows, and while it drops input (before a stripe start
+or after an error).
 
 The pipeline then drains. The encoder stops once its last link word, with
 ``tlast``, has been taken. The decoder stops once the last pixel word of the
@@ -312,8 +314,8 @@ run past the row end     a copy token longer than the words left in the row
 invalid entry            a dict token whose entry is not valid
 row too short            the row is not complete at the end of a link word
                          with ``tlast``
-row too long             the link word that holds the row's last token has no
-                         ``tlast``
+row too long             the link word in which the row's last token ends has
+                         no ``tlast``
 stray stripe start       ``tuser`` on a link word that does not start a row
 ======================== =====================================================
 
@@ -325,9 +327,11 @@ including the first link word with ``tlast`` at or after the word in which
 the error was found. Link words are then dropped up to the next link word
 with ``tuser``, and for each dropped link word with ``tlast`` one row of
 zero words with ``underrun`` high is sent. The word with ``tuser`` starts a
-new stripe, where the dictionary and history are cleared. A stray stripe
-start is itself that word: the decoder completes the broken row, and a
-token that ran into the word is lost with it. No decoded word leaves the
+new stripe, where the dictionary and history are cleared. A link word with
+``tuser`` always ends the drop and starts a stripe, also while the broken
+row's own link words are being dropped. A stray stripe start is itself such
+a word: the decoder completes the broken row, and a token that ran into the
+word is lost with it. No decoded word leaves the
 block after an error without ``underrun`` until the next stripe starts. A
 blanked first word of a stripe keeps ``tuser``. Only the first error of a
 stripe is counted, and the errors of one row are taken in nibble order.
@@ -368,10 +372,13 @@ the token has waited one cycle at the head of the queue. Once a row has
 started, its words follow on consecutive cycles, and a cycle without its
 word raises ``underrun`` with ``tvalid`` low.
 
-The latency of a row is counted from the cycle in which the link word with
-its first token is transferred to the cycle in which its first pixel word is
-sent. It is at most 9 cycles when the link words of the row arrive on
-consecutive cycles. ``tuser`` is set on the first word of the first row of a
+The decoder takes the first link word of a row only when at most 6 words of
+earlier rows remain to be sent, and holds ``lnk_decL_tready`` low before it
+until then. The latency of a row is counted from the cycle in which the link
+word with its first token is transferred to the cycle in which its first
+pixel word is sent. It is at most 9 cycles when the link words of the row
+arrive on consecutive cycles, and rows follow each other without a gap
+while the link keeps up. ``tuser`` is set on the first word of the first row of a
 stripe, and ``tlast`` on the last word of every row.
 
 6 Register ring
@@ -421,8 +428,12 @@ Bits        Field              Access Meaning
 =========== ================== ====== ===========================================
 
 The counters are 16 bits and stop at 65,535. The underrun counter counts
-each cycle with ``pix_decL_underrun`` high. The reset values are enables 0,
-``row_words`` 32 and counters 0.
+each cycle with ``pix_decL_underrun`` high. The counters live in the core
+and are cleared by a core reset and by ``counter_clear``. A ring reset sets
+the enables to 0, ``row_words`` to 32 and the status register to 0, and the
+next snapshot brings the core's counts back. ``controls_current`` is cleared
+by an update and while the core is in reset, and set when the core has
+acknowledged the latest controls.
 
 6.3 Status
 ----------
@@ -464,8 +475,9 @@ history read and write       the read of the previous row and the write of the
 stripe start and inserts of  the inserts of the old stripe are cleared; the
 the old stripe               new stripe sees an empty dictionary
 ring update and a direction  a start uses the controls of the last completed
-start                        transfer; an update during a run applies at the
-                             next start
+start                        transfer; a new ``row_words`` applies at the
+                             next start, and a disable at the next row
+                             boundary
 enable and core reset        after the reset a direction starts only once the
                              controls are sent again
 counter clear and a count    the clear wins

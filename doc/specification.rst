@@ -78,11 +78,19 @@ the read of the previous row and the write of the current row never meet.
 The ``wmask`` pins are tied high. A history read is issued two cycles ahead
 of the word that it serves, which sets the shortest row at 8 words.
 
+Every word and token carries a first-row bit, set from ``tuser`` at E0 or
+D0 and kept for the whole first row of a stripe. A word with the bit forces
+its history window to zero whenever its reads were issued, because the
+reads for the first words of a row are issued while the old row is still
+in the pipeline.
+
 The dictionary has no reset, so 256 valid flags in flops mark the written
 entries. The flags are cleared at a stripe start in token order on both
 sides. The encoder reads the flags in E2 and clears them on the edge that
-ends the cycle in which the new stripe's first word is in E2. The clear wins
-over the flag set of the old stripe's last literal in E3, and the first word
+moves the new stripe's first word from E2 to E3. On that edge E3's flag set
+and macro write also take place, so a hold of the pipeline by the link
+output cannot separate them, and the clear wins over the flag set of the
+old stripe's last literal, and the first word
 of a stripe is forced to miss, so no bypass crosses the stripe boundary. The
 decoder clears at D4 as the new stripe's first token issues, and an insert
 by that token wins over the clear for its own entry. In the encoder, a read
@@ -149,6 +157,11 @@ on it. On the token that completes a row, the next pointer is the start of
 the next link word, so pad nibbles are never parsed. D1 reads its opcode
 from the window's second word or the skid word while D2 still extracts a
 literal from the first two, so a literal at nibble 31 costs no cycle.
+
+The decoder takes the first link word of a row only when at most 6 words of
+earlier rows remain to be sent. Without this, compressible rows would queue
+in the decoder and the latency of later rows would grow by nearly a row for
+each row (7 + 7k cycles for the k-th of a run of 8-word single-token rows).
 
 A token whose link word is transferred in cycle 0 reaches D1 in cycle 1, D3
 in cycle 3 and D4 in cycle 4, and its first pixel word is registered at the
@@ -287,7 +300,8 @@ the standard cells of the workload run.
 
 The tree is built from the four root gates at the top centre. Registers on
 port paths lie within 30 ps of the mean arrival at every corner, and the
-clock pin slew at the typical corner is under 60 ps. The macro clock pins
+clock pin slew at the typical corner, which sign-off checks, is under 60
+ps. The SDC sets no clock-path slew limit. The macro clock pins
 take a tap about 40 ps ahead of the registers that drive them, because the
 macros need 50 ps of hold at every corner.
 
