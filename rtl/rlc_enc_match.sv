@@ -1,0 +1,144 @@
+// ==========================================================================
+// rlc_enc_match.sv       copy and dictionary compares of the encoder
+// ==========================================================================
+
+module rlc_enc_match #(
+  parameter int SHIFTS = 16
+) (
+  input  logic                      clk,
+  input  logic                      window_shift,
+  input  logic [127:0]              word,
+  input  logic [7:0]                index,
+  input  logic                      zero_low,
+  input  logic                      zero_mid,
+  input  logic                      zero_high,
+  input  logic [127:0]              history_data,
+  input  logic [127:0]              dictionary_data,
+  input  logic                      dictionary_valid,
+  input  logic [127:0]              inserted_word,
+  input  logic [7:0]                inserted_index,
+  output logic [SHIFTS-1:0]         match,
+  output logic [SHIFTS-1:0]         first,
+  output logic                      any_match,
+  output logic                      dictionary_hit,
+  output logic                      inserted_equal,
+  output logic                      inserted_same_index
+);
+
+  // ------------------------------------------------------------------------
+  // Sizes
+  // ------------------------------------------------------------------------
+
+  localparam int HALF       = SHIFTS / 2;
+  localparam int EDGE_BITS  = 4 * HALF;
+  localparam int HIGH_BITS  = 2 * SHIFTS - 4;
+  localparam int VIEW_BITS  = EDGE_BITS + 128 + HIGH_BITS;
+
+  // Match bit j compares against shift j - HALF, and rank r is the place
+  // of a shift in the order 0, -1, +1, -2, +2 and so on.
+  function automatic int rank_to_index(input int rank);
+    if (rank == 0) begin
+      return HALF;
+    end else if (rank % 2 == 1) begin
+      return HALF - (rank + 1) / 2;
+    end
+    return HALF + rank / 2;
+  endfunction
+
+  // Pixels low to high of a word, none when high is below low
+  function automatic logic [31:0] pixel_range(input int low, input int high);
+    logic [31:0] pixels;
+    pixels = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (i >= low && i <= high) begin
+        pixels[i] = 1'b1;
+      end
+    end
+    return pixels;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Window of the previous row
+  // ------------------------------------------------------------------------
+
+  // Only the top HALF pixels of word k-1 can reach a compare.
+  logic [EDGE_BITS-1:0] window_low;
+  logic [127:0]         window_mid;
+  logic [127:0]         window_high;
+
+  always_ff @(posedge clk) begin
+    if (window_shift) begin
+      window_low  <= window_mid[127 -: EDGE_BITS];
+      window_mid  <= window_high;
+      window_high <= history_data;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Copy compares
+  // ------------------------------------------------------------------------
+
+  // Pixel i of the word meets view pixel i + j at shift j - HALF. The view
+  // pixels below HALF come from word k-1, the next 32 from word k and the
+  // rest from word k+1.
+  logic [VIEW_BITS-1:0] view;
+  logic [31:0]          nonzero;
+
+  assign view = {window_high[HIGH_BITS-1:0], window_mid, window_low};
+
+  for (genvar i = 0; i < 32; i++) begin : g_pixel
+    assign nonzero[i] = |word[4*i +: 4];
+  end
+
+  // Pixels outside the row and the row above a stripe read as 0. The zero
+  // flags select between reduced terms, so that they do not load every
+  // pixel compare.
+  for (genvar j = 0; j < SHIFTS; j++) begin : g_shift
+    localparam logic [31:0] LOW  = pixel_range(0, HALF - 1 - j);
+    localparam logic [31:0] HIGH = pixel_range(HALF + 32 - j, 31);
+    localparam logic [31:0] MID  = ~(LOW | HIGH);
+
+    logic [31:0] differ;
+    logic        miss_low;
+    logic        miss_mid;
+    logic        miss_high;
+
+    for (genvar i = 0; i < 32; i++) begin : g_pixel
+      assign differ[i] = |(word[4*i +: 4] ^ view[4*(i+j) +: 4]);
+    end
+
+    assign miss_low  = zero_low ? |(nonzero & LOW) : |(differ & LOW);
+    assign miss_mid  = zero_mid ? |(nonzero & MID) : |(differ & MID);
+    assign miss_high = zero_high ? |(nonzero & HIGH) : |(differ & HIGH);
+    assign match[j]  = !(miss_low || miss_mid || miss_high);
+  end
+
+  assign any_match = |match;
+
+  // ------------------------------------------------------------------------
+  // First shift in rank order
+  // ------------------------------------------------------------------------
+
+  // One-hot, so that no encoder stands between the compares and E3
+  logic [SHIFTS-1:0] ranked;
+  logic [SHIFTS-1:0] ranked_first;
+
+  for (genvar rank = 0; rank < SHIFTS; rank++) begin : g_rank
+    assign ranked[rank] = match[rank_to_index(rank)];
+    if (rank == 0) begin : g_best
+      assign ranked_first[rank] = ranked[rank];
+    end else begin : g_rest
+      assign ranked_first[rank] = ranked[rank] && !(|ranked[rank-1:0]);
+    end
+    assign first[rank_to_index(rank)] = ranked_first[rank];
+  end
+
+  // ------------------------------------------------------------------------
+  // Dictionary compares
+  // ------------------------------------------------------------------------
+
+  assign dictionary_hit      = dictionary_valid && dictionary_data == word;
+  assign inserted_equal      = inserted_word == word;
+  assign inserted_same_index = inserted_index == index;
+
+endmodule
