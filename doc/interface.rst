@@ -188,7 +188,8 @@ A disable takes effect at a row boundary. With a disable pending, the
 transfer of an input word with ``tlast`` (for the encoder also the word that
 completes ``row_words`` words) is the last one, and input ``tready`` is low
 in the next cycle. For this, input ``tvalid``, ``tlast`` and ``tuser``
-reach the ``tready`` register through logic, which is the one exception to
+reach the ``tready`` register through logic, together with the direction's
+own state, which is the one exception to
 the rule of no logic between an input port and its first register. A
 ``tuser`` word taken while the direction drops input opens a row, so the
 input then stays open until that row ends. A direction with

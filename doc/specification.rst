@@ -92,8 +92,7 @@ and macro write also take place, so a hold of the pipeline by the link
 output cannot separate them, and the clear wins over the flag set of the
 old stripe's last literal, and the first word
 of a stripe is forced to miss, so no bypass crosses the stripe boundary. The
-decoder clears at D4 as the new stripe's first token issues, and an insert
-by that token wins over the clear for its own entry. In the encoder, a read
+decoder clears at D4 before the new stripe's first token issues. In the encoder, a read
 of the entry that E3 writes in the same cycle is served by a bypass
 register. E1 issues no read in a cycle in which E3 writes. The decoder needs
 no bypass, because a read issued in the cycle after a write returns the new
@@ -149,7 +148,7 @@ D2     token field extraction at the registered pointer
 D3     token queue of four entries
 D4     issue: shift select, dictionary read or literal write with its hash
 D5     window of three history words, copy shifter, dictionary data
-D6     output select and output register, history write
+D6     output select and output register, history write (one cycle with D5)
 ====== ==================================================================
 
 The pointer update is one cycle because the next token's position depends
@@ -164,10 +163,17 @@ in the decoder and the latency of later rows would grow by nearly a row for
 each row (7 + 7k cycles for the k-th of a run of 8-word single-token rows).
 
 A token whose link word is transferred in cycle 0 reaches D1 in cycle 1, D3
-in cycle 3 and D4 in cycle 4, and its first pixel word is registered at the
-output in cycle 7. The row start rule of the interface specification
-(section 5.7) waits at most one cycle for a second token, so the latency is
-7 or 8 cycles against the limit of 9.
+in cycle 3 and D4 in cycle 4. D5 and D6 share one cycle, so its first pixel
+word is registered at the output in cycle 6. The row start rule of the
+interface specification (section 5.7) waits at most one cycle for a second
+token, and a row's first token may wait at D4 for the previous row's last
+words, so the latency is 6 to 8 cycles against the limit of 9.
+
+The decoder needs no dictionary bypass, because every read and write
+happens at D4 in token order. The stripe-start clear goes out with the old
+stripe's last token, or in a cycle of its own while the new stripe's first
+token waits, so that the first token's own insert is never lost to the
+clear.
 
 5 Clocks and resets
 ===================
