@@ -268,8 +268,10 @@ same way before the RTL was complete. The findings are listed below.
        notes state it.
      - Sign-off ``ir``.
    * - DR-27
-     - Outputs could fall at the fourth ``clk`` edge after ``rst_n``, not the
-       third, when ``rst_n`` falls in the synchronizer's setup window.
+     - Outputs behind a root gate that starts shut fall one edge after the
+       gate opens, and one edge later when ``rst_n`` falls in the
+       synchronizer's setup window.
      - minor
-     - The specification says third or fourth edge.
+     - The specification counts the synchronizer, the gate enable and the
+       gate: outputs are low from the fourth edge, or the fifth.
      - ``resets``.

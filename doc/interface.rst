@@ -118,9 +118,12 @@ Reset                Effect
 ==================== =========================================================
 core (rst_n)         Clears every encoder and decoder, the error counters and
                      the core copies of the ring controls. Every ``tready``
-                     and ``tvalid`` output is low from the third or fourth
-                     ``clk`` edge after ``rst_n`` falls until the
-                     direction has started again. The ring keeps its registers and its
+                     and ``tvalid`` output is low from the fourth ``clk``
+                     edge after ``rst_n`` falls (the fifth if ``rst_n``
+                     falls in the synchronizer's setup window) until the
+                     direction has started again. Two edges pass the
+                     synchronizer, one sets the root gate enables and one
+                     passes the gate. The ring keeps its registers and its
                      status snapshot. A stream row in flight is cut short.
 ring (ring_rst_n)    Returns the ring segment and control registers to their
                      defaults (all enables 0, ``row_words`` 32) and the
