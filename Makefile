@@ -1,0 +1,165 @@
+# ==============================================================================
+# Makefile          build of the rlc_slice block
+# ==============================================================================
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+TOP   := rlc_slice
+BUILD := build
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all synth eq eq-placed versions clean-synth clean-eq FORCE
+all: synth
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# design.json lists the RTL. Without it every file in rtl/ is read.
+ifneq ($(wildcard design.json),)
+RTL_FILES    := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(*(json.load(open("design.json"))["inc"] or []))')
+else
+RTL_FILES    := $(wildcard rtl/*.sv)
+RTL_INCLUDES :=
+endif
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Slow corner, LVT first: it gives the units and the flip-flops.
+VT_LIST    := LVT RVT SLVT
+LIB_GROUPS := SEQ INVBUF SIMPLE AO OA
+SLOW_LIBS  := $(foreach vt,$(VT_LIST),$(foreach group,$(LIB_GROUPS),\
+                $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACROS     := fakeregfile_64x64 fakeram_256x128
+MACRO_LIBS := $(foreach macro,$(MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+SYNTH_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+
+LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+        $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+        $(foreach macro,$(MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_SDC     := constraints/$(TOP).func.sdc
+SYNTH_THREADS := 8
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_PARAMS  :=
+
+SYNTH_SOURCES  := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc)
+SYNTH_SETTINGS := $(TOP) $(SYNTH_SDC) $(SYNTH_PARAMS) $(RTL_INCLUDES) $(SYNTH_LIBS) $(LEFS)
+
+synth: $(SYNTH_NETLIST)
+
+# The stamp changes only with the content of the inputs, so a new date alone
+# does not start a synthesis.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(RTL_FILES)" || { echo "make: no RTL files in design.json or rtl/"; exit 1; }
+	@test $(words $(SLOW_LIBS)) -eq 15 || { echo "make: expected 15 slow libraries in $(ASAP7_DIR)"; exit 1; }
+	@sha256sum $(SYNTH_SOURCES) > $@.new
+	@echo "$(SYNTH_SETTINGS)" | sha256sum >> $@.new
+	@$(SYNTH_VERSION) >> $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_CMD) -top $(TOP) -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) -threads $(SYNTH_THREADS) \
+	    $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -lef ,$(LEFS)) \
+	    $(addprefix -include ,$(RTL_INCLUDES)) $(addprefix -param ,$(SYNTH_PARAMS)) \
+	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQ_DIR  := $(BUILD)/eq
+EQ_ARGS  = -top $(TOP) $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -include ,$(RTL_INCLUDES)) \
+           $(addprefix -param ,$(SYNTH_PARAMS)) $(RTL_FILES)
+
+eq: $(EQ_DIR)/synth.pass
+
+$(EQ_DIR)/synth.pass: $(SYNTH_NETLIST) tools/eq.tcl
+	@mkdir -p $(@D)
+	@echo "equivalence of $(SYNTH_NETLIST), log in $(EQ_DIR)/synth"
+	@$(EQ_CMD) $(EQ_ARGS) -netlist $(SYNTH_NETLIST) -hints $(SYNTH_DIR)/hints -work $(EQ_DIR)/synth
+	@touch $@
+
+# A netlist with stitched scan chains, from the layout (PLACED_NETLIST=file)
+eq-placed: $(SYNTH_NETLIST)
+	@test -n "$(PLACED_NETLIST)" || { echo "make: give PLACED_NETLIST=file"; exit 1; }
+	@mkdir -p $(EQ_DIR)
+	@echo "equivalence of $(PLACED_NETLIST), log in $(EQ_DIR)/placed"
+	@$(EQ_CMD) $(EQ_ARGS) -netlist $(PLACED_NETLIST) -hints $(SYNTH_DIR)/hints -scan -work $(EQ_DIR)/placed
+
+# ------------------------------------------------------------------------------
+# Layout, own checks and model checks
+# ------------------------------------------------------------------------------
+
+include flow/flow.mk
+include tools/checks.mk
+include model/murphi/model.mk
+
+CHECK_DEF   ?= $(FLOW_RESULTS)/3_3_place_gp.def
+LEF_ARGS    := $(addprefix --lef ,$(LEFS))
+CHECK_CASES := tests/cases/checks
+
+.PHONY: check-slvt check-gated-flops check-utilization
+.PHONY: check-slvt-bad check-gated-flops-bad check-utilization-bad
+
+check-slvt:
+	python3 scripts/check_slvt.py $(CHECK_NETLIST)
+
+check-gated-flops:
+	python3 scripts/check_gated_flops.py $(LEF_ARGS) $(CHECK_NETLIST)
+
+check-utilization:
+	python3 scripts/check_utilization.py $(LEF_ARGS) --def $(CHECK_DEF) --netlist $(SYNTH_NETLIST)
+
+check-slvt-bad:
+	python3 scripts/check_slvt.py $(CHECK_CASES)/slvt_over.v; test $$? -eq 1
+
+check-gated-flops-bad:
+	python3 scripts/check_gated_flops.py $(LEF_ARGS) $(CHECK_CASES)/gated_short.v; test $$? -eq 1
+
+check-utilization-bad:
+	python3 scripts/check_utilization.py $(LEF_ARGS) --def $(CHECK_CASES)/utilization_low.def \
+	  --netlist $(CHECK_CASES)/slvt_over.v; test $$? -eq 1
+
+# ------------------------------------------------------------------------------
+# Macro views for sign-off
+# ------------------------------------------------------------------------------
+
+MACRO_VIEWS := $(addprefix $(BUILD)/macros/,$(addsuffix .lib,$(MACROS)))
+
+macro-views: $(MACRO_VIEWS)
+
+$(MACRO_VIEWS): scripts/macro_views.py
+	python3 scripts/macro_views.py --out $(BUILD)/macros $(MACRO_LIBS)
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+
+versions:
+	@$(SYNTH_VERSION) 2>&1 | head -1
+	@$(EQ_VERSION) 2>&1 | head -1
+	@$(PNR_VERSION) 2>&1 | head -1
+	@$(SIM_VERSION) 2>&1 | head -1
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+clean-eq:
+	rm -rf $(EQ_DIR)
