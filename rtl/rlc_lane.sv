@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module rlc_lane #(
-  parameter int SHIFTS = 16
+  parameter int SHIFTS = 32
 ) (
   input  logic         enc_clk,
   input  logic         dec_clk,

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module rlc_slice #(
-  parameter int SHIFTS = 16
+  parameter int SHIFTS = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
