@@ -1,0 +1,85 @@
+# ==============================================================================
+# pdn.tcl                       power grid from rails to the bump straps
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Strap positions
+# ------------------------------------------------------------------------------
+
+# Bumps stand on a 50 um grid from (25, 25) in the die. One VDD and VSS pair
+# of M8 and M9 straps is centred under every bump row and column, and further
+# pairs fill the 10 um pitch between them. Offsets count to the centre line of
+# the first strap.
+set top_width   1.6
+set top_spacing 1.0
+set top_pitch   10.0
+set top_pair    [expr {2 * $top_width + $top_spacing}]
+set top_start   [expr {fmod(25.0 - $top_pair / 2 + $top_width / 2, $top_pitch)}]
+set m9_offset   [expr {fmod($top_start - $core_x0 + $top_pitch, $top_pitch)}]
+set m8_offset   [expr {fmod($top_start - $core_y0 + $top_pitch, $top_pitch)}]
+
+# M7 straps stay in the free tracks between the reserved strips. A free zone
+# is centred on every period boundary of the reservation.
+set m7          [[[ord::get_db] getTech] findLayer M7]
+set track_x     [[$block findTrackGrid $m7] getGridX]
+set period      $::env(M7_RESERVE_PERIOD)
+set m7_width    0.544
+set m7_spacing  0.4
+set m7_pair     [expr {2 * $m7_width + $m7_spacing}]
+set m7_zone     [expr {double([lindex $track_x $period] + [lindex $track_x [expr {$period - 1}]]) / 2 / $dbu}]
+set m7_pitch    [expr {4 * $period * double([lindex $track_x 1] - [lindex $track_x 0]) / $dbu}]
+set m7_offset   [expr {$m7_zone - $m7_pair / 2 + $m7_width / 2 - $core_x0}]
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.6 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+  -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing \
+  -pitch $top_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing \
+  -pitch $top_pitch -offset $m9_offset
+
+# The default via arrays between M6 and M7, and between M8 and M9, break the
+# cut spacing rules of the PDK, so those connects get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+
+# Supply pins of both macros are horizontal M4 bars over the whole width. The
+# grid takes a narrower margin than the keep-out, so that the core straps still
+# reach the rails of the rows above and below each macro.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeregfile_64x64 fakeram_256x128} -grid_over_boundary -halo 0.5
+add_pdn_stripe  -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
