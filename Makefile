@@ -149,6 +149,30 @@ $(MACRO_VIEWS): scripts/macro_views.py
 	python3 scripts/macro_views.py --out $(BUILD)/macros $(MACRO_LIBS)
 
 # ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early flow-check flow-check-test
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Synthesis, the flow through global placement, and the proof of its netlist
+ci-flow: synth macro-views
+	$(MAKE) flow-place
+	$(MAKE) eq-placed PLACED_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v
+
+# Constraints and taps of the placed design
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 

@@ -59,6 +59,28 @@ modes     = ["shift"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# Scan ports on clk take 40% of the period, which holds in both modes.
+[[timing.port]]
+name       = "scan_in*"
+input_pct  = [0.0, 40.0]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name      = "scan_en"
+input_pct = [0.0, 40.0]
+
+# The ring-domain chain has the ring's budget.
+[[timing.port]]
+name      = "scan_ring_in"
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_ring_out"
+output_ns = [0.0, 4.0]
+
 # Every port is driven by a chip-level BUFx4 and sees 4 fF.
 [[timing.port]]
 name    = "*"
