@@ -2,9 +2,10 @@
 # config.mk                     layout flow settings of rlc_slice
 # ==============================================================================
 
-FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PROJECT_DIR  := $(abspath $(FLOW_SCRIPTS)/..)
-export FLOW_SCRIPTS
+FLOW_SCRIPTS    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR     := $(abspath $(FLOW_SCRIPTS)/..)
+PROJECT_SCRIPTS := $(PROJECT_DIR)/scripts
+export FLOW_SCRIPTS PROJECT_SCRIPTS
 
 export DESIGN_NAME         = rlc_slice
 export DESIGN_NICKNAME     = rlc_slice
@@ -16,6 +17,10 @@ export PLATFORM            = asap7
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rlc_slice.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/rlc_slice.func.sdc
+
+# The flow drops SDC_FILE after the floorplan, and the steps after the tree
+# read the project's file again under this name.
+export FLOW_CONSTRAINTS    ?= $(SDC_FILE)
 
 # The first threshold voltage gives the taps, fillers and hold buffers.
 export ASAP7_USE_VT        ?= LVT RVT SLVT
@@ -30,6 +35,8 @@ export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -74,3 +81,40 @@ export PIN_LAYER_HORIZONTAL = M4
 
 export PLACE_DENSITY        = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Repair runs in the hook, after the constraints have been read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# Macro clock pins lead the registers that drive them, in ps at the slow corner
+export MACRO_CLOCK_LEAD       = 40
+
+# Hold is repaired to this margin in ps at both corners, for the difference
+# between estimated and extracted wires.
+export HOLD_SLACK_MARGIN      = 5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+# The fake macros have no layout, so the GDS merge leaves them empty.
+export GDS_ALLOW_EMPTY        = fake.*
+export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_post.tcl
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold margin in ps of the repair round on extracted wires
+export ECO_HOLD_MARGIN        = 0

@@ -23,10 +23,23 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)" \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-place flow-check flow-check-test flow-picture
+# FLOW_FROM=stage runs that stage again and every later one, where its
+# settings or hooks changed: resize, cts, grt, route, fill or final.
+FLOW_FROM    ?=
+FLOW_REDO_resize = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+FLOW_REDO_cts    = do-4_1_cts do-4_cts
+FLOW_REDO_grt    = do-5_1_grt
+FLOW_REDO_route  = do-5_2_route
+FLOW_REDO_fill   = do-5_3_fillcell do-5_route do-5_route.sdc
+FLOW_REDO_final  = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+FLOW_REDO        = $(if $(FLOW_FROM),$(or $(FLOW_REDO_$(FLOW_FROM)),\
+                     $(error FLOW_FROM=$(FLOW_FROM) is not a stage)))
+
+.PHONY: flow-place flow-cts flow-route flow-final flow-eco flow-clocks
+.PHONY: flow-check flow-check-test flow-picture flow-picture-routed
 
 # ------------------------------------------------------------------------------
 # Through global placement
@@ -39,6 +52,54 @@ flow-place:
 	cp $(dir $(FLOW_SDC))*.sdc $(FLOW_RESULTS)/
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) $(FLOW_RESULTS)/$(FLOW_STAGE).odb
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ------------------------------------------------------------------------------
+
+# Each target runs only the stages whose inputs are newer than their results.
+flow-cts:
+	$(if $(FLOW_REDO),$(FLOW_MAKE) $(FLOW_REDO))
+	$(FLOW_MAKE) $(FLOW_RESULTS)/4_cts.odb
+
+flow-route:
+	$(if $(FLOW_REDO),$(FLOW_MAKE) $(FLOW_REDO))
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_route.odb
+
+flow-final:
+	$(if $(FLOW_REDO),$(FLOW_MAKE) $(FLOW_REDO))
+	$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# ECO on the final database
+# ------------------------------------------------------------------------------
+
+# The round reads the routed design and its extracted parasitics, and writes
+# the database of the next step into a variant of its own, from which the
+# flow's final report and GDS merge make 6_final.* there.
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/rlc_slice/eco
+
+flow-eco:
+	mkdir -p $(FLOW_ECO_RESULTS)
+	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_DATABASE=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+# ------------------------------------------------------------------------------
+# Clock report of a database
+# ------------------------------------------------------------------------------
+
+# FLOW_CLOCKS_STAGE names the database (4_cts, 5_route, 6_final); the final
+# one is timed with its extracted parasitics, the others with estimates.
+FLOW_CLOCKS_STAGE   ?= 6_final
+FLOW_CLOCKS_VARIANT ?= base
+FLOW_CLOCKS_DIR      = $(FLOW_WORK)/results/asap7/rlc_slice/$(FLOW_CLOCKS_VARIANT)
+
+flow-clocks:
+	$(FLOW_MAKE) run FLOW_VARIANT=$(FLOW_CLOCKS_VARIANT) RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=$(FLOW_CLOCKS_STAGE)_clocks CLOCK_REPORT_NAME=$(FLOW_CLOCKS_STAGE) \
+	  CLOCK_REPORT_DATABASE=$(FLOW_CLOCKS_DIR)/$(FLOW_CLOCKS_STAGE).odb \
+	  $(if $(filter 6_final,$(FLOW_CLOCKS_STAGE)),CLOCK_REPORT_SPEF=$(FLOW_CLOCKS_DIR)/6_final.spef)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of the placed design
@@ -81,4 +142,12 @@ flow-check-test:
 flow-picture:
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_PLACED) \
 	  PICTURE_FILE=$(FLOW_WORK)/rlc_slice_placed.png \
+	  openroad -exit -no_init -no_splash flow/picture.tcl
+
+# The router draws no picture, so the DEF goes to OpenROAD.
+FLOW_ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+flow-picture-routed:
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_ROUTED_DEF) \
+	  PICTURE_FILE=$(FLOW_WORK)/rlc_slice_routed.png \
 	  openroad -exit -no_init -no_splash flow/picture.tcl

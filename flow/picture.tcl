@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl                   layout picture of a placed DEF
+# picture.tcl                   layout picture of a DEF
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7

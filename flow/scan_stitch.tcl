@@ -220,4 +220,50 @@ foreach net [lsort -unique $dropped] {
   odb::dbNet_destroy $net
 }
 
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# The ports were buffered before the chains existed, and inputs under case
+# analysis get no buffer there, so the scan ports and scan_en get one each
+# here, at their pins. Detailed placement makes the places legal.
+proc buffer_port {name} {
+  set block  [ord::get_db_block]
+  lassign {BUFx2_ASAP7_75t_L A Y} cell input output
+  set bterm  [scan_port $name]
+  set base   [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${base}_buffer]
+  set net    [$bterm getNet]
+  set inner  [odb::dbNet_create $block ${base}_buffered]
+
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm $input] connect $net
+  [$buffer findITerm $output] connect $inner
+
+  set core [$block getCoreArea]
+  set pin  [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set buffered {scan_en scan_ring_in scan_ring_out}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend buffered "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach name $buffered {
+  buffer_port $name
+}
+global_connect
+puts "Port buffers: [llength $buffered] scan ports"
+
 estimate_parasitics -placement

@@ -1,0 +1,101 @@
+# ==============================================================================
+# eco.tcl                       timing repair round on the routed layout
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_SCRIPTS)/timing_summary.tcl
+
+# The constraints find the mean clock arrival on the extracted tree, as
+# sign-off does, and a load that they set is timed right only once the
+# parasitics are read again after them.
+read_db $::env(ECO_DATABASE)
+source $::env(LAYER_PARASITICS_FILE)
+foreach pass {tree timing} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  if {$pass eq "tree"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_CONSTRAINTS)
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+timing_summary 6_eco_before
+
+# ------------------------------------------------------------------------------
+# Cells as they stand
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+remove_fillers
+
+array unset before
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Against extracted wires the hold margin of the flow is no longer needed,
+# and it would pad a thousand ends that meet hold narrowly.
+global_route -start_incremental
+repair_design_helper
+repair_timing -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells move: the others are locked while the placement
+# is made legal.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex $before($name) 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, moved or resized cell are routed again.
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed cells new, moved or resized, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,25 @@
+..
+   ==========================================================================
+   README.rst          table of the implementation runs
+   ==========================================================================
+
+==========================
+AARAU-RLC runs
+==========================
+
+1 Runs
+======
+
+The runs that decided something are listed below with their record. Setup
+is the worst slack at the slow corner and hold the worst at the fast
+corner. Synthesis figures are estimates, and every figure rests on the
+typical-only views of the fake macros. Area is standard cell area without
+taps, fill and macros.
+
+==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
+Run  Record                   Netlist        Stage       Setup     TNS   Hold   Overflow DRC   Area
+==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
+S1   synth_shifts.rst         ``7617743``    synthesis   -5 ps     n/a   n/a    n/a      n/a   7,198 um2
+L1   layout_first_route.rst   ``f1b9cc7``    final       +19.1     0     +6.2   0        0     8,988
+L2   layout_bounded_tree.rst  ``f1b9cc7``    ECO         +72.4     0     +7.0   0        0     9,042
+==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
