@@ -110,6 +110,8 @@ eq-placed: $(SYNTH_NETLIST)
 include flow/flow.mk
 include tools/checks.mk
 include model/murphi/model.mk
+include flow/handoff.mk
+include tools/scan.mk
 
 CHECK_DEF   ?= $(FLOW_RESULTS)/3_3_place_gp.def
 LEF_ARGS    := $(addprefix --lef ,$(LEFS))

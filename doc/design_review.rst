@@ -144,7 +144,7 @@ interface specification before the RTL was written.
      - serious
      - The LEF obstructs the M7 areas that the block uses and leaves the
        reserved strips open.
-     - Hand-off LEF check against the reserved strips (not built yet).
+     - ``make check-lef-reserve`` on the hand-off LEF, and its bad cases.
    * - DR-14
      - After a core reset alone, the direction restarted with the reset
        value of ``row_words`` before the ring had sent it again.

@@ -49,3 +49,35 @@ if {[llength $skipped] > 0} {
     puts "  $item"
   }
 }
+
+# ------------------------------------------------------------------------------
+# Clock gate test enables
+# ------------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates that it infers low, which
+# would stop the shift clock of every flop behind them. Each ICG's SE goes to
+# scan_en, as the four root gates' already does.
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set old_net  [$test_pin getNet]
+  if {$old_net eq $scan_en} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_en
+  incr rejoined
+
+  # A tie cell left without loads goes too
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "Scan swap: $rejoined clock gate test enables joined to scan_en"

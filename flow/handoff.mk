@@ -1,0 +1,113 @@
+# ==============================================================================
+# handoff.mk                    hand-off views of the final layout
+# ==============================================================================
+
+# The views come from the final database after the ECO round. The placed
+# DEF still holds the M7 routing blockages, which the final DEF drops.
+HANDOFF_DIR         ?= $(BUILD)/handoff
+HANDOFF_ODB         ?= $(FLOW_ECO_RESULTS)/6_final.odb
+HANDOFF_GDS         ?= $(FLOW_ECO_RESULTS)/6_final.gds
+HANDOFF_DEF         ?= $(FLOW_ECO_RESULTS)/6_final.def
+HANDOFF_RESERVE_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
+HANDOFF_CORNERS     := slow typical fast
+HANDOFF_MODES       := func shift
+HANDOFF_TECH_LEF    := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_RCX         := $(ASAP7_DIR)/rcx_patterns.rules
+HANDOFF_CASES       := tests/cases/handoff
+
+# Libraries of each corner in every Vt flavour. The release of each group is
+# named, since the kit holds two of one group at FF. The macros have their
+# typical views only, which stand in at every corner.
+HANDOFF_RELEASES := AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123
+corner_libs = $(foreach vt,$(VT_LIST),$(foreach release,$(HANDOFF_RELEASES),$(wildcard \
+                $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(subst _,_$(vt)_$(1)_nldm_,$(release)).lib*)))
+HANDOFF_LIBS_slow    = $(call corner_libs,SS)
+HANDOFF_LIBS_typical = $(call corner_libs,TT)
+HANDOFF_LIBS_fast    = $(call corner_libs,FF)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(TOP).$(corner),.lib .spef)) \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
+
+HANDOFF_SESSION = HANDOFF_DESIGN=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
+  HANDOFF_RCX=$(HANDOFF_RCX) $(PNR_EXE) -exit -no_init -no_splash flow/handoff.tcl
+
+.PHONY: handoff check-lef-reserve check-lef-reserve-bad
+
+handoff: $(HANDOFF_VIEWS) check-lef-reserve
+	@ls -l $(HANDOFF_DIR)/$(TOP).*
+
+# ------------------------------------------------------------------------------
+# Layout, abstract and netlist
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/$(TOP).lef
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_ODB) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "abstract and netlist, log in $(HANDOFF_DIR)/logs/abstract.log"
+	@HANDOFF_STEP=abstract HANDOFF_LIBS= $(HANDOFF_SESSION) \
+	  > $(HANDOFF_DIR)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
+	@grep '^Hand-off LEF' $(HANDOFF_DIR)/logs/abstract.log
+
+# ------------------------------------------------------------------------------
+# Timing views and parasitics
+# ------------------------------------------------------------------------------
+
+# The views are written from copies of the constraints without the port
+# driver, which the chip top gives instead.
+HANDOFF_SDC_DIR := $(HANDOFF_DIR)/model_sdc
+
+$(HANDOFF_SDC_DIR)/$(TOP).func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	for file in $^; do sed '/^\s*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	@! grep -q set_driving_cell $(@D)/*.sdc
+
+$(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_DIR)/$(TOP).%.lib ;
+
+$(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_ODB) $(HANDOFF_SDC_DIR)/$(TOP).func.sdc flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@test $(words $(HANDOFF_LIBS_$*)) -eq 15 || { echo "handoff: expected 15 libraries at corner $*"; exit 1; }
+	@echo "timing view and parasitics at corner $*, log in $(HANDOFF_DIR)/logs/$*.log"
+	@HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(TOP).func.sdc \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*) $(MACRO_LIBS)" $(HANDOFF_SESSION) \
+	  > $(HANDOFF_DIR)/logs/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
+	@test -s $(HANDOFF_DIR)/$(TOP).$*.spef
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_ODB) $(wildcard constraints/*.sdc) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "constraints of mode $*, log in $(HANDOFF_DIR)/logs/sdc_$*.log"
+	@HANDOFF_STEP=sdc HANDOFF_MODE=$* HANDOFF_SDC=constraints/$(TOP).$*.sdc \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(MACRO_LIBS)" $(HANDOFF_SESSION) \
+	  > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# M7 reservation in the abstract
+# ------------------------------------------------------------------------------
+
+LEF_RESERVE = python3 scripts/check_lef_reserve.py --tech-lef $(HANDOFF_TECH_LEF) \
+  --def $(HANDOFF_DEF) --reserve-def $(HANDOFF_RESERVE_DEF)
+
+check-lef-reserve: $(HANDOFF_DIR)/$(TOP).lef
+	$(LEF_RESERVE) --lef $<
+
+# Both bad abstracts must fail, each for its own reason.
+check-lef-reserve-bad: $(HANDOFF_DIR)/$(TOP).lef
+	@mkdir -p $(HANDOFF_DIR)/bad
+	awk -f $(HANDOFF_CASES)/lef_strips_closed.awk $< > $(HANDOFF_DIR)/bad/strips_closed.lef
+	awk -f $(HANDOFF_CASES)/lef_m7_open.awk $< > $(HANDOFF_DIR)/bad/m7_open.lef
+	$(LEF_RESERVE) --lef $(HANDOFF_DIR)/bad/strips_closed.lef > $(HANDOFF_DIR)/bad/strips_closed.log; \
+	  test $$? -eq 1
+	grep -q 'reserved strip .* is obstructed' $(HANDOFF_DIR)/bad/strips_closed.log
+	$(LEF_RESERVE) --lef $(HANDOFF_DIR)/bad/m7_open.lef > $(HANDOFF_DIR)/bad/m7_open.log; \
+	  test $$? -eq 1
+	grep -q 'M7 wire of .* is not obstructed' $(HANDOFF_DIR)/bad/m7_open.log
+	@echo "LEF reserve check fails on both bad abstracts, as it must"
