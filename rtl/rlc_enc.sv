@@ -98,12 +98,19 @@ module rlc_enc #(
   logic         port_ready;
   logic         input_ready;
 
-  // Nothing stands between the stream inputs and these registers
+  // Nothing stands between the stream inputs and these registers. The
+  // data register loads only while tready is high, since a word sampled
+  // with tready low is never used.
   always_ff @(posedge clk) begin
-    port_data  <= pix_tdata;
     port_valid <= pix_tvalid;
     port_last  <= pix_tlast;
     port_user  <= pix_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_ready) begin
+      port_data <= pix_tdata;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -260,11 +267,15 @@ module rlc_enc #(
     end
   end
 
-  // Both entries load without regard to the count where the entry written
-  // is unused, which keeps the E1 advance out of the data selects. A full
-  // queue never meets an arrival without a pop.
+  // The first entry loads only when it takes a word, so that a word going
+  // straight on to E1 is not copied. A full queue never meets an arrival
+  // without a pop.
+  logic first_load;
+
+  assign first_load = queue_count == 2'd2 ? pop : push && (queue_count == 2'd0 || pop);
+
   always_ff @(posedge clk) begin
-    if (pop || (kept && queue_count == 2'd0)) begin
+    if (first_load) begin
       queue_first <= queue_count == 2'd2 ? queue_second : pushed;
     end else if (close_done) begin
       queue_first.close_before <= 1'b0;

@@ -37,36 +37,58 @@ module rlc_enc_packer (
   logic         e4_valid;
   logic [11:0]  e4_first;
   logic [143:0] e4_second;
+  logic [11:0]  e4_second_low;
+  logic [131:0] e4_second_high;
   logic         e4_closes;
   logic [143:0] e4_data;
   logic [5:0]   e4_length;
   logic         e4_flush;
   logic         e4_last;
   logic         e4_stripe;
+  logic         e4_literal;
   logic [4:0]   fill;
   logic [6:0]   e4_total;
   logic [1:0]   e4_span;
   logic [155:0] e4_fine;
+  logic         bundle_literal;
+
+  // Only a literal (33 or 36 nibbles) reaches above nibble 2 of the
+  // second token, so that part loads for a literal and once more after it
+  // to return to pad nibbles. A clear marks it as loaded, because it may
+  // hold anything after a reset.
+  assign bundle_literal = bundle_length[5];
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      e4_valid <= 1'b0;
+      e4_valid   <= 1'b0;
+      e4_literal <= 1'b1;
     end else if (!hold) begin
       e4_valid <= bundle_valid;
+      if (bundle_valid) begin
+        e4_literal <= bundle_literal;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold && bundle_valid) begin
-      e4_first  <= bundle_first;
-      e4_second <= bundle_second;
-      e4_closes <= bundle_closes;
-      e4_length <= bundle_length;
-      e4_flush  <= bundle_flush;
-      e4_last   <= bundle_last;
-      e4_stripe <= bundle_stripe;
+      e4_first         <= bundle_first;
+      e4_second_low    <= bundle_second[11:0];
+      e4_closes        <= bundle_closes;
+      e4_length        <= bundle_length;
+      e4_flush         <= bundle_flush;
+      e4_last          <= bundle_last;
+      e4_stripe        <= bundle_stripe;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!hold && bundle_valid && (bundle_literal || e4_literal)) begin
+      e4_second_high <= bundle_second[143:12];
+    end
+  end
+
+  assign e4_second = {e4_second_high, e4_second_low};
 
   // A run closed by this word goes ahead of the word's own token
   assign e4_data  = e4_closes ? {e4_second[131:0], e4_first} : e4_second;
@@ -89,32 +111,48 @@ module rlc_enc_packer (
 
   logic         e5_valid;
   logic [155:0] e5_fine;
+  logic [35:0]  e5_fine_low;
+  logic [119:0] e5_fine_high;
   logic [4:0]   e5_offset;
   logic [6:0]   e5_total;
   logic         e5_flush;
   logic         e5_last;
   logic         e5_stripe;
+  logic         e5_literal;
   logic [1:0]   e5_span;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      e5_valid <= 1'b0;
+      e5_valid   <= 1'b0;
+      e5_literal <= 1'b1;
     end else if (!hold) begin
       e5_valid <= e4_valid;
+      if (e4_valid) begin
+        e5_literal <= e4_literal;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold && e4_valid) begin
-      e5_fine   <= e4_fine;
-      e5_offset <= fill;
-      e5_total  <= e4_total;
-      e5_flush  <= e4_flush;
-      e5_last   <= e4_last;
-      e5_stripe <= e4_stripe;
-      e5_span   <= e4_span;
+      e5_fine_low   <= e4_fine[35:0];
+      e5_offset     <= fill;
+      e5_total      <= e4_total;
+      e5_flush      <= e4_flush;
+      e5_last       <= e4_last;
+      e5_stripe     <= e4_stripe;
+      e5_span       <= e4_span;
     end
   end
+
+  // Other bundles hold at most 6 nibbles, 9 after the nibble shift
+  always_ff @(posedge clk) begin
+    if (!hold && e4_valid && (e4_literal || e5_literal)) begin
+      e5_fine_high <= e4_fine[155:36];
+    end
+  end
+
+  assign e5_fine = {e5_fine_high, e5_fine_low};
 
   // Nibbles above the tokens are pad nibbles (1111) from here on
   logic [271:0] field;
@@ -128,20 +166,37 @@ module rlc_enc_packer (
   assign field_second = field[255:128];
   assign field_third  = {{112{1'b1}}, field[271:256]};
 
-  // Nibbles below the offset stay as they are in the slot
+  // Nibbles below the offset stay as they are in the slot. The field is
+  // zero there, so an AND and an OR merge the two. A select on the slot's
+  // own bits would read as an enable of each nibble, and such small sets
+  // get no clock gate.
+  logic [127:0] keep_bits;
+
   assign keep = ~(32'hffffffff << e5_offset);
+
+  for (genvar q = 0; q < 32; q++) begin : g_keep
+    assign keep_bits[4*q +: 4] = {4{keep[q]}};
+  end
 
   // ------------------------------------------------------------------------
   // Word slots
   // ------------------------------------------------------------------------
 
+  // The slots form a ring. Words stay where they were written, and one-hot
+  // pointers mark the oldest complete word and the word being filled.
   logic [SLOTS-1:0][127:0] slot_data;
   logic [SLOTS-1:0]        slot_last;
   logic [SLOTS-1:0]        slot_user;
+  logic [SLOTS-1:0]        head;
+  logic [SLOTS-1:0]        tail;
+  logic [SLOTS-1:0]        tail_next;
   logic [2:0]              words;
   logic                    user_pending;
   logic                    take;
   logic                    append;
+  logic                    write_first;
+  logic                    write_second;
+  logic                    write_third;
   logic [3:0]              base;
   logic [1:0]              complete;
   logic [3:0]              words_next;
@@ -156,62 +211,90 @@ module rlc_enc_packer (
 
   assign words_next = append ? base + {2'b00, complete} : base;
 
-  // Slot i after the oldest word has left
-  logic [SLOTS-1:0][127:0] moved_data;
-  logic [SLOTS-1:0]        moved_last;
-  logic [SLOTS-1:0]        moved_user;
+  // Words that a bundle reaches, where they fit. When all slots hold
+  // complete words, the word being filled is empty, and the ring must not
+  // wrap onto the oldest word.
+  assign write_first  = append && base < 4'(SLOTS);
+  assign write_second = append && e5_total > 7'd32 && base < 4'(SLOTS - 1);
+  assign write_third  = append && e5_total > 7'd64 && base < 4'(SLOTS - 2);
 
-  for (genvar i = 0; i < SLOTS; i++) begin : g_moved
-    if (i < SLOTS - 1) begin : g_inner
-      assign moved_data[i] = take ? slot_data[i+1] : slot_data[i];
-      assign moved_last[i] = take ? slot_last[i+1] : slot_last[i];
-      assign moved_user[i] = take ? slot_user[i+1] : slot_user[i];
-    end else begin : g_top
-      assign moved_data[i] = slot_data[i];
-      assign moved_last[i] = slot_last[i];
-      assign moved_user[i] = slot_user[i];
+  always_comb begin
+    case (complete)
+      2'd1:    tail_next = {tail[SLOTS-2:0], tail[SLOTS-1]};
+      2'd2:    tail_next = {tail[SLOTS-3:0], tail[SLOTS-1:SLOTS-2]};
+      2'd3:    tail_next = {tail[SLOTS-4:0], tail[SLOTS-1:SLOTS-3]};
+      default: tail_next = tail;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      head <= SLOTS'(1);
+      tail <= SLOTS'(1);
+    end else begin
+      if (take) begin
+        head <= {head[SLOTS-2:0], head[SLOTS-1]};
+      end
+      if (append) begin
+        tail <= tail_next;
+      end
     end
   end
 
-  // Writes beyond the last word of a bundle land in unused slots
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic [127:0] merged;
-    logic [3:0]   place;
+    logic         at_first;
+    logic         at_second;
+    logic         at_third;
 
-    assign place = 4'(i) - base;
+    assign at_first  = tail[i];
+    assign at_second = tail[(i + SLOTS - 1) % SLOTS];
+    assign at_third  = tail[(i + SLOTS - 2) % SLOTS];
 
-    for (genvar q = 0; q < 32; q++) begin : g_nibble
-      assign merged[4*q +: 4] = keep[q] ? moved_data[i][4*q +: 4] : field_first[4*q +: 4];
-    end
+    assign merged = (slot_data[i] & keep_bits) | field_first;
 
     always_ff @(posedge clk) begin
-      if (append && place == 4'd0) begin
+      if (write_first && at_first) begin
         slot_data[i] <= merged;
-      end else if (append && place == 4'd1) begin
+      end else if (write_second && at_second) begin
         slot_data[i] <= field_second;
-      end else if (append && place == 4'd2) begin
+      end else if (write_third && at_third) begin
         slot_data[i] <= field_third;
-      end else begin
-        slot_data[i] <= moved_data[i];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (append && place <= 4'd2) begin
-        slot_last[i] <= e5_last && place == {2'b00, e5_span} - 4'd1;
-      end else begin
-        slot_last[i] <= moved_last[i];
+      if (write_first && at_first) begin
+        slot_last[i] <= e5_last && e5_span == 2'd1;
+      end else if (write_second && at_second) begin
+        slot_last[i] <= e5_last && e5_span == 2'd2;
+      end else if (write_third && at_third) begin
+        slot_last[i] <= e5_last && e5_span == 2'd3;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (append && place == 4'd0 && e5_offset == 5'd0) begin
+      if (write_first && at_first && e5_offset == 5'd0) begin
         slot_user[i] <= user_pending || e5_stripe;
-      end else if (append && (place == 4'd1 || place == 4'd2)) begin
+      end else if ((write_second && at_second) || (write_third && at_third)) begin
         slot_user[i] <= 1'b0;
-      end else begin
-        slot_user[i] <= moved_user[i];
       end
+    end
+  end
+
+  // Oldest complete word
+  logic [127:0] head_data;
+  logic         head_last;
+  logic         head_user;
+
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    head_user = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_data = head_data | ({128{head[i]}} & slot_data[i]);
+      head_last = head_last | (head[i] & slot_last[i]);
+      head_user = head_user | (head[i] & slot_user[i]);
     end
   end
 
@@ -295,17 +378,17 @@ module rlc_enc_packer (
       out_last <= skid_last;
       out_user <= skid_user;
     end else if (out_load && take) begin
-      out_data <= slot_data[0];
-      out_last <= slot_last[0];
-      out_user <= slot_user[0];
+      out_data <= head_data;
+      out_last <= head_last;
+      out_user <= head_user;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!skid_valid && take && !out_load) begin
-      skid_data <= slot_data[0];
-      skid_last <= slot_last[0];
-      skid_user <= slot_user[0];
+      skid_data <= head_data;
+      skid_last <= head_last;
+      skid_user <= head_user;
     end
   end
 
