@@ -1,0 +1,178 @@
+..
+   ==========================================================================
+   verification.rst       test plan of the slice testbench
+   ==========================================================================
+
+=================================
+AARAU-RLC testbench test plan
+=================================
+
+1 Testbench
+===========
+
+The self-checking testbench ``rlc_slice_tb`` (``tb/rlc_slice_tb.sv``) holds
+one instance of ``rlc_slice`` and sees it only at its ports, with the
+macros as black boxes. It is written from the interface specification
+(*AARAU-RLC slice interface*), the plan and its design review, not from the
+RTL. Each run is selected by the plusarg ``+test=NAME``, with ``+seed=N``
+for the random timing and ``+period_ns`` for the ``clk`` period
+(``ring_clk`` is 10 ns). A run passes when its last line is ``BENCH PASS``.
+Any ``BENCH FAIL`` line, or a run that stalls for 4,000 cycles or passes
+500 us, fails it.
+
+The stimulus and the expected words come from the case files in
+``tests/cases/<run>/``, which ``model/gen_cases.py`` writes from the Python
+reference model. For every lane they hold the encoder and decoder inputs,
+the expected link words and pixel words, and a ``meta.hex`` with the row
+length, the word counts, the literal tokens and the expected error counts.
+The bench adds all timing itself: source gaps, link back-pressure, resets,
+stops and ring accesses. Every input stream is driven on the falling edge
+of ``clk`` and every port is sampled on the rising edge. The random timing
+comes from the bench's own generator, which makes the same draws on every
+edge, so a seed gives the same run in every simulator.
+
+Two patterns are built in the bench from the token format, because no case
+holds them. Rows of zero words code as one copy token at shift 0 for any
+row length. Words with pixel 31 at 8 and a chosen low byte take every
+dictionary index in turn and match no shift of their neighbours, so 16 rows
+of them code as literals and 16 rows repeating them as dictionary tokens.
+
+Each direction is checked in one of two ways. In the stream runs, every
+output word must equal the next word of the expected file. In the resets
+and ring runs, directions stop and restart, so the bench queues each input
+row at its first word while the direction is live (from a word with
+``tuser`` up to a stop or core reset) and matches every output row with the
+queued row's expected words. Input rows taken while a direction drops
+words before a stripe start are not queued, so any output for them fails.
+
+2 Checks
+========
+
+The checks below apply in every run, from the fourth ``clk`` edge after
+the first core reset falls.
+
+===================================== ========================================================
+Check                                 Rule
+===================================== ========================================================
+Output words                          equal to the expected file, including ``tuser``,
+                                      ``tlast`` and, for the decoders, ``underrun``
+Decoder rows                          exactly ``row_words`` words, ``tlast`` on the last
+Stall                                 encoder link output keeps ``tvalid`` and its word
+                                      while ``tready`` is low
+Idle outputs                          with ``tvalid`` low, ``tdata``, ``tlast`` and ``tuser``
+                                      hold the last word sent, or 0 after a core reset
+Core reset                            from the third edge after ``rst_n`` falls until four
+                                      edges after it rises, every ``tready`` and ``tvalid``
+                                      is low and the output words are 0
+Direction off                         ``tready``, ``tvalid`` and ``underrun`` low, and no
+                                      transfer, from the stop seen in the ring status until
+                                      the next enable
+Underrun                              high only inside a row, and high in every row cycle
+                                      without a word
+Stop                                  input closed and output ended at a row boundary, and
+                                      every queued row sent, when the ring shows the
+                                      direction off
+Unknown values                        no control output unknown (four-state simulators)
+Ring echo                             ``ring_out_shift``, ``capture`` and ``update`` repeat
+                                      the inputs two ``ring_clk`` edges later
+Ring controls                         every capture reads back the enables and
+                                      ``row_words`` written, ``counter_clear`` and the
+                                      reserved bits as 0
+Status                                after each run, states, ``controls_current``,
+                                      ``core_reset`` and the six counters as expected, with
+                                      the underrun counts equal to the cycles seen
+===================================== ========================================================
+
+3 Runs
+======
+
+The runs are listed below with the design-review cases that they cover.
+Together they take about 3 s in Verilator on the RTL.
+
+============ ============================================================== ============
+Run          Stimulus and checks                                            Review case
+============ ============================================================== ============
+workload     Both directions of both lanes on dense trapezoid stripes of    DR-1, DR-9
+             32-word rows, sources always valid, link always ready. The
+             decoders take the encoders' expected link words back to back.
+             The three throughput figures must meet their limits and no
+             underrun may occur.
+encode       Encoders alone. The decoder link inputs offer words the whole  
+             run and must take none.
+decode       Decoders alone. The encoder pixel inputs offer words the       
+             whole run and must take none.
+idle         Both directions off while the ring shifts and captures. All    DR-3
+             inputs offer words, and every stream output must stay quiet.
+random       Source gaps, link ready and bursts of back-pressure drawn
+             again every 200 cycles, on mixed rows of 16 words. Underrun
+             cycles are counted and compared with the ring counter. The
+             run is listed twice, with seeds 1 and 2.
+offsets      Every token kind at every nibble offset, one literal at each   DR-1, DR-2
+             offset among 32 single-word tokens, and rows of 1, 11, 22, 31
+             and 32 tokens, at full link rate. No underrun, 64 pixels per
+             cycle, and at most 9 cycles of latency on every row whose link
+             words came on consecutive cycles.
+errors       Each format error class in row 5 of a stripe whose row 6       DR-4
+             names what row 5 inserted, a row too short at a link word end,
+             a stray stripe start followed by an intact stripe, and
+             encoder framing errors. A 40-cycle link gap three words into
+             a row must raise underrun. Counters must be exact.
+resets       Core reset alone, ring reset alone and both, at 40 ns and at   DR-5, DR-7
+             150 ns in mid-traffic, with every source offering a word
+             throughout and a ring capture in the first cycle after the
+             ring reset. A core reset alone restarts the directions on the
+             ring's current ``row_words``. Core reset released in 2 ns
+             steps from 40 ns before to 20 ns after an update that sets the
+             enables and changes every bit of ``row_words``. Core resets
+             at every ``clk`` cycle over 45 ns after an update, with
+             underruns counted before each, read old or zero counts only.
+ring         Each direction held at every word position of the last row of  DR-5
+             a stripe while a disable arrives, with encoder link ``tready``
+             low, the next stripe's first word following without a gap.
+             ``row_words`` 7 and 33 ignored, counter clear, shift winning
+             over capture and capture over update. Zero rows at every
+             ``row_words`` from 8 to 32, each taken from the ring by a
+             core reset alone.
+hazards      Dictionary hazards and the model check's counterexamples:      DR-8
+             inserts read back one to four words later, two inserts at one
+             entry, and stripe starts that repeat the old stripe's last
+             words. A full-rate pass, then a pass with gaps and
+             back-pressure. After a core reset alone, every dictionary
+             index inserted and named in both directions of both lanes.
+short_rows   Rows of 8 words, half of the stripes all literals, link        DR-6
+             always ready. The encoders may stall only for their literals.
+============ ============================================================== ============
+
+4 Figures
+=========
+
+The workload prints the figures below, which sign-off reads from its
+output. Other runs print their own figures under other names.
+
+========================== ==================================================================== =======
+Figure                     Definition                                                           Limit
+========================== ==================================================================== =======
+``dec_pixels_per_cycle``   sum over both decoders of 32 times the pixel words sent, divided     >= 64
+                           by the cycles in which that decoder has a row in progress (from
+                           the row's first word to its ``tlast`` word)
+``enc_excess_cycles``      encoder input cycles with ``tvalid`` high and ``tready`` low after   <= 0
+                           the first transfer, less the literal tokens, bounded at 0
+``dec_latency_cycles``     largest over rows of the cycles from the transfer of the link word   <= 9
+                           with the row's first token to the row's first pixel word
+``workload_start_ns``      first input transfer, and ``workload_end_ns`` the last output word
+========================== ==================================================================== =======
+
+The encode, decode and idle runs print ``encode_start_ns``,
+``decode_start_ns`` and ``idle_start_ns`` with their ``_end_ns`` partners
+for the power windows. short_rows prints ``short_rows_enc_excess_cycles``.
+
+5 Limits
+========
+
+The bench does not see the macro chip enables, the clock gates, the scan
+chains or the ring-domain scan port. It does not reach the 16-bit counter
+saturation, a counter clear in the same cycle as a count, or an enable
+written while a direction is still stopping. The encoder's end of row at
+the ``row_words``-th word without ``tlast`` is checked only in the errors
+run, not at a stop. The row length that a direction uses is seen only
+through the traffic that follows a start.
