@@ -175,6 +175,39 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
 
 # ------------------------------------------------------------------------------
+# Sign-off of the whole level
+# ------------------------------------------------------------------------------
+
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
+FINAL_SPEF    := $(FINAL_RESULTS)/6_final.spef
+
+.PHONY: signoff layout own-checks
+
+# From a clean checkout to GDS, then the sign-off command and the project's
+# own checks. Every step runs even when an earlier check fails, and the
+# target fails at the end if any did.
+signoff: layout macro-views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+layout: synth
+	$(MAKE) flow-place
+	$(MAKE) flow-final
+	$(MAKE) flow-eco
+
+own-checks:
+	status=0; \
+	for target in check-slvt check-gated-flops check-utilization flow-check flow-clocks \
+	              check-reset-x check-scan handoff; do \
+	  $(MAKE) $$target CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	done; \
+	$(MAKE) check-power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 

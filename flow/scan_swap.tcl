@@ -57,11 +57,15 @@ if {[llength $skipped] > 0} {
 # Synthesis ties the test enable of the clock gates that it infers low, which
 # would stop the shift clock of every flop behind them. Each ICG's SE goes to
 # scan_en, as the four root gates' already does.
-set rejoined 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
+}
+
+set rejoined 0
+foreach inst $gates {
   set test_pin [$inst findITerm SE]
   set old_net  [$test_pin getNet]
   if {$old_net eq $scan_en} {
