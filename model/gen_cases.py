@@ -278,6 +278,26 @@ def retry_row(builder, make_plan, attempts=50):
     raise PlanError("no row found for the plan")
 
 
+def retry_stripe(builder, make_stripe, attempts=20):
+    """New stripe from make_stripe, redrawn whole when a fixed row plan fails.
+
+    Copies of copies can leave a row edge constant, and then no retry of a
+    fixed plan on that row finds it.
+    """
+    for _ in range(attempts):
+        encoder = copy.deepcopy(builder.encoder)
+        new_stripe = builder.new_stripe
+        stripes = len(builder.stripes)
+        try:
+            return make_stripe()
+        except PlanError:
+            builder.encoder = encoder
+            builder.new_stripe = new_stripe
+            del builder.stripes[stripes:]
+            del builder.token_rows[stripes:]
+    raise PlanError("no stripe found for the plans")
+
+
 # ==============================================================================
 # Link streams
 # ==============================================================================
@@ -549,13 +569,25 @@ def hazards_case(shifts):
 # ------------------------------------------------------------------------------
 
 ERROR_ROW = 5
+TAIL_TOKENS = (1, 10, 4, 7, 2, 10)
+
+
+def one_word_plan(builder, token_count):
+    """Copy and dict tokens only, so the row fits in one link word."""
+    return builder.random_plan(token_count, literal_share=0.0)
 
 
 def dr4_stripe(builder):
+    return retry_stripe(builder, lambda: dr4_rows(builder))
+
+
+def dr4_rows(builder):
     """Row 5 inserts A, B and C, and row 6 names them and copies row 5.
 
     Row 4 inserts an older word on A's entry, which a decoder that resumed
-    before the next stripe would send for row 6's dict token.
+    before the next stripe would send for row 6's dict token. The rows after
+    row 7 take one link word each, so that after an error in row 5 each
+    dropped link word gives a whole blanked row and the link runs ahead.
     """
     builder.start_stripe()
     builder.literal_row()
@@ -573,6 +605,8 @@ def dr4_stripe(builder):
     builder.row([("dict", inserted[0]), ("copy", 0, 3), ("dict", inserted[1]),
                  ("dict", inserted[2]), ("copy", -2, 10)])
     builder.planned_row(7)
+    for count in TAIL_TOKENS:
+        retry_row(builder, lambda: one_word_plan(builder, count))
     return builder.token_rows[-1]
 
 
@@ -637,17 +671,21 @@ def word_end_plan():
 
 def errors_case(shifts):
     case = Case("errors", 16)
-    kinds = (["literal", "reserved 9", "shift", "run", "invalid", "pad"],
-             ["short", "long", "reserved e", "reserved c", "stray"])
+    kinds = (["literal", "reserved 9", "shift", "run", "invalid", "pad", "short", "long",
+              "reserved b", "stray"],
+             ["short", "long", "reserved e", "reserved c", "run", "shift", "invalid",
+              "reserved d", "stray"])
     if shifts == model.SHIFTS_MAX:
-        kinds[0].remove("shift")
+        for lane in LANES:
+            kinds[lane].remove("shift")
         case.notes.append("shift out of range left out: every 5-bit shift is in range")
 
     for lane in LANES:
         builder = StripeBuilder(random.Random(1600 + lane), 16, shifts)
         generator = random.Random(1650 + lane)
 
-        # Format errors in row 5, the last one followed by an intact stripe
+        # Format errors in row 5, the stray stripe start followed by an
+        # intact stripe
         decoder_stream = []
         for kind in kinds[lane]:
             decoder_stream += error_stripe(builder, kind, shifts)
@@ -663,7 +701,9 @@ def errors_case(shifts):
         decoder_stream += stripe_link(dr4_stripe(builder))
         errors = len(kinds[lane]) + 1
 
-        # Framing errors at the encoder input
+        # Framing errors at the encoder input: tlast early, no tlast on word
+        # row_words - 1, tuser in a row, and tuser in a row on a word with
+        # tlast, which counts twice
         stripes = [trapezoid_stripe(generator, 16, 8) for _ in range(4)]
         stripes.append(exact_fill_stripe(builder, 6, full_word_plan))
         stripes.append(trapezoid_stripe(generator, 16, 8))
@@ -672,13 +712,17 @@ def errors_case(shifts):
             streams[0][3 * 16 + 9] = streams[0][3 * 16 + 9]._replace(last=True)
             streams[1][2 * 16 + 15] = streams[1][2 * 16 + 15]._replace(last=False)
             del streams[2][4 * 16 + 7:]
+            del streams[3][5 * 16 + 4:]
+            streams[4][0] = streams[4][0]._replace(last=True)
         else:
             del streams[0][1 * 16 + 1:]
             streams[1][2 * 16] = streams[1][2 * 16]._replace(last=True)
+            del streams[2][6 * 16 + 12:]
+            streams[3][0] = streams[3][0]._replace(last=True)
             streams[4][-1] = streams[4][-1]._replace(last=False)
         encoder_stream = [word for stream in streams for word in stream]
         case.encoder_inputs[lane] = encoder_stream
-        case.expected_framing_errors[lane] = 3
+        case.expected_framing_errors[lane] = 5
 
         # The far decoder sees the framing rows too
         framing_link = model.encode_stream(encoder_stream, 16, shifts).output
