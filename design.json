@@ -31,7 +31,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=encode", "+test=decode", "+test=idle", "+test=random +seed=1",
+    "plusargs": ["+test=workload", "+test=encode", "+test=decode", "+test=idle", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=offsets", "+test=errors", "+test=resets", "+test=ring", "+test=hazards", "+test=short_rows"]
   },
   "spec": "doc/interface.rst",

@@ -48,7 +48,7 @@ words before a stripe start are not queued, so any output for them fails.
 2 Checks
 ========
 
-The checks below apply in every run, from the fourth ``clk`` edge after
+The checks below apply in every run, from the sixth ``clk`` edge after
 the first core reset falls.
 
 ===================================== ========================================================
@@ -61,7 +61,7 @@ Stall                                 encoder link output keeps ``tvalid`` and i
                                       while ``tready`` is low
 Idle outputs                          with ``tvalid`` low, ``tdata``, ``tlast`` and ``tuser``
                                       hold the last word sent, or 0 after a core reset
-Core reset                            from the third edge after ``rst_n`` falls until four
+Core reset                            from the fifth edge after ``rst_n`` falls until four
                                       edges after it rises, every ``tready`` and ``tvalid``
                                       is low and the output words are 0
 Direction off                         ``tready``, ``tvalid`` and ``underrun`` low, and no
@@ -112,11 +112,14 @@ offsets      Every token kind at every nibble offset, one literal at each   DR-1
              and 32 tokens, at full link rate. No underrun, 64 pixels per
              cycle, and at most 9 cycles of latency on every row whose link
              words came on consecutive cycles.
-errors       Each format error class in row 5 of a stripe whose row 6       DR-4
-             names what row 5 inserted, a row too short at a link word end,
-             a stray stripe start followed by an intact stripe, and
-             encoder framing errors. A 40-cycle link gap three words into
-             a row must raise underrun. Counters must be exact.
+errors       Each format error class on both lanes, in row 5 of a stripe    DR-4
+             whose row 6 names what row 5 inserted, a row too short at a
+             link word end, a stray stripe start followed by an intact
+             stripe, rows of one link word after the error so that the
+             blanked rows fall behind the link, and every encoder framing
+             error on both lanes, one ``tuser`` word with ``tlast`` among
+             them. A 40-cycle link gap three words into a row must raise
+             underrun. Counters must be exact.
 resets       Core reset alone, ring reset alone and both, at 40 ns and at   DR-5, DR-7
              150 ns in mid-traffic, with every source offering a word
              throughout and a ring capture in the first cycle after the
@@ -129,10 +132,11 @@ resets       Core reset alone, ring reset alone and both, at 40 ns and at   DR-5
 ring         Each direction held at every word position of the last row of  DR-5
              a stripe while a disable arrives, with encoder link ``tready``
              low, the next stripe's first word following without a gap.
-             ``row_words`` 7 and 33 ignored, counter clear, shift winning
-             over capture and capture over update. Zero rows at every
-             ``row_words`` from 8 to 32, each taken from the ring by a
-             core reset alone.
+             ``row_words`` 7 and 33 ignored, counter clear, a disable
+             while the directions still wait for a stripe start (state 1),
+             shift winning over capture and capture over update. Zero
+             rows at every ``row_words`` from 8 to 32, each taken from
+             the ring by a core reset alone.
 hazards      Dictionary hazards and the model check's counterexamples:      DR-8
              inserts read back one to four words later, two inserts at one
              entry, and stripe starts that repeat the old stripe's last
