@@ -458,6 +458,7 @@ module rlc_enc #(
     .SHIFTS (SHIFTS)
   ) u_match (
     .clk                 (clk),
+    .clear               (clear),
     .window_shift        (e2_valid && !e2_framing),
     .word                (e2_word),
     .index               (e2_index),

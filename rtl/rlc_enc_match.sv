@@ -6,6 +6,7 @@ module rlc_enc_match #(
   parameter int SHIFTS = 32
 ) (
   input  logic                      clk,
+  input  logic                      clear,
   input  logic                      window_shift,
   input  logic [127:0]              word,
   input  logic [7:0]                index,
@@ -61,16 +62,39 @@ module rlc_enc_match #(
   // Window of the previous row
   // ------------------------------------------------------------------------
 
+  // The three words stay where they were read, and a one-hot pointer marks
+  // the newest, so that a word is written once rather than shifted twice.
   // Only the top HALF pixels of word k-1 can reach a compare.
+  logic [2:0][127:0]    window;
+  logic [2:0]           newest;
   logic [EDGE_BITS-1:0] window_low;
   logic [127:0]         window_mid;
   logic [127:0]         window_high;
 
   always_ff @(posedge clk) begin
-    if (window_shift) begin
-      window_low  <= window_mid[127 -: EDGE_BITS];
-      window_mid  <= window_high;
-      window_high <= history_data;
+    if (clear) begin
+      newest <= 3'b001;
+    end else if (window_shift) begin
+      newest <= {newest[1:0], newest[2]};
+    end
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_window
+    always_ff @(posedge clk) begin
+      if (window_shift && newest[(s + 2) % 3]) begin
+        window[s] <= history_data;
+      end
+    end
+  end
+
+  always_comb begin
+    window_low  = '0;
+    window_mid  = '0;
+    window_high = '0;
+    for (int s = 0; s < 3; s++) begin
+      window_high = window_high | ({128{newest[s]}} & window[s]);
+      window_mid  = window_mid | ({128{newest[(s + 1) % 3]}} & window[s]);
+      window_low  = window_low | ({EDGE_BITS{newest[(s + 2) % 3]}} & window[s][127 -: EDGE_BITS]);
     end
   end
 
@@ -92,7 +116,12 @@ module rlc_enc_match #(
 
   // Pixels outside the row and the row above a stripe read as 0. The zero
   // flags select between reduced terms, so that they do not load every
-  // pixel compare.
+  // pixel compare. zero_mid comes only with both edge flags, so it selects
+  // a zero word for every shift.
+  logic word_zero;
+
+  assign word_zero = !(|nonzero);
+
   for (genvar j = 0; j < SHIFTS; j++) begin : g_shift
     localparam logic [31:0] LOW  = pixel_range(0, HALF - 1 - j);
     localparam logic [31:0] HIGH = pixel_range(HALF + 32 - j, 31);
@@ -108,9 +137,9 @@ module rlc_enc_match #(
     end
 
     assign miss_low  = zero_low ? |(nonzero & LOW) : |(differ & LOW);
-    assign miss_mid  = zero_mid ? |(nonzero & MID) : |(differ & MID);
+    assign miss_mid  = |(differ & MID);
     assign miss_high = zero_high ? |(nonzero & HIGH) : |(differ & HIGH);
-    assign match[j]  = !(miss_low || miss_mid || miss_high);
+    assign match[j]  = zero_mid ? word_zero : !(miss_low || miss_mid || miss_high);
   end
 
   assign any_match = |match;
