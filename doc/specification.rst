@@ -251,8 +251,19 @@ utilization of 48%, counted as the standard cells of the synthesized netlist
 plus the macros over the core area. The macros take 8 x 234.1 um2 (history)
 plus 4 x 1,404.5 um2 (dictionary), which is 7,491 um2. With the cell area
 ``A`` of the first synthesis, the core area is ``(A + 7,491) / 0.48`` and
-the core width is ``sqrt(1.6 x core area)``. The outline is fixed at RTL
-freeze; its figures are given in the README.
+the core width is ``sqrt(1.6 x core area)``. Rows and sites are rounded
+in pairs, and the die adds a margin of 2.16 um on every side.
+
+The outline was fixed at RTL freeze from the netlist of the frozen RTL
+(7,299 um2 of cells), as listed below.
+
+============== ============================= ============
+Item           Size                          Area
+============== ============================= ============
+Die            226.368 x 143.100 um          32,393 um2
+Core           222.048 x 138.780 um          30,816 um2
+Start          47.99% utilization            n/a
+============== ============================= ============
 
 7.2 Columns and macros
 ----------------------
@@ -279,7 +290,7 @@ of the north and south edges carries about 530 signal pins.
 7.4 Routing layers
 ------------------
 
-Signals route on M1 to M7. The chip top runs its beam-data bus across the
+Signals route on M2 to M7, and M1 carries only the cells' pins. The chip top runs its beam-data bus across the
 block on M7 and reserves a third of the M7 tracks. The reservation is
 modelled as evenly spaced M7 routing blockages over the full height. In the
 hand-off LEF the M7 areas that the block uses (its own wires and power

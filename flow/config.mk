@@ -48,6 +48,11 @@ export OUTLINE_UTILIZATION  = 0.48
 export OUTLINE_ASPECT       = 1.6
 export OUTLINE_MARGIN       = 2.16
 
+# Outline frozen at RTL freeze, from the synthesized area of commit 93f88b3
+# (7,299 um2 of cells and 7,491 um2 of macros at 47.99%)
+export DIE_AREA             = 0 0 226.368 143.100
+export CORE_AREA            = 2.160 2.160 224.208 140.940
+
 # Keep-outs around the macros: beside (pin edge) and above and below, in um.
 # Four rows above and below.
 export MACRO_HALO_PINS      = 3.0
