@@ -43,7 +43,13 @@ foreach inst [$block getInsts] {
 # Against extracted wires the hold margin of the flow is no longer needed,
 # and it would pad a thousand ends that meet hold narrowly.
 global_route -start_incremental
+
+# scan_en is constant under the functional case analysis, and the repair
+# passes over constant nets, while sign-off holds its slew in both modes.
+# The case is lifted for the design repair.
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move: the others are locked while the placement
