@@ -31,11 +31,15 @@ of ``clk`` and every port is sampled on the rising edge. The random timing
 comes from the bench's own generator, which makes the same draws on every
 edge, so a seed gives the same run in every simulator.
 
-Two patterns are built in the bench from the token format, because no case
-holds them. Rows of zero words code as one copy token at shift 0 for any
-row length. Words with pixel 31 at 8 and a chosen low byte take every
+Three patterns are built in the bench from the token format, because no
+case holds them. Rows of zero words code as one copy token at shift 0 for
+any row length. Words with pixel 31 at 8 and a chosen low byte take every
 dictionary index in turn and match no shift of their neighbours, so 16 rows
 of them code as literals and 16 rows repeating them as dictionary tokens.
+The late literal row, a stripe's first row of 20 zero words, one other
+word and 11 zero words, codes as a copy of 20, a literal and a copy of 11,
+and its literal runs from nibble 3 of the first link word into the second.
+Its repeat row codes as one copy of 32.
 
 Each direction is checked in one of two ways. In the stream runs, every
 output word must equal the next word of the expected file. In the resets
@@ -107,11 +111,16 @@ random       Source gaps, link ready and bursts of back-pressure drawn
              again every 200 cycles, on mixed rows of 16 words. Underrun
              cycles are counted and compared with the ring counter. The
              run is listed twice, with seeds 1 and 2.
-offsets      Every token kind at every nibble offset, one literal at each   DR-1, DR-2
-             offset among 32 single-word tokens, and rows of 1, 11, 22, 31
+offsets      Every token kind at every nibble offset, one literal at each   DR-1, DR-2,
+             offset among 32 single-word tokens, and rows of 1, 11, 22, 31  DR-12
              and 32 tokens, at full link rate. No underrun, 64 pixels per
              cycle, and at most 9 cycles of latency on every row whose link
-             words came on consecutive cycles.
+             words came on consecutive cycles. Then, after a core reset
+             alone, the late literal row with its second link word held
+             back 11 cycles, as at an encoder's row-end flush, and its
+             repeat row. Latency at most 9, the 32 words on consecutive
+             cycles without underrun, and the pixel and link words of both
+             rows as their tokens give.
 errors       Each format error class on both lanes, in row 5 of a stripe    DR-4
              whose row 6 names what row 5 inserted, a row too short at a
              link word end, a stray stripe start followed by an intact
