@@ -22,4 +22,15 @@ Run  Record                   Netlist        Stage       Setup     TNS   Hold   
 S1   synth_shifts.rst         ``7617743``    synthesis   -5 ps     n/a   n/a    n/a      n/a   7,198 um2
 L1   layout_first_route.rst   ``f1b9cc7``    final       +19.1     0     +6.2   0        0     8,988
 L2   layout_bounded_tree.rst  ``f1b9cc7``    ECO         +72.4     0     +7.0   0        0     9,042
+F1   signoff_first.rst        ``f1b9cc7``    sign-off    +71.4     0     +6.6   0        0     9,042
+L3   signoff_final.rst        ``93f88b3``    ECO         +39.7     0     +8.8   3 ¹      0     9,036
+F2   signoff_final.rst        ``93f88b3``    sign-off    +41.3     0     +6.7   3 ¹      0     9,036
+L4   signoff_final.rst        ``93f88b3``    ECO         +39.7     0     +8.7   3 ¹      0     9,036
+F3   signoff_final.rst        ``93f88b3``    sign-off    see record
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
+
+¹ Global routing ended with 3 gcell edges one track over the capacity that
+the layer adjustment leaves, none short of real tracks; detailed routing
+ended with no violation.
+
+The power runs P1 to P4 are recorded in ``power_ratio.rst``.
