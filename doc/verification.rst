@@ -120,7 +120,10 @@ offsets      Every token kind at every nibble offset, one literal at each   DR-1
              back 11 cycles, as at an encoder's row-end flush, and its
              repeat row. Latency at most 9, the 32 words on consecutive
              cycles without underrun, and the pixel and link words of both
-             rows as their tokens give.
+             rows as their tokens give. Then, after another core reset,
+             three stripe-first rows that end in a copy run closed by a
+             literal from nibble 29, 30 and 31, so that the row's last
+             link word, with ``tlast``, is the third the pair reaches.
 errors       Each format error class on both lanes, in row 5 of a stripe    DR-4
              whose row 6 names what row 5 inserted, a row too short at a
              link word end, a stray stripe start followed by an intact
@@ -128,7 +131,11 @@ errors       Each format error class on both lanes, in row 5 of a stripe    DR-4
              blanked rows fall behind the link, and every encoder framing
              error on both lanes, one ``tuser`` word with ``tlast`` among
              them. A 40-cycle link gap three words into a row must raise
-             underrun. Counters must be exact.
+             underrun. Counters must be exact. Then, after a core reset
+             alone, a stripe whose first row has a reserved opcode after
+             a run and nine one-word copies, followed at full link rate by
+             six rows of one link word, each of which must come out as a
+             blanked row.
 resets       Core reset alone, ring reset alone and both, at 40 ns and at   DR-5, DR-7
              150 ns in mid-traffic, with every source offering a word
              throughout and a ring capture in the first cycle after the
@@ -143,6 +150,8 @@ ring         Each direction held at every word position of the last row of  DR-5
              low, the next stripe's first word following without a gap.
              ``row_words`` 7 and 33 ignored, counter clear, a disable
              while the directions still wait for a stripe start (state 1),
+             and one while they drop words with neither ``tuser`` nor
+             ``tlast``, which must stop them without a row end,
              shift winning over capture and capture over update. Zero
              rows at every ``row_words`` from 8 to 32, each taken from
              the ring by a core reset alone.
@@ -189,3 +198,33 @@ written while a direction is still stopping. The encoder's end of row at
 the ``row_words``-th word without ``tlast`` is checked only in the errors
 run, not at a stop. The row length that a direction uses is seen only
 through the traffic that follows a start.
+
+6 Surviving mutants
+===================
+
+The mutants below survive the runs. The first two change no port or ring
+register value that this specification fixes, no run reaches the third, and
+the last shows only at the macro pins.
+
+============================ ==================================================
+Mutant                       Reason
+============================ ==================================================
+Ring status acknowledge      the second synchronizer stage loses its reset. The
+synchronizer without reset   first stage resets in the same cycle, so the stage
+                             is 0 from the second cycle of a ring reset, and
+                             every register that reads it is held in reset. A
+                             ring reset of 40 ns spans at least three cycles.
+Status snapshot taken while  the core copies its counters and states in every
+the acknowledge is high      cycle of a request instead of its first. The ring
+                             still takes one snapshot per handshake, only
+                             fresher, within the 100 ns age of section 6.3.
+Decoder drop waits for room  a broken stream's link word is dropped only with
+in the token queue           room in the token queue, and a blanked row due
+                             with the queue full is skipped. No run reaches a
+                             blanked row due with a full queue, which the
+                             6-word input gate of section 5.7 keeps short, and
+                             section 5.5 does not time the dropped words.
+History read and write       the history macros' enables held high while the
+enables held high            direction runs; the accesses change no port, and
+                             the bench does not see the macro pins.
+============================ ==================================================
