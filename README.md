@@ -34,7 +34,7 @@ of the fake SRAM macros and are estimates.
 | Decoder throughput | >= 64 pixels a cycle | 64 | bench `workload` | met |
 | Encoder excess cycles | <= 0 | 0 | bench `workload` | met |
 | Decoder latency | <= 9 cycles | 8 (7 on a row with a late second link word) | bench `workload`, `offsets` | met |
-| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 99.9% and 99.2%; 93% and 75% | sign-off `gatesim`, `coverage`, `mutants` | met |
+| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 99.9% and 99.2%; 93% and 75% (run F3) | sign-off `gatesim`, `coverage`, `mutants` | met |
 | SLVT share | <= 32% | 0.8% | `make check-slvt` | met |
 | Flops behind clock gates | >= 90% | 98.9% | `make check-gated-flops` | met |
 | Starting utilization | 48% | 47.99% | `make check-utilization` | met |
@@ -65,9 +65,10 @@ word registers that every word needs cost the encoders about twice the
 decoders. The item stands in `signoff/pending` with its figure.
 
 Other open points:
-- Seven mutants survive the bench (the bars are met); two only change macro
-  accesses that no port shows, the others are listed in
-  `doc/verification.rst`.
+- Five mutants survive the bench (the bars are met): two only change macro
+  accesses that no port shows, two cannot show within the specified reset
+  length and snapshot age, and one in the decoder's drop logic is reached
+  by no run; `doc/verification.rst` lists them.
 - Every timing and power figure rests on the fake SRAM views, which are
   typical-only; the real macros' views must replace them.
 - The Murphi models leave out history, copy matching, resets and the
