@@ -26,7 +26,8 @@ F1   signoff_first.rst        ``f1b9cc7``    sign-off    +71.4     0     +6.6   
 L3   signoff_final.rst        ``93f88b3``    ECO         +39.7     0     +8.8   3 ¹      0     9,036
 F2   signoff_final.rst        ``93f88b3``    sign-off    +41.3     0     +6.7   3 ¹      0     9,036
 L4   signoff_final.rst        ``93f88b3``    ECO         +39.7     0     +8.7   3 ¹      0     9,036
-F3   signoff_final.rst        ``93f88b3``    sign-off    see record
+F3   signoff_final.rst        ``93f88b3``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
+M1   make_signoff.rst         ``95cde7b``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹ Global routing ended with 3 gcell edges one track over the capacity that
