@@ -25,6 +25,7 @@ TIMER          := sta -exit -no_init -no_splash
 # function, and keeps every instance and net name, so activity from it fits
 # the original netlist.
 CHECK_INPUTS := $(CHECKS_DIR)/inputs.sha256
+POWER_CASES  := $(wildcard tests/cases/workload/* tests/cases/encode/* tests/cases/decode/*)
 
 $(CHECK_INPUTS): FORCE
 	@mkdir -p $(@D)
@@ -32,7 +33,7 @@ $(CHECK_INPUTS): FORCE
 	@test $(words $(STDCELL_MODELS)) -eq 6 || { echo "checks: expected 6 cell model files in $(ASAP7_DIR)/verilog/stdcell"; exit 1; }
 	@echo "$(abspath $(CHECK_NETLIST)) $(CHECK_SPEF)" > $@.new
 	@sha256sum $(CHECK_NETLIST) $(CHECK_SPEF) $(MACRO_MODELS) tb/rlc_slice_tb.sv tests/power_dump.sv \
-	  tests/reset_xcheck_tb.sv >> $@.new
+	  tests/reset_xcheck_tb.sv $(POWER_CASES) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CHECKS_DIR)/netlist_sim.v: $(CHECK_INPUTS)
