@@ -339,23 +339,29 @@ class Case:
     notes: list = field(default_factory=list)
 
 
-def workload_case(shifts):
-    case = Case("workload", 32)
+def workload_streams():
+    streams = []
     for lane in LANES:
         generator = random.Random(1000 + lane)
         stripes = [trapezoid_stripe(generator, 32, 24) for _ in range(3)]
-        case.encoder_inputs[lane] = model.stripes_to_stream(stripes)
+        streams.append(model.stripes_to_stream(stripes))
+    return streams
+
+
+def workload_case(shifts):
+    case = Case("workload", 32)
+    case.encoder_inputs = workload_streams()
     return case
 
 
+# Full load with one direction off: the encode run takes the workload's
+# pixel streams, and the decode run the link words that the workload's
+# encoders send.
 def one_direction_cases(shifts):
     encode = Case("encode", 32, decoder_inputs=[[], []])
     decode = Case("decode", 32)
-    for lane in LANES:
-        generator = random.Random(1100 + lane)
-        stripes = [trapezoid_stripe(generator, 32, 24) for _ in range(2)]
-        encode.encoder_inputs[lane] = model.stripes_to_stream(stripes[:1])
-        pixels = model.stripes_to_stream(stripes[1:])
+    for lane, pixels in zip(LANES, workload_streams()):
+        encode.encoder_inputs[lane] = pixels
         link = model.encode_stream(pixels, 32, shifts).output
         check_round_trip(decode, lane, pixels, model.decode_stream(link, 32, shifts))
         decode.decoder_inputs[lane] = link
