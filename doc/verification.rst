@@ -130,12 +130,13 @@ errors       Each format error class on both lanes, in row 5 of a stripe    DR-4
              stripe, rows of one link word after the error so that the
              blanked rows fall behind the link, and every encoder framing
              error on both lanes, one ``tuser`` word with ``tlast`` among
-             them. A 40-cycle link gap three words into a row must raise
-             underrun. Counters must be exact. Then, after a core reset
-             alone, a stripe whose first row has a reserved opcode after
-             a run and nine one-word copies, followed at full link rate by
-             six rows of one link word, each of which must come out as a
-             blanked row.
+             them, and the framing errors inside copy runs listed after
+             this table. A 40-cycle link gap three words into a row must
+             raise underrun. Counters must be exact. Then, after a core
+             reset alone, a stripe whose first row has a reserved opcode
+             after a run and nine one-word copies, followed at full link
+             rate by six rows of one link word, each of which must come
+             out as a blanked row.
 resets       Core reset alone, ring reset alone and both, at 40 ns and at   DR-5, DR-7
              150 ns in mid-traffic, with every source offering a word
              throughout and a ring capture in the first cycle after the
@@ -158,12 +159,55 @@ ring         Each direction held at every word position of the last row of  DR-5
 hazards      Dictionary hazards and the model check's counterexamples:      DR-8
              inserts read back one to four words later, two inserts at one
              entry, and stripe starts that repeat the old stripe's last
-             words. A full-rate pass, then a pass with gaps and
-             back-pressure. After a core reset alone, every dictionary
-             index inserted and named in both directions of both lanes.
+             words, then the copy run rows listed after this table. A
+             full-rate pass, then a pass with 30% source gaps and 70% link
+             ready. After a core reset alone, every dictionary index
+             inserted and named in both directions of both lanes.
 short_rows   Rows of 8 words, half of the stripes all literals, link        DR-6
              always ready. The encoders may stall only for their literals.
 ============ ============================================================== ============
+
+The copy run rows test the points at which the encoder must close an open
+run or must not extend it (rule 1 of section 5.4 of the interface
+specification). Each row comes from a token plan that the reference model
+codes exactly as planned, so a wrong run decision gives a wrong link word at
+the encoder output. The decoders take the expected link words of the same
+rows and must give back every pixel word. Flat words
+(32 equal pixels) and zero words match every shift, so a run over them must
+keep its own shift, and a new run that starts on them must open at shift 0.
+The shifts are mirrored between the lanes and include both ends of the
+range (-16 and +15). The full-row runs of 32 words, which reach the run
+limit, are the rows of one token in the offsets run. The rows of each lane
+are listed below.
+
+======================== ================================================================ =======
+Rows                     Content on each lane                                             Run
+======================== ================================================================ =======
+Breaks                   runs of 3 to 5 words broken by one word at another shift, a      hazards
+                         literal or a dict token, then the old shift again, and runs
+                         followed by runs at the neighbouring shifts
+Flat words               extension words that also match shift 0, and two runs closed by  hazards
+                         a literal or a dict token whose next word matches both the old
+                         shift and shift 0, where the new run must open
+Full rows and row ends   ten runs of 16 words, and rows that end in a run, each followed  hazards
+                         by a row that starts with a run at the same shift
+Row edges                runs from column 0 at a negative shift and to column 15 at a     hazards
+                         positive shift, which read the zero pixels outside the row,
+                         three last-column words and one first-column word that equal
+                         such a copy except for the pixels outside the row (literals)
+Literals next to runs    literals right before and after runs, dict tokens between runs   hazards
+                         at one shift that name literals sent next to runs, and words
+                         sent inside a run that come again at other columns, where they
+                         must be literals because a copied word is never inserted
+Stripe starts            rows that end in runs of 15 and 16 words, followed by a stripe   hazards
+                         whose first row holds the words that would have continued the
+                         run (literals), zero runs and a dict token
+Framing inside runs      two early ``tlast`` in the middle of a run and two rows whose    errors
+                         run reaches column 15 without ``tlast``, each followed by a row
+                         that would extend the run and must be dropped, and two ``tuser``
+                         words that would have extended a run, each in a stripe of its
+                         own
+======================== ================================================================ =======
 
 4 Figures
 =========
@@ -196,8 +240,9 @@ chains or the ring-domain scan port. It does not reach the 16-bit counter
 saturation, a counter clear in the same cycle as a count, or an enable
 written while a direction is still stopping. The encoder's end of row at
 the ``row_words``-th word without ``tlast`` is checked only in the errors
-run, not at a stop. The row length that a direction uses is seen only
-through the traffic that follows a start.
+run, not at a stop. The framing errors inside copy runs run at full link
+rate only, because the errors run has no back-pressure. The row length that
+a direction uses is seen only through the traffic that follows a start.
 
 6 Surviving mutants
 ===================

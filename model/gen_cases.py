@@ -566,8 +566,134 @@ def hazards_case(shifts):
             builder.start_stripe()
             builder.row([run(1, 0), ("literal", last), run(14, 0)])
 
+        run_extension_stripes(builder, lane)
         case.encoder_inputs[lane] = model.stripes_to_stream(builder.stripes)
     return case
+
+
+# ------------------------------------------------------------------------------
+# Copy run extension
+# ------------------------------------------------------------------------------
+
+def run_shifts(shifts, lane):
+    """Shifts of the run rows, mirrored between the lanes."""
+    half = shifts // 2
+    sign = 1 if lane == 0 else -1
+    near = sign * (half // 4 + 1)
+    other = -sign * (half // 2)
+    wide = sign * (half - 2)
+    return near, other, wide
+
+
+def flat_word(pixel):
+    return model.pixels_to_word([pixel] * model.WORD_PIXELS)
+
+
+def edge_word(builder, k, shift, pixel):
+    """Copy of word k at shift with its pixels outside the row set to pixel."""
+    row_pixels = model.WORD_PIXELS * builder.row_words
+    pixels = model.word_to_pixels(model.shifted_word(builder.encoder.previous, k, shift))
+    for i in range(model.WORD_PIXELS):
+        if not 0 <= model.WORD_PIXELS * k + i + shift < row_pixels:
+            pixels[i] = pixel
+    return model.pixels_to_word(pixels)
+
+
+def copy_word(builder, k, shift):
+    return model.shifted_word(builder.encoder.previous, k, shift)
+
+
+def run_extension_stripes(builder, lane):
+    """Rows of 16 words around the open copy run.
+
+    Flat words and zero words match every shift, so a run over them must
+    stay at its own shift, and a new run on them must open at shift 0.
+    """
+    half = builder.shifts // 2
+    near, other, wide = run_shifts(builder.shifts, lane)
+    low = -(half // 4 + 1) if lane == 0 else -half
+    high = half // 2 - 1 if lane == 0 else half - 1
+    literal = ("literal", None)
+    named = ("dict", None)
+
+    def run(length, shift):
+        return ("copy", shift, length)
+
+    # Breaks after three or more extension words
+    builder.start_stripe()
+    builder.literal_row()
+    builder.row([run(3, near), run(1, other), run(3, near), literal, run(3, near), named,
+                 run(4, near)])
+    builder.row([run(4, near), run(4, near + 1), run(4, near), run(4, near - 1)])
+    builder.literal_row()
+    builder.row([run(5, other), named, run(3, other), run(1, other + 1), run(6, other)])
+    builder.row([run(3, other), run(5, other - 1), run(3, other), literal, run(4, other)])
+
+    # Extension words over flat words, which also match shift 0
+    builder.row([literal] * 4 + [("literal", flat_word(9))] + [("dict", flat_word(9))] * 7 +
+                [literal] * 4)
+    builder.row([literal, run(6, near), literal, run(8, 0)])
+    builder.row([literal] * 4 + [("literal", flat_word(6))] + [("dict", flat_word(6))] * 7 +
+                [literal] * 4)
+    builder.row([run(16, wide)])
+    builder.row([literal] * 4 + [("literal", flat_word(10))] + [("dict", flat_word(10))] * 7 +
+                [literal] * 4)
+    builder.row([run(5, other), named, run(10, 0)])
+
+    # Full rows, and runs that end a row with the next row at the same shift
+    builder.start_stripe()
+    builder.literal_row()
+    builder.row([run(16, near)])
+    builder.row([run(16, near)])
+    builder.row([run(7, near), literal, run(8, near)])
+    builder.row([literal, run(15, 0)])
+    builder.row([run(3, 0), named, run(12, other)])
+    builder.row([run(16, other)])
+    builder.row([run(16, -half)])
+    builder.row([run(16, half - 1)])
+
+    # Row edges, with edge words that differ from a copy only outside the row
+    builder.start_stripe()
+    builder.literal_row()
+    builder.row([run(6, low), literal, run(9, high)])
+    builder.row([run(15, high), ("literal", edge_word(builder, 15, high, 5))])
+    builder.row([literal, run(14, abs(wide)), ("literal", edge_word(builder, 15, abs(wide), 3))])
+    builder.row([run(3, 0), literal, run(11, abs(near)),
+                 ("literal", edge_word(builder, 15, abs(near), 12))])
+    builder.row([run(16, low)])
+    builder.row([("literal", edge_word(builder, 0, low, 5)), run(15, low)])
+    builder.row([run(16, low)])
+
+    # Literals and dict tokens next to runs. A word sent inside a run is
+    # never inserted, so the same word at another column is a literal.
+    builder.start_stripe()
+    builder.literal_row()
+    word = builder.generator.getrandbits(model.WORD_BITS)
+    later = builder.generator.getrandbits(model.WORD_BITS)
+    builder.row([("literal", word), run(4, near), ("literal", later), run(3, near),
+                 ("dict", later), run(3, near), ("dict", word), run(2, near)])
+    builder.row([run(3, near), literal, literal, run(3, near), named, literal, run(3, near),
+                 named, run(2, near)])
+    second, sixth = copy_word(builder, 1, other), copy_word(builder, 6, other)
+    builder.row([run(4, other), ("literal", second), run(3, other), ("literal", sixth),
+                 run(7, other)])
+    builder.row([("dict", second), run(15, other)])
+    builder.row([("literal", builder.stripes[-1][-1][5]), run(7, near),
+                 ("literal", copy_word(builder, 3, near)), run(7, near)])
+
+    # Stripe starts after a row that ends in a long run. The first row reads
+    # zeros, so the words that would continue the run are literals.
+    builder.row([literal, run(15, near)])
+    continued = [copy_word(builder, k, near) for k in range(builder.row_words)]
+    builder.start_stripe()
+    builder.row([("literal", continued[0]), ("literal", continued[1]),
+                 ("literal", continued[2]), run(3, 0), ("literal", continued[6]), run(4, 0),
+                 ("dict", continued[1]), run(4, 0)])
+    builder.row([run(16, wide)])
+    builder.row([run(16, other)])
+    continued = [copy_word(builder, k, other) for k in range(builder.row_words)]
+    builder.start_stripe()
+    builder.row([("literal", word) for word in continued[:3]] + [run(13, 0)])
 
 
 # ------------------------------------------------------------------------------
@@ -675,6 +801,68 @@ def word_end_plan():
                                    ("copy", 0, 4)]
 
 
+def cut_tokens(tokens, words):
+    """Tokens of the first words of a row, the last copy run shortened."""
+    cut = []
+    for token in tokens:
+        if words <= 0:
+            break
+        if token.length > words:
+            token = model.copy_token(token.shift, words)
+        cut.append(token)
+        words -= token.length
+    return cut
+
+
+def framing_run_stream(builder, lane):
+    """One stripe for each framing error that falls inside a copy run.
+
+    The broken row is row 1. After an early tlast or a row without tlast,
+    row 2 would extend the same run and must be dropped. A stripe start
+    inside a run takes the word that would have extended it, which in a
+    first row is a literal.
+    """
+    near, other, _ = run_shifts(builder.shifts, lane)
+    row_words = builder.row_words
+    literal = ("literal", None)
+
+    def run(length, shift):
+        return ("copy", shift, length)
+
+    breaks = (
+        ("tlast", 6, [literal, run(10, near), literal, run(4, other)]),
+        ("tlast", 9, [run(3, other), literal, run(12, near)]),
+        ("no tlast", 16, [literal, run(15, near)]),
+        ("no tlast", 16, [run(16, other)]),
+        ("tuser", 7, [literal, run(13, near), literal, literal]),
+        ("tuser", 11, [run(5, other), ("dict", None), run(10, near)]),
+    )
+    stream = []
+    expected = []
+    for kind, kept, plan in breaks:
+        builder.start_stripe()
+        builder.literal_row()
+        broken = builder.row(plan)
+        expected += [builder.token_rows[-1][0], cut_tokens(builder.token_rows[-1][1], kept)]
+        if kind == "tuser":
+            pixels = model.stripes_to_stream([builder.stripes[-1]])[:row_words + kept]
+            builder.start_stripe()
+            builder.row([("literal", broken[kept]), ("literal", broken[kept + 1]), run(14, 0)])
+            expected += builder.token_rows[-1]
+            pixels += model.stripes_to_stream([builder.stripes[-1]])
+        else:
+            builder.row([run(16, near)])
+            pixels = model.stripes_to_stream([builder.stripes[-1]])
+            end = row_words + kept - 1
+            pixels[end] = pixels[end]._replace(last=kind == "tlast")
+        stream += pixels
+
+    encoder = model.encode_stream(stream, row_words, builder.shifts)
+    if encoder.rows != expected:
+        raise SystemExit(f"errors lane {lane}: framing rows inside runs not coded as planned")
+    return stream, len(breaks)
+
+
 def errors_case(shifts):
     case = Case("errors", 16)
     kinds = (["literal", "reserved 9", "shift", "run", "invalid", "pad", "short", "long",
@@ -727,8 +915,13 @@ def errors_case(shifts):
             streams[3][0] = streams[3][0]._replace(last=True)
             streams[4][-1] = streams[4][-1]._replace(last=False)
         encoder_stream = [word for stream in streams for word in stream]
+
+        # Framing errors inside copy runs
+        run_builder = StripeBuilder(random.Random(1670 + lane), 16, shifts)
+        run_stream, run_errors = framing_run_stream(run_builder, lane)
+        encoder_stream += run_stream
         case.encoder_inputs[lane] = encoder_stream
-        case.expected_framing_errors[lane] = 5
+        case.expected_framing_errors[lane] = 5 + run_errors
 
         # The far decoder sees the framing rows too
         framing_link = model.encode_stream(encoder_stream, 16, shifts).output
