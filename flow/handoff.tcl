@@ -122,8 +122,11 @@ if {$step eq "corner"} {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
 
+  # The extraction alone leaves the timer on placement estimates, so the
+  # view is written from the SPEF read back.
   extract_parasitics -ext_model_file $::env(HANDOFF_RCX)
   write_spef $out/$design.$corner.spef
+  read_spef $out/$design.$corner.spef
 
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/$design.$corner.lib
   report_checks -path_delay max -group_path_count 1 -format end
