@@ -112,6 +112,7 @@ include tools/checks.mk
 include model/murphi/model.mk
 include flow/handoff.mk
 include tools/scan.mk
+include flow/ir_maps.mk
 
 CHECK_DEF   ?= $(FLOW_RESULTS)/3_3_place_gp.def
 LEF_ARGS    := $(addprefix --lef ,$(LEFS))
