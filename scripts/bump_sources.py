@@ -155,7 +155,13 @@ def main():
 
     sources = {net: [] for net in args.nets}
     notes = []
+    # A pad that crosses the die edge lands partly on the chip's own grid,
+    # so the block takes no current from it.
+    half = args.pad / 2
     for x, y, net in bumps(die, args.pitch, args.offset, *args.nets):
+        if x - half < die[0] or y - half < die[1] or x + half > die[2] or y + half > die[3]:
+            notes.append(f"{net} bump at ({x:.1f}, {y:.1f}): pad crosses the die edge, not a source")
+            continue
         points = feed_points(wires[net], x, y, args.pad, args.step)
         if points:
             sources[net] += points
