@@ -1,10 +1,10 @@
 name,figure,value
 rlc_slice,bench_dec_latency_cycles,8
 rlc_slice,bench_dec_pixels_per_cycle,64
-rlc_slice,bench_decode_end_ns,2217
+rlc_slice,bench_decode_end_ns,3752
 rlc_slice,bench_decode_start_ns,1442
 rlc_slice,bench_enc_excess_cycles,0
-rlc_slice,bench_encode_end_ns,2246
+rlc_slice,bench_encode_end_ns,3846
 rlc_slice,bench_encode_start_ns,1442
 rlc_slice,bench_idle_end_ns,4027
 rlc_slice,bench_idle_start_ns,71
