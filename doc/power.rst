@@ -1,0 +1,156 @@
+..
+   ==========================================================================
+   power.rst              power figures of rlc_slice
+   ==========================================================================
+
+========================
+AARAU-RLC slice power
+========================
+
+1 Design
+========
+
+In service one direction of every slice is off, so the power budgets of
+``rlc_slice`` are set against full load. Full load is both directions of
+both lanes at full rate on a dense stripe pattern. Each direction of a lane
+runs on its own root clock gate (``u_gate_enc0``, ``u_gate_enc1``,
+``u_gate_dec0`` and ``u_gate_dec1``), which stops every flop and macro clock
+of that direction while it is off. The chip enables of its macros are held
+low over the same time.
+
+The specification's power targets are listed below. The ratios count
+standard cells only, so the macros do not enter them.
+
+=============================== ============================================ ==================
+Target                          Limit                                        Checked by
+=============================== ============================================ ==================
+Idle standard-cell power        at most 15% of full load                     ``make check-power``
+One direction, standard cells   at most 65% of full load, each direction     ``make check-power``
+Macro chip enables              low in every cycle of the idle and           ``make check-power``
+                                one-direction runs
+Gated flops                     at least 90%                                 ``make check-gated-flops``
+Static IR drop                  2.4% at full load (3% at 1.25 times it)      sign-off
+=============================== ============================================ ==================
+
+Idle means both directions off with the ring running. The IR analysis
+counts each 1R1W macro at 1.5 mW and each 256x128 macro at 3 mW at full
+load (section 5).
+
+2 Measurement
+=============
+
+Each figure comes from a run of the self-checking testbench on the final
+netlist. Full load is the ``workload`` run, the encoders alone the
+``encode`` run, the decoders alone the ``decode`` run and idle the ``idle``
+run. Every run prints the start and end of its power window, from its
+first input transfer to its last output word. The idle window spans three
+status reads through the ring while every input offers words. A second run
+of the same test records the activity of every net over that window alone. The timer then computes the power of the netlist with its
+extracted parasitics and that activity at the typical corner. Standard-cell
+power is the design's total less the macros. A run whose testbench does not
+pass gives no figure.
+
+``make check-power`` makes the four runs and checks the ratios and the
+macro enables. It takes the netlist from ``CHECK_NETLIST`` and its
+parasitics from ``CHECK_SPEF``. ``scripts/power_table.py`` writes the two
+tables of section 3 from the same files. ``make power-groups`` divides the
+standard-cell power of one encoder lane into groups by the registers that
+each cell feeds, for the run given by ``RUN``.
+
+3 Results
+=========
+
+3.1 Power
+---------
+
+The figures of the routed layout of the frozen RTL (commit ``93f88b3``,
+run P5 of the power record) are listed below in mW. Clock
+tree, sequential and combinational power are internal and switching power
+of each group, and leakage is the sum of the three groups' leakage.
+
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
+               mW         mW         mW            mW      mW             mW
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Full load      4.551      6.812      6.639         0.015   18.018         55.348 100.0%
+Encoders alone 2.868      4.243      5.347         0.016   12.475         28.450 69.2%        65%   missed
+Decoders alone 1.876      2.705      1.287         0.021   5.888          28.445 32.7%        65%   met
+Idle           0.187      0.126      0.001         0.021   0.335          1.547  1.9%         15%   met
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+
+With the encoders alone, standard-cell power is 69.2% of full load and
+misses the limit of 65%. The decoders alone and idle meet their limits.
+The encoders carry the same traffic in the ``encode`` and the
+``workload`` runs, and the standard cells of the lane 0 encoder take
+6.400 mW in both, so a saving in the encoders lowers full load by as much as
+the encoder figure. The cause
+and the attempts are recorded in *Runs P1 to P6: one-direction power
+ratio*.
+
+The chip enables of the idle macros stayed low in every cycle of the
+recorded runs: all twenty in the ``idle`` run, the ten decoder enables in
+the ``encode`` run and the ten encoder enables in the ``decode`` run.
+
+3.2 Sources
+-----------
+
+Each figure was made by the testbench run, window and views listed below.
+Make builds each file of the last column with ``CHECK_NETLIST`` and
+``CHECK_SPEF`` set to the netlist and parasitics of the same row.
+
+============== ================== ==== ============ =========================== ==================== ===================== =====================================
+Figure         Testbench run      Seed Window       Netlist                     Parasitics           Corner                Make target
+                                       ns
+============== ================== ==== ============ =========================== ==================== ===================== =====================================
+Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` of 93f88b3 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/workload.power``
+Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` of 93f88b3 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/encode.power``
+Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` of 93f88b3 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` of 93f88b3 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/idle.power``
+============== ================== ==== ============ =========================== ==================== ===================== =====================================
+
+The netlist and parasitics are those of the ECO round in
+``build/flow/results/asap7/rlc_slice/eco``. The activity covers every pin
+of the netlist. Each run was made with one seed only, and no corner other
+than the typical one was computed.
+
+4 Estimates
+===========
+
+The SRAM macros are the kit's fake views, which have typical-only timing
+and power. Every figure of this document rests on them and is an estimate.
+The macro column gives the views' own figures. The standard-cell figures
+depend on the views too, through the macros' pin loads and the slew of
+their read data.
+
+5 Macro power
+=============
+
+The fake views charge a fixed energy at every edge of each clock pin and a
+small energy at each toggle of a data pin, and a leakage of 0.129 mW for
+every macro. A running macro therefore costs about the same whether it is
+accessed or not, and a macro behind a stopped root gate costs only its
+leakage, which is why the idle run shows 1.547 mW for the twelve macros.
+A 1R1W macro has two clock pins and a 256x128 macro one.
+
+The specification gives other figures for the IR analysis, which stand for
+the real macros at the access rates of full load. The two are compared
+below in mW. The simulated figure of each kind is that of the lane 0
+encoder's macros in the ``workload`` run, and the last row is the macro
+total of that run.
+
+=================== ====== =============== ============== =============
+Macro               Macros Specification   Fake view,     Of which
+                           for IR          simulated      leakage
+=================== ====== =============== ============== =============
+fakeregfile_64x64   8      1.5             5.510          0.129
+fakeram_256x128     4      3.0             2.819          0.129
+All twelve                 24.0            55.348         1.547
+=================== ====== =============== ============== =============
+
+The view of the 1R1W macro gives more than three times the specification's
+figure, and the view of the 256x128 macro a little less than it. The IR
+analysis reads copies of the views without their internal power and adds
+the specification's figure to each macro, so a macro counts its
+specification figure and its leakage. Full load for the IR analysis is then
+about 43.6 mW (18.0 mW of standard cells, 24.0 mW of macro figures and
+1.5 mW of macro leakage), against 73.4 mW with the views' own figures.
