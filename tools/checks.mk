@@ -150,4 +150,33 @@ check-power-bad:
 	  test $$? -eq 1
 	@python3 scripts/check_macro_enables.py --netlist $(POWER_BAD)/enables.v --scope tb/dut \
 	  --run encode=$(POWER_BAD)/enables_encode.saif; test $$? -eq 1
-	@echo "power ratio and macro enable checks fail on their bad inputs, as they must"
+	@python3 scripts/power_table.py $(POWER_BAD)/table --commit bad --netlist eco/6_final.v \
+	  --parasitics eco/6_final.spef > /dev/null; test $$? -eq 2
+	@echo "power ratio, macro enable and power table scripts fail on their bad inputs, as they must"
+
+# ------------------------------------------------------------------------------
+# Power of one encoder lane by group
+# ------------------------------------------------------------------------------
+
+# Reads the activity of a finished power run (make power-runs) and writes the
+# table to POWER_GROUPS_DIR/RUN.groups.
+RUN              ?= encode
+POWER_LANE       ?= u_lane0
+POWER_GROUPS_DIR ?= $(POWER_DIR)
+
+.PHONY: power-groups
+
+power-groups:
+	@test -s $(POWER_DIR)/$(RUN).saif -a -s $(POWER_DIR)/$(RUN).window.log \
+	  || { echo "power-groups: no activity of +test=$(RUN) in $(POWER_DIR), run make power-runs first"; exit 1; }
+	@mkdir -p $(POWER_GROUPS_DIR)
+	@rm -f $(POWER_GROUPS_DIR)/$(RUN).groups
+	@echo "power of $(POWER_LANE) by group in +test=$(RUN), log in $(POWER_GROUPS_DIR)/$(RUN).groups.log"
+	@POWER_NETLIST=$(CHECK_NETLIST) POWER_SAIF=$(POWER_DIR)/$(RUN).saif POWER_SCOPE=rlc_power_dump/bench/dut \
+	  POWER_SDC=constraints/$(TOP).func.sdc POWER_SPEF=$(CHECK_SPEF) POWER_OUT=$(POWER_GROUPS_DIR)/$(RUN).lane.power \
+	  POWER_LANE=$(POWER_LANE) POWER_GROUPS_OUT=$(POWER_GROUPS_DIR)/$(RUN).groups FLOW_HOME=$(FLOW_HOME) \
+	  $(TIMER) scripts/power_groups.tcl > $(POWER_GROUPS_DIR)/$(RUN).groups.log 2>&1 \
+	  || { grep -i error $(POWER_GROUPS_DIR)/$(RUN).groups.log | head; exit 1; }
+	@grep -q '^PASS' $(POWER_GROUPS_DIR)/$(RUN).groups \
+	  || { echo "no table from the timer, log in $(POWER_GROUPS_DIR)/$(RUN).groups.log"; exit 1; }
+	@cat $(POWER_GROUPS_DIR)/$(RUN).groups
