@@ -275,3 +275,79 @@ same way before the RTL was complete. The findings are listed below.
      - The specification counts the synchronizer, the gate enable and the
        gate: outputs are low from the fourth edge, or the fifth.
      - ``resets``.
+
+4 Review of the run-extension change
+====================================
+
+A change of the encoder was planned to lower its one-direction power: an
+early test in E1 at the open run's shift marks a word that certainly
+extends the run, and on such a word the SHIFTS compare array, the E2 and
+E3 word registers and the dictionary compare are held. The plan was
+reviewed against the requirements and the specification by a reader who
+had no part in it, with toggle counts from the reference model on the
+workload's streams and a cycle model of E1 to E3. The findings are listed
+below. Trial synthesis of three versions (runs P6a to P6c in the power
+record) confirmed the first finding, and the change was not adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - The view of the array is forced to zero on isolated words. Of these
+       words, 83% (lane 0) and 92% (lane 1) are flat or zero, whose views
+       do not move today, while entering and leaving each of the 268 (269)
+       isolation intervals flips every set view bit. The array's XNOR
+       outputs then toggle 39% (28%) more than today. With both operands
+       held instead of zeroed, at most about 2 mW of both encoders can be
+       saved, which still leaves the ratio at about 65.4% before the cost
+       of the one-shift compare.
+     - serious
+     - Hold instead of zeroing (the array's view registered with its word,
+       run P6c). The one-shift select sees every view change and made the
+       encoders 0.3 mW worse than today at synthesis, so the change was
+       dropped.
+     - ``make check-power``, runs P5s and P6a to P6c.
+   * - DR-29
+     - The run state for the early test looks only at E3 and E2. If E1
+       advanced while the parking register drains, the parked word, which
+       comes first in token order, would be ignored: a row of
+       ``copy(+1,4) dict copy(+1,11)`` under a one-cycle hold became
+       ``copy(+1,4) dict copy(0,1) copy(+1,10)``.
+     - serious
+     - The trial RTL advances E1 only when the parking register is empty,
+       so the parked word reaches E3 before the next test. Section 4.1 of
+       the specification now states the advance rule.
+     - ``hazards``: breaks with random pixels and a return to the old
+       shift, replayed with link back-pressure.
+   * - DR-30
+     - The new paths run from the array through the match bit at the run's
+       shift into the load enable of 136 word flip-flops, and from the
+       history SRAM output (218 ps) through a 32-to-1 select and a 128-bit
+       compare. Neither was budgeted.
+     - moderate
+     - Trial synthesis gave a clock-gate enable slack of +7.8 ps (layout
+       estimate) on the first path. Not taken further, since the change
+       was dropped.
+     - Synthesis estimate of run P6a.
+   * - DR-31
+     - Isolating the dictionary compare saves nothing: flat and zero words
+       hash to entry 0 (73% and 77% of the words), so the read data
+       rarely moves, and the gate adds a stage after the SRAM output.
+     - minor
+     - Left out of the hold version.
+     - ``make check-power``, run P6c.
+   * - DR-32
+     - The one-shift compare, its select and the isolation gates add about
+       5,000 cells. In the frozen outline the starting utilization rises
+       from 48.0% to about 51%.
+     - moderate
+     - Measured: 54,203 to 55,609 cells and 8,016 to 8,187 um2 of cells
+       against 47,750 and 7,299 um2 today, which would also fail the
+       utilization target of the frozen outline.
+     - Synthesis of runs P6a to P6c.

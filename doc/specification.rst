@@ -128,7 +128,10 @@ E6     output skid buffer of two entries
 ====== ==================================================================
 
 A literal takes the dictionary port for its write in E3, so E1 of the next
-word waits one cycle. A row closes its open run and flushes the packer with
+word waits one cycle. E2 takes exactly one cycle. While the link output
+holds E3, the result of E2 waits in a parking register, and E1 advances
+only when E3 is not held, the parking register is empty and E3 does not
+insert. A row closes its open run and flushes the packer with
 pad nibbles and ``tlast`` without stopping the input. ``lnk_encL_tready``
 reaches only the load enables of the output skid buffer, whose first
 register drives ``tdata`` and ``tvalid``.

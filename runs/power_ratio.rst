@@ -4,7 +4,7 @@
    ==========================================================================
 
 =========================================
-Runs P1 to P3: one-direction power ratio
+Runs P1 to P6: one-direction power ratio
 =========================================
 
 1 Target
@@ -14,6 +14,12 @@ With one direction active, standard-cell power must be at most 65% of
 full load, for each direction. Full load is the testbench's workload run
 (both directions of both lanes), the encoder figure its encode run and the
 decoder figure its decode run, each over the window that the run prints.
+From run P5 on, the encode run takes the workload's pixel streams and the
+decode run the link words of the workload's encoders, so that the three
+runs differ only in the direction switched off. Up to P4 the encode and
+decode runs coded other stripes (seeds 1100 and 1101), and together drew
+19.05 mW against 18.02 mW of full load in P4, although they share only
+about 0.35 mW of idle logic.
 The project's check is ``make power-runs check-power``. All figures are at
 the typical corner and rest on the typical-only fake SRAM views, so they
 are estimates.
@@ -25,16 +31,26 @@ The runs are listed below. The synthesized-netlist figures have ideal
 clocks and no parasitics; the layout figures use the final netlist of the
 ECO round with its clock tree and extracted parasitics.
 
-====== ================================= ========= ========= ========= ====== ======
-Run    Design                            Workload  Encode    Decode    Encode Decode
-====== ================================= ========= ========= ========= ====== ======
-P1     SHIFTS 16, first RTL, synthesis   9.96 mW   7.10 mW   3.26 mW   71.3%  32.7%
-P2a    SHIFTS 32, synthesis              11.49     8.56      3.46      74.5%  30.1%
-P2b    SHIFTS 32, packer ring, synthesis 10.70     7.78      3.43      72.7%  32.1%
-P2c    as P2b, routed layout (run L3)    18.99     13.79     6.19      72.6%  32.6%
-P3     as P2b with SHIFTS 16, routed     15.43     10.61     5.56      68.7%  36.1%
-P4     P2b, rotating window, routed      18.02     13.12     5.93      72.8%  32.9%
-====== ================================= ========= ========= ========= ====== ======
+====== ========================================= ========= ========= ========= ====== ======
+Run    Design                                    Workload  Encode    Decode    Encode Decode
+====== ========================================= ========= ========= ========= ====== ======
+P1     SHIFTS 16, first RTL, synthesis           9.96 mW   7.10 mW   3.26 mW   71.3%  32.7%
+P2a    SHIFTS 32, synthesis                      11.49     8.56      3.46      74.5%  30.1%
+P2b    SHIFTS 32, packer ring, synthesis         10.70     7.78      3.43      72.7%  32.1%
+P2c    as P2b, routed layout (run L3)            18.99     13.79     6.19      72.6%  32.6%
+P3     as P2b with SHIFTS 16, routed             15.43     10.61     5.56      68.7%  36.1%
+P4     P2b, rotating window, routed (93f88b3)    18.02     13.12     5.93      72.8%  32.9%
+P5     P4 layout, workload streams in all runs   18.02     12.47     5.89      69.2%  32.7%
+P5s    as P5, synthesis                          10.39     7.16      3.44      68.9%  33.1%
+P6a    run-extension isolation, zeroed view,     10.63     7.38      3.50      69.5%  32.9%
+       one-hot select, synthesis
+P6b    as P6a with a shifter select, synthesis   11.02     7.78      3.51      70.6%  31.9%
+P6c    as P6b with a held view, synthesis        10.73     7.46      3.55      69.5%  33.1%
+====== ========================================= ========= ========= ========= ====== ======
+
+Runs P1 to P4 used the old encode and decode streams, P5 to P6c the
+workload's. P5 is the same layout and netlist as P4, so the four points
+between them are a difference of pattern, not of design.
 
 Idle was between 1.6% and 2.1% of full load in every run, against 15%, and
 the macro enables of the idle directions stayed low in every cycle of the
@@ -51,7 +67,7 @@ packer became a ring with one-hot head and tail pointers, and the wide
 registers load only when they take a word (P2b). Encoder power fell by 23%
 at synthesis level.
 
-What remains is mostly needed by the specified pipeline: the SHIFTS
+What remains lies mostly in the specified pipeline: the SHIFTS
 compares of E2 (about 0.7 mW a lane at synthesis level) and about six
 128-bit word registers loaded for every word. The decoder has no compare,
 so the encoders cost about twice the decoders. Halving the shift range
@@ -76,22 +92,98 @@ Other                                            0.24       0.23
 Total of the lane                                5.91       5.63
 ================================================ ========== ==========
 
-An encoder saving lowers the workload as much as the encode run, so the
-encoders must lose about 4 mW of the encode run (30%) to reach 65%. The
-compares are the largest part and are needed for every word, since the
-smallest matching shift must be known in E3 of every word that does not
-extend its run. The valid flags cost the decoders as much, so gating them
-saves power in both directions and moves the ratio up.
+An encoder saving lowers the workload as much as the encode run. On the
+P5 figures the encoders must lose 2.2 mW of the encode run (17%) to reach
+65%. The valid flags cost the decoders as much, so gating them saves power
+in both directions and moves the ratio up.
 
-4 Outcome
+The record of P4 said that the compares are needed for every word. That
+is not so. By rule 1 of the encoder (interface specification, section
+5.4) a word that extends the open run needs only the compare at the run's
+own shift, and in the workload 78% (lane 0) and 77% (lane 1) of the words
+do. The full array is needed only for the words that do not, where the
+smallest matching shift must be known in E3. The array's power, however,
+follows the changes of its operands, not the words: 83% and 92% of the
+words that an early test can mark are flat or zero, whose operands do not
+move, so most of the array's power falls on the words at pattern edges.
+Run P6 tried to remove it.
+
+4 Fourth attempt: isolation on run extension
+============================================
+
+An early test in E1 compares the word entering E2 with the copy at the
+open run's shift, using the run state after the word that E3 decides in
+the same cycle and the array's result for the word in E2. A word that
+passes is certain to extend the run. On such a word the array's operands,
+the E2 word and index and the E3 and parked words are held, and E2 forces
+its match bits, so that E3 extends the run unchanged. The early test
+marked 1,542 of 2,304 words in lane 0 and 1,460 in lane 1. The link
+words of every case stayed exactly as before, and the bench passed on all
+three versions below. The plan was reviewed first (*AARAU-RLC slice design
+review*, DR-28 to DR-32).
+
+Three versions were synthesized and simulated at synthesis level, against
+the present RTL at the same level (P5s). P5s agreed with its layout (P5)
+to 0.3 points.
+
+- P6a zeroes the array's view on marked words and selects the copy for
+  the early test with a one-hot AND-OR select.
+- P6b selects the copy with a five-stage shifter instead.
+- P6c registers the array's view with its word, so that both stay in
+  place on marked words instead of being zeroed, and leaves the dictionary
+  compare alone.
+
+Every version drew more than the present RTL. In P6a, sequential power of
+the encode run fell by 0.60 mW and combinational power rose by 0.91 mW.
+The breakdown of lane 0's encoder in the encode run (P5s against P6c,
+``make power-groups``) shows where. In P6c the early test and the
+isolation enables reach both the compares and the word registers, so the
+script counts most of the compare logic as shared, and the two rows are
+best read together.
+
+=========================================== ========== ==========
+Group                                       P5s        P6c
+=========================================== ========== ==========
+Shift compares and cells shared with them   1.275 mW   1.717 mW
+Word registers                              1.247      0.883
+Window                                      0.280      0.281
+Packer                                      0.561      0.568
+Dictionary valid flags                      0.120      0.094
+Clock tree and other                        0.203      0.169
+Total of the lane                           3.686      3.712
+Cells of the lane                           15,642     19,692
+=========================================== ========== ==========
+
+The word registers saved 0.36 mW, as planned. The compare logic lost
+0.44 mW instead of saving: the array saves little on the marked words,
+whose operands mostly do not move, while the one-shift compare and its
+select see every change of the view on every word. The P6c breakdown was
+made with a copy of the grouping script that takes the trial RTL's
+register names (``e3_word``, ``parked_word``, ``array_view``); the script
+of the project fits the present RTL only.
+
+The review bounds what isolation can give at all. With both operands held
+at no cost, the arrays of both lanes would save about 1.2 mW and the word
+registers at most 0.8 mW, about 2 mW in all, which leaves the ratio at
+about 65.4% on the P5 figures before any cost of the early test. The
+versions also added 6,500 to 7,900 cells (+10% to +12% of cell area),
+which in the frozen outline would raise the starting utilization from 48%
+to about 52%.
+
+5 Outcome
 =========
 
-Three attempts (the clocked word registers, the window and compare
-structure, and the shift range) missed the limit. SHIFTS stays at 32,
+Four attempts (the clocked word registers, the window and compare
+structure, the shift range, and isolation on run extension) missed the
+limit. The RTL stays as frozen, whose ratio is the lowest reached on the
+workload's streams: 69.2% on the routed layout (P5). SHIFTS stays at 32,
 where the cell count comes nearest the plan, because 16 would give up the
 copies of edges that move more than 8 pixels a row for a ratio that still
-fails. The miss stands in ``signoff/pending`` with its best figure at
-SHIFTS 32 and this cause.
+failed in P3. The miss stands in ``signoff/pending`` with this figure and
+its cause: the encoders' compare array and word registers, which the
+decoders do not have, cost them about twice the decoders, and the power of
+the array falls on the words at pattern edges, which no early test can
+spare.
 
 The project's power check gives every pin of a clock net the net's toggle
 count. On a synthesized netlist without a clock tree, the timer caps the
