@@ -124,7 +124,10 @@ review*, DR-28 to DR-32).
 
 Three versions were synthesized and simulated at synthesis level, against
 the present RTL at the same level (P5s). P5s agreed with its layout (P5)
-to 0.3 points.
+to 0.3 points. The trial RTL of each version is kept as a patch of the
+frozen RTL in ``runs/trials/``. Applied to a copy of the checkout, ``make
+synth`` and ``make check-power CHECK_NETLIST=build/synth/rlc_slice.v``
+give its figures.
 
 - P6a zeroes the array's view on marked words and selects the copy for
   the early test with a one-hot AND-OR select.
