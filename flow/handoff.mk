@@ -32,7 +32,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) \
 HANDOFF_SESSION = HANDOFF_DESIGN=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
   HANDOFF_RCX=$(HANDOFF_RCX) $(PNR_EXE) -exit -no_init -no_splash flow/handoff.tcl
 
-.PHONY: handoff check-lef-reserve check-lef-reserve-bad
+.PHONY: handoff check-lef-reserve check-lef-reserve-bad liberty-table check-liberty-table-bad
 
 handoff: $(HANDOFF_VIEWS) check-lef-reserve
 	@ls -l $(HANDOFF_DIR)/$(TOP).*
@@ -111,3 +111,36 @@ check-lef-reserve-bad: $(HANDOFF_DIR)/$(TOP).lef
 	  test $$? -eq 1
 	grep -q 'M7 wire of .* is not obstructed' $(HANDOFF_DIR)/bad/m7_open.log
 	@echo "LEF reserve check fails on both bad abstracts, as it must"
+
+# ------------------------------------------------------------------------------
+# Timing model figures
+# ------------------------------------------------------------------------------
+
+HANDOFF_LIB_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib)
+LIBERTY_TABLE      = python3 scripts/liberty_table.py --cell $(TOP)
+
+liberty-table: $(HANDOFF_DIR)/liberty_table.rst
+
+$(HANDOFF_DIR)/liberty_table.rst: $(HANDOFF_LIB_VIEWS) scripts/liberty_table.py
+	$(LIBERTY_TABLE) $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(HANDOFF_DIR)/$(TOP).$(corner).lib) > $@.tmp
+	@mv $@.tmp $@
+	@echo "timing model figures in $@"
+
+# Each bad view must fail for its own reason, the empty one included.
+LIBERTY_GOOD = --view typical=$(HANDOFF_DIR)/$(TOP).typical.lib --view fast=$(HANDOFF_DIR)/$(TOP).fast.lib
+
+check-liberty-table-bad: $(HANDOFF_LIB_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)/bad
+	awk -f $(HANDOFF_CASES)/lib_short_table.awk $< > $(HANDOFF_DIR)/bad/short_table.lib
+	awk -f $(HANDOFF_CASES)/lib_pin_dropped.awk $< > $(HANDOFF_DIR)/bad/pin_dropped.lib
+	: > $(HANDOFF_DIR)/bad/empty.lib
+	$(LIBERTY_TABLE) --view slow=$(HANDOFF_DIR)/bad/short_table.lib $(LIBERTY_GOOD) \
+	  > /dev/null 2> $(HANDOFF_DIR)/bad/short_table.log; test $$? -eq 1
+	grep -q 'is not 8 rows of 8 values' $(HANDOFF_DIR)/bad/short_table.log
+	$(LIBERTY_TABLE) --view slow=$(HANDOFF_DIR)/bad/pin_dropped.lib $(LIBERTY_GOOD) \
+	  > /dev/null 2> $(HANDOFF_DIR)/bad/pin_dropped.log; test $$? -eq 1
+	grep -q 'lacks pin lnk_enc1_tready' $(HANDOFF_DIR)/bad/pin_dropped.log
+	$(LIBERTY_TABLE) --view slow=$(HANDOFF_DIR)/bad/empty.lib $(LIBERTY_GOOD) \
+	  > /dev/null 2> $(HANDOFF_DIR)/bad/empty.log; test $$? -eq 1
+	grep -q 'the view is empty' $(HANDOFF_DIR)/bad/empty.log
+	@echo "timing model table fails on every bad view, as it must"
