@@ -28,10 +28,14 @@ F2   signoff_final.rst        ``93f88b3``    sign-off    +41.3     0     +6.7   
 L4   signoff_final.rst        ``93f88b3``    ECO         +39.7     0     +8.7   3 ¹      0     9,036
 F3   signoff_final.rst        ``93f88b3``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 M1   make_signoff.rst         ``95cde7b``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
+F4   ir_maps.rst              ``087f627``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹ Global routing ended with 3 gcell edges one track over the capacity that
 the layer adjustment leaves, none short of real tracks; detailed routing
 ended with no violation.
 
-The power runs P1 to P4 are recorded in ``power_ratio.rst``.
+Run F4 is the whole sign-off run of the layout of the frozen RTL with the
+bench's copy-run rows, and it gave the IR maps. The power runs P1 to P6
+are recorded in ``power_ratio.rst``, and the trial RTL of P6a to P6c
+stands in ``trials/``.

@@ -17,10 +17,11 @@ project's own checks are summarized below; the open items stand in
 
 The table below holds the specification's targets against the figures of
 the last whole run: the layout of the frozen RTL (commit `93f88b3`), the
-sign-off run F3 and the project's own checks on its final netlist, as
-recorded in `runs/signoff_final.rst` and `runs/power_ratio.rst` (figures
-committed with `9ca5286`). Timing and power rest on the typical-only views
-of the fake SRAM macros and are estimates.
+sign-off run F4 of commit `087f627` and the project's own checks on its
+final netlist, with the power runs P5 on the workload's streams, as
+recorded in `runs/README.rst`, `runs/power_ratio.rst` and
+`runs/ir_maps.rst`. Timing and power rest on the typical-only views of the
+fake SRAM macros and are estimates.
 
 | Target | Limit | Measured | By | Status |
 |---|---|---|---|---|
@@ -29,23 +30,25 @@ of the fake SRAM macros and are estimates.
 | Hold, SS and FF, both modes | >= 0 | +6.8 ps | sign-off `slack` | met |
 | Port budgets and port-register skew | 450/500 ps, 4 ns; 30 ps | met; 13 ps spread | sign-off `sdc`, `clocks` | met |
 | Clock pin slew at TT | <= 60 ps | 31 ps | sign-off `clocks` | met |
-| Static IR drop at full load | <= 2.4% | 1.94% | sign-off `ir` | met |
+| Static IR drop per rail at 1.25 times full-load power | <= 3% | 2.69% of 0.63 V on VDD (16.9 mV), 2.43% on VSS; at full load 2.15% and 1.94% (sign-off: 1.94% of 0.7 V against 2.4%) | sign-off `ir`, `make ir-maps` | met |
 | DRC, LVS, routing | no error | 0 | sign-off `drc`, `lvs`, `routing` | met |
 | Decoder throughput | >= 64 pixels a cycle | 64 | bench `workload` | met |
 | Encoder excess cycles | <= 0 | 0 | bench `workload` | met |
 | Decoder latency | <= 9 cycles | 8 (7 on a row with a late second link word) | bench `workload`, `offsets` | met |
-| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 99.9% and 99.2%; 93% and 75% (run F3) | sign-off `gatesim`, `coverage`, `mutants` | met |
+| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 93.3% and 85% | sign-off `gatesim`, `coverage`, `mutants` | met |
 | SLVT share | <= 32% | 0.8% | `make check-slvt` | met |
 | Flops behind clock gates | >= 90% | 98.9% | `make check-gated-flops` | met |
 | Starting utilization | 48% | 47.99% | `make check-utilization` | met |
 | Idle standard-cell power | <= 15% of full load | 1.9% | `make check-power` | met |
-| Decoders alone | <= 65% of full load | 32.9% | `make check-power` | met |
-| Encoders alone | <= 65% of full load | **72.8%** | `make check-power` | **missed** |
+| Decoders alone | <= 65% of full load | 32.7% | `make check-power` | met |
+| Encoders alone | <= 65% of full load | **69.2%** | `make check-power` | **missed** |
 | Macro enables of idle directions | low in every cycle | low | `make check-power` | met |
 | Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | `make check-reset-x` | met |
 | Scan shift | every chain | 17 chains of their exact length | `make check-scan` | met |
 | Hand-off LEF | reserved M7 strips open | 73 strips open | `make check-lef-reserve` | met |
 
+The power figures, each with its simulation, are in `doc/power.rst`, and
+the IR maps of both rails in `runs/ir_vdd.png` and `runs/ir_vss.png`.
 
 ## Status
 
@@ -56,19 +59,25 @@ or a failing test. The outline is frozen at a die of 226.368 x 143.100 um
 
 The sign-off command gives **SIGNOFF PASS** on the frozen design. The
 block is still **not signed off**, because one of the project's own
-targets is missed: with the encoders alone, standard-cell power is 72.8%
-of full load against 65%. Three attempts (the packer's shifting word slots
-and the wide registers loaded every cycle, the window and first-row
-compare, and a halved shift range tried in a copy) lowered encoder power
-but left the ratio above the limit, because the shift compares and the
-word registers that every word needs cost the encoders about twice the
-decoders. The item stands in `signoff/pending` with its figure.
+targets is missed: with the encoders alone, standard-cell power is 69.2%
+of full load against 65%, measured with the workload's streams in every
+run. Four attempts missed it: the packer's shifting word slots and the
+wide registers loaded every cycle, the window and first-row compare, a
+halved shift range tried in a copy, and an early test that holds the
+compare array and word registers on words that extend the open run. The
+last one drew more power than the frozen RTL in three versions, because
+the array's power falls on the words at pattern edges, which no early
+test can spare, and even a free hold would stop near 65.4%. The item
+stands in `signoff/pending` with its figure.
 
 Other open points:
 - Five mutants survive the bench (the bars are met): two only change macro
   accesses that no port shows, two cannot show within the specified reset
   length and snapshot age, and one in the decoder's drop logic is reached
   by no run; `doc/verification.rst` lists them.
+- The block's own IR drop at 1.25 times full load leaves 1.96 mV (0.31%
+  of 0.63 V) of the 3% limit on VDD to the chip's grid up to the bumps
+  (`doc/integration.rst`).
 - Every timing and power figure rests on the fake SRAM views, which are
   typical-only; the real macros' views must replace them.
 - The Murphi models leave out history, copy matching, resets and the
@@ -88,6 +97,9 @@ sign-off.
 | `make flow-place flow-final flow-eco` | layout through placement, to GDS, and the scripted ECO round |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off run and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` |
+| `make liberty-table` | the timing model figures of the Liberty views |
+| `make check-power` | the power runs, ratios and macro enables on `CHECK_NETLIST` with `CHECK_SPEF` |
+| `make ir-maps` | the IR maps of the last whole sign-off run, into `runs/` |
 | `make model` | the Murphi model checks of the dictionary protocol (outside CI) |
 
 `build/` may be a link to a cache folder; nothing under it is committed.
@@ -96,7 +108,8 @@ sign-off.
 
 - `doc/specification.rst`: the implementation plan, floorplan and clocking
 - `doc/interface.rst`: ports, registers and behaviour, to verify from
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration, with the timing model
+- `doc/power.rst`: the power figures and their simulations
 - `doc/design_review.rst`: review findings and their fixes
 - `doc/model_check.rst`: the dictionary protocol model check
 - `doc/verification.rst`: the testbench's runs
