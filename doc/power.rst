@@ -102,10 +102,10 @@ Make builds each file of the last column with ``CHECK_NETLIST`` and
 Figure         Testbench run      Seed Window       Netlist                     Parasitics           Corner                Make target
                                        ns
 ============== ================== ==== ============ =========================== ==================== ===================== =====================================
-Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` of 93f88b3 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/workload.power``
-Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` of 93f88b3 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/encode.power``
-Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` of 93f88b3 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/decode.power``
-Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` of 93f88b3 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/idle.power``
+Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v``, 93f88b3  ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/workload.power``
+Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v``, 93f88b3  ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/encode.power``
+Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v``, 93f88b3  ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v``, 93f88b3  ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/idle.power``
 ============== ================== ==== ============ =========================== ==================== ===================== =====================================
 
 The netlist and parasitics are those of the ECO round in

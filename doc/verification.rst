@@ -29,7 +29,11 @@ The bench adds all timing itself: source gaps, link back-pressure, resets,
 stops and ring accesses. Every input stream is driven on the falling edge
 of ``clk`` and every port is sampled on the rising edge. The random timing
 comes from the bench's own generator, which makes the same draws on every
-edge, so a seed gives the same run in every simulator.
+edge, so that a seed should give the same run in every simulator. This
+does not hold in full: in the second pass of the ``hazards`` run the two
+simulators count different numbers of underrun rows (31 and 35 against 25
+and 35 on the two lanes). Both runs pass, since each count is checked
+against the lane's ring counter, and the cause was not traced.
 
 Three patterns are built in the bench from the token format, because no
 case holds them. Rows of zero words code as one copy token at shift 0 for
