@@ -29,6 +29,7 @@ L4   signoff_final.rst        ``93f88b3``    ECO         +39.7     0     +8.7   
 F3   signoff_final.rst        ``93f88b3``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 M1   make_signoff.rst         ``95cde7b``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 F4   ir_maps.rst              ``087f627``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
+M2   release_1_0.rst          ``8e0fffd``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹ Global routing ended with 3 gcell edges one track over the capacity that
@@ -36,6 +37,8 @@ the layer adjustment leaves, none short of real tracks; detailed routing
 ended with no violation.
 
 Run F4 is the whole sign-off run of the layout of the frozen RTL with the
-bench's copy-run rows, and it gave the IR maps. The power runs P1 to P6
+bench's copy-run rows, and it gave the IR maps. Run M2 is release 1.0,
+``make signoff``, ``make handoff`` and the release run from a clean
+checkout. The power runs P1 to P6
 are recorded in ``power_ratio.rst``, and the trial RTL of P6a to P6c
 stands in ``trials/``.

@@ -9,18 +9,20 @@ block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). The copy shift range is
 
 ![Routed rlc_slice](runs/rlc_slice_routed.png)
 
-The block is **not signed off**. The last whole sign-off run and the
-project's own checks are summarized below; the open items stand in
-`signoff/pending`.
+**Release 1.0** is commit `8e0fffd`. From a clean checkout of it,
+`make signoff` gives SIGNOFF PASS and every own check passes except one:
+the block is **not signed off**, because the encoders' one-direction power
+ratio is missed. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
 The table below holds the specification's targets against the figures of
-the last whole run: the layout of the frozen RTL (commit `93f88b3`), the
-sign-off run F4 of commit `087f627` and the project's own checks on its
-final netlist, with the power runs P5 on the workload's streams, as
-recorded in `runs/README.rst`, `runs/power_ratio.rst` and
-`runs/ir_maps.rst`. Timing and power rest on the typical-only views of the
+run M2, `make signoff` from a clean checkout of release 1.0 (commit
+`8e0fffd`, layout of the frozen RTL of `93f88b3`): its sign-off run and the
+project's own checks on its final netlist, as recorded in
+`runs/release_1_0.rst`. They equal those of the sign-off run F4 and the
+power runs P5 (`runs/power_ratio.rst`), and the IR maps come from F4
+(`runs/ir_maps.rst`). Timing and power rest on the typical-only views of the
 fake SRAM macros and are estimates.
 
 | Target | Limit | Measured | By | Status |
@@ -45,7 +47,7 @@ fake SRAM macros and are estimates.
 | Macro enables of idle directions | low in every cycle | low | `make check-power` | met |
 | Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | `make check-reset-x` | met |
 | Scan shift | every chain | 17 chains of their exact length | `make check-scan` | met |
-| Hand-off LEF | reserved M7 strips open | 73 strips open | `make check-lef-reserve` | met |
+| Hand-off LEF | reserved M7 strips open | 74 strips open | `make check-lef-reserve` | met |
 
 The power figures, each with its simulation, are in `doc/power.rst`, and
 the IR maps of both rails in `runs/ir_vdd.png` and `runs/ir_vss.png`.
@@ -57,7 +59,11 @@ commit `93f88b3`); later RTL changes need a reason from a report, a review
 or a failing test. The outline is frozen at a die of 226.368 x 143.100 um
 (32,393 um2), with a core of 222.048 x 138.780 um.
 
-The sign-off command gives **SIGNOFF PASS** on the frozen design. The
+Release 1.0 was built from a clean checkout of `8e0fffd` with an empty
+`build/` (run M2): `make signoff` gave SIGNOFF PASS (28 checks, the record
+matched in all 27 figures), `make handoff` wrote every hand-off view, and
+`signoff run --release` gave SIGNOFF PASS under the release bars, which
+cover the command's own checks only. The
 block is still **not signed off**, because one of the project's own
 targets is missed: with the encoders alone, standard-cell power is 69.2%
 of full load against 65%, measured with the workload's streams in every
