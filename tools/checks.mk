@@ -164,7 +164,7 @@ RUN              ?= encode
 POWER_LANE       ?= u_lane0
 POWER_GROUPS_DIR ?= $(POWER_DIR)
 
-.PHONY: power-groups
+.PHONY: power-groups check-power-groups-bad
 
 power-groups:
 	@test -s $(POWER_DIR)/$(RUN).saif -a -s $(POWER_DIR)/$(RUN).window.log \
@@ -180,3 +180,12 @@ power-groups:
 	@grep -q '^PASS' $(POWER_GROUPS_DIR)/$(RUN).groups \
 	  || { echo "no table from the timer, log in $(POWER_GROUPS_DIR)/$(RUN).groups.log"; exit 1; }
 	@cat $(POWER_GROUPS_DIR)/$(RUN).groups
+
+# A lane with no encoder flops must stop the script rather than give a table
+# of zeros.
+check-power-groups-bad:
+	@! $(MAKE) --no-print-directory power-groups POWER_LANE=u_lane7 POWER_GROUPS_DIR=$(POWER_GROUPS_DIR)/bad \
+	  > /dev/null 2>&1
+	@grep -q "power_groups: .*u_lane7" $(POWER_GROUPS_DIR)/bad/$(RUN).groups.log \
+	  || { echo "power-groups: the run on u_lane7 did not fail for want of its flops"; exit 1; }
+	@echo "power-groups fails on a lane without encoder flops, as it must"
