@@ -80,39 +80,50 @@ foreach cell [get_cells *] {
 set lane_pattern "^${lane}\\.(u_enc\\.|u_enc_hist\\.|u_enc_dict\\.|pix_enc_)"
 
 # The bit ranges of e3 and parked follow result_t in the encoder. Its low
-# 4 + 2 * SHIFTS bits are the compare results and its top 128 bits the word,
-# so its width gives SHIFTS.
+# 4 + 2 * SHIFTS bits are the compare results, and the bits from 18 + 2 *
+# SHIFTS up hold the word, or its slot where the encoder has a word store.
+# SHIFTS is the width of run_hot.
 set e3_top -1
+set hot_top -1
 dict for {name kind} $kind_of {
-  if {$kind eq "flop" && [regexp "^${lane}\\.u_enc\\.e3\\\[(\\d+)\\\]" $name -> bit]} {
+  if {$kind ne "flop"} {
+    continue
+  }
+  if {[regexp "^${lane}\\.u_enc\\.e3\\\[(\\d+)\\\]" $name -> bit]} {
     set e3_top [expr {max($e3_top, $bit)}]
+  } elseif {[regexp "^${lane}\\.u_enc\\.run_hot\\\[(\\d+)\\\]" $name -> bit]} {
+    set hot_top [expr {max($hot_top, $bit)}]
   }
 }
-set shifts [expr {($e3_top - 145) / 2}]
-if {$e3_top < 0 || ($e3_top - 145) % 2 != 0 || $shifts < 8 || $shifts > 32} {
-  error "power_groups: e3 of $lane ends at bit $e3_top, which fits no SHIFTS from 8 to 32"
+set shifts [expr {$hot_top + 1}]
+if {$shifts < 8 || $shifts > 32 || $e3_top < 18 + 2 * $shifts} {
+  error "power_groups: run_hot of $lane has $shifts bits and e3 ends at bit $e3_top, which fit no SHIFTS from 8 to 32"
 }
 
-# Each pattern must match at least one flop of the lane. Where a bit range is
-# given, the first field of the pattern is the bit.
+# Each pattern marked 1 must match at least one flop of the lane, and the
+# word registers must match in either of their two forms. Where a bit range
+# is given, the first field of the pattern is the bit.
 set patterns [list \
-  $compare "e3 and parked compare results" {u_enc\.(?:e3|parked)\[(\d+)\]} 0 [expr {3 + 2 * $shifts}] \
-  $compare "e2_zero flags"                 {u_enc\.e2_zero_(?:low|mid|high)\$}   {} {} \
-  $word    "port_data"                     {u_enc\.port_data\[}                 {} {} \
-  $word    "queue_first"                   {u_enc\.queue_first\[}               {} {} \
-  $word    "queue_second"                  {u_enc\.queue_second\[}              {} {} \
-  $word    "e1"                            {u_enc\.e1\[}                        {} {} \
-  $word    "e2_word"                       {u_enc\.e2_word\[}                   {} {} \
-  $word    "e3 and parked words"           {u_enc\.(?:e3|parked)\[(\d+)\]} [expr {18 + 2 * $shifts}] $e3_top \
-  $window  "window"                        {u_enc\.u_match\.window\[}          {} {} \
-  $window  "window pointer"                {u_enc\.u_match\.newest\[}          {} {} \
-  $packer  "packer"                        {u_enc\.u_packer\.}                  {} {} \
-  $valid   "entry valid flags"             {u_enc_dict\.entry_valid\[}          {} {} \
-  $valid   "read valid flag"               {u_enc_dict\.read_valid\$}           {} {} \
+  $compare "e3 and parked compare results" {u_enc\.(?:e3|parked)\[(\d+)\]} 0 [expr {3 + 2 * $shifts}] 1 \
+  $compare "e2_zero flags"                 {u_enc\.e2_zero_(?:low|mid|high)\$}   {} {} 1 \
+  $word    "port_data"                     {u_enc\.port_data\[}                 {} {} 0 \
+  $word    "queue_first"                   {u_enc\.queue_first\[}               {} {} 1 \
+  $word    "queue_second"                  {u_enc\.queue_second\[}              {} {} 1 \
+  $word    "e1"                            {u_enc\.e1\[}                        {} {} 1 \
+  $word    "e2_word"                       {u_enc\.e2_word\[}                   {} {} 0 \
+  $word    "e2_slot"                       {u_enc\.e2_slot\[}                   {} {} 0 \
+  $word    "store slots"                   {u_enc\.u_store\.slot\[}            {} {} 0 \
+  $word    "store fill pointer"            {u_enc\.u_store\.fill\[}            {} {} 0 \
+  $word    "e3 and parked words"           {u_enc\.(?:e3|parked)\[(\d+)\]} [expr {18 + 2 * $shifts}] $e3_top 1 \
+  $window  "window"                        {u_enc\.u_match\.window\[}          {} {} 1 \
+  $window  "window pointer"                {u_enc\.u_match\.newest\[}          {} {} 1 \
+  $packer  "packer"                        {u_enc\.u_packer\.}                  {} {} 1 \
+  $valid   "entry valid flags"             {u_enc_dict\.entry_valid\[}          {} {} 1 \
+  $valid   "read valid flag"               {u_enc_dict\.read_valid\$}           {} {} 1 \
 ]
 
 proc flop_group {name} {
-  foreach {group label pattern low high} $::patterns {
+  foreach {group label pattern low high required} $::patterns {
     if {[regexp "^${::lane}\\.$pattern" $name -> bit]} {
       if {$low ne "" && ($bit < $low || $bit > $high)} {
         continue
@@ -138,10 +149,14 @@ dict for {name kind} $kind_of {
   }
 }
 
-foreach {group label pattern low high} $patterns {
-  if {![dict exists $pattern_hits $label]} {
+foreach {group label pattern low high required} $patterns {
+  if {$required && ![dict exists $pattern_hits $label]} {
     error "power_groups: no flop of $lane matches the [lindex $group_names $group] pattern '$label'"
   }
+}
+if {!([dict exists $pattern_hits port_data] && [dict exists $pattern_hits e2_word])
+    && !([dict exists $pattern_hits "store slots"] && [dict exists $pattern_hits e2_slot])} {
+  error "power_groups: $lane has neither the word registers nor the word store of the encoder"
 }
 set lane_macros [dict size [dict filter $group_of value macro]]
 if {$lane_macros != 3} {
@@ -358,6 +373,192 @@ if {$lane_total <= 0.0} {
 }
 
 # ------------------------------------------------------------------------------
+# Split of each group by kind
+# ------------------------------------------------------------------------------
+
+# For each group with flops: the flops' internal power paid at the clock pin
+# (their internal power again with every other pin of theirs held still), the
+# rest of their internal power, the switching of their outputs, the clock
+# gates and clock buffers that serve them, shared by the count of flops that
+# each serves, and the logic that the group's flops drive, where a cell driven
+# by several sources goes to each in equal parts. Macro outputs and input
+# ports count as sources of their own.
+set flop_groups [list $compare $word $window $packer $valid $other]
+set split [dict create]
+foreach group [concat $flop_groups macro port] {
+  dict set split $group [dict create clock_int 0.0 data_int 0.0 out_sw 0.0 clock_cells 0.0 driven 0.0]
+}
+proc split_add {group key value} {
+  dict set ::split $group $key [expr {[dict get $::split $group $key] + $value}]
+}
+
+# Flops of the lane by group, with their full figures
+set lane_flops [dict create]
+dict for {name group} $group_of {
+  if {[dict get $kind_of $name] eq "flop" && [lsearch -exact $flop_groups $group] >= 0} {
+    dict set lane_flops $name $group
+    lassign [sta::instance_power [dict get $object_of $name] $scene] internal switching
+    split_add $group data_int $internal
+    split_add $group out_sw $switching
+  }
+}
+
+# Clock cells: every clock gate and every cell whose cone reaches a clock pin.
+# Each one's leaf flops are counted through the cells of the tree.
+set leaf_count [dict create]
+proc clock_leaves {name} {
+  if {[dict exists $::leaf_count $name]} {
+    return [dict get $::leaf_count $name]
+  }
+  dict set ::leaf_count $name [dict create]
+  set counts [dict create]
+  foreach pin [get_pins -of_objects [dict get $::object_of $name] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load_name [get_full_name $load]
+      set slash [string last / $load_name]
+      set cell [string range $load_name 0 [expr {$slash - 1}]]
+      set port [regsub {\[.*} [string range $load_name [expr {$slash + 1}] end] {}]
+      set kind [dict get $::kind_of $cell]
+      if {$kind eq "flop" || $kind eq "macro"} {
+        if {[lsearch -exact $::clock_pin_names $port] < 0} {
+          continue
+        }
+        set key [expr {[dict exists $::lane_flops $cell] ? [dict get $::lane_flops $cell] : "elsewhere"}]
+        dict incr counts $key
+      } elseif {$kind eq "gate" || [dict get $::group_of $cell] eq $::clock} {
+        dict for {key count} [clock_leaves $cell] {
+          dict incr counts $key $count
+        }
+      }
+    }
+  }
+  dict set ::leaf_count $name $counts
+  return $counts
+}
+
+set clock_cell_count 0
+set clock_cells_w 0.0
+dict for {name kind} $kind_of {
+  if {$kind ne "gate" && !($kind eq "logic" && [dict get $group_of $name] eq $clock)} {
+    continue
+  }
+  set leaves [clock_leaves $name]
+  set all 0
+  dict for {key count} $leaves {
+    incr all $count
+  }
+  if {$all == 0} {
+    continue
+  }
+  set figures [sta::instance_power [dict get $object_of $name] $scene]
+  set total [lindex $figures 3]
+  dict for {key count} $leaves {
+    if {$key ne "elsewhere"} {
+      split_add $key clock_cells [expr {$total * $count / $all}]
+    }
+  }
+  if {[dict exists $group_of $name] && [dict get $group_of $name] ne "outside"} {
+    incr clock_cell_count
+    set clock_cells_w [expr {$clock_cells_w + $total}]
+  }
+}
+
+# Sources of each logic cell of the lane, through logic only
+set source_of [dict create]
+proc driver_sources {net} {
+  set sources [dict create]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set pin_name [get_full_name $pin]
+    set cell [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    switch [dict get $::kind_of $cell] {
+      flop {
+        if {[dict exists $::lane_flops $cell]} {
+          dict set sources [dict get $::lane_flops $cell] 1
+        } else {
+          dict set sources elsewhere 1
+        }
+      }
+      macro {
+        dict set sources macro 1
+      }
+      gate {
+        dict set sources clock 1
+      }
+      default {
+        foreach key [logic_sources $cell] {
+          dict set sources $key 1
+        }
+      }
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "input"} {
+      dict set sources port 1
+    }
+  }
+  return $sources
+}
+
+proc logic_sources {name} {
+  if {[dict exists $::source_of $name]} {
+    return [dict get $::source_of $name]
+  }
+  dict set ::source_of $name {}
+  set sources [dict create]
+  foreach pin [get_pins -of_objects [dict get $::object_of $name] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set sources [dict merge $sources [driver_sources $net]]
+    }
+  }
+  dict set ::source_of $name [dict keys $sources]
+  return [dict keys $sources]
+}
+
+set driven_cells 0
+dict for {name group} $group_of {
+  if {[dict get $kind_of $name] ne "logic" || $group eq "outside" || $group eq "boundary" || $group eq $clock} {
+    continue
+  }
+  set sources [lsearch -all -inline -not -exact [logic_sources $name] clock]
+  if {[llength $sources] == 0} {
+    continue
+  }
+  incr driven_cells
+  set total [lindex [sta::instance_power [dict get $object_of $name] $scene] 3]
+  foreach key $sources {
+    if {$key ne "elsewhere"} {
+      split_add $key driven [expr {$total / [llength $sources]}]
+    }
+  }
+}
+
+# Internal power at the clock pin: every pin of the lane's flops but the
+# clock pin held still, and their figures read again.
+set still_pins {}
+dict for {name group} $lane_flops {
+  foreach pin [get_pins -of_objects [dict get $object_of $name]] {
+    set port [regsub {\[.*} [get_property $pin lib_pin_name] {}]
+    if {[lsearch -exact $clock_pin_names $port] < 0} {
+      lappend still_pins $pin
+    }
+  }
+}
+if {[llength $still_pins] < 2 * [dict size $lane_flops]} {
+  error "power_groups: [llength $still_pins] data and output pins on [dict size $lane_flops] flops"
+}
+set_power_activity -pins $still_pins -density 0.0 -duty 0.5
+dict for {name group} $lane_flops {
+  set clock_internal [lindex [sta::instance_power [dict get $object_of $name] $scene] 0]
+  split_add $group clock_int $clock_internal
+  split_add $group data_int [expr {-$clock_internal}]
+}
+
+# ------------------------------------------------------------------------------
 # Table
 # ------------------------------------------------------------------------------
 
@@ -400,6 +601,29 @@ foreach {bits total} [lrange $mixes 0 7] {
   lappend lines [format "shared by %-52s %6d cells %8.4f mW" [join $names " + "] \
     [dict get $shared_cells $bits] [expr {1000.0 * $total}]]
 }
+lappend lines "" "Split by kind, in mW: the flops' internal power at the clock pin and the rest of it," \
+  "the switching of their outputs, the clock gates and buffers that serve them (shared by" \
+  "flops served), and the logic that they drive (shared by sources). Logic counts here and" \
+  "in its cone's group above, so the columns do not add up to the table above." "" \
+  [format "%-30s %9s %9s %9s %9s %9s %9s" group "clock pin" "data int" "outputs" "clock" "flops+clk" "driven"] \
+  [string repeat - 91]
+foreach group [concat $flop_groups macro port] {
+  set label [expr {[string is integer $group] ? [lindex $group_names $group] : \
+    [dict get {macro "macro outputs" port "input ports"} $group]}]
+  dict with split $group {
+    lappend lines [string trimright [format "%-30s %9.4f %9.4f %9.4f %9.4f %9.4f %9.4f" $label \
+      [expr {1000.0 * $clock_int}] [expr {1000.0 * $data_int}] [expr {1000.0 * $out_sw}] \
+      [expr {1000.0 * $clock_cells}] [expr {1000.0 * ($clock_int + $data_int + $out_sw + $clock_cells)}] \
+      [expr {1000.0 * $driven}]]]
+  }
+}
+set split_clock 0.0
+foreach group $flop_groups {
+  set split_clock [expr {$split_clock + [dict get $split $group clock_cells]}]
+}
+lappend lines [format "clock cells of the lane: %d, %.4f mW; shared out to its flops: %.4f mW" \
+  $clock_cell_count [expr {1000.0 * $clock_cells_w}] [expr {1000.0 * $split_clock}]]
+lappend lines [format "logic cells shared out by their sources: %d" $driven_cells]
 lappend lines "" [format "PASS  the groups add up to the lane's %d cells, %.4f mW" $lane_cells [expr {1000.0 * $lane_total}]]
 
 set report [open $groups_out w]
