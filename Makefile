@@ -113,6 +113,7 @@ include model/murphi/model.mk
 include flow/handoff.mk
 include tools/scan.mk
 include flow/ir_maps.mk
+include flow/bump_sources.mk
 
 CHECK_DEF   ?= $(FLOW_RESULTS)/3_3_place_gp.def
 LEF_ARGS    := $(addprefix --lef ,$(LEFS))
@@ -158,9 +159,9 @@ $(MACRO_VIEWS): scripts/macro_views.py
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-bumps
 
-ci: ci-function ci-flow ci-early flow-check flow-check-test
+ci: ci-function ci-flow ci-early ci-bumps flow-check flow-check-test
 
 # Bench, coverage and mutants on the RTL
 ci-function:
@@ -170,6 +171,10 @@ ci-function:
 ci-flow: synth macro-views
 	$(MAKE) flow-place
 	$(MAKE) eq-placed PLACED_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v
+
+# Every bump over the block lands on a strap of its own net
+ci-bumps: check-bump-sources-bad
+	$(MAKE) bump-sources BUMP_DEF=$(FLOW_RESULTS)/3_3_place_gp.def BUMP_OUT=$(BUILD)/bump_sources/placed.toml
 
 # Constraints and taps of the placed design
 ci-early:

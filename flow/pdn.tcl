@@ -33,6 +33,17 @@ set top_start   [expr {fmod(25.0 - $top_pair / 2 + $top_width / 2, $top_pitch)}]
 set m9_offset   [expr {fmod($top_start - $core_x0 + $top_pitch, $top_pitch)}]
 set m8_offset   [expr {fmod($top_start - $core_y0 + $top_pitch, $top_pitch)}]
 
+# The bump column at x = 225 um stands over the east edge, and the VDD strap
+# of its pair would fall outside the core. One more VDD strap on M9 is placed
+# midway between that pair's VSS strap and the last full pair, so that the VDD
+# pads of the column land on their own net inside the die. pdngen silently
+# drops a strap of a second pattern that leaves 2 um (twice the spacing) or
+# less to another strap, so only the midpoint, 2.1 um from both, serves here.
+set die_x1      [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set east_bump   [expr {25.0 + 50.0 * floor(($die_x1 - 25.0) / 50.0)}]
+set east_vss    [expr {$east_bump - $top_pair / 2 + $top_width / 2}]
+set east_vdd    [expr {$east_vss - ($top_pitch - $top_width - $top_spacing) / 2}]
+
 # M7 straps stay in the free tracks between the reserved strips. A free zone
 # is centred on every period boundary of the reservation.
 set m7          [[[ord::get_db] getTech] findLayer M7]
@@ -61,6 +72,8 @@ add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing \
   -pitch $top_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing \
   -pitch $top_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -nets VDD \
+  -number_of_straps 1 -offset [expr {$east_vdd - $core_x0}]
 
 # The default via arrays between M6 and M7, and between M8 and M9, break the
 # cut spacing rules of the PDK, so those connects get an explicit cut pitch.

@@ -77,27 +77,32 @@ def bumps(die, pitch, offset, first, second):
         y += pitch
 
 
-def feed_points(wires, x, y, pad, step):
-    """Points on the centre line of every strap whose centre line crosses the pad."""
+def pad_box(die, x, y, pad):
+    """Part of a pad inside the die."""
     half = pad / 2
+    return (max(x - half, die[0]), max(y - half, die[1]), min(x + half, die[2]), min(y + half, die[3]))
+
+
+def feed_points(wires, die, box, step):
+    """Points on the centre line of every strap inside the die whose centre line crosses the box."""
+    x_low, y_low, x_high, y_high = box
     points = []
     for width, x0, y0, x1, y1 in wires:
-        if x0 == x1 and abs(x0 - x) <= half:
-            low, high = max(min(y0, y1), y - half), min(max(y0, y1), y + half)
-            fixed, along = x0, (low, high)
+        half = width / 2
+        if x0 == x1 and x_low <= x0 <= x_high and die[0] <= x0 - half and x0 + half <= die[2]:
+            low, high = max(min(y0, y1), y_low), min(max(y0, y1), y_high)
             vertical = True
-        elif y0 == y1 and abs(y0 - y) <= half:
-            low, high = max(min(x0, x1), x - half), min(max(x0, x1), x + half)
-            fixed, along = y0, (low, high)
+        elif y0 == y1 and y_low <= y0 <= y_high and die[1] <= y0 - half and y0 + half <= die[3]:
+            low, high = max(min(x0, x1), x_low), min(max(x0, x1), x_high)
             vertical = False
         else:
             continue
-        if along[0] > along[1]:
+        if low > high:
             continue
-        count = int((along[1] - along[0]) / step + 1e-9)
+        count = int((high - low) / step + 1e-9)
         for index in range(count + 1):
-            position = along[0] + index * step
-            points.append((fixed, position) if vertical else (position, fixed))
+            position = low + index * step
+            points.append((x0, position) if vertical else (position, y0))
     return sorted(set((round(px, 3), round(py, 3)) for px, py in points))
 
 
@@ -155,20 +160,28 @@ def main():
 
     sources = {net: [] for net in args.nets}
     notes = []
-    # A pad that crosses the die edge lands partly on the chip's own grid,
-    # so the block takes no current from it.
+    missing = []
+    # Only the part of a pad inside the die feeds the block, since the rest
+    # lands on the chip's own grid.
     half = args.pad / 2
     for x, y, net in bumps(die, args.pitch, args.offset, *args.nets):
-        if x - half < die[0] or y - half < die[1] or x + half > die[2] or y + half > die[3]:
-            notes.append(f"{net} bump at ({x:.1f}, {y:.1f}): pad crosses the die edge, not a source")
-            continue
-        points = feed_points(wires[net], x, y, args.pad, args.step)
+        points = feed_points(wires[net], die, pad_box(die, x, y, args.pad), args.step)
+        name = f"{net} bump at ({x:.1f}, {y:.1f})"
+        inside = die[0] <= x - half and die[1] <= y - half and x + half <= die[2] and y + half <= die[3]
+        cut = "" if inside else ", pad cut at the die edge"
         if points:
             sources[net] += points
-            notes.append(f"{net} bump at ({x:.1f}, {y:.1f}): {len(points)} points")
+            notes.append(f"{name}: {len(points)} points{cut}")
         else:
-            notes.append(f"{net} bump at ({x:.1f}, {y:.1f}): no {args.layer} strap under its pad")
+            notes.append(f"{name}: no {args.layer} strap of its net under its pad inside the die")
+            missing.append(name)
 
+    for note in notes:
+        print(note, file=sys.stderr)
+    if missing:
+        for name in missing:
+            print(f"bump_sources: {name} lands on no {args.layer} strap of its net", file=sys.stderr)
+        return 1
     for net in args.nets:
         if not sources[net]:
             print(f"bump_sources: no {net} bump has a {args.layer} strap of its net under its pad",
@@ -176,8 +189,6 @@ def main():
             return 1
 
     write_include(args.out, args.layer, sources, args.def_file, notes)
-    for note in notes:
-        print(note, file=sys.stderr)
     return 0
 
 
