@@ -79,12 +79,14 @@ foreach cell [get_cells *] {
 # and count with the encoder.
 set lane_pattern "^${lane}\\.(u_enc\\.|u_enc_hist\\.|u_enc_dict\\.|pix_enc_)"
 
-# The bit ranges of e3 and parked follow result_t in the encoder. Its low
-# 4 + 2 * SHIFTS bits are the compare results, and the bits from 18 + 2 *
-# SHIFTS up hold the word, or its slot where the encoder has a word store.
-# SHIFTS is the width of run_hot.
+# The bit ranges of e3 and parked follow result_t in the encoder: the compare
+# results at the bottom (4 + SHIFTS bits, or 4 + 2 * SHIFTS where they carry
+# the first match too), then 14 bits of index and flags, and the word, or its
+# slot where the encoder has a word store, at the top. SHIFTS is the width of
+# run_hot, and the number of slots that of the store's fill pointer.
 set e3_top -1
 set hot_top -1
+set fill_top -1
 dict for {name kind} $kind_of {
   if {$kind ne "flop"} {
     continue
@@ -93,18 +95,29 @@ dict for {name kind} $kind_of {
     set e3_top [expr {max($e3_top, $bit)}]
   } elseif {[regexp "^${lane}\\.u_enc\\.run_hot\\\[(\\d+)\\\]" $name -> bit]} {
     set hot_top [expr {max($hot_top, $bit)}]
+  } elseif {[regexp "^${lane}\\.u_enc\\.u_store\\.fill\\\[(\\d+)\\\]" $name -> bit]} {
+    set fill_top [expr {max($fill_top, $bit)}]
   }
 }
 set shifts [expr {$hot_top + 1}]
-if {$shifts < 8 || $shifts > 32 || $e3_top < 18 + 2 * $shifts} {
-  error "power_groups: run_hot of $lane has $shifts bits and e3 ends at bit $e3_top, which fit no SHIFTS from 8 to 32"
+set layouts {}
+foreach word_bits [lsort -unique [list 128 [expr {$fill_top + 1}]]] {
+  foreach result_bits [list [expr {4 + $shifts}] [expr {4 + 2 * $shifts}]] {
+    if {$word_bits > 0 && $word_bits + 14 + $result_bits == $e3_top + 1} {
+      lappend layouts [list $word_bits $result_bits]
+    }
+  }
 }
+if {$shifts < 8 || $shifts > 32 || [llength $layouts] != 1} {
+  error "power_groups: run_hot of $lane has $shifts bits and e3 ends at bit $e3_top, which fit no single layout of its fields"
+}
+lassign [lindex $layouts 0] word_bits result_bits
 
 # Each pattern marked 1 must match at least one flop of the lane, and the
 # word registers must match in either of their two forms. Where a bit range
 # is given, the first field of the pattern is the bit.
 set patterns [list \
-  $compare "e3 and parked compare results" {u_enc\.(?:e3|parked)\[(\d+)\]} 0 [expr {3 + 2 * $shifts}] 1 \
+  $compare "e3 and parked compare results" {u_enc\.(?:e3|parked)\[(\d+)\]} 0 [expr {$result_bits - 1}] 1 \
   $compare "e2_zero flags"                 {u_enc\.e2_zero_(?:low|mid|high)\$}   {} {} 1 \
   $word    "port_data"                     {u_enc\.port_data\[}                 {} {} 0 \
   $word    "queue_first"                   {u_enc\.queue_first\[}               {} {} 1 \
@@ -114,7 +127,7 @@ set patterns [list \
   $word    "e2_slot"                       {u_enc\.e2_slot\[}                   {} {} 0 \
   $word    "store slots"                   {u_enc\.u_store\.slot\[}            {} {} 0 \
   $word    "store fill pointer"            {u_enc\.u_store\.fill\[}            {} {} 0 \
-  $word    "e3 and parked words"           {u_enc\.(?:e3|parked)\[(\d+)\]} [expr {18 + 2 * $shifts}] $e3_top 1 \
+  $word    "e3 and parked words"           {u_enc\.(?:e3|parked)\[(\d+)\]} [expr {$e3_top + 1 - $word_bits}] $e3_top 1 \
   $window  "window"                        {u_enc\.u_match\.window\[}          {} {} 1 \
   $window  "window pointer"                {u_enc\.u_match\.newest\[}          {} {} 1 \
   $packer  "packer"                        {u_enc\.u_packer\.}                  {} {} 1 \
@@ -155,7 +168,7 @@ foreach {group label pattern low high required} $patterns {
   }
 }
 if {!([dict exists $pattern_hits port_data] && [dict exists $pattern_hits e2_word])
-    && !([dict exists $pattern_hits "store slots"] && [dict exists $pattern_hits e2_slot])} {
+    && ![dict exists $pattern_hits "store slots"]} {
   error "power_groups: $lane has neither the word registers nor the word store of the encoder"
 }
 set lane_macros [dict size [dict filter $group_of value macro]]
@@ -261,7 +274,7 @@ proc cell_mask {name} {
   set mask 0
   foreach pin [get_pins -of_objects [dict get $::object_of $name] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       set mask [expr {$mask | [net_mask $net]}]
     }
   }
@@ -414,7 +427,7 @@ proc clock_leaves {name} {
   set counts [dict create]
   foreach pin [get_pins -of_objects [dict get $::object_of $name] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -511,7 +524,7 @@ proc logic_sources {name} {
   set sources [dict create]
   foreach pin [get_pins -of_objects [dict get $::object_of $name] -filter "direction == input"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       set sources [dict merge $sources [driver_sources $net]]
     }
   }
