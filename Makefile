@@ -112,6 +112,7 @@ include tools/checks.mk
 include model/murphi/model.mk
 include flow/handoff.mk
 include tools/scan.mk
+include tools/store.mk
 include flow/ir_maps.mk
 include flow/bump_sources.mk
 
@@ -161,7 +162,7 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps
 
-ci: ci-function ci-flow ci-early ci-bumps flow-check flow-check-test
+ci: ci-function check-store-bad ci-flow ci-early ci-bumps flow-check flow-check-test
 
 # Bench, coverage and mutants on the RTL
 ci-function:

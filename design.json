@@ -8,6 +8,7 @@
     "rtl/rlc_dict_ram.sv",
     "rtl/rlc_enc_match.sv",
     "rtl/rlc_enc_packer.sv",
+    "rtl/rlc_enc_store.sv",
     "rtl/rlc_enc.sv",
     "rtl/rlc_dec_parser.sv",
     "rtl/rlc_dec_core.sv",

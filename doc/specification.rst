@@ -85,7 +85,10 @@ reads for the first words of a row are issued while the old row is still
 in the pipeline.
 
 The dictionary has no reset, so 256 valid flags in flops mark the written
-entries. The flags are cleared at a stripe start in token order on both
+entries. In the encoder they stand in 16 groups of 16 behind clock gates of
+their own, so that an insert clocks only its group. The decoder's flags
+keep an enable each on the direction's clock, since a saving there would
+lower full-load power and raise the encoders' one-direction share. The flags are cleared at a stripe start in token order on both
 sides. The encoder reads the flags in E2 and clears them on the edge that
 moves the new stripe's first word from E2 to E3. On that edge E3's flag set
 and macro write also take place, so a hold of the pipeline by the link
@@ -116,16 +119,31 @@ The encoder stages are listed below.
 ====== ==================================================================
 Stage  Work
 ====== ==================================================================
-E0     input skid register
+E0     pixel word into a slot of the word store, input control registers
 E1     hash, dictionary read, history write of word k, history read of
        word k+2 of the previous row
 E2     window of words k-1, k and k+1, SHIFTS compares, dictionary data
        and compare, bypass
-E3     token decision and literal insert
+E3     first match in rank order, token decision and literal insert
 E4     packer fill count and nibble shift
 E5     merge into the output word
 E6     output skid buffer of two entries
 ====== ==================================================================
+
+Each lane's encoder writes every pixel word once, into one of six 128-bit
+slots of a word store. The pixel data inputs go straight into the slot of a
+one-hot fill pointer in every cycle in which ``tready`` is high, and the
+pointer moves on only when the word sampled in the previous cycle is kept
+by the row framing, so a word that is not kept is written over by the next
+one. The queue entries, E1, E2, the parking register and E3 carry the
+word's slot in place of the word. E1, E2 and E3 read the word through
+one-hot selects of their own. E3 reads only when no copy matches, because
+only a literal, its insert and the bypass compare of the word behind it use
+the word there. At most five words are in flight after any edge (two in the
+queue, one in E1, one in E2 or the parking register, one in E3), so the
+slot written at that edge is always free. An assertion checks this at every
+write. The four clear cycles of every direction start set the pointer to
+slot 0, also after scan shift.
 
 A literal takes the dictionary port for its write in E3, so E1 of the next
 word waits one cycle. E2 takes exactly one cycle. While the link output
@@ -190,7 +208,9 @@ enable on ``scan_en``) give the gated clocks of the four directions and
 their macros. The gate enables are registers on the ungated clock placed
 next to the gates, so the enable path is one flop and one wire. Only
 ``rlc_control``, the reset synchronizers and ``rlc_ring`` are ungated.
-Synthesis adds clock gates on register enables below the root gates.
+Synthesis adds clock gates on register enables below the root gates, and
+the encoder dictionary's valid flag groups have gates of their own in the
+RTL, with their test enable on ``scan_en``.
 
 5.2 Crossings
 -------------

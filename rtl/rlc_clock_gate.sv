@@ -1,5 +1,5 @@
 // ==========================================================================
-// rlc_clock_gate.sv      root clock gate of one direction
+// rlc_clock_gate.sv      clock gate cell wrapper
 // ==========================================================================
 
 module rlc_clock_gate (

@@ -2,9 +2,12 @@
 // rlc_dict_ram.sv        dictionary SRAM with entry valid flags
 // ==========================================================================
 
-module rlc_dict_ram (
+module rlc_dict_ram #(
+  parameter int FLAG_GROUP = 1
+) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         access_allow,
   input  logic         enable,
   input  logic         write,
@@ -29,12 +32,43 @@ module rlc_dict_ram (
     .rd_out  (read_data)
   );
 
-  // Valid flags, the clear wins over a write
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      entry_valid <= '0;
-    end else if (select && write) begin
-      entry_valid[address] <= 1'b1;
+  // Valid flags, the clear wins over a write. With FLAG_GROUP above 1 the
+  // flags stand in groups behind clock gates of their own, so that an
+  // insert clocks only its group. Synthesis would give each flag an enable
+  // of its own and leave them all on the direction's clock.
+  if (FLAG_GROUP == 1) begin : g_flags
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        entry_valid <= '0;
+      end else if (select && write) begin
+        entry_valid[address] <= 1'b1;
+      end
+    end
+  end else begin : g_flag_groups
+    localparam int GROUPS = 256 / FLAG_GROUP;
+    localparam int LOW    = $clog2(FLAG_GROUP);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic group_load;
+      logic group_clk;
+
+      assign group_load = rst || clear || (select && write && address[7:LOW] == (8 - LOW)'(g));
+
+      rlc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_load),
+        .test_enable (test_enable),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        if (rst || clear) begin
+          entry_valid[g*FLAG_GROUP +: FLAG_GROUP] <= '0;
+        end else begin
+          entry_valid[g*FLAG_GROUP +: FLAG_GROUP] <= entry_valid[g*FLAG_GROUP +: FLAG_GROUP]
+                                                    | FLAG_GROUP'(1) << address[LOW-1:0];
+        end
+      end
     end
   end
 

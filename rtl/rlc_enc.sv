@@ -38,18 +38,19 @@ module rlc_enc #(
   input  logic         dict_read_valid
 );
 
-  localparam int HALF = SHIFTS / 2;
+  localparam int HALF  = SHIFTS / 2;
+  localparam int SLOTS = 6;
 
-  // A pixel word with its place in the row
+  // A pixel word's slot in the store, with its place in the row
   typedef struct packed {
-    logic [127:0] word;
-    logic [4:0]   column;
-    logic         parity;
-    logic         first_row;
-    logic         edge_low;
-    logic         edge_high;
-    logic         row_last;
-    logic         stripe_first;
+    logic [SLOTS-1:0] slot;
+    logic [4:0]       column;
+    logic             parity;
+    logic             first_row;
+    logic             edge_low;
+    logic             edge_high;
+    logic             row_last;
+    logic             stripe_first;
   } place_t;
 
   // Framing slots due before or after the word
@@ -61,7 +62,7 @@ module rlc_enc #(
 
   // A word after the compares
   typedef struct packed {
-    logic [127:0]          word;
+    logic [SLOTS-1:0]      slot;
     logic [7:0]            index;
     logic                  framing;
     logic                  mark;
@@ -70,7 +71,6 @@ module rlc_enc #(
     logic                  stale;
     logic                  read_behind;
     logic [SHIFTS-1:0]     match;
-    logic [SHIFTS-1:0]     first;
     logic                  any_match;
     logic                  dictionary_hit;
     logic                  inserted_equal;
@@ -83,6 +83,7 @@ module rlc_enc #(
   logic    parked_valid;
   logic    e1_valid;
   logic    e1_advance;
+  place_t  e1;
   result_t e3;
 
   assign clear = rst || dir_clear;
@@ -91,26 +92,25 @@ module rlc_enc #(
   // E0: input registers and row framing
   // ========================================================================
 
-  logic [127:0] port_data;
   logic         port_valid;
   logic         port_last;
   logic         port_user;
   logic         port_ready;
   logic         input_ready;
+  logic [SLOTS-1:0] port_slot;
+  logic [SLOTS-1:0] e2_slot;
+  logic [127:0]     e1_word;
+  logic [127:0]     e2_word;
+  logic [127:0]     e3_word;
+  logic [SLOTS-1:0] e3_read;
 
   // Nothing stands between the stream inputs and these registers. The
-  // data register loads only while tready is high, since a word sampled
-  // with tready low is never used.
+  // data goes straight into a slot of the word store, and only while tready
+  // is high, since a word sampled with tready low is never used.
   always_ff @(posedge clk) begin
     port_valid <= pix_tvalid;
     port_last  <= pix_tlast;
     port_user  <= pix_tuser;
-  end
-
-  always_ff @(posedge clk) begin
-    if (input_ready) begin
-      port_data <= pix_tdata;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -153,7 +153,7 @@ module rlc_enc #(
   // ends without tlast at its last column, or with tlast before it, ends
   // after the word. Both are closed by a framing token in a word slot of
   // its own.
-  assign arrival.place.word         = port_data;
+  assign arrival.place.slot         = port_slot;
   assign arrival.place.column       = word_column;
   assign arrival.place.parity       = row_start ? !parity : parity;
   assign arrival.place.first_row    = port_user || (!row_start && row_is_first);
@@ -201,6 +201,29 @@ module rlc_enc #(
       row_is_first <= first_next;
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Word store
+  // ------------------------------------------------------------------------
+
+  // Each kept word is written once, and the stages from the queue to E3
+  // carry its slot. E1, E2 and E3 read the word where it stands.
+  rlc_enc_store #(
+    .SLOTS (SLOTS)
+  ) u_store (
+    .clk        (clk),
+    .clear      (clear),
+    .write      (input_ready),
+    .keep       (kept),
+    .write_data (pix_tdata),
+    .port_slot  (port_slot),
+    .e1_slot    (e1.slot),
+    .e2_slot    (e2_slot),
+    .e3_slot    (e3_read),
+    .e1_word    (e1_word),
+    .e2_word    (e2_word),
+    .e3_word    (e3_word)
+  );
 
   // ------------------------------------------------------------------------
   // Word queue and framing slots
@@ -354,7 +377,6 @@ module rlc_enc #(
 
   logic       e1_framing;
   logic       e1_mark;
-  place_t     e1;
   logic [7:0] e1_index;
   logic       e1_access;
   logic       stripe_clear;
@@ -381,7 +403,7 @@ module rlc_enc #(
   end
 
   rlc_hash u_hash (
-    .word  (e1.word),
+    .word  (e1_word),
     .index (e1_index)
   );
 
@@ -399,7 +421,7 @@ module rlc_enc #(
   assign hist_read_address  = {e1.parity ^ !ahead_wraps, ahead_column};
   assign hist_write_enable  = e1_access;
   assign hist_write_address = {e1.parity, e1.column};
-  assign hist_write_data    = e1.word;
+  assign hist_write_data    = e1_word;
 
   // The stripe's first word reads while the valid flags clear. Its result
   // is ignored, and the insert of the word ahead of it is dropped.
@@ -408,7 +430,7 @@ module rlc_enc #(
   assign dict_enable     = dict_insert || e1_access;
   assign dict_write      = dict_insert;
   assign dict_clear      = dir_clear || stripe_clear;
-  assign dict_write_data = e3.word;
+  assign dict_write_data = e3_word;
 
   // ========================================================================
   // E2: window and compares
@@ -418,7 +440,6 @@ module rlc_enc #(
   logic         e2_framing;
   logic         e2_mark;
   logic         e2_read_behind;
-  logic [127:0] e2_word;
   logic [7:0]   e2_index;
   logic         e2_zero_low;
   logic         e2_zero_mid;
@@ -444,7 +465,7 @@ module rlc_enc #(
       e2_framing      <= e1_framing;
       e2_mark         <= e1_mark;
       e2_read_behind  <= e2_valid;
-      e2_word         <= e1.word;
+      e2_slot         <= e1.slot;
       e2_index        <= e1_index;
       e2_zero_low     <= e1.first_row || e1.edge_low;
       e2_zero_mid     <= e1.first_row;
@@ -468,17 +489,16 @@ module rlc_enc #(
     .history_data        (hist_read_data),
     .dictionary_data     (dict_read_data),
     .dictionary_valid    (dict_read_valid),
-    .inserted_word       (e3.word),
+    .inserted_word       (e3_word),
     .inserted_index      (e3.index),
     .match               (e2_result.match),
-    .first               (e2_result.first),
     .any_match           (e2_result.any_match),
     .dictionary_hit      (e2_result.dictionary_hit),
     .inserted_equal      (e2_result.inserted_equal),
     .inserted_same_index (e2_result.inserted_same_index)
   );
 
-  assign e2_result.word         = e2_word;
+  assign e2_result.slot         = e2_slot;
   assign e2_result.index        = e2_index;
   assign e2_result.framing      = e2_framing;
   assign e2_result.mark         = e2_mark;
@@ -545,11 +565,41 @@ module rlc_enc #(
 
   assign e3_fire = e3_valid && !hold;
 
+  // E3 reads its word only when no copy matches, since only a literal, its
+  // insert and the bypass compare of the word behind it use the word.
+  assign e3_read = e3.any_match ? '0 : e3.slot;
+
+  // First match in rank order 0, -1, +1, -2, +2 and so on. The ranking
+  // stands in E3, so that E2 and the parking register keep only the match
+  // bits.
+  function automatic int rank_to_index(input int rank);
+    if (rank == 0) begin
+      return HALF;
+    end else if (rank % 2 == 1) begin
+      return HALF - (rank + 1) / 2;
+    end
+    return HALF + rank / 2;
+  endfunction
+
+  logic [SHIFTS-1:0] ranked;
+  logic [SHIFTS-1:0] ranked_first;
+  logic [SHIFTS-1:0] e3_first;
+
+  for (genvar rank = 0; rank < SHIFTS; rank++) begin : g_rank
+    assign ranked[rank] = e3.match[rank_to_index(rank)];
+    if (rank == 0) begin : g_best
+      assign ranked_first[rank] = ranked[rank];
+    end else begin : g_rest
+      assign ranked_first[rank] = ranked[rank] && !(|ranked[rank-1:0]);
+    end
+    assign e3_first[rank_to_index(rank)] = ranked_first[rank];
+  end
+
   // Shift value of the first match, two's complement
   always_comb begin
     first_shift = '0;
     for (int j = 0; j < SHIFTS; j++) begin
-      first_shift = first_shift | (e3.first[j] ? 5'(j - HALF) : 5'd0);
+      first_shift = first_shift | (e3_first[j] ? 5'(j - HALF) : 5'd0);
     end
   end
 
@@ -586,7 +636,7 @@ module rlc_enc #(
       run_length      <= new_length;
       previous_insert <= dict_insert;
       if (!extend) begin
-        run_hot <= e3.first;
+        run_hot <= e3_first;
       end
     end
   end
@@ -614,7 +664,7 @@ module rlc_enc #(
       second[3:0]   = 4'he;
       second_length = 6'd1;
     end else if (use_literal) begin
-      second[131:0] = {e3.word, 4'h8};
+      second[131:0] = {e3_word, 4'h8};
       second_length = 6'd33;
     end else if (use_dict) begin
       second[11:0]  = token_dict;
@@ -675,10 +725,42 @@ module rlc_enc #(
   // Checks
   // ========================================================================
 
+  // A slot is written only when no word that stays in flight holds it
+  logic [SLOTS-1:0] write_slot;
+  logic [SLOTS-1:0] live_slots;
+
+  assign write_slot = kept ? {port_slot[SLOTS-2:0], port_slot[SLOTS-1]} : port_slot;
+
+  always_comb begin
+    live_slots = '0;
+    if (queue_count != 2'd0) begin
+      live_slots = live_slots | queue_first.place.slot;
+    end
+    if (queue_count == 2'd2) begin
+      live_slots = live_slots | queue_second.place.slot;
+    end
+    if (e1_valid && !e1_framing) begin
+      live_slots = live_slots | e1.slot;
+    end
+    if (e2_valid && !e2_framing) begin
+      live_slots = live_slots | e2_slot;
+    end
+    if (parked_valid && !parked.framing) begin
+      live_slots = live_slots | parked.slot;
+    end
+    if (e3_valid && !e3.framing && !e3_fire) begin
+      live_slots = live_slots | e3.slot;
+    end
+    if (kept) begin
+      live_slots = live_slots | port_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!clear) begin
       assert (!(push && queue_count == 2'd2 && !pop));
       assert (!(hold && parked_valid && e2_valid));
+      assert (!(input_ready && (write_slot & live_slots) != '0));
     end
   end
 

@@ -19,7 +19,6 @@ module rlc_enc_match #(
   input  logic [127:0]              inserted_word,
   input  logic [7:0]                inserted_index,
   output logic [SHIFTS-1:0]         match,
-  output logic [SHIFTS-1:0]         first,
   output logic                      any_match,
   output logic                      dictionary_hit,
   output logic                      inserted_equal,
@@ -34,17 +33,6 @@ module rlc_enc_match #(
   localparam int EDGE_BITS  = 4 * HALF;
   localparam int HIGH_BITS  = 2 * SHIFTS - 4;
   localparam int VIEW_BITS  = EDGE_BITS + 128 + HIGH_BITS;
-
-  // Match bit j compares against shift j - HALF, and rank r is the place
-  // of a shift in the order 0, -1, +1, -2, +2 and so on.
-  function automatic int rank_to_index(input int rank);
-    if (rank == 0) begin
-      return HALF;
-    end else if (rank % 2 == 1) begin
-      return HALF - (rank + 1) / 2;
-    end
-    return HALF + rank / 2;
-  endfunction
 
   // Pixels low to high of a word, none when high is below low
   function automatic logic [31:0] pixel_range(input int low, input int high);
@@ -143,24 +131,6 @@ module rlc_enc_match #(
   end
 
   assign any_match = |match;
-
-  // ------------------------------------------------------------------------
-  // First shift in rank order
-  // ------------------------------------------------------------------------
-
-  // One-hot, so that no encoder stands between the compares and E3
-  logic [SHIFTS-1:0] ranked;
-  logic [SHIFTS-1:0] ranked_first;
-
-  for (genvar rank = 0; rank < SHIFTS; rank++) begin : g_rank
-    assign ranked[rank] = match[rank_to_index(rank)];
-    if (rank == 0) begin : g_best
-      assign ranked_first[rank] = ranked[rank];
-    end else begin : g_rest
-      assign ranked_first[rank] = ranked[rank] && !(|ranked[rank-1:0]);
-    end
-    assign first[rank_to_index(rank)] = ranked_first[rank];
-  end
 
   // ------------------------------------------------------------------------
   // Dictionary compares

@@ -157,9 +157,12 @@ module rlc_lane #(
     .write_data    (enc_hist_write_data)
   );
 
-  rlc_dict_ram u_enc_dict (
+  rlc_dict_ram #(
+    .FLAG_GROUP (16)
+  ) u_enc_dict (
     .clk          (enc_clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .access_allow (enc_access_allow),
     .enable       (enc_dict_enable),
     .write        (enc_dict_write),
@@ -238,6 +241,7 @@ module rlc_lane #(
   rlc_dict_ram u_dec_dict (
     .clk          (dec_clk),
     .rst          (rst),
+    .test_enable  (scan_en),
     .access_allow (dec_access_allow),
     .enable       (dec_dict_enable),
     .write        (dec_dict_write),
