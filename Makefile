@@ -115,6 +115,7 @@ include tools/scan.mk
 include tools/store.mk
 include flow/ir_maps.mk
 include flow/bump_sources.mk
+include flow/drc_draws.mk
 
 CHECK_DEF   ?= $(FLOW_RESULTS)/3_3_place_gp.def
 LEF_ARGS    := $(addprefix --lef ,$(LEFS))
