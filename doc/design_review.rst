@@ -351,3 +351,102 @@ record) confirmed the first finding, and the change was not adopted.
        against 47,750 and 7,299 um2 today, which would also fail the
        utilization target of the frozen outline.
      - Synthesis of runs P6a to P6c.
+
+5 Review of the word store change
+=================================
+
+A change of the encoder was planned to lower its one-direction power: each
+pixel word is written once into one of six slots of a word store, the
+stages carry its slot, E1, E2 and E3 read it through selects, and the
+encoder dictionary's valid flags stand in groups behind clock gates of
+their own. The plan was reviewed against the requirements and the
+specification by a reader who had no part in it, with a cycle model of the
+input stage, queue, E1 to E3 and the fill pointer (900 random runs of
+3,000 cycles with link holds, literals, dropped words and ``tvalid`` gaps,
+which found no slot in use written). Worked cases that held: link
+back-pressure filling the queue with ``tready`` falling and rising, a
+literal's second cycle across the pointer wrap, samples with ``tvalid``
+low, words dropped while seeking a stripe start, framing slots, reset,
+direction clear and stop with words in flight, and the grouped flags
+against the clear and the bypass. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WS-1
+     - By the plan's own figures the encoders save 2.10 mW, which leaves
+       the ratio at 65.1%, and at least 2.16 mW is needed on the P5
+       figures.
+     - serious
+     - Measured before adopting: the store with three read selects and the
+       grouped flags gave 66.3% on a trial layout (P8). Two further
+       encoder-only changes that the split showed were added: E3 reads its
+       word only when no copy matches, and the first-match ranking moves
+       to E3. The layout of ``36e1d1d`` gives 64.4% (P9).
+     - ``make check-power`` on the routed layout, runs P8 to P9.
+   * - WS-2
+     - The cost of the read selects was one lump figure. From first
+       principles the select nets, the AND-OR cells, the wider input fanout
+       and the new clock gates cost 0.32 to 0.54 mW a lane, which puts the
+       ratio between 64.9% and 65.9%.
+     - moderate
+     - Measured on trial layouts with the grouped flags: a read select
+       costs about as much as the register load that it replaces (P8, P8b
+       and P8c against P8a), so the store alone saves 0.2 mW of the encode
+       run. The split by kind gives the figures in the power record.
+     - ``make power-groups``, runs P8 to P9.
+   * - WS-3
+     - The E2 compare gets the 6:1 select in front of it, estimated at 60
+       to 100 ps at SS against about 40 ps of slack, and the fallback of a
+       registered E2 word costs 0.26 mW a lane.
+     - serious
+     - Measured: the worst setup path after the change runs from the
+       pixel ``tuser`` input into the encoder's stop state, not through
+       the select, with +26.6 ps at the slow corner in the flow's final
+       report against +39.4 ps with the flags alone. No registered copy
+       was needed.
+     - Flow report and sign-off ``slack``.
+   * - WS-4
+     - Lower full-load power tightens the idle limit and raises the
+       decoders' share, and the plan gave neither figure.
+     - moderate
+     - Recomputed on the routed layout: idle 2.1% against 15%, decoders
+       alone 37.7% against 65%.
+     - ``make check-power``, run P9.
+   * - WS-5
+     - The area count was wrong: 896 word flops are removed and 768 slot
+       flops added, with 42 one-hot slot flops, so the net is -86 flops a
+       lane, and the selects add about 2,400 cells. The plan gave no
+       utilization.
+     - minor
+     - Counted from the netlist: synthesis gives 48,056 cells with the
+       store and the grouped flags, and the starting utilization in the
+       frozen outline is 48.41% against 47.99% for the frozen RTL, within
+       the floorplan check's point of 48%.
+     - ``make check-utilization`` and CI's floorplan check.
+   * - WS-6
+     - Unclear in the plan: whether a kept word can wait in the input
+       stage through a cycle with ``tready`` low, in which case the fill
+       pointer would already have moved on.
+     - minor
+     - No fix needed: a word is kept only in the cycle after it was
+       sampled, because the port's ready flag is the registered
+       ``tready``, so it leaves the input stage at the next edge. The
+       assertion on slot writes lists the kept word as in use.
+     - Unit bench of the store (``not_kept``, ``disable_mid_row``) and
+       the slot assertion in every slice bench run.
+   * - WS-7
+     - Unclear in the plan: after scan shift the fill pointer may be
+       all zero or hold several ones.
+     - minor
+     - Every direction start spends four clear cycles, which set the
+       pointer to slot 0, so functional use after scan begins from a
+       valid pointer. The specification says so in section 4.1.
+     - Every slice bench run starts its directions with the clear. No
+       run goes from scan shift to functional use.

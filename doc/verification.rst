@@ -251,8 +251,10 @@ a direction uses is seen only through the traffic that follows a start.
 6 Surviving mutants
 ===================
 
-The mutants below survive the runs (sign-off run F4, where 28 of 30
-mutants and 17 of 20 control mutants were caught). The first two change no port or ring
+The mutants below survive the runs (sign-off runs F5 and F6 of release
+1.1, where 28 of 30 mutants and 17 of 20 control mutants were caught, the
+same five as in release 1.0 under new numbers). None of them lies in the
+word store, the E3 ranking or the grouped valid flags. The first two change no port or ring
 register value that this specification fixes, no run reaches the third, and
 the last shows only at the macro pins.
 
@@ -278,3 +280,51 @@ History read and write       the history macros' enables held high while the
 enables held high            direction runs; the accesses change no port, and
                              the bench does not see the macro pins.
 ============================ ==================================================
+
+7 Unit testbench of the word store
+==================================
+
+``tests/store/rlc_enc_store_tb.sv`` checks the encoder's word store alone
+with six slots (``make check-store``, run by ``make ci``). It was written
+from the store's port description and section 4.1 of the specification,
+not from the RTL. A cycle model of the encoder pipeline owns the slots that
+its stages hold: a word sampled in one cycle is the port word in the next,
+and a kept word passes through the queue of two entries or straight into
+E1, then E2, the parking register while the link holds E3, and E3. In every
+cycle the bench checks that the fill pointer is one-hot and where the model
+expects it, and that each read port returns the word of its stage's slot,
+or zero with no select. The words that leave E3 are compared with the kept
+words in order. The model stops on a keep without room, on more than five
+words in flight and on any write into a slot in use, so that a fault of the
+model fails the run too. The cases are listed below.
+
+==================== =======================================================
+Case                 Situation
+==================== =======================================================
+pointer_wrap         20 words kept back to back, three wraps to slot 0
+full_backpressure    E3 held until five words are in flight and the sixth
+                     is written, then samples with ``write`` low and with
+                     ``keep`` low, then release
+write_while_read     each write goes into the slot that E3 reads in that
+                     cycle
+literal_second_cycle E3 reads a literal for two cycles while E2 holds the
+                     next word, once equal to the literal and once not
+not_kept             samples that are not kept are written over
+clear_mid_row        clear with five words in flight, the next word kept in
+                     slot 0
+disable_mid_row      ``write`` and ``keep`` low for 30 cycles, then resumed
+random               4,000 cycles of random writes, keeps, link holds,
+                     literals, pauses and clears from a fixed seed
+==================== =======================================================
+
+``make check-store-bad`` runs the bench on eleven broken copies of the store
+in ``tests/store/bad/`` (pointer that does not wrap or wraps to the wrong
+slot, write into the wrong slot or without ``write``, clear ignored or
+losing to a keep, read ports on the wrong select, late or written through)
+and on a copy of the bench whose model keeps a word without room. Each must
+fail, and each directed case fails on at least one copy
+(``tests/store/README.rst`` gives the table). The model's literal keeps E1
+and E2 in place for the insert cycle, so case ``literal_second_cycle``
+tests the store's ports under that pattern, not the encoder's own stall.
+In the slice bench an assertion checks at every store write that no word in
+flight holds the written slot.

@@ -4,7 +4,7 @@
    ==========================================================================
 
 =========================================
-Runs P1 to P6: one-direction power ratio
+Runs P1 to P9: one-direction power ratio
 =========================================
 
 1 Target
@@ -46,9 +46,18 @@ P6a    run-extension isolation, zeroed view,     10.63     7.38      3.50      6
        one-hot select, synthesis
 P6b    as P6a with a shifter select, synthesis   11.02     7.78      3.51      70.6%  31.9%
 P6c    as P6b with a held view, synthesis        10.73     7.46      3.55      69.5%  33.1%
+P7s    word store, three read selects, synthesis 9.76      6.52      3.45      66.8%  35.4%
+P8s    P7s with grouped dictionary flags, synth. 9.60      6.37      3.45      66.3%  35.9%
+P8     as P8s, routed                            17.27     11.45     6.22      66.3%  36.0%
+P8a    grouped flags alone, routed               17.10     11.66     5.77      68.2%  33.8%
+P8b    P8 with a registered E2 word, routed      17.25     11.52     6.10      66.8%  35.3%
+P8c    P8 with registered E2 and E3 words, rtd.  17.47     11.84     5.98      67.8%  34.2%
+P9s    P8s, E3 ranking, E3 read on no match,     9.27      6.04      3.45      65.2%  37.2%
+       synthesis (36e1d1d)
+P9     as P9s, routed (36e1d1d)                  16.04     10.33     6.05      64.4%  37.7%
 ====== ========================================= ========= ========= ========= ====== ======
 
-Runs P1 to P4 used the old encode and decode streams, P5 to P6c the
+Runs P1 to P4 used the old encode and decode streams, P5 to P9 the
 workload's. P5 is the same layout and netlist as P4, so the four points
 between them are a difference of pattern, not of design.
 
@@ -173,20 +182,97 @@ versions also added 6,500 to 7,900 cells (+10% to +12% of cell area),
 which in the frozen outline would raise the starting utilization from 48%
 to about 52%.
 
-5 Outcome
+5 Fifth attempt: write-once word store
+======================================
+
+``make power-groups`` now splits each group of lane 0's encoder by kind:
+the flops' internal power at the clock pin, the rest of their internal
+power, the switching of their outputs, the clock gates and buffers that
+serve them, and the logic that they drive. On the routed encode run of P5
+the lane clocked about 1,310 flops a cycle. The word pipeline (pixel input
+register, E1, E2 and E3, each loaded for every word) took about 600 of
+them, and the 256 dictionary valid flags, which synthesis left on the
+direction's clock because each flag had an enable of its own, another 256.
+
+The plan wrote each pixel word once into one of six slots of a word store
+and let the stages carry its slot, with a read select at E1, E2 and E3,
+and put the encoder's valid flags in 16 groups behind clock gates of their
+own. It estimated 1.05 mW a lane, which would have left the ratio at about
+65.1%. It was reviewed first (*AARAU-RLC slice design review*, WS-1 to
+WS-5). The review found no fault in the store's function, but showed that
+the plan missed the limit by its own figures and that the cost of the read
+selects was a lump figure.
+
+The trial layouts P8 to P8c measured that cost. A read select costs about
+as much as the 128-bit register load that it replaces: with the flags
+grouped, the store with three selects (P8) drew 0.21 mW less in the
+encode run than the pipeline of registers (P8a), a registered E2 word
+(P8b) 0.14 mW less, and a store that serves only E0 to E1 (P8c) 0.18 mW
+more. Most of the saving came from the flags. Two changes that the split
+pointed to closed the rest:
+
+- E3 reads its word only when no copy matches, since only a literal, its
+  insert and the bypass compare use it there. On the workload most words
+  match a copy, so the E3 select, the bypass compare, the literal path
+  into the packer and the dictionary write data stay still.
+- The ranking of the first match moves from E2 to E3, so that E3 and the
+  parking register no longer load 32 first-match bits for every word.
+
+Together they took the encode run from 11.45 to 10.33 mW (P9). The split of
+lane 0's encoder in the routed encode run is given below, before (P5) and
+after (P9). The compare row of P9 contains the E2 read select, whose cone
+ends in the compare results.
+
+=========================================== ========== ==========
+Group                                       P5         P9
+=========================================== ========== ==========
+Shift compares                              1.701 mW   2.307 mW
+Word registers                              1.272      0.726
+Window                                      0.290      0.278
+Packer                                      0.604      0.612
+Dictionary valid flags                      0.330      0.058
+Clock tree                                  1.242      0.922
+Other                                       0.223      0.168
+Shared by groups                            0.736      0.323
+Total of the lane                           6.400      5.393
+=========================================== ========== ==========
+
+By kind, the word registers and the valid flags changed as follows (flops
+with the clock cells that serve them).
+
+=========================================== ========== ==========
+Word registers                              P5         P9
+=========================================== ========== ==========
+Clock pin                                   0.565 mW   0.177 mW
+Other internal power                        0.248      0.185
+Output switching                            0.144      0.083
+Clock gates and buffers                     0.443      0.241
+Flops and clock cells                       1.400      0.685
+Logic that they drive                       1.501      1.521
+Valid flags, flops and clock cells          0.491      0.060
+=========================================== ========== ==========
+
+The activity comes from zero-delay simulation, so it holds no glitches.
+The E2 read select changes with the slot of each word, and a real select
+may glitch into the compare array where a register did not.
+
+6 Outcome
 =========
 
 Four attempts (the clocked word registers, the window and compare
 structure, the shift range, and isolation on run extension) missed the
-limit. The RTL stays as frozen, whose ratio is the lowest reached on the
-workload's streams: 69.2% on the routed layout (P5). SHIFTS stays at 32,
-where the cell count comes nearest the plan, because 16 would give up the
-copies of edges that move more than 8 pixels a row for a ratio that still
-failed in P3. The miss stands in ``signoff/pending`` with this figure and
-its cause: the encoders' compare array and word registers, which the
-decoders do not have, cost them about twice the decoders, and the power of
-the array falls on the words at pattern edges, which no early test can
-spare.
+limit, and release 1.0 kept 69.2% (P5). The fifth, the word store with the
+grouped valid flags, E3's read only on no match and the ranking in E3,
+meets it at 64.4% on the routed layout of ``36e1d1d`` (P9), with the
+decoders alone at 37.7% and idle at 2.1%. The margin is 0.6 points. The
+decoders' power moved by up to 0.45 mW between layouts of the same decoder
+RTL (P8 to P8c), nearly 2 points of the ratio, so the figure belongs to
+this layout. SHIFTS stays at 32.
+
+The decoders' valid flags keep one enable each. Grouped like the
+encoders', they would save in the order of 0.4 mW a lane (the encoders'
+flags saved 0.43 mW in lane 0), which would lower full-load power by about
+0.8 mW and raise the encoders' share from 64.4% to about 68%.
 
 The project's power check gives every pin of a clock net the net's toggle
 count. On a synthesized netlist without a clock tree, the timer caps the
