@@ -30,7 +30,11 @@ F3   signoff_final.rst        ``93f88b3``    sign-off    +40.2     0     +6.8   
 M1   make_signoff.rst         ``95cde7b``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 F4   ir_maps.rst              ``087f627``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 M2   release_1_0.rst          ``8e0fffd``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
+F5   power_ratio.rst          ``24c9e8f``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
+F6   ir_maps.rst              ``14ce32e``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
+
+² As ¹, with 4 gcell edges.
 
 ¹ Global routing ended with 3 gcell edges one track over the capacity that
 the layer adjustment leaves, none short of real tracks; detailed routing
@@ -39,6 +43,15 @@ ended with no violation.
 Run F4 is the whole sign-off run of the layout of the frozen RTL with the
 bench's copy-run rows, and it gave the IR maps. Run M2 is release 1.0,
 ``make signoff``, ``make handoff`` and the release run from a clean
-checkout. The power runs P1 to P6
+checkout. The power runs P1 to P9
 are recorded in ``power_ratio.rst``, and the trial RTL of P6a to P6c
 stands in ``trials/``.
+
+Run F5 is the whole sign-off run of the layout of the RTL of ``36e1d1d``
+(the word store and grouped flags) with the east VDD strap. It passed every
+check but ``record``, whose figures were those of release 1.0 (cells,
+endpoints, wire length and IR power moved with the new RTL); the project's
+own checks all passed on its netlist. Run F6 is the same layout signed off
+again with ``--record``, which wrote ``signoff.csv``, and it gave the IR
+maps. The DRC draws of twelve further seeds on that layout are recorded in
+``drc_draws.rst``.

@@ -10,13 +10,14 @@ IR drop maps at full load
 1 Setup
 =======
 
-The maps come from the ``ir`` check of the whole sign-off run F4 (commit
-``087f627``, layout of the frozen RTL), on the final DEF of the ECO round. That check solves the static
-drop of each supply net with every bump feed point of
-``signoff/rlc_slice.power.toml`` held at its ideal voltage (54 points a
-net). Its power is the full-load workload on the final netlist at the
-typical corner plus the specification's macro powers, 43.6 mW in all, of
-which 25.7 mW is in the twelve macros. The check runs at the typical
+The maps come from the ``ir`` check of the whole sign-off run F6 (commit
+``14ce32e``, layout of the RTL of ``36e1d1d``), on the final DEF of the
+ECO round. Run F5 of the same layout gave the same figures. That check
+solves the static drop of each supply net with every bump feed point of
+``signoff/rlc_slice.power.toml`` held at its ideal voltage (72 VDD and 63
+VSS points). Its power is the full-load workload on the final netlist at
+the typical corner plus the specification's macro powers, 41.7 mW in all,
+of which 25.7 mW is in the twelve macros. The check runs at the typical
 supply of 0.7 V. Its drop in mV is set here against the design corner's
 0.63 V, as the limit asks.
 
@@ -32,73 +33,63 @@ typical-only fake SRAMs, so every figure here is an estimate.
 =========
 
 The worst drop of each net is listed below against the specification's
-limit of 3% of 0.63 V at 1.25 times full load.
+limit of 3% of 0.63 V at 1.25 times full load, with the figures of run F4
+(release 1.0) before the east feed.
 
-==== ============ =========== ============== =========== ======= =============
-Net  Full load    % of 0.63 V 1.25 x load    % of 0.63 V Limit   Sign-off, 0.7 V
-==== ============ =========== ============== =========== ======= =============
-VDD  13.55 mV     2.15%       16.94 mV       2.69%       3.0%    1.94%
-VSS  12.25 mV     1.94%       15.31 mV       2.43%       3.0%    1.75%
-==== ============ =========== ============== =========== ======= =============
+==== ====== ============ =========== ============== =========== ======= =============
+Net  Run    Full load    % of 0.63 V 1.25 x load    % of 0.63 V Limit   Sign-off, 0.7 V
+==== ====== ============ =========== ============== =========== ======= =============
+VDD  F4     13.55 mV     2.15%       16.94 mV       2.69%       3.0%    1.94%
+VDD  F6     9.86 mV      1.56%       12.32 mV       1.96%       3.0%    1.41%
+VSS  F4     12.25 mV     1.94%       15.31 mV       2.43%       3.0%    1.75%
+VSS  F6     8.69 mV      1.38%       10.87 mV       1.73%       3.0%    1.24%
+==== ====== ============ =========== ============== =========== ======= =============
 
-Both nets meet the limit, VDD with 0.31 points to spare. The last column
-is the check's own figure, a share of its 0.7 V supply against the locked
-2.4%. The check's items read as follows.
+Both nets meet the limit, VDD with 1.04 points to spare. The last column is
+the check's own figure, a share of its 0.7 V supply against the locked
+2.4%. The check's items of F6 read as follows.
 
 .. code-block:: text
 
-   drop/VDD  1.9357 % (at most 2.4), 13.5 mV at u_lane1.u_enc_hist.u_bank_lo (220.028, 57.12)
-   drop/VSS  1.7499 % (at most 2.4), 12.2 mV at u_lane1.u_enc_hist.u_bank_lo_clock_tap (212.22, 69.12)
+   drop/VDD 1.4084 % (at most 2.4), 9.86 mV at u_lane0.u_enc_hist.u_bank_lo_clock_tap (13.878, 68.85)
+   drop/VSS 1.242 % (at most 2.4), 8.69 mV at _056477_ (99.981, 69.12)
 
-3 Where the worst drop lies
-===========================
+3 East feed
+===========
 
-Both worst points lie at the east edge beside lane 1's encoder history.
-The VDD worst is the low bank of that history itself, and the VSS worst is
-the clock tap buffer of the same bank, placed just west of it. The east
-strip of the block has no feed point of either net, because the pads of
-the bump column at x = 225 um cross the die edge and are not sources of
-the block. Under the VDD pads (y = 25 and 125 um) there is no VDD strap
-either, since the last one on M9 (x = 216.3 um) runs 8.7 um from the bump
-centre, just outside the 16 um pad. The east
-strip is therefore fed from the west along the M8 and M9 mesh, from the
-VDD bump at (175, 75) and the VSS bumps at (175, 25) and (175, 125).
+In F4 the worst points of both nets lay at the east edge beside lane 1's
+encoder history. The pads of the bump column at x = 225 um cross the die
+edge, and no VDD strap lay under the VDD pads (y = 25 and 125 um) inside
+the die, so the sources left the column out and the east strip was fed
+from the west along the M8 and M9 mesh. One more VDD strap on M9 now runs
+at x = 220.0 um, under both VDD pads, and the sources take the part of
+every pad inside the die, so the VSS strap at x = 223.7 um under the VSS
+pad at (225, 75) feeds too. Every one of the 15 bumps now feeds the block.
 
-The history banks are the densest loads of the grid, and the east pair
-stands farthest from the feeds. Each bank
-draws 1.5 mW on 8.36 by 28 um, about eight times the average density of
-the standard cells, and takes its current from four M5 straps over it and
-the M6 mesh. The nearest VDD strap on M7 that joins M6 to M8 is at x =
-212.4 um, west of the bank. The same banks of lane 0 are mirrored on the
-west edge, where the bumps of both nets stand nearer, and drop far less.
-The drops at the banks' pins and the distance to the nearest feed point of
-each net are listed below.
+The drops at lane 1's encoder history, the worst place in F4, fell as
+listed below (worst pin of each macro).
 
 ================================ ========= ========= ========= =========
-Macro                            VDD drop  VSS drop  VDD feed  VSS feed
+Macro                            VDD F4    VDD F6    VSS F4    VSS F6
 ================================ ========= ========= ========= =========
-``u_lane1.u_enc_hist.u_bank_lo`` 13.55 mV  11.36 mV  44.8 um   52.2 um
-``u_lane1.u_enc_hist.u_bank_hi`` 12.18     10.73     43.8      56.2
-``u_lane0.u_enc_hist.u_bank_lo`` 7.78      8.78      31.3      20.0
-``u_lane0.u_enc_hist.u_bank_hi`` 7.40      6.91      37.5      17.5
+``u_lane1.u_enc_hist.u_bank_lo`` 13.55 mV  8.82 mV   11.36 mV  5.64 mV
+``u_lane1.u_enc_hist.u_bank_hi`` 12.18     8.23      10.73     3.43
+``u_lane0.u_enc_hist.u_bank_lo`` 7.78      7.51      8.78      8.32
+``u_lane0.u_enc_hist.u_bank_hi`` 7.40      7.30      6.91      6.80
 ================================ ========= ========= ========= =========
 
-The worst VDD pin of the west half drops 9.7 mV and that of VSS 9.8 mV.
-The dictionaries (3 mW each) stay between 4.2 and 6.3 mV on both nets,
-since feed points of both nets stand beside or over them.
+The worst VDD pin is now the clock tap buffer of lane 0's encoder history
+low bank on the west edge, 37.9 um from a VDD feed point, where the west
+bump column stands 25 um in from the edge and the history banks draw about
+eight times the average density of the standard cells. The worst VSS pin
+is a cell in the middle of the block, 23.6 um from a VSS feed point.
 
 4 Open points
 =============
 
-A VSS strap on M9 (x = 223.7 um) runs under the pad of the VSS bump at
-(225, 75), 11.5 um from the VSS worst pin. If the chip's bump there fed
-the block, the VSS drop at the east edge would fall. The sources leave it
-out, as the integration notes assume, so the VSS figure is on the safe
-side.
-
 The check turns power into current at 0.7 V. If the full-load power were
 drawn at 0.63 V, the current and the drop would be up to 11% higher, and
-the VDD drop at 1.25 times full load would reach at most 18.8 mV (2.99%).
+the VDD drop at 1.25 times full load would reach about 13.7 mV (2.17%).
 This was not analysed.
 
 The maps show pin voltages only. The grid currents in ``VDD.current.csv``
