@@ -81,9 +81,9 @@ chip top.
 Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
-figures of this section are read from the views of the layout of the
-frozen RTL (commit ``93f88b3``), written with its extracted parasitics, by
-``make liberty-table``. They rest on the typical-only views of
+figures of this section are read from the views of the layout of
+release 1.1 (RTL of commit ``36e1d1d``, sign-off run F6), written with its
+extracted parasitics, by ``make liberty-table``. They rest on the typical-only views of
 the fake SRAM macros and are estimates.
 
 3.1 Conditions
@@ -116,17 +116,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk         82.2     42.1    24.7
-``pix_enc1_*``  clk         68.4     47.5    43.2
-``lnk_enc0_*``  clk        105.8     58.1    31.2
-``lnk_enc1_*``  clk         79.6     40.1    28.3
-``lnk_dec0_*``  clk        134.6     87.0    65.8
-``lnk_dec1_*``  clk        119.9     65.2    41.2
-``ring_in_*``   ring_clk     9.5      2.8     1.8
-``scan_*``      clk        -22.3    -35.3   -36.9
-``scan_*``      ring_clk   -13.6    -11.7   -11.4
-resets          clk       -229.1   -155.2  -111.8
-resets          ring_clk   -65.6    -47.6   -35.8
+``pix_enc0_*``  clk         54.1     25.3    14.2
+``pix_enc1_*``  clk         80.2     39.4    24.4
+``lnk_enc0_*``  clk         75.1     49.6    44.6
+``lnk_enc1_*``  clk         98.1     49.3    29.4
+``lnk_dec0_*``  clk        100.8     58.8    43.5
+``lnk_dec1_*``  clk        128.8     67.2    39.0
+``ring_in_*``   ring_clk   -11.0    -11.6    -9.3
+``scan_*``      clk        -51.0    -53.1   -50.7
+``scan_*``      ring_clk    -5.5    -10.4   -10.0
+resets          clk       -259.1   -180.1  -133.3
+resets          ring_clk   -64.2    -45.6   -34.4
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -139,15 +139,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       158.6    122.8  106.6
-``pix_enc1_*``  clk       211.0    147.4  121.7
-``lnk_enc0_*``  clk       144.4    114.0   93.5
-``lnk_enc1_*``  clk       171.2    129.8  108.6
-``lnk_dec0_*``  clk       244.3    168.5  127.5
-``lnk_dec1_*``  clk       231.8    170.9  138.6
-``ring_in_*``   ring_clk   63.5     50.7   40.8
-``scan_*``      clk       188.9    141.6  117.8
-``scan_*``      ring_clk   69.2     53.2   43.8
+``pix_enc0_*``  clk       240.6    179.1  143.2
+``pix_enc1_*``  clk       227.3    168.1  134.0
+``lnk_enc0_*``  clk       247.0    176.1  138.0
+``lnk_enc1_*``  clk       193.8    145.3  118.7
+``lnk_dec0_*``  clk       241.6    171.8  131.9
+``lnk_dec1_*``  clk       222.8    165.9  132.2
+``ring_in_*``   ring_clk   91.9     67.4   50.0
+``scan_*``      clk       231.8    173.9  140.1
+``scan_*``      ring_clk   65.0     52.5   45.4
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -158,17 +158,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       563.0    390.8  292.9
-``pix_enc1_*``  clk       619.4    431.0  325.9
-``lnk_enc0_*``  clk       542.2    377.0  282.6
-``lnk_enc1_*``  clk       530.3    370.8  278.3
-``lnk_dec0_*``  clk       537.1    362.9  266.0
-``lnk_dec1_*``  clk       561.0    386.1  285.9
-``pix_dec0_*``  clk       596.3    402.1  293.6
-``pix_dec1_*``  clk       610.9    414.6  303.9
-``ring_out_*``  ring_clk  302.2    205.5  150.5
-``scan_*``      clk       541.0    376.2  283.8
-``scan_*``      ring_clk  260.9    179.5  132.9
+``pix_enc0_*``  clk       649.4    452.6  340.3
+``pix_enc1_*``  clk       602.6    424.6  325.1
+``lnk_enc0_*``  clk       591.7    406.0  300.1
+``lnk_enc1_*``  clk       553.4    385.1  288.1
+``lnk_dec0_*``  clk       541.2    369.5  272.0
+``lnk_dec1_*``  clk       557.3    386.0  289.2
+``pix_dec0_*``  clk       633.0    426.7  310.5
+``pix_dec1_*``  clk       615.2    421.4  311.5
+``ring_out_*``  ring_clk  311.5    212.7  156.1
+``scan_*``      clk       541.1    382.0  292.3
+``scan_*``      ring_clk  255.7    175.5  130.4
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -176,17 +176,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       511.8    363.1  275.5
-``pix_enc1_*``  clk       575.9    409.5  309.9
-``lnk_enc0_*``  clk       444.1    314.4  239.4
-``lnk_enc1_*``  clk       437.0    310.4  236.5
-``lnk_dec0_*``  clk       484.1    334.0  247.8
-``lnk_dec1_*``  clk       506.8    355.8  268.2
-``pix_dec0_*``  clk       497.4    342.0  254.0
-``pix_dec1_*``  clk       456.7    321.3  243.3
-``ring_out_*``  ring_clk  275.1    189.9  140.4
-``scan_*``      clk       437.1    309.6  235.5
-``scan_*``      ring_clk  246.3    172.1  127.8
+``pix_enc0_*``  clk       593.8    423.4  323.4
+``pix_enc1_*``  clk       557.5    401.4  306.7
+``lnk_enc0_*``  clk       459.5    324.7  246.0
+``lnk_enc1_*``  clk       452.2    321.0  244.4
+``lnk_dec0_*``  clk       498.8    344.9  256.8
+``lnk_dec1_*``  clk       511.2    360.6  272.3
+``pix_dec0_*``  clk       467.2    325.6  244.4
+``pix_dec1_*``  clk       476.8    335.2  253.7
+``ring_out_*``  ring_clk  274.4    189.3  140.3
+``scan_*``      clk       436.9    310.6  236.3
+``scan_*``      ring_clk  238.5    166.6  123.8
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -199,16 +199,16 @@ block's clock pins against its own registers by these figures.
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            352.2    249.6  193.0
-``clk`` insertion, min (ps)            250.8    177.1  133.9
-``clk`` minimum period (ps)            950.2    665.8  513.8
-``clk`` minimum pulse width (ps)       143.6     93.3   66.5
-``clk`` pin capacitance (fF)           11.53    11.93  12.55
-``ring_clk`` insertion, max (ps)       153.7    104.8   79.2
-``ring_clk`` insertion, min (ps)       122.0     88.3   68.0
-``ring_clk`` minimum period (ps)       711.2    499.0  377.9
-``ring_clk`` minimum pulse width (ps)   91.5     54.8   38.1
-``ring_clk`` pin capacitance (fF)       9.08     9.42   9.93
+``clk`` insertion, max (ps)            386.1    269.4  209.3
+``clk`` insertion, min (ps)            259.8    181.9  137.6
+``clk`` minimum period (ps)            965.1    683.9  540.0
+``clk`` minimum pulse width (ps)       142.6     88.2   66.6
+``clk`` pin capacitance (fF)            8.59     8.81   9.14
+``ring_clk`` insertion, max (ps)       166.4    115.3   86.9
+``ring_clk`` insertion, min (ps)       126.3     90.7   69.5
+``ring_clk`` minimum period (ps)       831.5    585.5  446.4
+``ring_clk`` minimum pulse width (ps)   93.5     57.8   41.4
+``ring_clk`` pin capacitance (fF)      14.11    14.61  15.38
 =====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
@@ -217,18 +217,18 @@ sets it. The output transition is read at the same load as the delays.
 =======  ====================================  =====  ================================
 Corner   Figure                                Value  Port
 =======  ====================================  =====  ================================
-slow     Largest data input capacitance (fF)    4.91  ``lnk_dec0_tdata[120]``
-slow     Smallest input max transition (ps)    312.2  ``ring_clk``
-slow     Largest output transition (ps)        108.2  ``pix_dec1_tdata[89]``
-slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 543 more
-typical  Largest data input capacitance (fF)    4.94  ``lnk_dec0_tdata[120]``
-typical  Smallest input max transition (ps)    311.8  ``ring_clk``
-typical  Largest output transition (ps)         71.5  ``pix_dec1_tdata[89]``
-typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 543 more
-fast     Largest data input capacitance (fF)    4.98  ``lnk_dec0_tdata[120]``
-fast     Smallest input max transition (ps)    311.3  ``ring_clk``
-fast     Largest output transition (ps)         53.1  ``pix_dec1_tdata[89]``
-fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 543 more
+slow     Largest data input capacitance (fF)   14.97  ``pix_enc1_tlast``
+slow     Smallest input max transition (ps)    290.9  ``pix_enc0_tdata[115]``
+slow     Largest output transition (ps)        118.7  ``pix_dec0_tdata[93]``
+slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 545 more
+typical  Largest data input capacitance (fF)   15.00  ``pix_enc1_tlast``
+typical  Smallest input max transition (ps)    290.8  ``pix_enc0_tdata[115]``
+typical  Largest output transition (ps)         78.0  ``pix_dec0_tdata[93]``
+typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 545 more
+fast     Largest data input capacitance (fF)   15.04  ``pix_enc1_tlast``
+fast     Smallest input max transition (ps)    290.6  ``pix_enc0_tdata[115]``
+fast     Largest output transition (ps)         57.6  ``pix_dec0_tdata[93]``
+fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 545 more
 =======  ====================================  =====  ================================
 
 3.5 Scan shift
@@ -245,7 +245,8 @@ open through their test enable and the macro chip enables are low.
 
 ``scan_en`` is held by case analysis in both SDC files, so no path from it
 is timed in either mode. It reaches the scan enable of every scan flop and
-the test enable of the four root clock gates. The chip must let it settle
+the test enable of the four root clock gates and of the 32 clock gates of
+the encoder dictionaries' valid flags. The chip must let it settle
 before the first ``clk`` edge after it changes, for example by changing it
 while ``clk`` is stopped.
 
@@ -284,22 +285,23 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the routed layout of the frozen RTL and rest on
-the typical-only fake SRAM views, so they are estimates.
+activity. They come from the routed layout of release 1.1 (RTL of commit
+``36e1d1d``) and rest on the typical-only fake SRAM views, so they are
+estimates.
 
 ================ ============== ============ ============ =====
 Figure           Standard cells Macros, fake Of full load Limit
                                 views
 ================ ============== ============ ============ =====
-Full load        18.02          55.35        100%
-Encoders alone   12.47          28.45        69.2%        65%
-Decoders alone   5.89           28.44        32.7%        65%
-Idle             0.34           1.55         1.9%         15%
+Full load        16.04          55.35        100%
+Encoders alone   10.33          28.45        64.4%        65%
+Decoders alone   6.05           28.44        37.7%        65%
+Idle             0.33           1.55         2.1%         15%
 ================ ============== ============ ============ =====
 
-The encoders alone miss their limit, which stands open. For the IR
-analysis the specification's macro powers replace the views' own figures
-(1.5 mW a 1R1W macro and 3 mW a 256x128 macro), so full load is 43.6 mW.
+Every figure meets its limit. For the IR analysis the specification's
+macro powers replace the views' own figures (1.5 mW a 1R1W macro and 3 mW
+a 256x128 macro), so full load is 41.7 mW.
 
 6.2 Feed points
 ---------------
@@ -307,12 +309,16 @@ analysis the specification's macro powers replace the views' own figures
 The block's sign-off power sources are points on its M9 straps under the
 bumps that it assumes: a 50 um grid with VDD and VSS in a checkerboard,
 the first bump 25 um in from the block's south-west corner, and a square
-pad of 16 um. Each pad that lies inside the die feeds every strap of its
-net that crosses it, at points 2 um apart, which gives 54 points a net.
-The east bump column (x = 225 um) straddles the die edge, since the die is
-226.368 um wide, and is not used as a source. Where the chip's bump grid
-lands elsewhere on the block, static IR drop must be checked again at the
-chip level.
+pad of 16 um. Each pad feeds every M9 strap of its net that crosses the
+part of the pad inside the die, at points 2 um apart, which gives 72 VDD
+and 63 VSS points from all 15 bumps. The east bump column (x = 225 um)
+straddles the die edge, since the die is 226.368 um wide. Its VSS pad
+lands on the M9 VSS strap at x = 223.7 um, and its two VDD pads on a VDD
+strap at x = 220.0 um that the grid adds for them, so the chip must
+connect those three bumps to the block's straps inside the die. The hand-off
+LEF shows every M9 strap as a pin shape of its net. Where the chip's bump
+grid lands elsewhere on the block, static IR drop must be checked again at
+the chip level.
 
 6.3 IR drop
 -----------
@@ -326,14 +332,16 @@ times 1.25.
 ==== ============ ============== =============== ===============
 Net  Full load    1.25 x load    Limit           Left to the chip
 ==== ============ ============== =============== ===============
-VDD  13.55 mV     16.94 mV       18.90 mV        1.96 mV
-     (2.15%)      (2.69%)        (3% of 0.63 V)  (0.31%)
-VSS  12.25 mV     15.31 mV       18.90 mV        3.59 mV
-     (1.94%)      (2.43%)        (3% of 0.63 V)  (0.57%)
+VDD  9.86 mV      12.32 mV       18.90 mV        6.58 mV
+     (1.56%)      (1.96%)        (3% of 0.63 V)  (1.04%)
+VSS  8.69 mV      10.87 mV       18.90 mV        8.03 mV
+     (1.38%)      (1.73%)        (3% of 0.63 V)  (1.27%)
 ==== ============ ============== =============== ===============
 
-The worst points lie at the east edge beside lane 1's encoder history,
-which is farthest from the feed points. The drops of the block and of the
+The figures come from sign-off run F6. The worst VDD point lies at the
+west edge beside lane 0's encoder history, and the worst VSS point in the
+middle of the block. With the east column feeding, the east edge no longer
+holds the worst drop (13.55 mV on VDD in release 1.0). The drops of the block and of the
 chip's grid up to the bumps add, so the chip must keep its own static drop
 at each of the block's bumps within the last column at 1.25 times full
 load. The figures rest on the fake SRAM views and the specification's

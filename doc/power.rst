@@ -55,7 +55,10 @@ macro enables. It takes the netlist from ``CHECK_NETLIST`` and its
 parasitics from ``CHECK_SPEF``. ``scripts/power_table.py`` writes the two
 tables of section 3 from the same files. ``make power-groups`` divides the
 standard-cell power of one encoder lane into groups by the registers that
-each cell feeds, for the run given by ``RUN``.
+each cell feeds, for the run given by ``RUN``, and splits each group of
+flops into their power at the clock pin, their other internal power, their
+output switching, the clock cells that serve them and the logic that they
+drive.
 
 3 Results
 =========
@@ -63,8 +66,9 @@ each cell feeds, for the run given by ``RUN``.
 3.1 Power
 ---------
 
-The figures of the routed layout of the frozen RTL (commit ``93f88b3``,
-run P5 of the power record) are listed below in mW. Clock
+The figures of the routed layout of release 1.1's RTL (commit
+``36e1d1d``, run P9 of the power record, the layout of sign-off run F6)
+are listed below in mW. Clock
 tree, sequential and combinational power are internal and switching power
 of each group, and leakage is the sum of the three groups' leakage.
 
@@ -72,20 +76,21 @@ of each group, and leakage is the sum of the three groups' leakage.
 Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
                mW         mW         mW            mW      mW             mW
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-Full load      4.551      6.812      6.639         0.015   18.018         55.348 100.0%
-Encoders alone 2.868      4.243      5.347         0.016   12.475         28.450 69.2%        65%   missed
-Decoders alone 1.876      2.705      1.287         0.021   5.888          28.445 32.7%        65%   met
-Idle           0.187      0.126      0.001         0.021   0.335          1.547  1.9%         15%   met
+Full load      4.034      5.112      6.870         0.019   16.036         55.348 100.0%
+Encoders alone 2.193      2.563      5.554         0.020   10.331         28.450 64.4%        65%   met
+Decoders alone 2.025      2.685      1.310         0.026   6.046          28.445 37.7%        65%   met
+Idle           0.175      0.126      0.001         0.027   0.329          1.547  2.1%         15%   met
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 
-With the encoders alone, standard-cell power is 69.2% of full load and
-misses the limit of 65%. The decoders alone and idle meet their limits.
-The encoders carry the same traffic in the ``encode`` and the
-``workload`` runs, and the standard cells of the lane 0 encoder take
-6.400 mW in both, so a saving in the encoders lowers full load by as much as
-the encoder figure. The cause
-and the attempts are recorded in *Runs P1 to P6: one-direction power
-ratio*.
+Every ratio meets its limit. With the encoders alone, standard-cell power
+is 64.4% of full load against 65%, a margin of 0.6 points. The decoders'
+power moved by up to 0.45 mW between trial layouts of the same decoder
+RTL, nearly 2 points of the encoders' ratio, so the figure holds for this
+layout only. Release 1.0 gave 69.2%. The encoders reached the limit by a
+write-once word store, grouped dictionary valid flags behind clock gates of
+their own, an E3 that reads its word only when no copy matches, and the
+first-match ranking in E3. The cause and the five attempts are recorded in
+*Runs P1 to P9: one-direction power ratio*.
 
 The chip enables of the idle macros stayed low in every cycle of the
 recorded runs: all twenty in the ``idle`` run, the ten decoder enables in
@@ -98,15 +103,15 @@ Each figure was made by the testbench run, window and views listed below.
 Make builds each file of the last column with ``CHECK_NETLIST`` and
 ``CHECK_SPEF`` set to the netlist and parasitics of the same row.
 
-============== ================== ==== ============ =========================== ==================== ===================== =====================================
-Figure         Testbench run      Seed Window       Netlist                     Parasitics           Corner                Make target
+============== ================== ==== ============ ============================ ==================== ===================== =====================================
+Figure         Testbench run      Seed Window       Netlist                      Parasitics           Corner                Make target
                                        ns
-============== ================== ==== ============ =========================== ==================== ===================== =====================================
-Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v``, 93f88b3  ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/workload.power``
-Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v``, 93f88b3  ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/encode.power``
-Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v``, 93f88b3  ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/decode.power``
-Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v``, 93f88b3  ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/idle.power``
-============== ================== ==== ============ =========================== ==================== ===================== =====================================
+============== ================== ==== ============ ============================ ==================== ===================== =====================================
+Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at 36e1d1d ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/workload.power``
+Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at 36e1d1d ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/encode.power``
+Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at 36e1d1d ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at 36e1d1d ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/idle.power``
+============== ================== ==== ============ ============================ ==================== ===================== =====================================
 
 The netlist and parasitics are those of the ECO round in
 ``build/flow/results/asap7/rlc_slice/eco``. The activity covers every pin
@@ -152,5 +157,5 @@ figure, and the view of the 256x128 macro a little less than it. The IR
 analysis reads copies of the views without their internal power and adds
 the specification's figure to each macro, so a macro counts its
 specification figure and its leakage. Full load for the IR analysis is then
-about 43.6 mW (18.0 mW of standard cells, 24.0 mW of macro figures and
-1.5 mW of macro leakage), against 73.4 mW with the views' own figures.
+about 41.6 mW (16.0 mW of standard cells, 24.0 mW of macro figures and
+1.5 mW of macro leakage), against 71.4 mW with the views' own figures.
