@@ -37,21 +37,23 @@ def window_cell(path, columns, rows):
     pitch_y = die.height() / rows
 
     # Wires and straps that cross the window are kept whole, so only layers
-    # whose shapes stay within about a window and a half count. Cells and
-    # macros at the window's edge pull a layer's centre aside, so each layer
-    # votes for the window of its centre.
+    # whose shapes stay within about a window and a half count. Cells at the
+    # window's edge pull a layer's centre aside, so each layer votes for the
+    # window of its centre with the area of its shapes' extent, and a sliver
+    # of a cell next to a macro weighs little.
     votes = collections.Counter()
     for index in layout.layer_indexes():
         box = top.dbbox_per_layer(index)
         if box.empty() or box.width() >= 1.5 * pitch_x or box.height() >= 1.5 * pitch_y:
             continue
         centre = box.center()
-        votes[(int((centre.x - die.left) // pitch_x), int((centre.y - die.bottom) // pitch_y))] += 1
+        cell = (int((centre.x - die.left) // pitch_x), int((centre.y - die.bottom) // pitch_y))
+        votes[cell] += box.area()
     if not votes:
         raise DrawError(f"{path}: no layer is clipped to a window")
-    cell, count = votes.most_common(1)[0]
-    if 2 * count <= sum(votes.values()):
-        raise DrawError(f"{path}: no window holds most of its layers ({dict(votes)})")
+    cell, weight = votes.most_common(1)[0]
+    if 2 * weight <= sum(votes.values()):
+        raise DrawError(f"{path}: no window holds most of its layers' extent ({dict(votes)})")
     return cell
 
 
