@@ -32,6 +32,7 @@ F4   ir_maps.rst              ``087f627``    sign-off    +40.2     0     +6.8   
 M2   release_1_0.rst          ``8e0fffd``    sign-off    +40.2     0     +6.8   3 ¹      0     9,036
 F5   power_ratio.rst          ``24c9e8f``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
 F6   ir_maps.rst              ``14ce32e``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
+M3   release_1_1.rst          ``1fd7d6c``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ² As ¹, with 4 gcell edges.
@@ -54,4 +55,5 @@ endpoints, wire length and IR power moved with the new RTL); the project's
 own checks all passed on its netlist. Run F6 is the same layout signed off
 again with ``--record``, which wrote ``signoff.csv``, and it gave the IR
 maps. The DRC draws of twelve further seeds on that layout are recorded in
-``drc_draws.rst``.
+``drc_draws.rst``. Run M3 is release 1.1, ``make signoff``, ``make
+handoff`` and the release run from a clean checkout of ``1fd7d6c``.

@@ -9,7 +9,7 @@ block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). The copy shift range is
 
 ![Routed rlc_slice](runs/rlc_slice_routed.png)
 
-**Release 1.1** is the commit tagged `v1.1`, and **release 1.0** is commit
+**Release 1.1** is commit `1fd7d6c` (tag `v1.1`), and **release 1.0** is commit
 `8e0fffd` (tag `v1.0`). From a clean checkout of release 1.1, `make signoff`
 gives SIGNOFF PASS and every one of the project's own checks passes, so
 the block is **signed off** at release 1.1, on the fake SRAM views. Release
@@ -21,8 +21,11 @@ against 65%. `signoff/pending` is empty.
 The table below holds the specification's targets against the figures of
 run F6, the whole sign-off run with `--record` of the layout of release
 1.1's RTL (commit `36e1d1d`), and the project's own checks on its final
-netlist (run F5 of the same layout), as recorded in `runs/README.rst`. The
-power figures are run P9 (`runs/power_ratio.rst`) and the IR maps come from
+netlist (run F5 of the same layout), as recorded in `runs/README.rst`.
+Run M3, `make signoff`, `make handoff` and `signoff run --release` from a
+clean checkout of `1fd7d6c`, gave SIGNOFF PASS in both runs with the record
+matched in all 27 figures, and the same own-check figures
+(`runs/release_1_1.rst`). The power figures are run P9 (`runs/power_ratio.rst`) and the IR maps come from
 F6 (`runs/ir_maps.rst`). Timing and power rest on the typical-only views of
 the fake SRAM macros and are estimates.
 
@@ -85,6 +88,9 @@ Open points:
 - The drc check judges sampled windows only. With the twelve further draws
   of `runs/drc_draws.rst` it covered 233 of the 345 windows (67.5%); of the
   112 left, 69 lie mostly over macros.
+- The clock report (`make flow-clocks`) gave a port-register spread of
+  15.1 ps in run M3 and 19.1 ps in run F5 and five later runs on
+  byte-identical inputs; the cause was not found, and both are within 30 ps.
 - Every timing and power figure rests on the fake SRAM views, which are
   typical-only; the real macros' views must replace them.
 - The Murphi models leave out history, copy matching, resets and the
