@@ -327,8 +327,11 @@ The grid has M1 and M2 rails, an M5 and M6 mesh, M7 straps only where they
 join M6 to M8, and an M8 and M9 mesh that carries the current from the
 bumps. The bumps lie on a 50 um pitch in x and y, VDD and VSS in a
 checkerboard, with the first bump 25 um in from the south-west die corner.
-Each bump feeds the M9 straps under a 16 um square pad, and these points are
-the sign-off power sources.
+Each bump feeds the M9 straps of its net under the part of its 16 um square
+pad that lies inside the die, and these points are the sign-off power
+sources. The east bump column (x = 225 um) straddles the die edge, so one
+more VDD strap on M9 runs at x = 220.0 um under its VDD pads, and every
+one of the 15 bumps feeds the block.
 
 Static IR drop is linear in current, so 3% at 1.25 times full-load power is
 2.4% at full load, which is the specification's limit. Full-load power
