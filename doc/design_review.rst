@@ -428,7 +428,8 @@ against the clear and the bypass. The findings are listed below.
      - Counted from the netlist: synthesis gives 48,056 cells with the
        store and the grouped flags, and the starting utilization in the
        frozen outline is 48.41% against 47.99% for the frozen RTL, within
-       the floorplan check's point of 48%.
+       the floorplan check's point of 48%. The RTL of ``36e1d1d`` gives
+       48.43%.
      - ``make check-utilization`` and CI's floorplan check.
    * - WS-6
      - Unclear in the plan: whether a kept word can wait in the input
