@@ -123,3 +123,14 @@ The IR maps were not drawn again, since the IR figures equal those of run
 F6, from which ``runs/ir_vdd.png`` and ``runs/ir_vss.png`` come. The DRC
 draws D1 to D12 ran on the layout of run F6, which this run rebuilt
 byte for byte, and were not repeated.
+
+7 Release 1.0 rebuilt
+=====================
+
+Release 1.0 stays buildable. A clean checkout of ``8e0fffd`` (tag
+``v1.0``), with an empty ``build/`` and ``HOME``, ran ``make signoff`` with
+the same tools in 30 minutes. The sign-off run gave SIGNOFF PASS with
+release 1.0's own record matched in all 27 figures, and the own checks
+gave release 1.0's figures to the last digit, among them the encoders alone
+at 69.2% of full load, so the target ended with an error as it did at
+release 1.0.
