@@ -126,7 +126,8 @@ core (rst_n)         Clears every encoder and decoder, the error counters and
                      passes the gate. The ring keeps its registers and its
                      status snapshot. A stream row in flight is cut short.
 ring (ring_rst_n)    Returns the ring segment and control registers to their
-                     defaults (all enables 0, ``row_words`` 32) and the
+                     defaults (all enables 0, ``dict_off`` 0, ``row_words``
+                     32) and the
                      status register to 0. The ring then sends these
                      controls to the core, which stops every enabled
                      direction at its next row boundary (section 4.3).
@@ -299,6 +300,21 @@ copy is never inserted. The encoder accepts one word per cycle, except that
 each literal costs one more cycle. It also stalls while the link output is
 full.
 
+While the core's copy of ``dict_off`` (section 6.2) is 1, step 3 is left
+out: a word that would code as a dict token is sent as a literal and
+inserted like any literal, so both dictionaries still hold the same words.
+Copy runs and the decoder are unchanged, and the entry ``hash(w)`` simply
+takes the same word again. The encoder applies the value to each word as
+the word reaches its token decision, so the bit takes effect at a word
+boundary. Every word accepted at the encoder's input after the core has
+taken the controls (section 6.4) is coded under the new value, and a word
+accepted earlier, still in flight, is coded under one of the two values.
+Any mix of the two in a row or stripe decodes correctly. With the bit set,
+each word that is not coded as a copy is a literal and takes two cycles, so
+the encoder accepts one word every two cycles on rows without copies and
+may fall behind a source that offers a word in every cycle. Its link output
+then carries 33 nibbles for each such word, against 3 for a dict token.
+
 5.5 Decoder
 -----------
 
@@ -417,7 +433,9 @@ Bits        Field              Access Meaning
 9:4         row_words          rw     row length in words; an update with a value
                                       outside 8 to 32 leaves it unchanged
 10          counter_clear      w      1 clears the six counters; reads 0
-15:11       reserved           r      reads 0
+11          dict_off           rw     1 sends no dict token (section 5.4), both
+                                      lanes
+15:12       reserved           r      reads 0
 17:16       state_enc0         r      direction state (section 4.1)
 19:18       state_enc1         r
 21:20       state_dec0         r
@@ -436,8 +454,8 @@ Bits        Field              Access Meaning
 The counters are 16 bits and stop at 65,535. The underrun counter counts
 each cycle with ``pix_decL_underrun`` high. The counters live in the core
 and are cleared by a core reset and by ``counter_clear``. A ring reset sets
-the enables to 0, ``row_words`` to 32 and the status register to 0, and the
-next snapshot brings the core's counts back. ``controls_current`` is cleared
+the enables and ``dict_off`` to 0, ``row_words`` to 32 and the status
+register to 0, and the next snapshot brings the core's counts back. ``controls_current`` is cleared
 by an update and while the core is in reset, and set when the core has
 acknowledged the latest controls.
 
@@ -456,8 +474,8 @@ cycle as a count wins over the count.
 ------------
 
 After each update, and after each ring reset, the ring sends the enables,
-``row_words`` and ``counter_clear`` to the core together under a request and
-acknowledge handshake. The core takes the new values only when the
+``dict_off``, ``row_words`` and ``counter_clear`` to the core together under
+a request and acknowledge handshake. The core takes the new values only when the
 handshake completes, so it never sees a mix of old and new bits. After every
 core reset the ring sends the controls again; the core holds no controls
 until then (``controls_current`` reads 0), and no direction starts.
@@ -486,6 +504,11 @@ start                        transfer; a new ``row_words`` applies at the
                              boundary
 enable and core reset        after the reset a direction starts only once the
                              controls are sent again
+``dict_off`` update and      a word accepted after the core has taken the
+words in flight              controls is coded under the new value, a word
+                             in flight under either; a core reset clears the
+                             core's copy, and the ring sends its own value
+                             again before any direction starts
 counter clear and a count    the clear wins
 shift, capture, update       shift wins over capture, capture over update
 ============================ =================================================

@@ -371,3 +371,67 @@ Macro chip enables              low in every cycle of the idle and           own
                                 one-direction runs
 Static IR drop                  2.4% at full load                            sign-off
 =============================== ============================================ ==================
+
+11 Dictionary-off change
+========================
+
+Release 1.2 adds the ring control ``dict_off`` (segment bit 11, interface
+specification sections 5.4 and 6.2) as a metal-only change of the routed
+base. The base keeps the RTL of release 1.1, and the change is a patch of
+that RTL (``eco/dict_off.patch``) that is built into the base layout on
+its spare cells (section 7.5).
+
+11.1 Registers
+--------------
+
+The patch adds five registers and changes the next state of five. They are
+listed below.
+
+=================================== ========== ================================================
+Register                            Clock      Next state
+=================================== ========== ================================================
+``u_ring.dict_off``                 ring_clk   segment bit 11 on an update; 0 on a ring reset
+``u_ring.cfg_dict_off``             ring_clk   ``dict_off`` at a transfer start, with the enables
+``u_control.dict_off``              clk        ``cfg_dict_off`` on the synchronized request,
+                                               with the enables; 0 on a core reset
+``u_laneL.u_enc.dict_off_word``     enc clock  the core's ``dict_off``, in every cycle
+``u_ring.segment[11]``              ring_clk   ``dict_off`` at a capture (was 0)
+``u_laneL.u_enc.e3`` hit bits       enc clock  ``dictionary_hit`` and ``inserted_equal`` of the
+                                               entering word, AND not ``dict_off_word``
+=================================== ========== ================================================
+
+With both hit bits of a word cleared as it enters E3, the token decision
+takes the literal branch, and the same decision drives the dictionary
+insert, so the token and the insert can never disagree. The ranking, the
+copy runs, the word store and the packer are untouched. The bit crosses to
+the core as held data with the enables, so the crossing table of section
+5.2 gains one row of the same scheme and no synchronizer.
+
+11.2 Timing
+-----------
+
+The core copy feeds one register in each encoder, so that the long wire
+from the control to the lanes is a full cycle of its own and the gate in
+front of the E3 hit bits sees a local driver. On the routed base of
+release 1.1 the D inputs of the E3 hit bits have 60 to 80 ps of setup slack
+at the slow corner and 27 to 166 ps of hold slack, which leaves room for
+one AND gate next to each register. The ring side runs at 10 ns.
+
+11.3 Metal-only build
+---------------------
+
+The patched RTL is synthesized with the base's script. Registers keep
+their names, so the registers that the patch adds are found by name, and a
+register whose next state now reads one of them is a changed one. The
+cone of each is cut at nets that the base already has with the same
+function, found by random simulation of both netlists over the shared
+register outputs and inputs, and what remains above the cuts is mapped
+onto the spare cell types only. Each mapped cell takes the nearest free
+spare of its type, each new register a spare flop whose clock pin joins
+the clock net of a base register on the same clock gate, and only the
+touched nets are routed again. No cell is added, moved or removed. The
+sign-off run of the change proves the result equal to the patched RTL and
+holds the cells, pins and outline of the base unchanged.
+
+The new registers lie outside the scan chains, since a spare flop's scan
+input stays tied, and their five bits are not reached by shift.
