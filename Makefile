@@ -113,6 +113,7 @@ include model/murphi/model.mk
 include flow/handoff.mk
 include tools/scan.mk
 include tools/store.mk
+include eco/eco.mk
 include flow/ir_maps.mk
 include flow/bump_sources.mk
 include flow/drc_draws.mk
