@@ -66,9 +66,12 @@ flow-route:
 	$(if $(FLOW_REDO),$(FLOW_MAKE) $(FLOW_REDO))
 	$(FLOW_MAKE) $(FLOW_RESULTS)/5_route.odb
 
+# The stream writer stamps the time of the run into the GDS; zeroed dates
+# make two builds of one commit byte-identical.
 flow-final:
 	$(if $(FLOW_REDO),$(FLOW_MAKE) $(FLOW_REDO))
 	$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/gds_dates.py $(FLOW_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # ECO on the final database
@@ -84,6 +87,7 @@ flow-eco:
 	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_DATABASE=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	python3 scripts/gds_dates.py $(FLOW_ECO_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Clock report of a database

@@ -56,7 +56,7 @@ SLVT share                   1.29% of cells                               pass
 Flops behind clock gates     98.85%                                       pass
 Starting utilization         48.43%                                       pass
 Floorplan and scan targets   74 M7 strips, 17 chains, pins, macros        pass
-Clock report                 port registers within 15.1 ps (clk, slow),   pass
+Clock report                 port registers within 19.1 ps (clk, slow),   pass
                              clock pin slew 39.6 ps
 Four-state reset, RTL        39 outputs, 20 macro enables 0               pass
 Four-state reset, netlist    22 outputs, 20 macro enables 0               pass
@@ -72,12 +72,11 @@ Macro enables                low in idle, encode and decode runs          pass
 runs P9 and F5 to the last digit. They are at the typical corner and rest
 on the fake SRAM views, so they are estimates.
 
-The clock report gave a port-register spread of 15.1 ps at the slow
-corner and a mean insertion of 368.7 ps here, where run F5 and five later
-runs of ``make flow-clocks`` on the same database and parasitics, in the
-checkout and in this clone, at 8 and at 1 thread, gave 19.1 ps and
-347.3 ps. The inputs were compared byte for byte and were equal. The cause
-was not found, and both figures are within the limit of 30 ps.
+The clock report of ``make flow-clocks`` gave a port-register spread of
+19.1 ps at the slow corner and a mean insertion of 347.3 ps, as in run F5.
+This record first gave 15.1 ps and 368.7 ps, which are the figures of the
+clock tree stage's report (estimated parasitics) earlier in the same log;
+``repeatability.rst`` gives the comparison.
 
 4 Hand-off views
 ================

@@ -158,6 +158,9 @@ proc clock_line {report text} {
   puts $text
 }
 
+# The flow prints this report at several stages into one log, so each
+# report names its variant and stage.
+clock_line $report "clock report of $::env(FLOW_VARIANT)/$::clock_report_name"
 clock_line $report [format "%-10s %-6s %-22s %6s %8s %8s %8s %6s" \
   clock corner group sinks first mean last skew]
 array unset arrival

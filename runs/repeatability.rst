@@ -1,0 +1,69 @@
+..
+   ==========================================================================
+   repeatability.rst   two builds of one commit, stage by stage
+   ==========================================================================
+
+==================================
+Repeatability of the base layout
+==================================
+
+1 Builds
+========
+
+Two builds of the same inputs were compared file by file, with ``cmp``
+on every database, netlist, DEF and SPEF that the flow writes, and not on
+dates. They are listed below.
+
+===== ============================================ ==================== ============
+Build Source                                       Base database done   Flow threads
+===== ============================================ ==================== ============
+F5    working tree at ``24c9e8f``                  2026-12-25 09:19     8
+M3    clean checkout of ``1fd7d6c``, empty build   2026-12-25 10:46     8
+===== ============================================ ==================== ============
+
+The RTL, constraints, flow settings and hooks are the same in both
+commits (``24c9e8f`` to ``1fd7d6c`` changed documents, run records and the
+drc draws only).
+
+2 Result
+========
+
+Every stage's database is byte-identical in the two builds, from
+``1_synth.odb`` through ``3_3_place_gp.odb``, ``4_cts.odb``,
+``5_route.odb`` and ``6_final.odb`` of the base variant to ``6_final.odb``,
+``6_final.def``, ``6_final.v`` and ``6_final.spef`` of the timing-repair
+round (44 files). No stage differs, so no thread count, environment
+setting or run order moves the layout.
+
+Only the GDS files differ (``6_1_merged.gds`` and ``6_final.gds`` of both
+variants), in 1,488 bytes of the final one. These are the dates of the
+BGNLIB and BGNSTR records, which the stream writer takes from the
+machine's clock. ``scripts/gds_dates.py`` now sets them to zero after each
+GDS merge of the flow (``make flow-final`` and ``make flow-eco``). With the
+dates zeroed, the two final GDS files of the builds compare equal. A
+truncated stream makes the script fail (exit 1, "runs past the end").
+
+3 Clock report
+==============
+
+The port-register spread of 15.1 ps recorded for run M3 does not come from
+``make flow-clocks``. The log of ``make signoff`` holds four clock reports:
+after the tree (``4_cts``, estimated parasitics), after global routing
+(``5_1_grt``), and two of the routed base with its extracted parasitics
+(the flow's final report and ``make flow-clocks``). The figures were:
+
+============== ============ ============= =========================================
+Report         Spread (ps)  Mean (ps)     Farthest port register
+============== ============ ============= =========================================
+4_cts          15.1         368.7         ``u_lane0.u_enc.u_packer.slot_data[19]``
+5_1_grt        16.0         371.1         ``u_lane1.u_dec.u_parser.store_data[1][102]``
+6_final        19.1         347.3         ``u_lane1.u_dec.u_parser.store_data[1][102]``
+flow-clocks    19.1         347.3         ``u_lane1.u_dec.u_parser.store_data[1][102]``
+============== ============ ============= =========================================
+
+The record of M3 took the first table of the log, which is the tree
+stage's estimate. ``make flow-clocks`` gave 19.1 ps in M3 as in F5 and
+every later run. Each report now opens with a line that names its variant
+and stage (``clock report of base/6_final``), and figures are read from
+the report file ``reports/.../6_final_clocks.rpt`` that the target writes.
+The README and the records of release 1.1 are corrected to 19.1 ps.
