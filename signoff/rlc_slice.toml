@@ -2,7 +2,8 @@
 # rlc_slice.toml         sign-off configuration of the slice
 # ==============================================================================
 
-include = ["signoff/rlc_slice.limits.toml", "signoff/rlc_slice.power.toml"]
+include = ["signoff/rlc_slice.limits.toml", "signoff/rlc_slice.power.toml",
+           "signoff/rlc_slice.common.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -13,153 +14,3 @@ design  = "design.json"
 synth = "build/synth/rlc_slice.v"
 def   = "build/flow/results/asap7/rlc_slice/eco/6_final.def"
 gds   = "build/flow/results/asap7/rlc_slice/eco/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/rlc_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rlc_slice.shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-# Both views are typical only. The Liberty copies lack the placeholder
-# internal power, since the specification's macro powers are added instead.
-[[macro]]
-name  = "fakeregfile_64x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib   = { typical = "build/macros/fakeregfile_64x64.lib" }
-model = ["models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-lib   = { typical = "build/macros/fakeram_256x128.lib" }
-model = ["models/fakeram_256x128.sv"]
-
-# ------------------------------------------------------------------------------
-# Ports
-# ------------------------------------------------------------------------------
-
-# Stream ports keep their functional budgets in scan shift too.
-[[timing.port]]
-name      = "lnk_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name      = "pix_*"
-modes     = ["shift"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-# Scan ports on clk take 40% of the period, which holds in both modes.
-[[timing.port]]
-name       = "scan_in*"
-input_pct  = [0.0, 40.0]
-
-[[timing.port]]
-name       = "scan_out*"
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name      = "scan_en"
-input_pct = [0.0, 40.0]
-
-# The ring-domain chain has the ring's budget.
-[[timing.port]]
-name      = "scan_ring_in"
-input_ns  = [0.0, 4.0]
-
-[[timing.port]]
-name      = "scan_ring_out"
-output_ns = [0.0, 4.0]
-
-# Every port is driven by a chip-level BUFx4 and sees 4 fF.
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# Activity of the full-load window that the workload run prints. The sources
-# under the bump pads are generated into signoff/rlc_slice.power.toml.
-[power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
-stage  = "layout"
-reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-# The reset entries hold in functional mode only. Scan shift selects the scan
-# input of every synchronizer stage, so it has no crossing of its own and the
-# check does not search it.
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["rst_n"]
-to     = ["u_rst_sync.first_stage"]
-reason = "asynchronous core reset into its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["ring_rst_n"]
-to     = ["u_ring_rst_sync.first_stage"]
-reason = "asynchronous ring reset into its own two-flop synchronizer"
-
-# Handshake requests and acknowledges, one bit each
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.cfg_request", "u_ring.status_request"]
-to     = ["u_control.u_cfg_request_sync.first_stage", "u_control.u_status_request_sync.first_stage"]
-reason = "ring requests for a controls update and a status snapshot"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_control.cfg_acknowledge", "u_control.status_acknowledge"]
-to     = ["u_ring.u_cfg_acknowledge_sync.first_stage", "u_ring.u_status_acknowledge_sync.first_stage"]
-reason = "core acknowledges of both handshakes"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_control.core_in_reset"]
-to     = ["u_ring.u_core_reset_sync.first_stage"]
-reason = "core reset state, which makes the ring ignore a stale acknowledge"
-
-# Held data, taken only while a synchronized request or acknowledge says that
-# the other side keeps it steady
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.cfg_enables", "u_ring.cfg_row_words", "u_ring.cfg_counter_clear"]
-to     = ["u_control.enables", "u_control.row_words", "u_control.counter_clear_held"]
-reason = "held by the ring while the controls request is high, taken on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_control.status_snapshot"]
-to     = ["u_ring.status"]
-reason = "written only on a status request and held until the ring has taken it on the synchronized acknowledge"

@@ -1,0 +1,47 @@
+# ==============================================================================
+# rlc_slice_dictoff.toml sign-off of the dictionary-off metal-only change
+# ==============================================================================
+
+include = ["signoff/rlc_slice.limits.toml", "signoff/rlc_slice.power.toml",
+           "signoff/rlc_slice.common.toml"]
+design  = "build/eco/design.json"
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+# The netlist to prove against is the patched RTL's, and the layout is the
+# change built on the base's final database.
+[files]
+synth = "build/eco/synth/rlc_slice.v"
+def   = "build/flow/results/asap7/rlc_slice/dictoff/6_final.def"
+gds   = "build/flow/results/asap7/rlc_slice/dictoff/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Base
+# ------------------------------------------------------------------------------
+
+# A metal-only change: the cells, their places, the pins and the outline
+# are those of the base.
+[frozen]
+start = "build/flow/results/asap7/rlc_slice/eco/6_final.odb"
+keep  = ["base_layers", "pins", "outline"]
+
+# ------------------------------------------------------------------------------
+# Crossing of the new bit
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cfg_dict_off"]
+to     = ["u_control.dict_off"]
+reason = "held by the ring with the other controls while the request is high, taken on the synchronized request"
+
+# ------------------------------------------------------------------------------
+# Tests of the change
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "rlc_dictoff_tb"
+files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/dictoff/rlc_dictoff_tb.sv"]
+plusargs = ["+test=workload"]
