@@ -305,11 +305,14 @@ out: a word that would code as a dict token is sent as a literal and
 inserted like any literal, so both dictionaries still hold the same words.
 Copy runs and the decoder are unchanged, and the entry ``hash(w)`` simply
 takes the same word again. The encoder applies the value to each word as
-the word reaches its token decision, so the bit takes effect at a word
-boundary. Every word accepted at the encoder's input after the core has
-taken the controls (section 6.4) is coded under the new value, and a word
-accepted earlier, still in flight, is coded under one of the two values.
-Any mix of the two in a row or stripe decodes correctly. With the bit set,
+the word leaves its token decision, so the bit takes effect at a word
+boundary, exactly once in each lane for each change, and no later word
+returns to the old value. Every word accepted at the encoder's input after
+the core has taken the controls (section 6.4), and so every word accepted
+after a capture that reads ``controls_current`` as 1 following the update,
+is coded under the new value. A word accepted earlier, still in flight, is
+coded under one of the two values. Any mix of the two in a row or stripe
+decodes correctly. With the bit set,
 each word that is not coded as a copy is a literal and takes two cycles, so
 the encoder accepts one word every two cycles on rows without copies and
 may fall behind a source that offers a word in every cycle. Its link output
@@ -423,7 +426,8 @@ wins over capture and capture over update.
 ------------------
 
 The fields of the segment are listed below. Control fields read back their
-current values at a capture.
+current values at a capture. Reserved bits must be written 0. Bit 11 was
+reserved up to release 1.1 and is ``dict_off`` from release 1.2.
 
 =========== ================== ====== ===========================================
 Bits        Field              Access Meaning

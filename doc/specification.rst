@@ -221,7 +221,8 @@ The crossings between ``clk`` and ``ring_clk`` are listed below.
 Signal                       Direction        Scheme
 ============================ ================ ===================================
 controls request             ring to core     two-flop synchronizer
-enables, row_words, clear    ring to core     held data, qualified by the request
+enables, row_words, clear,   ring to core     held data, qualified by the request
+dict_off (release 1.2)
 controls acknowledge         core to ring     two-flop synchronizer
 status request               ring to core     two-flop synchronizer
 status snapshot              core to ring     held data, qualified by the acknowledge
@@ -384,54 +385,77 @@ its spare cells (section 7.5).
 11.1 Registers
 --------------
 
-The patch adds five registers and changes the next state of five. They are
-listed below.
+The patch adds five registers and the masked hit bits that are listed
+below. Every register resets as the registers beside it do.
 
 =================================== ========== ================================================
-Register                            Clock      Next state
+Register or net                     Clock      Function
 =================================== ========== ================================================
 ``u_ring.dict_off``                 ring_clk   segment bit 11 on an update; 0 on a ring reset
-``u_ring.cfg_dict_off``             ring_clk   ``dict_off`` at a transfer start, with the enables
+``u_ring.cfg_dict_off``             ring_clk   ``dict_off`` at a transfer start, with the
+                                               enables; 0 on a ring reset
 ``u_control.dict_off``              clk        ``cfg_dict_off`` on the synchronized request,
                                                with the enables; 0 on a core reset
-``u_laneL.u_enc.dict_off_word``     enc clock  the core's ``dict_off``, in every cycle
+``u_laneL.u_enc.dict_off_word``     enc clock  the core's ``dict_off``, in every cycle in which
+                                               the encoder's root gate is open
 ``u_ring.segment[11]``              ring_clk   ``dict_off`` at a capture (was 0)
-``u_laneL.u_enc.e3`` hit bits       enc clock  ``dictionary_hit`` and ``inserted_equal`` of the
-                                               entering word, AND not ``dict_off_word``
+``e3_dictionary_hit``,              (net)      the E3 register's hit bits AND NOT
+``e3_inserted_equal``                          ``dict_off_word``, read by the token decision
 =================================== ========== ================================================
 
-With both hit bits of a word cleared as it enters E3, the token decision
-takes the literal branch, and the same decision drives the dictionary
-insert, so the token and the insert can never disagree. The ranking, the
-copy runs, the word store and the packer are untouched. The bit crosses to
-the core as held data with the enables, so the crossing table of section
-5.2 gains one row of the same scheme and no synchronizer.
+The hit bits are masked where the token decision reads them, after the
+E3 register and so after the parking register's select, so a parked word
+and a word held in E3 by the link are both covered. The token, the insert
+and the bypass of the next word all follow from the one decision in the
+cycle in which the word leaves E3, so they can never disagree, and each
+word is coded under exactly one value. A new value takes effect at one
+word boundary in each lane, and no later word returns to the old value.
+The ranking, the copy runs, the word store and the packer are untouched.
+The masked bits keep nets of their own in synthesis (``keep``), so that
+the change is one gate a bit. The register bits themselves, and the scan
+path from them, are unchanged. ``dict_off_word`` takes no enable of its
+own, so it follows the core's copy whenever the encoder is clocked, which
+covers every cycle from the clear state of a start to the end of a stop.
+
+The bit crosses to the core as held data with the enables, so the crossing
+table of section 5.2 gains one row of the same scheme and no synchronizer.
+The bit written to the ring before release 1.2 was reserved and must have
+been written 0, as every reserved bit must.
 
 11.2 Timing
 -----------
 
-The core copy feeds one register in each encoder, so that the long wire
-from the control to the lanes is a full cycle of its own and the gate in
-front of the E3 hit bits sees a local driver. On the routed base of
-release 1.1 the D inputs of the E3 hit bits have 60 to 80 ps of setup slack
-at the slow corner and 27 to 166 ps of hold slack, which leaves room for
-one AND gate next to each register. The ring side runs at 10 ns.
+On the routed base of release 1.1 the E3 hit bits' D inputs have only 60
+to 80 ps of setup slack at the slow corner (from the dictionary macro's
+typical view), while the paths from their outputs through the token
+decision have 170 to 200 ps. The mask therefore stands on the output
+side, where a spare gate some 20 um away (about 100 ps with its wires)
+still fits. The core copy feeds one register in each encoder, so that the
+wire from the control to each lane, about 150 um, is a full cycle of its
+own. One spare flop cannot drive both lanes' wires within the slew and
+capacitance limits, so the net is split by spare buffers. The ring side
+runs at 10 ns.
 
 11.3 Metal-only build
 ---------------------
 
 The patched RTL is synthesized with the base's script. Registers keep
-their names, so the registers that the patch adds are found by name, and a
-register whose next state now reads one of them is a changed one. The
-cone of each is cut at nets that the base already has with the same
-function, found by random simulation of both netlists over the shared
-register outputs and inputs, and what remains above the cuts is mapped
-onto the spare cell types only. Each mapped cell takes the nearest free
-spare of its type, each new register a spare flop whose clock pin joins
-the clock net of a base register on the same clock gate, and only the
-touched nets are routed again. No cell is added, moved or removed. The
-sign-off run of the change proves the result equal to the patched RTL and
-holds the cells, pins and outline of the base unchanged.
+their names, so the registers that the patch adds are found by name. Each
+net of the patched netlist that first reads one of them is matched, by
+random simulation of both netlists over the shared register outputs and
+inputs, to a base net that it replaces or a base register's D input that
+it drives. A match on a signature that is constant or nearly so is not
+taken, since a 128-bit compare output is 0 in every random pattern. The
+logic above the matched nets is mapped onto the spare cell types only.
+Each mapped cell takes the nearest free spare of its type, each new
+register a spare flop whose clock pin joins the clock net of a base
+register on the same clock in the patched netlist, and only the touched
+nets are routed again. A net that is too long for its driver is split by
+spare buffers, and a hold miss is padded with spare delay cells. No cell
+is added, moved or removed. The sign-off run of the change proves the
+result equal to the patched RTL and holds the cells, pins and outline of
+the base unchanged.
 
-The new registers lie outside the scan chains, since a spare flop's scan
-input stays tied, and their five bits are not reached by shift.
+Full scan is kept: each new register is joined into the scan chain that
+passes nearest to it, between two of its flops, with its scan enable on
+``scan_en``, which lengthens five of the 17 chains by one flop.

@@ -40,34 +40,35 @@
    output logic         dir_idle,
    output logic         frame_error,
    input  logic [127:0] pix_tdata,
-@@ -527,11 +528,25 @@
-     end
-   end
+@@ -609,10 +610,26 @@
+   assign close_old = run_open && !extend;
+   assign open_new  = !e3.framing && !extend && e3.any_match;
  
-+  // Dictionary off: a word enters E3 without its dictionary hits, so that
-+  // it codes as a literal and is inserted like one.
++  // Dictionary off: both hit bits of the word in E3 read as 0, so that the
++  // word codes as a literal and is inserted like one. The masked bits are
++  // kept as nets of their own, which gives the change one gate a bit on the
++  // register side of the decision, where the slack is.
 +  logic dict_off_word;
++
++  (* keep *) logic e3_dictionary_hit;
++  (* keep *) logic e3_inserted_equal;
 +
 +  always_ff @(posedge clk) begin
 +    dict_off_word <= dict_off;
 +  end
 +
-+  function automatic result_t without_hits(input result_t result);
-+    without_hits                = result;
-+    without_hits.dictionary_hit = result.dictionary_hit && !dict_off_word;
-+    without_hits.inserted_equal = result.inserted_equal && !dict_off_word;
-+  endfunction
++  assign e3_dictionary_hit = e3.dictionary_hit && !dict_off_word;
++  assign e3_inserted_equal = e3.inserted_equal && !dict_off_word;
 +
-   always_ff @(posedge clk) begin
-     if (!hold && parked_valid) begin
--      e3 <= parked;
-+      e3 <= without_hits(parked);
-     end else if (!hold && e2_valid) begin
--      e3 <= e2_result;
-+      e3 <= without_hits(e2_result);
-     end
-   end
+   assign bypass         = e3.read_behind && previous_insert;
+   assign dictionary_hit = !e3.stripe_first
+-                          && (bypass ? e3.inserted_equal || (!e3.inserted_same_index && e3.dictionary_hit)
+-                                     : e3.dictionary_hit);
++                          && (bypass ? e3_inserted_equal || (!e3.inserted_same_index && e3_dictionary_hit)
++                                     : e3_dictionary_hit);
  
+   assign use_dict    = !e3.framing && !e3.any_match && dictionary_hit;
+   assign use_literal = !e3.framing && !e3.any_match && !dictionary_hit;
 --- rtl/rlc_lane.sv
 +++ rtl/rlc_lane.sv
 @@ -15,6 +15,7 @@
