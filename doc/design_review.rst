@@ -451,3 +451,104 @@ against the clear and the bypass. The findings are listed below.
        valid pointer. The specification says so in section 4.1.
      - Every slice bench run starts its directions with the clear. No
        run goes from scan shift to functional use.
+
+6 Review of the dictionary-off change
+=====================================
+
+The specification of ``dict_off`` (interface specification sections 5.4
+and 6.2) and its change plan (implementation plan section 11) were
+reviewed against the requirements by a reader who had no part in them and
+saw neither the RTL nor the patch. The reader worked the decoded output
+and the two dictionaries through ordinary operation, the first word of a
+stripe, the bypass of an insert followed by a read of the same entry, row
+ends, framing errors, a pending disable, a ring reset alone, a core reset
+alone and both, and any mix of the two values in a row, and found them
+right. The timing figures of the review were estimates on a small
+netlist of its own with lumped wires. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DO-1
+     - The AND gate on the E3 hit bits' D inputs must sit on the nearest
+       spare, not next to the register. A spare 15 um away adds about
+       67 ps, 30 um about 102 ps, against 60 to 80 ps of setup slack.
+     - serious
+     - The mask moved to the output side of the hit bits, where the token
+       decision reads them, with 170 to 200 ps of slack on the routed
+       base. The masked bits are kept nets, so the change stays one gate
+       a bit.
+     - Sign-off ``slack`` of the change.
+   * - DO-2
+     - One spare flop driving both lanes' wires (about 320 um) gives
+       about 800 ps of slew and 56 fF against 320 ps and 46 fF.
+     - moderate
+     - The change splits long nets by spare buffers near their loads.
+     - Sign-off ``electrical`` of the change.
+   * - DO-3
+     - The plan cites a spare-cell section that did not exist, so no wire
+       length could be checked.
+     - moderate
+     - Section 7.5 of the implementation plan gives the spare cells.
+     - ``runs/eco_dictoff.rst`` (spares used and their distances).
+   * - DO-4
+     - Matching cut nets by random simulation cannot tell a 128-bit
+       compare output from a constant, since both are 0 in every pattern.
+     - moderate
+     - Signatures that are constant or nearly so are refused. With the
+       mask on the register side, the nets matched are register outputs.
+       The sign-off equivalence proof covers the result.
+     - Sign-off ``equiv`` and ``rtl`` of the change.
+   * - DO-5
+     - New flops outside the scan chains leave ``dict_off_word`` and so
+       the dictionary compares of both encoders unobservable in test.
+     - moderate
+     - Each new flop is joined into the nearest scan chain by the change.
+     - ``make check-scan`` on the change's netlist.
+   * - DO-6
+     - A ``dict_off_word`` clocked behind a synthesis clock gate (such as
+       E3's load enable) would update only when E3 loads, so a word after
+       a long idle could still leave as a dict token.
+     - minor
+     - ``dict_off_word`` has no enable of its own and is clocked from the
+       encoder's root-gated clock, like the base registers without an
+       enable.
+     - Directed case: the bit set while an encoder is idle, then one
+       stripe.
+   * - DO-7
+     - A mask only on the E2-to-E3 path would miss a parked word, and a
+       mask after E3's hold select could change a held word's decision.
+     - minor
+     - The mask stands where the decision reads the bits, and the decision
+       counts only in the cycle in which the word leaves E3.
+     - Directed case: the bit held with the link back-pressured.
+   * - DO-8
+     - The effect point was tied to the core's take, which the ports do
+       not show, and the single switch was not promised.
+     - minor
+     - Section 5.4 ties it to ``controls_current`` and states one switch
+       per lane per change with no return.
+     - Directed case: the bit changed mid-stripe.
+   * - DO-9
+     - The reset of ``cfg_dict_off`` was not stated.
+     - minor
+     - Stated: 0 on a ring reset, as the other held controls.
+     - Directed case: ring reset with the bit set; four-state reset run.
+   * - DO-10
+     - The crossing table of section 5.2 lacked the new bit.
+     - minor
+     - Row added; the change's sign-off configuration holds the crossing.
+     - Sign-off ``crossings`` of the change.
+   * - DO-11
+     - Software that writes ones into reserved bits would turn the
+       dictionary off after release 1.2.
+     - minor
+     - Section 6.2 states that reserved bits are written 0 and that bit
+       11 is ``dict_off`` from release 1.2.
+     - None (a rule for software).
