@@ -114,6 +114,7 @@ include flow/handoff.mk
 include tools/scan.mk
 include tools/store.mk
 include eco/eco.mk
+include tools/dictoff.mk
 include flow/ir_maps.mk
 include flow/bump_sources.mk
 include flow/drc_draws.mk

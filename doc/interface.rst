@@ -125,9 +125,9 @@ core (rst_n)         Clears every encoder and decoder, the error counters and
                      synchronizer, one sets the root gate enables and one
                      passes the gate. The ring keeps its registers and its
                      status snapshot. A stream row in flight is cut short.
-ring (ring_rst_n)    Returns the ring segment and control registers to their
-                     defaults (all enables 0, ``dict_off`` 0, ``row_words``
-                     32) and the
+ring (ring_rst_n)    Returns the ring segment (all 0) and control registers
+                     to their defaults (all enables 0, ``dict_off`` 0,
+                     ``row_words`` 32) and the
                      status register to 0. The ring then sends these
                      controls to the core, which stops every enabled
                      direction at its next row boundary (section 4.3).
@@ -426,8 +426,9 @@ wins over capture and capture over update.
 ------------------
 
 The fields of the segment are listed below. Control fields read back their
-current values at a capture. Reserved bits must be written 0. Bit 11 was
-reserved up to release 1.1 and is ``dict_off`` from release 1.2.
+current values at a capture. Reserved bits must be 0 in the image of an
+update. Bit 11 was reserved up to release 1.1 and is ``dict_off`` from
+release 1.2.
 
 =========== ================== ====== ===========================================
 Bits        Field              Access Meaning

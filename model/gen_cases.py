@@ -25,8 +25,8 @@ FILE_WORDS_MAX = 4095
 #   decL_out.hex   pixel words from decoder L {1'b0, underrun, tuser, tlast, tdata}
 #   meta.hex       one hex value a line, in the order of META_FIELDS
 #
-# A file that a case does not use holds its comment line only. No
-# case-specific meta values are defined yet.
+# A file that a case does not use holds its comment line only. The
+# dictionary-off cases add one value after SHIFTS, the encoders' dict_off.
 
 META_FIELDS = (
     "row_words",
@@ -337,6 +337,7 @@ class Case:
     expected_format_errors: list = field(default_factory=lambda: [0, 0])
     expected_framing_errors: list = field(default_factory=lambda: [0, 0])
     notes: list = field(default_factory=list)
+    dict_off: bool = None
 
 
 def workload_streams():
@@ -932,6 +933,77 @@ def errors_case(shifts):
     return case
 
 
+# ------------------------------------------------------------------------------
+# Dictionary off
+# ------------------------------------------------------------------------------
+
+def heavy_plan(builder):
+    """Row of dict tokens and literals only, most words named again.
+
+    Words repeat the word just before, the one before that and older
+    entries, and some overwrite a held entry with a colliding word. No word
+    matches a copy, so with dict_off every word is a literal.
+    """
+    generator = builder.generator
+    previous = builder._previous()
+    dictionary = copy.deepcopy(builder.encoder.dictionary)
+    if builder.new_stripe:
+        dictionary.clear()
+
+    plan = []
+    words = []
+    for k in range(builder.row_words):
+        held = [dictionary.entries[index] for index in range(model.DICT_ENTRIES)
+                if dictionary.valid[index]]
+        choice = generator.random()
+        if choice < 0.2 and words and dictionary.holds(words[-1]):
+            word = words[-1]
+        elif choice < 0.3 and len(words) > 1 and dictionary.holds(words[-2]):
+            word = words[-2]
+        elif choice < 0.75 and held:
+            word = generator.choice(held)
+        elif choice < 0.85 and held:
+            word = colliding_word(generator, generator.choice(held))
+        else:
+            word = generator.getrandbits(model.WORD_BITS)
+        while builder._matches_any(previous, k, word):
+            word = generator.getrandbits(model.WORD_BITS)
+
+        if dictionary.holds(word):
+            plan.append(("dict", word))
+        else:
+            dictionary.insert(word)
+            plan.append(("literal", word))
+        words.append(word)
+    return plan
+
+
+def heavy_streams(shifts):
+    streams = []
+    for lane in LANES:
+        builder = StripeBuilder(random.Random(1900 + lane), 16, shifts)
+        for _ in range(4):
+            builder.start_stripe()
+            for _ in range(8):
+                retry_row(builder, lambda: heavy_plan(builder))
+        streams.append(model.stripes_to_stream(builder.stripes))
+    return streams
+
+
+# The same dictionary-heavy input is coded with the bit set and with it
+# clear. The workload is coded with the bit set.
+def dict_off_cases(shifts):
+    cases = []
+    for name, dict_off in (("dictoff_heavy_set", True), ("dictoff_heavy_clear", False)):
+        case = Case(name, 16, dict_off=dict_off)
+        case.encoder_inputs = heavy_streams(shifts)
+        cases.append(case)
+    workload = Case("dictoff_workload", 32, dict_off=True)
+    workload.encoder_inputs = workload_streams()
+    cases.append(workload)
+    return cases
+
+
 # ==============================================================================
 # Files and report
 # ==============================================================================
@@ -955,10 +1027,14 @@ def check_round_trip(case, lane, encoder_input, decoder):
 def build_case(case, shifts, folder):
     files = {}
     meta = {"row_words": case.row_words, "SHIFTS": shifts}
+    fields = META_FIELDS
+    if case.dict_off is not None:
+        meta["dict_off"] = int(case.dict_off)
+        fields += ("dict_off",)
     report = []
     for lane in LANES:
         encoder_input = case.encoder_inputs[lane]
-        encoder = model.encode_stream(encoder_input, case.row_words, shifts)
+        encoder = model.encode_stream(encoder_input, case.row_words, shifts, bool(case.dict_off))
         decoder_input = case.decoder_inputs[lane]
         if decoder_input is None:
             decoder_input = encoder.output
@@ -988,7 +1064,7 @@ def build_case(case, shifts, folder):
     os.makedirs(folder, exist_ok=True)
     for name, lines in files.items():
         write_file(os.path.join(folder, name + ".hex"), lines)
-    write_file(os.path.join(folder, "meta.hex"), [f"{meta[key]:x}" for key in META_FIELDS])
+    write_file(os.path.join(folder, "meta.hex"), [f"{meta[key]:x}" for key in fields])
     return report
 
 
@@ -999,7 +1075,7 @@ def print_report(case, report):
         link = encoder.counts["link_words"] or link_in
         literal_share = 100.0 * counts["literal"] / words if words else 0.0
         ratio = words / link if link else 0.0
-        print(f"{case.name:11s} {lane:4d} {case.row_words:5d} {encoder.counts['words']:7d}"
+        print(f"{case.name:19s} {lane:4d} {case.row_words:5d} {encoder.counts['words']:7d}"
               f" {encoder.counts['link_words']:7d} {link_in:7d} {len(decoder.output):7d}"
               f" {counts['copy']:6d} {counts['dict']:6d} {counts['literal']:6d}"
               f" {literal_share:6.1f}% {ratio:6.1f}"
@@ -1017,6 +1093,7 @@ CASES = (
     short_rows_case,
     lambda shifts: round_trip_case("resets", 32, 1700, [6, 5, 7, 4, 6]),
     lambda shifts: round_trip_case("ring", 16, 1800, [5, 8, 3, 6, 4, 7]),
+    dict_off_cases,
 )
 
 
@@ -1029,7 +1106,7 @@ def main(argv=None):
     arguments = parser.parse_args(argv)
     model.check_sizes(model.ROW_WORDS_MIN, arguments.shifts)
 
-    print("case        lane  rows  enc_in enc_out  dec_in dec_out   copy   dict"
+    print("case                lane  rows  enc_in enc_out  dec_in dec_out   copy   dict"
           "    lit  lit/wd  ratio  frm  fmt  blank")
     for make in CASES:
         cases = make(arguments.shifts)
@@ -1037,7 +1114,7 @@ def main(argv=None):
             report = build_case(case, arguments.shifts, os.path.join(arguments.out, case.name))
             print_report(case, report)
             for note in case.notes:
-                print(f"{case.name:11s} note: {note}")
+                print(f"{case.name:19s} note: {note}")
     return 0
 
 

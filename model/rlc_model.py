@@ -228,13 +228,15 @@ class Encoder:
     """One encoder direction, fed pixel words in transfer order.
 
     Words before the first stripe start are dropped, as they are after a
-    framing error, until the next word with tuser.
+    framing error, until the next word with tuser. dict_off may change
+    between words, as the ring control does at a word boundary.
     """
 
-    def __init__(self, row_words, shifts=SHIFTS_DEFAULT):
+    def __init__(self, row_words, shifts=SHIFTS_DEFAULT, dict_off=False):
         check_sizes(row_words, shifts)
         self.row_words = row_words
         self.shifts = shifts
+        self.dict_off = dict_off
         self.order = shift_order(shifts)
         self.dictionary = Dictionary()
         self.previous = 0
@@ -297,8 +299,9 @@ class Encoder:
                 self.run = (shift, 1)
                 return
 
-        # Dictionary, else literal with insert
-        if self.dictionary.holds(word):
+        # Dictionary, else literal with insert. With dict_off a word that
+        # the dictionary holds is a literal too and takes its entry again.
+        if self.dictionary.holds(word) and not self.dict_off:
             self._send(dict_token(word_hash(word)))
         else:
             self.dictionary.insert(word)
@@ -502,8 +505,8 @@ class Decoder:
 # Streams and counters
 # ==============================================================================
 
-def encode_stream(words, row_words, shifts=SHIFTS_DEFAULT):
-    encoder = Encoder(row_words, shifts)
+def encode_stream(words, row_words, shifts=SHIFTS_DEFAULT, dict_off=False):
+    encoder = Encoder(row_words, shifts, dict_off)
     for word in words:
         encoder.push(word.data, word.last, word.user)
     return encoder
@@ -574,11 +577,12 @@ def main(argv=None):
     parser.add_argument("output", help="expected output words")
     parser.add_argument("--row-words", type=int, default=32)
     parser.add_argument("--shifts", type=int, default=SHIFTS_DEFAULT)
+    parser.add_argument("--dict-off", action="store_true", help="encoder sends no dict token")
     arguments = parser.parse_args(argv)
 
     stream = stream_from_values(read_hex(arguments.input))
     if arguments.command == "encode":
-        model = encode_stream(stream, arguments.row_words, arguments.shifts)
+        model = encode_stream(stream, arguments.row_words, arguments.shifts, arguments.dict_off)
         lines = [stream_line(word) for word in model.output]
     else:
         model = decode_stream(stream, arguments.row_words, arguments.shifts)

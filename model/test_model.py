@@ -342,6 +342,130 @@ class RoundTrips(unittest.TestCase):
 
 
 # ==============================================================================
+# Dictionary off
+# ==============================================================================
+
+def link_tokens(link, row_words):
+    """Tokens of each row of a link stream, read as the decoder reads them."""
+    rows = []
+    tokens = []
+    nibbles = []
+    words = 0
+    for word in link:
+        nibbles += [(word.data >> (4 * q)) & 0xF for q in range(model.LINK_NIBBLES)]
+        while words < row_words:
+            size = model.token_size(nibbles[0]) if nibbles else 0
+            if not nibbles or size > len(nibbles):
+                break
+            token = model.parse_token(nibbles[:size])
+            nibbles = nibbles[size:]
+            tokens.append(token)
+            words += token.length if token.kind == "copy" else 1
+        if word.last:
+            rows.append(tokens)
+            tokens, nibbles, words = [], [], 0
+    return rows
+
+
+class DictOff(unittest.TestCase):
+
+    def setUp(self):
+        generator = random.Random(19)
+        self.cases = []
+        for shifts in (8, 16, 32):
+            for row_words in (8, 16, 32):
+                stripes = [structured_stripe(generator, row_words, 6, shifts) for _ in range(3)]
+                self.cases.append((model.stripes_to_stream(stripes), row_words, shifts))
+
+    def test_decoder_rebuilds_every_word(self):
+        for stream, row_words, shifts in self.cases:
+            encoder = model.encode_stream(stream, row_words, shifts, dict_off=True)
+            decoder = model.decode_stream(encoder.output, row_words, shifts)
+            self.assertEqual(pixel_data(decoder), [word.data for word in stream])
+            self.assertEqual(decoder.counts["format_errors"], 0)
+            self.assertFalse(any(word.underrun for word in decoder.output))
+
+    def test_no_dict_token_on_the_link(self):
+        for stream, row_words, shifts in self.cases:
+            encoder = model.encode_stream(stream, row_words, shifts, dict_off=True)
+            rows = link_tokens(encoder.output, row_words)
+            self.assertEqual(rows, encoder.rows)
+            self.assertFalse(any(token.kind == "dict" for tokens in rows for token in tokens))
+
+    def test_dict_tokens_become_literals(self):
+        total = 0
+        for stream, row_words, shifts in self.cases:
+            plain = model.encode_stream(stream, row_words, shifts)
+            masked = model.encode_stream(stream, row_words, shifts, dict_off=True)
+            total += plain.counts["dict"]
+            self.assertEqual(masked.counts["dict"], 0)
+            self.assertEqual(masked.counts["literal"],
+                             plain.counts["literal"] + plain.counts["dict"])
+            self.assertEqual(masked.counts["copy"], plain.counts["copy"])
+            for before, after in zip(plain.rows, masked.rows):
+                self.assertEqual([token.kind if token.kind != "dict" else "literal"
+                                  for token in before], [token.kind for token in after])
+                self.assertEqual([token for token in before if token.kind == "copy"],
+                                 [token for token in after if token.kind == "copy"])
+        self.assertGreater(total, 100)
+
+    def test_inserts_equal(self):
+        for stream, row_words, shifts in self.cases:
+            plain = model.encode_stream(stream, row_words, shifts)
+            masked = model.encode_stream(stream, row_words, shifts, dict_off=True)
+            decoder = model.decode_stream(masked.output, row_words, shifts)
+            self.assertEqual(masked.dictionary.inserts, decoder.dictionary.inserts)
+            self.assertEqual(masked.dictionary.valid, plain.dictionary.valid)
+            self.assertEqual(masked.dictionary.entries, plain.dictionary.entries)
+            extra = [entry for entry in masked.dictionary.inserts
+                     if entry not in plain.dictionary.inserts]
+            self.assertEqual(extra, [])
+
+    def test_bit_changed_between_words(self):
+        generator = random.Random(23)
+        for stream, row_words, shifts in self.cases:
+            plain = model.encode_stream(stream, row_words, shifts)
+            encoder = model.Encoder(row_words, shifts)
+            settings = []
+            for word in stream:
+                if generator.random() < 0.05:
+                    encoder.dict_off = not encoder.dict_off
+                settings.append(encoder.dict_off)
+                encoder.push(word.data, word.last, word.user)
+            decoder = model.decode_stream(encoder.output, row_words, shifts)
+            self.assertEqual(pixel_data(decoder), [word.data for word in stream])
+            self.assertEqual(encoder.dictionary.inserts, decoder.dictionary.inserts)
+            self.assertEqual(encoder.counts["literal"] + encoder.counts["dict"],
+                             plain.counts["literal"] + plain.counts["dict"])
+
+            # A dict token only for a word coded with the bit clear
+            coded = [token for tokens in encoder.rows for token in tokens]
+            position = 0
+            for token in coded:
+                if token.kind == "dict":
+                    self.assertFalse(settings[position])
+                position += token.length if token.kind == "copy" else 1
+
+    def test_command_line(self):
+        stream, row_words, _ = self.cases[4]
+        with tempfile.TemporaryDirectory() as folder:
+            pixels = os.path.join(folder, "pixels.hex")
+            link = os.path.join(folder, "link.hex")
+            with open(pixels, "w") as handle:
+                handle.write("".join(model.stream_line(word) + "\n" for word in stream))
+            with open(os.devnull, "w") as quiet:
+                with contextlib.redirect_stdout(quiet):
+                    model.main(["encode", pixels, link, "--row-words", str(row_words),
+                                "--dict-off"])
+            values = model.read_hex(link)
+        link_words = model.stream_from_values(values)
+        rows = link_tokens(link_words, row_words)
+        self.assertFalse(any(token.kind == "dict" for tokens in rows for token in tokens))
+        decoder = model.decode_stream(link_words, row_words)
+        self.assertEqual(pixel_data(decoder), [word.data for word in stream])
+
+
+# ==============================================================================
 # Decoder format errors
 # ==============================================================================
 
