@@ -115,6 +115,7 @@ include tools/scan.mk
 include tools/store.mk
 include eco/eco.mk
 include tools/dictoff.mk
+include tools/trace.mk
 include flow/ir_maps.mk
 include flow/bump_sources.mk
 include flow/drc_draws.mk

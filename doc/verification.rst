@@ -31,9 +31,16 @@ of ``clk`` and every port is sampled on the rising edge. The random timing
 comes from the bench's own generator, which makes the same draws on every
 edge, so that a seed should give the same run in every simulator. This
 does not hold in full: in the second pass of the ``hazards`` run the two
-simulators count different numbers of underrun rows (31 and 35 against 25
-and 35 on the two lanes). Both runs pass, since each count is checked
-against the lane's ring counter, and the cause was not traced.
+simulators count different numbers of underrun cycles (31 and 35 in the
+compiled simulator against 25 and 35 in the event-driven one). Both runs
+pass, since each count is checked against the lane's ring counter. The
+cause lies in the bench and the compiled simulator, not in the RTL
+(``runs/hazards_simulators.rst``, run T1). The compiled simulator drops
+three of the 36 draws on each falling edge, those of one decoder whose
+values are never read, although each draw advances the generator, and the
+wait for the second pass reads
+the monitor's counts on the same edge as the monitor writes them. The
+bench is locked and stays as it is.
 
 Three patterns are built in the bench from the token format, because no
 case holds them. Rows of zero words code as one copy token at shift 0 for

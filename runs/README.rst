@@ -33,6 +33,7 @@ M2   release_1_0.rst          ``8e0fffd``    sign-off    +40.2     0     +6.8   
 F5   power_ratio.rst          ``24c9e8f``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
 F6   ir_maps.rst              ``14ce32e``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
 M3   release_1_1.rst          ``1fd7d6c``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
+T1   hazards_simulators.rst   ``814b0b1``    RTL bench   n/a       n/a   n/a    n/a      n/a   n/a
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ² As ¹, with 4 gcell edges.
