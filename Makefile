@@ -124,8 +124,9 @@ CHECK_DEF   ?= $(FLOW_RESULTS)/3_3_place_gp.def
 LEF_ARGS    := $(addprefix --lef ,$(LEFS))
 CHECK_CASES := tests/cases/checks
 
-.PHONY: check-slvt check-gated-flops check-utilization
-.PHONY: check-slvt-bad check-gated-flops-bad check-utilization-bad
+.PHONY: check-slvt check-gated-flops check-utilization check-spares
+.PHONY: check-slvt-bad check-gated-flops-bad check-utilization-bad check-spares-bad
+.PHONY: check-scan-spares-bad
 
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_NETLIST)
@@ -141,6 +142,29 @@ check-slvt-bad:
 
 check-gated-flops-bad:
 	python3 scripts/check_gated_flops.py $(LEF_ARGS) $(CHECK_CASES)/gated_short.v; test $$? -eq 1
+	python3 scripts/check_gated_flops.py $(LEF_ARGS) $(CHECK_CASES)/gated_spare_tie.v \
+	  > $(BUILD)/gated_spare_tie.log; test $$? -eq 1
+	grep -q "ungated, clock tied low  *2" $(BUILD)/gated_spare_tie.log
+
+# Spare cells of the placed netlist, in the final netlist of both variants
+SPARES_PLACED ?= $(FLOW_RESULTS)/3_3_place_gp.v
+
+check-spares:
+	python3 scripts/check_spares.py $(LEF_ARGS) --placed $(SPARES_PLACED) $(FLOW_RESULTS)/6_final.v
+	python3 scripts/check_spares.py $(LEF_ARGS) --placed $(SPARES_PLACED) $(FLOW_ECO_RESULTS)/6_final.v
+
+check-spares-bad:
+	python3 scripts/check_spares.py $(LEF_ARGS) --placed $(CHECK_CASES)/spares_placed.v \
+	  $(CHECK_CASES)/spares_final_bad.v > $(BUILD)/spares_bad.log; test $$? -eq 1
+	test $$(grep -cE "is now|is gone|drives a load|not on spare_ring_00_tielo" $(BUILD)/spares_bad.log) -eq 4
+
+# A spare flop whose scan enable is the port's must fail the chain trace.
+check-scan-spares-bad:
+	@mkdir -p $(BUILD)/scan/spares_bad
+	sed -E '0,/\.SE\(spare_[a-z0-9_]+_low\)/s//.SE(scan_en)/' $(SCAN_NETLIST) > $(BUILD)/scan/spares_bad/netlist.v
+	python3 scripts/scan_chains.py $(LEF_ARGS) --out $(BUILD)/scan/spares_bad/pkg.sv \
+	  $(BUILD)/scan/spares_bad/netlist.v 2> $(BUILD)/scan/spares_bad/chains.log; test $$? -eq 1
+	grep -q "spare flop .* has SE on scan_en" $(BUILD)/scan/spares_bad/chains.log
 
 check-utilization-bad:
 	python3 scripts/check_utilization.py $(LEF_ARGS) --def $(CHECK_CASES)/utilization_low.def \
@@ -211,8 +235,8 @@ layout: synth
 
 own-checks:
 	status=0; \
-	for target in check-slvt check-gated-flops check-utilization flow-check flow-clocks \
-	              check-reset-x check-scan handoff; do \
+	for target in check-slvt check-gated-flops check-utilization check-spares flow-check \
+	              flow-clocks check-reset-x check-scan handoff; do \
 	  $(MAKE) $$target CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
 	$(MAKE) check-power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \

@@ -321,6 +321,116 @@ hand-off LEF the M7 areas that the block uses (its own wires and power
 straps) are written as obstructions and the reserved strips are left open,
 so that the chip top can route its bus on them.
 
+7.5 Spare cells
+---------------
+
+The base layout carries spare cells for metal-only changes. They are added
+after the first global placement, once the scan chains are stitched, in
+clusters of 20 cells of one fixed mix that is not sized for any particular
+change. The spares are RVT, the flavour of most of the netlist (35,311 of
+the 49,309 synthesized cells). A change finds them by type and by distance
+to a pin, never by name or coordinates.
+
+Each cluster holds the cells listed below.
+
+=========== ======================= ===== =========================================
+Type        Cell                    Count Use
+=========== ======================= ===== =========================================
+tielo       ``TIELOx1_ASAP7_75t_R`` 1     holds every input of the cluster low
+tiehi       ``TIEHIx1_ASAP7_75t_R`` 1     a constant 1, output open
+inv         ``INVx1_ASAP7_75t_R``   2     inversion, a 2:1 mux with ``ao22``
+nand2       ``NAND2x1_ASAP7_75t_R`` 2
+nor2        ``NOR2x1_ASAP7_75t_R``  2
+and2        ``AND2x2_ASAP7_75t_R``  1
+or2         ``OR2x2_ASAP7_75t_R``   1
+aoi21       ``AOI21x1_ASAP7_75t_R`` 1
+oai21       ``OAI21x1_ASAP7_75t_R`` 1
+ao22        ``AO22x1_ASAP7_75t_R``  1     and-or, or a 2:1 mux with an inverter
+xor2        ``XOR2x2_ASAP7_75t_R``  1
+xnor2       ``XNOR2x2_ASAP7_75t_R`` 1
+buf2, buf4  ``BUFx2``, ``BUFx4``    2     splitting a long or heavy net
+delay       ``HB1xp67_ASAP7_75t_R`` 1     hold padding
+sdfh        ``SDFHx1_ASAP7_75t_R``  2     new registers
+=========== ======================= ===== =========================================
+
+``SDFHx1`` is the only flop of the netlist. Its registers reset
+synchronously through logic in front of D, so a spare register needs no
+reset flop, only a spare gate on its D. The flow bars the ``*xp*`` cells
+from its repair, which does not stop the spare script from placing
+``HB1xp67`` or a change from using it.
+
+The spares are shared out over the units of the floorplan in proportion to
+their cells. The units are each lane's encoder and decoder, the ring, the
+control unit (with the reset synchronizers and the root gates) and the port
+rows. The port rows are the registers behind the stream ports, at most one
+buffer or inverter away from the port buffer, together with the port
+buffers, north for the link ports and south for the pixel ports.
+Registers are assigned by name and the port rows by connection. Every other
+cell takes the unit of most registers in its 5.4 um square. The clusters
+come to 1.5% of the placed cells, rounded to whole clusters, and each
+unit gets at least one. A unit's cells are halved along the longer side of
+their bounding box, in the ratio of the clusters on each side, until one
+cluster is left to a part, and each cluster is placed at the median cell of
+its part. Detailed placement then makes the places legal.
+
+The figures of the base layout of release 1.1's RTL are listed below. The
+41 clusters are 1.66% of the synthesized cells and 1.50% of the 54,746
+cells placed at that point.
+
+============= ======= ======== =====
+Unit          Cells   Clusters Spares
+============= ======= ======== =====
+lane0_enc     16,660  12       240
+lane0_dec     7,793   6        120
+lane1_enc     16,580  12       240
+lane1_dec     7,618   6        120
+ring          560     1        20
+control       853     1        20
+ports_north   2,105   1        20
+ports_south   2,577   2        40
+Total         54,746  41       820
+============= ======= ======== =====
+
+Every input of a cluster, the flops' ``CLK``, ``D``, ``SE`` and ``SI``
+included, is on the net of the cluster's tie-low cell, and every output is
+open. The combinational and tie cells and that net are marked
+``dont_touch``, so that no repair or buffering step removes, resizes or
+re-drives them. The flops are left free, because a flop under ``dont_touch``
+stops the tree builder (ODB-0370). Nothing times them, so no repair reaches
+them either. A metal-only change clears ``dont_touch`` on the cells and the
+net that it takes before it connects them.
+
+The spare flops stand towards the clock tree, the scan chains and the
+project's figures as listed below.
+
+======================= ==================================================
+Item                    Spare flops and cells
+======================= ==================================================
+Clock tree              ``CLK`` held low, so the flops are no sinks. The
+                        placement check sets these clock pins apart from
+                        the unclocked pins that stop the flow.
+Scan chains             outside every chain, ``SE`` and ``SI`` held low.
+                        The chain trace and the floorplan check accept a
+                        flop outside the chains only when it is a spare
+                        with all four inputs on a spare tie-low cell.
+Gated-flop figure       unused spares are counted apart and left out of
+                        the share. Another flop on a spare tie cell counts
+                        as ungated, and a spare that a change puts on a
+                        clock counts as any other flop.
+Cell counts             the sign-off size check reads the synthesized
+                        netlist (49,309 cells), which has no spares. The
+                        placed count grows by 820, and the utilization
+                        check lists the spares on a row of their own.
+Power runs              nothing switches, so only leakage is added.
+Equivalence             extra registers without loads, which the proof of
+                        the placed netlist needs no setting for.
+======================= ==================================================
+
+``scripts/check_spares.py`` compares the final netlists of the layout and
+of its repair round with the netlist written at placement. Each spare must
+still be there with its placed cell, each input on its own cluster's tie
+cell and each output without a load.
+
 8 Power grid and IR drop
 ========================
 

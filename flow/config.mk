@@ -87,6 +87,9 @@ export PIN_LAYER_HORIZONTAL = M4
 export PLACE_DENSITY        = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
+# Spare cells for metal-only changes, in percent of the placed cells
+export SPARE_PERCENT        = 1.5
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

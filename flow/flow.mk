@@ -131,6 +131,7 @@ flow-check-test:
 	grep -q "port clk is on the south edge" $(FLOW_WORK)/check/bad_def.log
 	grep -q "M7 reservation strips" $(FLOW_WORK)/check/bad_def.log
 	grep -q "leads back to" $(FLOW_WORK)/check/bad_def.log
+	grep -q "spare flop .* has an input that no spare tie-low cell holds" $(FLOW_WORK)/check/bad_def.log
 	CHECK_DEF=$(FLOW_PLACED) CHECK_NETLIST=$(FLOW_USED) \
 	  CHECK_CONFIG=$(abspath tests/cases/floorplan_bad_settings.mk) \
 	  $(FLOW_CHECK) > $(FLOW_WORK)/check/bad_settings.log; test $$? -eq 1

@@ -1,8 +1,9 @@
 # ==============================================================================
-# post_place.tcl                scan chains, setup report and placed views
+# post_place.tcl                scan chains, spares, setup report and views
 # ==============================================================================
 
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/spares.tcl
 source $::env(FLOW_SCRIPTS)/place_report.tcl
 
 # Legal placement for the floorplan check and the early sign-off run

@@ -34,9 +34,13 @@ F5   power_ratio.rst          ``24c9e8f``    sign-off    +25.3     0     +9.0   
 F6   ir_maps.rst              ``14ce32e``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
 M3   release_1_1.rst          ``1fd7d6c``    sign-off    +25.3     0     +9.0   4 ²      0     9,122
 T1   hazards_simulators.rst   ``814b0b1``    RTL bench   n/a       n/a   n/a    n/a      n/a   n/a
+L5   spares_base.rst          ``36e1d1d`` ³  ECO         +21.5     0     +7.7   2 ²      0     9,144
+F7   spares_base.rst          ``36e1d1d`` ³  sign-off    +21.3     0     +7.7   2 ²      0     9,144
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
-² As ¹, with 4 gcell edges.
+² As ¹, with 4 gcell edges (2 in runs L5 and F7).
+
+³ The RTL of that commit in the layout with spare cells.
 
 ¹ Global routing ended with 3 gcell edges one track over the capacity that
 the layer adjustment leaves, none short of real tracks; detailed routing
@@ -58,3 +62,8 @@ again with ``--record``, which wrote ``signoff.csv``, and it gave the IR
 maps. The DRC draws of twelve further seeds on that layout are recorded in
 ``drc_draws.rst``. Run M3 is release 1.1, ``make signoff``, ``make
 handoff`` and the release run from a clean checkout of ``1fd7d6c``.
+
+Runs L5 and F7 are the layout of release 1.1's RTL with the spare cells of
+the specification's section 7.5 and its whole sign-off run, which passed.
+The encoders' power ratio came out at 65.2% on that layout, for the reasons
+given in ``spares_base.rst``.

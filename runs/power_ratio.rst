@@ -55,6 +55,7 @@ P8c    P8 with registered E2 and E3 words, rtd.  17.47     11.84     5.98      6
 P9s    P8s, E3 ranking, E3 read on no match,     9.27      6.04      3.45      65.2%  37.2%
        synthesis (36e1d1d)
 P9     as P9s, routed (36e1d1d)                  16.04     10.33     6.05      64.4%  37.7%
+P10    as P9 with spare cells, routed (run F7)   15.56     10.14     5.73      65.2%  36.8%
 ====== ========================================= ========= ========= ========= ====== ======
 
 Runs P1 to P4 used the old encode and decode streams, P5 to P9 the
@@ -267,7 +268,9 @@ meets it at 64.4% on the routed layout of ``36e1d1d`` (P9), with the
 decoders alone at 37.7% and idle at 2.1%. The margin is 0.6 points. The
 decoders' power moved by up to 0.45 mW between layouts of the same decoder
 RTL (P8 to P8c), nearly 2 points of the ratio, so the figure belongs to
-this layout. SHIFTS stays at 32.
+this layout. SHIFTS stays at 32. The layout with spare cells (P10) shows
+the same spread: its decoders' clock network drew 0.28 mW less, and the
+encoders' share came to 65.2% (``spares_base.rst``).
 
 The decoders' valid flags keep one enable each. Grouped like the
 encoders', they would save in the order of 0.4 mW a lane (the encoders'

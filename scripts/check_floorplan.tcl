@@ -571,6 +571,19 @@ proc receives_crossing {inst domain_of} {
   return 0
 }
 
+# True when each of the flop's clock, data, scan enable and scan inputs is
+# held by a spare tie-low cell
+proc tied_spare {inst} {
+  foreach pin {CLK D SE SI} {
+    lassign [source_of [[$inst findITerm $pin] getNet]] kind source
+    if {$kind ne "cell" || ![string match TIELO* [[$source getMaster] getName]]
+        || ![string match spare_* [$source getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc check_chains {} {
   begin
   global block
@@ -587,6 +600,24 @@ proc check_chains {} {
   if {[llength $plain_flops] > 0} {
     fail "[llength $plain_flops] flip-flops or latches are not scan cells, such as [lindex $plain_flops 0]"
   }
+
+  # Unused spare flops, with the clock held by a spare tie cell, stay out of
+  # the chains with every input tied low. A spare that a change has put on a
+  # clock is checked as any other flop.
+  set spares {}
+  set functional {}
+  foreach inst $scan_flops {
+    lassign [source_of [[$inst findITerm CLK] getNet]] kind source
+    if {![string match spare_* [$inst getName]] || $kind ne "cell"
+        || ![string match TIELO* [[$source getMaster] getName]]} {
+      lappend functional $inst
+    } elseif {[tied_spare $inst]} {
+      lappend spares $inst
+    } else {
+      fail "spare flop [plain [$inst getName]] has an input that no spare tie-low cell holds"
+    }
+  }
+  set scan_flops $functional
 
   # Clock domain of every scan flop, by its clock port
   foreach inst $scan_flops {
@@ -652,8 +683,9 @@ proc check_chains {} {
   if {[llength $lengths] != 17 || $missing != 0} {
     fail "chains hold [array size member] of [llength $scan_flops] scan flops"
   } else {
-    pass [format "17 chains hold %d scan flops, %d to %d a chain" [array size member] \
-      [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+    pass [format "17 chains hold %d scan flops, %d to %d a chain, and %d spare flops stand apart" \
+      [array size member] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
+      [llength $spares]]
   }
 }
 

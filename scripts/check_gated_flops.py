@@ -15,6 +15,8 @@ LATCHES = ("DHL*", "DLL*")
 GATES = ("ICG*",)
 REPEATERS = ("BUF*", "HB*", "INV*", "CKINV*")
 MACROS = ("fakeram*", "fakeregfile*")
+TIE_LOW = ("TIELO*",)
+SPARES = ("spare_*",)
 DEPTH_LIMIT = 200
 
 
@@ -57,7 +59,7 @@ class ClockTracer:
         return bit
 
     def source(self, bits):
-        """('gate', instance), ('port', name), ('logic', master) or ('none', net)."""
+        """('gate', instance), ('port', name), ('spare tie', name), ('logic', master) or ('none', net)."""
         if len(bits) != 1:
             return ("none", "no connection" if not bits else "bus")
         bit = bits[0]
@@ -79,6 +81,8 @@ class ClockTracer:
                     return ("none", f"{instance.name} input unconnected")
                 bit = bits[0]
                 continue
+            if matches(instance.master, TIE_LOW) and matches(instance.name, SPARES):
+                return ("spare tie", instance.name)
             return ("logic", instance.master)
         raise FileError(f"clock path longer than {DEPTH_LIMIT} cells near {bit_name(bit)}")
 
@@ -115,6 +119,7 @@ def main():
     ungated = []
     flops = 0
     latches = 0
+    spares = 0
     macros = Counter()
     try:
         for instance in netlist.instances:
@@ -146,6 +151,8 @@ def main():
                             kinds.add((f"inferred gate with its clock from {parent_kind} {parent}", ""))
                 elif kind == "port":
                     kinds.add((f"ungated, port {where}", ""))
+                elif kind == "spare tie":
+                    kinds.add(("spare clock tied low", ""))
                 elif kind == "logic":
                     kinds.add((f"ungated, through {where}", ""))
                 else:
@@ -153,6 +160,16 @@ def main():
             if len(kinds) != 1:
                 kinds = {("clock pins on different sources", "")}
             group, root = kinds.pop()
+
+            # An unused spare flop has its clock held low by a spare tie cell
+            # and is counted apart. A flop of another name so held stays
+            # ungated, and a spare that a change has put on a clock counts
+            # as any other flop.
+            if group == "spare clock tied low":
+                if is_flop and matches(instance.name, SPARES):
+                    spares += 1
+                    continue
+                group = "ungated, clock tied low"
             if is_macro:
                 macros[group.split(",")[0]] += 1
                 continue
@@ -165,7 +182,7 @@ def main():
             groups[group] += 1
             if root:
                 root_flops[root] += 1
-            if group.startswith("ungated") or group.startswith("clock pins"):
+            if group.startswith(("ungated", "clock pins")):
                 ungated.append(instance.name)
     except FileError as error:
         print(f"check_gated_flops: cannot run: {error}")
@@ -202,6 +219,7 @@ def main():
         print("macro clocks: " + ", ".join(f"{group} {count}" for group, count in sorted(macros.items())))
     if ungated:
         print("ungated, first of them: " + ", ".join(ungated[:8]))
+    print(f"unused spare flops, clock tied low and counted apart: {spares}")
     print()
     if share < args.limit:
         print(f"FAIL  {share:.2f}% of flip-flops behind clock gates, below {args.limit:g}%")

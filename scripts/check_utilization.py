@@ -11,6 +11,7 @@ from design_files import Def, FileError, Library, Netlist, platform_lefs
 
 PHYSICAL = ("FILLER*", "DECAP*")
 TAPS = ("TAPCELL*",)
+SPARES = ("spare_*",)
 
 
 def is_block(master):
@@ -47,7 +48,8 @@ def main():
                 synth_cell_area += master.area
 
         # Cells of the layout
-        placed = {"cells": [0, 0.0], "taps": [0, 0.0], "macros": [0, 0.0], "fill and decap": [0, 0.0]}
+        placed = {"cells": [0, 0.0], "spares": [0, 0.0], "taps": [0, 0.0], "macros": [0, 0.0],
+                  "fill and decap": [0, 0.0]}
         unplaced = 0
         for name, master_name, status in layout.components:
             master = library.master(master_name)
@@ -57,6 +59,8 @@ def main():
                 group = "taps"
             elif any(fnmatch.fnmatchcase(master_name, pattern) for pattern in PHYSICAL):
                 group = "fill and decap"
+            elif any(fnmatch.fnmatchcase(name, pattern) for pattern in SPARES):
+                group = "spares"
             else:
                 group = "cells"
             placed[group][0] += 1
@@ -74,7 +78,8 @@ def main():
     core_height = y1 - y0
     core_area = core_width * core_height
     start = 100.0 * (synth_cell_area + synth_macro_area) / core_area
-    final = 100.0 * (placed["cells"][1] + placed["taps"][1] + placed["macros"][1]) / core_area
+    final = 100.0 * (placed["cells"][1] + placed["spares"][1] + placed["taps"][1] + placed["macros"][1]) / core_area
+    without_spares = final - 100.0 * placed["spares"][1] / core_area
 
     # Report
     print(f"Core of {args.def_file}: {core_width:.3f} x {core_height:.3f} um = {core_area:.1f} um2"
@@ -85,12 +90,16 @@ def main():
     print(f"{'cells':<16}{synth_cells:>8}{synth_cell_area:>12.1f}")
     print(f"{'macros':<16}{synth_macros:>8}{synth_macro_area:>12.1f}")
     print(f"{'utilization':<16}{'':>8}{start:>11.2f}%")
+    if placed["spares"][0]:
+        with_spares = start + 100.0 * placed["spares"][1] / core_area
+        print(f"{'with spares':<16}{placed['spares'][0]:>8}{with_spares:>11.2f}%")
     print()
-    print("Utilization of the layout: cells, taps and macros over the core, fill and decap left out")
+    print("Utilization of the layout: cells, spares, taps and macros over the core, fill and decap left out")
     print(f"{'':<16}{'count':>8}{'area um2':>12}")
     for group, (count, area) in placed.items():
         print(f"{group:<16}{count:>8}{area:>12.1f}")
     print(f"{'utilization':<16}{'':>8}{final:>11.2f}%")
+    print(f"{'without spares':<16}{'':>8}{without_spares:>11.2f}%")
     if unplaced:
         print(f"({unplaced} components are not placed)")
     print()

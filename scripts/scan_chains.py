@@ -12,6 +12,9 @@ from design_files import FileError, Library, Netlist, bit_name, platform_lefs
 SCAN_FLOPS = ("SDF*",)
 BUFFERS = ("BUF*", "HB*")
 INVERTERS = ("INV*",)
+TIE_LOW = ("TIELO*",)
+SPARES = ("spare_*",)
+SPARE_PINS = ("CLK", "D", "SE", "SI")
 CORE_CHAINS = 16
 
 
@@ -144,9 +147,24 @@ def main():
         print(f"chain {index:2d}: {len(flops):5d} flops, {inverted:5d} inversions, "
               f"{bit_name(start)} to {bit_name(end)}")
 
-    missing = sorted(scan_flops - set(owner))
+    # Spare flops stay out of the chains with every input tied low.
+    spares = 0
+    instances = {instance.name: instance for instance in netlist.instances}
+    for name in sorted(scan_flops - set(owner)):
+        if not matches(name, SPARES):
+            continue
+        for pin in SPARE_PINS:
+            bits = instances[name].pins.get(pin, [])
+            source = tracer.driver.get(bits[0]) if len(bits) == 1 else None
+            if source is None or not (matches(source[0].master, TIE_LOW) and matches(source[0].name, SPARES)):
+                faults.append(f"spare flop {name} has {pin} on {bit_name(bits[0]) if bits else 'nothing'}, "
+                              "not on a spare tie-low cell")
+                break
+        else:
+            spares += 1
+    missing = sorted(flop for flop in scan_flops - set(owner) if not matches(flop, SPARES))
     if missing:
-        faults.append(f"{len(missing)} of {len(scan_flops)} scan flops are in no chain, "
+        faults.append(f"{len(missing)} of {len(scan_flops)} scan flops are in no chain and are no spares, "
                       f"first {', '.join(missing[:5])}")
     if faults:
         for fault in faults:
@@ -157,7 +175,8 @@ def main():
     if args.order:
         with open(args.order, "w", encoding="utf-8") as handle:
             handle.write("\n".join(orders) + "\n")
-    print(f"{len(scan_flops)} scan flops in {len(lengths)} chains, longest {max(lengths)}")
+    print(f"{len(owner)} scan flops in {len(lengths)} chains, longest {max(lengths)}")
+    print(f"{spares} spare flops outside the chains, CLK, D, SE and SI tied low")
     return 0
 
 

@@ -17,3 +17,6 @@
 
 # One scan input cut off its chain
 0,/ SI )/s/( [^ ]* SI ) //
+
+# One spare flop's scan enable off its tie cell
+0,/( spare_[a-z0-9_]*_sdfh_0 SE )/s/( spare_[a-z0-9_]*_sdfh_0 SE ) //

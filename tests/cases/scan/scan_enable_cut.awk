@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # The first scan flop of the netlist is cut from scan_en, which breaks its
-# chain in shift mode while the chain's wiring stays intact.
+# chain in shift mode while the chain's wiring stays intact. Spare flops are
+# in no chain and are passed over.
 
-/^ *SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ / && !done {
+/^ *SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ / && !/ spare_/ && !done {
   flop = 1
 }
 
