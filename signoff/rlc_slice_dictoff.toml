@@ -44,4 +44,6 @@ reason = "held by the ring with the other controls while the request is high, ta
 [[extra_bench]]
 top      = "rlc_dictoff_tb"
 files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/dictoff/rlc_dictoff_tb.sv"]
-plusargs = ["+test=workload"]
+plusargs = ["+test=workload", "+test=heavy", "+test=clear", "+test=switch", "+test=readback",
+            "+test=reset_ring", "+test=reset_core", "+test=throughput", "+test=idle_set",
+            "+test=backpressure"]
