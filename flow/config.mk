@@ -126,3 +126,7 @@ export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_post.tcl
 
 # Hold margin in ps of the repair round on extracted wires
 export ECO_HOLD_MARGIN        = 0
+
+# Setup slack in ps that the power recovery of the repair round leaves on
+# every path. Legalizing and routing the resized cells take a few ps of it.
+export ECO_RECOVER_MARGIN     = 18

@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 
+# Power recovery
+# Cells whose paths keep more than the margin of setup slack take a smaller
+# size or a slower flavour, on the extracted parasitics.
+repair_timing -recover_power 100 -match_cell_footprint -setup_margin $::env(ECO_RECOVER_MARGIN)
+
 # Against extracted wires the hold margin of the flow is no longer needed,
 # and it would pad a thousand ends that meet hold narrowly.
 global_route -start_incremental
