@@ -24,17 +24,20 @@ gds   = "build/flow/results/asap7/rlc_slice/dictoff/6_final.gds"
 # A metal-only change: the cells, their places, the pins and the outline
 # are those of the base.
 [frozen]
-start = "build/flow/results/asap7/rlc_slice/eco/6_final.odb"
-keep  = ["base_layers", "pins", "outline"]
+start  = "build/flow/results/asap7/rlc_slice/eco/6_final.def"
+keep   = ["base_layers", "pins", "outline"]
+reason = "metal-only change onto the base's spare cells"
 
 # ------------------------------------------------------------------------------
 # Crossing of the new bit
 # ------------------------------------------------------------------------------
 
+# The new registers are spare flops, which keep their names; the change
+# names their output nets after the registers.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.cfg_dict_off"]
-to     = ["u_control.dict_off"]
+from   = ["eco_dictoff_u_ring_cfg_dict_off_qn"]
+to     = ["eco_dictoff_u_control_dict_off_qn"]
 reason = "held by the ring with the other controls while the request is high, taken on the synchronized request"
 
 # ------------------------------------------------------------------------------
