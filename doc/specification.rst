@@ -566,6 +566,7 @@ is added, moved or removed. The sign-off run of the change proves the
 result equal to the patched RTL and holds the cells, pins and outline of
 the base unchanged.
 
-Full scan is kept: each new register is joined into the scan chain that
-passes nearest to it, between two of its flops, with its scan enable on
-``scan_en``, which lengthens five of the 17 chains by one flop.
+Full scan is kept: each new register is joined into a scan chain on its
+own clock leaf, between two of the chain's flops, with its scan enable on
+``scan_en``. The three core registers lengthen three chains by one flop
+each, and both ring registers go into the one ``ring_clk`` chain.

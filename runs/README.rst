@@ -36,6 +36,8 @@ M3   release_1_1.rst          ``1fd7d6c``    sign-off    +25.3     0     +9.0   
 T1   hazards_simulators.rst   ``814b0b1``    RTL bench   n/a       n/a   n/a    n/a      n/a   n/a
 L5   spares_base.rst          ``36e1d1d`` ³  ECO         +21.5     0     +7.7   2 ²      0     9,144
 F7   spares_base.rst          ``36e1d1d`` ³  sign-off    +21.3     0     +7.7   2 ²      0     9,144
+L6   spares_base.rst          ``a23a4e4``    ECO         +15.4     0     +7.7   2 ²      0     9,087
+F8   spares_base.rst          ``a23a4e4``    sign-off    +24.2     0     +8.5   2 ²      0     9,087
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ² As ¹, with 4 gcell edges (2 in runs L5 and F7).

@@ -93,11 +93,68 @@ mean insertion delay at the slow corner of 341.5 ps against 347.3 ps. The
 spare cells themselves switch nothing and add about 0.003 mW of leakage.
 The RTL was not changed, and the miss stands in ``signoff/pending``.
 
-4 Not run
+4 Power recovery (runs L6 and F8)
+=================================
+
+The decoders' cheaper tree is no fault to mend, and a fatter one would
+only hide the encoders' share. The encoders' own power had to fall. Their
+logic carries most of the full load's switching, and a power recovery on
+the cells with setup slack to spare acts mostly there. The repair round of
+the routed base (``flow/eco.tcl``) now first runs ``repair_timing
+-recover_power 100 -match_cell_footprint`` with 18 ps of setup margin
+(``ECO_RECOVER_MARGIN``), on the extracted parasitics. The trials on run
+L5's base are listed below, power from ``make check-power`` in mW.
+
+======= ============== ============ ========== =========== ============
+Margin  Cells resized  Setup, flow  Encode run Workload    Encoders
+======= ============== ============ ========== =========== ============
+none    0              +21.5 ps     10.140     15.561      65.2%
+12 ps   4,311          +4.2 ps      9.962      15.371      64.8%
+18 ps   2,235          +15.4 ps     9.991      15.402      64.9%
+======= ============== ============ ========== =========== ============
+
+With 15, 16 and 20 ps the recovery ended 0.1 ps short of its margin and
+the tool took it back whole, so those margins changed nothing. The 18 ps
+margin keeps timing room for the metal-only change, at 0.03 mW of the
+12 ps margin's saving. Nearly all of the saving (0.15 of 0.16 mW at full
+load) falls in the encode run, so it lies in the encoders and the shared
+cells. The decoders alone read 37.1%.
+
+Run L6 is ``make layout`` at ``a23a4e4``, and its base is byte-identical
+to the 18 ps trial. Run F8, the whole sign-off run of it with
+``--record``, gave the figures below.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 227 s
+   PASS  ir           2 of 2 items passed, 910 s
+   PASS  drc          3 of 3 items passed, 665 s
+   SIGNOFF PASS rlc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================== ================ ================
+Figure                          Release 1.1 (M3) Base 1.2 (F8)
+=============================== ================ ================
+Setup (sign-off)                +25.3 ps         +24.2 ps
+Hold (sign-off)                 +9.0 ps          +8.5 ps
+Cell area                       9,122.1 um2      9,086.8 um2
+IR drop (sign-off)              1.41%            1.31%
+Encoders alone                  64.4%            64.9%
+Decoders alone                  37.7%            37.1%
+Idle                            2.1%             1.9%
+=============================== ================ ================
+
+Every own check passed on run F8's final netlist (``make own-checks``):
+SLVT 1.26%, gated flops 98.85% with the 82 spare flops apart, starting
+utilization 48.43% (48.74% with the spares), all 820 spares kept, tied
+and open, the floorplan check, both four-state reset runs, the scan shift
+of all 17 chains, a port-register spread of 14.1 ps, the hand-off LEF's
+reserved strips and the macro enables. ``signoff/pending`` is empty again.
+The power figures rest on the typical-only fake SRAM views and are
+estimates.
+
+5 Not run
 =========
 
-``make ci`` was not run as a whole. Its flow through global placement,
-the placed netlist's proof, the floorplan check and its bad cases, and the
-early sign-off run were run on their own. ``make signoff`` from a clean
-checkout was not run, and nor were ``make handoff``'s release steps beyond
-the own-check target.
+``make ci`` was not run as a whole on run L5. Its flow through global
+placement, the placed netlist's proof, the floorplan check and its bad
+cases, and the early sign-off run were run on their own.
