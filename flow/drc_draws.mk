@@ -5,10 +5,16 @@
 # The drc check samples 69 of the die's 345 windows. Each seed draws other
 # windows from the same final layout, in a run folder of its own.
 DRC_SEEDS     ?= 1 2 3 4 5 6 7 8 9 10 11 12
+DRC_CONFIG    ?= $(SIGNOFF_CONFIG)
+DRC_FULL      ?= $(SIGNOFF_OUT)/full
 DRC_DRAWS_DIR ?= $(BUILD)/drc_seeds
 DRC_JOBS      ?= 3
 DRC_CSV       ?= runs/drc_windows.csv
 DRC_BAD_CASES := tests/cases/checks/drc_bad
+
+# Windows that the draws must cover, such as those that the nets of the
+# dictionary-off change cross (make dictoff-windows); none by default
+DRC_NEED      ?=
 
 .PHONY: drc-draws drc-windows check-drc-windows-bad
 
@@ -16,7 +22,7 @@ drc-draws:
 	@mkdir -p $(DRC_DRAWS_DIR)
 	@for seed in $(DRC_SEEDS); do \
 	  echo "drc draw of seed $$seed, log in $(DRC_DRAWS_DIR)/seed$$seed.log"; \
-	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) \
+	  signoff run $(DRC_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) \
 	    --out $(DRC_DRAWS_DIR)/seed$$seed > $(DRC_DRAWS_DIR)/seed$$seed.log 2>&1 || exit 1; \
 	done
 
@@ -26,8 +32,9 @@ DRC_PYTHON = test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE, a Python with the kl
 # Windows and markers of the whole sign-off run and of every seed's draw
 drc-windows:
 	@$(DRC_PYTHON)
-	$(PYTHON_EXE) scripts/drc_windows.py full=$(SIGNOFF_OUT)/full \
-	  $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DRAWS_DIR)/seed$(seed)) --csv $(DRC_CSV)
+	$(PYTHON_EXE) scripts/drc_windows.py full=$(DRC_FULL) \
+	  $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DRAWS_DIR)/seed$(seed)) --csv $(DRC_CSV) \
+	  $(if $(DRC_NEED),--need $(DRC_NEED))
 
 check-drc-windows-bad:
 	@$(DRC_PYTHON)

@@ -23,7 +23,7 @@ ECO_DICTOFF_LEF_ARGS  = $(addprefix --lef ,$(LEFS))
 # without access (DRT-1231)
 ECO_DICTOFF_REROUTE  ?=
 
-.PHONY: flow-dictoff dictoff-patch dictoff-layers dictoff-timing dictoff-patch-test
+.PHONY: flow-dictoff dictoff-patch dictoff-layers dictoff-timing dictoff-patch-test dictoff-windows
 
 flow-dictoff: $(ECO_DICTOFF_RESULTS)/6_final.gds $(ECO_DICTOFF_WORK)/layers.txt \
     $(ECO_DICTOFF_REPORTS)/6_dictoff_endpoints_after.rpt
@@ -130,3 +130,12 @@ dictoff-patch-test: $(ECO_DICTOFF_NETLIST) $(ECO_DICTOFF_BASE)/6_final.v $(ECO_D
 	  test $$? -eq 2
 	grep -q "differs from the patched netlist" $(ECO_DICTOFF_BAD)/assign.log
 	@echo "the change list check refuses a patch cell of the wrong function"
+
+# ------------------------------------------------------------------------------
+# drc windows that the change's nets cross
+# ------------------------------------------------------------------------------
+
+dictoff-windows: $(ECO_DICTOFF_WORK)/windows.csv
+
+$(ECO_DICTOFF_WORK)/windows.csv: $(ECO_DICTOFF_WORK)/layers.txt scripts/eco_windows.py
+	python3 scripts/eco_windows.py --def $(ECO_DICTOFF_RESULTS)/6_final.def --nets $< --out $@

@@ -110,7 +110,23 @@ def main():
     parser.add_argument("--columns", type=int, default=23)
     parser.add_argument("--rows", type=int, default=15)
     parser.add_argument("--csv", help="table of each draw's windows")
+    parser.add_argument("--need", help="column,row lines of windows that the draws must cover")
     args = parser.parse_args()
+
+    need = set()
+    if args.need:
+        try:
+            with open(args.need, encoding="utf-8") as handle:
+                for line in handle:
+                    if re.fullmatch(r"\d+,\d+", line.strip()):
+                        column, row = line.strip().split(",")
+                        need.add((int(column), int(row)))
+        except OSError as error:
+            print(f"drc_windows: {args.need}: {error.strerror}")
+            return 2
+        if not need:
+            print(f"drc_windows: {args.need} lists no window")
+            return 2
 
     draws = {}
     try:
@@ -154,8 +170,14 @@ def main():
 
     judged = sum(draw["judged"] for draw in draws.values())
     failed = [name for name, draw in draws.items() if draw["status"] != "pass"]
-    if judged or failed:
-        print(f"\nFAIL  {judged} judged markers; draws not passed: {' '.join(failed) or 'none'}")
+    uncovered = sorted(need - covered, key=lambda cell: (cell[1], cell[0]))
+    if need:
+        print(f"\n{len(need) - len(uncovered)} of the {len(need)} windows of {args.need} covered")
+        if uncovered:
+            print("  not covered: " + " ".join(f"{x},{y}" for x, y in uncovered))
+    if judged or failed or uncovered:
+        print(f"\nFAIL  {judged} judged markers; draws not passed: {' '.join(failed) or 'none'};"
+              f" {len(uncovered)} needed windows not covered")
         return 1
     print("\nPASS  no judged marker in any draw")
     return 0
