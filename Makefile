@@ -109,13 +109,13 @@ eq-placed: $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include eco/eco.mk
+include flow/eco_dictoff.mk
 include tools/checks.mk
 include model/murphi/model.mk
 include flow/handoff.mk
 include tools/scan.mk
 include tools/store.mk
-include eco/eco.mk
-include flow/eco_dictoff.mk
 include tools/dictoff.mk
 include tools/trace.mk
 include flow/ir_maps.mk
