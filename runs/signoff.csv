@@ -24,3 +24,28 @@ rlc_slice,setup_slack_ns,0.024182
 rlc_slice,synth_cells,49309
 rlc_slice,timed_endpoints,48114
 rlc_slice,wire_length_um,489280
+rlc_slice_dictoff,bench_dec_latency_cycles,8
+rlc_slice_dictoff,bench_dec_pixels_per_cycle,64
+rlc_slice_dictoff,bench_decode_end_ns,3752
+rlc_slice_dictoff,bench_decode_start_ns,1442
+rlc_slice_dictoff,bench_enc_excess_cycles,0
+rlc_slice_dictoff,bench_encode_end_ns,3846
+rlc_slice_dictoff,bench_encode_start_ns,1442
+rlc_slice_dictoff,bench_idle_end_ns,4027
+rlc_slice_dictoff,bench_idle_start_ns,71
+rlc_slice_dictoff,bench_short_rows_enc_excess_cycles,0
+rlc_slice_dictoff,bench_workload_end_ns,3846
+rlc_slice_dictoff,bench_workload_start_ns,1442
+rlc_slice_dictoff,cell_area_um2,9086.82
+rlc_slice_dictoff,core_area_um2,30815.8
+rlc_slice_dictoff,die_area_um2,32393.3
+rlc_slice_dictoff,excepted_endpoints,492
+rlc_slice_dictoff,exceptions,9
+rlc_slice_dictoff,hold_slack_ns,0.00771
+rlc_slice_dictoff,max_delays_ns,11
+rlc_slice_dictoff,period_ns,1
+rlc_slice_dictoff,power_mw,41.0548
+rlc_slice_dictoff,setup_slack_ns,0.004922
+rlc_slice_dictoff,synth_cells,47909
+rlc_slice_dictoff,timed_endpoints,48134
+rlc_slice_dictoff,wire_length_um,490287
