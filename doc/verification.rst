@@ -335,3 +335,61 @@ and E2 in place for the insert cycle, so case ``literal_second_cycle``
 tests the store's ports under that pattern, not the encoder's own stall.
 In the slice bench an assertion checks at every store write that no word in
 flight holds the written slot.
+
+8 Testbench of the dictionary-off change
+========================================
+
+``tests/dictoff/rlc_dictoff_tb.sv`` tests segment bit 11 (``dict_off``) of
+release 1.2 on the patched RTL that ``make eco-rtl`` builds. It was written
+from sections 3.1, 5.1, 5.4, 6.2, 6.4 and 7 of the interface
+specification, not from the RTL or the patch, and sees the slice only at
+its ports. Each encoder's link output is looped into its own lane's
+decoder, every link word is read as tokens, and every token is matched to
+the input words that it codes, with the cycle in which each was accepted.
+The expected kind of each word comes from the reference model with the
+bit clear, and where the bit holds for a whole run the link words are
+compared one by one with the model's files (``tests/cases/dictoff_*``,
+which ``model/gen_cases.py`` writes). With the bit 0 every earlier case
+file regenerates byte-identical (``gen_cases.py --shifts 32``, then
+``diff -r``). The runs are listed below.
+
+============= ===================================================================
+Run           Situation and check
+============= ===================================================================
+workload      the workload's streams with the bit set: link words equal to the
+              model's, every word rebuilt, no dict token
+heavy         a dictionary-heavy stream without copies, the bit set
+clear         the same stream with the bit clear: dict tokens as the model
+switch        the bit set and cleared mid-stripe with words in flight: one
+              switch per lane and change, never back, every word accepted
+              after ``controls_current`` reads 1 under the new value
+readback      bit 11 reads back set and clear, bits 15:12 read 0, the enables
+              and ``row_words`` unchanged
+reset_ring    ring reset alone with the bit set: the bit reads 0 and dict
+              tokens return
+reset_core    core reset alone with the bit set: the ring keeps the bit, no
+              dict token after the restart
+throughput    words per cycle with the bit set (``FIGURE dictoff_cycles``)
+idle_set      the bit set while the encoders run but get no input for over
+              1,000 cycles, then one stripe: no dict token
+backpressure  the bit held with the link back-pressured, so that words park
+              behind a held E3, with the bypass case: no dict token
+============= ===================================================================
+
+With the bit set the encoders took 1,024 cycles for 512 dictionary-heavy
+words (0.500 words a cycle, as section 5.4 states) and 2,441 and 2,456
+cycles for the workload's 2,304 words. ``make check-dictoff`` runs the ten
+cases in about 5 s and ``make check-dictoff-bad`` runs them on 17 broken
+copies of the patched RTL (``tests/dictoff/bad/``, written by
+``tests/dictoff/make_bad.py``). Every copy is caught by at least one case
+and every case catches at least one copy (``tests/dictoff/README.rst``).
+``make ci`` runs both, and the locked bench, coverage and mutants on the
+patched RTL through the change's sign-off configuration, where the runs of
+this bench count for coverage and mutants as an extra bench. The locked
+bench's twelve runs pass on the patched RTL unchanged.
+
+On the patched RTL the mutant draw caught 93.3% of all mutants and 90% of
+the control mutants. The four survivors are four of the five of section 6
+(here numbered 7, 15, 90 and 92), none in the changed logic. The mutants drawn in
+the new logic, ``!dict_off_word`` stuck at 0 and the value that the core copy
+takes stuck at 1, were caught by the locked bench.
