@@ -258,7 +258,7 @@ own-checks:
 	status=0; \
 	for target in check-slvt check-gated-flops check-utilization check-spares flow-check \
 	              check-reset-x check-scan; do \
-	  $(MAKE) $$target CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	  $(MAKE) $$target CHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
 	$(MAKE) flow-clocks FLOW_CLOCKS_VARIANT=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) handoff $(if $(filter eco,$(FINAL_VARIANT)),HANDOFF_DIR=$(BUILD)/handoff_base \
