@@ -38,11 +38,19 @@ L5   spares_base.rst          ``36e1d1d`` ³  ECO         +21.5     0     +7.7  
 F7   spares_base.rst          ``36e1d1d`` ³  sign-off    +21.3     0     +7.7   2 ²      0     9,144
 L6   spares_base.rst          ``a23a4e4``    ECO         +15.4     0     +7.7   2 ²      0     9,087
 F8   spares_base.rst          ``a23a4e4``    sign-off    +24.2     0     +8.5   2 ²      0     9,087
+E1   eco_dictoff.rst          ``c0021f5`` ⁴  metal ECO   -7.2 ⁵    -18.7 +7.8   n/a      0     9,087
+F9   eco_dictoff.rst          ``c0021f5`` ⁴  sign-off    +4.9      0     +7.7   n/a      0     9,087
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ² As ¹, with 4 gcell edges (2 in runs L5 and F7).
 
 ³ The RTL of that commit in the layout with spare cells.
+
+⁴ The patched RTL of ``eco/dict_off.patch`` on the base of runs L6 and F8,
+built by ``make flow-dictoff`` without moving a cell.
+
+⁵ The flow's own final report; sign-off reads the same path at +4.9 ps
+(run F9), which binds.
 
 ¹ Global routing ended with 3 gcell edges one track over the capacity that
 the layer adjustment leaves, none short of real tracks; detailed routing
