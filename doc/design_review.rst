@@ -484,19 +484,23 @@ netlist of its own with lumped wires. The findings are listed below.
        decision reads them, with 170 to 200 ps of slack on the routed
        base. The masked bits are kept nets, so the change stays one gate
        a bit.
-     - Sign-off ``slack`` of the change.
+     - Sign-off ``slack`` of the change: +4.9 ps setup (run F9). Its
+       worst path starts at the new ``dict_off_word`` flop, not at the
+       hit bits.
    * - DO-2
      - One spare flop driving both lanes' wires (about 320 um) gives
        about 800 ps of slew and 56 fF against 320 ps and 46 fF.
      - moderate
-     - The change splits long nets by spare buffers near their loads.
-     - Sign-off ``electrical`` of the change.
+     - The change splits long nets by spare buffers near their loads (two
+       BUFx4 on the lane wires).
+     - Sign-off ``electrical`` of the change: pass (run F9).
    * - DO-3
      - The plan cites a spare-cell section that did not exist, so no wire
        length could be checked.
      - moderate
      - Section 7.5 of the implementation plan gives the spare cells.
-     - ``runs/eco_dictoff.rst`` (spares used and their distances).
+     - ``runs/eco_dictoff.rst``: 25 spares taken, 5 to 58 um from their
+       aim.
    * - DO-4
      - Matching cut nets by random simulation cannot tell a 128-bit
        compare output from a constant, since both are 0 in every pattern.
@@ -504,13 +508,14 @@ netlist of its own with lumped wires. The findings are listed below.
      - Signatures that are constant or nearly so are refused. With the
        mask on the register side, the nets matched are register outputs.
        The sign-off equivalence proof covers the result.
-     - Sign-off ``equiv`` and ``rtl`` of the change.
+     - Sign-off ``equiv`` and ``rtl`` of the change: pass (run F9).
    * - DO-5
      - New flops outside the scan chains leave ``dict_off_word`` and so
        the dictionary compares of both encoders unobservable in test.
      - moderate
      - Each new flop is joined into the nearest scan chain by the change.
-     - ``make check-scan`` on the change's netlist.
+     - ``make check-scan`` on the change's netlist: 11,003 flops in 17
+       chains, every chain shifts.
    * - DO-6
      - A ``dict_off_word`` clocked behind a synthesis clock gate (such as
        E3's load enable) would update only when E3 loads, so a word after
@@ -519,32 +524,34 @@ netlist of its own with lumped wires. The findings are listed below.
      - ``dict_off_word`` has no enable of its own and is clocked from the
        encoder's root-gated clock, like the base registers without an
        enable.
-     - Directed case: the bit set while an encoder is idle, then one
-       stripe.
+     - Case ``idle_set`` of the change's testbench, caught copy
+       ``next_start_only``.
    * - DO-7
      - A mask only on the E2-to-E3 path would miss a parked word, and a
        mask after E3's hold select could change a held word's decision.
      - minor
      - The mask stands where the decision reads the bits, and the decision
        counts only in the cycle in which the word leaves E3.
-     - Directed case: the bit held with the link back-pressured.
+     - Case ``backpressure``, caught copy ``parked_unmasked``.
    * - DO-8
      - The effect point was tied to the core's take, which the ports do
        not show, and the single switch was not promised.
      - minor
      - Section 5.4 ties it to ``controls_current`` and states one switch
        per lane per change with no return.
-     - Directed case: the bit changed mid-stripe.
+     - Case ``switch``, caught copies ``sticky`` and
+       ``next_start_only``.
    * - DO-9
      - The reset of ``cfg_dict_off`` was not stated.
      - minor
      - Stated: 0 on a ring reset, as the other held controls.
-     - Directed case: ring reset with the bit set; four-state reset run.
+     - Case ``reset_ring``, caught copy ``ring_reset_keeps``; four-state
+       reset run of the change's netlist.
    * - DO-10
      - The crossing table of section 5.2 lacked the new bit.
      - minor
      - Row added; the change's sign-off configuration holds the crossing.
-     - Sign-off ``crossings`` of the change.
+     - Sign-off ``crossings`` of the change: 123 crossings, pass (run F9).
    * - DO-11
      - Software that writes ones into reserved bits would turn the
        dictionary off after release 1.2.
