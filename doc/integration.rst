@@ -19,8 +19,8 @@ its floorplan and clocking in the implementation specification
 2 Hand-off views
 ================
 
-``make handoff`` builds the views from the final database of the ECO round
-into ``build/handoff``. Three other targets add the timing model tables,
+``make handoff`` builds the views from the final database of the
+dictionary-off change (variant ``dictoff``) into ``build/handoff``. Three other targets add the timing model tables,
 the power figures and the IR maps. The views are listed below with the
 make target that builds each.
 
@@ -82,8 +82,8 @@ Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
 figures of this section are read from the views of the layout of
-release 1.1 (RTL of commit ``36e1d1d``, sign-off run F6), written with its
-extracted parasitics, by ``make liberty-table``. They rest on the typical-only views of
+release 1.2 (the dictionary-off change of sign-off run F9), written with
+its extracted parasitics, by ``make liberty-table``. They rest on the typical-only views of
 the fake SRAM macros and are estimates.
 
 3.1 Conditions
@@ -116,17 +116,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk         54.1     25.3    14.2
-``pix_enc1_*``  clk         80.2     39.4    24.4
-``lnk_enc0_*``  clk         75.1     49.6    44.6
-``lnk_enc1_*``  clk         98.1     49.3    29.4
-``lnk_dec0_*``  clk        100.8     58.8    43.5
-``lnk_dec1_*``  clk        128.8     67.2    39.0
-``ring_in_*``   ring_clk   -11.0    -11.6    -9.3
-``scan_*``      clk        -51.0    -53.1   -50.7
-``scan_*``      ring_clk    -5.5    -10.4   -10.0
-resets          clk       -259.1   -180.1  -133.3
-resets          ring_clk   -64.2    -45.6   -34.4
+``pix_enc0_*``  clk         84.7     54.3    41.6
+``pix_enc1_*``  clk         93.2     51.6    33.7
+``lnk_enc0_*``  clk         96.8     73.2    63.4
+``lnk_enc1_*``  clk         58.9     33.4    27.7
+``lnk_dec0_*``  clk        145.3     88.2    62.9
+``lnk_dec1_*``  clk        133.8     76.0    51.6
+``ring_in_*``   ring_clk   -37.9    -29.9   -22.8
+``scan_*``      clk        -75.1    -65.7   -56.2
+``scan_*``      ring_clk   -40.3    -31.5   -27.6
+resets          clk       -231.5   -161.4  -120.5
+resets          ring_clk  -101.4    -71.7   -53.5
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -139,15 +139,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       240.6    179.1  143.2
-``pix_enc1_*``  clk       227.3    168.1  134.0
-``lnk_enc0_*``  clk       247.0    176.1  138.0
-``lnk_enc1_*``  clk       193.8    145.3  118.7
-``lnk_dec0_*``  clk       241.6    171.8  131.9
-``lnk_dec1_*``  clk       222.8    165.9  132.2
-``ring_in_*``   ring_clk   91.9     67.4   50.0
-``scan_*``      clk       231.8    173.9  140.1
-``scan_*``      ring_clk   65.0     52.5   45.4
+``pix_enc0_*``  clk       264.8    188.7  143.1
+``pix_enc1_*``  clk       209.7    152.3  120.7
+``lnk_enc0_*``  clk       212.4    154.2  121.8
+``lnk_enc1_*``  clk       203.6    145.6  114.5
+``lnk_dec0_*``  clk       234.7    166.7  128.0
+``lnk_dec1_*``  clk       215.0    158.4  125.3
+``ring_in_*``   ring_clk  104.9     78.3   60.3
+``scan_*``      clk       225.7    166.3  132.5
+``scan_*``      ring_clk  104.5     79.0   64.3
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -158,17 +158,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       649.4    452.6  340.3
-``pix_enc1_*``  clk       602.6    424.6  325.1
-``lnk_enc0_*``  clk       591.7    406.0  300.1
-``lnk_enc1_*``  clk       553.4    385.1  288.1
-``lnk_dec0_*``  clk       541.2    369.5  272.0
-``lnk_dec1_*``  clk       557.3    386.0  289.2
-``pix_dec0_*``  clk       633.0    426.7  310.5
-``pix_dec1_*``  clk       615.2    421.4  311.5
-``ring_out_*``  ring_clk  311.5    212.7  156.1
-``scan_*``      clk       541.1    382.0  292.3
-``scan_*``      ring_clk  255.7    175.5  130.4
+``pix_enc0_*``  clk       657.9    451.2  335.1
+``pix_enc1_*``  clk       659.6    452.0  334.6
+``lnk_enc0_*``  clk       574.6    392.8  288.0
+``lnk_enc1_*``  clk       559.3    383.8  282.6
+``lnk_dec0_*``  clk       526.7    360.1  265.9
+``lnk_dec1_*``  clk       550.0    378.8  281.9
+``pix_dec0_*``  clk       608.1    410.5  299.1
+``pix_dec1_*``  clk       603.3    409.9  300.5
+``ring_out_*``  ring_clk  344.6    233.8  171.2
+``scan_*``      clk       519.2    363.3  273.6
+``scan_*``      ring_clk  293.3    202.0  150.1
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -176,17 +176,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       593.8    423.4  323.4
-``pix_enc1_*``  clk       557.5    401.4  306.7
-``lnk_enc0_*``  clk       459.5    324.7  246.0
-``lnk_enc1_*``  clk       452.2    321.0  244.4
-``lnk_dec0_*``  clk       498.8    344.9  256.8
-``lnk_dec1_*``  clk       511.2    360.6  272.3
-``pix_dec0_*``  clk       467.2    325.6  244.4
-``pix_dec1_*``  clk       476.8    335.2  253.7
-``ring_out_*``  ring_clk  274.4    189.3  140.3
-``scan_*``      clk       436.9    310.6  236.3
-``scan_*``      ring_clk  238.5    166.6  123.8
+``pix_enc0_*``  clk       599.3    423.5  320.1
+``pix_enc1_*``  clk       603.6    425.7  320.2
+``lnk_enc0_*``  clk       448.9    314.5  237.3
+``lnk_enc1_*``  clk       440.0    308.0  232.5
+``lnk_dec0_*``  clk       482.0    333.3  249.0
+``lnk_dec1_*``  clk       504.3    352.8  265.1
+``pix_dec0_*``  clk       468.5    324.4  242.7
+``pix_dec1_*``  clk       467.8    325.8  245.0
+``ring_out_*``  ring_clk  306.3    212.0  157.3
+``scan_*``      clk       423.6    299.0  226.3
+``scan_*``      ring_clk  279.4    195.1  145.0
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -196,40 +196,40 @@ The clock pins are listed below. The clock to output and the hold figures
 contain the insertion delay, so the chip's clock tree must balance the
 block's clock pins against its own registers by these figures.
 
-=====================================  =====  =======  =====
-Figure                                 slow   typical  fast
-=====================================  =====  =======  =====
-``clk`` insertion, max (ps)            386.1    269.4  209.3
-``clk`` insertion, min (ps)            259.8    181.9  137.6
-``clk`` minimum period (ps)            965.1    683.9  540.0
-``clk`` minimum pulse width (ps)       142.6     88.2   66.6
-``clk`` pin capacitance (fF)            8.59     8.81   9.14
-``ring_clk`` insertion, max (ps)       166.4    115.3   86.9
-``ring_clk`` insertion, min (ps)       126.3     90.7   69.5
-``ring_clk`` minimum period (ps)       831.5    585.5  446.4
-``ring_clk`` minimum pulse width (ps)   93.5     57.8   41.4
-``ring_clk`` pin capacitance (fF)      14.11    14.61  15.38
-=====================================  =====  =======  =====
+=====================================  ======  =======  =====
+Figure                                 slow    typical  fast
+=====================================  ======  =======  =====
+``clk`` insertion, max (ps)             363.5    255.4  195.0
+``clk`` insertion, min (ps)             264.5    188.2  141.8
+``clk`` minimum period (ps)            1007.2    709.3  550.3
+``clk`` minimum pulse width (ps)        131.0     88.5   67.4
+``clk`` pin capacitance (fF)            11.20    11.59  12.19
+``ring_clk`` insertion, max (ps)        198.7    133.4   98.0
+``ring_clk`` insertion, min (ps)        153.4    110.9   86.0
+``ring_clk`` minimum period (ps)        947.1    649.6  488.3
+``ring_clk`` minimum pulse width (ps)   102.8     60.8   41.2
+``ring_clk`` pin capacitance (fF)        6.27     6.49   6.84
+=====================================  ======  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
 sets it. The output transition is read at the same load as the delays.
 
-=======  ====================================  =====  ================================
+=======  ====================================  =====  =======================
 Corner   Figure                                Value  Port
-=======  ====================================  =====  ================================
-slow     Largest data input capacitance (fF)   14.97  ``pix_enc1_tlast``
-slow     Smallest input max transition (ps)    290.9  ``pix_enc0_tdata[115]``
-slow     Largest output transition (ps)        118.7  ``pix_dec0_tdata[93]``
-slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 545 more
-typical  Largest data input capacitance (fF)   15.00  ``pix_enc1_tlast``
-typical  Smallest input max transition (ps)    290.8  ``pix_enc0_tdata[115]``
-typical  Largest output transition (ps)         78.0  ``pix_dec0_tdata[93]``
-typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 545 more
-fast     Largest data input capacitance (fF)   15.04  ``pix_enc1_tlast``
-fast     Smallest input max transition (ps)    290.6  ``pix_enc0_tdata[115]``
-fast     Largest output transition (ps)         57.6  ``pix_dec0_tdata[93]``
-fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 545 more
-=======  ====================================  =====  ================================
+=======  ====================================  =====  =======================
+slow     Largest data input capacitance (fF)   15.23  ``pix_enc0_tdata[124]``
+slow     Smallest input max transition (ps)    293.9  ``pix_enc0_tdata[124]``
+slow     Largest output transition (ps)        105.2  ``pix_dec1_tdata[78]``
+slow     Smallest output max capacitance (fF)  92.16  every output
+typical  Largest data input capacitance (fF)   15.25  ``pix_enc0_tdata[124]``
+typical  Smallest input max transition (ps)    293.9  ``pix_enc0_tdata[124]``
+typical  Largest output transition (ps)         69.3  ``pix_dec1_tdata[78]``
+typical  Smallest output max capacitance (fF)  92.16  every output
+fast     Largest data input capacitance (fF)   15.30  ``pix_enc0_tdata[124]``
+fast     Smallest input max transition (ps)    293.7  ``pix_enc0_tdata[124]``
+fast     Largest output transition (ps)         51.2  ``pix_dec1_tdata[78]``
+fast     Smallest output max capacitance (fF)  92.16  every output
+=======  ====================================  =====  =======================
 
 3.5 Scan shift
 --------------
@@ -285,23 +285,23 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the routed layout of release 1.1 (RTL of commit
-``36e1d1d``) and rest on the typical-only fake SRAM views, so they are
-estimates.
+activity. They come from the layout of release 1.2 (the dictionary-off
+change, with the bit 0) and rest on the typical-only fake SRAM views, so
+they are estimates.
 
 ================ ============== ============ ============ =====
 Figure           Standard cells Macros, fake Of full load Limit
                                 views
 ================ ============== ============ ============ =====
-Full load        16.04          55.35        100%
-Encoders alone   10.33          28.45        64.4%        65%
-Decoders alone   6.05           28.44        37.7%        65%
-Idle             0.33           1.55         2.1%         15%
+Full load        15.41          55.35        100%
+Encoders alone   10.00          28.45        64.9%        65%
+Decoders alone   5.72           28.44        37.1%        65%
+Idle             0.30           1.55         1.9%         15%
 ================ ============== ============ ============ =====
 
 Every figure meets its limit. For the IR analysis the specification's
 macro powers replace the views' own figures (1.5 mW a 1R1W macro and 3 mW
-a 256x128 macro), so full load is 41.7 mW.
+a 256x128 macro), so full load is 41.0 mW.
 
 6.2 Feed points
 ---------------
@@ -332,15 +332,15 @@ times 1.25.
 ==== ============ ============== =============== ===============
 Net  Full load    1.25 x load    Limit           Left to the chip
 ==== ============ ============== =============== ===============
-VDD  9.86 mV      12.32 mV       18.90 mV        6.58 mV
-     (1.56%)      (1.96%)        (3% of 0.63 V)  (1.04%)
-VSS  8.69 mV      10.87 mV       18.90 mV        8.03 mV
+VDD  9.19 mV      11.49 mV       18.90 mV        7.41 mV
+     (1.46%)      (1.82%)        (3% of 0.63 V)  (1.18%)
+VSS  8.72 mV      10.90 mV       18.90 mV        8.00 mV
      (1.38%)      (1.73%)        (3% of 0.63 V)  (1.27%)
 ==== ============ ============== =============== ===============
 
-The figures come from sign-off run F6. The worst VDD point lies at the
-west edge beside lane 0's encoder history, and the worst VSS point in the
-middle of the block. With the east column feeding, the east edge no longer
+The figures come from sign-off run F9 of the release 1.2 layout. The worst
+VDD point lies at the west edge at lane 0's encoder history clock tap, and
+the worst VSS point in the south-west of the block. With the east column feeding, the east edge no longer
 holds the worst drop (13.55 mV on VDD in release 1.0). The drops of the block and of the
 chip's grid up to the bumps add, so the chip must keep its own static drop
 at each of the block's bumps within the last column at 1.25 times full
@@ -358,6 +358,29 @@ word is out (decoder). A direction whose link partner holds ``tready`` low,
 or never ends its row, therefore stays in the stopping state. Disable an
 encoder before its far decoder, and a decoder before its far encoder is
 reset. A core reset clears a stuck stop in both lanes.
+
+7.1 Dictionary off
+------------------
+
+From release 1.2, segment bit 11 (``dict_off``) turns the encoders'
+dictionary tokens off in both lanes (interface specification, sections 5.4
+and 6.2). The far decoders need no setting, since every word still comes
+as a copy or a literal. With the bit set, each word that is not a copy
+takes two encoder cycles, so a source that offers a word in every cycle is
+held back by ``tready`` on rows without copies, and the link carries 33
+nibbles for each such word. Software must write the reserved bits of an
+update's image as 0, since bit 11 was reserved up to release 1.1.
+
+7.2 Spare cells
+---------------
+
+The block carries 820 spare cells for later metal-only changes, in 41
+clusters of 20 over each lane's encoder and decoder, the ring, the control
+and the port rows (implementation specification, section 7.5). Release
+1.2's change took 25 of them, so 795 remain, among them 77 scan flops.
+Unused spares have their inputs on their cluster's tie-low cell and their
+outputs open. They switch nothing and are no clock sinks, and they stand
+in the netlist, the LEF's area and the leakage, but in no scan chain.
 
 8 Known limitations
 ===================

@@ -66,29 +66,36 @@ drive.
 3.1 Power
 ---------
 
-The figures of the routed layout of release 1.1's RTL (commit
-``36e1d1d``, run P9 of the power record, the layout of sign-off run F6)
-are listed below in mW. Clock
-tree, sequential and combinational power are internal and switching power
-of each group, and leakage is the sum of the three groups' leakage.
+The figures of the layout of release 1.2, the dictionary-off change on its
+base (run F9's layout, built at ``c0021f5``, with the bit 0 as in every
+testbench run), are listed below in mW. Clock tree, sequential and
+combinational power are internal and switching power of each group, and
+leakage is the sum of the three groups' leakage.
 
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
                mW         mW         mW            mW      mW             mW
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-Full load      4.034      5.112      6.870         0.019   16.036         55.348 100.0%
-Encoders alone 2.193      2.563      5.554         0.020   10.331         28.450 64.4%        65%   met
-Decoders alone 2.025      2.685      1.310         0.026   6.046          28.445 37.7%        65%   met
-Idle           0.175      0.126      0.001         0.027   0.329          1.547  2.1%         15%   met
+Full load      3.615      5.111      6.665         0.018   15.410         55.348 100.0%
+Encoders alone 2.053      2.565      5.362         0.019   9.999          28.450 64.9%        65%   met
+Decoders alone 1.710      2.684      1.298         0.026   5.719          28.445 37.1%        65%   met
+Idle           0.141      0.127      0.001         0.027   0.296          1.547  1.9%         15%   met
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 
 Every ratio meets its limit. With the encoders alone, standard-cell power
-is 64.4% of full load against 65%, a margin of 0.6 points. The decoders'
-power moved by up to 0.45 mW between trial layouts of the same decoder
-RTL, nearly 2 points of the encoders' ratio, so the figure holds for this
-layout only. Release 1.0 gave 69.2%. The encoders reached the limit by a
-write-once word store, grouped dictionary valid flags behind clock gates of
-their own, an E3 that reads its word only when no copy matches, and the
+is 64.9% of full load against 65%, a margin of 0.1 points. The base alone
+gave the same share (run F8, 9.991 of 15.402 mW), so the change adds
+0.008 mW to each run. The base with its spare cells first gave 65.2%: its
+clock tree had 108 fewer buffers than release 1.1's, and the decoders'
+clock power fell by 0.28 mW while the encoders' own groups moved by less
+than 0.04 mW. The power recovery of the base's repair round took the
+encoders' share back under the limit (*Runs L5 and F7: spare cells in the
+base*, section 4). The decoders' power moved by up to 0.45 mW between
+trial layouts of the same RTL, nearly 2 points of the encoders' ratio, so
+a figure holds for its own layout only. Release 1.1 gave 64.4% and release
+1.0 69.2%. The encoders reached the limit in release 1.1 by a write-once
+word store, grouped dictionary valid flags behind clock gates of their
+own, an E3 that reads its word only when no copy matches, and the
 first-match ranking in E3. The cause and the five attempts are recorded in
 *Runs P1 to P9: one-direction power ratio*.
 
@@ -103,20 +110,20 @@ Each figure was made by the testbench run, window and views listed below.
 Make builds each file of the last column with ``CHECK_NETLIST`` and
 ``CHECK_SPEF`` set to the netlist and parasitics of the same row.
 
-============== ================== ==== ============ ============================ ==================== ===================== =====================================
-Figure         Testbench run      Seed Window       Netlist                      Parasitics           Corner                Make target
+============== ================== ==== ============ ================================ ======================== ===================== =====================================
+Figure         Testbench run      Seed Window       Netlist                          Parasitics               Corner                Make target
                                        ns
-============== ================== ==== ============ ============================ ==================== ===================== =====================================
-Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at 36e1d1d ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/workload.power``
-Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at 36e1d1d ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/encode.power``
-Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at 36e1d1d ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/decode.power``
-Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at 36e1d1d ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/idle.power``
-============== ================== ==== ============ ============================ ==================== ===================== =====================================
+============== ================== ==== ============ ================================ ======================== ===================== =====================================
+Full load      ``+test=workload`` 1    1442 to 3846 ``dictoff/6_final.v`` at c0021f5 ``dictoff/6_final.spef`` TT, typical libraries ``build/checks/power/workload.power``
+Encoders alone ``+test=encode``   1    1442 to 3846 ``dictoff/6_final.v`` at c0021f5 ``dictoff/6_final.spef`` TT, typical libraries ``build/checks/power/encode.power``
+Decoders alone ``+test=decode``   1    1442 to 3752 ``dictoff/6_final.v`` at c0021f5 ``dictoff/6_final.spef`` TT, typical libraries ``build/checks/power/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``dictoff/6_final.v`` at c0021f5 ``dictoff/6_final.spef`` TT, typical libraries ``build/checks/power/idle.power``
+============== ================== ==== ============ ================================ ======================== ===================== =====================================
 
-The netlist and parasitics are those of the ECO round in
-``build/flow/results/asap7/rlc_slice/eco``. The activity covers every pin
-of the netlist. Each run was made with one seed only, and no corner other
-than the typical one was computed.
+The netlist and parasitics are those of the change in
+``build/flow/results/asap7/rlc_slice/dictoff``. The activity covers every
+pin of the netlist. Each run was made with one seed only, and no corner
+other than the typical one was computed.
 
 4 Estimates
 ===========
@@ -157,5 +164,5 @@ figure, and the view of the 256x128 macro a little less than it. The IR
 analysis reads copies of the views without their internal power and adds
 the specification's figure to each macro, so a macro counts its
 specification figure and its leakage. Full load for the IR analysis is then
-about 41.6 mW (16.0 mW of standard cells, 24.0 mW of macro figures and
-1.5 mW of macro leakage), against 71.4 mW with the views' own figures.
+about 41.0 mW (15.4 mW of standard cells, 24.0 mW of macro figures and
+1.5 mW of macro leakage), against 70.8 mW with the views' own figures.
