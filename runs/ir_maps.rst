@@ -10,14 +10,15 @@ IR drop maps at full load
 1 Setup
 =======
 
-The maps come from the ``ir`` check of the whole sign-off run F6 (commit
-``14ce32e``, layout of the RTL of ``36e1d1d``), on the final DEF of the
-ECO round. Run F5 of the same layout gave the same figures. That check
+The maps come from the ``ir`` check of the whole sign-off run F9, the
+layout of release 1.2 (the dictionary-off change on its base, built at
+``c0021f5``), on the change's final DEF. Until release 1.1 they came from
+run F6 (commit ``14ce32e``, layout of the RTL of ``36e1d1d``). That check
 solves the static drop of each supply net with every bump feed point of
 ``signoff/rlc_slice.power.toml`` held at its ideal voltage (72 VDD and 63
 VSS points). Its power is the full-load workload on the final netlist at
-the typical corner plus the specification's macro powers, 41.7 mW in all,
-of which 25.7 mW is in the twelve macros. The check runs at the typical
+the typical corner plus the specification's macro powers, 41.1 mW in all
+(41.7 mW in run F6), of which 25.7 mW is in the twelve macros. The check runs at the typical
 supply of 0.7 V. Its drop in mV is set here against the design corner's
 0.63 V, as the limit asks.
 
@@ -43,16 +44,20 @@ VDD  F4     13.55 mV     2.15%       16.94 mV       2.69%       3.0%    1.94%
 VDD  F6     9.86 mV      1.56%       12.32 mV       1.96%       3.0%    1.41%
 VSS  F4     12.25 mV     1.94%       15.31 mV       2.43%       3.0%    1.75%
 VSS  F6     8.69 mV      1.38%       10.87 mV       1.73%       3.0%    1.24%
+VDD  F9     9.19 mV      1.46%       11.49 mV       1.82%       3.0%    1.31%
+VSS  F9     8.72 mV      1.38%       10.90 mV       1.73%       3.0%    1.25%
 ==== ====== ============ =========== ============== =========== ======= =============
 
-Both nets meet the limit, VDD with 1.04 points to spare. The last column is
-the check's own figure, a share of its 0.7 V supply against the locked
-2.4%. The check's items of F6 read as follows.
+Both nets meet the limit, in run F9 VDD with 1.18 points to spare. The
+last column is the check's own figure, a share of its 0.7 V supply against
+the locked 2.4%. The check's items of F6 and F9 read as follows.
 
 .. code-block:: text
 
-   drop/VDD 1.4084 % (at most 2.4), 9.86 mV at u_lane0.u_enc_hist.u_bank_lo_clock_tap (13.878, 68.85)
-   drop/VSS 1.242 % (at most 2.4), 8.69 mV at _056477_ (99.981, 69.12)
+   F6  drop/VDD 1.4084 % (at most 2.4), 9.86 mV at u_lane0.u_enc_hist.u_bank_lo_clock_tap (13.878, 68.85)
+   F6  drop/VSS 1.242 % (at most 2.4), 8.69 mV at _056477_ (99.981, 69.12)
+   F9  drop/VDD 1.3131 % (at most 2.4), 9.19 mV at u_lane0.u_enc_hist.u_bank_lo_clock_tap (13.986, 68.85)
+   F9  drop/VSS 1.2461 % (at most 2.4), 8.72 mV at _077671_ (19.143, 17.82)
 
 3 East feed
 ===========
