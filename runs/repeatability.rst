@@ -43,6 +43,26 @@ GDS merge of the flow (``make flow-final`` and ``make flow-eco``). With the
 dates zeroed, the two final GDS files of the builds compare equal. A
 truncated stream makes the script fail (exit 1, "runs past the end").
 
+2.1 Later builds
+----------------
+
+Three more pairs of builds were compared the same way after the fix, as
+listed below. Each pair was byte-identical in every database, netlist,
+DEF and SPEF of every stage, and in the final GDS where both builds
+zeroed its dates.
+
+============================== ============================== ==========================
+First build                    Second build                   Result
+============================== ============================== ==========================
+base with spares, worktree of  base with spares, checkout at  identical, GDS dates not
+``814b0b1`` with the spare     ``0cbd402``                    yet zeroed in the first
+files (run L5)
+power recovery trial on run    ``make layout`` at ``a23a4e4`` identical, GDS too
+L5's base                      (run L6)
+release 1.1, run M3 (10:46)    clean clone of ``1fd7d6c``     identical
+                               (15:36)
+============================== ============================== ==========================
+
 3 Clock report
 ==============
 
