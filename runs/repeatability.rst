@@ -46,7 +46,7 @@ truncated stream makes the script fail (exit 1, "runs past the end").
 2.1 Later builds
 ----------------
 
-Three more pairs of builds were compared the same way after the fix, as
+Four more pairs of builds were compared the same way after the fix, as
 listed below. Each pair was byte-identical in every database, netlist,
 DEF and SPEF of every stage, and in the final GDS where both builds
 zeroed its dates.
@@ -61,6 +61,8 @@ power recovery trial on run    ``make layout`` at ``a23a4e4`` identical, GDS too
 L5's base                      (run L6)
 release 1.1, run M3 (10:46)    clean clone of ``1fd7d6c``     identical
                                (15:36)
+release 1.0, rebuilt in the    clean clone of ``8e0fffd``     identical
+last session                   (15:47)
 ============================== ============================== ==========================
 
 3 Clock report
