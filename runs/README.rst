@@ -77,3 +77,15 @@ Runs L5 and F7 are the layout of release 1.1's RTL with the spare cells of
 the specification's section 7.5 and its whole sign-off run, which passed.
 The encoders' power ratio came out at 65.2% on that layout, for the reasons
 given in ``spares_base.rst``.
+
+Run L6 is that layout again with the power recovery of the repair round,
+and run F8 its whole sign-off run with ``--record``: the base of release
+1.2. Run E1 is the dictionary-off change built on it by ``make
+flow-dictoff`` and run F9 its whole sign-off run with
+``signoff/rlc_slice_dictoff.toml`` and ``--record`` (``eco_dictoff.rst``).
+The drc draws E-D1 to E-D12 of seeds 1 to 12 on the change's layout are
+in section 4 of ``drc_draws.rst``, and run T1 traces the hazards run in
+both simulators (``hazards_simulators.rst``). Run M4 is release 1.2,
+``make signoff``, ``make handoff`` and both release runs from a clean
+checkout (``release_1_2.rst``). The builds compared for repeatability are
+in ``repeatability.rst``.

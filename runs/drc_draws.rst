@@ -86,3 +86,55 @@ and beside lane 0's encoder history. The ``drc`` check judges no window outside 
 so these 112 windows were not checked, and the power grid over the macros
 (the new VDD strap on M9 at x = 220.0 um runs over lane 1's encoder
 history in column 22) was checked only in the windows that held cells.
+
+4 Draws on the layout of release 1.2
+====================================
+
+The dictionary-off change rerouted 54 nets and added 25 (runs E1 and F9).
+``make dictoff-windows`` read their wires from the change's DEF
+(``scripts/eco_windows.py``): they cross 73 of the 345 windows, listed in
+``runs/eco_windows_dictoff.csv``. ``make drc-draws`` then ran the drc check
+of the change's configuration with seeds 1 to 12, three at a time with 3
+jobs each, and ``make drc-windows`` read them with the default draw of run
+F9 against that list (``runs/drc_windows_dictoff.csv``). Every draw
+passed with no judged marker. The draws and the windows that they covered
+together are listed below.
+
+====== ======= ===== ======= ====== ======
+Draw   Windows New   Covered Judged Stock
+====== ======= ===== ======= ====== ======
+F9     69      69    69      0      56,562
+E-D1   69      40    109     0      58,506
+E-D2   69      32    141     0      55,946
+E-D3   69      16    157     0      56,509
+E-D4   69      16    173     0      59,313
+E-D5   69      13    186     0      56,882
+E-D6   69      11    197     0      58,751
+E-D7   69      6     203     0      56,718
+E-D8   69      11    214     0      58,208
+E-D9   69      3     217     0      58,960
+E-D10  69      5     222     0      52,949
+E-D11  69      5     227     0      59,835
+E-D12  69      2     229     0      60,618
+====== ======= ===== ======= ====== ======
+
+The draws of a seed are nearly the same windows on every layout (F9's
+default draw shares 68 of its 69 windows with F6's), so further seeds were
+the only way to reach more of them. Together the thirteen draws covered
+229 windows and 55 of the 73 that the change's nets cross. The target
+failed, as it must with windows left:
+
+.. code-block:: text
+
+   55 of the 73 windows of build/eco/dictoff/windows.csv covered
+     not covered: 15,6 16,6 17,6 18,6 2,8 3,8 4,8 5,8 6,8 7,8 21,8 5,11 6,11 15,11 16,11 17,11 18,11 7,13
+   FAIL  0 judged markers; draws not passed: none; 18 needed windows not covered
+
+Of the 18 windows left, 14 lie at least half over a macro, where the
+change's long nets from the control to the lanes cross on M5 to M7, two
+touch a macro and two hold cells ((2, 8) and (7, 13)). Seeds 13 to 18 were
+started but stopped when the disk filled, and were not run again for lack
+of time. The draws favour windows with cells, and in the thirteen draws
+of each layout only about one in five of the windows over macros was
+drawn, so covering the 14 would take many more seeds. These 18 windows of
+the change were not checked for DRC by any draw.
