@@ -133,8 +133,9 @@ failed, as it must with windows left:
 Of the 18 windows left, 14 lie at least half over a macro, where the
 change's long nets from the control to the lanes cross on M5 to M7, two
 touch a macro and two hold cells ((2, 8) and (7, 13)). Seeds 13 to 18 were
-started but stopped when the disk filled, and were not run again for lack
-of time. The draws favour windows with cells, and in the thirteen draws
+started but stopped when the disk filled, and seed 13 was started again
+and stopped to leave the machine to the release runs, so none of them
+gave a draw. The draws favour windows with cells, and in the thirteen draws
 of each layout only about one in five of the windows over macros was
 drawn, so covering the 14 would take many more seeds. These 18 windows of
 the change were not checked for DRC by any draw.
