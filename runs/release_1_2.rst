@@ -111,3 +111,36 @@ View                                             Size
 ``rlc_slice.slow.spef``, ``.typical``, ``.fast`` 85 MB each
 ``rlc_slice.func.sdc``, ``rlc_slice.shift.sdc``  504 kB each
 ================================================ ============
+
+5 Release runs
+==============
+
+The release runs apply the release bars, under which nothing may stand
+open in the command's own checks. They ended as below, in 13.5 and 12.5
+minutes.
+
+.. code-block:: text
+
+   PASS  sdc          21 of 21 items passed, 804 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS rlc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   PASS  frozen       3 of 3 items passed, 110 s
+   PASS  sdc          21 of 21 items passed, 742 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS rlc_slice_dictoff: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+With ``signoff/pending`` empty and every own check passed on both
+layouts, release 1.2 is signed off on the fake SRAM views.
+
+6 Not run
+=========
+
+The IR maps were not drawn again, since both layouts were rebuilt byte
+for byte and ``runs/ir_vdd.png`` and ``runs/ir_vss.png`` come from run F9
+of the same change. The drc draws E-D1 to E-D12 ran on the layout of run
+F9, which this run rebuilt byte for byte, and were not repeated. At a
+release the change's own testbench counts for no check of the command
+(an extra bench counts for coverage and mutants only, and not at a
+release), so it ran in CI (``make check-dictoff-bad``) and not here.
