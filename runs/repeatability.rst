@@ -63,6 +63,8 @@ release 1.1, run M3 (10:46)    clean clone of ``1fd7d6c``     identical
                                (15:36)
 release 1.0, rebuilt in the    clean clone of ``8e0fffd``     identical
 last session                   (15:47)
+release 1.2, run M4 (16:38)    clean clone of ``b5f28e6``     identical, base, repair
+                               (18:37, run R12)               round and change, GDS too
 ============================== ============================== ==========================
 
 3 Clock report
