@@ -110,7 +110,7 @@ eq-placed: $(SYNTH_NETLIST)
 
 include flow/flow.mk
 include eco/eco.mk
-include flow/eco_dictoff.mk
+include flow/eco_metal.mk
 include tools/checks.mk
 include model/murphi/model.mk
 include flow/handoff.mk
@@ -148,7 +148,8 @@ check-gated-flops-bad:
 	  > $(BUILD)/gated_spare_tie.log; test $$? -eq 1
 	grep -q "ungated, clock tied low  *2" $(BUILD)/gated_spare_tie.log
 
-# Spare cells of the placed netlist, in the final netlist of both variants
+# Spare cells of the placed netlist, in the final netlists of the layout and
+# of its repair round
 SPARES_PLACED ?= $(FLOW_RESULTS)/3_3_place_gp.v
 
 check-spares:
@@ -190,19 +191,14 @@ $(MACRO_VIEWS): scripts/macro_views.py
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-dictoff ci-flow ci-early ci-bumps
+.PHONY: ci ci-function ci-flow ci-early ci-bumps
 
-ci: ci-function check-store-bad ci-dictoff ci-flow ci-early ci-bumps flow-check flow-check-test
+ci: ci-function check-store-bad check-dictoff-bad ci-flow ci-early ci-bumps flow-check flow-check-test
 
-# Bench, coverage and mutants on the RTL
+# Both benches, coverage and mutants on the RTL. The dictionary-off bench
+# is an extra bench of the configuration.
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
-
-# The locked bench, coverage and mutants on the patched RTL of the change,
-# and its own testbench on the patched RTL and on broken copies
-ci-dictoff: eco-rtl
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/dictoff_function
-	$(MAKE) check-dictoff-bad
 
 # Synthesis, the flow through global placement, and the proof of its netlist
 ci-flow: synth macro-views
@@ -222,38 +218,30 @@ ci-early:
 # ------------------------------------------------------------------------------
 
 # FINAL_VARIANT names the layout that the own checks read: eco, the base
-# after its repair round, or dictoff, the metal-only change built on it.
+# after its repair round, or the variant of a metal-only change built on it.
 FINAL_VARIANT ?= eco
 FINAL_RESULTS  = $(FLOW_WORK)/results/asap7/$(TOP)/$(FINAL_VARIANT)
 FINAL_NETLIST  = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF     = $(FINAL_RESULTS)/6_final.spef
 
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_dictoff.toml
-
 .PHONY: signoff layout own-checks
 
-# From a clean checkout to GDS of the base and of the change, then the
-# sign-off command and the project's own checks on each. Every step runs
-# even when an earlier check fails, and the target fails at the end if any
-# did.
+# From a clean checkout to GDS, then the sign-off command and the project's
+# own checks. Every step runs even when an earlier check fails, and the
+# target fails at the end if any did.
 signoff: layout macro-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) own-checks FINAL_VARIANT=eco || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/dictoff || status=1; \
-	$(MAKE) own-checks FINAL_VARIANT=dictoff || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 layout: synth
 	$(MAKE) flow-place
 	$(MAKE) flow-final
 	$(MAKE) flow-eco
-	$(MAKE) eco-synth
-	$(MAKE) flow-dictoff
 
 # The spare check holds the base's unused spares, so it reads the base's
-# netlists whatever the variant. The hand-off views are those of the
-# change, and the base's go into a folder of their own.
+# netlists whatever the variant.
 own-checks:
 	status=0; \
 	for target in check-slvt check-gated-flops check-utilization check-spares flow-check \
@@ -261,9 +249,8 @@ own-checks:
 	  $(MAKE) $$target CHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
 	$(MAKE) flow-clocks FLOW_CLOCKS_VARIANT=$(FINAL_VARIANT) || status=1; \
-	$(MAKE) handoff $(if $(filter eco,$(FINAL_VARIANT)),HANDOFF_DIR=$(BUILD)/handoff_base \
-	  HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds \
-	  HANDOFF_DEF=$(FINAL_RESULTS)/6_final.def) || status=1; \
+	$(MAKE) handoff HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds \
+	  HANDOFF_DEF=$(FINAL_RESULTS)/6_final.def || status=1; \
 	$(MAKE) check-power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status
 

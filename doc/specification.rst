@@ -222,7 +222,7 @@ Signal                       Direction        Scheme
 ============================ ================ ===================================
 controls request             ring to core     two-flop synchronizer
 enables, row_words, clear,   ring to core     held data, qualified by the request
-dict_off (release 1.2)
+dict_off
 controls acknowledge         core to ring     two-flop synchronizer
 status request               ring to core     two-flop synchronizer
 status snapshot              core to ring     held data, qualified by the acknowledge
@@ -431,6 +431,33 @@ of its repair round with the netlist written at placement. Each spare must
 still be there with its placed cell, each input on its own cluster's tie
 cell and each output without a load.
 
+7.6 Metal-only changes
+----------------------
+
+A metal-only change is an RTL patch that is built into the routed base on
+its spare cells. The patch is given to make (``ECO_PATCH``), applied to a
+copy of ``rtl/`` and synthesized with the base's script. Registers keep
+their names, so the registers that the patch adds are found by name. Each
+net of the patched netlist that first reads one of them is matched, by
+random simulation of both netlists over the shared register outputs and
+inputs, to a base net that it replaces or a base register's D input that
+it drives. A match on a signature that is constant or nearly so is not
+taken, since a 128-bit compare output is 0 in every random pattern. The
+logic above the matched nets is mapped onto the spare cell types only.
+Each mapped cell takes the nearest free spare of its type, each new
+register a spare flop whose clock pin joins the clock net of a base
+register on the same clock in the patched netlist, and only the touched
+nets are routed again. A net that is too long for its driver is split by
+spare buffers, and a hold miss is padded with spare delay cells. No cell
+is added, moved or removed. Each new register is joined into a scan chain
+on its own clock leaf, between two of the chain's flops, with its scan
+enable on ``scan_en``.
+
+A change gets its own sign-off configuration with the same limits. It
+proves the result equal to the patched RTL and holds the cells, pins and
+outline of the base unchanged. No patch is kept in the tree between
+changes.
+
 8 Power grid and IR drop
 ========================
 
@@ -483,20 +510,26 @@ Macro chip enables              low in every cycle of the idle and           own
 Static IR drop                  2.4% at full load                            sign-off
 =============================== ============================================ ==================
 
-11 Dictionary-off change
-========================
+11 Dictionary-off control
+=========================
 
-Release 1.2 adds the ring control ``dict_off`` (segment bit 11, interface
-specification sections 5.4 and 6.2) as a metal-only change of the routed
-base. The base keeps the RTL of release 1.1, and the change is a patch of
-that RTL (``eco/dict_off.patch``) that is built into the base layout on
-its spare cells (section 7.5).
+The ring control ``dict_off`` (segment bit 11, interface specification
+sections 5.4 and 6.2) turns the encoders' dict tokens off. It is part of
+the RTL from release 1.3. Each word that would code as a dict token is
+coded as a literal instead and inserted like one, so both dictionaries
+keep the same words and the decoder is unchanged.
+
+Release 1.2 built the same logic as a metal-only change of the routed base
+of release 1.1, on 25 of its spare cells (section 7.5). That build, its
+patch and its own sign-off configuration stay in the commit of release
+1.2. Release 1.3 is a full-layer build of the RTL, so the registers below
+are ordinary scan flops, placed and stitched like every other flop.
 
 11.1 Registers
 --------------
 
-The patch adds five registers and the masked hit bits that are listed
-below. Every register resets as the registers beside it do.
+The control adds the five registers and the masked hit bits that are
+listed below. Every register resets as the registers beside it do.
 
 =================================== ========== ================================================
 Register or net                     Clock      Function
@@ -508,7 +541,7 @@ Register or net                     Clock      Function
                                                with the enables; 0 on a core reset
 ``u_laneL.u_enc.dict_off_word``     enc clock  the core's ``dict_off``, in every cycle in which
                                                the encoder's root gate is open
-``u_ring.segment[11]``              ring_clk   ``dict_off`` at a capture (was 0)
+``u_ring.segment[11]``              ring_clk   ``dict_off`` at a capture
 ``e3_dictionary_hit``,              (net)      the E3 register's hit bits AND NOT
 ``e3_inserted_equal``                          ``dict_off_word``, read by the token decision
 =================================== ========== ================================================
@@ -521,52 +554,34 @@ cycle in which the word leaves E3, so they can never disagree, and each
 word is coded under exactly one value. A new value takes effect at one
 word boundary in each lane, and no later word returns to the old value.
 The ranking, the copy runs, the word store and the packer are untouched.
-The masked bits keep nets of their own in synthesis (``keep``), so that
-the change is one gate a bit. The register bits themselves, and the scan
-path from them, are unchanged. ``dict_off_word`` takes no enable of its
-own, so it follows the core's copy whenever the encoder is clocked, which
-covers every cycle from the clear state of a start to the end of a stop.
+``dict_off_word`` takes no enable of its own, so it follows the core's
+copy whenever the encoder is clocked, which covers every cycle from the
+clear state of a start to the end of a stop.
 
-The bit crosses to the core as held data with the enables, so the crossing
-table of section 5.2 gains one row of the same scheme and no synchronizer.
-The bit written to the ring before release 1.2 was reserved and must have
-been written 0, as every reserved bit must.
+The masked hit bits are plain nets. Release 1.2 marked them ``keep`` so
+that its change came to one spare gate a bit. A full-layer build has no
+such need, so synthesis may merge the mask into the token decision.
 
-11.2 Timing
+11.2 Crossing
+-------------
+
+The bit crosses to the core as held data with the enables, ``row_words``
+and the counter clear, under the controls handshake of section 5.2. It
+needs no synchronizer of its own, and the sign-off crossing check holds it
+to the same scheme as the enables. A core reset clears the core's copy,
+and the ring sends its own value again before any direction starts. The
+bit written to the ring before release 1.2 was reserved and must have been
+written 0, as every reserved bit must.
+
+11.3 Timing
 -----------
 
 On the routed base of release 1.1 the E3 hit bits' D inputs have only 60
 to 80 ps of setup slack at the slow corner (from the dictionary macro's
 typical view), while the paths from their outputs through the token
-decision have 170 to 200 ps. The mask therefore stands on the output
-side, where a spare gate some 20 um away (about 100 ps with its wires)
-still fits. The core copy feeds one register in each encoder, so that the
-wire from the control to each lane, about 150 um, is a full cycle of its
-own. One spare flop cannot drive both lanes' wires within the slew and
-capacitance limits, so the net is split by spare buffers. The ring side
-runs at 10 ns.
-
-11.3 Metal-only build
----------------------
-
-The patched RTL is synthesized with the base's script. Registers keep
-their names, so the registers that the patch adds are found by name. Each
-net of the patched netlist that first reads one of them is matched, by
-random simulation of both netlists over the shared register outputs and
-inputs, to a base net that it replaces or a base register's D input that
-it drives. A match on a signature that is constant or nearly so is not
-taken, since a 128-bit compare output is 0 in every random pattern. The
-logic above the matched nets is mapped onto the spare cell types only.
-Each mapped cell takes the nearest free spare of its type, each new
-register a spare flop whose clock pin joins the clock net of a base
-register on the same clock in the patched netlist, and only the touched
-nets are routed again. A net that is too long for its driver is split by
-spare buffers, and a hold miss is padded with spare delay cells. No cell
-is added, moved or removed. The sign-off run of the change proves the
-result equal to the patched RTL and holds the cells, pins and outline of
-the base unchanged.
-
-Full scan is kept: each new register is joined into a scan chain on its
-own clock leaf, between two of the chain's flops, with its scan enable on
-``scan_en``. The three core registers lengthen three chains by one flop
-each, and both ring registers go into the one ``ring_clk`` chain.
+decision have 170 to 200 ps. The mask therefore stands on the output side.
+The core's copy feeds one register in each encoder, so that the wire from
+the control unit to each lane, about 150 um, is a full cycle of its own
+and the control unit drives two loads only. The ring side runs at 10 ns.
+Synthesis keeps the five registers one to one under their own names, which
+the crossing check and the scan chains rely on.

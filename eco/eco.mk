@@ -1,23 +1,30 @@
 # ==============================================================================
-# eco.mk            patched RTL of the dictionary-off change
+# eco.mk            patched RTL of a metal-only change
 # ==============================================================================
 
-# The change is a patch that is applied to a copy of rtl/, so that the base
-# RTL and its layout stay as they are.
+# A metal-only change is a patch that is applied to a copy of rtl/, so that
+# the base RTL and its layout stay as they are. No patch is kept in the tree
+# between changes: give it as ECO_PATCH=eco/NAME.patch, whose name also
+# names the layout variant of the change.
+ECO_PATCH     ?=
+ECO_NAME       = $(basename $(notdir $(ECO_PATCH)))
 ECO_DIR       := $(BUILD)/eco
 ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCH     := eco/dict_off.patch
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_DESIGN    := $(ECO_DIR)/design.json
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
 
-.PHONY: eco-rtl eco-synth eco-eq
+.PHONY: eco-rtl eco-synth eco-eq eco-patch-given
+
+eco-patch-given:
+	@test -n "$(ECO_PATCH)" || { echo "make: give the change's patch as ECO_PATCH=eco/NAME.patch"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "make: $(ECO_PATCH) does not exist"; exit 1; }
 
 eco-rtl: $(ECO_DIR)/rtl.done
 
 # Stamps follow the content of the inputs, not their dates
-$(ECO_DIR)/rtl.sha256: FORCE
+$(ECO_DIR)/rtl.sha256: eco-patch-given FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(RTL_FILES) $(ECO_PATCH) eco/design.py design.json > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

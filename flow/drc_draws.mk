@@ -12,8 +12,8 @@ DRC_JOBS      ?= 3
 DRC_CSV       ?= runs/drc_windows.csv
 DRC_BAD_CASES := tests/cases/checks/drc_bad
 
-# Windows that the draws must cover, such as those that the nets of the
-# dictionary-off change cross (make dictoff-windows); none by default
+# Windows that the draws must cover, such as those that the nets of a
+# metal-only change cross (make metal-eco-windows); none by default
 DRC_NEED      ?=
 
 .PHONY: drc-draws drc-windows check-drc-windows-bad

@@ -2,12 +2,12 @@
 # handoff.mk                    hand-off views of the final layout
 # ==============================================================================
 
-# The views come from the final database of the dictionary-off change. The
-# placed DEF still holds the M7 routing blockages, which the final DEF drops.
+# The views come from the final database of the repair round. The placed
+# DEF still holds the M7 routing blockages, which the final DEF drops.
 HANDOFF_DIR         ?= $(BUILD)/handoff
-HANDOFF_ODB         ?= $(ECO_DICTOFF_RESULTS)/6_final.odb
-HANDOFF_GDS         ?= $(ECO_DICTOFF_RESULTS)/6_final.gds
-HANDOFF_DEF         ?= $(ECO_DICTOFF_RESULTS)/6_final.def
+HANDOFF_ODB         ?= $(FLOW_ECO_RESULTS)/6_final.odb
+HANDOFF_GDS         ?= $(FLOW_ECO_RESULTS)/6_final.gds
+HANDOFF_DEF         ?= $(FLOW_ECO_RESULTS)/6_final.def
 HANDOFF_RESERVE_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
 HANDOFF_CORNERS     := slow typical fast
 HANDOFF_MODES       := func shift

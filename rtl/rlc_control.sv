@@ -10,6 +10,7 @@ module rlc_control (
   input  logic [3:0]      cfg_enables,
   input  logic [5:0]      cfg_row_words,
   input  logic            cfg_counter_clear,
+  input  logic            cfg_dict_off,
   output logic            cfg_acknowledge,
   input  logic            status_request,
   output logic            status_acknowledge,
@@ -28,7 +29,8 @@ module rlc_control (
   input  logic [1:0]      format_error,
   input  logic [1:0]      underrun,
 
-  output logic [3:0]      gate_enable
+  output logic [3:0]      gate_enable,
+  output logic            dict_off
 );
 
   localparam logic [1:0] STATE_OFF      = 2'd0;
@@ -86,9 +88,11 @@ module rlc_control (
     if (rst) begin
       enables            <= '0;
       counter_clear_held <= 1'b0;
+      dict_off           <= 1'b0;
     end else if (cfg_take) begin
       enables            <= cfg_enables;
       counter_clear_held <= cfg_counter_clear;
+      dict_off           <= cfg_dict_off;
     end
   end
 

@@ -11,6 +11,7 @@ module rlc_enc #(
   input  logic         dir_run,
   input  logic         dir_stop,
   input  logic [5:0]   row_words,
+  input  logic         dict_off,
   output logic         dir_idle,
   output logic         frame_error,
   input  logic [127:0] pix_tdata,
@@ -609,10 +610,26 @@ module rlc_enc #(
   assign close_old = run_open && !extend;
   assign open_new  = !e3.framing && !extend && e3.any_match;
 
+  // Dictionary off: both hit bits of the word in E3 read as 0, so that the
+  // word codes as a literal and is inserted like one. The mask follows the
+  // E3 register, so a parked word and a word held by the link are covered.
+  logic dict_off_word;
+  logic e3_dictionary_hit;
+  logic e3_inserted_equal;
+
+  // No enable, so the copy follows the core's bit in every cycle in which
+  // the encoder is clocked, idle ones included.
+  always_ff @(posedge clk) begin
+    dict_off_word <= dict_off;
+  end
+
+  assign e3_dictionary_hit = e3.dictionary_hit && !dict_off_word;
+  assign e3_inserted_equal = e3.inserted_equal && !dict_off_word;
+
   assign bypass         = e3.read_behind && previous_insert;
   assign dictionary_hit = !e3.stripe_first
-                          && (bypass ? e3.inserted_equal || (!e3.inserted_same_index && e3.dictionary_hit)
-                                     : e3.dictionary_hit);
+                          && (bypass ? e3_inserted_equal || (!e3.inserted_same_index && e3_dictionary_hit)
+                                     : e3_dictionary_hit);
 
   assign use_dict    = !e3.framing && !e3.any_match && dictionary_hit;
   assign use_literal = !e3.framing && !e3.any_match && !dictionary_hit;

@@ -19,6 +19,7 @@ module rlc_ring (
   output logic [3:0]   cfg_enables,
   output logic [5:0]   cfg_row_words,
   output logic         cfg_counter_clear,
+  output logic         cfg_dict_off,
   input  logic         cfg_acknowledge,
 
   output logic         status_request,
@@ -100,11 +101,12 @@ module rlc_ring (
   logic [103:0] status;
   logic [3:0]   enables;
   logic [5:0]   row_words;
+  logic         dict_off;
   logic         controls_current;
   logic         update;
 
   assign status_image = {status[103:8], 6'd0, core_reset_synced, controls_current,
-                         status[7:0], 6'd0, row_words, enables};
+                         status[7:0], 4'd0, dict_off, 1'b0, row_words, enables};
 
   assign update = input_update && !input_shift && !input_capture;
 
@@ -135,8 +137,10 @@ module rlc_ring (
     if (rst) begin
       enables   <= '0;
       row_words <= 6'd32;
+      dict_off  <= 1'b0;
     end else if (update) begin
-      enables <= segment[3:0];
+      enables  <= segment[3:0];
+      dict_off <= segment[11];
       if (row_words_legal) begin
         row_words <= segment[9:4];
       end
@@ -214,10 +218,12 @@ module rlc_ring (
       cfg_enables       <= '0;
       cfg_row_words     <= 6'd32;
       cfg_counter_clear <= 1'b0;
+      cfg_dict_off      <= 1'b0;
     end else if (transfer_start) begin
       cfg_enables       <= enables;
       cfg_row_words     <= row_words;
       cfg_counter_clear <= clear_pending;
+      cfg_dict_off      <= dict_off;
     end
   end
 

@@ -112,6 +112,7 @@ module rlc_slice #(
   logic [3:0]   cfg_enables;
   logic [5:0]   cfg_row_words;
   logic         cfg_counter_clear;
+  logic         cfg_dict_off;
   logic         cfg_acknowledge;
   logic         status_request;
   logic         status_acknowledge;
@@ -133,6 +134,7 @@ module rlc_slice #(
     .cfg_enables        (cfg_enables),
     .cfg_row_words      (cfg_row_words),
     .cfg_counter_clear  (cfg_counter_clear),
+    .cfg_dict_off       (cfg_dict_off),
     .cfg_acknowledge    (cfg_acknowledge),
     .status_request     (status_request),
     .status_acknowledge (status_acknowledge),
@@ -153,6 +155,7 @@ module rlc_slice #(
   logic [3:0]      dir_idle;
   logic [3:0]      stripe_start;
   logic [3:0]      gate_enable;
+  logic            dict_off;
   logic [1:0]      frame_error;
   logic [1:0]      format_error;
 
@@ -163,6 +166,7 @@ module rlc_slice #(
     .cfg_enables        (cfg_enables),
     .cfg_row_words      (cfg_row_words),
     .cfg_counter_clear  (cfg_counter_clear),
+    .cfg_dict_off       (cfg_dict_off),
     .cfg_acknowledge    (cfg_acknowledge),
     .status_request     (status_request),
     .status_acknowledge (status_acknowledge),
@@ -178,7 +182,8 @@ module rlc_slice #(
     .frame_error        (frame_error),
     .format_error       (format_error),
     .underrun           ({pix_dec1_underrun, pix_dec0_underrun}),
-    .gate_enable        (gate_enable)
+    .gate_enable        (gate_enable),
+    .dict_off           (dict_off)
   );
 
   // --------------------------------------------------------------------------
@@ -232,6 +237,7 @@ module rlc_slice #(
     .enc_dir_stop     (dir_stop[0]),
     .enc_row_words    (dir_row_words[0]),
     .enc_dir_running  (dir_running[0]),
+    .enc_dict_off     (dict_off),
     .enc_dir_idle     (dir_idle[0]),
     .enc_stripe_start (stripe_start[0]),
     .frame_error      (frame_error[0]),
@@ -277,6 +283,7 @@ module rlc_slice #(
     .enc_dir_stop     (dir_stop[1]),
     .enc_row_words    (dir_row_words[1]),
     .enc_dir_running  (dir_running[1]),
+    .enc_dict_off     (dict_off),
     .enc_dir_idle     (dir_idle[1]),
     .enc_stripe_start (stripe_start[1]),
     .frame_error      (frame_error[1]),

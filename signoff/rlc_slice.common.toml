@@ -142,8 +142,8 @@ reason = "core reset state, which makes the ring ignore a stale acknowledge"
 # the other side keeps it steady
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.cfg_enables", "u_ring.cfg_row_words", "u_ring.cfg_counter_clear"]
-to     = ["u_control.enables", "u_control.row_words", "u_control.counter_clear_held"]
+from   = ["u_ring.cfg_enables", "u_ring.cfg_row_words", "u_ring.cfg_counter_clear", "u_ring.cfg_dict_off"]
+to     = ["u_control.enables", "u_control.row_words", "u_control.counter_clear_held", "u_control.dict_off"]
 reason = "held by the ring while the controls request is high, taken on the synchronized request"
 
 [[crossing]]
@@ -151,3 +151,14 @@ scheme = "qualified"
 from   = ["u_control.status_snapshot"]
 to     = ["u_ring.status"]
 reason = "written only on a status request and held until the ring has taken it on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Testbench of the dictionary-off control
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "rlc_dictoff_tb"
+files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/dictoff/rlc_dictoff_tb.sv"]
+plusargs = ["+test=workload", "+test=heavy", "+test=clear", "+test=switch", "+test=readback",
+            "+test=reset_ring", "+test=reset_core", "+test=throughput", "+test=idle_set",
+            "+test=backpressure"]

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# make_bad.py        broken copies of the dictionary-off change
+# make_bad.py        broken copies of the dictionary-off control
 # ==============================================================================
 
-# Run from the project's root after make eco-rtl. Each fault is written as
-# a patch of the patched RTL copy in build/eco/src.
+# Run from the project's root. Each fault is written as a patch of the RTL
+# in rtl/, which make check-dictoff-bad applies to a copy in build/.
 
 import os, subprocess, sys
-src = "build/eco/src"
+src = "."
 out = "tests/dictoff/bad"
 
 def edit(path, old, new, count=1, nth=None):
@@ -71,8 +71,8 @@ text = text.replace("      e3 <= e2_result;\n",
             "        e3.any_match <= 1'b0;\n      end\n")
 faults["mask_copies"] = ("copy matches dropped while dict_off is set", "rtl/rlc_enc.sv", text)
 
-text = edit("rtl/rlc_enc.sv", "  (* keep *) logic e3_inserted_equal;\n",
-            "  (* keep *) logic e3_inserted_equal;\n\n"
+text = edit("rtl/rlc_enc.sv", "  logic e3_inserted_equal;\n",
+            "  logic e3_inserted_equal;\n\n"
             "  logic e3_from_parked;\n\n"
             "  always_ff @(posedge clk) begin\n"
             "    if (clear) begin\n"
@@ -90,6 +90,7 @@ faults["parked_unmasked"] = ("word from the parking register keeps its hits", "r
 os.makedirs(out, exist_ok=True)
 for name, (title, path, text) in sorted(faults.items()):
     tmp = "build/dictoff/fault.sv"
+    os.makedirs(os.path.dirname(tmp), exist_ok=True)
     open(tmp, "w").write(text)
     diff = subprocess.run(["diff", "-u", "--label", path, "--label", path,
                            os.path.join(src, path), tmp], capture_output=True, text=True).stdout

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_dictoff.tcl               metal-only dictionary-off change on the routed base
+# eco_metal.tcl                 metal-only change on the routed base
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -72,12 +72,12 @@ foreach pass {tree timing} {
 }
 
 if {$step eq "report"} {
-  endpoint_report $::env(REPORTS_DIR)/6_dictoff_endpoints_after.rpt $endpoints
+  endpoint_report $::env(REPORTS_DIR)/6_$::env(ECO_NAME)_endpoints_after.rpt $endpoints
   exit
 }
 
-timing_summary 6_dictoff_before
-endpoint_report $::env(REPORTS_DIR)/6_dictoff_endpoints_before.rpt $endpoints
+timing_summary 6_$::env(ECO_NAME)_before
+endpoint_report $::env(REPORTS_DIR)/6_$::env(ECO_NAME)_endpoints_before.rpt $endpoints
 
 set block [ord::get_db_block]
 array unset before
@@ -212,13 +212,13 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 
 # No filler removal and no legalization: the change must not move a cell.
-set drc_report $::env(REPORTS_DIR)/6_dictoff_drc.rpt
+set drc_report $::env(REPORTS_DIR)/6_$::env(ECO_NAME)_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
 if {![file exists $drc_report] || [file size $drc_report] > 0} {
   utl::error FLW 980 "ECO: the router left violations or wrote no report, see $drc_report"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_dictoff_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_$::env(ECO_NAME)_antennas.log
 
 # ------------------------------------------------------------------------------
 # Cells as they stood
