@@ -18,17 +18,17 @@ DICTOFF_SIM = timeout 120 $(SIM_CMD) sim --threads $(DICTOFF_THREADS)
 .PHONY: check-dictoff check-dictoff-bad
 
 # ------------------------------------------------------------------------------
-# Testbench on the patched RTL
+# Testbench on the RTL
 # ------------------------------------------------------------------------------
 
 # A case passes on exit 0 with BENCH PASS as its last line.
-check-dictoff: eco-rtl
+check-dictoff:
 	@mkdir -p $(DICTOFF_DIR)/rtl
 	@status=0; \
 	for name in $(DICTOFF_CASES); do \
 	  log=$(DICTOFF_DIR)/rtl/$$name.log; \
 	  result=0; \
-	  $(DICTOFF_SIM) $(ECO_RTL_FILES) $(DICTOFF_MODELS) $(DICTOFF_BENCH) --top $(DICTOFF_TOP) \
+	  $(DICTOFF_SIM) $(RTL_FILES) $(DICTOFF_MODELS) $(DICTOFF_BENCH) --top $(DICTOFF_TOP) \
 	    +test=$$name > $$log 2>&1 || result=$$?; \
 	  grep '^FIGURE' $$log | sed "s/^/$$name: /"; \
 	  if test $$result -eq 0 && test "$$(grep -v '^\s*$$' $$log | tail -1)" = "BENCH PASS"; then \
@@ -38,16 +38,16 @@ check-dictoff: eco-rtl
 	    status=1; \
 	  fi; \
 	done; \
-	test $$status -eq 0 || { echo "dictionary-off testbench failed on the patched RTL"; exit 1; }
+	test $$status -eq 0 || { echo "dictionary-off testbench failed on the RTL"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Broken copies
 # ------------------------------------------------------------------------------
 
-# Each patch is applied to its own copy of the patched RTL and every case
-# runs on it. A run that starts and does not end in BENCH PASS catches the
-# copy. Every copy must be caught by some case and every case must catch
-# some copy, which the matrix shows.
+# Each patch is applied to its own copy of rtl/ and every case runs on it.
+# A run that starts and does not end in BENCH PASS catches the copy. Every
+# copy must be caught by some case and every case must catch some copy,
+# which the matrix shows.
 check-dictoff-bad: check-dictoff
 	@test -n "$(DICTOFF_BAD)" || { echo "no broken copies in tests/dictoff/bad"; exit 1; }
 	@rm -rf $(DICTOFF_DIR)/bad
@@ -60,13 +60,13 @@ check-dictoff-bad: check-dictoff
 	  copy=$$(basename $$patch .patch); \
 	  tree=$(DICTOFF_DIR)/bad/$$copy; \
 	  mkdir -p $$tree; \
-	  cp -r $(ECO_SRC)/rtl $$tree/; \
+	  cp -r rtl $$tree/; \
 	  if ! patch -p0 -s -d $$tree --no-backup-if-mismatch < $$patch > $$tree/patch.log 2>&1; then \
 	    echo "$$copy: patch does not apply, see $$tree/patch.log"; \
 	    status=1; \
 	    continue; \
 	  fi; \
-	  files=$$(echo "$(ECO_RTL_FILES)" | sed "s#$(ECO_SRC)/#$$tree/#g"); \
+	  files="$(addprefix $$tree/,$(RTL_FILES))"; \
 	  caught=0; \
 	  printf '%-26s' $$copy; \
 	  for name in $(DICTOFF_CASES); do \
