@@ -45,14 +45,76 @@ netlist. Full load is the ``workload`` run, the encoders alone the
 run. Every run prints the start and end of its power window, from its
 first input transfer to its last output word. The idle window spans three
 status reads through the ring while every input offers words. A second run
-of the same test records the activity of every net over that window alone. The timer then computes the power of the netlist with its
-extracted parasitics and that activity at the typical corner. Standard-cell
-power is the design's total less the macros. A run whose testbench does not
-pass gives no figure.
+of the same test records the activity of every net over that window alone.
+The timer then computes the power of the netlist with its extracted
+parasitics and that activity at the typical corner. Standard-cell power is
+the design's total less the macros. A run whose testbench does not pass
+gives no figure.
+
+2.1 Timed activity
+------------------
+
+The runs are timed, because a zero-delay run misses the glitches of the
+logic (the encoders' shift compares, the E2 read select and the token
+decision). The timer writes an SDF file of the routed netlist with its
+extracted parasitics at the typical corner, from the same libraries as the
+power figures and without the OCV derates of the constraints. The
+simulator takes the late delay of each arc. The kit has simulation models
+of its RVT cells only, so the simulation copy of the netlist names the RVT
+twin of every LVT and SLVT cell, and the SDF file names the same twin while
+it keeps the delays of the flavour that is placed.
+
+The parts of the netlist are timed as listed below.
+
+====================== ========================================================
+Part                   Timing in the simulation
+====================== ========================================================
+Standard cells         cell arcs and timing checks of the SDF file in the
+                       specify blocks of the kit's models
+Clock gates (ICG)      the same as standard cells: the clock-to-output arcs,
+                       conditional ones included, and the enable checks
+Wires                  every interconnect delay, the block's output ports
+                       included
+SRAM macros            read delay of the macro view on the output pins of the
+                       project's models, which have no specify block
+Tie cells              none, since they have no arcs
+Testbench              zero delay, so inputs reach the ports at the falling
+                       clock edge as in every other run
+====================== ========================================================
+
+Timing checks report and never drive a notifier, so a violation cannot make
+the run unknown. Every violation from 10 ns on fails the run. Before 10 ns
+the core reset is still acting on the all-ones start state, and the
+violations there are listed in the run's report only.
+
+2.2 Completeness
+----------------
+
+A timed run never falls back to zero delay. Before any timed run, every
+instance of the netlist must have its cell in the SDF file with the cell
+type of the simulation copy, and every cell of the file must be an instance
+of the netlist. Tie cells are the only exception. After each run, the
+simulator's own account of the annotation must show every cell matched,
+every arc, wire and timing check applied, all twelve macros timed and no
+instance left partly annotated. Any other message about annotation or
+timing fails the run. ``make check-power-sdf-bad`` shows both checks failing
+on a copy of the file with cells missing and on a copy that names another
+design.
+
+Every timed run must put out the same words as the zero-delay run of its
+test. Each windowed run writes every word of the link outputs of the
+encoders and of the pixel outputs of the decoders, with its stream, order
+and clock cycle, and the two files must be equal.
+
+2.3 Make targets
+----------------
 
 ``make check-power`` makes the four runs and checks the ratios and the
 macro enables. It takes the netlist from ``CHECK_NETLIST`` and its
-parasitics from ``CHECK_SPEF``. ``scripts/power_table.py`` writes the two
+parasitics from ``CHECK_SPEF``. Timed activity is the default, and
+``POWER_ACTIVITY=zero`` gives the zero-delay figures, which stay for
+comparison. The files of each kind are kept in ``build/checks/power/timed``
+and ``build/checks/power/zero``. ``scripts/power_table.py`` writes the two
 tables of section 3 from the same files. ``make power-groups`` divides the
 standard-cell power of one encoder lane into groups by the registers that
 each cell feeds, for the run given by ``RUN``, and splits each group of

@@ -103,7 +103,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist name; the reports' netlist must end with it")
     parser.add_argument("--parasitics", required=True,
                         help="parasitics name; the reports' parasitics must end with it, or 'none'")
-    parser.add_argument("--target-dir", default="build/checks/power", help="power folder of the make targets")
+    parser.add_argument("--target-dir", default="build/checks/power/timed", help="power folder of the make targets")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="idle share of full load in percent")
     parser.add_argument("--one-direction-limit", type=float, default=65.0,
                         help="one-direction share of full load in percent")
