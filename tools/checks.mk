@@ -77,11 +77,61 @@ check-reset-x-bad:
 	@echo "reset check fails on $(RESET_X_BAD), as it must"
 
 # ------------------------------------------------------------------------------
+# Delays of the netlist
+# ------------------------------------------------------------------------------
+
+# The SDF file is written at the corner of the power runs with the flavour of
+# every instance, and its CELLTYPE names the RVT twins of the simulation copy.
+SDF_DIR := $(CHECKS_DIR)/sdf
+
+$(SDF_DIR)/netlist.sdf: $(CHECK_INPUTS) scripts/write_sdf.tcl
+	@mkdir -p $(@D)
+	@test -n "$(CHECK_SPEF)" || { echo "sdf: timed runs need CHECK_SPEF"; exit 1; }
+	@echo "delays of $(CHECK_NETLIST), log in $(SDF_DIR)/netlist.log"
+	@SDF_NETLIST=$(CHECK_NETLIST) SDF_SPEF=$(CHECK_SPEF) SDF_SDC=constraints/$(TOP).func.sdc \
+	  SDF_OUT=$@.tmp FLOW_HOME=$(FLOW_HOME) $(TIMER) -threads $(CHECK_THREADS) scripts/write_sdf.tcl \
+	  > $(SDF_DIR)/netlist.log 2>&1 || { grep -i error $(SDF_DIR)/netlist.log | head; exit 1; }
+	@mv $@.tmp $@
+
+$(SDF_DIR)/netlist_sim.sdf: $(SDF_DIR)/netlist.sdf
+	sed -E 's/^(\s*\(CELLTYPE "[A-Za-z0-9]+_ASAP7_75t_)(L|SL)"\)/\1R")/' $< > $@
+
+# Every instance with arcs must have its cell in the file.
+$(SDF_DIR)/coverage.txt: $(SDF_DIR)/netlist_sim.sdf $(CHECKS_DIR)/netlist_sim.v scripts/sdf_coverage.py
+	@python3 scripts/sdf_coverage.py --netlist $(CHECKS_DIR)/netlist_sim.v --sdf $< --top $(TOP) \
+	  --report $@.tmp || { echo "sdf: report in $@.tmp"; exit 1; }
+	@mv $@.tmp $@
+
+# The kit's cell models take the delays in their specify blocks, clock gates
+# included. The macro models have none, so their read delay is put on their
+# output pins. Timing checks only report and never drive a notifier, so a
+# violation cannot turn the run unknown and is caught by the check instead.
+SDF_MACROS   := fakeregfile_64x64,fakeram_256x128
+TIMED_SIM     = $(SIM_CMD) sim --threads $(CHECK_THREADS) $(CHECKS_DIR)/netlist_sim.v \
+  $(addprefix -v ,$(STDCELL_MODELS)) $(MACRO_MODELS) -sdf_port_wires -sdf_macro $(SDF_MACROS)
+TIMED_SDF     = -sdf max:$(1)=$(2) -tchk_report $(3)
+
+# Passes a timed run's log only with every row of the file applied and no
+# timing check violation once the core reset has acted.
+define annotation_check
+	@python3 tools/sdf_annotation.py --log $(1) --coverage $(SDF_DIR)/coverage.txt --tchk $(2) \
+	  --macros $$(grep -cE '^\s+fake(ram|regfile)_' $(CHECKS_DIR)/netlist_sim.v) \
+	  --from-ps $(POWER_FROM_PS) --report $(3) | tail -1; test $${PIPESTATUS[0]} -eq 0 \
+	  || { echo "annotation check failed, report in $(3)"; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
 # Power runs
 # ------------------------------------------------------------------------------
 
 POWER_RUNS := workload encode decode idle
-POWER_DIR  := $(CHECKS_DIR)/power
+POWER_ROOT := $(CHECKS_DIR)/power
+
+# Zero-delay runs miss the glitches of the logic, so the checks take timed
+# activity. The zero-delay runs stay for comparison and give the reference
+# words of every timed run.
+POWER_ACTIVITY ?= timed
+POWER_DIR      := $(POWER_ROOT)/$(POWER_ACTIVITY)
 
 # The testbench expects the reset state on the outputs after the third clk
 # edge of a reset. Behind a root gate that starts shut, a gated register gets
@@ -89,7 +139,14 @@ POWER_DIR  := $(CHECKS_DIR)/power
 # the netlist runs fail at 3.5 ns. Power runs start from all ones, in which
 # every root gate is open. The activity of the windows does not depend on
 # the start.
-POWER_SIM = $(NETLIST_SIM) -initreg 1 tb/rlc_slice_tb.sv
+POWER_SIM_zero  = $(NETLIST_SIM) -initreg 1 tb/rlc_slice_tb.sv
+POWER_SIM_timed = $(TIMED_SIM) -initreg 1 tb/rlc_slice_tb.sv
+
+POWER_NEEDS_zero  :=
+POWER_NEEDS_timed := $(SDF_DIR)/coverage.txt
+
+POWER_FULL_SCOPE   := rlc_slice_tb.dut
+POWER_WINDOW_SCOPE := rlc_power_dump.bench.dut
 
 # Activity of the whole run is recorded from 10 ns on, when the core reset,
 # low from time 0 with both clocks running, has acted. The macro enable check
@@ -98,36 +155,94 @@ POWER_FROM_PS := 10000
 
 power-runs: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power)
 
-$(POWER_DIR)/%.full.log: $(CHECKS_DIR)/netlist_sim.v
-	@mkdir -p $(@D)
-	@echo "netlist run +test=$*, log in $@"
-	@$(POWER_SIM) --top rlc_slice_tb +test=$* --activity $(POWER_DIR)/$*.full.saif \
-	  --activity-scope rlc_slice_tb.dut --activity-from $(POWER_FROM_PS) > $@.tmp 2>&1 || true
-	@grep -E '^(FIGURE|BENCH)' $@.tmp | head -20
-	@test "$$(grep -v '^\s*$$' $@.tmp | tail -1)" = "BENCH PASS" || { echo "testbench run failed, log in $@.tmp"; exit 1; }
-	@mv $@.tmp $@
+# Rules of each activity. A timed run adds the file of delays and a report of
+# timing checks, and its log must pass the annotation check.
+define power_rules
+
+$(POWER_ROOT)/$(1)/%.full.log: $(CHECKS_DIR)/netlist_sim.v $(POWER_NEEDS_$(1))
+	@mkdir -p $$(@D)
+	@echo "$(1) netlist run +test=$$*, log in $$@"
+	@begin=$$$$(date +%s); \
+	$$(POWER_SIM_$(1)) --top rlc_slice_tb +test=$$* --activity $$(@D)/$$*.full.saif \
+	  --activity-scope $(POWER_FULL_SCOPE) --activity-from $(POWER_FROM_PS) \
+	  $(if $(filter timed,$(1)),$$(call TIMED_SDF,$(POWER_FULL_SCOPE),$(SDF_DIR)/netlist_sim.sdf,$$(@D)/$$*.full.tchk)) \
+	  > $$@.sim 2>&1 || true; \
+	echo "run time $$$$(( $$$$(date +%s) - begin )) s" | tee $$(@D)/$$*.full.time
+	$(if $(filter timed,$(1)),$$(call annotation_check,$$@.sim,$$(@D)/$$*.full.tchk,$$(@D)/$$*.full.annotation))
+	@grep -v '^\[tchk\] ' $$@.sim > $$@.tmp
+	@grep -E '^(FIGURE|BENCH)' $$@.tmp | head -20
+	@test "$$$$(grep -v '^\s*$$$$' $$@.tmp | tail -1)" = "BENCH PASS" \
+	  || { echo "testbench run failed, log in $$@.sim"; exit 1; }
+	@mv $$@.tmp $$@
 
 # Second run of the same test, with activity of the printed window alone
-$(POWER_DIR)/%.window.log: $(POWER_DIR)/%.full.log tests/power_dump.sv
-	@start=$$(sed -n 's/^FIGURE $*_start_ns //p' $<); end=$$(sed -n 's/^FIGURE $*_end_ns //p' $<); \
-	test -n "$$start" -a -n "$$end" || { echo "no window in $<"; exit 1; }; \
-	echo "window of +test=$*: $$start to $$end ns"; \
-	$(POWER_SIM) tests/power_dump.sv --top rlc_power_dump +test=$* +power_stop_ns=$$end \
-	  --activity $(POWER_DIR)/$*.saif --activity-scope rlc_power_dump.bench.dut \
-	  --activity-from $$(( start * 1000 )) > $@.tmp 2>&1 || true
-	@grep -q '^POWER WINDOW END' $@.tmp || { echo "windowed run failed, log in $@.tmp"; exit 1; }
+$(POWER_ROOT)/$(1)/%.window.log: $(POWER_ROOT)/$(1)/%.full.log tests/power_dump.sv tests/power_words.sv
+	@start=$$$$(sed -n 's/^FIGURE $$*_start_ns //p' $$<); end=$$$$(sed -n 's/^FIGURE $$*_end_ns //p' $$<); \
+	test -n "$$$$start" -a -n "$$$$end" || { echo "no window in $$<"; exit 1; }; \
+	echo "$(1) window of +test=$$*: $$$$start to $$$$end ns"; \
+	rm -f $$(@D)/$$*.words; begin=$$$$(date +%s); \
+	$$(POWER_SIM_$(1)) tests/power_words.sv tests/power_dump.sv --top rlc_power_dump +test=$$* \
+	  +power_stop_ns=$$$$end +power_words=$$(@D)/$$*.words --activity $$(@D)/$$*.saif \
+	  --activity-scope $(POWER_WINDOW_SCOPE) --activity-from $$$$(( start * 1000 )) \
+	  $(if $(filter timed,$(1)),$$(call TIMED_SDF,$(POWER_WINDOW_SCOPE),$(SDF_DIR)/netlist_sim.sdf,$$(@D)/$$*.window.tchk)) \
+	  > $$@.sim 2>&1 || true; \
+	echo "run time $$$$(( $$$$(date +%s) - begin )) s" | tee $$(@D)/$$*.window.time
+	$(if $(filter timed,$(1)),$$(call annotation_check,$$@.sim,$$(@D)/$$*.window.tchk,$$(@D)/$$*.window.annotation))
+	@grep -q '^POWER WINDOW END' $$@.sim || { echo "windowed run failed, log in $$@.sim"; exit 1; }
+	@grep -v '^\[tchk\] ' $$@.sim > $$@
+
+$(POWER_ROOT)/$(1)/%.power: $(POWER_ROOT)/$(1)/%.window.log scripts/power_report.tcl \
+    $(if $(filter timed,$(1)),$(POWER_ROOT)/timed/%.words.diff)
+	@echo "power of $(1) +test=$$*, log in $$(@D)/$$*.power.log"
+	@POWER_NETLIST=$(CHECK_NETLIST) POWER_SAIF=$$(@D)/$$*.saif POWER_SCOPE=rlc_power_dump/bench/dut \
+	  POWER_SDC=constraints/$(TOP).func.sdc POWER_SPEF=$(CHECK_SPEF) POWER_OUT=$$@.tmp FLOW_HOME=$(FLOW_HOME) \
+	  $(TIMER) scripts/power_report.tcl > $$(@D)/$$*.power.log 2>&1 \
+	  || { grep -i error $$(@D)/$$*.power.log | head; exit 1; }
+	@grep -q std_cell_mw $$@.tmp || { echo "no figures from the timer, log in $$(@D)/$$*.power.log"; exit 1; }
+	@mv $$@.tmp $$@
+
+.PRECIOUS: $(POWER_ROOT)/$(1)/%.full.log $(POWER_ROOT)/$(1)/%.window.log $(POWER_ROOT)/$(1)/%.words.diff
+
+endef
+
+$(foreach activity,zero timed,$(eval $(call power_rules,$(activity))))
+
+# Delays must not change what the slice puts out, word or cycle.
+$(POWER_ROOT)/timed/%.words.diff: $(POWER_ROOT)/zero/%.window.log $(POWER_ROOT)/timed/%.window.log
+	@python3 scripts/compare_words.py $(POWER_ROOT)/zero/$*.words $(POWER_ROOT)/timed/$*.words > $@.tmp; \
+	  status=$$?; cat $@.tmp; test $$status -eq 0 || exit 1
 	@mv $@.tmp $@
 
-$(POWER_DIR)/%.power: $(POWER_DIR)/%.window.log scripts/power_report.tcl
-	@echo "power of +test=$*, log in $(POWER_DIR)/$*.power.log"
-	@POWER_NETLIST=$(CHECK_NETLIST) POWER_SAIF=$(POWER_DIR)/$*.saif POWER_SCOPE=rlc_power_dump/bench/dut \
-	  POWER_SDC=constraints/$(TOP).func.sdc POWER_SPEF=$(CHECK_SPEF) POWER_OUT=$@.tmp FLOW_HOME=$(FLOW_HOME) \
-	  $(TIMER) scripts/power_report.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
-	  || { grep -i error $(POWER_DIR)/$*.power.log | head; exit 1; }
-	@grep -q std_cell_mw $@.tmp || { echo "no figures from the timer, log in $(POWER_DIR)/$*.power.log"; exit 1; }
-	@mv $@.tmp $@
+# An SDF file with cells missing and one of another design, both made from
+# the real file, must each fail the coverage script and, after a timed run,
+# the annotation check.
+SDF_BAD_DIR := $(SDF_DIR)/bad
 
-.PRECIOUS: $(POWER_DIR)/%.full.log $(POWER_DIR)/%.window.log
+.PHONY: check-power-sdf-bad
+
+check-power-sdf-bad: $(SDF_DIR)/coverage.txt
+	@rm -rf $(SDF_BAD_DIR)
+	@mkdir -p $(SDF_BAD_DIR)
+	@for kind in missing other; do \
+	  bad=$(SDF_BAD_DIR)/$$kind; \
+	  python3 tests/cases/checks/sdf_bad.py $$kind $(SDF_DIR)/netlist_sim.sdf $$bad.sdf || exit 1; \
+	  python3 scripts/sdf_coverage.py --netlist $(CHECKS_DIR)/netlist_sim.v --sdf $$bad.sdf --top $(TOP) \
+	    --report $$bad.coverage > /dev/null; \
+	  test $$? -eq 1 || { echo "sdf coverage passed the $$kind file"; exit 1; }; \
+	  $(TIMED_SIM) -initreg 1 tb/rlc_slice_tb.sv --top rlc_slice_tb +test=workload \
+	    $(call TIMED_SDF,$(POWER_FULL_SCOPE),$$bad.sdf,$$bad.tchk) \
+	    > $$bad.log 2>&1; \
+	  python3 tools/sdf_annotation.py --log $$bad.log --coverage $$bad.coverage --tchk $$bad.tchk \
+	    --macros $$(grep -cE '^\s+fake(ram|regfile)_' $(CHECKS_DIR)/netlist_sim.v) \
+	    --from-ps $(POWER_FROM_PS) --report $$bad.annotation > /dev/null; \
+	  test $$? -eq 1 || { echo "annotation check passed the $$kind file"; exit 1; }; \
+	  echo "$$kind: $$(grep -c '^FAULT' $$bad.coverage) coverage faults, $$(grep -c '^FAULT' $$bad.annotation) annotation faults"; \
+	done
+	@grep -q 'instances without an SDF cell' $(SDF_BAD_DIR)/missing.coverage
+	@grep -q 'not fully annotated' $(SDF_BAD_DIR)/missing.annotation
+	@grep -q "SDF design is 'rlc_other'" $(SDF_BAD_DIR)/other.coverage
+	@grep -q 'CELLTYPE mismatches' $(SDF_BAD_DIR)/other.annotation
+	@echo "sdf coverage and annotation checks fail on both bad files, as they must"
 
 # ------------------------------------------------------------------------------
 # Power ratios and macro enables
