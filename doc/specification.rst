@@ -510,6 +510,78 @@ Macro chip enables              low in every cycle of the idle and           own
 Static IR drop                  2.4% at full load                            sign-off
 =============================== ============================================ ==================
 
+=======
+10.1 Final timing report
+------------------------
+
+The flow's final report gives the worst setup and hold slack of the routed
+layout at both corners, and a layout goes to sign-off only when the report
+shows no negative slack. It times the committed SDC on the propagated tree
+with the SDC's derates (5% on cells and nets, 10% on the macros) and with
+clock reconvergence pessimism removal, as sign-off does. It also reads the
+parasitics that sign-off extracts. These are written by OpenROAD's
+extractor from the final DEF with the platform's rules file and via
+resistances (``flow/extract.tcl``), and the ECO rounds read the same file.
+
+In release 1.2 and before, the report read the router's own extraction. On
+the same layout that extraction gives about 10% more wire capacitance
+(85.0 pF against 77.4 pF over 60,388 nets, with the resistance within 2%),
+so each data stage was 0.4 to 1.4 ps slower than at sign-off, and the worst
+slow-corner setup slack of both release 1.2 layouts read 9 to 12 ps below
+sign-off's. The factors were swapped one at a time in one OpenSTA session
+for each layout, on sign-off's netlist, libraries and SDC at the slow
+corner. The worst setup slack under each combination is listed below.
+
+=========== ======== ====== ========== ============
+Parasitics  Derates  CRPR   Base (ps)  Change (ps)
+=========== ======== ====== ========== ============
+flow        on       on     19.2       -6.8
+flow        on       off    -12.8      -31.7
+flow        off      on     75.8       45.3
+flow        off      off    64.3       37.4
+sign-off    on       on     24.2       4.9
+sign-off    on       off    0.4        -20.2
+sign-off    off      on     75.8       56.6
+sign-off    off      off    75.8       48.5
+=========== ======== ====== ========== ============
+
+Derates and CRPR were already the same in the flow and at sign-off, and
+with both on, sign-off's parasitics give exactly sign-off's figures. The
+parasitics account for 4.9 ps of the base's difference and 11.8 ps of the
+change's. The rest of the base's difference comes from the router's timer,
+which on the same parasitics reads one arc of an OA331x1 cell 4.6 ps
+slower than OpenSTA. It lies on the path from
+``u_control.dir_row_words[8]`` to a read address of
+``u_lane1.u_enc_hist.u_bank_hi``. The router also picks the port budgets'
+reference register with both corners loaded, which put the base's worst
+port path 1.2 ps below sign-off's. Both differences are pessimistic and
+stay in the report.
+
+The report was run again on the release 1.2 databases with the new
+parasitics. Its worst slow-corner setup slack is compared with sign-off's
+below. In the report the base's worst path ends at a macro pin, whose
+setup time comes from the macro's typical-only view, so the report's
+figures for the base are estimates.
+
+============================== ============ ============ ==========
+Layout                         Old report   New report   Sign-off
+============================== ============ ============ ==========
+Base, after its repair round   15.4 ps      22.0 ps      24.2 ps
+Dictionary-off change          -7.2 ps      4.6 ps       4.9 ps
+============================== ============ ============ ==========
+
+The release 1.2 RTL was then laid out again with the new report. The
+power recovery of the repair round now leaves its 18 ps margin on the
+parasitics that sign-off reads. Only sign-off's slack check was run on
+these layouts, and its figures are listed below beside the report's.
+
+============================== ============ ====================
+Layout                         Report       Sign-off slack check
+============================== ============ ====================
+Base, after its repair round   17.2 ps      17.6 ps
+Dictionary-off change          16.9 ps      17.3 ps
+============================== ============ ====================
+
 11 Dictionary-off control
 =========================
 

@@ -120,6 +120,9 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
 export GDS_ALLOW_EMPTY        = fake.*
 export POST_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_post.tcl
 
+# Extractor of the final report, the same as sign-off's
+export EXTRACT_EXE           ?= openroad
+
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
