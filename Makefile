@@ -250,7 +250,7 @@ own-checks:
 	done; \
 	$(MAKE) flow-clocks FLOW_CLOCKS_VARIANT=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) handoff HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds \
-	  HANDOFF_DEF=$(FINAL_RESULTS)/6_final.def || status=1; \
+	  HANDOFF_DEF=$(FINAL_RESULTS)/6_final.def HANDOFF_SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) check-power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status
 

@@ -8,11 +8,11 @@ HANDOFF_DIR         ?= $(BUILD)/handoff
 HANDOFF_ODB         ?= $(FLOW_ECO_RESULTS)/6_final.odb
 HANDOFF_GDS         ?= $(FLOW_ECO_RESULTS)/6_final.gds
 HANDOFF_DEF         ?= $(FLOW_ECO_RESULTS)/6_final.def
+HANDOFF_SPEF        ?= $(FLOW_ECO_RESULTS)/6_final.spef
 HANDOFF_RESERVE_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
 HANDOFF_CORNERS     := slow typical fast
 HANDOFF_MODES       := func shift
 HANDOFF_TECH_LEF    := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
-HANDOFF_RCX         := $(ASAP7_DIR)/rcx_patterns.rules
 HANDOFF_CASES       := tests/cases/handoff
 
 # Libraries of each corner in every Vt flavour. The release of each group is
@@ -30,7 +30,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
 
 HANDOFF_SESSION = HANDOFF_DESIGN=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
-  HANDOFF_RCX=$(HANDOFF_RCX) $(PNR_EXE) -exit -no_init -no_splash flow/handoff.tcl
+  HANDOFF_SPEF=$(HANDOFF_SPEF) $(PNR_EXE) -exit -no_init -no_splash flow/handoff.tcl
 
 .PHONY: handoff check-lef-reserve check-lef-reserve-bad liberty-table check-liberty-table-bad
 
@@ -69,7 +69,7 @@ $(HANDOFF_SDC_DIR)/$(TOP).func.sdc: $(wildcard constraints/*.sdc)
 
 $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_DIR)/$(TOP).%.lib ;
 
-$(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_ODB) $(HANDOFF_SDC_DIR)/$(TOP).func.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_SDC_DIR)/$(TOP).func.sdc flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@test $(words $(HANDOFF_LIBS_$*)) -eq 15 || { echo "handoff: expected 15 libraries at corner $*"; exit 1; }
 	@echo "timing view and parasitics at corner $*, log in $(HANDOFF_DIR)/logs/$*.log"

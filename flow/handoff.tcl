@@ -122,10 +122,9 @@ if {$step eq "corner"} {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
 
-  # The extraction alone leaves the timer on placement estimates, so the
-  # view is written from the SPEF read back.
-  extract_parasitics -ext_model_file $::env(HANDOFF_RCX)
-  write_spef $out/$design.$corner.spef
+  # The parasitics are those of the final report and of sign-off, one
+  # extraction for every corner.
+  file copy -force $::env(HANDOFF_SPEF) $out/$design.$corner.spef
   read_spef $out/$design.$corner.spef
 
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/$design.$corner.lib
