@@ -241,6 +241,19 @@ module rlc_enc_packer (
     end
   end
 
+  // A merge loads only the groups of 8 nibbles that the bundle reaches.
+  // Nibbles below the offset keep their value, and those above the bundle
+  // already hold pad once the word is started. At offset 0 the slot starts
+  // a new word over stale bits, so every group loads.
+  localparam int GROUPS = 4;
+
+  logic [GROUPS-1:0] group_reached;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_reached[g] = e5_offset == 5'd0
+                              || (7'(8 * g + 7) >= {2'b00, e5_offset} && 7'(8 * g) < e5_total);
+  end
+
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic [127:0] merged;
     logic         at_first;
@@ -253,13 +266,15 @@ module rlc_enc_packer (
 
     assign merged = (slot_data[i] & keep_bits) | field_first;
 
-    always_ff @(posedge clk) begin
-      if (write_first && at_first) begin
-        slot_data[i] <= merged;
-      end else if (write_second && at_second) begin
-        slot_data[i] <= field_second;
-      end else if (write_third && at_third) begin
-        slot_data[i] <= field_third;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      always_ff @(posedge clk) begin
+        if (write_first && at_first && group_reached[g]) begin
+          slot_data[i][32*g +: 32] <= merged[32*g +: 32];
+        end else if (write_second && at_second) begin
+          slot_data[i][32*g +: 32] <= field_second[32*g +: 32];
+        end else if (write_third && at_third) begin
+          slot_data[i][32*g +: 32] <= field_third[32*g +: 32];
+        end
       end
     end
 
