@@ -117,6 +117,7 @@ include flow/handoff.mk
 include tools/scan.mk
 include tools/store.mk
 include tools/dictoff.mk
+include tools/flat.mk
 include tools/trace.mk
 include flow/ir_maps.mk
 include flow/bump_sources.mk

@@ -663,11 +663,13 @@ the crossing check and the scan chains rely on.
 12.1 Where the power goes
 -------------------------
 
-With timed activity (``doc/power.rst`` section 2) the encoders alone draw
-66.9% of full load on the layout of release 1.2, against 64.9% at zero
-delay and the limit of 65%. The split of lane 0's encoder in the
-``encode`` run of that layout is listed below in mW. Glitch power is the
-timed figure less the zero-delay one.
+With timed activity (*AARAU-RLC slice power*, section 2) the standard cells
+of the layout of release 1.2 draw 17.225 mW at full load, 11.530 mW with
+the encoders alone, 6.014 mW with the decoders alone and 0.297 mW idle.
+The encoders alone are 66.9% of full load, against 64.9% at zero delay and
+the limit of 65%. The split of lane 0's encoder in the ``encode`` run of
+that layout is listed below in mW. Glitch power is the timed figure less
+the zero-delay one.
 
 =========================== ========== ======= =======
 Group                       Zero delay Timed   Glitch
@@ -697,7 +699,7 @@ cost more than it saved, and it was not taken.
 
 The array is needed in full only for a word whose pixels differ. In the
 ``encode`` run 73% of lane 0's words and 77% of lane 1's are flat (all 32
-pixels equal), and 45% of the toggles at the array's inputs fall on flat
+pixels equal), and 46% of the toggles at the array's inputs fall on flat
 words. The decoders have no such array, which is why the encoders' share
 lies above the decoders'.
 
@@ -705,29 +707,35 @@ lies above the decoders'.
 ---------------
 
 A flat word of pixel value c matches shift j exactly when the 32 view
-pixels from j on all equal c. E2 gains a flat compare of that form: 63
-pixel compares of the view with c, with the zero flags applied as in the
-array, and for each shift the AND of 32 neighbouring results. The AND is
-built as a suffix AND over view pixels 0 to 31 and a prefix AND over
-pixels 32 to 62, so that each shift takes one more gate.
+pixels from j on all equal c, with the zero flags applied as in the
+array. E2 gains a flat compare of that form: 63 pixel compares of the view
+with c, and for each shift the AND of a suffix of the results for view
+pixels 0 to 31 and a prefix of those for pixels 32 to 62. Each AND is a
+tree of at most five levels, and synthesis shares the common parts. E1
+marks a word flat with 31 pixel compares on its own select, and the mark
+and c go to E2 in registers of their own, so that the flat compare starts
+at registers and not at the store's select.
 
 The full array reads its word, its view and its three zero flags from
 registers of its own. They load only for a word that is neither flat nor
-a framing slot, at the edge at which the word enters E2: the word from
-E1's select, the view as it will stand after that edge (shifted by the
-history word when the window shifts at that edge, else unchanged) and the
-word's zero flags. On flat words and framing slots the array holds its
-last inputs and draws no power. The match bits are the flat compare's for
-a flat word and the array's otherwise. E1 marks a word flat with 31 pixel
-compares of its own select, and the mark travels to E2 with the word.
+a framing slot, at the edge at which the word enters E2. The word comes
+from E1's select. The view comes from the live window as it will stand
+after that edge: shifted by the history read data when the window itself
+shifts at that edge, and unchanged otherwise. The select of the two is the
+window's own shift enable, a register output. On flat words and framing
+slots the array holds its last inputs and draws no power, and a held
+array is never read. The match bits are the flat compare's for a flat
+word and the array's otherwise. After a reset or scan shift the array's
+registers hold any value until the first word that loads them.
 
 The dictionary compares keep reading E2's word from the store, since a
 flat word can code as a dict token too.
 
-Expected saving in each lane: the held inputs toggle 26% (lane 0) and 29%
-(lane 1) less over the encode run, counted on the RTL, which at 2.86 mW
-for the array comes to about 0.78 mW. The 383 operand flops, loaded for
-27% of the words, and the flat compare cost about 0.25 mW, so about
+The expected saving in each lane comes from the toggles at the array's
+inputs, which fall by 26% (lane 0) and 29% (lane 1) over the encode run,
+counted on the RTL. At 2.86 mW for the array that is about 0.78 mW in
+lane 0 and less in lane 1. The 383 operand flops, loaded for 27% of the
+words, the flat compare and the flat mark cost about 0.25 mW, so about
 0.5 mW is saved in each lane.
 
 12.3 Packer slot loads
@@ -735,54 +743,71 @@ for the array comes to about 0.78 mW. The 383 operand flops, loaded for
 
 The packer merges every bundle into the word being filled, and that slot
 loads all 128 bits, although only the nibbles from the fill offset to the
-bundle's end change. Nibbles below the offset keep their value, and those
-above the bundle's end already hold pad nibbles once the word has been
-started. Each slot is therefore split into four load groups of 8 nibbles.
-A merge loads the groups that the bundle's nibbles reach, and every group
-when the offset is 0, since the slot then starts a new word over stale
-bits. The clock gates of the four groups replace the one of the slot.
+bundle's end change. Each slot is therefore split into four load groups of
+8 nibbles, with the rules below.
 
-Expected saving in each lane: most bundles reach one or two groups, so
-about 80 of the 128 flops of the slot stay unclocked for each bundle. The
-packer's flops drew 0.30 mW at their clock pins and 0.34 mW in their clock
-cells, so about 0.1 to 0.15 mW is saved.
+- A merge into the word being filled loads only the groups that the
+  bundle's nibbles reach. Nibbles below the offset keep their value, and
+  those above the bundle's end already hold pad, because every write that
+  starts a word writes pad above its tokens.
+- A merge at offset 0 loads every group, since it starts a new word over
+  the stale bits of an earlier one.
+- The second and third parts of a bundle, which start new words, load
+  every group of their slots, as before.
+- Each slot's ``tlast`` and ``tuser`` bits keep their own loads, on every
+  write that reaches the slot, and are recomputed on each.
+
+The clock gates of the groups come from synthesis on the group enables, in
+place of the one of the slot. Expected saving in each lane: most bundles
+reach one or two groups, so about 80 of the 128 flops of the slot stay
+unclocked for each bundle. The packer's flops drew 0.30 mW at their clock
+pins and 0.34 mW in their clock cells, so about 0.1 mW is saved.
 
 12.4 Decoder valid flags
 ------------------------
 
 The decoders' 256 dictionary valid flags each have an enable of their own
 and no clock gate. Grouped by 16 behind clock gates, as the encoders' flags
-are since release 1.1, they would save about 0.4 mW in each decoder lane,
-which lowers full load and raises the encoders' share. They are grouped if
-the encoders' share with the changes above stays at or below 63%.
+are since release 1.1, they would save about 0.4 mW in each decoder lane.
+That lowers full load and not the encoders' power, so it raises the
+encoders' share by about 1.6 points. The flags are grouped only if the
+encoders' share, measured against full load with the grouping in place,
+stays at or below 63%.
 
 12.5 Link words and throughput
 ------------------------------
 
 Both changes alter no compare result and no token choice. A flat word's
-match bits are the array's by the definition of a copy, and a held array
-is read only for the word that loaded it. The packer writes the same bits
+match bits are the array's by the definition of a copy, and the array is
+read only for the word that loaded it. The packer writes the same bits
 into every slot, since a group that does not load already holds them.
 Every link word therefore stays equal to the reference model's, which the
 locked testbench checks on every word. Neither change adds a stage or a
 stall condition, so the encoder still takes one word a cycle, and the
 decoder is untouched.
 
-12.6 Timing
------------
+12.6 Timing and area
+--------------------
 
 The array's operand registers shorten the compare path, which started at
 the store's select and now starts at a register. The view register's D
 input adds a 2:1 select behind the history read data, which the window
-registers already take in the same cycle. The flat compare has about the
-depth of the array. The packer's group enables come from E5's offset and
-count registers through one compare each.
+registers already take in the same cycle. The flat compare starts at the
+registered c and the window, and has about the depth of the array. The
+flat mark's path runs from E1's select through the pixel compares and the
+E1 advance into the clock gates of the operand registers. The packer's
+group enables come from E5's offset and count registers through one
+compare each. Synthesis gives 52,742 cells and 7,972 um2 against 47,909
+cells and 7,392 um2 without the changes, 7.8% more area in the same
+outline, with the slow-corner estimate at -0.8 ps against +2.0 ps. The
+figures hold for ``SHIFTS`` of 32.
 
 12.7 Expected figures
 ---------------------
 
-Against release 1.2 under timed activity, the two changes are expected to
-save about 1.2 mW in the encode run and as much at full load, which puts
-the encoders alone near 64.3% of full load. That meets the limit of 65%
-but not the aim of 63%, so the decoders' flags stay ungrouped unless the
-measured share comes out at or below 63% with them.
+With the figures of 12.1, a saving of about 1.2 mW in the encode run and
+at full load puts the encoders alone at (11.53 - 1.2) / (17.225 - 1.2),
+about 64.5% of full load. Meeting 65% needs at least 0.95 mW of it, so
+the margin is thin, and 63% is not expected from these two changes. The
+decoders alone come to about 37.5% and idle to about 1.9%. The decoders'
+flags stay ungrouped unless the rule of 12.4 is met.

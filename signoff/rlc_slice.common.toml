@@ -162,3 +162,9 @@ files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/d
 plusargs = ["+test=workload", "+test=heavy", "+test=clear", "+test=switch", "+test=readback",
             "+test=reset_ring", "+test=reset_core", "+test=throughput", "+test=idle_set",
             "+test=backpressure"]
+
+[[extra_bench]]
+top      = "rlc_flat_tb"
+files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/flat/rlc_flat_tb.sv"]
+plusargs = ["+case=flat_edges", "+case=flat_alternating +stall +backpressure", "+case=flat_after_flat +stall",
+            "+case=flat_endings +backpressure", "+case=flat_short_rows"]
