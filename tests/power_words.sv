@@ -73,3 +73,27 @@ module rlc_power_words (
   end
 
 endmodule
+
+// Output transfers, so that runs of one test can be compared word by word
+bind rlc_slice rlc_power_words words (
+  .clk             (clk),
+  .lnk_enc0_tdata  (lnk_enc0_tdata),
+  .lnk_enc0_tvalid (lnk_enc0_tvalid),
+  .lnk_enc0_tlast  (lnk_enc0_tlast),
+  .lnk_enc0_tuser  (lnk_enc0_tuser),
+  .lnk_enc0_tready (lnk_enc0_tready),
+  .lnk_enc1_tdata  (lnk_enc1_tdata),
+  .lnk_enc1_tvalid (lnk_enc1_tvalid),
+  .lnk_enc1_tlast  (lnk_enc1_tlast),
+  .lnk_enc1_tuser  (lnk_enc1_tuser),
+  .lnk_enc1_tready (lnk_enc1_tready),
+  .pix_dec0_tdata  (pix_dec0_tdata),
+  .pix_dec0_tvalid (pix_dec0_tvalid),
+  .pix_dec0_tlast  (pix_dec0_tlast),
+  .pix_dec0_tuser  (pix_dec0_tuser),
+  .pix_dec1_tdata  (pix_dec1_tdata),
+  .pix_dec1_tvalid (pix_dec1_tvalid),
+  .pix_dec1_tlast  (pix_dec1_tlast),
+  .pix_dec1_tuser  (pix_dec1_tuser)
+);
+
