@@ -194,7 +194,7 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps
 
-ci: ci-function check-store-bad check-dictoff-bad ci-flow ci-early ci-bumps flow-check flow-check-test
+ci: ci-function check-store-bad check-dictoff-bad check-flat-bad ci-flow ci-early ci-bumps flow-check flow-check-test
 
 # Both benches, coverage and mutants on the RTL. The dictionary-off bench
 # is an extra bench of the configuration.
@@ -252,7 +252,8 @@ own-checks:
 	$(MAKE) flow-clocks FLOW_CLOCKS_VARIANT=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) handoff HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds \
 	  HANDOFF_DEF=$(FINAL_RESULTS)/6_final.def HANDOFF_SPEF=$(FINAL_SPEF) || status=1; \
-	$(MAKE) check-power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) -j4 check-power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) check-power-sdf-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -559,3 +559,106 @@ netlist of its own with lumped wires. The findings are listed below.
      - Section 6.2 states that reserved bits are written 0 and that bit
        11 is ``dict_off`` from release 1.2.
      - None (a rule for software).
+
+7 Review of the encoder power plan
+==================================
+
+The plan of the encoders' power cut (implementation plan section 12, as
+first written) was reviewed against the requirements by a reader who had
+no part in it and saw neither the RTL nor the tests. The reader worked the
+flat-word compare through flat words of value 0 and of other values, zero
+flags at row edges and on first rows, framing slots, words held in E3 or
+parked, the insert bypass, back-to-back non-flat words and bubbles, and
+the mode changes (direction enable, ``dict_off``, row end, stripe start,
+each reset alone and both), and found them right. The packer's rules and
+the figures drew the findings listed below. The flat-word compare was
+measured on a routed trial and not taken (section 12.8), so its rows close
+on the trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EP-1
+     - A word started by the second or third part of a bundle loads only
+       the groups that the part reaches, so the rest of a reused slot
+       keeps an old word's nibbles (row ending 1 to 3 nibbles into a new
+       link word after the slot ring has wrapped).
+     - serious
+     - Section 12.3 states that those parts load every group of their
+       slots, as the RTL does. Only a merge into the word being filled
+       is grouped.
+     - Cases ``flat_endings`` (rows ending 1, 2 and 3 nibbles into a new
+       word after the ring wrapped) and the packer checker's pad and
+       shadow checks; copy ``second_grouped`` fails all 13 runs.
+   * - EP-2
+     - The plan gave the slot's ``tlast`` and ``tuser`` bits to no group,
+       so a row ending in another group would lose ``tlast``, or a reused
+       slot keep a stale one.
+     - serious
+     - Section 12.3 states that both bits keep their own loads on every
+       write that reaches the slot.
+     - The packer checker's shadow compares all 130 bits of every word
+       that leaves; copy ``last_grouped`` fails all 13 runs.
+   * - EP-3
+     - The rule for the decoders' flags measured the share before the
+       grouping, which could pass 63% and then exceed 65% with it.
+     - serious
+     - Section 12.4 measures the share against full load with the
+       grouping in place.
+     - Runs P14 and P16 (``power_timed.rst``): with the grouping the
+       encoders' share rose to 69.8% and 70.5%, so the flags stay
+       ungrouped.
+   * - EP-4
+     - The expected 64.3% did not follow from figures given in the plan,
+       and the margin to 65% was thin.
+     - moderate
+     - Section 12.1 gives the release 1.2 figures and 12.7 the
+       arithmetic.
+     - Measured: runs P13 and P15.
+   * - EP-5
+     - The idle and decoder shares were not rechecked against the lower
+       full load.
+     - moderate
+     - Section 12.7 gives both.
+     - Every timed run's ratio table (``power_timed.rst``).
+   * - EP-6
+     - The flat compare's AND structure was unstated; a linear chain
+       would be deep and glitchy.
+     - moderate
+     - Section 12.2 states trees of at most five levels.
+     - Trial synthesis: slow-corner estimate -0.8 ps. Not taken.
+   * - EP-7
+     - The source of the array's view register was unstated; fed from
+       its own contents it would miss copies after a flat run.
+     - minor
+     - Section 12.2 states the live window and the window's own shift
+       enable as the select.
+     - Copies ``view_from_array`` and ``view_unshifted`` of the trial,
+       each caught. Not taken.
+   * - EP-8
+     - The flat mark's path into the operand registers' clock gates was
+       not budgeted.
+     - minor
+     - Section 12.6 names it. The trial routed at +16.6 ps in the flow's
+       report.
+     - Trial layout P13. Not taken.
+   * - EP-9
+     - Area and utilization were not stated.
+     - minor
+     - Section 12.6 gives them.
+     - Trial: 7.8% more cell area and 50.18% starting utilization, out
+       of the floorplan check's 48% +/- 1 point; one reason the change
+       was not taken.
+   * - EP-10
+     - It was not said whether the packer's group gates come from the RTL
+       or from synthesis.
+     - minor
+     - Section 12.3: from synthesis, on the group enables.
+     - Netlist of run P15: each of the 20 groups of a lane's slots on a
+       clock net of its own.

@@ -128,62 +128,73 @@ drive.
 3.1 Power
 ---------
 
-The figures of the layout of release 1.2, the dictionary-off change on its
-base (run F9's layout, built at ``c0021f5``, with the bit 0 as in every
-testbench run), are listed below in mW. Clock tree, sequential and
-combinational power are internal and switching power of each group, and
-leakage is the sum of the three groups' leakage.
+The figures of the layout of release 1.3 (the repair round's final netlist
+of sign-off run F11, built at ``RELEASE13``) with timed activity are listed
+below in mW. Clock tree, sequential and combinational power are internal
+and switching power of each group, and leakage is the sum of the three
+groups' leakage.
 
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
                mW         mW         mW            mW      mW             mW
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-Full load      3.615      5.111      6.665         0.018   15.410         55.348 100.0%
-Encoders alone 2.053      2.565      5.362         0.019   9.999          28.450 64.9%        65%   met
-Decoders alone 1.710      2.684      1.298         0.026   5.719          28.445 37.1%        65%   met
-Idle           0.141      0.127      0.001         0.027   0.296          1.547  1.9%         15%   met
+Full load      3.898      5.045      8.335         0.016   17.295         55.361 100.0%
+Encoders alone 2.146      2.424      6.870         0.016   11.456         28.457 66.2%        65%   missed
+Decoders alone 1.925      2.763      1.465         0.022   6.176          28.451 35.7%        65%   met
+Idle           0.163      0.127      0.001         0.023   0.315          1.547  1.8%         15%   met
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 
-Every ratio meets its limit. With the encoders alone, standard-cell power
-is 64.9% of full load against 65%, a margin of 0.1 points. The base alone
-gave the same share (run F8, 9.991 of 15.402 mW), so the change adds
-0.008 mW to each run. The base with its spare cells first gave 65.2%: its
-clock tree had 108 fewer buffers than release 1.1's, and the decoders'
-clock power fell by 0.28 mW while the encoders' own groups moved by less
-than 0.04 mW. The power recovery of the base's repair round took the
-encoders' share back under the limit (*Runs L5 and F7: spare cells in the
-base*, section 4). The decoders' power moved by up to 0.45 mW between
-trial layouts of the same RTL, nearly 2 points of the encoders' ratio, so
-a figure holds for its own layout only. Release 1.1 gave 64.4% and release
-1.0 69.2%. The encoders reached the limit in release 1.1 by a write-once
-word store, grouped dictionary valid flags behind clock gates of their
-own, an E3 that reads its word only when no copy matches, and the
-first-match ranking in E3. The cause and the five attempts are recorded in
-*Runs P1 to P9: one-direction power ratio*.
+The encoders alone draw 66.2% of full load, against the limit of 65%, and
+the specification's limit is listed as missed in ``signoff/pending``. The
+decoders alone and idle meet their limits. The same netlist with
+zero-delay activity gives the figures below.
+
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
+               mW         mW         mW            mW      mW             mW
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Full load      3.897      4.919      6.466         0.016   15.299         55.348 100.0%
+Encoders alone 2.145      2.367      5.194         0.017   9.723          28.450 63.6%        65%   met
+Decoders alone 1.925      2.691      1.264         0.022   5.902          28.445 38.6%        65%   met
+Idle           0.163      0.127      0.001         0.023   0.315          1.547  2.1%         15%   met
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+
+Timed activity adds 1.73 mW to the encode run and 0.27 mW to the decode
+run, and most of it is glitch power in the encoders' compare arrays. On
+the layout of release 1.2 the same two measures gave 66.9% and 64.9%
+(15.410 and 17.225 mW of full load). The packer's slot groups of release
+1.3 save about 0.085 mW in each encoder lane. The three attempts at the
+encoders' power and the split of an encoder lane into groups with both
+activities are recorded in *Runs P11 to P16: one-direction power ratio,
+timed activity*, and the plan in section 12 of the implementation plan.
+Between layouts of the same encoder RTL the encode run moved by up to
+0.41 mW, mostly in the clock tree, so a figure holds for its own layout.
 
 The chip enables of the idle macros stayed low in every cycle of the
-recorded runs: all twenty in the ``idle`` run, the ten decoder enables in
-the ``encode`` run and the ten encoder enables in the ``decode`` run.
+timed runs: all twenty in the ``idle`` run, the ten decoder enables in the
+``encode`` run and the ten encoder enables in the ``decode`` run.
 
 3.2 Sources
 -----------
 
 Each figure was made by the testbench run, window and views listed below.
 Make builds each file of the last column with ``CHECK_NETLIST`` and
-``CHECK_SPEF`` set to the netlist and parasitics of the same row.
+``CHECK_SPEF`` set to the netlist and parasitics of the same row, and the
+zero-delay files in ``build/checks/power/zero`` with ``POWER_ACTIVITY``
+set to ``zero``.
 
-============== ================== ==== ============ ================================ ======================== ===================== =====================================
-Figure         Testbench run      Seed Window       Netlist                          Parasitics               Corner                Make target
+============== ================== ==== ============ ============================== ==================== ===================== ===========================================
+Figure         Testbench run      Seed Window       Netlist                        Parasitics           Corner                Make target
                                        ns
-============== ================== ==== ============ ================================ ======================== ===================== =====================================
-Full load      ``+test=workload`` 1    1442 to 3846 ``dictoff/6_final.v`` at c0021f5 ``dictoff/6_final.spef`` TT, typical libraries ``build/checks/power/workload.power``
-Encoders alone ``+test=encode``   1    1442 to 3846 ``dictoff/6_final.v`` at c0021f5 ``dictoff/6_final.spef`` TT, typical libraries ``build/checks/power/encode.power``
-Decoders alone ``+test=decode``   1    1442 to 3752 ``dictoff/6_final.v`` at c0021f5 ``dictoff/6_final.spef`` TT, typical libraries ``build/checks/power/decode.power``
-Idle           ``+test=idle``     1    71 to 4027   ``dictoff/6_final.v`` at c0021f5 ``dictoff/6_final.spef`` TT, typical libraries ``build/checks/power/idle.power``
-============== ================== ==== ============ ================================ ======================== ===================== =====================================
+============== ================== ==== ============ ============================== ==================== ===================== ===========================================
+Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at RELEASE13 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/workload.power``
+Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at RELEASE13 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/encode.power``
+Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at RELEASE13 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at RELEASE13 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/idle.power``
+============== ================== ==== ============ ============================== ==================== ===================== ===========================================
 
-The netlist and parasitics are those of the change in
-``build/flow/results/asap7/rlc_slice/dictoff``. The activity covers every
+The netlist and parasitics are those of the repair round in
+``build/flow/results/asap7/rlc_slice/eco``. The activity covers every
 pin of the netlist. Each run was made with one seed only, and no corner
 other than the typical one was computed.
 

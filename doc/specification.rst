@@ -373,22 +373,22 @@ their bounding box, in the ratio of the clusters on each side, until one
 cluster is left to a part, and each cluster is placed at the median cell of
 its part. Detailed placement then makes the places legal.
 
-The figures of the base layout of release 1.1's RTL are listed below. The
-41 clusters are 1.66% of the synthesized cells and 1.50% of the 54,746
-cells placed at that point.
+The figures of the layout of release 1.3 are listed below. The 40
+clusters are 1.52% of the 52,733 cells placed at that point (release 1.2's
+layout of the release 1.1 RTL had 41 clusters in 54,746 cells).
 
 ============= ======= ======== =====
 Unit          Cells   Clusters Spares
 ============= ======= ======== =====
-lane0_enc     16,660  12       240
-lane0_dec     7,793   6        120
-lane1_enc     16,580  12       240
-lane1_dec     7,618   6        120
-ring          560     1        20
-control       853     1        20
-ports_north   2,105   1        20
-ports_south   2,577   2        40
-Total         54,746  41       820
+lane0_enc     15,885  12       240
+lane0_dec     7,589   6        120
+lane1_enc     15,747  12       240
+lane1_dec     7,397   5        100
+ring          570     1        20
+control       848     1        20
+ports_north   2,104   1        20
+ports_south   2,593   2        40
+Total         52,733  40       800
 ============= ======= ======== =====
 
 Every input of a cluster, the flops' ``CLK``, ``D``, ``SE`` and ``SI``
@@ -811,3 +811,19 @@ about 64.5% of full load. Meeting 65% needs at least 0.95 mW of it, so
 the margin is thin, and 63% is not expected from these two changes. The
 decoders alone come to about 37.5% and idle to about 1.9%. The decoders'
 flags stay ungrouped unless the rule of 12.4 is met.
+
+12.8 Outcome
+------------
+
+The plan was measured on routed trials (*Runs P11 to P16: one-direction
+power ratio, timed activity*). The held array saved 0.81 mW of lane 0's
+compares as expected, but its operand flops and the flat compare cost as
+much again, and the change added 7.8% of cell area, which put the starting
+utilization at 50.18%, outside the floorplan's 48% +/- 1 point. It was not
+taken. The packer's slot groups saved 0.085 mW in lane 0 and were taken.
+Grouping the decoders' flags raised the encoders' share above 69%, so the
+decoders keep one enable a flag. The RTL of release 1.3 therefore differs
+from release 1.2 by the dictionary-off control and the packer's slot
+groups, and the encoders alone stay above 65% of full load under timed
+activity. The limit is listed as a miss in ``signoff/pending`` with its
+figure and cause, and the compare array remains the cause.

@@ -396,3 +396,31 @@ in the new logic, ``!dict_off_word`` stuck at 0 (mutant 17) and the value
 that the core copy takes stuck at 1 (mutant 91), were caught by the locked
 bench's ``encode`` run. Coverage reached 100% of lines (885) and 99.5% of
 branches (410 of 412).
+
+9 Checkers of the copy compares and the packer
+==============================================
+
+``tests/flat/`` holds two checkers bound into the encoder and a testbench
+of its own, written for release 1.3 from section 12 of the implementation
+plan (``tests/flat/README.rst``). The match checker recomputes every copy
+match of every E2 word from the live word, the live view and the zero
+flags, and the packer checker holds the pad nibbles above the fill offset
+of the word being filled and keeps a shadow of every slot loaded whole, as
+release 1.2 loads it, against which every word that leaves is compared in
+all 130 bits. The testbench ``rlc_flat_tb`` drives five new case folders
+(``tests/cases/flat_*``, written by ``tests/flat/gen_flat.py --shifts 32``
+through the reference model) into both encoders, with and without input
+gaps and link back-pressure, and compares every link word with the
+model's. One run starts every register of the slice from random values.
+
+``make check-flat`` makes 13 runs with both checkers bound, the locked
+bench's workload and encode runs among them, and all pass on the RTL of
+release 1.3. ``make check-flat-bad`` runs them on eight broken copies of
+the RTL (three of the copy compares, five of the packer's groups), and
+each copy fails at least one run. The locked runs alone do not notice an
+array that ignores ``zero_low`` or ``zero_high``, which only the match
+checker and the new cases see. The sign-off configuration takes
+``rlc_flat_tb`` as an extra bench with five runs, so they count for
+coverage and mutants. On the trial RTL with the flat-word compare, the
+mutant that read pixel 0 of the array's word as zero survived the locked
+bench and was caught by ``flat_edges``.

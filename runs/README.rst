@@ -40,6 +40,9 @@ L6   spares_base.rst          ``a23a4e4``    ECO         +15.4     0     +7.7   
 F8   spares_base.rst          ``a23a4e4``    sign-off    +24.2     0     +8.5   2 ²      0     9,087
 E1   eco_dictoff.rst          ``c0021f5`` ⁴  metal ECO   -7.2 ⁵    -18.7 +7.8   n/a      0     9,087
 F9   eco_dictoff.rst          ``c0021f5`` ⁴  sign-off    +4.9      0     +7.7   n/a      0     9,087
+L7   layout_1_3.rst           ``f35ab9a`` ⁶  ECO         +18.9     0     +8.5   4 ²      0     9,076
+F10  layout_1_3.rst           ``f35ab9a`` ⁶  sign-off    +18.8     0     +8.5   4 ²      0     9,076
+F11  layout_1_3.rst           ``f35ab9a`` ⁶  sign-off    +18.8     0     +8.5   4 ²      0     9,076
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ² As ¹, with 4 gcell edges (2 in runs L5 and F7).
@@ -51,6 +54,10 @@ built by ``make flow-dictoff`` without moving a cell.
 
 ⁵ The flow's own final report; sign-off reads the same path at +4.9 ps
 (run F9), which binds.
+
+⁶ The RTL of ``f35ab9a`` (dictionary-off control in the RTL, the packer's
+slot groups). The flow's final report reads the sign-off extraction from
+this run on, so its setup figure is within 0.1 ps of sign-off's.
 
 ¹ Global routing ended with 3 gcell edges one track over the capacity that
 the layer adjustment leaves, none short of real tracks; detailed routing
@@ -88,4 +95,10 @@ in section 4 of ``drc_draws.rst``, and run T1 traces the hazards run in
 both simulators (``hazards_simulators.rst``). Run M4 is release 1.2,
 ``make signoff``, ``make handoff`` and both release runs from a clean
 checkout (``release_1_2.rst``). The builds compared for repeatability are
-in ``repeatability.rst``.
+in ``repeatability.rst``, where run R12 is release 1.2 rebuilt from a clean
+clone of ``b5f28e6``.
+
+Run L7 is the layout of release 1.3's RTL, and runs F10 and F11 its whole
+sign-off runs (``layout_1_3.rst``); F11 wrote ``signoff.csv``. The power
+runs P11 to P16 that decided the RTL of release 1.3 are in
+``power_timed.rst``.

@@ -9,105 +9,104 @@ block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). The copy shift range is
 
 ![Routed rlc_slice](runs/rlc_slice_routed.png)
 
-**Release 1.2** is commit `b5f28e6`, **release 1.1** is commit `1fd7d6c`
-and **release 1.0** is commit `8e0fffd`. Release 1.2 builds the RTL of
-release 1.1 into a base layout with 820 spare cells, and then adds the
-ring control `dict_off` (segment bit 11, which turns the encoders'
-dictionary tokens off) to that routed base as a metal-only change on 25 of
-the spares. The RTL change is the patch `eco/dict_off.patch`, which make
-applies to a copy; `rtl/` is that of release 1.1. Both layouts give
-SIGNOFF PASS and pass every one of the project's own checks, so release
-1.2 is **signed off** on the fake SRAM views. Release 1.1 was signed off
-too; release 1.0 was not (its encoders drew 69.2% of full load with the
-decoders off, against 65%). `signoff/pending` is empty.
+**Release 1.3** is commit `RELEASE13`, **release 1.2** is commit
+`b5f28e6`, **release 1.1** is commit `1fd7d6c` and **release 1.0** is
+commit `8e0fffd`. Release 1.3 is a full-layer build: the ring control
+`dict_off` (segment bit 11, which turns the encoders' dictionary tokens
+off) is in the RTL, the packer's slots load by nibble group, the power
+check takes its activity from simulations annotated with the layout's
+delays, and the flow's final report reads the parasitics that sign-off
+extracts. The layout gives **SIGNOFF PASS** (run F11) and passes every one
+of the project's own checks but one: with timed activity the encoders
+alone draw **66.2%** of full load against the specification's 65%.
+`signoff/pending` lists that miss with its cause, so release 1.3 is **not
+signed off**. Release 1.2 was signed off on zero-delay activity (64.9%);
+the same measure with timed activity gives 66.9% on its layout. Release
+1.1 was signed off too, and release 1.0 was not.
 
 ## Targets and results
 
 The table below holds the specification's targets against the figures of
-the delivered layout, the dictionary-off change (whole sign-off run F9
-with `--record`, and the own checks on its final netlist), and of its base
-(run F8 and its own checks), as recorded in `runs/README.rst`. Run M4, a
-clean checkout of `b5f28e6`, rebuilt both layouts byte for byte and gave
-the same figures (`runs/release_1_2.rst`). The power figures are at the
-typical corner. Timing and power rest on the typical-only views of the
-fake SRAM macros and are estimates.
+the layout of release 1.3: the whole sign-off run F11 with `--record`, and
+the own checks on its final netlist, as recorded in `runs/README.rst`.
+The power figures are at the typical corner. Timing and power rest on the
+typical-only views of the fake SRAM macros and are estimates.
 
-| Target | Limit | Change (F9) | Base (F8) | By | Status |
-|---|---|---|---|---|---|
-| Synthesized cells | about 48,000, at most 96,000 | 47,909 (patched RTL); 59,553 placed with spares, tree, hold and repair buffers | 49,309 | sign-off `size` | met |
-| Setup, SS with 5% OCV, both modes | >= 0 | +4.9 ps | +24.2 ps | sign-off `slack` | met |
-| Hold, SS and FF, both modes | >= 0 | +7.7 ps | +8.5 ps | sign-off `slack` | met |
-| Metal-only change | same cells, places, pins and outline | 0 cells added, removed, resized or moved; 79 nets rerouted | n/a | sign-off `frozen` | met |
-| Equivalence | to the RTL | to the patched RTL and its synthesis | to the RTL | sign-off `equiv`, `rtl` | met |
-| Port-register skew | 30 ps | 14.1 ps | 14.1 ps | sign-off `clocks`, `make flow-clocks` | met |
-| Static IR drop per rail at 1.25 times full-load power | <= 3% | 1.82% of 0.63 V on VDD (11.5 mV), 1.73% on VSS (sign-off: 1.31% of 0.7 V against 2.4%) | 1.31% (sign-off) | sign-off `ir`, `make ir-maps` | met |
-| DRC, LVS, routing | no error | 0 (drc on 69 windows, and on 12 further draws that covered 55 of the 73 windows crossed by the change's nets) | 0 | sign-off `drc`, `lvs`, `routing`; `make drc-draws drc-windows` | met (18 windows of the change not drawn) |
-| Decoder throughput | >= 64 pixels a cycle | 64 | 64 | bench `workload` | met |
-| Encoder excess cycles | <= 0 | 0 | 0 | bench `workload` | met |
-| Decoder latency | <= 9 cycles | 8 | 8 | bench `workload`, `offsets` | met |
-| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 93.3% and 90% (patched RTL) | pass; 93.3% and 85% | sign-off `gatesim`, `coverage`, `mutants` | met |
-| SLVT share | <= 32% | 1.26% | 1.26% | `make check-slvt` | met |
-| Flops behind clock gates | >= 90% | 98.83% | 98.85% | `make check-gated-flops` | met |
-| Starting utilization | 48% | 48.43% (48.74% with spares) | 48.43% | `make check-utilization` | met |
-| Idle standard-cell power | <= 15% of full load | 1.9% | 1.9% | `make check-power` | met |
-| Decoders alone | <= 65% of full load | 37.1% | 37.1% | `make check-power` | met |
-| Encoders alone | <= 65% of full load | 64.9% (bit 0) | 64.9% | `make check-power` | met |
-| Macro enables of idle directions | low in every cycle | low | low | `make check-power` | met |
-| Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | the same | `make check-reset-x` | met |
-| Scan shift | every chain | 17 chains, 11,003 flops | 17 chains, 10,998 flops | `make check-scan` | met |
-| Hand-off LEF | reserved M7 strips open | 74 strips open | 74 | `make check-lef-reserve` | met |
-| Encoder rate with `dict_off` set | one word every two cycles where no copy | 0.500 words a cycle | n/a | `make check-dictoff` | met |
+| Target | Limit | Release 1.3 (F11) | By | Status |
+|---|---|---|---|---|
+| Synthesized cells | about 48,000, at most 96,000 | 47,400 (47,264 logic cells in the size check); 57,958 placed with spares, tree, hold and repair buffers | sign-off `size` | met |
+| Setup, SS with 5% OCV, both modes | >= 0 | +18.8 ps (flow's final report +18.9 ps) | sign-off `slack`, flow report | met |
+| Hold, SS and FF, both modes | >= 0 | +8.5 ps | sign-off `slack` | met |
+| Equivalence | to the RTL | to the RTL and its synthesis | sign-off `equiv`, `rtl` | met |
+| Port-register skew | 30 ps | 10.3 ps | sign-off `clocks`, `make flow-clocks` | met |
+| Static IR drop per rail | 2.4% at full load | VDD 1.43% (10.0 mV of 0.7 V), VSS 1.20% (8.4 mV) | sign-off `ir`, `make ir-maps` | met |
+| DRC, LVS, routing | no error | 0 (drc on 69 windows) | sign-off `drc`, `lvs`, `routing` | met |
+| Decoder throughput | >= 64 pixels a cycle | 64 | bench `workload` | met |
+| Encoder excess cycles | <= 0 | 0 | bench `workload` | met |
+| Decoder latency | <= 9 cycles | 8 | bench `workload`, `offsets` | met |
+| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 93.3% and 85% | sign-off `gatesim`, `coverage`, `mutants` | met |
+| SLVT share | <= 32% | 0.83% | `make check-slvt` | met |
+| Flops behind clock gates | >= 90% | 98.83% | `make check-gated-flops` | met |
+| Starting utilization | 48% | 48.21% | `make check-utilization` | met |
+| Spare cells | kept through repair and routing | 800 in 40 clusters, none used | `make check-spares` | met |
+| Idle standard-cell power | <= 15% of full load | 1.8% (timed) | `make check-power` | met |
+| Decoders alone | <= 65% of full load | 35.7% (timed) | `make check-power` | met |
+| Encoders alone | <= 65% of full load | **66.2% (timed)**, 63.6% at zero delay | `make check-power` | **missed**, in `signoff/pending` |
+| Macro enables of idle directions | low in every cycle | low | `make check-power` | met |
+| Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | `make check-reset-x` | met |
+| Scan shift | every chain | 17 chains, 11,003 flops | `make check-scan` | met |
+| Hand-off LEF | reserved M7 strips open | 74 strips open | `make check-lef-reserve` | met |
+| Encoder rate with `dict_off` set | one word every two cycles where no copy | 0.500 words a cycle | `make check-dictoff` | met |
 
-The power figures, each with its simulation, are in `doc/power.rst`, and
-the IR maps of both rails in `runs/ir_vdd.png` and `runs/ir_vss.png`.
+The power figures, with both activities and each with its simulation, are
+in `doc/power.rst`, and the IR maps of both rails in `runs/ir_vdd.png` and
+`runs/ir_vss.png`.
 
 ## Status
 
 The RTL was frozen after the first full pass, at commit `93f88b3`, and
-changed once since, at `36e1d1d`, for the encoders' power ratio that
-`make check-power` reported missed. The dictionary-off control is a patch
-of that RTL (`eco/dict_off.patch`), specified in the interface
-specification (sections 5.4 and 6.2) and the implementation plan (section
-11), and reviewed before it was built (`doc/design_review.rst`, section 6).
-The outline is frozen at a die of 226.368 x 143.100 um (32,393 um2), with
-a core of 222.048 x 138.780 um.
+changed since at `36e1d1d` (release 1.1, for the encoders' power ratio),
+at `08ad6c6` (the dictionary-off control of release 1.2 taken into the
+RTL) and at `f35ab9a` (the packer's slot groups, for the encoders' power
+under timed activity, `runs/power_timed.rst`). The plan of that last change
+and its review are in section 12 of the implementation plan and section 7
+of `doc/design_review.rst`. The outline is frozen at a die of 226.368 x
+143.100 um (32,393 um2), with a core of 222.048 x 138.780 um.
 
-Release 1.2 also:
-- places 820 spare cells in 41 clusters over the floorplan's units
-  (specification section 7.5), kept through repair and routing
-  (`make check-spares`);
-- gives the base's repair round a power recovery on cells with setup slack
-  to spare, since the spares' layout first put the encoders at 65.2%
-  (`runs/spares_base.rst`);
-- builds the change by a scripted metal-only stage (`make flow-dictoff`,
-  `runs/eco_dictoff.rst`) and signs it off with its own configuration
-  (`signoff/rlc_slice_dictoff.toml`);
-- makes the GDS repeatable: two builds of one commit were byte-identical
-  in every stage and differed only in GDS dates, which are now zeroed
-  (`runs/repeatability.rst`);
-- traces the hazards run's differing underrun counts to the locked bench
-  and the compiled simulator (`runs/hazards_simulators.rst`).
+Release 1.3 also:
+- takes the power check's activity from simulations of the routed netlist
+  annotated with its SDF, which fail when annotation is incomplete, and
+  compares their output words with the zero-delay runs' (`doc/power.rst`,
+  section 2);
+- writes the flow's final parasitics with the extractor, rules and via
+  resistances that sign-off uses, which closed a 9 to 12 ps gap between
+  the flow's report and sign-off (specification section 10.1); the
+  hand-off views read the same file;
+- re-derives the spare plan from the new cell counts (800 cells in 40
+  clusters, specification section 7.5);
+- adds checkers of the copy compares and the packer with five new case
+  folders and a bench that sign-off runs as an extra bench
+  (`tests/flat/`).
 
-Releases 1.0 and 1.1 stay buildable: `make layout` in clean clones of
-`8e0fffd` and `1fd7d6c` gave final databases byte-identical to their
-earlier builds (`runs/repeatability.rst`).
+Release 1.2 rebuilt from a clean clone of `b5f28e6` gave final databases,
+netlists, DEF, SPEF and GDS byte-identical to its release run (run R12,
+`runs/repeatability.rst`), as releases 1.0 and 1.1 did before.
 
 Open points:
-- The encoders' ratio meets its limit by 0.1 points (64.9%). The decoders'
-  power moved by up to 0.45 mW between layouts of the same RTL, nearly
-  2 points of the ratio, so every new layout must be measured again.
-- The change's setup margin is +4.9 ps at sign-off. Its worst path starts
-  at a new `dict_off_word` flop and passes a spare XNOR2 used as an
-  inverter. The flow's own final report reads that path at -7.25 ps;
-  sign-off binds.
-- The drc check judges sampled windows only. The change's nets cross 73
-  windows, and twelve further draws on the change's layout covered 55 of
-  them with no judged marker. The other 18, 14 of them mostly over macros,
-  were not drawn (`runs/drc_draws.rst`, section 4).
-- The power activity comes from zero-delay simulation, so select glitches
-  are in no figure.
-- Four mutants survive on the patched RTL and five on the base (the bars
-  are met); `doc/verification.rst` lists them.
+- The encoders alone draw 66.2% of full load under timed activity, against
+  65% (aim 63%). Three attempts missed (`runs/power_timed.rst`): the
+  compare array draws 2.9 of each encoder lane's 6.0 mW, a fifth of it
+  glitch power, and holding its inputs on flat words cost as much as it
+  saved. The decoders' dictionary valid flags keep one enable each, since
+  grouping them raised the encoders' share to 70.5%.
+- Between layouts of the same encoder RTL the encode run moved by up to
+  0.41 mW, mostly in the clock tree, so a figure holds for its own layout.
+- The timed runs show two setup-check notices in the first nanosecond,
+  while the start state settles, and none after the reset; the simulator's
+  handling of pulses shorter than a cell delay was not examined.
+- The drc check judges sampled windows only (69 of 345 in run F11).
+- Five mutants survive on the design's own bench (the bars are met);
+  `doc/verification.rst` lists them.
 - The hazards run counts different underrun cycles in the two simulators,
   because of the locked bench; the bench stays as it is.
 - Every timing and power figure rests on the fake SRAM views, which are
@@ -124,19 +123,20 @@ sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL and on the patched RTL, the change's testbench, synthesis, the flow through global placement, its equivalence proof, the early sign-off run and the floorplan check (`.ci/run` calls it) |
+| `make ci` | the test command: bench, coverage and mutants on the RTL with the extra benches, the broken copies of the word store, dictionary-off and packer tests, synthesis, the flow through global placement, its equivalence proof, the early sign-off run and the floorplan check (`.ci/run` calls it) |
 | `make synth` | synthesized netlist in `build/synth` |
-| `make flow-place flow-final flow-eco` | base layout through placement, to GDS, and its repair round |
-| `make eco-rtl eco-synth flow-dictoff` | the patched RTL, its synthesis and the metal-only change on the base |
-| `make signoff` | every level from a clean checkout to GDS, base and change, each sign-off run and the project's own checks on both |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the change in `build/handoff` |
+| `make layout` | `make flow-place flow-final flow-eco`: the layout through placement, to GDS, and its repair round |
+| `make signoff` | the layout from a clean checkout to GDS, the sign-off run and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` |
 | `make liberty-table` | the timing model figures of the Liberty views |
-| `make check-power` | the power runs, ratios and macro enables on `CHECK_NETLIST` with `CHECK_SPEF` |
+| `make check-power` | the timed and zero-delay power runs, ratios and macro enables on `CHECK_NETLIST` with `CHECK_SPEF` (`POWER_ACTIVITY=zero` for the zero-delay figures) |
+| `make power-groups RUN=encode` | the split of one encoder lane by group |
+| `make check-power-sdf-bad` | the annotation checks on an SDF with cells missing and on one of another design |
 | `make ir-maps` | the IR maps of the last whole sign-off run, into `runs/` |
-| `make drc-draws drc-windows` | the drc check on twelve further window draws, and the windows and markers of all draws |
+| `make check-flat check-flat-bad` | the copy-compare and packer checkers on the RTL and on broken copies |
 | `make check-store-bad` | the unit testbench of the encoder's word store, on the RTL and on broken copies |
-| `make check-dictoff-bad` | the change's testbench on the patched RTL and on broken copies |
-| `make dictoff-windows` | the drc windows that the change's nets cross |
+| `make check-dictoff check-dictoff-bad` | the dictionary-off testbench on the RTL and on broken copies |
+| `make metal-eco-patch ECO_PATCH=eco/NAME.patch` | the engine of a metal-only change on the spares (specification section 7.6) |
 | `make bump-sources` | the sign-off power sources under the bumps, from the final layout |
 | `make model` | the Murphi model checks of the dictionary protocol (outside CI) |
 
