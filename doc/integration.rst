@@ -19,37 +19,38 @@ its floorplan and clocking in the implementation specification
 2 Hand-off views
 ================
 
-``make handoff`` builds the views from the final database of the
-dictionary-off change (variant ``dictoff``) into ``build/handoff``. Three other targets add the timing model tables,
+``make handoff`` builds the views from the final database of the layout
+of release 1.3, the base layout after its repair round (variant ``eco``),
+into ``build/handoff``. Three other targets add the timing model tables,
 the power figures and the IR maps. The views are listed below with the
 make target that builds each.
 
-================ ======================= ============= ======================================
-View             File                    Make target   Use
-================ ======================= ============= ======================================
-GDS              rlc_slice.gds           handoff       the block's layout, in which the fake
-                                                       SRAM macros are abstracts that must
-                                                       be replaced by the real macros'
-                                                       layouts
-LEF              rlc_slice.lef           handoff       abstract with pins, obstructions and
-                                                       the M7 reservation
-Liberty, slow    rlc_slice.slow.lib      handoff       timing model at SS, 0.63 V, 100 C
-Liberty, typical rlc_slice.typical.lib   handoff       timing model at TT, 0.70 V, 25 C
-Liberty, fast    rlc_slice.fast.lib      handoff       timing model at FF, 0.77 V, 0 C
-Netlist          rlc_slice.v             handoff       final netlist with the stitched scan
-                                                       chains, without fill, decap and taps
-SPEF, slow       rlc_slice.slow.spef     handoff       extracted parasitics
-SPEF, typical    rlc_slice.typical.spef  handoff       extracted parasitics
-SPEF, fast       rlc_slice.fast.spef     handoff       extracted parasitics
-SDC, func        rlc_slice.func.sdc      handoff       constraints in functional mode
-SDC, shift       rlc_slice.shift.sdc     handoff       constraints in scan shift
-Timing tables    liberty_table.rst       liberty-table figures of section 3
-Power figures    build/checks/power      check-power   full-load, one-direction and idle
-                                                       power, each with the simulation that
-                                                       gave its activity (power datasheet)
-IR maps          runs/ir_vdd.png,        ir-maps       static IR drop of each rail at full
-                 runs/ir_vss.png                       load
-================ ======================= ============= ======================================
+================ ========================= ============= ======================================
+View             File                      Make target   Use
+================ ========================= ============= ======================================
+GDS              rlc_slice.gds             handoff       the block's layout, in which the fake
+                                                         SRAM macros are abstracts that must
+                                                         be replaced by the real macros'
+                                                         layouts
+LEF              rlc_slice.lef             handoff       abstract with pins, obstructions and
+                                                         the M7 reservation
+Liberty, slow    rlc_slice.slow.lib        handoff       timing model at SS, 0.63 V, 100 C
+Liberty, typical rlc_slice.typical.lib     handoff       timing model at TT, 0.70 V, 25 C
+Liberty, fast    rlc_slice.fast.lib        handoff       timing model at FF, 0.77 V, 0 C
+Netlist          rlc_slice.v               handoff       final netlist with the stitched scan
+                                                         chains, without fill, decap and taps
+SPEF, slow       rlc_slice.slow.spef       handoff       parasitics of the final extraction
+SPEF, typical    rlc_slice.typical.spef    handoff       parasitics of the final extraction
+SPEF, fast       rlc_slice.fast.spef       handoff       parasitics of the final extraction
+SDC, func        rlc_slice.func.sdc        handoff       constraints in functional mode
+SDC, shift       rlc_slice.shift.sdc       handoff       constraints in scan shift
+Timing tables    liberty_table.rst         liberty-table figures of section 3
+Power figures    build/checks/power/timed  check-power   full-load, one-direction and idle
+                                                         power, each with the simulation that
+                                                         gave its activity (power datasheet)
+IR maps          runs/ir_vdd.png,          ir-maps       static IR drop of each rail at full
+                 runs/ir_vss.png                         load
+================ ========================= ============= ======================================
 
 The timing views were written in the modes below, each in a session of its
 own. The Liberty views take a copy of the functional constraints without
@@ -61,19 +62,24 @@ slow corner's clock to output.
 View             Mode   Constraints                                Libraries
 ================ ====== ========================================== ==========
 Liberty, each    func   functional, without ``set_driving_cell``   SS, TT, FF
-SPEF, each       any    none, extraction of the routed layout      none
+SPEF, each       any    none, copy of the final extraction         none
 SDC, func        func   functional                                 SS
 SDC, shift       shift  scan shift                                 SS
 ================ ====== ========================================== ==========
 
 Every session treats the clocks as propagated, so the views carry the
-block's clock tree. The three SPEF files are extracted with the one set of
-extraction rules that the PDK gives, so they hold the same parasitics. The
-SDC files are the block's own constraints as the timer writes them back.
-Their port delays are referred to the mean clock arrival at the port
-registers through a register clock pin inside the block, so they serve to
-time the block's netlist within the chip and are not constraints of the
-chip top.
+block's clock tree. The three SPEF files are copies of the final
+extraction, the one that the flow's final timing report and sign-off read
+(implementation specification, section 10.1). OpenROAD's extractor writes
+it with the platform's extraction rules and via resistances. The PDK gives
+one set of rules, so one extraction serves every corner, and each Liberty
+view is written from it. Up to release 1.2 each corner had an extraction
+of its own by the router, which gives about 10% more wire capacitance than
+the final extraction of the same layout. The SDC files are the block's own
+constraints as the timer writes them back. Their port delays are referred
+to the mean clock arrival at the port registers through a register clock
+pin inside the block, so they serve to time the block's netlist within the
+chip and are not constraints of the chip top.
 
 3 Timing model
 ==============
@@ -81,10 +87,10 @@ chip top.
 Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
-figures of this section are read from the views of the layout of
-release 1.2 (the dictionary-off change of sign-off run F9), written with
-its extracted parasitics, by ``make liberty-table``. They rest on the typical-only views of
-the fake SRAM macros and are estimates.
+figures of this section are read by ``make liberty-table`` from the
+views of the layout of release 1.3 (sign-off run F11), which were written
+with its final extraction. They rest on the typical-only views of the fake
+SRAM macros and are estimates.
 
 3.1 Conditions
 --------------
@@ -116,17 +122,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk         84.7     54.3    41.6
-``pix_enc1_*``  clk         93.2     51.6    33.7
-``lnk_enc0_*``  clk         96.8     73.2    63.4
-``lnk_enc1_*``  clk         58.9     33.4    27.7
-``lnk_dec0_*``  clk        145.3     88.2    62.9
-``lnk_dec1_*``  clk        133.8     76.0    51.6
-``ring_in_*``   ring_clk   -37.9    -29.9   -22.8
-``scan_*``      clk        -75.1    -65.7   -56.2
-``scan_*``      ring_clk   -40.3    -31.5   -27.6
-resets          clk       -231.5   -161.4  -120.5
-resets          ring_clk  -101.4    -71.7   -53.5
+``pix_enc0_*``  clk         48.6     25.0    15.7
+``pix_enc1_*``  clk         54.4     25.3    13.7
+``lnk_enc0_*``  clk         62.5     38.5    25.5
+``lnk_enc1_*``  clk         62.3     29.5    13.7
+``lnk_dec0_*``  clk        120.7     72.9    51.1
+``lnk_dec1_*``  clk        113.8     63.6    42.9
+``ring_in_*``   ring_clk    10.3      4.7     1.7
+``scan_*``      clk       -101.8    -84.9   -72.0
+``scan_*``      ring_clk   -22.2    -18.0   -14.6
+resets          clk       -266.0   -181.5  -131.9
+resets          ring_clk   -65.3    -47.4   -35.8
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -139,15 +145,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       264.8    188.7  143.1
-``pix_enc1_*``  clk       209.7    152.3  120.7
-``lnk_enc0_*``  clk       212.4    154.2  121.8
-``lnk_enc1_*``  clk       203.6    145.6  114.5
-``lnk_dec0_*``  clk       234.7    166.7  128.0
-``lnk_dec1_*``  clk       215.0    158.4  125.3
-``ring_in_*``   ring_clk  104.9     78.3   60.3
-``scan_*``      clk       225.7    166.3  132.5
-``scan_*``      ring_clk  104.5     79.0   64.3
+``pix_enc0_*``  clk       285.2    200.2  152.2
+``pix_enc1_*``  clk       249.0    179.5  140.1
+``lnk_enc0_*``  clk       259.1    187.4  143.5
+``lnk_enc1_*``  clk       231.0    167.1  130.3
+``lnk_dec0_*``  clk       247.0    178.0  138.8
+``lnk_dec1_*``  clk       236.1    173.9  138.6
+``ring_in_*``   ring_clk   60.9     46.5   40.3
+``scan_*``      clk       255.0    185.7  147.3
+``scan_*``      ring_clk   75.5     57.0   44.4
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -158,17 +164,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       657.9    451.2  335.1
-``pix_enc1_*``  clk       659.6    452.0  334.6
-``lnk_enc0_*``  clk       574.6    392.8  288.0
-``lnk_enc1_*``  clk       559.3    383.8  282.6
-``lnk_dec0_*``  clk       526.7    360.1  265.9
-``lnk_dec1_*``  clk       550.0    378.8  281.9
-``pix_dec0_*``  clk       608.1    410.5  299.1
-``pix_dec1_*``  clk       603.3    409.9  300.5
-``ring_out_*``  ring_clk  344.6    233.8  171.2
-``scan_*``      clk       519.2    363.3  273.6
-``scan_*``      ring_clk  293.3    202.0  150.1
+``pix_enc0_*``  clk       678.2    466.1  345.4
+``pix_enc1_*``  clk       688.0    475.3  354.5
+``lnk_enc0_*``  clk       573.2    396.0  293.5
+``lnk_enc1_*``  clk       581.7    406.5  306.2
+``lnk_dec0_*``  clk       557.5    383.0  284.8
+``lnk_dec1_*``  clk       599.2    411.4  304.4
+``pix_dec0_*``  clk       631.0    427.6  312.7
+``pix_dec1_*``  clk       617.9    418.8  307.0
+``ring_out_*``  ring_clk  295.9    200.9  147.3
+``scan_*``      clk       546.3    381.1  289.1
+``scan_*``      ring_clk  251.5    173.9  129.9
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -176,17 +182,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       599.3    423.5  320.1
-``pix_enc1_*``  clk       603.6    425.7  320.2
-``lnk_enc0_*``  clk       448.9    314.5  237.3
-``lnk_enc1_*``  clk       440.0    308.0  232.5
-``lnk_dec0_*``  clk       482.0    333.3  249.0
-``lnk_dec1_*``  clk       504.3    352.8  265.1
-``pix_dec0_*``  clk       468.5    324.4  242.7
-``pix_dec1_*``  clk       467.8    325.8  245.0
-``ring_out_*``  ring_clk  306.3    212.0  157.3
-``scan_*``      clk       423.6    299.0  226.3
-``scan_*``      ring_clk  279.4    195.1  145.0
+``pix_enc0_*``  clk       621.6    436.1  327.9
+``pix_enc1_*``  clk       625.1    442.4  335.7
+``lnk_enc0_*``  clk       470.9    332.7  252.6
+``lnk_enc1_*``  clk       468.9    335.2  257.7
+``lnk_dec0_*``  clk       507.0    354.7  266.9
+``lnk_dec1_*``  clk       546.4    382.8  287.4
+``pix_dec0_*``  clk       480.6    334.8  251.5
+``pix_dec1_*``  clk       485.4    339.1  255.0
+``ring_out_*``  ring_clk  272.6    187.7  138.7
+``scan_*``      clk       444.9    315.5  240.3
+``scan_*``      ring_clk  239.6    168.1  125.3
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -196,20 +202,20 @@ The clock pins are listed below. The clock to output and the hold figures
 contain the insertion delay, so the chip's clock tree must balance the
 block's clock pins against its own registers by these figures.
 
-=====================================  ======  =======  =====
-Figure                                 slow    typical  fast
-=====================================  ======  =======  =====
-``clk`` insertion, max (ps)             363.5    255.4  195.0
-``clk`` insertion, min (ps)             264.5    188.2  141.8
-``clk`` minimum period (ps)            1007.2    709.3  550.3
-``clk`` minimum pulse width (ps)        131.0     88.5   67.4
-``clk`` pin capacitance (fF)            11.20    11.59  12.19
-``ring_clk`` insertion, max (ps)        198.7    133.4   98.0
-``ring_clk`` insertion, min (ps)        153.4    110.9   86.0
-``ring_clk`` minimum period (ps)        947.1    649.6  488.3
-``ring_clk`` minimum pulse width (ps)   102.8     60.8   41.2
-``ring_clk`` pin capacitance (fF)        6.27     6.49   6.84
-=====================================  ======  =======  =====
+=====================================  =====  =======  =====
+Figure                                 slow   typical  fast
+=====================================  =====  =======  =====
+``clk`` insertion, max (ps)            393.7    273.3  214.5
+``clk`` insertion, min (ps)            274.9    196.7  150.6
+``clk`` minimum period (ps)            981.1    702.0  551.2
+``clk`` minimum pulse width (ps)       147.0     97.4   69.3
+``clk`` pin capacitance (fF)            6.32     6.54   6.90
+``ring_clk`` insertion, max (ps)       156.7    107.4   82.1
+``ring_clk`` insertion, min (ps)       123.2     89.8   69.2
+``ring_clk`` minimum period (ps)       945.7    643.0  477.7
+``ring_clk`` minimum pulse width (ps)   92.4     56.0   38.8
+``ring_clk`` pin capacitance (fF)      12.47    12.93  13.64
+=====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
 sets it. The output transition is read at the same load as the delays.
@@ -217,17 +223,17 @@ sets it. The output transition is read at the same load as the delays.
 =======  ====================================  =====  =======================
 Corner   Figure                                Value  Port
 =======  ====================================  =====  =======================
-slow     Largest data input capacitance (fF)   15.23  ``pix_enc0_tdata[124]``
-slow     Smallest input max transition (ps)    293.9  ``pix_enc0_tdata[124]``
-slow     Largest output transition (ps)        105.2  ``pix_dec1_tdata[78]``
+slow     Largest data input capacitance (fF)   14.93  ``pix_enc0_tuser``
+slow     Smallest input max transition (ps)    295.5  ``pix_enc0_tuser``
+slow     Largest output transition (ps)         96.2  ``pix_dec0_tdata[23]``
 slow     Smallest output max capacitance (fF)  92.16  every output
-typical  Largest data input capacitance (fF)   15.25  ``pix_enc0_tdata[124]``
-typical  Smallest input max transition (ps)    293.9  ``pix_enc0_tdata[124]``
-typical  Largest output transition (ps)         69.3  ``pix_dec1_tdata[78]``
+typical  Largest data input capacitance (fF)   14.96  ``pix_enc0_tuser``
+typical  Smallest input max transition (ps)    295.4  ``pix_enc0_tuser``
+typical  Largest output transition (ps)         62.7  ``pix_dec1_tdata[82]``
 typical  Smallest output max capacitance (fF)  92.16  every output
-fast     Largest data input capacitance (fF)   15.30  ``pix_enc0_tdata[124]``
-fast     Smallest input max transition (ps)    293.7  ``pix_enc0_tdata[124]``
-fast     Largest output transition (ps)         51.2  ``pix_dec1_tdata[78]``
+fast     Largest data input capacitance (fF)   15.00  ``pix_enc0_tuser``
+fast     Smallest input max transition (ps)    295.3  ``pix_enc0_tuser``
+fast     Largest output transition (ps)         47.2  ``pix_dec1_tdata[109]``
 fast     Smallest output max capacitance (fF)  92.16  every output
 =======  ====================================  =====  =======================
 
@@ -245,8 +251,9 @@ open through their test enable and the macro chip enables are low.
 
 ``scan_en`` is held by case analysis in both SDC files, so no path from it
 is timed in either mode. It reaches the scan enable of every scan flop and
-the test enable of the four root clock gates and of the 32 clock gates of
-the encoder dictionaries' valid flags. The chip must let it settle
+the test enable of all 366 clock gates: the four root gates, the 32 gates
+of the encoder dictionaries' valid flags and 330 gates from synthesis,
+among them those of the packer's slot groups. The chip must let it settle
 before the first ``clk`` edge after it changes, for example by changing it
 while ``clk`` is stopped.
 
@@ -285,23 +292,31 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the layout of release 1.2 (the dictionary-off
-change, with the bit 0) and rest on the typical-only fake SRAM views, so
-they are estimates.
+activity. They come from the layout of release 1.3 (sign-off run F11),
+with ``dict_off`` at 0 and with the timed activity of the power
+datasheet's section 2, which counts the glitches of the logic. They rest
+on the typical-only fake SRAM views, so they are estimates.
 
-================ ============== ============ ============ =====
-Figure           Standard cells Macros, fake Of full load Limit
+================ ============== ============ ============ ===== ======
+Figure           Standard cells Macros, fake Of full load Limit Result
                                 views
-================ ============== ============ ============ =====
-Full load        15.41          55.35        100%
-Encoders alone   10.00          28.45        64.9%        65%
-Decoders alone   5.72           28.44        37.1%        65%
-Idle             0.30           1.55         1.9%         15%
-================ ============== ============ ============ =====
+================ ============== ============ ============ ===== ======
+Full load        17.295         55.361       100%
+Encoders alone   11.456         28.457       66.2%        65%   missed
+Decoders alone   6.176          28.451       35.7%        65%   met
+Idle             0.315          1.547        1.8%         15%   met
+================ ============== ============ ============ ===== ======
 
-Every figure meets its limit. For the IR analysis the specification's
-macro powers replace the views' own figures (1.5 mW a 1R1W macro and 3 mW
-a 256x128 macro), so full load is 41.0 mW.
+The encoders alone exceed their limit by 1.2 points. The excess is glitch
+power, most of it in the encoders' shift compares, which the decoders do
+not have (implementation specification, sections 12.1 and 12.8), and the
+miss is listed as open in ``signoff/pending``. Zero-delay activity on the
+same netlist, which misses those glitches, gives 63.6% for the encoders
+alone, 38.6% for the decoders alone and 2.1% idle.
+
+For the IR analysis the specification's macro powers replace the views'
+own figures (1.5 mW a 1R1W macro and 3 mW a 256x128 macro), and the
+sign-off power check puts full load at 41.2 mW.
 
 6.2 Feed points
 ---------------
@@ -332,21 +347,29 @@ times 1.25.
 ==== ============ ============== =============== ===============
 Net  Full load    1.25 x load    Limit           Left to the chip
 ==== ============ ============== =============== ===============
-VDD  9.19 mV      11.49 mV       18.90 mV        7.41 mV
-     (1.46%)      (1.82%)        (3% of 0.63 V)  (1.18%)
-VSS  8.72 mV      10.90 mV       18.90 mV        8.00 mV
-     (1.38%)      (1.73%)        (3% of 0.63 V)  (1.27%)
+VDD  10.03 mV     12.54 mV       18.90 mV        6.36 mV
+     (1.59%)      (1.99%)        (3% of 0.63 V)  (1.01%)
+VSS  8.39 mV      10.49 mV       18.90 mV        8.41 mV
+     (1.33%)      (1.67%)        (3% of 0.63 V)  (1.33%)
 ==== ============ ============== =============== ===============
 
-The figures come from sign-off run F9 of the release 1.2 layout. The worst
-VDD point lies at the west edge at lane 0's encoder history clock tap, and
-the worst VSS point in the south-west of the block. With the east column feeding, the east edge no longer
-holds the worst drop (13.55 mV on VDD in release 1.0). The drops of the block and of the
-chip's grid up to the bumps add, so the chip must keep its own static drop
-at each of the block's bumps within the last column at 1.25 times full
-load. The figures rest on the fake SRAM views and the specification's
-macro powers, and the analysis turns power into current at 0.7 V, so they
-are estimates.
+The figures come from sign-off run F11 of the release 1.3 layout, at the
+41.2 mW of full load given in section 6.1. The worst VDD point lies at the
+clock tap of lane 1's decoder history low bank, between the decoder
+history macros in the middle of the block, and the worst VSS point in the
+south-west corner. With the east column feeding, the east edge no longer
+holds the worst drop (13.55 mV on VDD in release 1.0). The drops of the
+block and of the chip's grid up to the bumps add, so the chip must keep
+its own static drop at each of the block's bumps within the last column at
+1.25 times full load.
+
+The sign-off power check takes its activity from a run without cell
+delays, so its 15.4 mW of standard cells leave out the glitch power that
+the timed figure of 17.3 mW contains. Full load with the timed figure
+would be about 4.5% higher, which would scale the VDD drop at 1.25 times
+full load to about 13.1 mV (2.08%). This was not analysed. The figures
+rest on the fake SRAM views and the specification's macro powers, and the
+analysis turns power into current at 0.7 V, so they are estimates.
 
 7 Operation
 ===========
@@ -362,22 +385,23 @@ reset. A core reset clears a stuck stop in both lanes.
 7.1 Dictionary off
 ------------------
 
-From release 1.2, segment bit 11 (``dict_off``) turns the encoders'
-dictionary tokens off in both lanes (interface specification, sections 5.4
-and 6.2). The far decoders need no setting, since every word still comes
-as a copy or a literal. With the bit set, each word that is not a copy
-takes two encoder cycles, so a source that offers a word in every cycle is
-held back by ``tready`` on rows without copies, and the link carries 33
-nibbles for each such word. Software must write the reserved bits of an
-update's image as 0, since bit 11 was reserved up to release 1.1.
+Segment bit 11 (``dict_off``) turns the encoders' dictionary tokens off in
+both lanes (interface specification, sections 5.4 and 6.2). It was added
+in release 1.2 and is part of the RTL from release 1.3. The far decoders
+need no setting, since every word still comes as a copy or a literal. With
+the bit set, each word that is not a copy takes two encoder cycles, so a
+source that offers a word in every cycle is held back by ``tready`` on
+rows without copies, and the link carries 33 nibbles for each such word.
+Software must write the reserved bits of an update's image as 0, since bit
+11 was reserved up to release 1.1.
 
 7.2 Spare cells
 ---------------
 
-The block carries 820 spare cells for later metal-only changes, in 41
+The block carries 800 spare cells for later metal-only changes, in 40
 clusters of 20 over each lane's encoder and decoder, the ring, the control
 and the port rows (implementation specification, section 7.5). Release
-1.2's change took 25 of them, so 795 remain, among them 77 scan flops.
+1.3 uses none of them, so all 800 remain, among them 80 scan flops.
 Unused spares have their inputs on their cluster's tie-low cell and their
 outputs open. They switch nothing and are no clock sinks, and they stand
 in the netlist, the LEF's area and the leakage, but in no scan chain.

@@ -327,8 +327,8 @@ so that the chip top can route its bus on them.
 The base layout carries spare cells for metal-only changes. They are added
 after the first global placement, once the scan chains are stitched, in
 clusters of 20 cells of one fixed mix that is not sized for any particular
-change. The spares are RVT, the flavour of most of the netlist (35,311 of
-the 49,309 synthesized cells). A change finds them by type and by distance
+change. The spares are RVT, the flavour of most of the netlist (29,661 of
+the 47,400 synthesized cells of release 1.3). A change finds them by type and by distance
 to a pin, never by name or coordinates.
 
 Each cluster holds the cells listed below.
@@ -418,8 +418,8 @@ Gated-flop figure       unused spares are counted apart and left out of
                         as ungated, and a spare that a change puts on a
                         clock counts as any other flop.
 Cell counts             the sign-off size check reads the synthesized
-                        netlist (49,309 cells), which has no spares. The
-                        placed count grows by 820, and the utilization
+                        netlist (47,400 cells), which has no spares. The
+                        placed count grows by 800, and the utilization
                         check lists the spares on a row of their own.
 Power runs              nothing switches, so only leakage is added.
 Equivalence             extra registers without loads, which the proof of

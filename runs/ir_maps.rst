@@ -10,15 +10,16 @@ IR drop maps at full load
 1 Setup
 =======
 
-The maps come from the ``ir`` check of the whole sign-off run F9, the
-layout of release 1.2 (the dictionary-off change on its base, built at
-``c0021f5``), on the change's final DEF. Until release 1.1 they came from
-run F6 (commit ``14ce32e``, layout of the RTL of ``36e1d1d``). That check
+The maps come from the ``ir`` check of the whole sign-off run F11, the
+layout of release 1.3 (RTL of ``f35ab9a``), on its final DEF. For release
+1.2 they came from run F9 (the dictionary-off change, built at
+``c0021f5``), and until release 1.1 from run F6 (commit ``14ce32e``,
+layout of the RTL of ``36e1d1d``). That check
 solves the static drop of each supply net with every bump feed point of
 ``signoff/rlc_slice.power.toml`` held at its ideal voltage (72 VDD and 63
 VSS points). Its power is the full-load workload on the final netlist at
-the typical corner plus the specification's macro powers, 41.1 mW in all
-(41.7 mW in run F6), of which 25.7 mW is in the twelve macros. The check runs at the typical
+the typical corner plus the specification's macro powers, 41.2 mW in all
+in run F11 (41.1 mW in F9, 41.7 mW in F6), of which 25.7 mW is in the twelve macros. The check runs at the typical
 supply of 0.7 V. Its drop in mV is set here against the design corner's
 0.63 V, as the limit asks.
 
@@ -46,11 +47,13 @@ VSS  F4     12.25 mV     1.94%       15.31 mV       2.43%       3.0%    1.75%
 VSS  F6     8.69 mV      1.38%       10.87 mV       1.73%       3.0%    1.24%
 VDD  F9     9.19 mV      1.46%       11.49 mV       1.82%       3.0%    1.31%
 VSS  F9     8.72 mV      1.38%       10.90 mV       1.73%       3.0%    1.25%
+VDD  F11    10.03 mV     1.59%       12.54 mV       1.99%       3.0%    1.43%
+VSS  F11    8.39 mV      1.33%       10.49 mV       1.67%       3.0%    1.20%
 ==== ====== ============ =========== ============== =========== ======= =============
 
-Both nets meet the limit, in run F9 VDD with 1.18 points to spare. The
+Both nets meet the limit, in run F11 VDD with 1.01 points to spare. The
 last column is the check's own figure, a share of its 0.7 V supply against
-the locked 2.4%. The check's items of F6 and F9 read as follows.
+the locked 2.4%. The check's items of F6, F9 and F11 read as follows.
 
 .. code-block:: text
 
