@@ -129,7 +129,7 @@ drive.
 ---------
 
 The figures of the layout of release 1.3 (the repair round's final netlist
-of sign-off run F11, built at ``RELEASE13``) with timed activity are listed
+of sign-off run F11, the RTL of ``f35ab9a``) with timed activity are listed
 below in mW. Clock tree, sequential and combinational power are internal
 and switching power of each group, and leakage is the sum of the three
 groups' leakage.
@@ -187,10 +187,10 @@ set to ``zero``.
 Figure         Testbench run      Seed Window       Netlist                        Parasitics           Corner                Make target
                                        ns
 ============== ================== ==== ============ ============================== ==================== ===================== ===========================================
-Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at RELEASE13 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/workload.power``
-Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at RELEASE13 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/encode.power``
-Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at RELEASE13 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/decode.power``
-Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at RELEASE13 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/idle.power``
+Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at f35ab9a   ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/workload.power``
+Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at f35ab9a   ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/encode.power``
+Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at f35ab9a   ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at f35ab9a   ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/idle.power``
 ============== ================== ==== ============ ============================== ==================== ===================== ===========================================
 
 The netlist and parasitics are those of the repair round in

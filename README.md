@@ -9,7 +9,7 @@ block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). The copy shift range is
 
 ![Routed rlc_slice](runs/rlc_slice_routed.png)
 
-**Release 1.3** is commit `RELEASE13`, **release 1.2** is commit
+**Release 1.3** is this tree, whose commit is named here after its release run; **release 1.2** is commit
 `b5f28e6`, **release 1.1** is commit `1fd7d6c` and **release 1.0** is
 commit `8e0fffd`. Release 1.3 is a full-layer build: the ring control
 `dict_off` (segment bit 11, which turns the encoders' dictionary tokens
