@@ -43,6 +43,7 @@ F9   eco_dictoff.rst          ``c0021f5`` ⁴  sign-off    +4.9      0     +7.7 
 L7   layout_1_3.rst           ``f35ab9a`` ⁶  ECO         +18.9     0     +8.5   4 ²      0     9,076
 F10  layout_1_3.rst           ``f35ab9a`` ⁶  sign-off    +18.8     0     +8.5   4 ²      0     9,076
 F11  layout_1_3.rst           ``f35ab9a`` ⁶  sign-off    +18.8     0     +8.5   4 ²      0     9,076
+M5   release_1_3.rst          ``5b7ac9e``    sign-off    +18.8     0     +8.5   4 ²      0     9,076
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ² As ¹, with 4 gcell edges (2 in runs L5 and F7).
@@ -101,4 +102,6 @@ clone of ``b5f28e6``.
 Run L7 is the layout of release 1.3's RTL, and runs F10 and F11 its whole
 sign-off runs (``layout_1_3.rst``); F11 wrote ``signoff.csv``. The power
 runs P11 to P16 that decided the RTL of release 1.3 are in
-``power_timed.rst``.
+``power_timed.rst``. Run M5 is release 1.3, ``make signoff``, ``make
+handoff`` and the release run from a clean checkout
+(``release_1_3.rst``).

@@ -9,7 +9,7 @@ block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). The copy shift range is
 
 ![Routed rlc_slice](runs/rlc_slice_routed.png)
 
-**Release 1.3** is this tree, whose commit is named here after its release run; **release 1.2** is commit
+**Release 1.3** is commit `5b7ac9e`, **release 1.2** is commit
 `b5f28e6`, **release 1.1** is commit `1fd7d6c` and **release 1.0** is
 commit `8e0fffd`. Release 1.3 is a full-layer build: the ring control
 `dict_off` (segment bit 11, which turns the encoders' dictionary tokens
@@ -29,6 +29,9 @@ the same measure with timed activity gives 66.9% on its layout. Release
 The table below holds the specification's targets against the figures of
 the layout of release 1.3: the whole sign-off run F11 with `--record`, and
 the own checks on its final netlist, as recorded in `runs/README.rst`.
+Run M5, a clean checkout of `5b7ac9e`, rebuilt the layout byte for byte
+and gave the same figures, and its release run passed
+(`runs/release_1_3.rst`).
 The power figures are at the typical corner. Timing and power rest on the
 typical-only views of the fake SRAM macros and are estimates.
 
