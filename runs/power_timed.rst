@@ -60,7 +60,11 @@ window flops loaded for every word cost more than the selects they
 replaced. P12a, the E2 word register alone, was not measured: the timed
 run's completeness check failed on one wire into the output port
 ``lnk_enc1_tlast`` that the simulator counted but did not apply. The
-check stopped the run as it must, and the row was not pursued.
+check stopped the run as it must, and the row was not pursued. A later
+layout of the same RTL with the flow of release 1.3 annotated every one
+of its 204,224 wires in a timed ``idle`` run, and there the port is driven
+by a port buffer instead of a hold buffer. The cause in the first layout
+was not found.
 
 P13 held the compare array's inputs on flat words (73% and 77% of the
 words of the two lanes) and coded them with a compare of their own. The
