@@ -118,7 +118,9 @@ include tools/scan.mk
 include tools/store.mk
 include tools/dictoff.mk
 include tools/flat.mk
+include tools/toggles.mk
 include tools/trace.mk
+include tools/pulse.mk
 include flow/ir_maps.mk
 include flow/bump_sources.mk
 include flow/drc_draws.mk
