@@ -188,6 +188,43 @@ $(MACRO_VIEWS): scripts/macro_views.py
 	python3 scripts/macro_views.py --out $(BUILD)/macros $(MACRO_LIBS)
 
 # ------------------------------------------------------------------------------
+# Copy compares against release 1.3
+# ------------------------------------------------------------------------------
+
+# Every match bit is proved equal to the compares of release 1.3, kept in
+# tests/formal, at SHIFTS 8, 16 and 32. The broken copies of the compares
+# in tests/flat/bad must each fail the proof.
+PROOF_DIR := $(BUILD)/compare_proof
+PROOF_BAD := $(shell grep -l '^--- rtl/rlc_enc_match.sv' tests/flat/bad/*.patch)
+
+.PHONY: check-compare-proof check-compare-proof-bad
+
+check-compare-proof:
+	python3 scripts/compare_proof.py --work $(PROOF_DIR)/rtl
+
+check-compare-proof-bad: check-compare-proof
+	@test -n "$(PROOF_BAD)" || { echo "no broken copies of the compares in tests/flat/bad"; exit 1; }
+	@rm -rf $(PROOF_DIR)/bad
+	@status=0; \
+	for patch in $(PROOF_BAD); do \
+	  copy=$$(basename $$patch .patch); \
+	  tree=$(PROOF_DIR)/bad/$$copy; \
+	  mkdir -p $$tree; \
+	  cp -r rtl $$tree/; \
+	  if ! patch -p0 -s -d $$tree --no-backup-if-mismatch < $$patch > $$tree/patch.log 2>&1; then \
+	    echo "$$copy: patch does not apply, see $$tree/patch.log"; status=1; continue; \
+	  fi; \
+	  python3 scripts/compare_proof.py --new $$tree/rtl/rlc_enc_match.sv --shifts 8 --work $$tree \
+	    > $$tree/proof.log 2>&1; \
+	  if grep -q '^shifts.* fails ' $$tree/proof.log && grep -q '^FAIL ' $$tree/proof.log; then \
+	    echo "$$copy: caught by the proof"; \
+	  else \
+	    echo "$$copy: NOT caught, see $$tree/proof.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -196,7 +233,7 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps
 
-ci: ci-function check-store-bad check-dictoff-bad check-flat-bad ci-flow ci-early ci-bumps flow-check flow-check-test
+ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad ci-flow ci-early ci-bumps flow-check flow-check-test
 
 # Both benches, coverage and mutants on the RTL. The dictionary-off bench
 # is an extra bench of the configuration.

@@ -46,6 +46,15 @@ module rlc_enc_match #(
     return pixels;
   endfunction
 
+  // Each pixel of a mask as four bits
+  function automatic logic [127:0] nibbles(input logic [31:0] pixels);
+    logic [127:0] bits;
+    for (int i = 0; i < 32; i++) begin
+      bits[4*i +: 4] = {4{pixels[i]}};
+    end
+    return bits;
+  endfunction
+
   // ------------------------------------------------------------------------
   // Window of the previous row
   // ------------------------------------------------------------------------
@@ -94,40 +103,72 @@ module rlc_enc_match #(
   // pixels below HALF come from word k-1, the next 32 from word k and the
   // rest from word k+1.
   logic [VIEW_BITS-1:0] view;
-  logic [31:0]          nonzero;
 
   assign view = {window_high[HIGH_BITS-1:0], window_mid, window_low};
 
-  for (genvar i = 0; i < 32; i++) begin : g_pixel
-    assign nonzero[i] = |word[4*i +: 4];
-  end
+  // The array compares neighbour differences, which stay still over flat
+  // stretches of the pattern. Both neighbours of a difference come through
+  // the same select lines, so a change of pixel level passes no edge into
+  // the array. The nets are kept, because synthesis otherwise folds each
+  // XOR into every compare that reads it. Pixel 0 of the word stays as it is.
+  (* keep *) logic [127:0]         word_delta;
+  (* keep *) logic [VIEW_BITS-1:0] view_delta;
+
+  assign word_delta = word ^ {word[123:0], 4'd0};
+  assign view_delta = view ^ {view[VIEW_BITS-5:0], 4'd0};
 
   // Pixels outside the row and the row above a stripe read as 0. The zero
   // flags select between reduced terms, so that they do not load every
-  // pixel compare. zero_mid comes only with both edge flags, so it selects
-  // a zero word for every shift.
+  // difference compare. zero_mid comes only with both edge flags, so it
+  // selects a zero word for every shift.
   logic word_zero;
 
-  assign word_zero = !(|nonzero);
+  assign word_zero = !(|word_delta);
 
+  // At each shift one word pixel, the anchor, meets the first pixel of the
+  // mid or high window word, where no difference within one word exists.
+  // The anchor and the pixel below it are compared as pixels, against the
+  // two pixels on either side of that word boundary.
   for (genvar j = 0; j < SHIFTS; j++) begin : g_shift
-    localparam logic [31:0] LOW  = pixel_range(0, HALF - 1 - j);
-    localparam logic [31:0] HIGH = pixel_range(HALF + 32 - j, 31);
-    localparam logic [31:0] MID  = ~(LOW | HIGH);
+    localparam int          ANCHOR = (j <= HALF) ? HALF - j : HALF + 32 - j;
+    localparam logic [31:0] BELOW  = pixel_range(1, ANCHOR - 1);
+    localparam logic [31:0] ABOVE  = pixel_range(ANCHOR + 1, 31);
 
     logic [31:0] differ;
+    logic        miss_anchor;
     logic        miss_low;
     logic        miss_mid;
     logic        miss_high;
 
     for (genvar i = 0; i < 32; i++) begin : g_pixel
-      assign differ[i] = |(word[4*i +: 4] ^ view[4*(i+j) +: 4]);
+      assign differ[i] = |(word_delta[4*i +: 4] ^ view_delta[4*(i+j) +: 4]);
     end
 
-    assign miss_low  = zero_low ? |(nonzero & LOW) : |(differ & LOW);
-    assign miss_mid  = |(differ & MID);
-    assign miss_high = zero_high ? |(nonzero & HIGH) : |(differ & HIGH);
-    assign match[j]  = zero_mid ? word_zero : !(miss_low || miss_mid || miss_high);
+    if (j < HALF) begin : g_low
+      logic miss_below;
+
+      assign miss_anchor = |(word[4*ANCHOR +: 4] ^ view[4*HALF +: 4]);
+      assign miss_below  = |(word[4*(ANCHOR-1) +: 4] ^ view[4*(HALF-1) +: 4]);
+      assign miss_low    = zero_low ? |word_delta[4*ANCHOR-1:0] : miss_below || |(differ & BELOW);
+      assign miss_mid    = miss_anchor || |(differ & ABOVE);
+      assign miss_high   = 1'b0;
+    end else if (j == HALF) begin : g_middle
+      assign miss_anchor = |(word[3:0] ^ view[4*HALF +: 4]);
+      assign miss_low    = 1'b0;
+      assign miss_mid    = miss_anchor || |(differ & ABOVE);
+      assign miss_high   = 1'b0;
+    end else begin : g_high
+      logic miss_below;
+
+      assign miss_anchor = |(word[4*ANCHOR +: 4] ^ view[4*(HALF+32) +: 4]);
+      assign miss_below  = |(word[4*(ANCHOR-1) +: 4] ^ view[4*(HALF+31) +: 4]);
+      assign miss_low    = 1'b0;
+      assign miss_mid    = miss_below || |(differ & BELOW);
+      assign miss_high   = zero_high ? |word[4*ANCHOR +: 4] || |(word_delta & nibbles(ABOVE))
+                                     : miss_anchor || |(differ & ABOVE);
+    end
+
+    assign match[j] = zero_mid ? word_zero : !(miss_low || miss_mid || miss_high);
   end
 
   assign any_match = |match;

@@ -27,13 +27,19 @@ def fault(name, title, path, old, new, **options):
 
 # Copy compares
 fault("array_no_zero_low", "array ignores zero_low", "rtl/rlc_enc_match.sv",
-      "assign miss_low  = zero_low ? |(nonzero & LOW) : |(differ & LOW);",
-      "assign miss_low  = |(differ & LOW);")
+      "assign miss_low    = zero_low ? |word_delta[4*ANCHOR-1:0] : miss_below || |(differ & BELOW);",
+      "assign miss_low    = miss_below || |(differ & BELOW);")
 fault("array_no_zero_high", "array ignores zero_high", "rtl/rlc_enc_match.sv",
-      "assign miss_high = zero_high ? |(nonzero & HIGH) : |(differ & HIGH);",
-      "assign miss_high = |(differ & HIGH);")
+      "assign miss_high   = zero_high ? |word[4*ANCHOR +: 4] || |(word_delta & nibbles(ABOVE))\n"
+      "                                     : miss_anchor || |(differ & ABOVE);",
+      "assign miss_high   = miss_anchor || |(differ & ABOVE);")
 fault("pixel0_nonzero_lost", "array reads pixel 0 of its word as zero", "rtl/rlc_enc_match.sv",
-      "assign nonzero[i] = |word[4*i +: 4];", "assign nonzero[i] = i != 0 && |word[4*i +: 4];")
+      "assign word_zero = !(|word_delta);", "assign word_zero = !(|word_delta[127:4]);")
+fault("view_delta_two_pixels", "view differences taken two pixels apart", "rtl/rlc_enc_match.sv",
+      "assign view_delta = view ^ {view[VIEW_BITS-5:0], 4'd0};",
+      "assign view_delta = view ^ {view[VIEW_BITS-9:0], 8'd0};")
+fault("anchor_off_by_one", "anchor below the high word one pixel off", "rtl/rlc_enc_match.sv",
+      "^ view[4*(HALF+31) +: 4]);", "^ view[4*(HALF+30) +: 4]);")
 
 # Packer groups
 fault("group_no_offset_zero", "group rule without the offset-0 term", "rtl/rlc_enc_packer.sv",
