@@ -4,6 +4,7 @@
 
 module rlc_power_words (
   input logic         clk,
+  input logic         rst_n,
   input logic [127:0] lnk_enc0_tdata,
   input logic         lnk_enc0_tvalid,
   input logic         lnk_enc0_tlast,
@@ -49,9 +50,12 @@ module rlc_power_words (
     words[stream]++;
   endtask
 
-  // Sampled at the port clock edge, before any output of this edge moves
+  // Sampled at the port clock edge, before any output of this edge moves.
+  // Transfers count only while the core reset is released, since before
+  // the reset has acted a timed run's output registers can hold unknown
+  // values from timing checks at start-up.
   always @(posedge clk) begin
-    if (file != 0) begin
+    if (file != 0 && rst_n === 1'b1) begin
       if (lnk_enc0_tvalid !== 1'b0 && lnk_enc0_tready === 1'b1)
         record(0, "lnk_enc0", lnk_enc0_tlast, lnk_enc0_tuser, lnk_enc0_tdata);
       if (lnk_enc1_tvalid !== 1'b0 && lnk_enc1_tready === 1'b1)
@@ -77,6 +81,7 @@ endmodule
 // Output transfers, so that runs of one test can be compared word by word
 bind rlc_slice rlc_power_words words (
   .clk             (clk),
+  .rst_n           (rst_n),
   .lnk_enc0_tdata  (lnk_enc0_tdata),
   .lnk_enc0_tvalid (lnk_enc0_tvalid),
   .lnk_enc0_tlast  (lnk_enc0_tlast),

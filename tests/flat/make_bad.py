@@ -35,6 +35,9 @@ fault("array_no_zero_high", "array ignores zero_high", "rtl/rlc_enc_match.sv",
       "assign miss_high   = miss_anchor || |(differ & ABOVE);")
 fault("pixel0_nonzero_lost", "array reads pixel 0 of its word as zero", "rtl/rlc_enc_match.sv",
       "assign word_zero = !(|word_delta);", "assign word_zero = !(|word_delta[127:4]);")
+fault("below_not_compared", "pixel below the mid word's anchor not compared", "rtl/rlc_enc_match.sv",
+      "zero_low ? |word_delta[4*ANCHOR-1:0] : miss_below || |(differ & BELOW);",
+      "zero_low ? |word_delta[4*ANCHOR-1:0] : |(differ & BELOW);")
 fault("view_delta_two_pixels", "view differences taken two pixels apart", "rtl/rlc_enc_match.sv",
       "assign view_delta = view ^ {view[VIEW_BITS-5:0], 4'd0};",
       "assign view_delta = view ^ {view[VIEW_BITS-9:0], 8'd0};")
