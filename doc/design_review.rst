@@ -662,3 +662,122 @@ on the trial.
      - Section 12.3: from synthesis, on the group enables.
      - Netlist of run P15: each of the 20 groups of a lane's slots on a
        clock net of its own.
+
+8 Review of the difference-domain compares
+==========================================
+
+The first version of section 13 of the implementation plan formed the
+word's differences in an E2 register of 128 flops, loaded from E1's
+select, and the view's differences behind each of the three window
+registers. It was reviewed against the requirements and the interface
+specification by a reader who had no part in it and saw neither the RTL
+nor the tests. The reader modelled the plan's compare in Python and found
+it equal to the pixel compare for every shift and every zero-flag
+combination at ``SHIFTS`` of 8 to 32 (200,000 random cases at 8, 16 and
+32, every word with each of its 32 single-pixel corruptions), and worked
+through rows of 8, 16 and 32 words, stripe starts, the direction enables,
+``dict_off``, each reset alone, link back-pressure with the parking
+register and input gaps without finding a fault. The findings are listed
+below. Synthesis confirmed R14-4, so the adopted version forms both
+difference vectors behind the existing selects, with no new register
+(section 13.2), and several rows close on that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - The equivalence held only while the E2 register equalled the
+       differences of E2's word, which nothing proved; one stale bit
+       changes about half the match bits in a model.
+     - moderate
+     - The adopted version has no such register. The differences are
+       formed from ``word`` and ``view`` inside the module.
+     - ``make check-compare-proof``: every match bit equal to release
+       1.3's for every input and register content.
+   * - R14-2
+     - The module gained no view-difference input although the
+       differences were to be formed in the window registers.
+     - moderate
+     - Moot in the adopted version, which forms ``view_delta`` from
+       ``view`` inside the module (section 13.2).
+     - Proof as above.
+   * - R14-3
+     - Select glitches reach the compares on the view side, against the
+       plan's claim.
+     - minor
+     - Section 13.2 now states that both neighbours of a difference come
+       through the same select lines and that only pulses as short as
+       their skew remain, which the timed simulation rejects.
+     - ``make check-pulse`` (pulses shorter than a cell's delay are
+       rejected); run P17, 0.32 mW of glitch power in lane 0's array
+       against about 0.6 mW before.
+   * - R14-4
+     - The stated area (+136 um2, 48.65%) was below the plan's own
+       minimum of added cells (+205 um2).
+     - moderate
+     - Synthesis of that version gave 49.15%, outside 48% +/- 1 point,
+       and it was dropped. The adopted version gives 48.71% (section
+       13.5).
+     - Floorplan check in CI; synthesis figures in the power record.
+   * - R14-5
+     - The E2 register's load enable was a late signal feeding the
+       enable of a clock gate of 128 flops.
+     - moderate
+     - Moot: the adopted version has no new register.
+     - None needed.
+   * - R14-6
+     - The slack of the touched paths was not shown.
+     - moderate
+     - Section 13.5 gives the match paths' slack on release 1.3 (about 60
+       ps, 42 ps through ``any_match``) and the routed figures.
+     - Run P17 and the release layout: flow's final report +31.6 ps at
+       the slow corner, sign-off slack in the release record.
+   * - R14-7
+     - The power estimate left out costs, applied a zero-delay ratio to a
+       timed figure and started from release 1.2's figures.
+     - moderate
+     - Section 13.6 starts from run P15, lists the costs, gives the
+       thresholds (0.31 mW a lane for 65%, 0.76 mW for 63%) and leaves the
+       decision to a routed trial.
+     - Run P17: lane 0's encoder 6.034 to 4.343 mW, encoders alone 60.2%.
+   * - R14-8
+     - The framing slot was not defined, and its stale match bits relied
+       on not being read.
+     - minor
+     - Moot: with no register, a framing slot's match bits are release
+       1.3's, from the same word and view.
+     - Proof as above.
+   * - R14-9
+     - After scan shift the window pointer need not be one-hot before a
+       start without a core reset.
+     - minor
+     - The proof holds for every pointer value, so the match bits are
+       release 1.3's in any state.
+     - Proof as above; random start state run of ``make check-flat``.
+   * - R14-10
+     - The proof's assumptions, time-outs and bad copies were not set
+       out.
+     - minor
+     - A time-out or undecided proof fails; the proof must fail on the
+       broken copies of the compares; the kept copy of release 1.3 is in
+       no file list of synthesis or the benches.
+     - ``make check-compare-proof-bad`` in CI, six broken copies caught.
+   * - R14-11
+     - Random stimulus rarely reaches the pixel compare below the anchor
+       (0.3% of random cases in a model).
+     - minor
+     - A broken copy drops that compare.
+     - Copy ``below_not_compared``: caught by 11 of the 13 flat runs and
+       by the proof.
+   * - R14-12
+     - Wording: the zero test is a NOR, the anchor of the high zero term
+       is read from ``word``, and the array's figure differed from 12.1.
+     - minor
+     - Section 13.4 and 13.6 corrected.
+     - None needed.

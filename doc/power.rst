@@ -106,7 +106,23 @@ test. Each windowed run writes every word of the link outputs of the
 encoders and of the pixel outputs of the decoders, with its stream, order
 and clock cycle, and the two files must be equal.
 
-2.3 Make targets
+2.3 Pulse rejection
+-------------------
+
+A pulse shorter than the delay of a cell arc or a wire is rejected in the
+timed runs. ``make check-pulse`` drives pulses of 5 to 40 ps into three of
+the kit's cells, with an SDF file of 20 ps on the XOR arcs and on one wire,
+under the simulator options of the timed power runs. Pulses of 5, 10 and
+15 ps left the outputs unchanged, while pulses of 25 and 40 ps passed. XOR
+inputs that switch 3 ps apart gave no output pulse, and 30 ps apart gave
+one. The path delays measured in the run equal those of the file, and
+without delays every pulse passed. The glitch figures of section 3 are
+therefore not upper bounds. A pulse slightly shorter than a cell's delay
+can still cause a partial swing in silicon, and that power is not counted.
+``make check-pulse-bad`` shows the check failing on three bad SDF files.
+The case was run on three cells and not repeated on the slice's netlist.
+
+2.4 Make targets
 ----------------
 
 ``make check-power`` makes the four runs and checks the ratios and the

@@ -815,7 +815,7 @@ flags stay ungrouped unless the rule of 12.4 is met.
 12.8 Outcome
 ------------
 
-The plan was measured on routed trials (*Runs P11 to P16: one-direction
+The plan was measured on routed trials (*Runs P11 to P18: one-direction
 power ratio, timed activity*). The held array saved 0.81 mW of lane 0's
 compares as expected, but its operand flops and the flat compare cost as
 much again, and the change added 7.8% of cell area, which put the starting
@@ -827,3 +827,171 @@ from release 1.2 by the dictionary-off control and the packer's slot
 groups, and the encoders alone stay above 65% of full load under timed
 activity. The limit is listed as a miss in ``signoff/pending`` with its
 figure and cause, and the compare array remains the cause.
+
+13 Difference-domain copy compares
+==================================
+
+13.1 Principle
+--------------
+
+A word matches shift j exactly when one of its pixels equals the view
+pixel it meets and every neighbour difference of the word, pixel i XOR
+pixel i-1 for i from 1 to 31, equals the view's difference at i + j,
+with the zero flags applied to the view. This follows by induction from
+the one pixel outwards. On the stripe pattern both difference vectors are
+zero except at pattern edges, so the compare array's inputs change only
+where an edge appears, moves or leaves, and no longer at every change of
+pixel level. The match bits are those of release 1.3 for every input.
+
+13.2 Where the differences are formed
+-------------------------------------
+
+Both difference vectors are formed inside the compare module from the
+operands of release 1.3, as listed below. Each difference is an XOR of two
+neighbouring pixels, and the nets of the differences are marked ``keep`` so
+that synthesis neither folds the XOR into each compare nor rebuilds the
+array on raw pixels.
+
+======================= ======================================================
+Operand                 Source
+======================= ======================================================
+Word differences        ``word_delta``, the E2 word from the word store's
+                        select XOR the same word shifted by one pixel. Bits
+                        3:0 hold pixel 0 itself.
+View differences        ``view_delta``, the window's select XOR the same
+                        view shifted by one pixel. Only differences within
+                        one window word are read.
+Word pixels             ``word``, for the anchor compares and one zero term
+View pixels             ``view``, of which the compares read four pixels
+======================= ======================================================
+
+Both neighbours of a difference reach it through the same select lines,
+from the same slot of the store or the same window register, so a change
+of pixel level at the select moves both inputs of the XOR together and
+leaves its output still, apart from pulses as short as the skew between
+the two. The timed simulation rejects a pulse shorter than a cell's delay
+(*AARAU-RLC slice power*, section 2). Registers for the differences, an E2
+register of 128 flops loaded from E1's select and XOR gates behind each of
+the three window registers, were synthesized first. They put the starting
+utilization at 49.15%, outside the floorplan's 48% +/- 1 point, and were
+not taken.
+
+The compare module keeps its ports and its ``word``, ``view``, zero flag
+and ``match`` signals, with the meaning they had. The window keeps the raw
+pixels and the one-hot pointer of release 1.3, so the module's registers
+are those of release 1.3.
+
+13.3 Anchor compares
+--------------------
+
+At shift j one word pixel, the anchor, meets the first pixel of the mid or
+high window word. The difference there would span two window words, so
+the anchor and the pixel below it are compared as pixels instead:
+
+- For j up to HALF the anchor is pixel HALF - j. It is compared with view
+  pixel HALF (pixel 0 of the mid word), and pixel HALF - j - 1 with view
+  pixel HALF - 1 (pixel 31 of the low word). At j = HALF the anchor is
+  pixel 0 and has no pixel below it.
+- For j above HALF the anchor is pixel HALF + 32 - j. It is compared with
+  view pixel HALF + 32 (pixel 0 of the high word), and the pixel below
+  with view pixel HALF + 31 (pixel 31 of the mid word).
+
+Every other word pixel from 1 to 31 takes a difference compare. The match
+at shift j is the AND of the two pixel compares and 30 difference compares
+(31 at j = HALF). Each word pixel reaches at most three pixel compares or
+zero tests, and the four view pixels reach at most 17 each.
+
+13.4 Zero flags
+---------------
+
+The flags select between reduced terms at the end of each shift, as in
+release 1.3, and never load a difference compare.
+
+- ``zero_low`` (row start) replaces the compares below the anchor, for j
+  below HALF, with a test that word pixels 0 to HALF - j - 1 are zero.
+  That is the NOR of the low 4 (HALF - j) bits of ``word_delta``, since
+  pixel 0 stands there as it is.
+- ``zero_high`` (row end) replaces the compares from the anchor up, for j
+  above HALF, with a test that the anchor pixel, read from ``word``, and
+  the differences above it are zero.
+- ``zero_mid`` (first row of a stripe) selects a zero word for every shift,
+  which is the NOR of ``word_delta``.
+
+13.5 Timing and area
+--------------------
+
+Both sides of the array gain one XOR behind their selects. The anchor
+compares start at the store's select and the window's select as before,
+with a 4-bit compare where release 1.3 had one, so their depth is
+unchanged. On the routed layout of release 1.3 the paths into the E3 match
+bits had about 60 ps of setup slack at the slow corner, and the path
+through ``any_match`` 42 ps, which leaves room for the XOR. Synthesis gives
+48,281 cells and 7,519 um2 of standard cells against 47,400 cells and
+7,366 um2 for release 1.3, a starting utilization of 48.71% against
+48.21% in the frozen outline, within the floorplan's 48% +/- 1 point.
+Without the ``keep`` marks synthesis gave 49,834 cells and 48.92%. The
+slow-corner estimate of synthesis is -5.5 ps, on the path from
+``input_ready`` to ``pix_enc0_tready`` that the change does not touch
+(-2.6 ps on release 1.3's RTL). The flow's repair meets that path, as on
+release 1.3.
+
+13.6 Expected power
+-------------------
+
+The toggles at the array's inputs were counted on the RTL in the
+``workload``, ``encode`` and ``random`` runs of the testbench (``make
+compare-toggles``), each input bit weighted by the compares that read it.
+The ``encode`` run has the same encoder input as ``workload``.
+
+========== ====== ================ ================ =====
+Run        Lane   Pixel compares   Difference form  Ratio
+========== ====== ================ ================ =====
+workload   0      4,768,448        622,840          0.131
+workload   1      3,682,112        486,500          0.132
+random     0      3,688,502        3,563,525        0.966
+random     1      3,650,482        3,482,134        0.954
+========== ====== ================ ================ =====
+
+The anchor compares take about half of what remains on the workload. On
+the routed layout of release 1.3 the array drew 2.879 mW of lane 0's
+encoder under timed activity (run P15). If its power follows its input
+toggles, as the estimate of 12.2 did for the saving (0.78 mW expected,
+0.81 mW measured), it falls to about 0.4 mW. The costs are the 248 XOR
+gates that form the differences, which switch with the raw pixels but
+drive one net each, glitches that the selects pass into the array where a
+difference is not zero, and the anchor compares, whose operands come from
+two selects with different arrival times. 12.2 underestimated its costs by
+a factor of three, so the change is judged only on a routed trial with
+timed activity. Against run P15 (11.456 mW with the encoders alone, 17.295
+mW at full load), a net saving of 0.31 mW a lane meets 65% and 0.76 mW a
+lane meets the aim of 63%.
+
+On incompressible data the differences change about as often as the
+pixels (ratio 0.95 to 0.97), so the array draws about what it did, and the
+XOR gates come on top. No power target is set on such data.
+
+13.7 Tokens, throughput and latency
+-----------------------------------
+
+The match bits and the dictionary compares equal release 1.3's for every
+input and every content of the module's registers, the window's pointer
+included. That is proved by ``make check-compare-proof`` against a kept
+copy of the release 1.3 module at ``SHIFTS`` of 8, 16 and 32. The token
+decision, the packer and the decoder are unchanged, so every link word is
+unchanged. The change adds no register, no stage and no stall condition,
+so the encoder still takes one word a cycle, and the latency figures of
+section 4 hold.
+
+13.8 Outcome
+------------
+
+The change was measured on a routed trial of its RTL with the flow of
+release 1.3 (*Runs P11 to P18: one-direction power ratio, timed activity*,
+run P17). Under timed activity the encoders alone draw 8.408 mW of 13.974
+mW at full load, 60.2%, against 66.2% on release 1.3 (run P15), and 58.9%
+at zero delay. The compare array of lane 0's encoder fell from 2.879 to
+1.257 mW, of which 0.319 mW is glitch power, and the lane from 6.034 to
+4.343 mW. The decoders alone draw 42.3% of full load and idle 2.3%. With
+the decoders' flags grouped as in 12.4 (run P18) the encoders' share rose
+to 64.2%, above 63%, so the flags stay ungrouped by the rule of 12.4. The
+change was taken without the grouping.

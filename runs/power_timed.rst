@@ -4,7 +4,7 @@
    ==========================================================================
 
 ============================================================
-Runs P11 to P16: one-direction power ratio, timed activity
+Runs P11 to P18: one-direction power ratio, timed activity
 ============================================================
 
 1 Method
@@ -39,11 +39,13 @@ P13   flat-word compare with held array inputs,    17.155 11.503 67.1%  34.8%  1
 P14   as P13, decoders' flags grouped              17.065 11.915 69.8%  32.2%  15.348 10.441 68.0%  34.1%
 P15   packer slot groups alone                     17.295 11.456 66.2%  35.7%  15.299 9.723  63.6%  38.6%
 P16   as P15, decoders' flags grouped              16.641 11.735 70.5%  31.7%  14.688 10.067 68.5%  33.9%
+P17   difference-domain compares (``29bf3b4``)     13.974 8.408  60.2%  42.3%  12.949 7.624  58.9%  43.7%
+P18   as P17, decoders' flags grouped              13.238 8.498  64.2%  38.3%  11.944 7.480  62.6%  40.0%
 ===== ============================================ ====== ====== ====== ====== ====== ====== ====== ======
 
-P12 to P16 carry the dictionary-off control in the RTL. Idle stayed at
-1.7% to 2.1% of full load in every run, and the macro enables passed in
-every run.
+P12 to P18 carry the dictionary-off control in the RTL. Idle stayed at
+1.7% to 2.6% of full load in every run, and the macro enables passed in
+every run. P18 is P17 with ``trials/decoder_flags_p18.patch``.
 
 3 Diagnosis
 ===========
@@ -108,15 +110,74 @@ ranged from 709 to 925 over these trials. A difference between two
 routed trials below about 0.4 mW is within that spread, so the groups of
 the split are compared where a change is small.
 
-4 Outcome
+4 Difference-domain compares
+============================
+
+Section 13 of the specification plans the copy compares on neighbour
+differences of the word and the view, with two pixel compares at each
+shift's anchor. Counted on the RTL, the weighted toggles at the array's
+inputs fall to 0.131 of the pixel form on the workload run (``make
+compare-toggles``). Three versions were synthesized and measured at zero
+delay on the synthesized netlist, without a clock tree or wires, as listed
+below in mW.
+
+========================================== ========== ============ ======= ======
+Version                                    Start util Encoders     Full    Share
+========================================== ========== ============ ======= ======
+release 1.3 RTL                            48.21%     5.756        8.992   64.0%
+differences from registers (E2 register    49.15%     4.860        8.091   60.1%
+and XOR gates behind each window register)
+differences behind the selects             48.92%     n/a          n/a     n/a
+as above, difference nets kept             48.71%     4.556        7.793   58.5%
+========================================== ========== ============ ======= ======
+
+The registered version broke the floorplan's 48% +/- 1 point and was not
+taken. Without the ``keep`` marks synthesis folded the XOR gates into the
+compares and gave 49,834 cells, so its power was not measured. The kept
+version was laid out as P17. The split of lane 0's encoder in the encode
+run is listed below in mW, timed, with the zero-delay figure of P17.
+
+========================= ====== ====== =========
+Group                     P15    P17    P17 zero
+========================= ====== ====== =========
+Shift compares            2.879  1.257  0.938
+Word registers            0.697  0.669  0.668
+Window                    0.272  0.268  0.268
+Packer                    0.646  0.643  0.515
+Dictionary valid flags    0.066  0.072  0.057
+Clock tree                0.968  0.902  0.901
+Other                     0.195  0.176  0.170
+Shared by groups          0.309  0.356  0.341
+Lane                      6.034  4.343  3.860
+========================= ====== ====== =========
+
+The array fell by 1.62 mW, and its glitch power from about 0.6 to 0.32
+mW. The XOR gates that form the differences sit in the shared row. The
+flow's final report of P17 gave +31.6 ps of setup slack at the slow corner
+and +10.1 ps of hold. P18 grouped the decoders' flags: the decode run fell
+by 0.85 mW and the encoders' share rose to 64.2%, above the 63% that
+section 12.4 of the specification allows, so the flags stay ungrouped.
+
+The first timed ``idle`` run of P17 stopped at the word compare: the
+output-word monitor recorded a transfer on ``lnk_enc0`` at cycle 1 with
+unknown ``tvalid`` and data, before the core reset had acted, which the
+zero-delay run did not have. The monitor now counts transfers only while
+``rst_n`` is high (``ae4d509``), and P17 and P18 were measured with it.
+
+5 Outcome
 =========
 
 Three attempts were made at the encoders' power under timed activity:
 compare operands from registers (P12), a flat-word compare with held array
 inputs (P13) and the packer's slot groups (P15). The first two saved less
-than they cost. The third saves about 0.085 mW a lane. The aim of 63% and
-the limit of 65% are both missed under timed activity. What limits the
-figure is the compare array, which the decoders do not have: 2.9 mW of
+than they cost. The third saves about 0.085 mW a lane. Up to release 1.3
+the aim of 63% and the limit of 65% were both missed under timed activity.
+What limited the figure was the compare array, which the decoders do not have: 2.9 mW of
 each encoder lane of 6.0 mW, a fifth of it glitch power from the unequal
-depth of its XOR and OR trees, with its inputs changing at every pattern
-edge. Holding it costs as much in registers as it saves.
+depth of its XOR and OR trees, with its inputs changing at every change of
+pixel level. Holding it cost as much in registers as it saved.
+
+The fourth attempt changed what the array compares. On differences the
+array's inputs stay still between pattern edges, and the encoders alone
+came to 60.2% of full load under timed activity (P17), within the limit
+and the aim of 63%. It was taken for release 1.4.
