@@ -781,3 +781,68 @@ difference vectors behind the existing selects, with no new register
      - minor
      - Section 13.4 and 13.6 corrected.
      - None needed.
+
+The adopted version, with both difference vectors behind the selects, was
+reviewed again by a second reader with the same documents. The reader
+proved a model of it equal to the pixel compare with free pointer states
+at every even ``SHIFTS`` from 8 to 32, saw the first version fail at
+pointer values that are not one-hot, and found the mode changes, the zero
+terms, the anchor depth and the area and power arithmetic right. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-13
+     - The timing room was not shown. An RVT XOR at the slow corner
+       takes 42 to 59 ps, and the path through ``any_match`` had 42 ps;
+       the zero terms put the XOR on the ``zero_mid`` override too.
+     - moderate
+     - Routed figures reported (section 13.8). The zero terms stay on
+       ``word_delta``, since the layout met timing.
+     - Run F12: setup +33.6 ps and hold +10.1 ps in sign-off, flow's
+       report +31.6 ps; SLVT share in the release record.
+   * - R14-14
+     - The cost named 248 XOR gates where a lane has 372, and the kept
+       nets include the two view differences that span window words,
+       whose 8 XOR gates a lane drive nothing.
+     - minor
+     - Section 13.6 corrected. The 16 unloaded gates of both lanes stay
+       in release 1.4 (about 2.6 um2); trimming them needs a new layout.
+     - Listed as an open point in the README.
+   * - R14-15
+     - "The output stays still" holds only under the simulation's pulse
+       rejection; the array's glitch share was 25% in P17 against 21%
+       before.
+     - minor
+     - Section 13.2 states the glitch power as a simulation estimate at
+       the typical corner under that rule.
+     - ``make check-pulse``; split of run P17 (``power_timed.rst``).
+   * - R14-16
+     - The proof's form, engine, failure on bad inputs and place in CI
+       were not described.
+     - minor
+     - Section 13.7 describes them. The reference stays the kept copy of
+       release 1.3, since equality to the released compares is the claim.
+     - ``make check-compare-proof-bad`` in CI.
+   * - R14-17
+     - With one unknown view pixel, four-state simulation gives more
+       unknown match bits than release 1.3.
+     - minor
+     - Section 13.7 states that the equality is for two-state values and
+       why operation does not reach the case.
+     - Four-state reset check on the RTL and the final netlist (``make
+       check-reset-x``).
+   * - R14-18
+     - The 48% +/- 1 point band that decided 12.8, 13.2 and 13.5 was not
+       defined.
+     - minor
+     - Section 7.1 defines it with its check.
+     - ``make check-utilization`` in the own checks and CI's floorplan
+       check.

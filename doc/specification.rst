@@ -276,7 +276,10 @@ plus the macros over the core area. The macros take 8 x 234.1 um2 (history)
 plus 4 x 1,404.5 um2 (dictionary), which is 7,491 um2. With the cell area
 ``A`` of the first synthesis, the core area is ``(A + 7,491) / 0.48`` and
 the core width is ``sqrt(1.6 x core area)``. Rows and sites are rounded
-in pairs, and the die adds a margin of 2.16 um on every side.
+in pairs, and the die adds a margin of 2.16 um on every side. Once the
+outline is frozen, a later synthesis must start within 1 point of 48%, so
+that the placement keeps the room it was planned with. ``make
+check-utilization`` holds every layout to that band.
 
 The outline was fixed at RTL freeze from the netlist of the frozen RTL
 (7,299 um2 of cells), as listed below.
@@ -867,10 +870,13 @@ View pixels             ``view``, of which the compares read four pixels
 
 Both neighbours of a difference reach it through the same select lines,
 from the same slot of the store or the same window register, so a change
-of pixel level at the select moves both inputs of the XOR together and
-leaves its output still, apart from pulses as short as the skew between
-the two. The timed simulation rejects a pulse shorter than a cell's delay
-(*AARAU-RLC slice power*, section 2). Registers for the differences, an E2
+of pixel level at the select moves both inputs of the XOR nearly together.
+What remains is a pulse as wide as the skew between the two, which the
+buffer trees of the select lines and the window register's own load at
+the pointer's edge set. The timed simulation rejects a pulse shorter than
+a cell's delay (*AARAU-RLC slice power*, section 2), so the glitch power of
+the array is a simulation estimate at the typical corner under that rule,
+and silicon still swings partly on shorter pulses. Registers for the differences, an E2
 register of 128 flops loaded from E1's select and XOR gates behind each of
 the three window registers, were synthesized first. They put the starting
 utilization at 49.15%, outside the floorplan's 48% +/- 1 point, and were
@@ -956,9 +962,9 @@ The anchor compares take about half of what remains on the workload. On
 the routed layout of release 1.3 the array drew 2.879 mW of lane 0's
 encoder under timed activity (run P15). If its power follows its input
 toggles, as the estimate of 12.2 did for the saving (0.78 mW expected,
-0.81 mW measured), it falls to about 0.4 mW. The costs are the 248 XOR
-gates that form the differences, which switch with the raw pixels but
-drive one net each, glitches that the selects pass into the array where a
+0.81 mW measured), it falls to about 0.4 mW. The costs are the 372 XOR
+gates of a lane that form the differences (124 of the word and 248 of the
+view), which switch with the raw pixels but drive one net each, glitches that the selects pass into the array where a
 difference is not zero, and the anchor compares, whose operands come from
 two selects with different arrival times. 12.2 underestimated its costs by
 a factor of three, so the change is judged only on a routed trial with
@@ -974,9 +980,17 @@ XOR gates come on top. No power target is set on such data.
 -----------------------------------
 
 The match bits and the dictionary compares equal release 1.3's for every
-input and every content of the module's registers, the window's pointer
-included. That is proved by ``make check-compare-proof`` against a kept
-copy of the release 1.3 module at ``SHIFTS`` of 8, 16 and 32. The token
+two-state input and every content of the module's registers, the window's
+pointer included. That is proved by ``make check-compare-proof`` against a
+kept copy of the release 1.3 module at ``SHIFTS`` of 8, 16 and 32. The
+proof is combinational: a SAT solver takes the outputs of the window and
+pointer registers as free values, equal in both modules, and proves each
+match bit and then the dictionary flags. A time-out fails it, and ``make
+check-compare-proof-bad``, which CI runs, sees it fail on six broken copies
+of the compares. In four-state simulation an unknown view pixel can make
+more match bits unknown than before, because a difference reads two
+pixels. The zero flags mask the unwritten history of a stripe's first
+row, so this does not arise in operation. The token
 decision, the packer and the decoder are unchanged, so every link word is
 unchanged. The change adds no register, no stage and no stall condition,
 so the encoder still takes one word a cycle, and the latency figures of
@@ -994,4 +1008,7 @@ at zero delay. The compare array of lane 0's encoder fell from 2.879 to
 4.343 mW. The decoders alone draw 42.3% of full load and idle 2.3%. With
 the decoders' flags grouped as in 12.4 (run P18) the encoders' share rose
 to 64.2%, above 63%, so the flags stay ungrouped by the rule of 12.4. The
-change was taken without the grouping.
+change was taken without the grouping. The release layout of the same
+RTL gave +33.6 ps of setup slack at the slow corner and +10.1 ps of hold
+in sign-off (run F12), against +18.8 ps and +8.5 ps on release 1.3, so
+the added XOR gates cost no slack that the flow could not recover.
