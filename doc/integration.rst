@@ -20,7 +20,7 @@ its floorplan and clocking in the implementation specification
 ================
 
 ``make handoff`` builds the views from the final database of the layout
-of release 1.3, the base layout after its repair round (variant ``eco``),
+of release 1.4, the base layout after its repair round (variant ``eco``),
 into ``build/handoff``. Three other targets add the timing model tables,
 the power figures and the IR maps. The views are listed below with the
 make target that builds each.
@@ -88,7 +88,7 @@ Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
 figures of this section are read by ``make liberty-table`` from the
-views of the layout of release 1.3 (sign-off run F11), which were written
+views of the layout of release 1.4 (sign-off run F12), which were written
 with its final extraction. They rest on the typical-only views of the fake
 SRAM macros and are estimates.
 
@@ -122,17 +122,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk         48.6     25.0    15.7
-``pix_enc1_*``  clk         54.4     25.3    13.7
-``lnk_enc0_*``  clk         62.5     38.5    25.5
-``lnk_enc1_*``  clk         62.3     29.5    13.7
-``lnk_dec0_*``  clk        120.7     72.9    51.1
-``lnk_dec1_*``  clk        113.8     63.6    42.9
-``ring_in_*``   ring_clk    10.3      4.7     1.7
-``scan_*``      clk       -101.8    -84.9   -72.0
-``scan_*``      ring_clk   -22.2    -18.0   -14.6
-resets          clk       -266.0   -181.5  -131.9
-resets          ring_clk   -65.3    -47.4   -35.8
+``pix_enc0_*``  clk         42.8     22.8    14.4
+``pix_enc1_*``  clk         86.2     41.8    21.9
+``lnk_enc0_*``  clk         20.1      8.9     8.5
+``lnk_enc1_*``  clk         50.7     22.7    14.9
+``lnk_dec0_*``  clk        124.2     70.7    47.4
+``lnk_dec1_*``  clk        124.0     68.1    43.4
+``ring_in_*``   ring_clk    12.3      4.8     2.8
+``scan_*``      clk        -53.0    -55.9   -53.4
+``scan_*``      ring_clk    11.4      4.0    -1.0
+resets          clk       -242.7   -173.1  -131.4
+resets          ring_clk   -44.8    -32.9   -24.7
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -145,15 +145,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       285.2    200.2  152.2
-``pix_enc1_*``  clk       249.0    179.5  140.1
-``lnk_enc0_*``  clk       259.1    187.4  143.5
-``lnk_enc1_*``  clk       231.0    167.1  130.3
-``lnk_dec0_*``  clk       247.0    178.0  138.8
-``lnk_dec1_*``  clk       236.1    173.9  138.6
-``ring_in_*``   ring_clk   60.9     46.5   40.3
-``scan_*``      clk       255.0    185.7  147.3
-``scan_*``      ring_clk   75.5     57.0   44.4
+``pix_enc0_*``  clk       258.5    185.4  145.4
+``pix_enc1_*``  clk       225.1    163.7  130.9
+``lnk_enc0_*``  clk       247.1    176.1  138.0
+``lnk_enc1_*``  clk       210.1    157.1  124.9
+``lnk_dec0_*``  clk       227.8    164.2  128.7
+``lnk_dec1_*``  clk       213.7    161.9  130.6
+``ring_in_*``   ring_clk   51.9     41.7   31.6
+``scan_*``      clk       208.6    157.1  128.6
+``scan_*``      ring_clk   45.5     38.5   34.3
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -164,17 +164,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       678.2    466.1  345.4
-``pix_enc1_*``  clk       688.0    475.3  354.5
-``lnk_enc0_*``  clk       573.2    396.0  293.5
-``lnk_enc1_*``  clk       581.7    406.5  306.2
-``lnk_dec0_*``  clk       557.5    383.0  284.8
-``lnk_dec1_*``  clk       599.2    411.4  304.4
-``pix_dec0_*``  clk       631.0    427.6  312.7
-``pix_dec1_*``  clk       617.9    418.8  307.0
-``ring_out_*``  ring_clk  295.9    200.9  147.3
-``scan_*``      clk       546.3    381.1  289.1
-``scan_*``      ring_clk  251.5    173.9  129.9
+``pix_enc0_*``  clk       537.5    375.1  281.8
+``pix_enc1_*``  clk       590.7    414.0  314.4
+``lnk_enc0_*``  clk       542.9    378.4  284.1
+``lnk_enc1_*``  clk       546.1    381.0  286.6
+``lnk_dec0_*``  clk       561.5    386.7  288.4
+``lnk_dec1_*``  clk       535.1    372.9  280.7
+``pix_dec0_*``  clk       624.1    425.3  313.3
+``pix_dec1_*``  clk       599.9    413.0  307.3
+``ring_out_*``  ring_clk  269.0    183.2  134.2
+``scan_*``      clk       571.4    395.9  295.6
+``scan_*``      ring_clk  225.1    155.8  116.2
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -182,17 +182,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       621.6    436.1  327.9
-``pix_enc1_*``  clk       625.1    442.4  335.7
-``lnk_enc0_*``  clk       470.9    332.7  252.6
-``lnk_enc1_*``  clk       468.9    335.2  257.7
-``lnk_dec0_*``  clk       507.0    354.7  266.9
-``lnk_dec1_*``  clk       546.4    382.8  287.4
-``pix_dec0_*``  clk       480.6    334.8  251.5
-``pix_dec1_*``  clk       485.4    339.1  255.0
-``ring_out_*``  ring_clk  272.6    187.7  138.7
-``scan_*``      clk       444.9    315.5  240.3
-``scan_*``      ring_clk  239.6    168.1  125.3
+``pix_enc0_*``  clk       493.6    352.0  267.8
+``pix_enc1_*``  clk       547.3    389.1  296.1
+``lnk_enc0_*``  clk       439.7    314.3  241.0
+``lnk_enc1_*``  clk       461.1    324.1  244.8
+``lnk_dec0_*``  clk       514.5    360.8  271.2
+``lnk_dec1_*``  clk       494.2    349.1  264.9
+``pix_dec0_*``  clk       470.3    329.9  249.2
+``pix_dec1_*``  clk       464.9    328.5  249.9
+``ring_out_*``  ring_clk  242.5    168.5  125.1
+``scan_*``      clk       440.9    314.7  240.8
+``scan_*``      ring_clk  215.0    151.0  112.4
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -205,16 +205,16 @@ block's clock pins against its own registers by these figures.
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            393.7    273.3  214.5
-``clk`` insertion, min (ps)            274.9    196.7  150.6
-``clk`` minimum period (ps)            981.1    702.0  551.2
-``clk`` minimum pulse width (ps)       147.0     97.4   69.3
-``clk`` pin capacitance (fF)            6.32     6.54   6.90
-``ring_clk`` insertion, max (ps)       156.7    107.4   82.1
-``ring_clk`` insertion, min (ps)       123.2     89.8   69.2
-``ring_clk`` minimum period (ps)       945.7    643.0  477.7
-``ring_clk`` minimum pulse width (ps)   92.4     56.0   38.8
-``ring_clk`` pin capacitance (fF)      12.47    12.93  13.64
+``clk`` insertion, max (ps)            388.1    266.0  202.9
+``clk`` insertion, min (ps)            244.8    179.3  140.8
+``clk`` minimum period (ps)            975.5    685.8  539.2
+``clk`` minimum pulse width (ps)       147.9     94.1   68.9
+``clk`` pin capacitance (fF)           11.25    11.84  12.76
+``ring_clk`` insertion, max (ps)       127.7     92.3   73.0
+``ring_clk`` insertion, min (ps)       100.4     74.7   58.5
+``ring_clk`` minimum period (ps)       731.6    503.3  382.7
+``ring_clk`` minimum pulse width (ps)   85.4     52.2   36.8
+``ring_clk`` pin capacitance (fF)      14.52    15.13  16.08
 =====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
@@ -223,17 +223,17 @@ sets it. The output transition is read at the same load as the delays.
 =======  ====================================  =====  =======================
 Corner   Figure                                Value  Port
 =======  ====================================  =====  =======================
-slow     Largest data input capacitance (fF)   14.93  ``pix_enc0_tuser``
-slow     Smallest input max transition (ps)    295.5  ``pix_enc0_tuser``
-slow     Largest output transition (ps)         96.2  ``pix_dec0_tdata[23]``
+slow     Largest data input capacitance (fF)   15.22  ``pix_enc0_tuser``
+slow     Smallest input max transition (ps)    283.8  ``pix_enc1_tlast``
+slow     Largest output transition (ps)        108.9  ``pix_dec0_tdata[2]``
 slow     Smallest output max capacitance (fF)  92.16  every output
-typical  Largest data input capacitance (fF)   14.96  ``pix_enc0_tuser``
-typical  Smallest input max transition (ps)    295.4  ``pix_enc0_tuser``
-typical  Largest output transition (ps)         62.7  ``pix_dec1_tdata[82]``
+typical  Largest data input capacitance (fF)   15.25  ``pix_enc0_tuser``
+typical  Smallest input max transition (ps)    283.6  ``pix_enc1_tlast``
+typical  Largest output transition (ps)         72.1  ``pix_dec0_tdata[2]``
 typical  Smallest output max capacitance (fF)  92.16  every output
-fast     Largest data input capacitance (fF)   15.00  ``pix_enc0_tuser``
-fast     Smallest input max transition (ps)    295.3  ``pix_enc0_tuser``
-fast     Largest output transition (ps)         47.2  ``pix_dec1_tdata[109]``
+fast     Largest data input capacitance (fF)   15.29  ``pix_enc0_tuser``
+fast     Smallest input max transition (ps)    283.4  ``pix_enc1_tlast``
+fast     Largest output transition (ps)         53.7  ``pix_dec0_tdata[2]``
 fast     Smallest output max capacitance (fF)  92.16  every output
 =======  ====================================  =====  =======================
 
@@ -292,7 +292,7 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the layout of release 1.3 (sign-off run F11),
+activity. They come from the layout of release 1.4 (sign-off run F12),
 with ``dict_off`` at 0 and with the timed activity of the power
 datasheet's section 2, which counts the glitches of the logic. They rest
 on the typical-only fake SRAM views, so they are estimates.
@@ -301,22 +301,22 @@ on the typical-only fake SRAM views, so they are estimates.
 Figure           Standard cells Macros, fake Of full load Limit Result
                                 views
 ================ ============== ============ ============ ===== ======
-Full load        17.295         55.361       100%
-Encoders alone   11.456         28.457       66.2%        65%   missed
-Decoders alone   6.176          28.451       35.7%        65%   met
-Idle             0.315          1.547        1.8%         15%   met
+Full load        13.974         55.361       100%
+Encoders alone   8.408          28.457       60.2%        65%   met
+Decoders alone   5.910          28.451       42.3%        65%   met
+Idle             0.324          1.547        2.3%         15%   met
 ================ ============== ============ ============ ===== ======
 
-The encoders alone exceed their limit by 1.2 points. The excess is glitch
-power, most of it in the encoders' shift compares, which the decoders do
-not have (implementation specification, sections 12.1 and 12.8), and the
-miss is listed as open in ``signoff/pending``. Zero-delay activity on the
-same netlist, which misses those glitches, gives 63.6% for the encoders
-alone, 38.6% for the decoders alone and 2.1% idle.
+Every figure meets its limit. The encoders' copy compares work on
+neighbour differences from release 1.4 (implementation specification,
+section 13), which brought the encoders alone from 66.2% to 60.2% of full
+load. Zero-delay activity on the same netlist, which misses the glitches
+of the logic, gives 58.9% for the encoders alone, 43.7% for the decoders
+alone and 2.5% idle.
 
 For the IR analysis the specification's macro powers replace the views'
 own figures (1.5 mW a 1R1W macro and 3 mW a 256x128 macro), and the
-sign-off power check puts full load at 41.2 mW.
+sign-off power check puts full load at 38.8 mW.
 
 6.2 Feed points
 ---------------
@@ -347,27 +347,27 @@ times 1.25.
 ==== ============ ============== =============== ===============
 Net  Full load    1.25 x load    Limit           Left to the chip
 ==== ============ ============== =============== ===============
-VDD  10.03 mV     12.54 mV       18.90 mV        6.36 mV
-     (1.59%)      (1.99%)        (3% of 0.63 V)  (1.01%)
-VSS  8.39 mV      10.49 mV       18.90 mV        8.41 mV
-     (1.33%)      (1.67%)        (3% of 0.63 V)  (1.33%)
+VDD  8.94 mV      11.18 mV       18.90 mV        7.72 mV
+     (1.42%)      (1.77%)        (3% of 0.63 V)  (1.23%)
+VSS  8.06 mV      10.08 mV       18.90 mV        8.82 mV
+     (1.28%)      (1.60%)        (3% of 0.63 V)  (1.40%)
 ==== ============ ============== =============== ===============
 
-The figures come from sign-off run F11 of the release 1.3 layout, at the
-41.2 mW of full load given in section 6.1. The worst VDD point lies at the
-clock tap of lane 1's decoder history low bank, between the decoder
-history macros in the middle of the block, and the worst VSS point in the
-south-west corner. With the east column feeding, the east edge no longer
+The figures come from sign-off run F12 of the release 1.4 layout, at the
+38.8 mW of full load given in section 6.1. The worst VDD point lies at the
+clock tap of lane 1's decoder history low bank and the worst VSS point at
+that of lane 0, between the decoder history macros in the middle of the
+block. With the east column feeding, the east edge no longer
 holds the worst drop (13.55 mV on VDD in release 1.0). The drops of the
 block and of the chip's grid up to the bumps add, so the chip must keep
 its own static drop at each of the block's bumps within the last column at
 1.25 times full load.
 
 The sign-off power check takes its activity from a run without cell
-delays, so its 15.4 mW of standard cells leave out the glitch power that
-the timed figure of 17.3 mW contains. Full load with the timed figure
-would be about 4.5% higher, which would scale the VDD drop at 1.25 times
-full load to about 13.1 mV (2.08%). This was not analysed. The figures
+delays, so its 13.3 mW of standard cells leave out the glitch power that
+the timed figure of 14.0 mW contains. Full load with the timed figure
+would be about 1.7% higher, which would scale the VDD drop at 1.25 times
+full load to about 11.4 mV (1.81%). This was not analysed. The figures
 rest on the fake SRAM views and the specification's macro powers, and the
 analysis turns power into current at 0.7 V, so they are estimates.
 
@@ -401,7 +401,7 @@ Software must write the reserved bits of an update's image as 0, since bit
 The block carries 800 spare cells for later metal-only changes, in 40
 clusters of 20 over each lane's encoder and decoder, the ring, the control
 and the port rows (implementation specification, section 7.5). Release
-1.3 uses none of them, so all 800 remain, among them 80 scan flops.
+1.4 uses none of them, so all 800 remain, among them 80 scan flops.
 Unused spares have their inputs on their cluster's tie-low cell and their
 outputs open. They switch nothing and are no clock sinks, and they stand
 in the netlist, the LEF's area and the leakage, but in no scan chain.

@@ -144,8 +144,8 @@ drive.
 3.1 Power
 ---------
 
-The figures of the layout of release 1.3 (the repair round's final netlist
-of sign-off run F11, the RTL of ``f35ab9a``) with timed activity are listed
+The figures of the layout of release 1.4 (the repair round's final netlist
+of sign-off run F12, the RTL of ``29bf3b4``) with timed activity are listed
 below in mW. Clock tree, sequential and combinational power are internal
 and switching power of each group, and leakage is the sum of the three
 groups' leakage.
@@ -154,37 +154,36 @@ groups' leakage.
 Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
                mW         mW         mW            mW      mW             mW
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-Full load      3.898      5.045      8.335         0.016   17.295         55.361 100.0%
-Encoders alone 2.146      2.424      6.870         0.016   11.456         28.457 66.2%        65%   missed
-Decoders alone 1.925      2.763      1.465         0.022   6.176          28.451 35.7%        65%   met
-Idle           0.163      0.127      0.001         0.023   0.315          1.547  1.8%         15%   met
+Full load      3.600      5.017      5.337         0.019   13.974         55.361 100.0%
+Encoders alone 2.104      2.425      3.860         0.020   8.408          28.457 60.2%        65%   met
+Decoders alone 1.674      2.733      1.479         0.024   5.910          28.451 42.3%        65%   met
+Idle           0.171      0.127      0.001         0.025   0.324          1.547  2.3%         15%   met
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 
-The encoders alone draw 66.2% of full load, against the limit of 65%, and
-the specification's limit is listed as missed in ``signoff/pending``. The
-decoders alone and idle meet their limits. The same netlist with
-zero-delay activity gives the figures below.
+Every ratio meets its limit: the encoders alone draw 60.2% of full load,
+the decoders alone 42.3% and idle 2.3%. The same netlist with zero-delay
+activity gives the figures below.
 
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
                mW         mW         mW            mW      mW             mW
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-Full load      3.897      4.919      6.466         0.016   15.299         55.348 100.0%
-Encoders alone 2.145      2.367      5.194         0.017   9.723          28.450 63.6%        65%   met
-Decoders alone 1.925      2.691      1.264         0.022   5.902          28.445 38.6%        65%   met
-Idle           0.163      0.127      0.001         0.023   0.315          1.547  2.1%         15%   met
+Full load      3.599      4.901      4.431         0.019   12.949         55.348 100.0%
+Encoders alone 2.103      2.369      3.132         0.020   7.624          28.450 58.9%        65%   met
+Decoders alone 1.674      2.670      1.293         0.024   5.661          28.445 43.7%        65%   met
+Idle           0.171      0.127      0.001         0.025   0.324          1.547  2.5%         15%   met
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 
-Timed activity adds 1.73 mW to the encode run and 0.27 mW to the decode
-run, and most of it is glitch power in the encoders' compare arrays. On
-the layout of release 1.2 the same two measures gave 66.9% and 64.9%
-(15.410 and 17.225 mW of full load). The packer's slot groups of release
-1.3 save about 0.085 mW in each encoder lane. The three attempts at the
-encoders' power and the split of an encoder lane into groups with both
-activities are recorded in *Runs P11 to P16: one-direction power ratio,
-timed activity*, and the plan in section 12 of the implementation plan.
-Between layouts of the same encoder RTL the encode run moved by up to
-0.41 mW, mostly in the clock tree, so a figure holds for its own layout.
+Timed activity adds 0.78 mW to the encode run and 0.25 mW to the decode
+run. On the layout of release 1.3 (run F11) the encoders alone drew 66.2%
+of full load timed and 63.6% at zero delay, of 17.295 and 15.299 mW. The
+copy compares of release 1.4 compare neighbour differences (section 13 of
+the implementation plan), which cut lane 0's compare array from 2.879 to
+1.257 mW. The attempts at the encoders' power and the split of an encoder
+lane into groups with both activities are recorded in *Runs P11 to P18:
+one-direction power ratio, timed activity*. Between layouts of the same
+encoder RTL the encode run moved by up to 0.41 mW, mostly in the clock
+tree, so a figure holds for its own layout.
 
 The chip enables of the idle macros stayed low in every cycle of the
 timed runs: all twenty in the ``idle`` run, the ten decoder enables in the
@@ -199,15 +198,15 @@ Make builds each file of the last column with ``CHECK_NETLIST`` and
 zero-delay files in ``build/checks/power/zero`` with ``POWER_ACTIVITY``
 set to ``zero``.
 
-============== ================== ==== ============ ============================== ==================== ===================== ===========================================
-Figure         Testbench run      Seed Window       Netlist                        Parasitics           Corner                Make target
+============== ================== ==== ============ ============================ ==================== ===================== ===========================================
+Figure         Testbench run      Seed Window       Netlist                      Parasitics           Corner                Make target
                                        ns
-============== ================== ==== ============ ============================== ==================== ===================== ===========================================
-Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at f35ab9a   ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/workload.power``
-Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at f35ab9a   ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/encode.power``
-Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at f35ab9a   ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/decode.power``
-Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at f35ab9a   ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/idle.power``
-============== ================== ==== ============ ============================== ==================== ===================== ===========================================
+============== ================== ==== ============ ============================ ==================== ===================== ===========================================
+Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at 29bf3b4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/workload.power``
+Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at 29bf3b4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/encode.power``
+Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at 29bf3b4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at 29bf3b4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/idle.power``
+============== ================== ==== ============ ============================ ==================== ===================== ===========================================
 
 The netlist and parasitics are those of the repair round in
 ``build/flow/results/asap7/rlc_slice/eco``. The activity covers every
@@ -252,6 +251,7 @@ The view of the 1R1W macro gives more than three times the specification's
 figure, and the view of the 256x128 macro a little less than it. The IR
 analysis reads copies of the views without their internal power and adds
 the specification's figure to each macro, so a macro counts its
-specification figure and its leakage. Full load for the IR analysis is then
-about 41.0 mW (15.4 mW of standard cells, 24.0 mW of macro figures and
-1.5 mW of macro leakage), against 70.8 mW with the views' own figures.
+specification figure and its leakage. Full load for the IR analysis of
+release 1.4 is then about 38.8 mW (13.3 mW of standard cells, 24.0 mW of
+macro figures and 1.5 mW of macro leakage, sign-off run F12), against 68.3
+mW with the views' own figures.

@@ -376,22 +376,23 @@ their bounding box, in the ratio of the clusters on each side, until one
 cluster is left to a part, and each cluster is placed at the median cell of
 its part. Detailed placement then makes the places legal.
 
-The figures of the layout of release 1.3 are listed below. The 40
-clusters are 1.52% of the 52,733 cells placed at that point (release 1.2's
-layout of the release 1.1 RTL had 41 clusters in 54,746 cells).
+The figures of the layout of release 1.4 are listed below. The 40
+clusters are 1.50% of the 53,233 cells placed at that point (release 1.3's
+layout had 40 clusters in 52,733 cells, and release 1.2's layout of the
+release 1.1 RTL 41 clusters in 54,746 cells).
 
 ============= ======= ======== =====
 Unit          Cells   Clusters Spares
 ============= ======= ======== =====
-lane0_enc     15,885  12       240
-lane0_dec     7,589   6        120
-lane1_enc     15,747  12       240
-lane1_dec     7,397   5        100
-ring          570     1        20
-control       848     1        20
+lane0_enc     15,763  12       240
+lane0_dec     7,880   6        120
+lane1_enc     15,997  12       240
+lane1_dec     7,522   5        100
+ring          556     1        20
+control       821     1        20
 ports_north   2,104   1        20
-ports_south   2,593   2        40
-Total         52,733  40       800
+ports_south   2,590   2        40
+Total         53,233  40       800
 ============= ======= ======== =====
 
 Every input of a cluster, the flops' ``CLK``, ``D``, ``SE`` and ``SI``

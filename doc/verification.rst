@@ -415,9 +415,11 @@ model's. One run starts every register of the slice from random values.
 
 ``make check-flat`` makes 13 runs with both checkers bound, the locked
 bench's workload and encode runs among them, and all pass on the RTL of
-release 1.3. ``make check-flat-bad`` runs them on eight broken copies of
-the RTL (three of the copy compares, five of the packer's groups), and
-each copy fails at least one run. The locked runs alone do not notice an
+release 1.4. ``make check-flat-bad`` runs them on eleven broken copies of
+the RTL (six of the copy compares, five of the packer's groups), and each
+copy fails at least one run. The six copies of the compares must also
+fail the proof of ``make check-compare-proof``, which holds every match
+bit of the difference-domain compares equal to release 1.3's. The locked runs alone do not notice an
 array that ignores ``zero_low`` or ``zero_high``, which only the match
 checker and the new cases see. The sign-off configuration takes
 ``rlc_flat_tb`` as an extra bench with five runs, so they count for

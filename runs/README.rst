@@ -44,6 +44,9 @@ L7   layout_1_3.rst           ``f35ab9a`` ⁶  ECO         +18.9     0     +8.5 
 F10  layout_1_3.rst           ``f35ab9a`` ⁶  sign-off    +18.8     0     +8.5   4 ²      0     9,076
 F11  layout_1_3.rst           ``f35ab9a`` ⁶  sign-off    +18.8     0     +8.5   4 ²      0     9,076
 M5   release_1_3.rst          ``5b7ac9e``    sign-off    +18.8     0     +8.5   4 ²      0     9,076
+P17  power_timed.rst          ``29bf3b4``    power       +31.6 ⁷   0     +10.1  2 ²      0     9,222
+L8   layout_1_4.rst           ``29bf3b4``    ECO         +31.6 ⁷   0     +10.1  2 ²      0     9,222
+F12  layout_1_4.rst           ``29bf3b4``    sign-off    +33.6     0     +10.1  2 ²      0     9,222
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ² As ¹, with 4 gcell edges (2 in runs L5 and F7).
@@ -59,6 +62,8 @@ built by ``make flow-dictoff`` without moving a cell.
 ⁶ The RTL of ``f35ab9a`` (dictionary-off control in the RTL, the packer's
 slot groups). The flow's final report reads the sign-off extraction from
 this run on, so its setup figure is within 0.1 ps of sign-off's.
+
+⁷ The flow's own final report of the repair round.
 
 ¹ Global routing ended with 3 gcell edges one track over the capacity that
 the layer adjustment leaves, none short of real tracks; detailed routing
@@ -102,6 +107,12 @@ clone of ``b5f28e6``.
 Run L7 is the layout of release 1.3's RTL, and runs F10 and F11 its whole
 sign-off runs (``layout_1_3.rst``); F11 wrote ``signoff.csv``. The power
 runs P11 to P16 that decided the RTL of release 1.3 are in
-``power_timed.rst``. Run M5 is release 1.3, ``make signoff``, ``make
+``power_timed.rst``, with P17 and P18, the routed trials of the
+difference-domain compares without and with the decoders' flags grouped,
+which decided the RTL of release 1.4. Run L8 is the layout of release
+1.4's RTL and F12 its whole sign-off run with ``--record``
+(``layout_1_4.rst``). Run R13 rebuilt release 1.3 from a clean clone of
+``5b7ac9e`` with ``make layout``, byte-identical to run M5
+(``repeatability.rst``). Run M5 is release 1.3, ``make signoff``, ``make
 handoff`` and the release run from a clean checkout
 (``release_1_3.rst``).

@@ -10,16 +10,17 @@ IR drop maps at full load
 1 Setup
 =======
 
-The maps come from the ``ir`` check of the whole sign-off run F11, the
-layout of release 1.3 (RTL of ``f35ab9a``), on its final DEF. For release
-1.2 they came from run F9 (the dictionary-off change, built at
+The maps come from the ``ir`` check of the whole sign-off run F12, the
+layout of release 1.4 (RTL of ``29bf3b4``), on its final DEF. For release
+1.3 they came from run F11 (RTL of ``f35ab9a``), for release 1.2 from run F9 (the dictionary-off change, built at
 ``c0021f5``), and until release 1.1 from run F6 (commit ``14ce32e``,
 layout of the RTL of ``36e1d1d``). That check
 solves the static drop of each supply net with every bump feed point of
 ``signoff/rlc_slice.power.toml`` held at its ideal voltage (72 VDD and 63
 VSS points). Its power is the full-load workload on the final netlist at
-the typical corner plus the specification's macro powers, 41.2 mW in all
-in run F11 (41.1 mW in F9, 41.7 mW in F6), of which 25.7 mW is in the twelve macros. The check runs at the typical
+the typical corner plus the specification's macro powers, 38.8 mW in all
+in run F12 (41.2 mW in F11, 41.1 mW in F9, 41.7 mW in F6), of which 25.5
+mW is in the twelve macros. The check runs at the typical
 supply of 0.7 V. Its drop in mV is set here against the design corner's
 0.63 V, as the limit asks.
 
@@ -49,11 +50,13 @@ VDD  F9     9.19 mV      1.46%       11.49 mV       1.82%       3.0%    1.31%
 VSS  F9     8.72 mV      1.38%       10.90 mV       1.73%       3.0%    1.25%
 VDD  F11    10.03 mV     1.59%       12.54 mV       1.99%       3.0%    1.43%
 VSS  F11    8.39 mV      1.33%       10.49 mV       1.67%       3.0%    1.20%
+VDD  F12    8.94 mV      1.42%       11.18 mV       1.77%       3.0%    1.28%
+VSS  F12    8.06 mV      1.28%       10.08 mV       1.60%       3.0%    1.15%
 ==== ====== ============ =========== ============== =========== ======= =============
 
-Both nets meet the limit, in run F11 VDD with 1.01 points to spare. The
+Both nets meet the limit, in run F12 VDD with 1.23 points to spare. The
 last column is the check's own figure, a share of its 0.7 V supply against
-the locked 2.4%. The check's items of F6, F9 and F11 read as follows.
+the locked 2.4%. The check's items of F6, F9 and F12 read as follows.
 
 .. code-block:: text
 
@@ -61,6 +64,8 @@ the locked 2.4%. The check's items of F6, F9 and F11 read as follows.
    F6  drop/VSS 1.242 % (at most 2.4), 8.69 mV at _056477_ (99.981, 69.12)
    F9  drop/VDD 1.3131 % (at most 2.4), 9.19 mV at u_lane0.u_enc_hist.u_bank_lo_clock_tap (13.986, 68.85)
    F9  drop/VSS 1.2461 % (at most 2.4), 8.72 mV at _077671_ (19.143, 17.82)
+   F12 drop/VDD 1.2773 % (at most 2.4), 8.94 mV at u_lane1.u_dec_hist.u_bank_lo_clock_tap (126.09, 69.39)
+   F12 drop/VSS 1.1521 % (at most 2.4), 8.06 mV at u_lane0.u_dec_hist.u_bank_lo_clock_tap (99.954, 68.58)
 
 3 East feed
 ===========

@@ -46,8 +46,8 @@ truncated stream makes the script fail (exit 1, "runs past the end").
 2.1 Later builds
 ----------------
 
-Four more pairs of builds were compared the same way after the fix, as
-listed below. Each pair was byte-identical in every database, netlist,
+More pairs of builds were compared the same way after the fix, as
+listed below. Each pair was byte-identical in every final database, netlist,
 DEF and SPEF of every stage, and in the final GDS where both builds
 zeroed its dates.
 
@@ -65,6 +65,11 @@ release 1.0, rebuilt in the    clean clone of ``8e0fffd``     identical
 last session                   (15:47)
 release 1.2, run M4 (16:38)    clean clone of ``b5f28e6``     identical, base, repair
                                (18:37, run R12)               round and change, GDS too
+release 1.3, run M5            clean clone of ``5b7ac9e``     identical, base and repair
+                               with an empty HOME, ``make     round: DEF, GDS, database,
+                               layout`` (run R13)             SPEF and netlist
+trial P17, worktree of         ``make layout`` at ``29bf3b4`` identical final database
+``29bf3b4``                    (run L8)
 ============================== ============================== ==========================
 
 3 Clock report

@@ -11,19 +11,19 @@ rlc_slice,bench_idle_start_ns,71
 rlc_slice,bench_short_rows_enc_excess_cycles,0
 rlc_slice,bench_workload_end_ns,3846
 rlc_slice,bench_workload_start_ns,1442
-rlc_slice,cell_area_um2,9075.99
+rlc_slice,cell_area_um2,9222.46
 rlc_slice,core_area_um2,30815.8
 rlc_slice,die_area_um2,32393.3
 rlc_slice,excepted_endpoints,492
 rlc_slice,exceptions,9
-rlc_slice,hold_slack_ns,0.00853
+rlc_slice,hold_slack_ns,0.010065
 rlc_slice,max_delays_ns,11
 rlc_slice,period_ns,1
-rlc_slice,power_mw,41.2033
-rlc_slice,setup_slack_ns,0.018753
-rlc_slice,synth_cells,47400
+rlc_slice,power_mw,38.8492
+rlc_slice,setup_slack_ns,0.033596
+rlc_slice,synth_cells,48281
 rlc_slice,timed_endpoints,48114
-rlc_slice,wire_length_um,484743
+rlc_slice,wire_length_um,493560
 rlc_slice_dictoff,bench_dec_latency_cycles,8
 rlc_slice_dictoff,bench_dec_pixels_per_cycle,64
 rlc_slice_dictoff,bench_decode_end_ns,3752
