@@ -47,6 +47,7 @@ M5   release_1_3.rst          ``5b7ac9e``    sign-off    +18.8     0     +8.5   
 P17  power_timed.rst          ``29bf3b4``    power       +31.6 ⁷   0     +10.1  2 ²      0     9,222
 L8   layout_1_4.rst           ``29bf3b4``    ECO         +31.6 ⁷   0     +10.1  2 ²      0     9,222
 F12  layout_1_4.rst           ``29bf3b4``    sign-off    +33.6     0     +10.1  2 ²      0     9,222
+M6   release_1_4.rst          ``1aac498``    sign-off    +33.6     0     +10.1  2 ²      0     9,222
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ² As ¹, with 4 gcell edges (2 in runs L5 and F7).
@@ -113,6 +114,8 @@ which decided the RTL of release 1.4. Run L8 is the layout of release
 1.4's RTL and F12 its whole sign-off run with ``--record``
 (``layout_1_4.rst``). Run R13 rebuilt release 1.3 from a clean clone of
 ``5b7ac9e`` with ``make layout``, byte-identical to run M5
-(``repeatability.rst``). Run M5 is release 1.3, ``make signoff``, ``make
+(``repeatability.rst``). Run M6 is release 1.4, ``make signoff``, ``make
+handoff`` and the release run from a clean checkout
+(``release_1_4.rst``). Run M5 is release 1.3, ``make signoff``, ``make
 handoff`` and the release run from a clean checkout
 (``release_1_3.rst``).

@@ -9,9 +9,10 @@ block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). The copy shift range is
 
 ![Routed rlc_slice](runs/rlc_slice_routed.png)
 
-**Release 1.3** is commit `5b7ac9e`, **release 1.2** is commit
-`b5f28e6`, **release 1.1** is commit `1fd7d6c` and **release 1.0** is
-commit `8e0fffd`. Release 1.4 is a power-recovery spin of release 1.3 in
+**Release 1.4** is commit `1aac498`, **release 1.3** is commit
+`5b7ac9e`, **release 1.2** is commit `b5f28e6`, **release 1.1** is commit
+`1fd7d6c` and **release 1.0** is commit `8e0fffd`. Release 1.4 is a
+power-recovery spin of release 1.3 in
 the same outline: the encoders' copy compares work on neighbour
 differences of the word and the view instead of on pixels (section 13 of
 the implementation plan), with every match bit proved equal to release
@@ -28,7 +29,10 @@ signed off on zero-delay activity, release 1.1 was signed off and release
 The table below holds the specification's targets against the figures of
 the layout of release 1.4 (RTL of `29bf3b4`): the whole sign-off run F12
 with `--record`, and the own checks on its final netlist, as recorded in
-`runs/layout_1_4.rst`. The power figures are at the typical corner.
+`runs/layout_1_4.rst`. Run M6, a clean checkout of `1aac498`, rebuilt
+the layout byte for byte, gave SIGNOFF PASS with the record matched and
+every own check passed, and its release run passed
+(`runs/release_1_4.rst`). The power figures are at the typical corner.
 Timing and power rest on the typical-only views of the fake SRAM macros
 and are estimates.
 
