@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Units are ps and fF, as in the ASAP7 libraries. The mode comes from the mode
-# file that sources this one, else from SDC_MODE in the environment.
+# file that sources this one, else from SDC_MODE in the environment, and the
+# functional period from the speed grade's mode file.
 if {![info exists sdc_mode]} {
     set sdc_mode [expr {[info exists ::env(SDC_MODE)] ? $::env(SDC_MODE) : "func"}]
 }
@@ -15,7 +16,13 @@ if {$sdc_mode ni {func shift}} {
 # Clocks
 # ------------------------------------------------------------------------------
 
-set clk_period      [dict get {func 1000 shift 10000} $sdc_mode]
+# The functional period is the speed grade's: 1000 ps for the 1.0 GHz grade,
+# which the grade's mode file may lower by setting sdc_func_period first
+# (833.3 ps for the 1.2 GHz grade). Scan shift stays at 10 ns in every grade.
+if {![info exists sdc_func_period]} {
+    set sdc_func_period 1000
+}
+set clk_period      [dict get [list func $sdc_func_period shift 10000] $sdc_mode]
 set ring_clk_period 10000
 
 create_clock -name clk      -period $clk_period      [get_ports clk]
