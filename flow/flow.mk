@@ -38,7 +38,7 @@ FLOW_REDO_final  = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 FLOW_REDO        = $(if $(FLOW_FROM),$(or $(FLOW_REDO_$(FLOW_FROM)),\
                      $(error FLOW_FROM=$(FLOW_FROM) is not a stage)))
 
-.PHONY: flow-place flow-cts flow-route flow-final flow-eco flow-clocks
+.PHONY: flow-place flow-cts flow-route flow-final flow-eco flow-clocks flow-paths
 .PHONY: flow-check flow-check-test flow-picture flow-picture-routed
 
 # ------------------------------------------------------------------------------
@@ -104,6 +104,24 @@ flow-clocks:
 	  RUN_LOG_NAME_STEM=$(FLOW_CLOCKS_STAGE)_clocks CLOCK_REPORT_NAME=$(FLOW_CLOCKS_STAGE) \
 	  CLOCK_REPORT_DATABASE=$(FLOW_CLOCKS_DIR)/$(FLOW_CLOCKS_STAGE).odb \
 	  $(if $(filter 6_final,$(FLOW_CLOCKS_STAGE)),CLOCK_REPORT_SPEF=$(FLOW_CLOCKS_DIR)/6_final.spef)
+
+# ------------------------------------------------------------------------------
+# Setup slack by path group of a database
+# ------------------------------------------------------------------------------
+
+# FLOW_PATHS_STAGE names the database (3_place, 4_cts, 5_1_grt, 6_final); the
+# final one is timed with its extracted parasitics, the others with estimates.
+# The report goes to the variant's reports folder as STAGE_path_groups.rpt.
+FLOW_PATHS_STAGE   ?= 3_place
+FLOW_PATHS_VARIANT ?= base
+FLOW_PATHS_DIR      = $(FLOW_WORK)/results/asap7/rlc_slice/$(FLOW_PATHS_VARIANT)
+
+flow-paths:
+	$(FLOW_MAKE) run FLOW_VARIANT=$(FLOW_PATHS_VARIANT) RUN_SCRIPT=$(abspath scripts/path_groups.tcl) \
+	  RUN_LOG_NAME_STEM=$(FLOW_PATHS_STAGE)_path_groups PATH_GROUPS_NAME=$(FLOW_PATHS_STAGE) \
+	  PATH_GROUPS_DATABASE=$(FLOW_PATHS_DIR)/$(FLOW_PATHS_STAGE).odb \
+	  PATH_GROUPS_CLOCKS=$(if $(filter 2_% 3_%,$(FLOW_PATHS_STAGE)),ideal,propagated) \
+	  $(if $(filter 6_final,$(FLOW_PATHS_STAGE)),PATH_GROUPS_SPEF=$(FLOW_PATHS_DIR)/6_final.spef)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of the placed design
