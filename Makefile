@@ -228,12 +228,32 @@ check-compare-proof-bad: check-compare-proof
 # Continuous integration
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+# The 1.2 GHz grade's design description is design.json with the core clock
+# at 833.3 ps and the grade's functional constraints. The check fails where
+# the committed file differs from what the generator writes; the bad case
+# gives it design.json, which has the 1.0 GHz clock.
+GRADE_ARGS := --period-ns 0.8333 --sdc constraints/$(TOP)_1g2.func.sdc
+
+.PHONY: check-design-grade check-design-grade-bad
+
+check-design-grade:
+	python3 scripts/design_grade.py $(GRADE_ARGS) --out design_1g2.json --check
+
+check-design-grade-bad: check-design-grade
+	@python3 scripts/design_grade.py $(GRADE_ARGS) --out design.json --check; test $$? -eq 1
+	@python3 scripts/design_grade.py $(GRADE_ARGS) --out $(BUILD)/missing.json --check; test $$? -eq 1
+	@echo "design grade check rejects both bad cases"
+
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps
 
-ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad ci-flow ci-early ci-bumps flow-check flow-check-test
+ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test
 
 # Both benches, coverage and mutants on the RTL. The dictionary-off bench
 # is an extra bench of the configuration.

@@ -2,17 +2,7 @@
 # rlc_slice.common.toml  sign-off settings of every slice layout
 # ==============================================================================
 
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/rlc_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rlc_slice.shift.sdc"]
+# The modes are each speed grade's, in its own configuration.
 
 # ------------------------------------------------------------------------------
 # Macros

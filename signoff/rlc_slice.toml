@@ -1,10 +1,22 @@
 # ==============================================================================
-# rlc_slice.toml         sign-off configuration of the slice
+# rlc_slice.toml         sign-off configuration of the slice, 1.0 GHz grade
 # ==============================================================================
 
 include = ["signoff/rlc_slice.limits.toml", "signoff/rlc_slice.power.toml",
            "signoff/rlc_slice.common.toml"]
 design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Modes of the 1.0 GHz grade
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rlc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rlc_slice.shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Files
