@@ -52,7 +52,8 @@ LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 # ------------------------------------------------------------------------------
 
 SYNTH_DIR     := $(BUILD)/synth
-SYNTH_SDC     := constraints/$(TOP).func.sdc
+# The layout is built for the faster grade and signed off at both.
+SYNTH_SDC     := constraints/$(TOP)_1g2.func.sdc
 SYNTH_THREADS := 8
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_PARAMS  :=

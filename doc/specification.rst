@@ -278,8 +278,11 @@ plus 4 x 1,404.5 um2 (dictionary), which is 7,491 um2. With the cell area
 the core width is ``sqrt(1.6 x core area)``. Rows and sites are rounded
 in pairs, and the die adds a margin of 2.16 um on every side. Once the
 outline is frozen, a later synthesis must start within 1 point of 48%, so
-that the placement keeps the room it was planned with. ``make
-check-utilization`` holds every layout to that band.
+that the placement keeps the room it was planned with. The 1.2 GHz grade
+(section 15) maps the same RTL for a shorter period, with larger and faster
+cells, and may start at up to 51.0%, so the band from release 1.5 on is 47%
+to 51%. ``make check-utilization`` and the floorplan check hold every layout
+to that band.
 
 The outline was fixed at RTL freeze from the netlist of the frozen RTL
 (7,299 um2 of cells), as listed below.

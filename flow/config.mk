@@ -16,7 +16,9 @@ export PLATFORM            = asap7
 # ------------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/rlc_slice.v
-export SDC_FILE            ?= $(PROJECT_DIR)/constraints/rlc_slice.func.sdc
+# The layout is built with the 1.2 GHz grade's constraints and signed off
+# with both grades'.
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/rlc_slice_1g2.func.sdc
 
 # The flow drops SDC_FILE after the floorplan, and the steps after the tree
 # read the project's file again under this name.
@@ -47,6 +49,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export OUTLINE_UTILIZATION  = 0.48
 export OUTLINE_ASPECT       = 1.6
 export OUTLINE_MARGIN       = 2.16
+
+# A later synthesis starts between one point under the planned utilization
+# and this bound (specification 7.1: 51% for the 1.2 GHz grade's netlist).
+export OUTLINE_UTILIZATION_MAX = 0.51
 
 # Outline frozen at RTL freeze, from the synthesized area of commit 93f88b3
 # (7,299 um2 of cells and 7,491 um2 of macros at 47.99%)
@@ -105,6 +111,7 @@ export MACRO_CLOCK_LEAD       = 40
 # Hold is repaired to this margin in ps at both corners, for the difference
 # between estimated and extracted wires.
 export HOLD_SLACK_MARGIN      = 5
+
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -11,7 +11,7 @@ FLOW_CONFIG   := $(abspath flow/config.mk)
 FLOW_WORK     := $(abspath build/flow)
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/rlc_slice/base
 FLOW_NETLIST  ?= $(abspath build/synth/rlc_slice.v)
-FLOW_SDC      ?= $(abspath constraints/rlc_slice.func.sdc)
+FLOW_SDC      ?= $(abspath constraints/rlc_slice_1g2.func.sdc)
 FLOW_THREADS  ?= 8
 FLOW_STAGE    ?= 3_3_place_gp
 
@@ -153,7 +153,7 @@ flow-check-test:
 	CHECK_DEF=$(FLOW_PLACED) CHECK_NETLIST=$(FLOW_USED) \
 	  CHECK_CONFIG=$(abspath tests/cases/floorplan_bad_settings.mk) \
 	  $(FLOW_CHECK) > $(FLOW_WORK)/check/bad_settings.log; test $$? -eq 1
-	grep -q "starting utilization .* is not within one point" $(FLOW_WORK)/check/bad_settings.log
+	grep -q "starting utilization .* is outside 54% to 56.0%" $(FLOW_WORK)/check/bad_settings.log
 	grep -q "MAX_ROUTING_LAYER M8 is above M7" $(FLOW_WORK)/check/bad_settings.log
 	grep -q "is not a third" $(FLOW_WORK)/check/bad_settings.log
 	@echo "floorplan check rejects both bad cases"

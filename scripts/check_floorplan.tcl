@@ -68,6 +68,7 @@ proc setting {name} {
 proc check_utilization {} {
   global block db dbu env
   set target [expr {100.0 * [setting OUTLINE_UTILIZATION]}]
+  set most   [expr {100.0 * [setting OUTLINE_UTILIZATION_MAX]}]
 
   # Cells of the synthesized netlist, read by a second session of the tool
   set env(CHECK_NETLIST_AREA) [$block getName]
@@ -92,8 +93,8 @@ proc check_utilization {} {
   set figures [format "%.2f%% (%d cells, %.0f um2 cells, %.0f um2 macros, core %.2f x %.2f um)" \
     $utilization $cells $cell_area $macro_area $core_width $core_height]
   begin
-  if {abs($utilization - $target) > 1.0} {
-    fail [format "starting utilization %s is not within one point of %.0f%%" $figures $target]
+  if {$utilization < $target - 1.0 || $utilization > $most} {
+    fail [format "starting utilization %s is outside %.0f%% to %.1f%%" $figures [expr {$target - 1.0}] $most]
   } else {
     pass "starting utilization $figures"
   }

@@ -23,8 +23,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the floorplan, placement or route")
     parser.add_argument("--netlist", required=True, help="synthesized flat Verilog netlist")
     parser.add_argument("--lef", action="append", default=[], help="LEF files (default: the kit's)")
-    parser.add_argument("--target", type=float, default=48.0, help="starting utilization in percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance in points")
+    parser.add_argument("--low", type=float, default=47.0, help="least starting utilization in percent")
+    parser.add_argument("--high", type=float, default=51.0, help="most starting utilization in percent")
     args = parser.parse_args()
 
     try:
@@ -103,10 +103,10 @@ def main():
     if unplaced:
         print(f"({unplaced} components are not placed)")
     print()
-    if abs(start - args.target) > args.tolerance:
-        print(f"FAIL  starting utilization {start:.2f}% is not within {args.tolerance:g} point of {args.target:g}%")
+    if not args.low <= start <= args.high:
+        print(f"FAIL  starting utilization {start:.2f}% is outside {args.low:g}% to {args.high:g}%")
         return 1
-    print(f"PASS  starting utilization {start:.2f}% is within {args.tolerance:g} point of {args.target:g}%")
+    print(f"PASS  starting utilization {start:.2f}% is within {args.low:g}% to {args.high:g}%")
     return 0
 
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 export OUTLINE_UTILIZATION  = 0.55
+export OUTLINE_UTILIZATION_MAX = 0.56
 export OUTLINE_ASPECT       = 1.6
 export MACRO_HALO_PINS      = 3.0
 export MACRO_HALO_EDGE      = 1.08
