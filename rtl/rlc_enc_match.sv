@@ -111,11 +111,23 @@ module rlc_enc_match #(
   // the same select lines, so a change of pixel level passes no edge into
   // the array. The nets are kept, because synthesis otherwise folds each
   // XOR into every compare that reads it. Pixel 0 of the word stays as it is.
+  // No difference is formed across a window word boundary (view pixels HALF
+  // and HALF + 32), since the anchors meet those pixels as pixels: those
+  // nibbles and view pixel 0 pass the view through and load nothing.
+  localparam int VIEW_PIXELS = VIEW_BITS / 4;
+
   (* keep *) logic [127:0]         word_delta;
   (* keep *) logic [VIEW_BITS-1:0] view_delta;
 
   assign word_delta = word ^ {word[123:0], 4'd0};
-  assign view_delta = view ^ {view[VIEW_BITS-5:0], 4'd0};
+
+  for (genvar k = 0; k < VIEW_PIXELS; k++) begin : g_view_delta
+    if (k == 0 || k == HALF || k == HALF + 32) begin : g_boundary
+      assign view_delta[4*k +: 4] = view[4*k +: 4];
+    end else begin : g_inner
+      assign view_delta[4*k +: 4] = view[4*k +: 4] ^ view[4*(k-1) +: 4];
+    end
+  end
 
   // Pixels outside the row and the row above a stripe read as 0. The zero
   // flags select between reduced terms, so that they do not load every

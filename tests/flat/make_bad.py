@@ -39,8 +39,8 @@ fault("below_not_compared", "pixel below the mid word's anchor not compared", "r
       "zero_low ? |word_delta[4*ANCHOR-1:0] : miss_below || |(differ & BELOW);",
       "zero_low ? |word_delta[4*ANCHOR-1:0] : |(differ & BELOW);")
 fault("view_delta_two_pixels", "view differences taken two pixels apart", "rtl/rlc_enc_match.sv",
-      "assign view_delta = view ^ {view[VIEW_BITS-5:0], 4'd0};",
-      "assign view_delta = view ^ {view[VIEW_BITS-9:0], 8'd0};")
+      "assign view_delta[4*k +: 4] = view[4*k +: 4] ^ view[4*(k-1) +: 4];",
+      "assign view_delta[4*k +: 4] = view[4*k +: 4] ^ view[4*(k > 1 ? k-2 : 0) +: 4];")
 fault("anchor_off_by_one", "anchor below the high word one pixel off", "rtl/rlc_enc_match.sv",
       "^ view[4*(HALF+31) +: 4]);", "^ view[4*(HALF+30) +: 4]);")
 
