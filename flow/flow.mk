@@ -121,6 +121,7 @@ flow-paths:
 	  RUN_LOG_NAME_STEM=$(FLOW_PATHS_STAGE)_path_groups PATH_GROUPS_NAME=$(FLOW_PATHS_STAGE) \
 	  PATH_GROUPS_DATABASE=$(FLOW_PATHS_DIR)/$(FLOW_PATHS_STAGE).odb \
 	  PATH_GROUPS_CLOCKS=$(if $(filter 2_% 3_%,$(FLOW_PATHS_STAGE)),ideal,propagated) \
+	  PATH_GROUPS_ESTIMATE=$(if $(filter 5_%,$(FLOW_PATHS_STAGE)),global_routing,placement) \
 	  $(if $(filter 6_final,$(FLOW_PATHS_STAGE)),PATH_GROUPS_SPEF=$(FLOW_PATHS_DIR)/6_final.spef)
 
 # ------------------------------------------------------------------------------

@@ -5,7 +5,9 @@
 # Run through the flow's run target with PATH_GROUPS_DATABASE (a placed or
 # routed database), PATH_GROUPS_NAME (the report's name) and, once routed,
 # PATH_GROUPS_SPEF. PATH_GROUPS_CLOCKS is ideal before the tree and
-# propagated after it, as the flow's own steps time them.
+# propagated after it, and PATH_GROUPS_ESTIMATE (placement or
+# global_routing) gives the wires before extraction, as the flow's own steps
+# time them.
 #
 # Every setup endpoint is timed at the slow corner. Endpoints with a slack
 # under PATH_GROUPS_MARGIN ps (0 unless set) are grouped. An endpoint's group is
@@ -23,13 +25,21 @@ if {[ord::get_db_block] eq "NULL"} {
   read_db $::env(PATH_GROUPS_DATABASE)
   source $::env(LAYER_PARASITICS_FILE)
   set ::clock_tree_built [expr {$::env(PATH_GROUPS_CLOCKS) eq "propagated"}]
-  read_sdc $::env(FLOW_CONSTRAINTS)
-  if {[info exists ::env(PATH_GROUPS_SPEF)] && $::env(PATH_GROUPS_SPEF) ne ""} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(PATH_GROUPS_SPEF)
+
+  # The port budgets find the mean clock arrival from the wires as they
+  # stand, and a load that the constraints set is timed right only once the
+  # parasitics are read again after them.
+  foreach pass {tree timing} {
+    if {[info exists ::env(PATH_GROUPS_SPEF)] && $::env(PATH_GROUPS_SPEF) ne ""} {
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(PATH_GROUPS_SPEF)
+      }
+    } else {
+      estimate_parasitics -$::env(PATH_GROUPS_ESTIMATE)
     }
-  } else {
-    estimate_parasitics -placement
+    if {$pass eq "tree"} {
+      read_sdc $::env(FLOW_CONSTRAINTS)
+    }
   }
 }
 
