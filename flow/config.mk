@@ -112,6 +112,10 @@ export MACRO_CLOCK_LEAD       = 40
 # between estimated and extracted wires.
 export HOLD_SLACK_MARGIN      = 5
 
+# Setup is repaired to this margin in ps after the tree, so that the routed
+# layout keeps some of it: the 1.2 GHz grade's trial, repaired to 0 ps, ended
+# at +4.3 ps after its repair round.
+export SETUP_SLACK_MARGIN     = 20
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -136,6 +140,10 @@ export EXTRACT_EXE           ?= openroad
 
 # Hold margin in ps of the repair round on extracted wires
 export ECO_HOLD_MARGIN        = 0
+
+# Setup margin in ps to which the repair round first mends setup on the
+# extracted wires, before it recovers power
+export ECO_SETUP_MARGIN       = 5
 
 # Setup slack in ps that the power recovery of the repair round leaves on
 # every path. Legalizing and routing the resized cells take a few ps of it.

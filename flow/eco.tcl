@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 
+# Setup repair
+# Paths under the margin on the extracted wires are mended first, by sizes
+# and buffers, as the flow's repair after the tree does.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
 # Power recovery
 # Cells whose paths keep more than the margin of setup slack take a smaller
 # size or a slower flavour, on the extracted parasitics.
