@@ -279,7 +279,7 @@ the core width is ``sqrt(1.6 x core area)``. Rows and sites are rounded
 in pairs, and the die adds a margin of 2.16 um on every side. Once the
 outline is frozen, a later synthesis must start within 1 point of 48%, so
 that the placement keeps the room it was planned with. The 1.2 GHz grade
-(section 15) maps the same RTL for a shorter period, with larger and faster
+(section 14) maps the same RTL for a shorter period, with larger and faster
 cells, and may start at up to 51.0%, so the band from release 1.5 on is 47%
 to 51%. ``make check-utilization`` and the floorplan check hold every layout
 to that band.
@@ -867,7 +867,9 @@ Word differences        ``word_delta``, the E2 word from the word store's
                         3:0 hold pixel 0 itself.
 View differences        ``view_delta``, the window's select XOR the same
                         view shifted by one pixel. Only differences within
-                        one window word are read.
+                        one window word are read, and from release 1.5 only
+                        those are formed: view pixels 0, HALF and HALF + 32
+                        pass through.
 Word pixels             ``word``, for the anchor compares and one zero term
 View pixels             ``view``, of which the compares read four pixels
 ======================= ======================================================
@@ -1016,3 +1018,241 @@ change was taken without the grouping. The release layout of the same
 RTL gave +33.6 ps of setup slack at the slow corner and +10.1 ps of hold
 in sign-off (run F12), against +18.8 ps and +8.5 ps on release 1.3, so
 the added XOR gates cost no slack that the flow could not recover.
+
+14 The 1.2 GHz grade
+====================
+
+14.1 Grade
+----------
+
+The 1.2 GHz grade is the same level with the core clock at 833.3 ps in
+functional mode. One RTL and one layout are signed off at both grades, so
+a part is binned at two speeds. Everything else stays as in the 1.0 GHz
+grade: die, outline, pins, regions, macros, modes, scan shift and the ring
+at 10 ns, interfaces and testbench. The grade's constraints are
+``constraints/rlc_slice_1g2.func.sdc``, which sets the period and reads
+the common file, and its sign-off configuration is
+``signoff/rlc_slice_1g2.toml``. The layout is built with the grade's
+constraints.
+
+The port budgets stay in picoseconds, so a port path loses the same 166.7
+ps as an internal one. The budgets that remain at the slow corner are
+listed below, before OCV, counted from the mean clock arrival at the
+registers.
+
+================= ============ ============== ==============
+Path              Budget       1.0 GHz room   1.2 GHz room
+================= ============ ============== ==============
+Link side         450 ps       520 ps         353 ps
+Pixel side        500 ps       470 ps         303 ps
+Ring              4 ns         5,970 ps       5,970 ps
+Register to       n/a          970 ps         803 ps
+register
+================= ============ ============== ==============
+
+The decoders' 64 pixels a cycle give 76.8 Gpixel/s a slice at 1.2 GHz.
+For IR analysis the macros count at 1.2 times their 1.0 GHz power.
+
+14.2 Trial
+----------
+
+Release 1.4's RTL was laid out at 833.3 ps before any change (*Runs G1 to
+G3: trial of the 1.2 GHz grade*). Its netlist as built for 1000 ps misses
+by 215.4 ps at placement, with 610 failing endpoints and a total of
+-61,357 ps, most of them in the encoders. Synthesized for 833.3 ps the same
+RTL misses by 20.7 ps at placement, in two endpoints of the encoders' E3
+loop, and the flow's repair meets it: sign-off read +14.9 ps of setup
+slack and +9.1 ps of hold. What limits the grade then are the port paths,
+whose budgets did not move: the input handshakes into ``input_ready`` and
+``lnk_tready``, the pixel data into the word store and decoder 0's output
+register.
+
+14.3 Path groups
+----------------
+
+Each path group of the trial is listed below with its cause and the
+change that answers it, cheapest first. Figures are the worst setup slack
+at the slow corner in the trial: release 1.4's netlist at placement (G1),
+and the RTL synthesized for the grade at placement and after routing (G2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - Group
+     - G1
+     - G2 placed
+     - G2 final
+     - Cause and change
+   * - Encoder E3 loop: ``any_match`` to the word store's select, the bypass compare and E3
+     - -215.4 ps
+     - -20.7 ps
+     - +16.3 ps
+     - Depth mapped for area at 1000 ps, and a select of 42 loads. Synthesis for the grade (14.4.1)
+   * - Word store to the dictionary's valid flags, through the hash of E1's word
+     - -210.3 ps
+     - +51.1 ps
+     - +17.9 ps
+     - As above (14.4.1)
+   * - E3 to the packer's fields
+     - -138.0 ps
+     - >60 ps
+     - +45.6 ps
+     - As above (14.4.1)
+   * - Into the macros: history read address, dictionary
+     - -101.9 ps
+     - >60 ps
+     - +24.5 ps
+     - As above, with the pins on the macros' west edge as before (14.4.1)
+   * - E2 match bits and ``any_match`` to E3
+     - -66.1 ps
+     - +45.1 ps
+     - +17.1 ps
+     - As above (14.4.1)
+   * - Parser pointer loop (``slot_select``)
+     - -55.0 ps
+     - +31.4 ps
+     - +18.9 ps
+     - As above (14.4.1)
+   * - Decoder core queue, control and counters
+     - -60.9 ps
+     - +38.4 ps
+     - +21.1 ps
+     - As above (14.4.1)
+   * - Packer
+     - -27.1 ps
+     - +55.6 ps
+     - +29.0 ps
+     - As above (14.4.1)
+   * - Input handshakes: ``tvalid``, ``tuser`` and ``tlast`` to ``input_ready`` and ``lnk_tready``
+     - -68.9 ps
+     - +16.2 ps
+     - +18.2 ps
+     - The port inputs enter the middle of tready's next-state logic. Terms from registers, which the inputs only select (14.4.2)
+   * - Pixel data into the word store (no logic)
+     - >60 ps
+     - >60 ps
+     - +16.7 ps
+     - Wire from the south edge to 1,024 slot registers a lane. Repair margin (14.4.3)
+   * - Decoder 0's output register to ``pix_dec0_tdata`` (no logic)
+     - >60 ps
+     - >60 ps
+     - +5.0 ps
+     - The register is clocked 64 ps after the mean, behind two gates. Repair margin (14.4.3)
+   * - ``lnk_encL_tready`` into the packer's skid buffer
+     - -0.3 ps
+     - >60 ps
+     - +43.5 ps
+     - As above (14.4.1)
+   * - From the macros (218 ps clock to output with 10% derate)
+     - >60 ps
+     - >60 ps
+     - >60 ps
+     - None
+   * - Ring crossings and resets
+     - >400 ps
+     - >400 ps
+     - >400 ps
+     - None. Their bounds are one core period
+
+14.4 Changes
+------------
+
+14.4.1 Synthesis for the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis reads the grade's constraints, so it maps every logic group for
+833.3 ps. At placement the worst slack goes from -215.4 to -20.7 ps and
+the failing endpoints from 610 to 2 (G1 against G2). The registers are
+kept as they are, so there is no new flop, and latency, throughput and
+tokens do not change, since the RTL is the same. The cell area grows by
+about 2%, and synthesis uses more SLVT cells (14.4.4).
+
+14.4.2 Tready terms from registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port inputs ``tvalid``, ``tuser`` and ``tlast`` enter the next-state
+logic of the encoder's ``input_ready`` and ``closed`` and the parser's
+``lnk_tready`` through the stop and room terms, six to seven gates before
+the register in the trial. These next values are now formed from
+registers twice, for a cycle with and one without a transfer, and the port
+inputs only select between the terms:
+
+- Encoder: without a transfer, ready unless a stop is pending outside a
+  row. With one, ready unless a stop is pending and the word ends its row,
+  which is ``tlast``, or a row end at the column that ``tuser`` selects
+  (column 0 or the next column). ``closed`` is set by the same stop terms,
+  which it shares with ``input_ready``.
+- Parser: without a transfer, room for the stored words and either a row
+  open or a row start allowed. With one, room for one word more and either
+  no ``tlast`` inside an open or starting row, or a row start allowed
+  without ``tuser``.
+
+The terms are marked ``keep``, so that synthesis does not fold the inputs
+back into them. The path from the port is then a buffer, an inverter and
+two or three gates, which should gain 60 to 100 ps on it. There is no new
+flop and a few gates more. The next values are the same for every input
+and register state, which ``make check-ready-proof`` proves against kept
+copies of release 1.4's modules, so handshakes, latency, throughput and
+tokens do not change. The power is unchanged within a few gates.
+
+14.4.3 Repair margin
+^^^^^^^^^^^^^^^^^^^^
+
+The flow repairs setup to 20 ps after the tree, and the repair round on
+the routed layout first mends setup to 5 ps on the extracted wires and
+then recovers power down to 18 ps as before. The trial repaired to 0 ps
+ended at +4.3 ps in the flow's final report. The output register of the
+decoder and the store's data inputs have no logic to restructure, and the
+pins, regions and outline are frozen, so sizing and buffering are what
+serves them. The cost is a few hundred cells of upsizing.
+
+14.4.4 Threshold voltages
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis and repair may use LVT, RVT and SLVT cells anywhere but in the
+flops, which stay LVT. The trial's final layout had 4.1% SLVT cells
+against the limit of 32%, so no swap rule is needed. LVT and SLVT cells
+add leakage, which counts in the idle and one-direction ratios. At 1.2 GHz
+the dynamic power is 1.2 times that at 1.0 GHz for the same activity a
+cycle, so the idle share falls. The fast corner's hold repair sees faster
+cells on short paths, and the trial kept +9.1 ps of hold.
+
+14.4.5 Removed gates
+^^^^^^^^^^^^^^^^^^^^
+
+The two view differences that span window words, 8 XOR gates a lane that
+drive nothing (design review R14-14), are no longer formed: those nibbles
+of ``view_delta`` pass the view through. The match bits are unchanged,
+which ``make check-compare-proof`` proves.
+
+14.4.6 Not taken
+^^^^^^^^^^^^^^^^
+
+The changes below were weighed and not taken, since synthesis for the
+grade left their groups with positive slack:
+
+- The parser's token lengths decoded for every offset ahead of the pointer
+  loop, which would make the loop a select. The loop keeps +18.9 ps.
+- A registered store select for E3, which would start the E3 loop at a
+  flop. The loop keeps +16.3 ps, and the select would add 8 flops a lane.
+- A register stage between the pixel inputs and the word store. It would
+  add a cycle of encoder latency and a word of storage.
+- Useful skew on the port registers. Their arrivals must stay within 30 ps
+  of the mean, and the trial's spread was 18.0 ps.
+
+14.5 Area
+---------
+
+The grade's netlist must fit the frozen outline with a starting
+utilization of at most 51.0% (section 7.1), route clean with the M7
+reservation and keep the 800 spare cells of section 7.5. Synthesis for the
+grade gave 7,575 to 7,634 um2 of cells in the trials, 48.89% to 49.08%.
+
+14.6 The 1.0 GHz grade on the same layout
+-----------------------------------------
+
+The 1.0 GHz constraints differ only in the period, so every internal path
+gains 166.7 ps of setup slack on the same layout and every port path
+gains the same. Hold, the clock tree, the port-register spread and the
+electrical checks do not depend on the period.
