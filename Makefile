@@ -230,6 +230,26 @@ check-compare-proof-bad: check-compare-proof
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
+# Proof of the tready terms
+# ------------------------------------------------------------------------------
+
+# The encoder and the decoder's parser form their tready from registers for
+# the 1.2 GHz grade. Both are proved equal to the kept copies of release
+# 1.4's modules in tests/formal, and each broken copy in tests/formal/bad
+# must fail the proof.
+READY_DIR := $(BUILD)/ready_proof
+READY_BAD := $(wildcard tests/formal/bad/*.patch)
+
+.PHONY: check-ready-proof check-ready-proof-bad
+
+check-ready-proof:
+	python3 scripts/ready_proof.py --work $(READY_DIR)/rtl
+
+check-ready-proof-bad: check-ready-proof
+	@test -n "$(READY_BAD)" || { echo "no broken copies in tests/formal/bad"; exit 1; }
+	python3 scripts/ready_proof.py --work $(READY_DIR)/bad --bad $(READY_BAD)
+
+# ------------------------------------------------------------------------------
 # Speed grades
 # ------------------------------------------------------------------------------
 
@@ -254,7 +274,7 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps
 
-ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test
+ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-ready-proof-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test
 
 # Both benches, coverage and mutants on the RTL. The dictionary-off bench
 # is an extra bench of the configuration.

@@ -62,7 +62,6 @@ module rlc_dec_parser #(
 
   logic         transfer;
   logic [2:0]   fill_word_next;
-  logic [2:0]   stored_next;
   logic         row_open_in;
   logic         row_open_in_next;
   logic         stripe_seen;
@@ -72,11 +71,9 @@ module rlc_dec_parser #(
   logic [5:0]   owed_words;
   logic [5:0]   owed_words_left;
   logic         pipeline_quiet;
-  logic         start_allowed;
 
   assign transfer       = lnk_tvalid & lnk_tready;
   assign fill_word_next = fill_word + {2'b00, transfer};
-  assign stored_next    = fill_word_next - parse_word;
 
   // Load on tready alone, so the port sees a plain load enable. A word
   // that is not transferred lands in a free slot and is never read.
@@ -103,7 +100,34 @@ module rlc_dec_parser #(
   assign row_start_in    = transfer && (lnk_tuser || (stripe_seen && !row_open_in));
   assign owed_words_left = pipeline_quiet || owed_words == 6'd0 ? 6'd0 :
                            owed_words - {5'd0, word_issued};
-  assign start_allowed   = !row_start_in && !row_start_taken && owed_words_left <= OWED_WORDS_MAX;
+
+  // tready's next value is formed from registers for a cycle with and one
+  // without a transfer, and the port's tvalid, tuser and tlast only select
+  // between the terms, which keeps the port path to a few gates for the
+  // 1.2 GHz grade. The terms are kept, so that synthesis does not fold the
+  // port inputs back into them.
+  logic [2:0] stored_held;
+  logic [2:0] stored_taken;
+  logic       owed_room;
+
+  (* keep *) logic ready_held;
+  (* keep *) logic ready_base;
+  (* keep *) logic ready_plain_start;
+  logic            ready_taken;
+  logic            lnk_tready_next;
+
+  assign stored_held  = fill_word - parse_word;
+  assign stored_taken = fill_word + 3'd1 - parse_word;
+  assign owed_room    = !row_start_taken && owed_words_left <= OWED_WORDS_MAX;
+
+  assign ready_held        = dir_run && !input_closed && stored_held < 3'd4 &&
+                             (row_open_in || (!dir_stop && owed_room));
+  assign ready_base        = dir_run && !input_closed && stored_taken < 3'd4;
+  assign ready_plain_start = !dir_stop && owed_room && !(stripe_seen && !row_open_in);
+
+  assign ready_taken     = ready_base && (lnk_tuser ? !lnk_tlast
+                                                    : (!lnk_tlast && stripe_seen) || ready_plain_start);
+  assign lnk_tready_next = transfer ? ready_taken : ready_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,8 +147,7 @@ module rlc_dec_parser #(
       owed_words      <= owed_words_left + (row_start_taken ? row_words : 6'd0);
       pipeline_quiet  <= parser_empty && core_empty;
       input_closed    <= input_closed || closing;
-      lnk_tready      <= dir_run && !input_closed && !closing && stored_next < 3'd4 &&
-                         (row_open_in_next || start_allowed);
+      lnk_tready      <= lnk_tready_next;
     end
   end
 

@@ -340,27 +340,42 @@ module rlc_enc #(
   // Input ready and stop
   // ------------------------------------------------------------------------
 
-  // Input tvalid, tlast and tuser reach input_ready through logic, so that
-  // tready falls in the cycle after the last word of a row when a stop is
-  // pending. The room check counts a word still on its way to port_data.
-  logic       transfer;
-  logic       next_kept;
-  logic       next_start;
-  logic [4:0] next_column;
-  logic       next_end;
-  logic       closing;
-  logic       closed;
-  logic       closed_next;
-  logic       room;
+  // Input tvalid, tlast and tuser reach input_ready and closed through
+  // logic, so that tready falls in the cycle after the last word of a row
+  // when a stop is pending. The room check counts a word still on its way
+  // to port_data.
+  //
+  // Both next values are formed from registers for a cycle with and one
+  // without a transfer, and the port's tvalid, tuser and tlast only select
+  // between the terms, which keeps the port paths to a few gates for the
+  // 1.2 GHz grade. The terms are kept, so that synthesis does not fold the
+  // port inputs back into them.
+  logic            transfer;
+  logic            closing;
+  logic            closed;
+  logic            closed_next;
+  logic            room;
+  (* keep *) logic end_with_user;
+  (* keep *) logic end_without_user;
+  (* keep *) logic ready_base;
+  (* keep *) logic ready_held;
+  logic            ready_taken;
+  logic            input_ready_next;
 
-  assign transfer    = pix_tvalid && input_ready;
-  assign next_kept   = !seeking_next || pix_tuser;
-  assign next_start  = pix_tuser || !in_row_next;
-  assign next_column = next_start ? 5'd0 : column_next;
-  assign next_end    = !next_kept || pix_tlast || next_column == last_column;
-  assign closing     = dir_stop && (transfer ? next_end : !in_row_next);
+  assign transfer         = pix_tvalid && input_ready;
+  assign room             = queue_count_next == 2'd0 || (queue_count_next == 2'd1 && !input_ready);
+  assign end_with_user    = last_column == 5'd0;
+  assign end_without_user = seeking_next || (in_row_next ? column_next == last_column : last_column == 5'd0);
+
+  assign closing     = dir_stop && (transfer ? pix_tlast || (pix_tuser ? end_with_user : end_without_user)
+                                             : !in_row_next);
   assign closed_next = closed || closing;
-  assign room        = queue_count_next == 2'd0 || (queue_count_next == 2'd1 && !input_ready);
+
+  assign ready_base       = dir_run && !closed && room;
+  assign ready_held       = ready_base && !(dir_stop && !in_row_next);
+  assign ready_taken      = ready_base && (!dir_stop || (!pix_tlast && !(pix_tuser ? end_with_user
+                                                                                  : end_without_user)));
+  assign input_ready_next = transfer ? ready_taken : ready_held;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -368,7 +383,7 @@ module rlc_enc #(
       input_ready <= 1'b0;
     end else begin
       closed      <= closed_next;
-      input_ready <= dir_run && !closed_next && room;
+      input_ready <= input_ready_next;
     end
   end
 
