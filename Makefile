@@ -269,17 +269,22 @@ check-design-grade-bad: check-design-grade
 	@python3 scripts/design_grade.py $(GRADE_ARGS) --out $(BUILD)/missing.json --check; test $$? -eq 1
 	@echo "design grade check rejects both bad cases"
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_OUT    := $(BUILD)/signoff
+# Both speed grades are signed off on one layout: the 1.2 GHz grade's
+# configuration and the 1.0 GHz one.
+SIGNOFF_CONFIG      := signoff/$(TOP).toml
+SIGNOFF_CONFIG_1G2  := signoff/$(TOP)_1g2.toml
+SIGNOFF_OUT         := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps
 
 ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-ready-proof-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test
 
-# Both benches, coverage and mutants on the RTL. The dictionary-off bench
-# is an extra bench of the configuration.
+# Both benches, coverage and mutants on the RTL, and the benches again at
+# the 1.2 GHz grade's period. The dictionary-off bench is an extra bench of
+# the configuration.
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG_1G2) --only design,bench --out $(SIGNOFF_OUT)/function_1g2
 
 # Synthesis, the flow through global placement, and the proof of its netlist
 ci-flow: synth macro-views
@@ -292,6 +297,7 @@ ci-bumps: check-bump-sources-bad
 
 # Constraints and taps of the placed design
 ci-early:
+	signoff run $(SIGNOFF_CONFIG_1G2) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early_1g2
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
 
 # ------------------------------------------------------------------------------
@@ -307,11 +313,12 @@ FINAL_SPEF     = $(FINAL_RESULTS)/6_final.spef
 
 .PHONY: signoff layout own-checks
 
-# From a clean checkout to GDS, then the sign-off command and the project's
-# own checks. Every step runs even when an earlier check fails, and the
-# target fails at the end if any did.
+# From a clean checkout to GDS, then the sign-off command at both grades,
+# one after the other, and the project's own checks. Every step runs even
+# when an earlier check fails, and the target fails at the end if any did.
 signoff: layout macro-views
 	status=0; \
+	signoff run $(SIGNOFF_CONFIG_1G2) --out $(SIGNOFF_OUT)/full_1g2 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
