@@ -846,3 +846,156 @@ findings are listed below.
      - Section 7.1 defines it with its check.
      - ``make check-utilization`` in the own checks and CI's floorplan
        check.
+
+9 Review of the 1.2 GHz grade
+=============================
+
+Section 14 of the implementation plan, the 1.2 GHz grade, was reviewed
+against the requirements, the plan's sections 4, 5, 7.1 and 10 and the
+interface specification by a reader who had no part in it and saw neither
+the RTL nor the tests nor the run records. The reader modelled the
+encoder's stop rules and the parser's row-start rule in Python (stop and
+row parts only, not room or reset) and worked through ``tlast`` at,
+before and after the last column, ``tuser`` in and out of a row, input
+gaps, the skid buffer's back-pressure, ``dict_off``, the stripe-start
+clear and scan followed by function, and checked the budget arithmetic of
+14.1, the throughput figure, the utilization, the SLVT share and the 166.7
+ps gain of the 1.0 GHz grade without finding a fault there. The findings
+are listed below. The four serious ones concern the plan's wording of the
+tready terms in 14.4.2, which left out terms that the RTL has; the RTL's
+terms are those of release 1.4, which the proof shows, and 14.4.2 now
+writes them out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - The text let the port inputs alone select the term, not tied to the
+       ``tready`` register: with a stop pending and tready low for a cycle,
+       an offered word with ``tlast`` would close the input untaken and
+       the direction would never stop. Reset, clear, off and ``closed``
+       were missing from both terms.
+     - serious
+     - 14.4.2 states that a transfer is ``tvalid`` with the ``tready``
+       register, and that both terms hold the run, closed and room
+       conditions; clear and reset set the registers as before.
+     - ``make check-ready-proof`` with the inputs and every register
+       free; ``make check-stop``, the stop at every cycle offset.
+   * - R15-2
+     - The encoder's text had no room term, so a sixth word could
+       overwrite a live slot, and kept the input open for a word without
+       ``tuser`` while dropping words with a stop pending.
+     - serious
+     - 14.4.2 names the room term and the dropping states among the words
+       that end a row.
+     - ``make check-ready-proof``; ``make check-stop``; the locked bench's
+       ``errors`` run and the dictionary-off bench's ``backpressure``.
+   * - R15-3
+     - The parser's text had no stop or closed term, so with the link
+       streaming a pending disable would never take effect.
+     - serious
+     - 14.4.2 gives both terms of the parser with the stop, ``input_closed``
+       and row-start conditions.
+     - ``make check-ready-proof``; ``make check-stop``, the decoder's stop
+       at every offset.
+   * - R15-4
+     - The parser's "row start allowed" after a word with ``tlast`` missed
+       the row that the word itself starts, which gave latencies of 13
+       cycles on single-token rows of 8 words in a model.
+     - serious
+     - 14.4.2 keeps the term of release 1.4: no row start is allowed in
+       the cycle after a word that started one.
+     - ``make check-ready-proof``; the locked bench's ``offsets`` and
+       ``workload`` runs (latency 8 at both periods).
+   * - R15-5
+     - The proofs were read as comparing only tready, ``closed`` and the
+       match bits, and 14.4.1's "the RTL is the same" was wrong for the
+       release.
+     - moderate
+     - 14.4.1 speaks of that change alone. 14.4.2 states that the proof
+       covers every output and register input of both modules and that the
+       RTL differs from release 1.4's only in three modules.
+     - ``make check-ready-proof``, ``make check-compare-proof``; sign-off
+       ``equiv`` and ``rtl`` on the netlists.
+   * - R15-6
+     - Decoder 0's output register was called 64 ps late against the 30 ps
+       port-register rule.
+     - moderate
+     - The 64 ps is the OCV of the path report; the register's clock
+       arrives about 20 ps after the mean (14.3).
+     - Sign-off ``clocks`` at both grades; ``make flow-clocks``.
+   * - R15-7
+     - Flow and sign-off figures disagreed (+4.3, +5.0 and +14.9 ps), and
+       whether the flow repairs with OCV was not said.
+     - moderate
+     - 14.4.1 states that the flow and sign-off read the same constraints
+       with the same derates. The run records give the flow's report and
+       sign-off's figure of each layout side by side.
+     - Runs G2 to G5 (*Runs G1 to G3: trial of the 1.2 GHz grade*) and
+       the release layout's record.
+   * - R15-8
+     - The power ratios were argued at 1.2 GHz only; at 1.0 GHz the added
+       leakage weighs more.
+     - moderate
+     - 14.8: the ratios are measured at both grades with both activities.
+     - ``make check-power`` at both grades on the final layout.
+   * - R15-9
+     - Static IR drop at 1.2 GHz was not estimated, with the grid frozen.
+     - moderate
+     - 14.8: each grade's sign-off run analyses it.
+     - Sign-off ``ir`` at both grades; ``make ir-maps``.
+   * - R15-10
+     - Synchronizer MTBF at 833.3 ps was not evaluated.
+     - moderate
+     - 14.7 gives an estimate under stated assumptions.
+     - Estimate only; no resolution data or simulation.
+   * - R15-11
+     - The macros' minimum period and pulse width at 833.3 ps rest on
+       typical-only views.
+     - minor
+     - Marked as estimates with the other macro figures.
+     - Sign-off ``slack`` (pulse width, minimum period) at both grades.
+   * - R15-12
+     - Section 10 named only ``tvalid`` and ``tlast`` as inputs with
+       logic, and ``lnk_encL_tready`` may end at a root gate's enable,
+       which is clocked early.
+     - minor
+     - Section 10 names the handshake and framing registers. The gate
+       enables are timed as gating checks.
+     - Sign-off ``slack`` (gating) at both grades.
+   * - R15-13
+     - The 1.0 GHz claim needs the crossing bound to follow the period,
+       and the grade's sign-off of the same layout had not been run.
+     - minor
+     - The crossing bound is the SDC's ``clk_period``, which the grade
+       sets.
+     - Sign-off of the release layout with both configurations.
+   * - R15-14
+     - The slot count (6 slots of 128 bits, not 1,024 registers), the
+       area growth, run G3 and the hand-off views of the grade were stated
+       wrongly or not at all, and the interface still gave 1.0 GHz only.
+     - minor
+     - Corrected in 14.3 and 14.4; the interface and the integration
+       notes give both grades and their views.
+     - Read.
+   * - R15-15
+     - The trimmed XOR gates were thought to be gone already, the register
+       stage's reason named a latency without a limit, and 14.4.2 was
+       taken for a group with +18.2 ps.
+     - minor
+     - The 1.4 netlist held the eight gates a lane with no load (14.4.5).
+       14.4.6 gives the stage's cost in flops. 14.4.2 answers the worst
+       sign-off paths of run G3 (+15.2 ps), and its gain is measured.
+     - Runs G3 to G5.
+   * - R15-16
+     - SLVT share, leakage, gated flops, spares, M7 routing and area came
+       from a trial repaired to 0 ps.
+     - minor
+     - Every own check is run on the release layout.
+     - ``make own-checks`` at both grades.

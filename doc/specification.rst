@@ -502,8 +502,9 @@ project's own scripts (``scripts/``).
 =============================== ============================================ ==================
 Item                            Budget                                       Checked by
 =============================== ============================================ ==================
-Input port to first register    no logic, except input ``tvalid`` and        sign-off port budgets
-                                ``tlast`` into their ``tready`` register
+Input port to first register    no logic, except input ``tvalid``,           sign-off port budgets
+                                ``tlast`` and ``tuser`` into the input's
+                                handshake and row framing registers
 Last register to output port    no logic
 ``lnk_encL_tready``             into the output skid buffer's load enables   sign-off port budget
 Root gate enable                one flop next to the gate                    placement script
@@ -1133,12 +1134,12 @@ and the RTL synthesized for the grade at placement and after routing (G2).
      - >60 ps
      - >60 ps
      - +16.7 ps
-     - Wire from the south edge to 1,024 slot registers a lane. Repair margin (14.4.3)
+     - Wire from the south edge to 768 slot registers a lane (6 slots of 128 bits). Repair margin (14.4.3)
    * - Decoder 0's output register to ``pix_dec0_tdata`` (no logic)
      - >60 ps
      - >60 ps
      - +5.0 ps
-     - The register is clocked 64 ps after the mean, behind two gates. Repair margin (14.4.3)
+     - The register's clock arrives about 20 ps after the mean, behind the root gate and one inferred gate, and the 5% OCV on some 340 ps of insertion takes the launch late and the budget's reference early, 64 ps apart in the path report. Repair margin (14.4.3)
    * - ``lnk_encL_tready`` into the packer's skid buffer
      - -0.3 ps
      - >60 ps
@@ -1164,9 +1165,11 @@ and the RTL synthesized for the grade at placement and after routing (G2).
 Synthesis reads the grade's constraints, so it maps every logic group for
 833.3 ps. At placement the worst slack goes from -215.4 to -20.7 ps and
 the failing endpoints from 610 to 2 (G1 against G2). The registers are
-kept as they are, so there is no new flop, and latency, throughput and
-tokens do not change, since the RTL is the same. The cell area grows by
-about 2%, and synthesis uses more SLVT cells (14.4.4).
+kept as they are, so there is no new flop, and this change alone leaves
+the RTL, and with it latency, throughput and tokens, as they are. The cell
+area grows from 7,519 to 7,634 um2 (1.5%), and synthesis uses four times
+the SLVT cells (14.4.4). The flow and sign-off read the same constraints,
+5% OCV on cells and nets and 10% on the macros included (section 10.1).
 
 14.4.2 Tready terms from registers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1174,27 +1177,47 @@ about 2%, and synthesis uses more SLVT cells (14.4.4).
 The port inputs ``tvalid``, ``tuser`` and ``tlast`` enter the next-state
 logic of the encoder's ``input_ready`` and ``closed`` and the parser's
 ``lnk_tready`` through the stop and room terms, six to seven gates before
-the register in the trial. These next values are now formed from
-registers twice, for a cycle with and one without a transfer, and the port
-inputs only select between the terms:
+the register in the trial. These next values are now formed twice from
+registers, for a cycle with a transfer and one without, and the port
+inputs only select between the terms. A transfer is ``tvalid`` with the
+``tready`` register high, so the select is tied to that register, and a
+clear or reset sets both registers to 0 as before. The terms are those of
+release 1.4, written out:
 
-- Encoder: without a transfer, ready unless a stop is pending outside a
-  row. With one, ready unless a stop is pending and the word ends its row,
-  which is ``tlast``, or a row end at the column that ``tuser`` selects
-  (column 0 or the next column). ``closed`` is set by the same stop terms,
-  which it shares with ``input_ready``.
-- Parser: without a transfer, room for the stored words and either a row
-  open or a row start allowed. With one, room for one word more and either
-  no ``tlast`` inside an open or starting row, or a row start allowed
-  without ``tuser``.
+- Encoder ``input_ready``. Both terms need the direction running, input
+  not closed and room in the word queue for the word on its way and the
+  next one. Without a transfer the input stays ready unless a stop is
+  pending and no row is open after the cycle. With one it stays ready
+  unless a stop is pending and the word ends its row. A word ends its row
+  when it has ``tlast``, when it has ``tuser`` and ``row_words`` is 1, and
+  without ``tuser`` when the input is dropping words (before a stripe
+  start or after an error) or when the word completes ``row_words`` words.
+- Encoder ``closed``. It is set by the same stop terms: a stop pending
+  with no row open after a cycle without a transfer, or with a transfer of
+  a word that ends its row.
+- Parser ``lnk_tready``. Both terms need the direction running and input
+  not closed. Without a transfer they need fewer than four stored link
+  words, and either a row open or no stop pending with a row start
+  allowed. With a transfer they need fewer than four stored words with the
+  new one, and either a word with ``tuser`` and without ``tlast``, or a
+  word without ``tuser`` or ``tlast`` in a stripe already seen, or no stop
+  pending with a row start allowed and no row started by the word itself.
+  A row start is allowed when none was taken in the cycle before and at
+  most 6 words of earlier rows are owed, as in section 5.7 of the
+  interface specification. The parser's ``input_closed`` keeps its logic.
 
 The terms are marked ``keep``, so that synthesis does not fold the inputs
 back into them. The path from the port is then a buffer, an inverter and
 two or three gates, which should gain 60 to 100 ps on it. There is no new
-flop and a few gates more. The next values are the same for every input
-and register state, which ``make check-ready-proof`` proves against kept
-copies of release 1.4's modules, so handshakes, latency, throughput and
-tokens do not change. The power is unchanged within a few gates.
+flop and a few gates more. The next values are those of release 1.4 for
+every input and register state: ``make check-ready-proof`` proves every
+output and register input of the encoder and the parser equal to kept
+copies of release 1.4's modules, with the port inputs, the ``tready``
+registers and every other register free. Handshakes, latency, throughput
+and tokens therefore do not change, and the power changes by a few gates.
+The RTL of release 1.5 differs from release 1.4's only in these two
+modules and in the compare module (14.4.5), whose outputs the compare
+proof holds to release 1.3's.
 
 14.4.3 Repair margin
 ^^^^^^^^^^^^^^^^^^^^
@@ -1235,9 +1258,10 @@ grade left their groups with positive slack:
 - The parser's token lengths decoded for every offset ahead of the pointer
   loop, which would make the loop a select. The loop keeps +18.9 ps.
 - A registered store select for E3, which would start the E3 loop at a
-  flop. The loop keeps +16.3 ps, and the select would add 8 flops a lane.
+  flop. The loop keeps +16.3 ps, and the select would add 6 flops a lane.
 - A register stage between the pixel inputs and the word store. It would
-  add a cycle of encoder latency and a word of storage.
+  add 128 flops a lane and a cycle to the encoder's pipeline, against a
+  group that keeps +16.7 ps.
 - Useful skew on the port registers. Their arrivals must stay within 30 ps
   of the mean, and the trial's spread was 18.0 ps.
 
@@ -1256,3 +1280,27 @@ The 1.0 GHz constraints differ only in the period, so every internal path
 gains 166.7 ps of setup slack on the same layout and every port path
 gains the same. Hold, the clock tree, the port-register spread and the
 electrical checks do not depend on the period.
+
+14.7 Synchronizers
+------------------
+
+The crossings between ``clk`` and ``ring_clk`` end in two-flop
+synchronizers (section 5). At 833.3 ps the first stage has 166.7 ps less
+time to resolve than at 1.0 GHz, about 690 ps after its clock to output
+and the second stage's setup, and samples 1.2 times as often. With a
+resolution time constant of 15 ps and a window of 10 ps, both assumed for
+the kit's flops at the slow corner, and a request that changes at most
+once in 100 ns, the mean time between failures of one synchronizer is
+about 10^15 s at 1.2 GHz, some 10^5 times less than at 1.0 GHz and far
+beyond the part's life. The figures are an estimate: the kit gives no
+resolution data, and none was simulated.
+
+14.8 Power and IR drop at both grades
+-------------------------------------
+
+Leakage does not scale with the clock, and the clock tree and the
+always-clocked logic scale with it, so the ratios of section 10 can be
+worse at either grade. Both are measured on the final layout, with timed
+and zero-delay activity at each grade's period, and the static IR drop is
+analysed by each grade's sign-off run, with the macros at 1.5 and 3.0 mW
+for the 1.0 GHz grade and at 1.8 and 3.6 mW for the 1.2 GHz grade.
