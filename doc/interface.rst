@@ -34,7 +34,7 @@ ports are AXI4-Stream on ``clk``. Directions are seen from the slice.
 ==================== ===== ===== ========== =========================================
 Port                 Dir   Width Clock      Function
 ==================== ===== ===== ========== =========================================
-clk                  in    1                core clock, 1.0 GHz
+clk                  in    1                core clock, 1.0 or 1.2 GHz
 rst_n                in    1     async      core reset, active low
 ring_clk             in    1                ring clock, 100 MHz, asynchronous to clk
 ring_rst_n           in    1     async      ring reset, active low
@@ -146,12 +146,16 @@ The clocks are listed below.
 ========== ============== =============== ==================================
 Clock      Functional     Scan shift      Domain
 ========== ============== =============== ==================================
-clk        1.0 ns         10.0 ns         encoders, decoders, control
+clk        1.0 ns or      10.0 ns         encoders, decoders, control
+           0.8333 ns
 ring_clk   10.0 ns        10.0 ns         ring segment and registers
 ========== ============== =============== ==================================
 
-Each direction runs on its own gated copy of ``clk``, which is stopped while
-the direction is off.
+The slice comes in two speed grades of one layout, with ``clk`` at 1.0 GHz
+or at 1.2 GHz (0.8333 ns) in functional mode. Every figure in cycles, the
+latency and throughput included, holds at both, and the port budgets are
+the same in picoseconds. Each direction runs on its own gated copy of
+``clk``, which is stopped while the direction is off.
 
 4 Directions
 ============
