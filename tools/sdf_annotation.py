@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+import tomllib
 
 # ------------------------------------------------------------------------------
 # Messages that Poppy prints about SDF and timing checks
@@ -47,6 +48,27 @@ SUSPECT = re.compile(r"sdf|annotat|tchk|timing|specify|warning|error|violation|n
 # Lines of the testbench, whose own verdict the make rule reads
 BENCH = re.compile(r"^(test \w+, seed|case \w+:|status: |FIGURE |stalls |BENCH (PASS|FAIL)|POWER WINDOW END)")
 
+# The first stage of a synchronizer samples another clock domain, so its
+# data checks can fail in any run whose clocks drift against each other.
+SYNCHRONIZER_SCHEMES = ("synchroniser", "reset")
+SYNCHRONIZER_CHECKS = ("$setup", "$hold", "$setuphold")
+
+
+def read_first_stages(path):
+    """First stages of the synchronizers that the crossings name."""
+    try:
+        with open(path, "rb") as handle:
+            crossings = tomllib.load(handle).get("crossing", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        print(f"sdf_annotation: cannot read the crossings: {error}")
+        sys.exit(2)
+    stages = {stage for crossing in crossings if crossing.get("scheme") in SYNCHRONIZER_SCHEMES
+              for stage in crossing.get("to", [])}
+    if not stages:
+        print(f"sdf_annotation: {path} names no synchronizer")
+        sys.exit(2)
+    return stages
+
 
 def read_coverage(path):
     values = {}
@@ -73,9 +95,12 @@ def main():
     parser.add_argument("--macros", type=int, required=True)
     parser.add_argument("--from-ps", type=int, required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--crossings", help="TOML file whose [[crossing]] tables name the synchronizers")
     args = parser.parse_args()
 
     coverage = read_coverage(args.coverage)
+    first_stages = read_first_stages(args.crossings) if args.crossings else set()
+    scope = None
     faults = []
     unreadable = []
     notes = []
@@ -105,6 +130,7 @@ def main():
     if len(summaries) != 1:
         unreadable.append(f"{len(summaries)} annotation summaries in {args.log}, not 1")
     else:
+        scope = SUMMARY.match(summaries[0]).group("scope")
         rest = SUMMARY.match(summaries[0]).group("rest")
         found = {}
         for clause in rest.split("; "):
@@ -174,12 +200,18 @@ def main():
         unreadable.append(f"timing check report header not understood: {rows[0][:200]}")
     early = 0
     late = []
+    crossing = {}
     for row in rows[1:]:
         fields = row.split("\t")
         if len(fields) != 8 or not fields[0].isdigit():
             unreadable.append(f"timing check row not understood: {row[:200]}")
         elif int(fields[0]) < args.from_ps:
             early += 1
+        elif scope and fields[3] in SYNCHRONIZER_CHECKS \
+                and fields[1].startswith(scope + ".") \
+                and fields[1][len(scope) + 1:].split("$")[0] in first_stages:
+            stage = fields[1][len(scope) + 1:].split("$")[0]
+            crossing[stage] = crossing.get(stage, 0) + 1
         else:
             late.append(row)
     if tchk_lines:
@@ -189,6 +221,10 @@ def main():
     if early:
         notes.append(f"{early} timing check violations before {args.from_ps} ps, while the core reset acts "
                      f"on the start state")
+    if crossing:
+        notes.append(f"{sum(crossing.values())} data check violations at synchronizer first stages, which "
+                     "sample another clock domain: " + ", ".join(f"{stage} {count}" for stage, count
+                                                                 in sorted(crossing.items())))
     for row in late[:20]:
         faults.append(f"timing check violation: {row}")
     if late:
@@ -207,7 +243,7 @@ def main():
     for fault in faults[:30]:
         print(f"sdf_annotation: {fault}")
     print(f"sdf_annotation: {'FAIL' if faults else 'PASS'}, {len(late)} timing check violations "
-          f"from {args.from_ps} ps on, {early} before")
+          f"from {args.from_ps} ps on, {early} before, {sum(crossing.values())} at synchronizer first stages")
     return 2 if unreadable else 1 if faults else 0
 
 
