@@ -329,7 +329,11 @@ layout: synth
 	$(MAKE) flow-eco
 
 # The spare check holds the base's unused spares, so it reads the base's
-# netlists whatever the variant.
+# netlists whatever the variant. The power checks depend on the core clock
+# and run at each speed grade, one grade at a time, with timed and with
+# zero-delay activity. The others run once, and
+# the hand-off writes the constraints of both grades. The bad SDF files test
+# the annotation checks rather than a grade, so they run at the default one.
 own-checks:
 	status=0; \
 	for target in check-slvt check-gated-flops check-utilization check-spares flow-check \
@@ -339,7 +343,11 @@ own-checks:
 	$(MAKE) flow-clocks FLOW_CLOCKS_VARIANT=$(FINAL_VARIANT) || status=1; \
 	$(MAKE) handoff HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds \
 	  HANDOFF_DEF=$(FINAL_RESULTS)/6_final.def HANDOFF_SPEF=$(FINAL_SPEF) || status=1; \
-	$(MAKE) -j4 check-power CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	for grade in $(GRADES); do \
+	  $(MAKE) -j4 check-power GRADE=$$grade CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	  $(MAKE) -j4 check-power GRADE=$$grade POWER_ACTIVITY=zero CHECK_NETLIST=$(FINAL_NETLIST) \
+	    CHECK_SPEF=$(FINAL_SPEF) || status=1; \
+	done; \
 	$(MAKE) check-power-sdf-bad CHECK_NETLIST=$(FINAL_NETLIST) CHECK_SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status
 

@@ -83,7 +83,8 @@ Testbench              zero delay, so inputs reach the ports at the falling
 ====================== ========================================================
 
 Timing checks report and never drive a notifier, so a violation cannot make
-the run unknown. Every violation from 10 ns on fails the run. Before 10 ns
+the run unknown. Every violation from 10 ns on fails the run, except the
+data checks at a synchronizer's first stage (section 2.5). Before 10 ns
 the core reset is still acting on the all-ones start state, and the
 violations there are listed in the run's report only.
 
@@ -129,14 +130,42 @@ The case was run on three cells and not repeated on the slice's netlist.
 macro enables. It takes the netlist from ``CHECK_NETLIST`` and its
 parasitics from ``CHECK_SPEF``. Timed activity is the default, and
 ``POWER_ACTIVITY=zero`` gives the zero-delay figures, which stay for
-comparison. The files of each kind are kept in ``build/checks/power/timed``
-and ``build/checks/power/zero``. ``scripts/power_table.py`` writes the two
+comparison. ``scripts/power_table.py`` writes the two
 tables of section 3 from the same files. ``make power-groups`` divides the
 standard-cell power of one encoder lane into groups by the registers that
 each cell feeds, for the run given by ``RUN``, and splits each group of
 flops into their power at the clock pin, their other internal power, their
 output switching, the clock cells that serve them and the logic that they
 drive.
+
+2.5 Speed grades
+----------------
+
+The same layout is checked at both speed grades, one grade at a time.
+``GRADE=1g2``, the default, runs the testbench with ``+period_ns=0.8333``
+and computes power with the 1.2 GHz functional constraints.
+``GRADE=1g0`` runs it at 1.0 ns with the 1.0 GHz constraints. The files
+of each grade and kind are kept in ``build/checks/power/GRADE/timed`` and
+``build/checks/power/GRADE/zero``, so that neither grade overwrites the
+other. For example, the zero-delay figures of the 1.0 GHz grade come from
+the command below.
+
+.. code-block:: text
+
+   make -j4 check-power GRADE=1g0 POWER_ACTIVITY=zero CHECK_NETLIST=... CHECK_SPEF=...
+
+The ratio check refuses a run whose testbench period or constraints are
+not those of the grade, and prints the full-load power with its leakage
+share. ``make own-checks`` runs the timed checks at both grades.
+
+The testbench has a time precision of 1 ps, which rounds the half period
+of 416.65 ps to 417 ps. The 1.2 GHz runs therefore clock at 834 ps, 0.08%
+slower than the 833.3 ps of the constraints. In these runs the core clock
+drifts against the ring clock, so a ring request can change inside the
+setup window of its synchronizer's first stage, as it can in silicon.
+Data check violations at the first stages that the crossings of the
+sign-off configuration name are listed in the run's annotation report and
+do not fail the run.
 
 3 Results
 =========

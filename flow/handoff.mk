@@ -11,7 +11,6 @@ HANDOFF_DEF         ?= $(FLOW_ECO_RESULTS)/6_final.def
 HANDOFF_SPEF        ?= $(FLOW_ECO_RESULTS)/6_final.spef
 HANDOFF_RESERVE_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
 HANDOFF_CORNERS     := slow typical fast
-HANDOFF_MODES       := func shift
 HANDOFF_TECH_LEF    := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_CASES       := tests/cases/handoff
 
@@ -25,9 +24,13 @@ HANDOFF_LIBS_slow    = $(call corner_libs,SS)
 HANDOFF_LIBS_typical = $(call corner_libs,TT)
 HANDOFF_LIBS_fast    = $(call corner_libs,FF)
 
+# Functional constraints of each speed grade, and scan shift, which is the
+# same in both
+HANDOFF_SDCS := $(notdir $(foreach grade,$(GRADES),$(GRADE_SDC_$(grade)))) $(TOP).shift.sdc
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(TOP).$(corner),.lib .spef)) \
-                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
+                 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS))
 
 HANDOFF_SESSION = HANDOFF_DESIGN=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
   HANDOFF_SPEF=$(HANDOFF_SPEF) $(PNR_EXE) -exit -no_init -no_splash flow/handoff.tcl
@@ -35,7 +38,7 @@ HANDOFF_SESSION = HANDOFF_DESIGN=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_ODB=$
 .PHONY: handoff check-lef-reserve check-lef-reserve-bad liberty-table check-liberty-table-bad
 
 handoff: $(HANDOFF_VIEWS) check-lef-reserve
-	@ls -l $(HANDOFF_DIR)/$(TOP).*
+	@ls -l $(HANDOFF_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Layout, abstract and netlist
@@ -58,8 +61,8 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_ODB) flow/handoff.tcl
 # Timing views and parasitics
 # ------------------------------------------------------------------------------
 
-# The views are written from copies of the constraints without the port
-# driver, which the chip top gives instead.
+# The timing views and the hand-off constraints are written from copies of
+# the constraints without the port driver, which the chip top gives instead.
 HANDOFF_SDC_DIR := $(HANDOFF_DIR)/model_sdc
 
 $(HANDOFF_SDC_DIR)/$(TOP).func.sdc: $(wildcard constraints/*.sdc)
@@ -82,12 +85,15 @@ $(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_SDC_DIR)/$
 # Constraints
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_ODB) $(wildcard constraints/*.sdc) flow/handoff.tcl
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_ODB) \
+    $(HANDOFF_SDC_DIR)/$(TOP).func.sdc flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@echo "constraints of mode $*, log in $(HANDOFF_DIR)/logs/sdc_$*.log"
-	@HANDOFF_STEP=sdc HANDOFF_MODE=$* HANDOFF_SDC=constraints/$(TOP).$*.sdc \
+	@echo "constraints $*, log in $(HANDOFF_DIR)/logs/sdc_$*.log"
+	@HANDOFF_STEP=sdc HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$*.sdc HANDOFF_SDC_OUT=$@ \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_slow) $(MACRO_LIBS)" $(HANDOFF_SESSION) \
 	  > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
+	@grep -q '^create_clock -name clk ' $@ || { echo "handoff: $@ has no clock clk"; rm -f $@; exit 1; }
+	@! grep -q set_driving_cell $@ || { echo "handoff: $@ sets a driving cell"; rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 # M7 reservation in the abstract

@@ -133,11 +133,11 @@ if {$step eq "corner"} {
 }
 
 # ------------------------------------------------------------------------------
-# Constraints of one mode
+# Constraints of one mode and grade
 # ------------------------------------------------------------------------------
 
 if {$step eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
-  write_sdc $out/$design.$::env(HANDOFF_MODE).sdc
+  write_sdc $::env(HANDOFF_SDC_OUT)
 }

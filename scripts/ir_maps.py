@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import math
 import os
 import re
@@ -11,7 +12,7 @@ import sys
 import tomllib
 
 VOLTAGE_HEADER = ("instance", "terminal", "layer", "x", "y", "voltage")
-LOG_FIELDS = ("Net", "Supply voltage", "Worstcase IR drop", "Percentage drop")
+LOG_FIELDS = ("Net", "Supply voltage", "Worstcase IR drop", "Percentage drop", "Total power")
 SWAPPED = {"E", "W", "FE", "FW"}
 
 
@@ -97,6 +98,19 @@ def read_log(path, net):
         value, line = fields[name]
         values[name] = number(value, f"{path}:{line}")
     return values
+
+
+def read_run_name(path):
+    """Name of the sign-off configuration that the run judged."""
+    text = read_file(path, "sign-off report")
+    try:
+        report = json.loads(text)
+    except json.JSONDecodeError as error:
+        raise InputError(f"{path}: not readable as JSON ({error})")
+    name = report.get("name") if isinstance(report, dict) else None
+    if not isinstance(name, str) or not name:
+        raise InputError(f"{path}: the report names no configuration")
+    return name
 
 
 # ------------------------------------------------------------------------------
@@ -206,7 +220,7 @@ def macro_label(name):
 
 
 def draw_map(path, net, drops_mv, xs, ys, die, macros, feeds, worst, scale_top_mv,
-             corner_volts, bin_um, width_px):
+             corner_volts, bin_um, width_px, grade):
     import matplotlib
     matplotlib.use("Agg")
     import matplotlib.pyplot as pyplot
@@ -264,7 +278,8 @@ def draw_map(path, net, drops_mv, xs, ys, die, macros, feeds, worst, scale_top_m
     axes.set_aspect("equal")
     axes.set_xlabel("x (um)")
     axes.set_ylabel("y (um)")
-    axes.set_title(f"{net} static drop at full load, worst pin of each {bin_um:g} um bin", fontsize=10)
+    load = f"full load of the {grade}" if grade else "full load"
+    axes.set_title(f"{net} static drop at {load}, worst pin of each {bin_um:g} um bin", fontsize=10)
     axes.plot([], [], color="tab:cyan", linewidth=2,
               label=f"limit at full load ({100 * scale_top_mv / (1000 * corner_volts):.2f}%)")
     axes.legend(loc="upper center", bbox_to_anchor=(0.5, -0.14), ncol=4, fontsize=8, frameon=False)
@@ -292,6 +307,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the analysed layout")
     parser.add_argument("--lef", action="append", default=[], required=True, help="LEF files with the macros")
     parser.add_argument("--sources", required=True, help="TOML file with [power] sources.NET")
+    parser.add_argument("--run-report", help="report.json of the sign-off run, whose name must be --run-name")
+    parser.add_argument("--run-name", help="name of the sign-off configuration of the speed grade")
+    parser.add_argument("--grade", default="", help="speed grade for the titles, such as '1.2 GHz grade'")
     parser.add_argument("--net", action="append", default=[], help="supply net (default: VDD and VSS)")
     parser.add_argument("--png-dir", required=True, help="folder of the maps, ir_NET.png")
     parser.add_argument("--summary", help="file to write the summary to, besides standard output")
@@ -302,6 +320,8 @@ def main():
     parser.add_argument("--width", type=int, default=900, help="width of a map in pixels")
     args = parser.parse_args()
     nets = args.net or ["VDD", "VSS"]
+    if (args.run_report is None) != (args.run_name is None):
+        parser.error("--run-report and --run-name go together")
 
     try:
         import matplotlib  # noqa: F401
@@ -313,6 +333,10 @@ def main():
 
     # Every input is read before anything is drawn.
     try:
+        if args.run_report:
+            name = read_run_name(args.run_report)
+            if name != args.run_name:
+                raise InputError(f"{args.run_report}: the run judged {name}, not {args.run_name}")
         results = {}
         for net in nets:
             log = read_log(os.path.join(args.ir_dir, f"{net}.log"), net)
@@ -358,17 +382,22 @@ def main():
         worst, drops = summary[net][1], summary[net][5]
         path = os.path.join(args.png_dir, f"ir_{net.lower()}.png")
         draw_map(path, net, drops, results[net][2], results[net][3], die, macros, sources[net], worst,
-                 scale_top_mv, args.corner_volts, args.bin, args.width)
+                 scale_top_mv, args.corner_volts, args.bin, args.width, args.grade)
 
     # Summary
     corner_mv = 1000 * args.corner_volts
     check_mv = 1000 * check_volts
     corner_head = f"% {args.corner_volts:g} V"
     check_head = f"% {check_volts:g} V"
+    powers = ", ".join(f"{net} {1000 * summary[net][3]['Total power']:.1f} mW" for net in nets)
+    scaled_powers = ", ".join(f"{net} {1000 * args.load_scale * summary[net][3]['Total power']:.1f} mW"
+                              for net in nets)
     lines = [
-        f"Static IR drop from {args.ir_dir}",
+        f"Static IR drop from {args.ir_dir}" + (f", {args.grade}" if args.grade else ""),
         f"Supply of the analysis {check_volts:.3f} V, design corner {args.corner_volts:.3f} V, "
         f"limit {args.limit_pct:g}% of the corner at {args.load_scale:g} times full load",
+        f"Power of the analysis at full load: {powers}",
+        f"Power at {args.load_scale:g} times full load: {scaled_powers}",
         "",
         f"{'Net':<5} {'Pins':>7} {'Full load':>10} {corner_head:>9} {check_head:>9} "
         f"{f'x {args.load_scale:g}':>10} {corner_head:>9} {check_head:>9} {'Log %':>6}  Worst pin",

@@ -10,6 +10,11 @@ import sys
 
 RUNS = ("workload", "encode", "decode", "idle")
 LIMITS = {"idle": "idle", "encode": "one_direction", "decode": "one_direction"}
+BENCH_START = re.compile(r"test (\w+), seed \d+, clk period (\d+\.\d+) ns")
+LEAKAGE = ("design_total_mw", "design_leakage_mw", "macro_leakage_mw", "pad_leakage_mw")
+
+# The testbench prints its period to the picosecond and the report to 0.1 ps.
+PERIOD_TOLERANCE_NS = 0.0005
 
 
 class RunError(Exception):
@@ -26,7 +31,18 @@ def read_lines(path):
     return lines
 
 
-def read_run(name, prefix):
+def bench_period(path, lines, name, period_ns):
+    """Check the period that the testbench printed at its start."""
+    for line in lines:
+        match = BENCH_START.fullmatch(line.strip())
+        if match and match.group(1) == name:
+            if abs(float(match.group(2)) - period_ns) > PERIOD_TOLERANCE_NS:
+                raise RunError(f"{path}: the testbench ran at {match.group(2)} ns, not at {period_ns:g} ns")
+            return
+    raise RunError(f"{path}: no line 'test {name}, seed N, clk period P ns'")
+
+
+def read_run(name, prefix, period_ns):
     """Figures of one run: its power report and the logs of both simulations."""
     full_log = read_lines(prefix + ".full.log")
     printed = [line for line in full_log if line.strip()]
@@ -45,6 +61,8 @@ def read_run(name, prefix):
         raise RunError(f"{prefix}.window.log: the windowed run did not reach its end")
     if any("BENCH FAIL" in line for line in window_log):
         raise RunError(f"{prefix}.window.log: the testbench failed inside the window")
+    bench_period(prefix + ".full.log", full_log, name, period_ns)
+    bench_period(prefix + ".window.log", window_log, name, period_ns)
 
     figures = {}
     for line in read_lines(prefix + ".power"):
@@ -52,22 +70,31 @@ def read_run(name, prefix):
         if len(words) != 2:
             raise RunError(f"{prefix}.power: line not understood: {line[:60]}")
         figures[words[0]] = words[1].strip()
-    for key in ("std_cell_mw", "macro_total_mw", "duration_ns", "pins_annotated_pct", "netlist", "activity"):
+    keys = ["std_cell_mw", "macro_total_mw", "duration_ns", "pins_annotated_pct", "netlist", "activity",
+            "constraints", "clk_period_ns"]
+    if name == "workload":
+        keys += LEAKAGE
+    for key in keys:
         if key not in figures:
             raise RunError(f"{prefix}.power: no {key}")
     try:
         std_cell = float(figures["std_cell_mw"])
         macro = float(figures["macro_total_mw"])
         duration = float(figures["duration_ns"])
+        clock = float(figures["clk_period_ns"])
+        leakage = {key: float(figures[key]) for key in LEAKAGE if key in figures}
     except ValueError:
         raise RunError(f"{prefix}.power: figures are not numbers")
+    if abs(clock - period_ns) > PERIOD_TOLERANCE_NS:
+        raise RunError(f"{prefix}.power: the constraints {figures['constraints']} give clk {clock:g} ns, "
+                       f"not {period_ns:g} ns")
     expected = window["end"] - window["start"]
     if abs(duration - expected) > 1.0:
         raise RunError(f"{prefix}.power: activity of {duration:.0f} ns, window of {expected} ns")
     if std_cell <= 0.0:
         raise RunError(f"{prefix}.power: no standard-cell power")
     return {"std_cell": std_cell, "macro": macro, "window": window, "figures": figures,
-            "log": prefix + ".full.log"}
+            "leakage": leakage, "log": prefix + ".full.log"}
 
 
 def main():
@@ -78,6 +105,8 @@ def main():
     parser.add_argument("--idle-limit", type=float, default=15.0, help="idle share of full load in percent")
     parser.add_argument("--one-direction-limit", type=float, default=65.0,
                         help="one-direction share of full load in percent")
+    parser.add_argument("--period-ns", type=float, required=True,
+                        help="core clock period of the speed grade, which every run must have used")
     args = parser.parse_args()
     limits = {"idle": args.idle_limit, "one_direction": args.one_direction_limit}
 
@@ -91,7 +120,7 @@ def main():
         missing = [name for name in RUNS if name not in prefixes]
         if missing:
             raise RunError(f"no files given for run {', '.join(missing)}")
-        runs = {name: read_run(name, prefixes[name]) for name in RUNS}
+        runs = {name: read_run(name, prefixes[name], args.period_ns) for name in RUNS}
         netlists = {run["figures"]["netlist"] for run in runs.values()}
         if len(netlists) != 1:
             raise RunError(f"the runs used different netlists: {', '.join(sorted(netlists))}")
@@ -102,10 +131,24 @@ def main():
     # Report
     full = runs["workload"]["std_cell"]
     workload = runs["workload"]["figures"]
+    leakage = runs["workload"]["leakage"]
     print(f"Standard-cell power at the typical corner, netlist {workload['netlist']}")
     print(f"Parasitics: {workload.get('parasitics', 'none')}")
+    print(f"Core clock {args.period_ns:g} ns in the testbench and in {workload['constraints']}")
     print("Macro figures rest on the typical-only fake SRAM views and are estimates.")
     print("Each window is the one that the testbench prints for its run.")
+    print()
+
+    # Leakage share of full load
+    total = leakage["design_total_mw"]
+    total_leakage = leakage["design_leakage_mw"]
+    std_leakage = total_leakage - leakage["macro_leakage_mw"] - leakage["pad_leakage_mw"]
+    if total <= 0.0:
+        print(f"power_ratios: cannot run: {prefixes['workload']}.power: no design power")
+        return 2
+    print(f"{'Full load':<22}{'power mW':>10}{'leakage mW':>12}{'leakage':>9}")
+    print(f"{'standard cells':<22}{full:>10.4f}{std_leakage:>12.4f}{100.0 * std_leakage / full:>8.2f}%")
+    print(f"{'with the macros':<22}{total:>10.4f}{total_leakage:>12.4f}{100.0 * total_leakage / total:>8.2f}%")
     print()
     print(f"{'Run':<10}{'window ns':>18}{'std cells mW':>14}{'macros mW':>11}{'of full load':>14}{'limit':>8}  result")
     failures = 0

@@ -67,6 +67,14 @@ if {$spef ne ""} {
   read_spef $spef
 }
 
+# The period goes into the report, so that the figures can be held to the
+# speed grade of the activity.
+set clock [get_clocks -quiet clk]
+if {[llength $clock] != 1} {
+  error "power_report: $sdc defines no clock clk"
+}
+set clk_period_ns [expr {[get_property $clock period] * [sta::unit_scale time] / 1e-9}]
+
 # ------------------------------------------------------------------------------
 # Activity
 # ------------------------------------------------------------------------------
@@ -200,6 +208,8 @@ foreach {name value} [list \
     activity             $saif \
     scope                $scope \
     parasitics           [expr {$spef eq "" ? "none" : $spef}] \
+    constraints          $sdc \
+    clk_period_ns        [format %.4f $clk_period_ns] \
     corner               "TT, typical libraries" \
     duration_ns          [format %.3f [expr {$duration * $unit / 1e-9}]] \
     nets_in_activity     $nets_read \
