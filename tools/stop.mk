@@ -1,0 +1,115 @@
+# ==============================================================================
+# stop.mk            simulator runs of the input stop testbench
+# ==============================================================================
+
+STOP_DIR     := $(BUILD)/stop
+STOP_THREADS ?= 2
+STOP_BENCH   := tests/stop/rlc_stop_tb.sv
+STOP_TOP     := rlc_stop_tb
+STOP_MODELS  := models/ICGx2_ASAP7_75t_R.sv models/fakeregfile_64x64.sv models/fakeram_256x128.sv
+STOP_BAD     := $(sort $(wildcard tests/stop/bad/*.patch))
+STOP_CASES   := no_bubble rows_32 rows_16 framing drop
+STOP_PERIODS := 1.0 0.8333
+
+# Every run ends in about a second, so one still going after two minutes
+# has hung.
+STOP_SIM = timeout 120 $(SIM_CMD) sim --threads $(STOP_THREADS)
+
+# Run case $$name at $$period on the files in $$files into $$log, leaving
+# its exit in $$result
+define STOP_RUN
+result=0; \
+$(STOP_SIM) $$files $(STOP_MODELS) $(STOP_BENCH) --top $(STOP_TOP) +case=$$name +period_ns=$$period \
+  > $$log 2>&1 || result=$$?
+endef
+
+.PHONY: check-stop check-stop-bad
+
+# ------------------------------------------------------------------------------
+# Testbench on the RTL
+# ------------------------------------------------------------------------------
+
+# A run passes on exit 0 with the PASS line of its case and BENCH PASS last.
+check-stop:
+	@mkdir -p $(STOP_DIR)/rtl
+	@status=0; \
+	files="$(RTL_FILES)"; \
+	for period in $(STOP_PERIODS); do \
+	  for name in $(STOP_CASES); do \
+	    log=$(STOP_DIR)/rtl/$$name-$$period.log; \
+	    $(STOP_RUN); \
+	    line=$$(grep -E "^(PASS|FAIL) $$name:" $$log | tail -1); \
+	    echo "$$period ns, $${line:-$$name: no result line}"; \
+	    if test $$result -ne 0 || ! grep -q "^PASS $$name:" $$log || grep -q "^FAIL $$name:" $$log \
+	       || test "$$(grep -v '^\s*$$' $$log | tail -1)" != "BENCH PASS"; then \
+	      echo "  log in $$log"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$status -eq 0 || { echo "stop testbench failed on the RTL"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Broken copies
+# ------------------------------------------------------------------------------
+
+# Each patch is applied to its own copy of rtl/ and every case runs on it at
+# both periods. A run whose last line is BENCH FAIL catches the copy (x in
+# the table). A run that ends otherwise, in a crash or a time-out, catches
+# nothing (? in the table). A copy that does not apply or that no run
+# catches fails the target.
+check-stop-bad: check-stop
+	@test -n "$(STOP_BAD)" || { echo "no broken copies in tests/stop/bad"; exit 1; }
+	@rm -rf $(STOP_DIR)/bad
+	@mkdir -p $(STOP_DIR)/bad
+	@status=0; \
+	column=0; \
+	for period in $(STOP_PERIODS); do \
+	  for name in $(STOP_CASES); do \
+	    column=$$((column + 1)); \
+	    echo "run $$column: $$name at $$period ns"; \
+	  done; \
+	done; \
+	printf '%-30s' "broken copy"; \
+	for index in $$(seq 1 $$column); do printf ' %-2s' $$index; done; \
+	echo; \
+	for patch in $(STOP_BAD); do \
+	  copy=$$(basename $$patch .patch); \
+	  tree=$(STOP_DIR)/bad/$$copy; \
+	  mkdir -p $$tree; \
+	  cp -r rtl $$tree/; \
+	  if ! patch -p0 -s -d $$tree --no-backup-if-mismatch < $$patch > $$tree/patch.log 2>&1; then \
+	    echo "$$copy: patch does not apply, see $$tree/patch.log"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  files="$(addprefix $$tree/,$(RTL_FILES))"; \
+	  caught=0; \
+	  printf '%-30s' $$copy; \
+	  for period in $(STOP_PERIODS); do \
+	    for name in $(STOP_CASES); do \
+	      log=$$tree/$$name-$$period.log; \
+	      $(STOP_RUN); \
+	      verdict=$$(grep -v '^\s*$$' $$log | tail -1); \
+	      if ! grep -q "^case $$name," $$log; then \
+	        mark=-; \
+	        status=1; \
+	      elif test "$${verdict%%:*}" = "BENCH FAIL"; then \
+	        mark=x; \
+	        caught=1; \
+	      elif test "$$verdict" = "BENCH PASS" && test $$result -eq 0; then \
+	        mark=.; \
+	      else \
+	        mark=?; \
+	      fi; \
+	      printf ' %-2s' $$mark; \
+	    done; \
+	  done; \
+	  echo; \
+	  if test $$caught -eq 0; then \
+	    echo "$$copy: NOT caught by any run, logs in $$tree"; \
+	    status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 || { echo "stop testbench: broken copies left uncaught"; exit 1; }; \
+	echo "every one of $(words $(STOP_BAD)) broken copies ends in BENCH FAIL in some run"
