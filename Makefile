@@ -119,6 +119,7 @@ include tools/scan.mk
 include tools/store.mk
 include tools/dictoff.mk
 include tools/flat.mk
+include tools/stop.mk
 include tools/toggles.mk
 include tools/trace.mk
 include tools/pulse.mk
@@ -277,7 +278,7 @@ SIGNOFF_OUT         := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps
 
-ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-ready-proof-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test
+ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-ready-proof-bad check-stop check-stop-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test
 
 # Both benches, coverage and mutants on the RTL, and the benches again at
 # the 1.2 GHz grade's period. The dictionary-off bench is an extra bench of

@@ -158,3 +158,9 @@ top      = "rlc_flat_tb"
 files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/flat/rlc_flat_tb.sv"]
 plusargs = ["+case=flat_edges", "+case=flat_alternating +stall +backpressure", "+case=flat_after_flat +stall",
             "+case=flat_endings +backpressure", "+case=flat_short_rows"]
+
+# Input stop rule at every cycle offset
+[[extra_bench]]
+top      = "rlc_stop_tb"
+files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/stop/rlc_stop_tb.sv"]
+plusargs = ["+case=no_bubble", "+case=rows_32", "+case=rows_16", "+case=framing", "+case=drop"]
