@@ -48,7 +48,23 @@ P17  power_timed.rst          ``29bf3b4``    power       +31.6 ⁷   0     +10.1
 L8   layout_1_4.rst           ``29bf3b4``    ECO         +31.6 ⁷   0     +10.1  2 ²      0     9,222
 F12  layout_1_4.rst           ``29bf3b4``    sign-off    +33.6     0     +10.1  2 ²      0     9,222
 M6   release_1_4.rst          ``1aac498``    sign-off    +33.6     0     +10.1  2 ²      0     9,222
+G1   grade_trial.rst          ``1aac498``    placement   -215.4 ⁹  -61.4 n/a    n/a      n/a   n/a
+G2   grade_trial.rst          ``9507843`` ⁸  ECO         +4.3 ⁷    0     +9.1   7 ²      0     9,304
+G3   grade_trial.rst          ``a3a72df``    ECO         +14.7 ⁷   0     +8.4   n/a      0     n/a
+G4   layout_1_5.rst           ``e1809a4`` ¹⁰ ECO         +14.3 ⁷   0     +8.9   n/a      0     9,354
+G5   layout_1_5.rst           ``e1809a4``    ECO         +29.1 ⁷   0     +9.1   1 ²      0     9,389
+F13  layout_1_5.rst           ``e1809a4``    sign-off    +27.7 ⁹   0     +9.1   1 ²      0     9,389
+F14  layout_1_5.rst           ``e1809a4``    sign-off    +194.4    0     +9.1   1 ²      0     9,389
+F15  layout_1_5.rst           ``e1809a4``    sign-off    +27.7 ⁹   0     +9.1   1 ²      0     9,389
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
+
+⁸ Release 1.4's RTL synthesized and laid out at 833.3 ps.
+
+⁹ At 833.3 ps, the 1.2 GHz grade; every other row is at 1.0 GHz but G2 to
+G5, which are the flow's reports at 833.3 ps. G1's TNS is in ns.
+
+¹⁰ The RTL of ``e1809a4`` with the tready terms of ``input_ready`` and
+``lnk_tready`` but the old ``closed`` logic, from the working tree.
 
 ² As ¹, with 4 gcell edges (2 in runs L5 and F7).
 
@@ -119,3 +135,12 @@ handoff`` and the release run from a clean checkout
 (``release_1_4.rst``). Run M5 is release 1.3, ``make signoff``, ``make
 handoff`` and the release run from a clean checkout
 (``release_1_3.rst``).
+
+Runs G1 to G3 trial release 1.4's RTL at the 1.2 GHz grade
+(``grade_trial.rst``): G1 is the netlist of release 1.4 placed and timed
+at 833.3 ps, G2 the same RTL synthesized and laid out for the grade, and
+G3 the RTL without the unloaded XOR gates with the flow's repair margins.
+Runs G4 and G5 are the layouts of the tready terms, and G5 is the release
+layout of release 1.5; F13 is its whole sign-off run at 1.2 GHz without a
+record, and F14 and F15 its whole runs at 1.0 GHz and at 1.2 GHz with
+``--record`` (``layout_1_5.rst``).

@@ -11,19 +11,45 @@ rlc_slice,bench_idle_start_ns,71
 rlc_slice,bench_short_rows_enc_excess_cycles,0
 rlc_slice,bench_workload_end_ns,3846
 rlc_slice,bench_workload_start_ns,1442
-rlc_slice,cell_area_um2,9222.46
+rlc_slice,cell_area_um2,9389.4
 rlc_slice,core_area_um2,30815.8
 rlc_slice,die_area_um2,32393.3
 rlc_slice,excepted_endpoints,492
 rlc_slice,exceptions,9
-rlc_slice,hold_slack_ns,0.010065
+rlc_slice,hold_slack_ns,0.009068
 rlc_slice,max_delays_ns,11
 rlc_slice,period_ns,1
-rlc_slice,power_mw,38.8492
-rlc_slice,setup_slack_ns,0.033596
-rlc_slice,synth_cells,48281
+rlc_slice,power_mw,39.7319
+rlc_slice,setup_slack_ns,0.194421
+rlc_slice,synth_cells,49063
 rlc_slice,timed_endpoints,48114
-rlc_slice,wire_length_um,493560
+rlc_slice,wire_length_um,496615
+rlc_slice_1g2,bench_dec_latency_cycles,8
+rlc_slice_1g2,bench_dec_pixels_per_cycle,64
+rlc_slice_1g2,bench_decode_end_ns,3366
+rlc_slice_1g2,bench_decode_start_ns,1440
+rlc_slice_1g2,bench_enc_excess_cycles,0
+rlc_slice_1g2,bench_encode_end_ns,3445
+rlc_slice_1g2,bench_encode_start_ns,1440
+rlc_slice_1g2,bench_idle_end_ns,4027
+rlc_slice_1g2,bench_idle_start_ns,71
+rlc_slice_1g2,bench_short_rows_enc_excess_cycles,0
+rlc_slice_1g2,bench_workload_end_ns,3445
+rlc_slice_1g2,bench_workload_start_ns,1440
+rlc_slice_1g2,cell_area_um2,9389.4
+rlc_slice_1g2,core_area_um2,30815.8
+rlc_slice_1g2,dec_gpixel_per_s,76.8031
+rlc_slice_1g2,die_area_um2,32393.3
+rlc_slice_1g2,excepted_endpoints,492
+rlc_slice_1g2,exceptions,9
+rlc_slice_1g2,hold_slack_ns,0.009068
+rlc_slice_1g2,max_delays_ns,10.8333
+rlc_slice_1g2,period_ns,0.8333
+rlc_slice_1g2,power_mw,47.3283
+rlc_slice_1g2,setup_slack_ns,0.027721
+rlc_slice_1g2,synth_cells,49063
+rlc_slice_1g2,timed_endpoints,48114
+rlc_slice_1g2,wire_length_um,496615
 rlc_slice_dictoff,bench_dec_latency_cycles,8
 rlc_slice_dictoff,bench_dec_pixels_per_cycle,64
 rlc_slice_dictoff,bench_decode_end_ns,3752
