@@ -20,9 +20,11 @@ its floorplan and clocking in the implementation specification
 ================
 
 ``make handoff`` builds the views from the final database of the layout
-of release 1.4, the base layout after its repair round (variant ``eco``),
-into ``build/handoff``. Three other targets add the timing model tables,
-the power figures and the IR maps. The views are listed below with the
+of release 1.5, the base layout after its repair round (variant ``eco``),
+into ``build/handoff``. One layout serves both speed grades, 1.0 GHz and
+1.2 GHz, so every view but the functional constraints serves both. Three
+other targets add the timing model tables, the power figures and the IR
+maps. The views are listed below with the
 make target that builds each.
 
 ================ ========================= ============= ======================================
@@ -42,14 +44,19 @@ Netlist          rlc_slice.v               handoff       final netlist with the 
 SPEF, slow       rlc_slice.slow.spef       handoff       parasitics of the final extraction
 SPEF, typical    rlc_slice.typical.spef    handoff       parasitics of the final extraction
 SPEF, fast       rlc_slice.fast.spef       handoff       parasitics of the final extraction
-SDC, func        rlc_slice.func.sdc        handoff       constraints in functional mode
-SDC, shift       rlc_slice.shift.sdc       handoff       constraints in scan shift
+SDC, func        rlc_slice.func.sdc        handoff       constraints in functional mode, 1.0
+                                                         GHz grade
+SDC, func 1g2    rlc_slice_1g2.func.sdc    handoff       constraints in functional mode, 1.2
+                                                         GHz grade
+SDC, shift       rlc_slice.shift.sdc       handoff       constraints in scan shift, both grades
 Timing tables    liberty_table.rst         liberty-table figures of section 3
-Power figures    build/checks/power/timed  check-power   full-load, one-direction and idle
+Power figures    build/checks/power/GRADE  check-power   full-load, one-direction and idle
                                                          power, each with the simulation that
                                                          gave its activity (power datasheet)
 IR maps          runs/ir_vdd.png,          ir-maps       static IR drop of each rail at full
-                 runs/ir_vss.png                         load
+                 runs/ir_vss.png,                        load, 1.0 GHz and 1.2 GHz grades
+                 runs/ir_vdd_1g2.png,
+                 runs/ir_vss_1g2.png
 ================ ========================= ============= ======================================
 
 The timing views were written in the modes below, each in a session of its
@@ -63,8 +70,9 @@ View             Mode   Constraints                                Libraries
 ================ ====== ========================================== ==========
 Liberty, each    func   functional, without ``set_driving_cell``   SS, TT, FF
 SPEF, each       any    none, copy of the final extraction         none
-SDC, func        func   functional                                 SS
-SDC, shift       shift  scan shift                                 SS
+SDC, func        func   functional of each grade, without          SS
+                        ``set_driving_cell``
+SDC, shift       shift  scan shift, without ``set_driving_cell``   SS
 ================ ====== ========================================== ==========
 
 Every session treats the clocks as propagated, so the views carry the
@@ -76,7 +84,9 @@ one set of rules, so one extraction serves every corner, and each Liberty
 view is written from it. Up to release 1.2 each corner had an extraction
 of its own by the router, which gives about 10% more wire capacitance than
 the final extraction of the same layout. The SDC files are the block's own
-constraints as the timer writes them back. Their port delays are referred
+constraints as the timer writes them back, without the driving cells of
+the ports, which the chip gives instead (up to release 1.4 they kept
+them). Their port delays are referred
 to the mean clock arrival at the port registers through a register clock
 pin inside the block, so they serve to time the block's netlist within the
 chip and are not constraints of the chip top.
@@ -88,8 +98,8 @@ Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
 figures of this section are read by ``make liberty-table`` from the
-views of the layout of release 1.4 (sign-off run F12), which were written
-with its final extraction. They rest on the typical-only views of the fake
+views of the layout of release 1.5 (sign-off runs F14 and F15), which were
+written with its final extraction. They rest on the typical-only views of the fake
 SRAM macros and are estimates.
 
 3.1 Conditions
@@ -108,8 +118,11 @@ fast     ``rlc_slice_fast``            0.77              0.0  rlc_slice.fast.lib
 Every figure of a port group is the worst pin of that group, read at a
 clock transition of 20 ps, an input transition of 20 ps and an output load
 of 4 fF on top of the pin's own capacitance. The views stand for
-functional mode, with ``clk`` at 1.0 ns, ``ring_clk`` at 10 ns and
-``scan_en`` held at 0. The arcs are the block's own part of each port
+functional mode, with ``ring_clk`` at 10 ns and ``scan_en`` held at 0.
+They were written with ``clk`` at 1.0 ns. With the 1.2 GHz grade's 833.3
+ps the arcs are the same (two values of the slow view differed by less
+than 0.001 ps), so one set of views serves both grades; the slow view's
+minimum period of ``clk`` is 781.0 ps. The arcs are the block's own part of each port
 path. The port budgets of the specification (450 ps on the link side,
 500 ps on the pixel side and 4 ns on the ring) are what the block was
 closed to, with the clock taken at the port registers.
@@ -122,17 +135,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk         42.8     22.8    14.4
-``pix_enc1_*``  clk         86.2     41.8    21.9
-``lnk_enc0_*``  clk         20.1      8.9     8.5
-``lnk_enc1_*``  clk         50.7     22.7    14.9
-``lnk_dec0_*``  clk        124.2     70.7    47.4
-``lnk_dec1_*``  clk        124.0     68.1    43.4
-``ring_in_*``   ring_clk    12.3      4.8     2.8
-``scan_*``      clk        -53.0    -55.9   -53.4
-``scan_*``      ring_clk    11.4      4.0    -1.0
-resets          clk       -242.7   -173.1  -131.4
-resets          ring_clk   -44.8    -32.9   -24.7
+``pix_enc0_*``  clk       -103.3    -73.3   -50.8
+``pix_enc1_*``  clk        -92.8    -68.6   -51.0
+``lnk_enc0_*``  clk        -77.2    -54.7   -34.5
+``lnk_enc1_*``  clk        -47.8    -34.0   -21.3
+``lnk_dec0_*``  clk        -56.1    -44.9   -32.6
+``lnk_dec1_*``  clk        -77.0    -57.9   -41.5
+``ring_in_*``   ring_clk   -23.4    -20.2   -15.7
+``scan_*``      clk        -61.9    -57.4   -51.3
+``scan_*``      ring_clk   -36.1    -27.4   -21.6
+resets          clk       -259.5   -178.6  -131.5
+resets          ring_clk   -79.1    -56.9   -42.8
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -145,15 +158,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       258.5    185.4  145.4
-``pix_enc1_*``  clk       225.1    163.7  130.9
-``lnk_enc0_*``  clk       247.1    176.1  138.0
-``lnk_enc1_*``  clk       210.1    157.1  124.9
-``lnk_dec0_*``  clk       227.8    164.2  128.7
-``lnk_dec1_*``  clk       213.7    161.9  130.6
-``ring_in_*``   ring_clk   51.9     41.7   31.6
-``scan_*``      clk       208.6    157.1  128.6
-``scan_*``      ring_clk   45.5     38.5   34.3
+``pix_enc0_*``  clk       262.1    185.5  142.4
+``pix_enc1_*``  clk       259.3    186.2  144.1
+``lnk_enc0_*``  clk       262.8    182.4  136.9
+``lnk_enc1_*``  clk       221.9    160.7  126.7
+``lnk_dec0_*``  clk       255.9    182.5  140.1
+``lnk_dec1_*``  clk       255.0    179.7  136.1
+``ring_in_*``   ring_clk   91.6     69.3   52.1
+``scan_*``      clk       237.0    172.9  136.0
+``scan_*``      ring_clk   90.1     67.2   52.0
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -164,17 +177,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       537.5    375.1  281.8
-``pix_enc1_*``  clk       590.7    414.0  314.4
-``lnk_enc0_*``  clk       542.9    378.4  284.1
-``lnk_enc1_*``  clk       546.1    381.0  286.6
-``lnk_dec0_*``  clk       561.5    386.7  288.4
-``lnk_dec1_*``  clk       535.1    372.9  280.7
-``pix_dec0_*``  clk       624.1    425.3  313.3
-``pix_dec1_*``  clk       599.9    413.0  307.3
-``ring_out_*``  ring_clk  269.0    183.2  134.2
-``scan_*``      clk       571.4    395.9  295.6
-``scan_*``      ring_clk  225.1    155.8  116.2
+``pix_enc0_*``  clk       521.9    366.0  276.4
+``pix_enc1_*``  clk       515.7    366.2  280.8
+``lnk_enc0_*``  clk       562.4    386.5  285.7
+``lnk_enc1_*``  clk       554.4    385.4  290.5
+``lnk_dec0_*``  clk       530.5    365.7  272.8
+``lnk_dec1_*``  clk       525.6    363.9  272.3
+``pix_dec0_*``  clk       552.4    383.4  288.2
+``pix_dec1_*``  clk       543.4    377.5  285.0
+``ring_out_*``  ring_clk  315.9    214.7  157.6
+``scan_*``      clk       542.9    375.3  283.0
+``scan_*``      ring_clk  267.7    185.1  138.3
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -182,17 +195,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       493.6    352.0  267.8
-``pix_enc1_*``  clk       547.3    389.1  296.1
-``lnk_enc0_*``  clk       439.7    314.3  241.0
-``lnk_enc1_*``  clk       461.1    324.1  244.8
-``lnk_dec0_*``  clk       514.5    360.8  271.2
-``lnk_dec1_*``  clk       494.2    349.1  264.9
-``pix_dec0_*``  clk       470.3    329.9  249.2
-``pix_dec1_*``  clk       464.9    328.5  249.9
-``ring_out_*``  ring_clk  242.5    168.5  125.1
-``scan_*``      clk       440.9    314.7  240.8
-``scan_*``      ring_clk  215.0    151.0  112.4
+``pix_enc0_*``  clk       487.9    346.8  264.4
+``pix_enc1_*``  clk       479.3    344.9  266.6
+``lnk_enc0_*``  clk       465.3    325.2  244.0
+``lnk_enc1_*``  clk       470.7    329.4  249.4
+``lnk_dec0_*``  clk       483.7    339.2  255.7
+``lnk_dec1_*``  clk       481.4    338.7  255.9
+``pix_dec0_*``  clk       455.1    320.5  242.9
+``pix_dec1_*``  clk       458.0    321.8  243.5
+``ring_out_*``  ring_clk  285.2    197.7  146.7
+``scan_*``      clk       452.5    320.8  244.2
+``scan_*``      ring_clk  256.3    179.7  133.8
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -205,37 +218,37 @@ block's clock pins against its own registers by these figures.
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            388.1    266.0  202.9
-``clk`` insertion, min (ps)            244.8    179.3  140.8
-``clk`` minimum period (ps)            975.5    685.8  539.2
-``clk`` minimum pulse width (ps)       147.9     94.1   68.9
-``clk`` pin capacitance (fF)           11.25    11.84  12.76
-``ring_clk`` insertion, max (ps)       127.7     92.3   73.0
-``ring_clk`` insertion, min (ps)       100.4     74.7   58.5
-``ring_clk`` minimum period (ps)       731.6    503.3  382.7
-``ring_clk`` minimum pulse width (ps)   85.4     52.2   36.8
-``ring_clk`` pin capacitance (fF)      14.52    15.13  16.08
+``clk`` insertion, max (ps)            383.6    269.2  208.6
+``clk`` insertion, min (ps)            272.8    191.6  144.7
+``clk`` minimum period (ps)            781.0    572.8  468.3
+``clk`` minimum pulse width (ps)       136.6     85.6   64.6
+``clk`` pin capacitance (fF)            7.16     7.43   7.84
+``ring_clk`` insertion, max (ps)       170.8    115.3   85.3
+``ring_clk`` insertion, min (ps)       132.0     96.8   74.7
+``ring_clk`` minimum period (ps)       792.1    559.2  430.5
+``ring_clk`` minimum pulse width (ps)   96.2     57.4   39.5
+``ring_clk`` pin capacitance (fF)       4.32     4.48   4.74
 =====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
 sets it. The output transition is read at the same load as the delays.
 
-=======  ====================================  =====  =======================
+=======  ====================================  =====  ================================
 Corner   Figure                                Value  Port
-=======  ====================================  =====  =======================
-slow     Largest data input capacitance (fF)   15.22  ``pix_enc0_tuser``
-slow     Smallest input max transition (ps)    283.8  ``pix_enc1_tlast``
-slow     Largest output transition (ps)        108.9  ``pix_dec0_tdata[2]``
-slow     Smallest output max capacitance (fF)  92.16  every output
-typical  Largest data input capacitance (fF)   15.25  ``pix_enc0_tuser``
-typical  Smallest input max transition (ps)    283.6  ``pix_enc1_tlast``
-typical  Largest output transition (ps)         72.1  ``pix_dec0_tdata[2]``
-typical  Smallest output max capacitance (fF)  92.16  every output
-fast     Largest data input capacitance (fF)   15.29  ``pix_enc0_tuser``
-fast     Smallest input max transition (ps)    283.4  ``pix_enc1_tlast``
-fast     Largest output transition (ps)         53.7  ``pix_dec0_tdata[2]``
-fast     Smallest output max capacitance (fF)  92.16  every output
-=======  ====================================  =====  =======================
+=======  ====================================  =====  ================================
+slow     Largest data input capacitance (fF)   12.60  ``pix_enc0_tdata[96]``
+slow     Smallest input max transition (ps)    299.6  ``pix_enc1_tdata[79]``
+slow     Largest output transition (ps)         94.1  ``pix_enc0_tready``
+slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 538 more
+typical  Largest data input capacitance (fF)   12.65  ``pix_enc0_tdata[96]``
+typical  Smallest input max transition (ps)    299.6  ``pix_enc1_tdata[79]``
+typical  Largest output transition (ps)         68.9  ``pix_enc0_tready``
+typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 538 more
+fast     Largest data input capacitance (fF)   12.72  ``pix_enc0_tdata[96]``
+fast     Smallest input max transition (ps)    299.4  ``pix_enc1_tdata[79]``
+fast     Largest output transition (ps)         55.8  ``pix_enc0_tready``
+fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 538 more
+=======  ====================================  =====  ================================
 
 3.5 Scan shift
 --------------
@@ -276,8 +289,9 @@ strips and nowhere else on M7. M8 and M9 carry the block's power mesh.
 5 Clocks and resets
 ===================
 
-``clk`` must arrive at the block's pin as a 1.0 GHz clock in functional mode
-and at 10 ns in scan shift. ``ring_clk`` is 100 MHz and asynchronous to
+``clk`` must arrive at the block's pin as a 1.0 GHz clock, or as a 1.2 GHz
+clock in a part of the faster grade, in functional mode and at 10 ns in
+scan shift. ``ring_clk`` is 100 MHz and asynchronous to
 ``clk``. Each reset is asynchronous, active low, and must be held low for at
 least 40 ns with both clocks running. A core reset alone clears the
 datapath and leaves the ring registers. A ring reset alone disables both
@@ -292,31 +306,36 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the layout of release 1.4 (sign-off run F12),
-with ``dict_off`` at 0 and with the timed activity of the power
+activity. They come from the layout of release 1.5 (sign-off runs F14 and
+F15), with ``dict_off`` at 0 and with the timed activity of the power
 datasheet's section 2, which counts the glitches of the logic. They rest
 on the typical-only fake SRAM views, so they are estimates.
 
-================ ============== ============ ============ ===== ======
-Figure           Standard cells Macros, fake Of full load Limit Result
-                                views
-================ ============== ============ ============ ===== ======
-Full load        13.974         55.361       100%
-Encoders alone   8.408          28.457       60.2%        65%   met
-Decoders alone   5.910          28.451       42.3%        65%   met
-Idle             0.324          1.547        2.3%         15%   met
-================ ============== ============ ============ ===== ======
+================ ====== ============== ============ ============ ===== ======
+Figure           Grade  Standard cells Macros, fake Of full load Limit Result
+                                       views
+================ ====== ============== ============ ============ ===== ======
+Full load        1.2    17.622         66.069       100%
+Encoders alone   1.2    10.454         33.811       59.3%        65%   met
+Decoders alone   1.2    7.717          33.808       43.8%        65%   met
+Idle             1.2    0.510          1.547        2.9%         15%   met
+Full load        1.0    14.720         55.360       100%
+Encoders alone   1.0    8.742          28.456       59.4%        65%   met
+Decoders alone   1.0    6.462          28.451       43.9%        65%   met
+Idle             1.0    0.458          1.547        3.1%         15%   met
+================ ====== ============== ============ ============ ===== ======
 
-Every figure meets its limit. The encoders' copy compares work on
-neighbour differences from release 1.4 (implementation specification,
-section 13), which brought the encoders alone from 66.2% to 60.2% of full
-load. Zero-delay activity on the same netlist, which misses the glitches
-of the logic, gives 58.9% for the encoders alone, 43.7% for the decoders
-alone and 2.5% idle.
+Every figure meets its limit at both grades. Leakage is 0.106 mW of the
+standard cells' full load (0.60% at 1.2 GHz, 0.72% at 1.0 GHz), about five
+times that of release 1.4, with the faster cells of the 1.2 GHz grade.
+Zero-delay activity on the same netlist, which misses the glitches of the
+logic, gives 58.5%, 44.7% and 3.1% at 1.2 GHz and 58.6%, 44.9% and 3.3% at
+1.0 GHz for the encoders alone, the decoders alone and idle.
 
 For the IR analysis the specification's macro powers replace the views'
-own figures (1.5 mW a 1R1W macro and 3 mW a 256x128 macro), and the
-sign-off power check puts full load at 38.8 mW.
+own figures (1.5 mW a 1R1W macro and 3 mW a 256x128 macro at 1.0 GHz, 1.2
+times that at 1.2 GHz), and the sign-off power check puts full load at
+39.7 mW at 1.0 GHz and 47.3 mW at 1.2 GHz.
 
 6.2 Feed points
 ---------------
@@ -339,37 +358,42 @@ the chip level.
 -----------
 
 The static drop at full load is drawn in ``runs/ir_vdd.png`` and
-``runs/ir_vss.png`` (``make ir-maps``), and the worst figures are listed
-below against the specification's limit of 3% at 1.25 times full-load
-power. Static drop scales with current, so the second column is the first
-times 1.25.
+``runs/ir_vss.png`` for the 1.0 GHz grade and in ``runs/ir_vdd_1g2.png``
+and ``runs/ir_vss_1g2.png`` for the 1.2 GHz grade (``make ir-maps``), and
+the worst figures are listed below against the specification's limit of
+3% at 1.25 times full-load power. Static drop scales with current, so the
+third column is the second times 1.25.
 
-==== ============ ============== =============== ===============
-Net  Full load    1.25 x load    Limit           Left to the chip
-==== ============ ============== =============== ===============
-VDD  8.94 mV      11.18 mV       18.90 mV        7.72 mV
-     (1.42%)      (1.77%)        (3% of 0.63 V)  (1.23%)
-VSS  8.06 mV      10.08 mV       18.90 mV        8.82 mV
-     (1.28%)      (1.60%)        (3% of 0.63 V)  (1.40%)
-==== ============ ============== =============== ===============
+==== ====== ============ ============== =============== ===============
+Net  Grade  Full load    1.25 x load    Limit           Left to the chip
+==== ====== ============ ============== =============== ===============
+VDD  1.2    11.94 mV     14.92 mV       18.90 mV        3.98 mV
+            (1.89%)      (2.37%)        (3% of 0.63 V)  (0.63%)
+VSS  1.2    9.93 mV      12.41 mV       18.90 mV        6.49 mV
+            (1.58%)      (1.97%)        (3% of 0.63 V)  (1.03%)
+VDD  1.0    10.00 mV     12.50 mV       18.90 mV        6.40 mV
+            (1.59%)      (1.98%)        (3% of 0.63 V)  (1.02%)
+VSS  1.0    8.32 mV      10.40 mV       18.90 mV        8.50 mV
+            (1.32%)      (1.65%)        (3% of 0.63 V)  (1.35%)
+==== ====== ============ ============== =============== ===============
 
-The figures come from sign-off run F12 of the release 1.4 layout, at the
-38.8 mW of full load given in section 6.1. The worst VDD point lies at the
-clock tap of lane 1's decoder history low bank and the worst VSS point at
-that of lane 0, between the decoder history macros in the middle of the
-block. With the east column feeding, the east edge no longer
-holds the worst drop (13.55 mV on VDD in release 1.0). The drops of the
-block and of the chip's grid up to the bumps add, so the chip must keep
-its own static drop at each of the block's bumps within the last column at
-1.25 times full load.
+The figures come from sign-off runs F15 (1.2 GHz) and F14 (1.0 GHz) of
+the release 1.5 layout, at the full loads given in section 6.1. The worst
+VDD point lies at the clock tap of lane 0's encoder history low bank, at
+the west edge, and the worst VSS point at that of lane 0's decoder history
+low bank. The drops of the block and of the chip's grid up to the bumps
+add, so the chip must keep its own static drop at each of the block's
+bumps within the last column at 1.25 times full load, which at 1.2 GHz
+leaves 3.98 mV on VDD.
 
 The sign-off power check takes its activity from a run without cell
-delays, so its 13.3 mW of standard cells leave out the glitch power that
-the timed figure of 14.0 mW contains. Full load with the timed figure
-would be about 1.7% higher, which would scale the VDD drop at 1.25 times
-full load to about 11.4 mV (1.81%). This was not analysed. The figures
-rest on the fake SRAM views and the specification's macro powers, and the
-analysis turns power into current at 0.7 V, so they are estimates.
+delays, so its 17.0 mW of standard cells at 1.2 GHz leave out the glitch
+power that the timed figure of 17.6 mW contains. Full load with the timed
+figure would be about 1.4% higher, which would scale the VDD drop at 1.25
+times full load to about 15.1 mV (2.40% of 0.63 V), still within the
+limit. This was not analysed. The figures rest on the fake SRAM views and
+the specification's macro powers, and the analysis turns power into
+current at 0.7 V, so they are estimates.
 
 7 Operation
 ===========
@@ -401,7 +425,7 @@ Software must write the reserved bits of an update's image as 0, since bit
 The block carries 800 spare cells for later metal-only changes, in 40
 clusters of 20 over each lane's encoder and decoder, the ring, the control
 and the port rows (implementation specification, section 7.5). Release
-1.4 uses none of them, so all 800 remain, among them 80 scan flops.
+1.5 uses none of them, so all 800 remain, among them 80 scan flops.
 Unused spares have their inputs on their cluster's tie-low cell and their
 outputs open. They switch nothing and are no clock sinks, and they stand
 in the netlist, the LEF's area and the leakage, but in no scan chain.

@@ -34,7 +34,8 @@ Static IR drop                  2.4% at full load (3% at 1.25 times it)      sig
 
 Idle means both directions off with the ring running. The IR analysis
 counts each 1R1W macro at 1.5 mW and each 256x128 macro at 3 mW at full
-load (section 5).
+load for the 1.0 GHz grade, and at 1.8 and 3.6 mW for the 1.2 GHz grade
+(section 5). The targets hold at both grades.
 
 2 Measurement
 =============
@@ -170,72 +171,115 @@ do not fail the run.
 3 Results
 =========
 
-3.1 Power
----------
+3.1 Power at 1.2 GHz
+--------------------
 
-The figures of the layout of release 1.4 (the repair round's final netlist
-of sign-off run F12, the RTL of ``29bf3b4``) with timed activity are listed
-below in mW. Clock tree, sequential and combinational power are internal
-and switching power of each group, and leakage is the sum of the three
-groups' leakage.
-
-============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
-               mW         mW         mW            mW      mW             mW
-============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-Full load      3.600      5.017      5.337         0.019   13.974         55.361 100.0%
-Encoders alone 2.104      2.425      3.860         0.020   8.408          28.457 60.2%        65%   met
-Decoders alone 1.674      2.733      1.479         0.024   5.910          28.451 42.3%        65%   met
-Idle           0.171      0.127      0.001         0.025   0.324          1.547  2.3%         15%   met
-============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-
-Every ratio meets its limit: the encoders alone draw 60.2% of full load,
-the decoders alone 42.3% and idle 2.3%. The same netlist with zero-delay
-activity gives the figures below.
+The figures of the layout of release 1.5 (the repair round's final
+netlist of sign-off runs F14 and F15, the RTL of ``e1809a4``) at the
+1.2 GHz grade with timed activity are listed below in mW. Clock tree,
+sequential and combinational power are internal and switching power of
+each group, and leakage is the sum of the three groups' leakage.
 
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
                mW         mW         mW            mW      mW             mW
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
-Full load      3.599      4.901      4.431         0.019   12.949         55.348 100.0%
-Encoders alone 2.103      2.369      3.132         0.020   7.624          28.450 58.9%        65%   met
-Decoders alone 1.674      2.670      1.293         0.024   5.661          28.445 43.7%        65%   met
-Idle           0.171      0.127      0.001         0.025   0.324          1.547  2.5%         15%   met
+Full load      4.957      6.054      6.505         0.106   17.622         66.069 100.0%
+Encoders alone 2.723      2.912      4.708         0.111   10.454         33.811 59.3%        65%   met
+Decoders alone 2.476      3.311      1.802         0.128   7.717          33.808 43.8%        65%   met
+Idle           0.228      0.148      0.001         0.134   0.510          1.547  2.9%         15%   met
 ============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 
-Timed activity adds 0.78 mW to the encode run and 0.25 mW to the decode
-run. On the layout of release 1.3 (run F11) the encoders alone drew 66.2%
-of full load timed and 63.6% at zero delay, of 17.295 and 15.299 mW. The
-copy compares of release 1.4 compare neighbour differences (section 13 of
-the implementation plan), which cut lane 0's compare array from 2.879 to
-1.257 mW. The attempts at the encoders' power and the split of an encoder
-lane into groups with both activities are recorded in *Runs P11 to P18:
-one-direction power ratio, timed activity*. Between layouts of the same
-encoder RTL the encode run moved by up to 0.41 mW, mostly in the clock
-tree, so a figure holds for its own layout.
+Every ratio meets its limit: the encoders alone draw 59.3% of full load,
+the decoders alone 43.8% and idle 2.9%. Leakage is 0.106 mW of the
+17.622 mW of standard cells (0.60%), and 1.653 mW of the 83.691 mW with
+the macros' views (1.97%). The same netlist with zero-delay activity gives
+the figures below.
 
-The chip enables of the idle macros stayed low in every cycle of the
-timed runs: all twenty in the ``idle`` run, the ten decoder enables in the
-``encode`` run and the ten encoder enables in the ``decode`` run.
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
+               mW         mW         mW            mW      mW             mW
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Full load      4.957      5.916      5.605         0.106   16.584         66.068 100.0%
+Encoders alone 2.722      2.858      4.009         0.112   9.701          33.811 58.5%        65%   met
+Decoders alone 2.475      3.222      1.592         0.130   7.421          33.801 44.7%        65%   met
+Idle           0.227      0.148      0.001         0.136   0.512          1.547  3.1%         15%   met
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
 
-3.2 Sources
+3.2 Power at 1.0 GHz
+--------------------
+
+The same netlist at the 1.0 GHz grade gives the figures below, with timed
+activity first and zero-delay activity second. Leakage is 0.106 mW of
+14.720 mW of standard cells (0.72%), and 1.653 mW of 70.080 mW with the
+macros' views (2.36%).
+
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
+               mW         mW         mW            mW      mW             mW
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Full load      4.137      5.052      5.425         0.106   14.720         55.360 100.0%
+Encoders alone 2.273      2.431      3.927         0.111   8.742          28.456 59.4%        65%   met
+Decoders alone 2.067      2.763      1.502         0.130   6.462          28.451 43.9%        65%   met
+Idle           0.193      0.128      0.001         0.135   0.458          1.547  3.1%         15%   met
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Figure         Clock tree Sequential Combinational Leakage Standard cells Macros Of full load Limit Result
+               mW         mW         mW            mW      mW             mW
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+Full load      4.136      4.935      4.674         0.106   13.851         55.348 100.0%
+Encoders alone 2.273      2.385      3.343         0.112   8.113          28.450 58.6%        65%   met
+Decoders alone 2.066      2.689      1.328         0.130   6.213          28.445 44.9%        65%   met
+Idle           0.193      0.127      0.001         0.136   0.458          1.547  3.3%         15%   met
+============== ========== ========== ============= ======= ============== ====== ============ ===== ======
+
+Clock tree, sequential and combinational power scale with the clock, so
+the ratios move by less than 0.3 points between the grades. Leakage rose
+from 0.019 mW in release 1.4 to 0.106 mW, with the faster cells that
+synthesis for 833.3 ps chose (11.34% SLVT cells against 1.00%) and with
+no power recovery in the repair round, which the router took back because
+it cost setup slack (section 14.4.3 of the implementation plan). Timed
+activity adds 0.75 mW to the encode run at 1.2 GHz and 0.63 mW at
+1.0 GHz. On the layout of release 1.4 (run F12) the encoders alone drew
+60.2% of 13.974 mW at 1.0 GHz, timed. Between layouts of the same encoder
+RTL the encode run moved by up to 0.41 mW, mostly in the clock tree, so a
+figure holds for its own layout.
+
+The chip enables of the idle macros stayed low in every cycle of every
+run at both grades: all twenty in the ``idle`` run, the ten decoder
+enables in the ``encode`` run and the ten encoder enables in the
+``decode`` run.
+
+3.3 Sources
 -----------
 
-Each figure was made by the testbench run, window and views listed below.
-Make builds each file of the last column with ``CHECK_NETLIST`` and
-``CHECK_SPEF`` set to the netlist and parasitics of the same row, and the
-zero-delay files in ``build/checks/power/zero`` with ``POWER_ACTIVITY``
-set to ``zero``.
+Each figure was made by the testbench run, window and views listed below,
+for the 1.2 GHz grade and then the 1.0 GHz grade. Make builds each file of
+the last column with ``CHECK_NETLIST`` and ``CHECK_SPEF`` set to the
+netlist and parasitics of the same row, ``GRADE`` set to the grade, and
+the zero-delay files in the folders ``zero`` with ``POWER_ACTIVITY`` set
+to ``zero``.
 
-============== ================== ==== ============ ============================ ==================== ===================== ===========================================
+============== ================== ==== ============ ============================ ==================== ===================== ===============================================
 Figure         Testbench run      Seed Window       Netlist                      Parasitics           Corner                Make target
                                        ns
-============== ================== ==== ============ ============================ ==================== ===================== ===========================================
-Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at 29bf3b4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/workload.power``
-Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at 29bf3b4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/encode.power``
-Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at 29bf3b4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/decode.power``
-Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at 29bf3b4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/timed/idle.power``
-============== ================== ==== ============ ============================ ==================== ===================== ===========================================
+============== ================== ==== ============ ============================ ==================== ===================== ===============================================
+Full load      ``+test=workload`` 1    1440 to 3445 ``eco/6_final.v`` at e1809a4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/1g2/timed/workload.power``
+Encoders alone ``+test=encode``   1    1440 to 3445 ``eco/6_final.v`` at e1809a4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/1g2/timed/encode.power``
+Decoders alone ``+test=decode``   1    1440 to 3366 ``eco/6_final.v`` at e1809a4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/1g2/timed/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at e1809a4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/1g2/timed/idle.power``
+============== ================== ==== ============ ============================ ==================== ===================== ===============================================
+
+============== ================== ==== ============ ============================ ==================== ===================== ===============================================
+Figure         Testbench run      Seed Window       Netlist                      Parasitics           Corner                Make target
+                                       ns
+============== ================== ==== ============ ============================ ==================== ===================== ===============================================
+Full load      ``+test=workload`` 1    1442 to 3846 ``eco/6_final.v`` at e1809a4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/1g0/timed/workload.power``
+Encoders alone ``+test=encode``   1    1442 to 3846 ``eco/6_final.v`` at e1809a4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/1g0/timed/encode.power``
+Decoders alone ``+test=decode``   1    1442 to 3752 ``eco/6_final.v`` at e1809a4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/1g0/timed/decode.power``
+Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at e1809a4 ``eco/6_final.spef`` TT, typical libraries ``build/checks/power/1g0/timed/idle.power``
+============== ================== ==== ============ ============================ ==================== ===================== ===============================================
 
 The netlist and parasitics are those of the repair round in
 ``build/flow/results/asap7/rlc_slice/eco``. The activity covers every
@@ -281,6 +325,7 @@ figure, and the view of the 256x128 macro a little less than it. The IR
 analysis reads copies of the views without their internal power and adds
 the specification's figure to each macro, so a macro counts its
 specification figure and its leakage. Full load for the IR analysis of
-release 1.4 is then about 38.8 mW (13.3 mW of standard cells, 24.0 mW of
-macro figures and 1.5 mW of macro leakage, sign-off run F12), against 68.3
-mW with the views' own figures.
+release 1.5 is then about 39.7 mW at 1.0 GHz (14.2 mW of standard cells,
+24.0 mW of macro figures and 1.5 mW of macro leakage, sign-off run F14)
+and 47.3 mW at 1.2 GHz (17.0 mW, 28.8 mW and 1.5 mW, run F15), against
+69.2 and 82.7 mW with the views' own figures.

@@ -1304,3 +1304,39 @@ worse at either grade. Both are measured on the final layout, with timed
 and zero-delay activity at each grade's period, and the static IR drop is
 analysed by each grade's sign-off run, with the macros at 1.5 and 3.0 mW
 for the 1.0 GHz grade and at 1.8 and 3.6 mW for the 1.2 GHz grade.
+
+14.9 Outcome
+------------
+
+The release layout is run G5, the RTL of ``e1809a4`` built at 833.3 ps
+(*Runs G4, G5 and F13 to F15: layout of the release 1.5 RTL*). The
+figures against the plan are listed below.
+
+=================================== ================= =================
+Figure                              1.2 GHz grade     1.0 GHz grade
+=================================== ================= =================
+Setup, sign-off, slow corner        +27.7 ps          +194.4 ps
+Setup, flow's final report          +29.1 ps          n/a
+Hold, sign-off, fast corner         +9.1 ps           +9.1 ps
+Port-register spread                13.0 ps           13.0 ps
+Decoder throughput                  76.8 Gpixel/s     64 Gpixel/s
+Decoder latency                     8 cycles          8 cycles
+Starting utilization                48.99%            48.99%
+SLVT cells                          11.34%            11.34%
+Encoders alone, timed               59.3%             59.4%
+Decoders alone, timed               43.8%             43.9%
+Idle, timed                         2.9%              3.1%
+Full load, standard cells, timed    17.62 mW          14.72 mW
+Leakage of full load                0.60%             0.72%
+Static IR drop VDD, full load       1.71%             1.43%
+=================================== ================= =================
+
+Synthesis for the grade (14.4.1) took the trial from -215.4 ps at
+placement to a layout that met 833.3 ps. The tready terms (14.4.2) moved
+the input handshakes from the worst sign-off paths of run G3 (+15.2 and
++16.7 ps) to +29.6 and +41.7 ps, and with ``closed`` sharing them the
+worst path of the final layout is the pixel data into the word store. The
+repair margin (14.4.3) raised the flow's final report from +4.3 to +14.7
+ps on the trial RTL. The leakage rose fivefold against release 1.4, with
+11.34% SLVT cells and no power recovery in the repair round, and the idle
+share stays at 3.1% at most. No change of 14.4.6 was needed.

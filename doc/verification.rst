@@ -426,3 +426,61 @@ checker and the new cases see. The sign-off configuration takes
 coverage and mutants. On the trial RTL with the flat-word compare, the
 mutant that read pixel 0 of the array's word as zero survived the locked
 bench and was caught by ``flat_edges``.
+
+10 The 1.2 GHz grade
+====================
+
+The locked testbench takes ``+period_ns``, and sign-off runs it at each
+grade's period: the twelve runs pass at 1.0 ns and at 0.8333 ns on the RTL
+of release 1.5 (``make ci-function``), and the gate-level runs pass in both
+whole sign-off runs (F14 and F15), with 64 pixels a cycle, no excess
+encoder cycle and a latency of 8 cycles at both periods.
+
+The RTL of release 1.5 differs from release 1.4's in three modules. The
+compare module keeps its outputs, which ``make check-compare-proof`` holds
+to release 1.3's. The encoder and the decoder's parser form their tready
+next values from registers (section 14.4.2 of the implementation plan).
+``make check-ready-proof`` proves both modules equal to kept copies of
+release 1.4's (``tests/formal``), every output and register input for every
+input and register state, with the submodules flattened, 9,891 points of
+the encoder and 1,155 of the parser, in about 40 s. ``make
+check-ready-proof-bad`` sees it fail on ten broken copies
+(``tests/formal/bad``, written by ``tests/formal/make_bad.py``), among them
+the three mutants below.
+
+The sign-off mutant draw on this RTL caught 86.7% of all mutants (26 of 30)
+and 85.0% of the control mutants (17 of 20) with the locked bench alone.
+Four survivors are those of section 6 under new numbers (7, 15, 91 and
+94). Three lie in the new tready terms of the encoder and change only the
+timing of ``tready`` around a stop, which the locked bench does not check
+cycle by cycle:
+
+============ ==================================================== ================================
+Mutant       Change                                               Caught by
+============ ==================================================== ================================
+22 (all)     ``tlast`` read as 1 where a transfer keeps tready    ``rows_32``, ``rows_16``,
+             with a disable pending, so tready falls for a cycle  ``framing``, ``drop``; the proof
+             after every word of the last row
+29 (all)     a word that starts a row without ``tuser`` taken as  ``rows_32``, ``rows_16``,
+             the last word of its row with a disable pending      ``framing``; the proof
+90 (control) ``ready_taken`` held at 0, so lane 1 takes a word    every case; the proof
+             every two cycles
+============ ==================================================== ================================
+
+The testbench of the stop rule (``tests/stop``, ``tests/stop/README.rst``)
+was written from section 4.3 of the interface specification for them. It
+sets a disable so that it becomes pending in each cycle of a row of 32 and
+of 16 words, around framing errors and around dropped words, in all four
+directions, and checks the last transfer, tready in every cycle after it,
+the encoders' rate of one word a cycle and every output word. ``make
+check-stop`` runs its five cases at 1.0 and 0.8333 ns in about 6 s, and
+``make check-stop-bad`` sees each of six broken copies fail, the three
+mutants above among them. The sign-off configurations take it as an extra
+bench, so its runs count for coverage and mutants. With it, a sign-off
+run of the design, bench, coverage and mutant checks on the same RTL
+listed only survivors 7, 15, 91 and 94: the stop-rule bench catches 22, 29
+and 90. The figures that bind at a release stay those of the locked bench
+alone, 86.7% and 85.0%. The sources never
+withdraw ``tvalid`` in a row and the encoders' links are always ready, so
+a pending stop in a cycle without a transfer is reached only through the
+encoders' literal stalls and the decoders' own holds.
