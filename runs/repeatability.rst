@@ -70,6 +70,9 @@ release 1.3, run M5            clean clone of ``5b7ac9e``     identical, base an
                                layout`` (run R13)             SPEF and netlist
 trial P17, worktree of         ``make layout`` at ``29bf3b4`` identical final database
 ``29bf3b4``                    (run L8)
+release 1.4, run M6            clean clone of ``1aac498``     identical, base and repair
+                               with an empty HOME, ``make     round: DEF, GDS, database,
+                               layout`` (run R14)             SPEF and netlist
 ============================== ============================== ==========================
 
 3 Clock report
