@@ -57,6 +57,7 @@ F13  layout_1_5.rst           ``e1809a4``    sign-off    +27.7 ⁹   0     +9.1 
 F14  layout_1_5.rst           ``e1809a4``    sign-off    +194.4    0     +9.1   1 ²      0     9,389
 F15  layout_1_5.rst           ``e1809a4``    sign-off    +27.7 ⁹   0     +9.1   1 ²      0     9,389
 R14  repeatability.rst        ``1aac498``    ECO         +31.6 ⁷   0     +10.1  2 ²      0     9,222
+M7   release_1_5.rst          ``86ac140``    sign-off    +27.7 ⁹   0     +9.1   1 ²      0     9,389
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ⁸ Release 1.4's RTL synthesized and laid out at 833.3 ps.
@@ -147,4 +148,6 @@ record, and F14 and F15 its whole runs at 1.0 GHz and at 1.2 GHz with
 ``--record`` (``layout_1_5.rst``). Run R14 rebuilt release 1.4 from a
 clean clone of ``1aac498`` with an empty HOME, byte-identical to run M6 in
 every final database, DEF, netlist, SPEF and GDS of the base and the
-repair round (``repeatability.rst``).
+repair round (``repeatability.rst``). Run M7 is release 1.5, ``make
+signoff`` at both grades, ``make handoff`` and both release runs from a
+clean checkout (``release_1_5.rst``).

@@ -10,9 +10,10 @@ range is `SHIFTS` = 32.
 
 ![Routed rlc_slice](runs/rlc_slice_routed.png)
 
-**Release 1.4** is commit `1aac498`, **release 1.3** is commit
-`5b7ac9e`, **release 1.2** is commit `b5f28e6`, **release 1.1** is commit
-`1fd7d6c` and **release 1.0** is commit `8e0fffd`. Release 1.5 adds the
+**Release 1.5** is commit `86ac140`, **release 1.4** is commit
+`1aac498`, **release 1.3** is commit `5b7ac9e`, **release 1.2** is commit
+`b5f28e6`, **release 1.1** is commit `1fd7d6c` and **release 1.0** is
+commit `8e0fffd`. Release 1.5 adds the
 1.2 GHz grade to the same die, outline, pins, macros, interfaces and
 testbench: the RTL is synthesized and laid out for 833.3 ps, the
 encoder's and the parser's tready terms are formed from registers (section
@@ -31,7 +32,10 @@ The table below holds the specification's targets against the figures of
 the layout of release 1.5 (RTL of `e1809a4`, run G5) at both grades: the
 whole sign-off runs F15 (1.2 GHz) and F14 (1.0 GHz), each with `--record`,
 and the own checks on its final netlist, as recorded in
-`runs/layout_1_5.rst`. The power figures are at the typical corner.
+`runs/layout_1_5.rst`. Run M7, a clean checkout of `86ac140`, rebuilt the
+layout byte for byte, gave SIGNOFF PASS at both grades with the record
+matched and every own check passed at both grades, and both release runs
+passed (`runs/release_1_5.rst`). The power figures are at the typical corner.
 Timing and power rest on the typical-only views of the fake SRAM macros
 and are estimates.
 
