@@ -2,7 +2,7 @@
 # checks.mk          simulator and timer runs of the project's own checks
 # ==============================================================================
 
-CHECKS_DIR     := $(BUILD)/checks
+CHECKS_DIR     := $(LAYOUT_BUILD)/checks
 CHECK_NETLIST  ?= $(SYNTH_NETLIST)
 CHECK_SPEF     ?=
 CHECK_THREADS  ?= 2

@@ -2,7 +2,7 @@
 # scan.mk            simulator run of the scan shift check
 # ==============================================================================
 
-SCAN_DIR      ?= $(BUILD)/scan
+SCAN_DIR      ?= $(LAYOUT_BUILD)/scan
 SCAN_NETLIST  ?= $(FLOW_ECO_RESULTS)/6_final.v
 SCAN_THREADS  ?= 2
 SCAN_BAD_EDIT := tests/cases/scan/scan_enable_cut.awk
