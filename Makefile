@@ -11,6 +11,21 @@ SHELL := /bin/bash
 TOP   := rlc_slice
 BUILD := build
 
+# OUTLINE selects the layout: empty for the landscape outline, tall for the
+# portrait outline (specification section 15). Each outline keeps its layout,
+# own checks, hand-off views and sign-off runs in a folder of its own, and
+# its sign-off configurations are signoff/LEVEL.toml and LEVEL_1g2.toml. The
+# synthesis, the macro views and the checks of the RTL are shared.
+OUTLINE ?=
+ifeq ($(OUTLINE),)
+LAYOUT_BUILD := $(BUILD)
+else ifeq ($(OUTLINE),tall)
+LAYOUT_BUILD := $(BUILD)/$(OUTLINE)
+else
+$(error OUTLINE is '$(OUTLINE)', not empty or tall)
+endif
+LEVEL := $(TOP)$(if $(OUTLINE),_$(OUTLINE))
+
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -272,9 +287,9 @@ check-design-grade-bad: check-design-grade
 
 # Both speed grades are signed off on one layout: the 1.2 GHz grade's
 # configuration and the 1.0 GHz one.
-SIGNOFF_CONFIG      := signoff/$(TOP).toml
-SIGNOFF_CONFIG_1G2  := signoff/$(TOP)_1g2.toml
-SIGNOFF_OUT         := $(BUILD)/signoff
+SIGNOFF_CONFIG      := signoff/$(LEVEL).toml
+SIGNOFF_CONFIG_1G2  := signoff/$(LEVEL)_1g2.toml
+SIGNOFF_OUT         := $(LAYOUT_BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps
 

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 BUMP_DEF     ?= $(FLOW_ECO_RESULTS)/6_final.def
-BUMP_OUT     ?= signoff/$(TOP).power.toml
-BUMP_DIR     ?= $(BUILD)/bump_sources
+BUMP_OUT     ?= signoff/$(LEVEL).power.toml
+BUMP_DIR     ?= $(LAYOUT_BUILD)/bump_sources
 BUMP_CASES   := tests/cases/checks/bump_bad
 BUMP_SOURCES  = python3 scripts/bump_sources.py
 

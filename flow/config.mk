@@ -68,6 +68,10 @@ export MACRO_HALO_EDGE      = 1.08
 export M7_RESERVE_PERIOD    = 48
 export M7_RESERVE_TRACKS    = 16
 
+# Macro plan of the landscape outline: each direction's history stack and
+# dictionary on the two sides of its column (flow/macros.tcl)
+export MACRO_PLAN           = beside
+
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
@@ -148,3 +152,15 @@ export ECO_SETUP_MARGIN       = 5
 # Setup slack in ps that the power recovery of the repair round leaves on
 # every path. Legalizing and routing the resized cells take a few ps of it.
 export ECO_RECOVER_MARGIN     = 18
+
+# ------------------------------------------------------------------------------
+# Outline variant
+# ------------------------------------------------------------------------------
+
+# FLOW_OUTLINE names a variant of the outline, whose settings file
+# outline_NAME.mk overrides the settings above. Empty is the landscape
+# outline; tall is the portrait outline.
+export FLOW_OUTLINE        ?=
+ifneq ($(FLOW_OUTLINE),)
+include $(FLOW_SCRIPTS)/outline_$(FLOW_OUTLINE).mk
+endif

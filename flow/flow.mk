@@ -7,8 +7,12 @@ ifndef PNR_EXE
 include tools/tools.mk
 endif
 
+# The outline's own settings (OUTLINE, see the Makefile) are read by the
+# flow's settings file after its own.
+LAYOUT_BUILD  ?= build
 FLOW_CONFIG   := $(abspath flow/config.mk)
-FLOW_WORK     := $(abspath build/flow)
+FLOW_SETTINGS := $(FLOW_CONFIG) $(if $(OUTLINE),$(abspath flow/outline_$(OUTLINE).mk))
+FLOW_WORK     := $(abspath $(LAYOUT_BUILD)/flow)
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/rlc_slice/base
 FLOW_NETLIST  ?= $(abspath build/synth/rlc_slice.v)
 FLOW_SDC      ?= $(abspath constraints/rlc_slice_1g2.func.sdc)
@@ -20,7 +24,7 @@ FLOW_STAGE    ?= 3_3_place_gp
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_OUTLINE=$(OUTLINE) WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)" \
@@ -38,7 +42,7 @@ FLOW_REDO_final  = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 FLOW_REDO        = $(if $(FLOW_FROM),$(or $(FLOW_REDO_$(FLOW_FROM)),\
                      $(error FLOW_FROM=$(FLOW_FROM) is not a stage)))
 
-.PHONY: flow-place flow-cts flow-route flow-final flow-eco flow-clocks flow-paths
+.PHONY: flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-clocks flow-paths
 .PHONY: flow-check flow-check-test flow-picture flow-picture-routed
 
 # ------------------------------------------------------------------------------
@@ -61,6 +65,11 @@ flow-place:
 flow-cts:
 	$(if $(FLOW_REDO),$(FLOW_MAKE) $(FLOW_REDO))
 	$(FLOW_MAKE) $(FLOW_RESULTS)/4_cts.odb
+
+# Through global route, where a floorplan is judged before detailed routing
+flow-grt:
+	$(if $(FLOW_REDO),$(FLOW_MAKE) $(FLOW_REDO))
+	$(FLOW_MAKE) $(FLOW_RESULTS)/5_1_grt.odb
 
 flow-route:
 	$(if $(FLOW_REDO),$(FLOW_MAKE) $(FLOW_REDO))
@@ -136,7 +145,7 @@ FLOW_CHECK   = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash \
 FLOW_BAD_DEF = $(FLOW_WORK)/check/bad.def
 
 flow-check:
-	CHECK_DEF=$(FLOW_PLACED) CHECK_NETLIST=$(FLOW_USED) CHECK_CONFIG=$(FLOW_CONFIG) \
+	CHECK_DEF=$(FLOW_PLACED) CHECK_NETLIST=$(FLOW_USED) CHECK_CONFIG="$(FLOW_SETTINGS)" \
 	  $(FLOW_CHECK)
 
 # The check must find the faults of both bad cases, and end with 1 (faults)
@@ -144,7 +153,7 @@ flow-check:
 flow-check-test:
 	mkdir -p $(dir $(FLOW_BAD_DEF))
 	sed -f tests/cases/floorplan_bad_def.sed $(FLOW_PLACED) > $(FLOW_BAD_DEF)
-	CHECK_DEF=$(FLOW_BAD_DEF) CHECK_NETLIST=$(FLOW_USED) CHECK_CONFIG=$(FLOW_CONFIG) \
+	CHECK_DEF=$(FLOW_BAD_DEF) CHECK_NETLIST=$(FLOW_USED) CHECK_CONFIG="$(FLOW_SETTINGS)" \
 	  $(FLOW_CHECK) > $(FLOW_WORK)/check/bad_def.log; test $$? -eq 1
 	grep -q "orientation R90" $(FLOW_WORK)/check/bad_def.log
 	grep -q "port clk is on the south edge" $(FLOW_WORK)/check/bad_def.log

@@ -4,7 +4,7 @@
 
 # The views come from the final database of the repair round. The placed
 # DEF still holds the M7 routing blockages, which the final DEF drops.
-HANDOFF_DIR         ?= $(BUILD)/handoff
+HANDOFF_DIR         ?= $(LAYOUT_BUILD)/handoff
 HANDOFF_ODB         ?= $(FLOW_ECO_RESULTS)/6_final.odb
 HANDOFF_GDS         ?= $(FLOW_ECO_RESULTS)/6_final.gds
 HANDOFF_DEF         ?= $(FLOW_ECO_RESULTS)/6_final.def

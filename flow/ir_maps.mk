@@ -6,7 +6,7 @@
 # package python3-matplotlib.
 IR_PYTHON    ?= /usr/bin/python3
 IR_DEF       ?= $(patsubst %/base,%/eco,$(FLOW_RESULTS))/6_final.def
-IR_SOURCES   ?= signoff/$(TOP).power.toml
+IR_SOURCES   ?= signoff/$(LEVEL).power.toml
 IR_BAD_CASES := tests/cases/checks/ir_bad
 IR_BAD       := truncated non_number missing_file empty_file no_header log_no_supply
 IR_MAPS       = $(IR_PYTHON) scripts/ir_maps.py $(addprefix --lef ,$(LEFS))
@@ -20,16 +20,16 @@ IR_MAPS       = $(IR_PYTHON) scripts/ir_maps.py $(addprefix --lef ,$(LEFS))
 # folders expand late, since the Makefile sets SIGNOFF_OUT after this file.
 IR_RUN_1g0     = $(SIGNOFF_OUT)/full
 IR_RUN_1g2     = $(SIGNOFF_OUT)/full_1g2
-IR_CONFIG_1g0 := $(TOP)
-IR_CONFIG_1g2 := $(TOP)_1g2
+IR_CONFIG_1g0 := $(LEVEL)
+IR_CONFIG_1g2 := $(LEVEL)_1g2
 IR_TITLE_1g0  := 1.0 GHz grade
 IR_TITLE_1g2  := 1.2 GHz grade
-IR_SUFFIX_1g0 :=
-IR_SUFFIX_1g2 := _1g2
+IR_SUFFIX_1g0 := $(if $(OUTLINE),_$(OUTLINE))
+IR_SUFFIX_1g2 := $(if $(OUTLINE),_$(OUTLINE))_1g2
 
 IR_RUN ?= $(IR_RUN_$(GRADE))
 IR_DIR ?= $(IR_RUN)/ir
-IR_OUT ?= $(BUILD)/ir/$(GRADE)
+IR_OUT ?= $(LAYOUT_BUILD)/ir/$(GRADE)
 
 .PHONY: ir-maps check-ir-maps-bad
 

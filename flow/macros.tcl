@@ -50,46 +50,104 @@ set dict_height [expr {double([[$macro(0,enc,dict,ram) getMaster] getHeight]) / 
 # Columns
 # ------------------------------------------------------------------------------
 
+# MACRO_PLAN is beside (landscape outline: a direction's history stack on one
+# side of its column and its dictionary on the other, at mid-height) or
+# stacked (portrait outline: a direction's dictionary above its history
+# stack, both on the outer side of its column).
+set plan [expr {[info exists ::env(MACRO_PLAN)] ? $::env(MACRO_PLAN) : "beside"}]
+if {$plan ni {beside stacked}} {
+  utl::error FLW 905 "MACRO_PLAN is '$plan', not beside or stacked."
+}
+
 # West to east: enc0 | dec0 | dec1 | enc1. Back-to-back macros between the
 # columns are one edge keep-out apart on each side.
 set core_width [expr {$core_x1 - $core_x0}]
 set gap        [expr {2 * $halo_edge}]
-set channel    [expr {($core_width - 4 * $hist_width - 4 * $dict_width - 3 * $gap) / 4}]
-if {$channel < 4 * $halo_pins} {
-  utl::error FLW 904 "Logic channels of [format %.1f $channel] um are too narrow."
-}
-
-# Lane 0 from the west edge; lane 1 is its mirror image.
-set slot_x(0,enc,hist) 0.0
-set slot_x(0,enc,dict) [expr {$hist_width + $channel}]
-set slot_x(0,dec,dict) [expr {$slot_x(0,enc,dict) + $dict_width + $gap}]
-set slot_x(0,dec,hist) [expr {$slot_x(0,dec,dict) + $dict_width + $channel}]
-set slot_x(1,enc,hist) [expr {$core_width - $hist_width}]
-set slot_x(1,enc,dict) [expr {$core_width - $slot_x(0,enc,dict) - $dict_width}]
-set slot_x(1,dec,dict) [expr {$core_width - $slot_x(0,dec,dict) - $dict_width}]
-set slot_x(1,dec,hist) [expr {$core_width - $slot_x(0,dec,hist) - $hist_width}]
-
-# Pins sit on the west edge in R0. Every macro turns its pins to its column.
-set slot_orient(0,enc,hist) MY
-set slot_orient(0,enc,dict) R0
-set slot_orient(0,dec,dict) MY
-set slot_orient(0,dec,hist) R0
-set slot_orient(1,dec,hist) MY
-set slot_orient(1,dec,dict) R0
-set slot_orient(1,enc,dict) MY
-set slot_orient(1,enc,hist) R0
-
-# ------------------------------------------------------------------------------
-# Place at mid-height
-# ------------------------------------------------------------------------------
 
 # Bottom edges on a 2.16 um grid, common to the rows (0.27) and the M4 tracks
 # (0.048), so that the macro pins are on tracks and no row is cut through.
 set grid    2.16
-set middle  [expr {($core_y0 + $core_y1) / 2}]
-set hist_y0 [expr {$core_y0 + $grid * round(($middle - $hist_height - $core_y0) / $grid)}]
-set hist_y1 [expr {$hist_y0 + $grid * ceil($hist_height / $grid)}]
-set dict_y  [expr {$core_y0 + $grid * round(($middle - $dict_height / 2 - $core_y0) / $grid)}]
+
+if {$plan eq "beside"} {
+  set channel [expr {($core_width - 4 * $hist_width - 4 * $dict_width - 3 * $gap) / 4}]
+  if {$channel < 4 * $halo_pins} {
+    utl::error FLW 904 "Logic channels of [format %.1f $channel] um are too narrow."
+  }
+
+  # Lane 0 from the west edge; lane 1 is its mirror image.
+  set slot_x(0,enc,hist) 0.0
+  set slot_x(0,enc,dict) [expr {$hist_width + $channel}]
+  set slot_x(0,dec,dict) [expr {$slot_x(0,enc,dict) + $dict_width + $gap}]
+  set slot_x(0,dec,hist) [expr {$slot_x(0,dec,dict) + $dict_width + $channel}]
+  set slot_x(1,enc,hist) [expr {$core_width - $hist_width}]
+  set slot_x(1,enc,dict) [expr {$core_width - $slot_x(0,enc,dict) - $dict_width}]
+  set slot_x(1,dec,dict) [expr {$core_width - $slot_x(0,dec,dict) - $dict_width}]
+  set slot_x(1,dec,hist) [expr {$core_width - $slot_x(0,dec,hist) - $hist_width}]
+
+  # Pins sit on the west edge in R0. Every macro turns its pins to its column.
+  set slot_orient(0,enc,hist) MY
+  set slot_orient(0,enc,dict) R0
+  set slot_orient(0,dec,dict) MY
+  set slot_orient(0,dec,hist) R0
+  set slot_orient(1,dec,hist) MY
+  set slot_orient(1,dec,dict) R0
+  set slot_orient(1,enc,dict) MY
+  set slot_orient(1,enc,hist) R0
+
+  # Place at mid-height
+  set middle  [expr {($core_y0 + $core_y1) / 2}]
+  set hist_y0 [expr {$core_y0 + $grid * round(($middle - $hist_height - $core_y0) / $grid)}]
+  set hist_y1 [expr {$hist_y0 + $grid * ceil($hist_height / $grid)}]
+  set dict_y  [expr {$core_y0 + $grid * round(($middle - $dict_height / 2 - $core_y0) / $grid)}]
+
+  # Pins of the columns' spans split between the lane's two dictionaries, and
+  # the west edge's pins keep clear of the west history stack.
+  set column_border [expr {$core_x0 + $slot_x(0,dec,dict) - $gap / 2}]
+  set west_stack_y0 $hist_y0
+  set west_stack_y1 [expr {$hist_y1 + $hist_height}]
+} else {
+  # The encoders' macros stand on the west and east core edges and the
+  # decoders' back to back at the centre, each with its back edge on the
+  # outer side of its column, so that the history banks (narrower than the
+  # dictionary) leave their column the wider beside them. The channel
+  # between a lane's encoder and decoder macros holds both columns.
+  set middle_rel [expr {$core_width / 2}]
+  set channel [expr {$middle_rel - $gap / 2 - 2 * $dict_width}]
+  if {$channel < 8 * $halo_pins} {
+    utl::error FLW 904 "Logic channels of [format %.1f $channel] um are too narrow."
+  }
+  set slot_x(0,enc,dict) 0.0
+  set slot_x(0,enc,hist) 0.0
+  set slot_x(0,dec,dict) [expr {$middle_rel - $gap / 2 - $dict_width}]
+  set slot_x(0,dec,hist) [expr {$middle_rel - $gap / 2 - $hist_width}]
+  set slot_x(1,dec,dict) [expr {$middle_rel + $gap / 2}]
+  set slot_x(1,dec,hist) [expr {$middle_rel + $gap / 2}]
+  set slot_x(1,enc,dict) [expr {$core_width - $dict_width}]
+  set slot_x(1,enc,hist) [expr {$core_width - $hist_width}]
+
+  set slot_orient(0,enc,hist) MY
+  set slot_orient(0,enc,dict) MY
+  set slot_orient(0,dec,dict) R0
+  set slot_orient(0,dec,hist) R0
+  set slot_orient(1,dec,hist) MY
+  set slot_orient(1,dec,dict) MY
+  set slot_orient(1,enc,dict) R0
+  set slot_orient(1,enc,hist) R0
+
+  # History stack at the south, toward the pixel ports, and the dictionary
+  # above it with two edge keep-outs between; the whole stack centred in
+  # height, so that the link side and the pixel side keep room at full width.
+  set bank_pitch  [expr {$grid * ceil($hist_height / $grid)}]
+  set dict_gap    [expr {$grid * ceil($gap / $grid)}]
+  set stack       [expr {2 * $bank_pitch + $dict_gap + $dict_height}]
+  set hist_y0 [expr {$core_y0 + $grid * round(($core_y1 - $core_y0 - $stack) / 2 / $grid)}]
+  set hist_y1 [expr {$hist_y0 + $bank_pitch}]
+  set dict_y  [expr {$hist_y1 + $bank_pitch + $dict_gap}]
+
+  set column_border [expr {$core_x0 + ($dict_width + $slot_x(0,dec,dict)) / 2}]
+  set west_stack_y0 $hist_y0
+  set west_stack_y1 [expr {$dict_y + $dict_height}]
+}
 
 # The database keeps a keep-out as a box, which loses its left and right, so
 # it is the pin-side width on both sides. The far side meets the core edge or

@@ -72,8 +72,13 @@ add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing \
   -pitch $top_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing \
   -pitch $top_pitch -offset $m9_offset
-add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -nets VDD \
-  -number_of_straps 1 -offset [expr {$east_vdd - $core_x0}]
+# Only where the east column's pair crosses the core edge (the landscape
+# outline); in the portrait outline the last column stands inside the core.
+set core_x1     [expr {double([$core xMax]) / $dbu}]
+if {$east_bump + $top_pair / 2 > $core_x1} {
+  add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -nets VDD \
+    -number_of_straps 1 -offset [expr {$east_vdd - $core_x0}]
+}
 
 # The default via arrays between M6 and M7, and between M8 and M9, break the
 # cut spacing rules of the PDK, so those connects get an explicit cut pitch.

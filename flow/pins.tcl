@@ -51,7 +51,7 @@ proc stream_ports {prefix signals reversed} {
 # ------------------------------------------------------------------------------
 
 set middle_x   [expr {($core_x0 + $core_x1) / 2}]
-set border_0   [expr {$core_x0 + $slot_x(0,dec,dict) - $gap / 2}]
+set border_0   $column_border
 set border_1   [expr {2 * $middle_x - $border_0}]
 set clock_room 4.0
 
@@ -105,12 +105,12 @@ place_row [lreverse $ring_ports] west $horizontal $ring_bottom $ring_top \
   $h_pitch $h_offset 0.0
 
 # Chain k serves the k-th slice from the north, so its ports follow that order.
-# Pins beside the west history stack would have to climb over it, so that
+# Pins beside the west macro stack would have to climb over it, so that
 # stretch of the edge stays empty.
 set scan_north {}
 set scan_south {}
-set keep_out_top    [expr {$hist_y1 + $hist_height + $halo_pins}]
-set keep_out_bottom [expr {$hist_y0 - $halo_pins}]
+set keep_out_top    [expr {$west_stack_y1 + $halo_pins}]
+set keep_out_bottom [expr {$west_stack_y0 - $halo_pins}]
 for {set chain 0} {$chain < 16} {incr chain} {
   set pair [list "scan_out\[$chain\]" "scan_in\[$chain\]"]
   if {$chain < 8} {
