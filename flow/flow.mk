@@ -148,10 +148,32 @@ flow-check:
 	CHECK_DEF=$(FLOW_PLACED) CHECK_NETLIST=$(FLOW_USED) CHECK_CONFIG="$(FLOW_SETTINGS)" \
 	  $(FLOW_CHECK)
 
-# The check must find the faults of both bad cases, and end with 1 (faults)
-# rather than 2 (could not run).
+# The check must find the faults of both bad cases of the outline, and end
+# with 1 (faults) rather than 2 (could not run). The portrait outline's bad
+# settings are read after its own.
 flow-check-test:
 	mkdir -p $(dir $(FLOW_BAD_DEF))
+ifeq ($(OUTLINE),tall)
+	sed -f tests/cases/floorplan_bad_def_tall.sed $(FLOW_PLACED) > $(FLOW_BAD_DEF)
+	CHECK_DEF=$(FLOW_BAD_DEF) CHECK_NETLIST=$(FLOW_USED) CHECK_CONFIG="$(FLOW_SETTINGS)" \
+	  $(FLOW_CHECK) > $(FLOW_WORK)/check/bad_def.log; test $$? -eq 1
+	grep -q "columns are not enc0, dec0, dec1, enc1 from west to east" $(FLOW_WORK)/check/bad_def.log
+	grep -q "lane 1 dec dictionary is not above its history banks" $(FLOW_WORK)/check/bad_def.log
+	grep -q "orientation R90" $(FLOW_WORK)/check/bad_def.log
+	grep -q "lane 1 enc stack is split" $(FLOW_WORK)/check/bad_def.log
+	grep -q "port clk is on the south edge" $(FLOW_WORK)/check/bad_def.log
+	grep -q "port scan_in.8. at .* is beside the west macro stack" $(FLOW_WORK)/check/bad_def.log
+	grep -q "pix_dec1 pins lie outside the dec1 column span" $(FLOW_WORK)/check/bad_def.log
+	grep -q "placed die width 143.824 um is not a whole number of 1.728 um steps" $(FLOW_WORK)/check/bad_def.log
+	grep -q "die margin on the east side is 2.560 um, not 2.16 um" $(FLOW_WORK)/check/bad_def.log
+	CHECK_DEF=$(FLOW_PLACED) CHECK_NETLIST=$(FLOW_USED) \
+	  CHECK_CONFIG="$(FLOW_SETTINGS) $(abspath tests/cases/floorplan_bad_settings_tall.mk)" \
+	  $(FLOW_CHECK) > $(FLOW_WORK)/check/bad_settings.log; test $$? -eq 1
+	grep -q "placed die .* is not the DIE_AREA die" $(FLOW_WORK)/check/bad_settings.log
+	grep -q "DIE_AREA die width to height 1 to 1.505 is outside" $(FLOW_WORK)/check/bad_settings.log
+	grep -q "placed die area .* um2 is over 32000 um2" $(FLOW_WORK)/check/bad_settings.log
+	@echo "floorplan check rejects both bad cases of the portrait outline"
+else
 	sed -f tests/cases/floorplan_bad_def.sed $(FLOW_PLACED) > $(FLOW_BAD_DEF)
 	CHECK_DEF=$(FLOW_BAD_DEF) CHECK_NETLIST=$(FLOW_USED) CHECK_CONFIG="$(FLOW_SETTINGS)" \
 	  $(FLOW_CHECK) > $(FLOW_WORK)/check/bad_def.log; test $$? -eq 1
@@ -167,6 +189,7 @@ flow-check-test:
 	grep -q "MAX_ROUTING_LAYER M8 is above M7" $(FLOW_WORK)/check/bad_settings.log
 	grep -q "is not a third" $(FLOW_WORK)/check/bad_settings.log
 	@echo "floorplan check rejects both bad cases"
+endif
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Environment: CHECK_DEF (placed DEF), CHECK_NETLIST (synthesized netlist),
-# CHECK_CONFIG (flow settings), FLOW_HOME.
+# CHECK_CONFIG (flow settings files, later ones overriding), FLOW_HOME.
 
 set failures {}
 
@@ -59,6 +59,123 @@ proc setting {name} {
     error "setting $name is missing from $::env(CHECK_CONFIG)"
   }
   return [dict get $settings $name]
+}
+
+proc number {name} {
+  set value [setting $name]
+  if {![string is double -strict $value]} {
+    error "setting $name is '$value', not a number"
+  }
+  return $value
+}
+
+proc given {name} {
+  global settings
+  return [expr {[dict exists $settings $name] && [dict get $settings $name] ne ""}]
+}
+
+# MACRO_PLAN is beside (landscape outline) or stacked (portrait outline).
+proc macro_plan {} {
+  if {![given MACRO_PLAN]} {
+    return beside
+  }
+  set plan [setting MACRO_PLAN]
+  if {$plan ni {beside stacked}} {
+    error "MACRO_PLAN is '$plan', not beside or stacked"
+  }
+  return $plan
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The die is held to a proportion and an area only where the settings bound
+# them. The proportion is the height for a width of 1.
+proc check_outline {} {
+  global block
+  set ratio_bounds [expr {[given OUTLINE_DIE_RATIO_MIN] + [given OUTLINE_DIE_RATIO_MAX]}]
+  if {$ratio_bounds == 1} {
+    error "OUTLINE_DIE_RATIO_MIN and OUTLINE_DIE_RATIO_MAX are not given together"
+  }
+  set ratio_given [expr {$ratio_bounds == 2}]
+  set area_given  [given OUTLINE_DIE_AREA_MAX]
+  if {!$ratio_given && !$area_given} {
+    return
+  }
+  begin
+  set die [$block getDieArea]
+  set width  [microns [$die dx]]
+  set height [microns [$die dy]]
+  set dies [list "placed die" $width $height]
+
+  # The flow's own die, where it differs, is held to the same bounds.
+  if {[given DIE_AREA]} {
+    set corners [setting DIE_AREA]
+    if {[llength $corners] != 4} {
+      error "DIE_AREA '$corners' is not four numbers"
+    }
+    foreach value $corners {
+      if {![string is double -strict $value]} {
+        error "DIE_AREA '$corners' is not four numbers"
+      }
+    }
+    lassign $corners x0 y0 x1 y1
+    set flow_width  [expr {$x1 - $x0}]
+    set flow_height [expr {$y1 - $y0}]
+    if {abs($flow_width - $width) > 0.0005 || abs($flow_height - $height) > 0.0005} {
+      fail [format "placed die %.3f x %.3f um is not the DIE_AREA die %.3f x %.3f um" \
+        $width $height $flow_width $flow_height]
+      lappend dies "DIE_AREA die" $flow_width $flow_height
+    }
+  }
+
+  if {$ratio_given} {
+    set low  [number OUTLINE_DIE_RATIO_MIN]
+    set high [number OUTLINE_DIE_RATIO_MAX]
+  }
+  if {$area_given} {
+    set most [number OUTLINE_DIE_AREA_MAX]
+  }
+  foreach {label die_width die_height} $dies {
+    set ratio [expr {$die_height / $die_width}]
+    set area  [expr {$die_width * $die_height}]
+    if {$ratio_given && ($ratio < $low || $ratio > $high)} {
+      fail [format "%s width to height 1 to %.3f is outside 1 to %s and 1 to %s" \
+        $label $ratio $low $high]
+    }
+    if {$area_given && $area > $most} {
+      fail [format "%s area %.1f um2 is over %s um2" $label $area $most]
+    }
+  }
+
+  # Abutted slices keep one track grid only if the die width is a whole
+  # number of the common step of the sites and the vertical tracks.
+  if {[given OUTLINE_DIE_WIDTH_STEP]} {
+    set step  [number OUTLINE_DIE_WIDTH_STEP]
+    set steps [expr {$width / $step}]
+    if {abs($steps - round($steps)) > 0.0005} {
+      fail [format "placed die width %.3f um is not a whole number of %s um steps" $width $step]
+    }
+  }
+  set margin [number OUTLINE_MARGIN]
+  set core [$block getCoreArea]
+  foreach {side inner outer} [list west [$core xMin] [$die xMin] south [$core yMin] [$die yMin] \
+                                   east [$die xMax] [$core xMax] north [$die yMax] [$core yMax]] {
+    set gap [microns [expr {$inner - $outer}]]
+    if {abs($gap - $margin) > 0.0005} {
+      fail [format "die margin on the %s side is %.3f um, not %s um" $side $gap $margin]
+    }
+  }
+
+  set figures {}
+  if {$ratio_given} {
+    lappend figures [format "width to height 1 to %.3f (%s to %s)" [expr {$height / $width}] $low $high]
+  }
+  if {$area_given} {
+    lappend figures [format "%.1f um2 (at most %s)" [expr {$width * $height}] $most]
+  }
+  pass [format "die %.3f x %.3f um, %s" $width $height [join $figures ", "]]
 }
 
 # ------------------------------------------------------------------------------
@@ -117,8 +234,6 @@ proc check_macros {} {
   begin
   global block db dbu
   set core [$block getCoreArea]
-  set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
-  set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
   set grid [[$db getTech] getManufacturingGrid]
   set halo_pins [expr {round([setting MACRO_HALO_PINS] * $dbu)}]
   set halo_edge [expr {round([setting MACRO_HALO_EDGE] * $dbu)}]
@@ -222,8 +337,41 @@ proc check_macros {} {
     }
   }
 
-  # Columns: each direction has its history stack on one side and its
-  # dictionary on the other, pins turned inward, at mid-height.
+  if {[macro_plan] eq "stacked"} {
+    check_stacks [array get macro]
+  } else {
+    check_columns [array get macro]
+  }
+
+  # Lane 1 mirrors lane 0
+  foreach key [array names macro] {
+    lassign [split $key ,] lane direction kind part
+    if {$lane != 0} {
+      continue
+    }
+    set box0 [$macro($key) getBBox]
+    set box1 [$macro(1,$direction,$kind,$part) getBBox]
+    set mirror [expr {[$core xMin] + [$core xMax] - [$box0 xMax]}]
+    if {abs([$box1 xMin] - $mirror) > 0.1 * $dbu || [$box1 yMin] != [$box0 yMin]} {
+      fail "[plain [$macro(1,$direction,$kind,$part) getName]] does not mirror lane 0"
+    }
+  }
+  if {[macro_plan] eq "stacked"} {
+    pass "12 macros checked for orientation, grid, keep-outs, stacks, columns and mid-height"
+  } else {
+    pass "12 macros checked for orientation, grid, keep-outs, columns and mid-height"
+  }
+}
+
+# Landscape outline: each direction has its history stack on one side of its
+# column and its dictionary on the other, pins turned inward, at mid-height.
+proc check_columns {macro_list} {
+  global block dbu
+  array set macro $macro_list
+  set core [$block getCoreArea]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+
   set column_centre {}
   foreach lane {0 1} {
     foreach direction {enc dec} {
@@ -286,21 +434,117 @@ proc check_macros {} {
       fail "columns are not enc0, dec0, dec1, enc1 from west to east"
     }
   }
+}
 
-  # Lane 1 mirrors lane 0
-  foreach key [array names macro] {
-    lassign [split $key ,] lane direction kind part
-    if {$lane != 0} {
-      continue
-    }
-    set box0 [$macro($key) getBBox]
-    set box1 [$macro(1,$direction,$kind,$part) getBBox]
-    set mirror [expr {[$core xMin] + [$core xMax] - [$box0 xMax]}]
-    if {abs([$box1 xMin] - $mirror) > 0.1 * $dbu || [$box1 yMin] != [$box0 yMin]} {
-      fail "[plain [$macro(1,$direction,$kind,$part) getName]] does not mirror lane 0"
+# Portrait outline: each direction's dictionary stands on its two history
+# banks, all three with their back edge on one x, on the outer side of the
+# direction's column. A lane's two columns share the channel between its
+# encoder and decoder stacks.
+proc check_stacks {macro_list} {
+  global block dbu stack_faces
+  array set macro $macro_list
+  set core [$block getCoreArea]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+  set keep_outs [expr {round(2 * [setting MACRO_HALO_EDGE] * $dbu)}]
+
+  # Common to the rows (0.27 um) and the M4 tracks (0.048 um)
+  set row_grid [expr {round(2.16 * $dbu)}]
+
+  set stack_faces {}
+  foreach lane {0 1} {
+    foreach direction {enc dec} {
+      set label "lane $lane $direction"
+      set low  $macro($lane,$direction,hist,bank_lo)
+      set high $macro($lane,$direction,hist,bank_hi)
+      set dict $macro($lane,$direction,dict,ram)
+
+      # Lane 0's encoder and lane 1's decoder stand west of their columns,
+      # so their pins (west edge in R0) must be turned east.
+      set west_of_column [expr {($lane == 0) == ($direction eq "enc")}]
+      set orient [expr {$west_of_column ? "MY" : "R0"}]
+      set backs {}
+      set lefts {}
+      set rights {}
+      foreach inst [list $low $high $dict] {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne $orient} {
+          fail "[plain [$inst getName]] has orientation [$inst getOrient], not $orient with its pins to the column"
+        }
+        if {([$box yMin] - [$core yMin]) % $row_grid} {
+          fail "[plain [$inst getName]] bottom edge is off the 2.16 um grid"
+        }
+        lappend backs [expr {$west_of_column ? [$box xMin] : [$box xMax]}]
+        lappend lefts [$box xMin]
+        lappend rights [$box xMax]
+      }
+
+      # One stack
+      if {[llength [lsort -unique $backs]] > 1} {
+        set edges [lmap back $backs {format %.3f [microns $back]}]
+        fail "$label stack is split: back edges at [join $edges {, }] um"
+      }
+      set low_box  [$low getBBox]
+      set high_box [$high getBBox]
+      set dict_box [$dict getBBox]
+      set bank_gap [expr {[$high_box yMin] - [$low_box yMax]}]
+      if {$bank_gap < 0 || $bank_gap > 0.1 * $dbu} {
+        fail [format "%s upper history bank is %.3f um above the lower one, not 0 to 0.1 um" \
+          $label [microns $bank_gap]]
+      }
+      set dict_gap [expr {[$dict_box yMin] - [$high_box yMax]}]
+      if {$dict_gap < 0} {
+        fail "$label dictionary is not above its history banks"
+      } elseif {$dict_gap < $keep_outs || $dict_gap >= $keep_outs + $row_grid} {
+        fail [format "%s dictionary is %.3f um above its history banks, not %.2f to %.2f um" \
+          $label [microns $dict_gap] [microns $keep_outs] [microns [expr {$keep_outs + $row_grid}]]]
+      }
+      set offset [expr {([$low_box yMin] + [$dict_box yMax]) / 2.0 - $middle_y}]
+      if {abs($offset) > $row_grid / 2.0} {
+        fail [format "%s stack is %.3f um off mid-height" $label [microns $offset]]
+      }
+
+      # Encoders on the core edges, decoders back to back at the centre
+      set back [lindex $backs end]
+      if {$direction eq "enc"} {
+        set edge [expr {$lane == 0 ? [$core xMin] : [$core xMax]}]
+        set place [expr {$lane == 0 ? "on the west core edge" : "on the east core edge"}]
+      } else {
+        set edge [expr {$middle_x + ($lane == 0 ? -0.5 : 0.5) * $keep_outs}]
+        set place [expr {$lane == 0 ? "one keep-out west" : "one keep-out east"}]
+        append place " of the centre line"
+      }
+      if {abs($back - $edge) > 1} {
+        fail [format "%s stack back edge is at %.3f um, not %s at %.3f um" \
+          $label [microns $back] $place [microns $edge]]
+      }
+      set west [tcl::mathfunc::min {*}$lefts]
+      set east [tcl::mathfunc::max {*}$rights]
+      if {($lane == 0 && $east > $middle_x) || ($lane == 1 && $west < $middle_x)} {
+        fail "$label stack is not in the [expr {$lane ? "east" : "west"}] half"
+      }
+      dict set stack_faces $lane $direction [expr {$west_of_column ? $east : $west}]
     }
   }
-  pass "12 macros checked for orientation, grid, keep-outs, columns and mid-height"
+
+  # Channels hold no macro
+  foreach lane {0 1} {
+    set west [dict get $stack_faces $lane [expr {$lane ? "dec" : "enc"}]]
+    set east [dict get $stack_faces $lane [expr {$lane ? "enc" : "dec"}]]
+    foreach key [lsort [array names macro]] {
+      set box [$macro($key) getBBox]
+      if {[$box xMin] < $east && $west < [$box xMax]} {
+        fail "lane $lane channel holds macro [plain [$macro($key) getName]]"
+      }
+    }
+  }
+
+  # A column lies on the pin side of its stack.
+  set order [list [dict get $stack_faces 0 enc] [dict get $stack_faces 0 dec] \
+    [dict get $stack_faces 1 dec] [dict get $stack_faces 1 enc]]
+  if {$order ne [lsort -integer $order] || [llength [lsort -unique $order]] != 4} {
+    fail "columns are not enc0, dec0, dec1, enc1 from west to east"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -319,7 +563,7 @@ proc pin_edge {box} {
 
 proc check_pins {} {
   begin
-  global block db dbu
+  global block db dbu stack_faces
   set tech [$db getTech]
   set vertical   [$tech findLayer [setting PIN_LAYER_VERTICAL]]
   set horizontal [$tech findLayer [setting PIN_LAYER_HORIZONTAL]]
@@ -333,6 +577,7 @@ proc check_pins {} {
   foreach group $group_names {
     set along($group) {}
   }
+  set scan_pins {}
   set count 0
   foreach bterm [$block getBTerms] {
     set name [plain [$bterm getName]]
@@ -369,6 +614,8 @@ proc check_pins {} {
     if {$expected eq "west"} {
       if {[string match ring_* $name]} {
         lappend along(ring) [expr {([$box yMin] + [$box yMax]) / 2}]
+      } elseif {[string match scan_* $name]} {
+        lappend scan_pins $name [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     } else {
       lappend along($group) [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -404,7 +651,75 @@ proc check_pins {} {
       break
     }
   }
-  pass "$count signal pins checked for edge, layer and order"
+
+  # Scan pins above and below the stack on the west core edge, none beside it
+  set core [$block getCoreArea]
+  set stack_y0 ""
+  set stack_y1 ""
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$box xMin] != [$core xMin]} {
+      continue
+    }
+    set halo [$inst getHalo]
+    set below [expr {$halo eq "NULL" ? 0 : [$halo yMin]}]
+    set above [expr {$halo eq "NULL" ? 0 : [$halo yMax]}]
+    set y0 [expr {[$box yMin] - $below}]
+    set y1 [expr {[$box yMax] + $above}]
+    set stack_y0 [expr {$stack_y0 eq "" ? $y0 : min($stack_y0, $y0)}]
+    set stack_y1 [expr {$stack_y1 eq "" ? $y1 : max($stack_y1, $y1)}]
+  }
+  if {$stack_y0 eq ""} {
+    fail "no macro stands on the west core edge"
+  } else {
+    foreach {name y} $scan_pins {
+      if {$y > $stack_y0 && $y < $stack_y1} {
+        fail [format "port %s at %.3f um is beside the west macro stack (%.3f to %.3f um)" \
+          $name [microns $y] [microns $stack_y0] [microns $stack_y1]]
+      }
+    }
+  }
+
+  if {[macro_plan] eq "beside"} {
+    pass "$count signal pins checked for edge, layer and order"
+    return
+  }
+
+  # Portrait outline: each lane's channel splits at its middle between the
+  # encoder column at the outer side and the decoder column, and the
+  # decoders' spans meet at the centre line.
+  if {![info exists stack_faces]} {
+    fail "column spans are unknown, since the macro stacks were not found"
+    return
+  }
+  set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  foreach lane {0 1} {
+    set border($lane) [expr {([dict get $stack_faces $lane enc] + [dict get $stack_faces $lane dec]) / 2.0}]
+  }
+  set span(enc0) [list [$die xMin] $border(0)]
+  set span(dec0) [list $border(0) $centre]
+  set span(dec1) [list $centre $border(1)]
+  set span(enc1) [list $border(1) [$die xMax]]
+
+  # Pins snap to the nearest track.
+  set slack [expr {[$vertical getPitch] / 2.0}]
+  foreach prefix {lnk pix} {
+    foreach column {enc0 dec0 dec1 enc1} {
+      lassign $span($column) from to
+      set outside 0
+      foreach x $along(${prefix}_$column) {
+        if {$x < $from - $slack || $x > $to + $slack} {
+          incr outside
+        }
+      }
+      if {$outside > 0} {
+        fail [format "%d of %d %s pins lie outside the %s column span %.3f to %.3f um" \
+          $outside [llength $along(${prefix}_$column)] ${prefix}_$column $column \
+          [microns $from] [microns $to]]
+      }
+    }
+  }
+  pass "$count signal pins checked for edge, layer, order and column spans"
 }
 
 # ------------------------------------------------------------------------------
@@ -733,12 +1048,23 @@ set status [catch {
       error "$name is not set"
     }
   }
-  foreach name {CHECK_DEF CHECK_NETLIST CHECK_CONFIG} {
+  foreach name {CHECK_DEF CHECK_NETLIST} {
     if {![file readable $::env($name)]} {
       error "$name $::env($name) cannot be read"
     }
   }
-  set settings [read_settings $::env(CHECK_CONFIG)]
+  # CHECK_CONFIG lists the flow's settings file and then an outline's own
+  # settings file, whose settings override the first's.
+  if {[llength $::env(CHECK_CONFIG)] == 0} {
+    error "CHECK_CONFIG names no settings file"
+  }
+  set settings [dict create]
+  foreach file $::env(CHECK_CONFIG) {
+    if {![file readable $file]} {
+      error "CHECK_CONFIG $file cannot be read"
+    }
+    set settings [dict merge $settings [read_settings $file]]
+  }
 
   read_views
   read_def $::env(CHECK_DEF)
@@ -747,6 +1073,7 @@ set status [catch {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
 
+  check_outline
   check_utilization
   check_macros
   check_pins
