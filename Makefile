@@ -291,9 +291,9 @@ SIGNOFF_CONFIG      := signoff/$(LEVEL).toml
 SIGNOFF_CONFIG_1G2  := signoff/$(LEVEL)_1g2.toml
 SIGNOFF_OUT         := $(LAYOUT_BUILD)/signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-bumps
+.PHONY: ci ci-function ci-flow ci-early ci-bumps ci-tall
 
-ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-ready-proof-bad check-stop check-stop-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test
+ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-ready-proof-bad check-stop check-stop-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test ci-tall
 
 # Both benches, coverage and mutants on the RTL, and the benches again at
 # the 1.2 GHz grade's period. The dictionary-off bench is an extra bench of
@@ -309,7 +309,14 @@ ci-flow: synth macro-views
 
 # Every bump over the block lands on a strap of its own net
 ci-bumps: check-bump-sources-bad
-	$(MAKE) bump-sources BUMP_DEF=$(FLOW_RESULTS)/3_3_place_gp.def BUMP_OUT=$(BUILD)/bump_sources/placed.toml
+	$(MAKE) bump-sources BUMP_DEF=$(FLOW_RESULTS)/3_3_place_gp.def BUMP_OUT=$(LAYOUT_BUILD)/bump_sources/placed.toml
+
+# The portrait outline through global placement from the same netlist, its
+# floorplan check with the bad inputs of its kind, its bumps and the early
+# sign-off run of both its grades
+ci-tall: synth macro-views
+	$(MAKE) flow-place OUTLINE=tall
+	$(MAKE) flow-check flow-check-test ci-bumps ci-early OUTLINE=tall
 
 # Constraints and taps of the placed design
 ci-early:

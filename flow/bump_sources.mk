@@ -51,3 +51,24 @@ check-bump-sources-bad:
 	  fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Bumps of the other polarity
+# ------------------------------------------------------------------------------
+
+# Slices abutted at a pitch of three bump columns see the checkerboard turned
+# over in every other slice. The grade's configuration is run again on the
+# same layout with the sources of that polarity, for the static drop only.
+IR_FLIPPED_DIR    = $(LAYOUT_BUILD)/ir_flipped/$(GRADE)
+IR_FLIPPED_CONFIG = $(if $(filter 1g2,$(GRADE)),signoff/$(LEVEL)_1g2.toml,signoff/$(LEVEL).toml)
+
+.PHONY: ir-flipped
+
+ir-flipped:
+	@rm -rf $(IR_FLIPPED_DIR)
+	@mkdir -p $(IR_FLIPPED_DIR)
+	$(BUMP_SOURCES) $(BUMP_DEF) --nets VSS VDD --out $(IR_FLIPPED_DIR)/power.toml
+	sed -e 's|"signoff/$(LEVEL).power.toml"|"$(IR_FLIPPED_DIR)/power.toml"|' \
+	    -e 's|^name *= *"\(.*\)"|name    = "\1_flipped"|' $(IR_FLIPPED_CONFIG) > $(IR_FLIPPED_DIR)/config.toml
+	grep -q '"$(IR_FLIPPED_DIR)/power.toml"' $(IR_FLIPPED_DIR)/config.toml
+	signoff run $(IR_FLIPPED_DIR)/config.toml --only ir --out $(IR_FLIPPED_DIR)/run
