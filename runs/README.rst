@@ -58,7 +58,18 @@ F14  layout_1_5.rst           ``e1809a4``    sign-off    +194.4    0     +9.1   
 F15  layout_1_5.rst           ``e1809a4``    sign-off    +27.7 ⁹   0     +9.1   1 ²      0     9,389
 R14  repeatability.rst        ``1aac498``    ECO         +31.6 ⁷   0     +10.1  2 ²      0     9,222
 M7   release_1_5.rst          ``86ac140``    sign-off    +27.7 ⁹   0     +9.1   1 ²      0     9,389
+L9   (repeatability, below)   ``9e36119``    ECO         +29.1 ⁷   0     +9.1   1 ²      0     9,389
+H1   portrait_trial.rst       ``9e36119`` ¹¹ global rt.  +33.6 ⁹   0     +8.9   0        n/a   9,360
+H2   layout_1_6.rst           ``9e36119`` ¹¹ ECO         +27.2 ⁷   0     +9.4   0        0     9,369
+F16  layout_1_6.rst           ``9e36119`` ¹¹ sign-off    +24.4 ⁹   0     +9.4   0        0     9,369
+H3   layout_1_6.rst           ``d6f037d`` ¹¹ ECO         +13.2 ⁷   0     +8.4   1 ²      0     9,377
+F17  layout_1_6.rst           ``d6f037d`` ¹¹ sign-off    +14.3 ⁹   0     +8.4   1 ²      0     9,377
+F18  layout_1_6.rst           ``d6f037d`` ¹¹ sign-off    +181.0    0     +8.4   1 ²      0     9,377
+I1   layout_1_6.rst           ``f4bf90f`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,377
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
+
+¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
+``e1809a4``; the commit is that of the flow settings.
 
 ⁸ Release 1.4's RTL synthesized and laid out at 833.3 ps.
 
@@ -151,3 +162,13 @@ every final database, DEF, netlist, SPEF and GDS of the base and the
 repair round (``repeatability.rst``). Run M7 is release 1.5, ``make
 signoff`` at both grades, ``make handoff`` and both release runs from a
 clean checkout (``release_1_5.rst``).
+
+Run L9 rebuilt the landscape layout with the scripts of the portrait
+variant and its default settings, in a folder of its own: every final
+database, DEF, netlist, SPEF and GDS of the base and the repair round was
+byte-identical to run G5. Run H1 is the trial of the portrait outline
+(``portrait_trial.rst``). Runs H2 and H3 are the portrait layouts of the
+first and of the corrected die, F16 the whole 1.2 GHz sign-off run of H2,
+and F17 and F18 the whole runs of H3 at 1.2 GHz and 1.0 GHz with
+``--record``; run I1 is the static IR check of H3 at 1.2 GHz with the
+bump checkerboard turned over (``layout_1_6.rst``).
