@@ -999,3 +999,137 @@ writes them out.
      - minor
      - Every own check is run on the release layout.
      - ``make own-checks`` at both grades.
+
+10 Review of the portrait outline
+=================================
+
+Section 15 of the implementation plan, the portrait outline, was reviewed
+against the requirements and the plan's other sections by a reader who
+had no part in it and saw neither the flow scripts nor the run records.
+The reader checked the core and row arithmetic, the aspect and area
+bounds, the stacks' orientations and keep-outs, the pin density on the M5
+edges, the clock entry, the scan pins beside the west stack, the bump
+count and layout, the budgets at both grades and the spare shares, and
+modelled the static drop as a uniform sheet with the bumps as ideal
+sources, for ratios between layouts only. The findings are listed below.
+The serious one concerns the bump array of a chip that tiles the slices,
+which the plan had not stated. The die width of the first plan did not
+follow from its core, and run H3 built the corrected outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16-1
+     - Slices abutted at the die pitch would each see the chip's 50 um
+       bump array at another offset and polarity. In the reader's sheet
+       model the worst offset gives 1.29 times the signed-off drop, over
+       the limit at 1.2 GHz.
+     - serious
+     - The chip places the slices at a pitch of 150 um (three bump
+       columns), so that every slice sees its bumps 25 um in from its
+       south-west corner (15.6, integration notes). The checkerboard is
+       then turned over in every other slice, and that polarity is
+       analysed as well.
+     - Sign-off ``ir`` of both portrait levels; ``make ir-flipped``
+       at both grades (runs I1 and I2).
+   * - R16-2
+     - The die width (142.940 um) did not follow from the core and the
+       2.16 um margin, and no width was a whole number of the vertical
+       layers' track pitches, so abutted slices would put their tracks
+       off one grid.
+     - moderate
+     - Die 143.424 x 225.720 um, 83 times 1.728 um wide (15.2), core
+       139.104 x 221.400 um at 49.02%.
+     - Run H3; the floorplan check's die ratio, area and margin tests;
+       the hand-off LEF's size.
+   * - R16-3
+     - 46 strips of 16 M7 tracks were 32.9% of the tracks, and a 47th
+       fitted.
+     - minor
+     - With the corrected die the reservation has 47 strips (33.6%). The
+       integration notes give the strips' positions.
+     - The floorplan check's third of the tracks; ``make
+       check-lef-reserve`` on the hand-off LEF.
+   * - R16-4
+     - The channel widths left out the 3.0 um keep-outs beside the
+       macros: each column gets about 15 um beside the dictionaries, and
+       both directions' vertical buses cross there.
+     - moderate
+     - 15.3 gives the widths without the keep-outs. A global-route trial
+       judged the plan before detailed routing.
+     - Runs H1 and H3 (overflow, layer use and path groups at global
+       route).
+   * - R16-5
+     - The stacked macros put the dictionary pins about 70 um north of
+       the word store and the control further from lane 1's encoder, so
+       the groups into the macros could lose 10 to 20 ps with a frozen
+       netlist.
+     - moderate
+     - Groups measured at placement and global route at 833.3 ps before
+       routing; sizing and buffering by the flow's repair.
+     - Runs H1 and H3 (path groups); sign-off ``slack`` of both portrait
+       levels.
+   * - R16-6
+     - The farthest sink is 290 um from the clock pin against 250 um,
+       which would make the tree longer than the 349 ps target, and the
+       spread of the north and south port rows was not estimated.
+     - moderate
+     - 15.5 gives the estimate (about 10 ps more) and keeps the spread
+       target for every port register of both edges.
+     - ``make flow-clocks OUTLINE=tall``; sign-off ``clocks`` at both
+       grades.
+   * - R16-7
+     - The IR estimate assumed uniform current. With the macros' power
+       in place the hot spots move to the history banks on the core
+       edges, and VSS was not estimated.
+     - moderate
+     - 15.6 names the hot spots and compares like with like. Both rails
+       are analysed at both grades and drawn.
+     - Sign-off ``ir`` of both portrait levels; ``make ir-maps
+       OUTLINE=tall``.
+   * - R16-8
+     - The control and ring regions cover parts of the decoders' and
+       encoder 0's link spans and could push the link port registers
+       away.
+     - moderate
+     - No change: both regions admit other cells (15.4).
+     - Run H1's link-side port groups; sign-off ``slack`` and
+       ``clocks``.
+   * - R16-9
+     - No integration notes for the portrait: pin map, bump map, slice
+       pitch, M7 strip positions, clock latency.
+     - moderate
+     - The integration notes gain the portrait outline.
+     - ``make handoff OUTLINE=tall``; ``make check-lef-reserve``.
+   * - R16-10
+     - The plan's list of changes left out the sign-off configurations,
+       the floorplan check, CI, the power runs and the landscape rebuild.
+     - moderate
+     - 15.8 lists them.
+     - ``make own-checks OUTLINE=tall``; the landscape rebuild compared
+       byte for byte; the release run.
+   * - R16-11
+     - The spare shares were stated before placement.
+     - minor
+     - 15.7 states them as the rule's outcome in run H3.
+     - ``make check-spares OUTLINE=tall``.
+   * - R16-12
+     - Chains stitched by location pass between the encoders' and
+       decoders' gated trees more often in the shared channels, which
+       adds hold buffers on scan paths.
+     - minor
+     - No change. Shift hold is repaired and signed off like function.
+     - Sign-off ``slack`` in shift mode; ``make check-scan OUTLINE=tall``.
+   * - R16-13
+     - The start of 49.02% differs from section 7.1's 48% without a
+       reason.
+     - minor
+     - 15.2 gives the reason: at 48% the die would exceed the landscape
+       die's area.
+     - ``make check-utilization``; the floorplan check.

@@ -439,3 +439,151 @@ word after a far encoder's reset, and a few words are decoded from zero
 history with ``underrun`` low until the framing breaks. A lost ``tlast`` in
 mid-stripe blanks the rest of the stripe and counts one error, but the
 stripe comes out one row short.
+
+9 Portrait outline
+==================
+
+9.1 Block and views
+-------------------
+
+The portrait outline is the same block, ``rlc_slice``, with the same
+ports, behaviour, modes and constraints, laid out in a die of 143.424 x
+225.720 um for a chip that places the slices side by side along their
+link edge (implementation specification, section 15). ``make handoff
+OUTLINE=tall`` builds the views of section 2 from its final database into
+``build/tall/handoff`` under the same file names, and ``make liberty-table
+OUTLINE=tall``, ``make check-power OUTLINE=tall`` and ``make ir-maps
+OUTLINE=tall`` give its timing tables, power figures and IR maps. One
+layout serves both speed grades, as in the landscape outline. Its figures
+come from layout run H3 and sign-off runs F17 (1.2 GHz) and F18 (1.0 GHz),
+and they rest on the typical-only fake SRAM views, so they are estimates.
+
+9.2 Pins
+--------
+
+The pins of each group are listed below, with the edge, the layer and the
+span along the edge in um from the die's south-west corner. Each stream
+keeps the order of section 4, lane 1 mirrored.
+
+================================= ====== ===== ==================== ======
+Group                             Edge   Layer Span (um)            Pins
+================================= ====== ===== ==================== ======
+``lnk_enc0_*``                    north  M5    x 2.268 to 36.252    132
+``lnk_dec0_*``                    north  M5    x 36.492 to 67.596   132
+``clk``, ``rst_n``                north  M5    x 71.196, 72.204     2
+``lnk_dec1_*``                    north  M5    x 75.852 to 106.908  132
+``lnk_enc1_*``                    north  M5    x 107.148 to 141.132 132
+``pix_enc0_*``                    south  M5    x 2.268 to 36.252    132
+``pix_dec0_*``                    south  M5    x 36.492 to 67.596   132
+``pix_dec1_*``                    south  M5    x 75.852 to 106.908  132
+``pix_enc1_*``                    south  M5    x 107.148 to 141.132 132
+``ring_*``, ``ring_clk``,         west   M4    y 217.788 to 222.300 10
+``ring_rst_n``
+Scan chains and ``scan_en``       west   M4    y 3.276 to 36.924    16
+                                               and 187.260 to       19
+                                               217.308
+================================= ====== ===== ==================== ======
+
+No pin stands on the west edge beside the lane 0 encoder's macros, from
+38 to 187 um. The ring and scan ports of neighbouring slices are all on
+their west edges, so the chip routes each ring hop from one slice to the
+next around the slices or through the space between them: the block
+offers no horizontal signal track to the chip.
+
+9.3 Routing over the block
+--------------------------
+
+A third of the M7 tracks over the block is reserved for the chip's
+beam-data bus, which crosses the slice from north to south: 47 strips of
+1.024 um every 3.072 um over the full height, the first from x = 1.008 to
+2.032 um and the last from 142.320 to 143.344 um. The hand-off LEF leaves
+the strips open and obstructs the M7 areas that the block uses. The die
+is 83 times 1.728 um wide, so slices placed at a pitch that is a
+multiple of 1.728 um keep the sites and the M3, M5 and M7 tracks on one
+grid.
+
+9.4 Bumps and slice pitch
+-------------------------
+
+The block assumes the bump grid of section 6.2 from its own south-west
+corner: 3 columns at x = 25, 75 and 125 um and 5 rows at y = 25 to 225
+um, 8 VDD and 7 VSS in a checkerboard with VDD at (25, 25). The north
+row lies 0.72 um inside the die edge, so its pads feed the block only
+with their southern half. The sign-off sources are 62 VDD and 58 VSS
+points on the M9 straps.
+
+The chip must place the portrait slices at a pitch of 150 um, three bump
+columns, so that every slice sees its bumps at these offsets, which leaves
+6.576 um between slices. At that pitch the checkerboard is turned over in
+every other slice, with VSS at (25, 25). Both polarities are analysed
+(section 9.6). At any other pitch the bumps land elsewhere on each slice,
+and the static drop must be checked again at the chip level.
+
+9.5 Clock
+---------
+
+``clk`` enters at the centre of the north edge. The insertion delays of
+the timing views are listed below in ps. The port-register spread is 13.2
+ps at sign-off (F17), and the macro clock pins lead their drivers as in
+the landscape outline.
+
+=====================================  =====  =======  =====
+Figure                                 slow   typical  fast
+=====================================  =====  =======  =====
+``clk`` insertion, max (ps)            361.5    260.7  203.7
+``clk`` insertion, min (ps)            264.5    186.3  142.0
+``clk`` minimum period (ps)            769.1    563.5  461.2
+``ring_clk`` insertion, max (ps)       155.0    109.5   85.3
+``ring_clk`` insertion, min (ps)       124.6     88.8   67.3
+=====================================  =====  =======  =====
+
+Against the landscape outline's views, the slow corner's ``clk``
+insertion is 22 ps shorter at its maximum and 8 ps shorter at its
+minimum, and the input setup and hold and the output delays of every
+stream group lie within 50 ps of the landscape figures of section 3.
+The whole tables come from ``make liberty-table OUTLINE=tall``.
+
+9.6 Power and IR drop
+---------------------
+
+The standard cells draw 17.44 mW at full load at 1.2 GHz and 14.57 mW at
+1.0 GHz with timed activity, and every ratio of section 6.1 is met at
+both grades: the encoders alone 58.8% and 58.9%, the decoders alone
+44.2% and 44.4%, idle 2.8% and 3.1% (power datasheet, section 3.4). The
+sign-off power check puts full load for the IR analysis at 47.1 mW at
+1.2 GHz and 39.6 mW at 1.0 GHz.
+
+The static drop of each rail is listed below against the limit of 3% of
+0.63 V at 1.25 times full load, from sign-off runs F17 and F18 with the
+bump map of section 9.4 and from ``make ir-flipped`` with the
+checkerboard turned over (run I1).
+
+==== ====== ========== ============ ============== ===============
+Net  Grade  Bumps      Full load    1.25 x load    Left to the chip
+==== ====== ========== ============ ============== ===============
+VDD  1.2    as placed  11.75 mV     14.69 mV       4.21 mV
+                       (1.87%)      (2.33%)        (0.67%)
+VSS  1.2    as placed  14.22 mV     17.78 mV       1.12 mV
+                       (2.26%)      (2.82%)        (0.18%)
+VDD  1.0    as placed  9.83 mV      12.29 mV       6.61 mV
+                       (1.56%)      (1.95%)        (1.05%)
+VSS  1.0    as placed  11.91 mV     14.89 mV       4.01 mV
+                       (1.89%)      (2.36%)        (0.64%)
+VDD  1.2    turned     12.36 mV     15.46 mV       3.44 mV
+            over       (1.96%)      (2.45%)        (0.55%)
+VSS  1.2    turned     13.44 mV     16.81 mV       2.09 mV
+            over       (2.13%)      (2.67%)        (0.33%)
+==== ====== ========== ============ ============== ===============
+
+At 1.0 GHz every current is lower than at 1.2 GHz, the macros' powers
+too, so the turned-over checkerboard was analysed at 1.2 GHz only.
+
+The worst point of both rails is the clock tap of lane 0's decoder
+history low bank at (58.6, 66.4) um, between the decoders' stacks at the
+centre, 35 um from the nearest VSS feed point. The drop is about a fifth
+above the landscape outline's, so the chip keeps only 1.12 mV of its own
+drop on VSS at 1.2 GHz at each of the block's bumps. The maps are
+``runs/ir_vdd_tall_1g2.png``, ``runs/ir_vss_tall_1g2.png``,
+``runs/ir_vdd_tall.png`` and ``runs/ir_vss_tall.png``. The figures rest
+on the fake SRAM views and the specification's macro powers, so they
+are estimates.

@@ -286,6 +286,38 @@ The netlist and parasitics are those of the repair round in
 pin of the netlist. Each run was made with one seed only, and no corner
 other than the typical one was computed.
 
+3.4 Portrait outline
+--------------------
+
+The portrait layout (run H3, the same netlist in the die of section 15 of
+the implementation plan) gives the standard-cell figures below in mW, at
+each grade with timed and zero-delay activity, from ``make check-power
+OUTLINE=tall`` on its repair round's netlist and parasitics. The runs,
+seeds and windows are those of section 3.3, and the files lie under
+``build/tall/checks/power``.
+
+============== ======= ============ ============ ============ ============ =====
+Figure         Grade   Timed        Of full load Zero delay   Of full load Limit
+                       mW                        mW
+============== ======= ============ ============ ============ ============ =====
+Full load      1.2     17.439       100.0%       16.304       100.0%
+Encoders alone 1.2     10.259       58.8%        9.457        58.0%        65%
+Decoders alone 1.2     7.716        44.2%        7.369        45.2%        65%
+Idle           1.2     0.496        2.8%         0.496        3.0%         15%
+Full load      1.0     14.570       100.0%       13.621       100.0%
+Encoders alone 1.0     8.582        58.9%        7.912        58.1%        65%
+Decoders alone 1.0     6.462        44.4%        6.172        45.3%        65%
+Idle           1.0     0.448        3.1%         0.448        3.3%         15%
+============== ======= ============ ============ ============ ============ =====
+
+Every ratio meets its limit. Full load is 1.0% below the landscape
+layout's at both grades, with 8% more signal wire but 228 fewer clock
+buffers. Leakage is 0.119 mW (0.68% of full load at 1.2 GHz and 0.82% at
+1.0 GHz), 12% more than the landscape layout's, with 12.66% SLVT cells
+against 11.34%. With the macros' views full load is 83.51 mW at 1.2 GHz
+and 69.93 mW at 1.0 GHz. The idle macros' chip enables stayed low in
+every cycle of every run at both grades.
+
 4 Estimates
 ===========
 

@@ -1340,3 +1340,261 @@ repair margin (14.4.3) raised the flow's final report from +4.3 to +14.7
 ps on the trial RTL. The leakage rose fivefold against release 1.4, with
 11.34% SLVT cells and no power recovery in the repair round, and the idle
 share stays at 3.1% at most. No change of 14.4.6 was needed.
+
+15 The portrait outline
+=======================
+
+15.1 Derivative
+---------------
+
+A chip that tiles the slices side by side along its link edge needs the
+slice narrower. The portrait outline is a derivative of release 1.5 with
+the same RTL (``e1809a4``), netlist, macros, modes, clocks, port prefixes,
+port budgets, testbench and both speed grades, in a die of width to height
+about 1 to 1.6 whose area is at most the landscape die's 32,393.3 um2. Its
+levels are ``rlc_slice_tall`` (1.0 GHz) and ``rlc_slice_tall_1g2`` (1.2
+GHz), and one portrait layout, built at 833.3 ps, is signed off at both
+grades. The top module stays ``rlc_slice``. The landscape layout of release
+1.5 stays as released and rebuilds byte for byte.
+
+The derivative is a variant of the one flow. ``make layout OUTLINE=tall``
+reads ``flow/config.mk`` and then ``flow/outline_tall.mk``, which sets the
+outline and the macro plan, and keeps its layout, own checks, hand-off
+views and sign-off runs under ``build/tall``. Every other setting and
+script is the landscape outline's.
+
+15.2 Outline
+------------
+
+The core is sized as in section 7.1 from release 1.5's netlist (7,605.4
+um2 of cells) and the macros (7,490.6 um2), rows and sites rounded in
+pairs, with the die margin of 2.16 um on every side. At the 48% of section
+7.1 the die would be about 33,000 um2, over the landscape die's area, so
+the core starts at 49.02%, inside the band of 47% to 51% that section 7.1
+allows the 1.2 GHz grade's netlist. The die is 83 times 1.728 um wide, as
+the landscape die is 131 times, so that slices abutted east to west keep
+the sites (0.054 um) and the M3, M5 and M7 tracks (0.036, 0.048 and 0.064
+um) on one grid.
+
+================= ============================= =====================
+Item              Size                          Target
+================= ============================= =====================
+Die               143.424 x 225.720 um          n/a
+Die area          32,373.7 um2                  at most 32,393.3 um2
+Die, width to     1 to 1.574                    1 to 1.55 to 1 to 1.65
+height
+Core              139.104 x 221.400 um          n/a
+Rows              820 of 0.27 um                even
+Start             49.02% utilization            47% to 51%
+================= ============================= =====================
+
+15.3 Columns and macros
+-----------------------
+
+The four columns run north to south from link port to pixel port, lane 0
+in the west half and lane 1 in the east half as mirror images, encoder 0,
+decoder 0, decoder 1 and encoder 1 from west to east. At 139.1 um the core
+cannot hold the landscape plan's eight macro slots side by side, which
+take 100.3 um and would leave channels of 8 um. Each direction's three
+macros therefore form one stack on the outer side of its column: the
+dictionary (16.72 x 84.00 um) above the two history banks (8.36 x 28.00 um
+each), all three with their back edge on one line. The encoders' stacks
+stand on the west and east core edges and the decoders' back to back at
+the centre. Pins stay on the west edge in R0, so the lane 0 encoder and
+the lane 1 decoder are placed MY and the other two R0, and each stack's
+pins face its column. The history banks are narrower than the
+dictionary, so a column widens beside them.
+
+The stacks are centred in height: the history banks from 41.04 to 97.12
+um and the dictionaries from 99.36 to 183.36 um, which leaves 38.9 um on
+the pixel side and 40.2 um on the link side at full width. The history
+banks lie toward the pixel ports, beside the encoders' input stages and
+compare logic and the decoders' output stages. The keep-outs are those of
+the landscape outline, 3.0 um beside a macro and 1.08 um above and below.
+The channel widths are listed below, between the macros and without the
+keep-outs.
+
+=================================== ============== ================
+Channel                             Between        Without
+                                    macros         keep-outs
+=================================== ============== ================
+Encoder and decoder of a lane,      35.03 um       29.03 um
+beside the dictionaries
+Beside the history banks            51.75 um       45.75 um
+Landscape outline, one column       28.81 um       22.81 um
+=================================== ============== ================
+
+A lane's two columns share one channel between its encoder and decoder
+stacks, so the placer divides it between them, and each column gets about
+15 um beside the dictionaries. The long paths of the columns, the pixel
+data into the word store and the decoders' output and link input
+registers, therefore run further than in the landscape outline, and the
+dictionary's pins lie on average about 70 um north of the word store and
+compare logic. The netlist is that of release 1.5, so sizing and
+buffering serve these paths. Run H1 measured them at global route before
+the plan was kept (15.9).
+
+15.4 Pins
+---------
+
+The pins follow section 7.3 on the narrower edges. The north edge carries
+530 signal pins (four streams of 132, ``clk`` and ``rst_n``) and the south
+edge 528, on M5, which is vertical, over spans that split the shared
+channels at their centre line. The narrowest span, decoder 0's 31.3 um for
+132 pins, leaves 0.237 um a pin against the M5 pitch of 0.048 um, so every
+pin takes its own track with at least three free tracks between. The
+landscape outline's edges give 0.42 um a pin. The M7 reservation holds no
+pins. The ring, scan, ``ring_clk`` and ``ring_rst_n`` pins are on the west
+edge on M4: the ring at the north-west corner and the scan pins above and
+below the lane 0 encoder's stack, none beside it.
+
+The ring control region (24.8 x 12.4 um) and ``rlc_control``'s region
+(45.3 x 22.6 um) lie under parts of the encoder 0 and decoder link spans.
+Both regions let other cells in, so the link port registers are not
+pushed away, and runs H1 and H3 found the link-side port paths 25 ps or
+more from their budget.
+
+15.5 Clock
+----------
+
+``clk`` and ``rst_n`` enter at the centre of the north edge, as in the
+landscape outline, and the four root gates stand below them. The tree
+spans the core's 221.4 um from north to south, and its farthest sink lies
+about 290 um from the pin, against 250 um in the landscape outline. The
+west edge at mid-height, the other choice, is taken by the lane 0
+encoder's stack from 41 to 183 um, so the clock would cross the stack on
+M5 and M6 and the root gates would move to the west side. The root would
+be about 40 um closer to the core's centre, worth about 10 ps of
+insertion delay and 1 ps of OCV on a port path, which does not pay for a
+clock route over a macro.
+
+A shorter tree is not worth building either. The 5% OCV on some 340 ps of
+insertion costs about 64 ps on a port path at 1.2 GHz, and a tree 10%
+shorter would give back about 6 ps, against a custom trunk whose branches
+the tree builder no longer balances. The targets are the landscape
+outline's: port registers within 30 ps of the mean arrival at every
+corner, on the north and the south edge alike, and macro clock pins about
+40 ps ahead of their drivers. The longer reach was estimated to add about
+10 ps to the landscape tree's 349 ps of mean insertion delay at the slow
+corner.
+
+15.6 Layers and power
+---------------------
+
+Signals route on M2 to M7 with a third of the M7 tracks reserved as in
+section 7.4, in 47 strips of 16 tracks every 48 tracks over the full
+height (752 of 2,241 tracks, 33.6%), open in the hand-off LEF. M7 runs
+north to south, so the chip's bus crosses the slice along its long side.
+The grid is that of section 8. The bumps stand on the 50 um grid from 25
+um in at the south-west die corner, 3 columns by 5 rows, 8 VDD and 7 VSS
+in a checkerboard. The north row at y = 225 um lies 0.72 um inside the
+die edge, so only the part of its pads inside the die (4 source points
+on each M9 strap of its net, against 9 elsewhere) feeds the block. Every
+bump column stands inside the core, so the extra VDD strap that the
+landscape outline's east column needs is not drawn.
+
+Slices abutted at the die pitch would each see the chip's bump array at
+another offset. The chip must therefore place the portrait slices at a
+pitch of 150 um, three bump columns, which keeps the bumps 25 um in from
+every slice's south-west corner and leaves 6.58 um between slices. The
+checkerboard is then turned over in every other slice, with a VSS bump at
+the south-west corner, and that polarity is analysed too (``make
+ir-flipped``).
+
+The landscape outline's worst drop was 1.71% (VDD, 1.2 GHz) and 1.43%
+(VDD, 1.0 GHz) at full load, which is 2.14% and 1.79% at 1.25 times full
+load, with the macros at the specification's powers. The portrait die
+has the same current, bump count and area, so the estimate is the same
+within a few tenths of a percent. The hot spots are the clock taps of the
+history banks, whose macros carry their full power over a small area, and
+these now stand on the core's west and east edges and at the centre, 25
+um or more from the nearest bump of each net. Both rails are analysed at
+both grades by the sign-off runs and drawn by ``make ir-maps``.
+
+15.7 Regions and spares
+-----------------------
+
+The ring region stays in the north-west corner and the control region at
+the top centre, sized from their cells as in the landscape outline. The
+800 spare cells follow the rule of section 7.5, which shares 40 clusters
+among the units by their placed cells. Run H3 gave 12 and 11 clusters to
+the encoders, 5 and 6 to the decoders, one each to the ring and the north
+port rows, and two each to the control and the south port rows.
+
+15.8 Scripts and checks
+-----------------------
+
+The variant changes the files below. With the default settings every
+script gives the landscape layout of release 1.5 byte for byte, which a
+rebuild of it shows (15.10).
+
+=============================== ==============================================
+File                            Change
+=============================== ==============================================
+``flow/outline_tall.mk``        The outline, the aspect, the macro plan and
+                                the die bounds that the floorplan check holds
+``flow/config.mk``              Reads an outline's settings after its own
+``flow/macros.tcl``             The stacked plan beside the landscape one
+``flow/pins.tcl``               Column spans and the west stack from the plan
+``flow/pdn.tcl``                The extra east strap only where a pair
+                                crosses the core edge
+``Makefile`` and includes       ``OUTLINE`` selects the build folder, the
+                                sign-off configurations and the power sources
+``scripts/check_floorplan.tcl`` The stacked plan's rules, the die's ratio and
+                                area, with bad inputs of the portrait kind
+``signoff/rlc_slice_tall*``     Configurations of both grades and the power
+                                sources of the portrait layout
+=============================== ==============================================
+
+The own checks, the hand-off, the power ratios at both grades, the IR
+maps and the polarity run all take ``OUTLINE=tall``. The portrait's limits
+are the landscape levels' with the die area, and they stand in the locked
+limits files of both levels.
+
+15.9 Trial
+----------
+
+Run H1 placed release 1.5's netlist in the first portrait floorplan and
+routed it globally at 833.3 ps (*Run H1: trial of the portrait outline*).
+Against the landscape layout G5 it kept +33.6 ps of setup at global route
+(G5 +35.4 ps), with no overflow, 5.7% more wire and a port-register spread
+of 18.2 ps. The encoders' loops were no worse, and the groups that run the
+length of a column lost up to 14 ps: the pixel data into the word store
+and the decoders' output and link input registers. The floorplan was kept
+for routing.
+
+15.10 Outcome
+-------------
+
+The release layout is run H3, the netlist of ``e1809a4`` in the corrected
+die, built at 833.3 ps (*Runs H2, H3 and F16 to F18: layout of the
+portrait outline*). The figures against the plan are listed below with
+the landscape layout's.
+
+=================================== ================= ================= =================
+Figure                              Portrait, 1.2 GHz Portrait, 1.0 GHz Landscape, 1.2 GHz
+=================================== ================= ================= =================
+Setup, sign-off, slow corner        +14.3 ps          +181.0 ps         +27.7 ps
+Setup, flow's final report          +13.2 ps          n/a               +29.1 ps
+Hold, sign-off, fast corner         +8.4 ps           +8.4 ps           +9.1 ps
+Mean insertion delay, sign-off      344.7 ps          344.7 ps          349.0 ps
+Port-register spread                13.2 ps           13.2 ps           13.0 ps
+Starting utilization                49.02%            49.02%            48.99%
+SLVT cells                          12.66%            12.66%            11.34%
+Encoders alone, timed               58.8%             58.9%             59.3%
+Decoders alone, timed               44.2%             44.4%             43.8%
+Idle, timed                         2.8%              3.1%              2.9%
+Full load, standard cells, timed    17.44 mW          14.57 mW          17.62 mW
+Static IR drop, worst rail, full    2.03% (VSS)       1.70% (VSS)       1.71% (VDD)
+load, of 0.7 V
+=================================== ================= ================= =================
+
+The portrait layout meets every target at both grades. Its worst paths are
+the pixel data into the word stores, which run further in the narrower
+columns and keep +14.3 ps at 1.2 GHz. The clock tree is 4 ps shorter than
+the landscape one, since the root gates are no farther from the centre of
+the taller core, against the estimate of 10 ps longer. The static drop is
+about a fifth higher, with the worst point between the decoders' stacks
+at the centre, and stays within the limit in both bump polarities. Run L9
+rebuilt the landscape layout with the variant's scripts and their default
+settings, byte for byte equal to run G5 in every final file.

@@ -4,75 +4,88 @@
 multi-beam mask writer's data-path ASIC: two lanes of 1,024 4-bit pixels,
 each with an encoder (pixel words to compressed link words) and a decoder
 (link words back to pixel words), twelve SRAM macros, one flat hardened
-block in ASAP7 (SS, 0.63 V, 100 C). One layout is signed off in two speed
-grades, with the core clock at 1.2 GHz and at 1.0 GHz. The copy shift
-range is `SHIFTS` = 32.
+block in ASAP7 (SS, 0.63 V, 100 C). One RTL is laid out in two outlines,
+the landscape outline (226.368 x 143.100 um) and the portrait outline
+(143.424 x 225.720 um) for chips that place the slices side by side along
+their link edge, and each layout is signed off in two speed grades, with
+the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
+`SHIFTS` = 32.
 
-![Routed rlc_slice](runs/rlc_slice_routed.png)
+![Routed rlc_slice, landscape outline](runs/rlc_slice_routed.png)
+
+![Routed rlc_slice, portrait outline](runs/rlc_slice_tall_routed.png)
 
 **Release 1.5** is commit `86ac140`, **release 1.4** is commit
 `1aac498`, **release 1.3** is commit `5b7ac9e`, **release 1.2** is commit
 `b5f28e6`, **release 1.1** is commit `1fd7d6c` and **release 1.0** is
-commit `8e0fffd`. Release 1.5 adds the
-1.2 GHz grade to the same die, outline, pins, macros, interfaces and
-testbench: the RTL is synthesized and laid out for 833.3 ps, the
-encoder's and the parser's tready terms are formed from registers (section
-14 of the implementation plan, proved equal to release 1.4's), and one
-layout gives **SIGNOFF PASS** as `rlc_slice_1g2` (run F15) and as
-`rlc_slice` (run F14) and passes every one of the project's own checks at
-both grades. `signoff/pending` is empty, so the layout is **signed off**
-at 1.2 GHz and at 1.0 GHz. Release 1.4 was signed off at 1.0 GHz, release
-1.3 was not signed off (encoders alone 66.2% against 65%), release 1.2 was
-signed off on zero-delay activity, release 1.1 was signed off and release
-1.0 was not.
+commit `8e0fffd`. Release 1.6 adds the
+portrait outline with the RTL, netlist, macros, modes, interfaces and
+testbench of release 1.5 (section 15 of the implementation plan): its
+layout gives **SIGNOFF PASS** as `rlc_slice_tall_1g2` (run F17) and as
+`rlc_slice_tall` (run F18) and passes every one of the project's own
+checks at both grades, and the landscape layout of release 1.5 rebuilds
+byte for byte and stays signed off as `rlc_slice_1g2` and `rlc_slice`.
+`signoff/pending` is empty, so both outlines are **signed off** at 1.2 GHz
+and at 1.0 GHz. Release 1.5 was signed off at both grades in the
+landscape outline, release 1.4 at 1.0 GHz, release 1.3 was not signed off
+(encoders alone 66.2% against 65%), release 1.2 was signed off on
+zero-delay activity, release 1.1 was signed off and release 1.0 was not.
 
 ## Targets and results
 
 The table below holds the specification's targets against the figures of
-the layout of release 1.5 (RTL of `e1809a4`, run G5) at both grades: the
-whole sign-off runs F15 (1.2 GHz) and F14 (1.0 GHz), each with `--record`,
-and the own checks on its final netlist, as recorded in
-`runs/layout_1_5.rst`. Run M7, a clean checkout of `86ac140`, rebuilt the
-layout byte for byte, gave SIGNOFF PASS at both grades with the record
-matched and every own check passed at both grades, and both release runs
-passed (`runs/release_1_5.rst`). The power figures are at the typical corner.
-Timing and power rest on the typical-only views of the fake SRAM macros
-and are estimates.
+both layouts of release 1.6 at both grades. The landscape layout is run G5
+(RTL of `e1809a4`), with the whole sign-off runs F15 (1.2 GHz) and F14
+(1.0 GHz) and its own checks, as recorded in `runs/layout_1_5.rst` at
+commit `7c9897e`. The portrait layout is run H3 (the same netlist), with
+the whole sign-off runs F17 and F18 and its own checks at commit
+`d6f037d`, as recorded in `runs/layout_1_6.rst`. Every sign-off run was
+made with `--record`. The power figures are at the typical corner. Timing
+and power rest on the typical-only views of the fake SRAM macros and are
+estimates.
 
-| Target | Limit | 1.2 GHz grade (F15) | 1.0 GHz grade (F14) | By | Status |
-|---|---|---|---|---|---|
-| Core clock | 833.3 ps / 1000 ps | 833.3 ps | 1000 ps | sign-off `sdc` | met |
-| Synthesized cells | about 48,000, at most 96,000 | 49,063 | 49,063 | sign-off `size` | met |
-| Setup, SS with 5% OCV, both modes | >= 0 | +27.7 ps (flow's final report +29.1 ps) | +194.4 ps | sign-off `slack`, flow report | met |
-| Hold, SS and FF, both modes | >= 0 | +9.1 ps | +9.1 ps | sign-off `slack` | met |
-| Equivalence | to the RTL | to the RTL and its synthesis | the same | sign-off `equiv`, `rtl` | met |
-| Port-register skew | 30 ps | 13.0 ps | 13.0 ps | sign-off `clocks`, `make flow-clocks` | met |
-| Static IR drop per rail | 2.4% at full load | VDD 1.71%, VSS 1.42% (47.3 mW) | VDD 1.43%, VSS 1.19% (39.7 mW) | sign-off `ir`, `make ir-maps` | met |
-| DRC, LVS, routing | no error | 0 (drc on 69 windows) | 0 | sign-off `drc`, `lvs`, `routing` | met |
-| Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | bench `workload` | met |
-| Encoder excess cycles | <= 0 | 0 | 0 | bench `workload` | met |
-| Decoder latency | <= 9 cycles | 8 | 8 | bench `workload`, `offsets` | met |
-| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 86.7% and 85% | the same | sign-off `gatesim`, `coverage`, `mutants` | met |
-| SLVT share | <= 32% | 11.34% | 11.34% | `make check-slvt` | met |
-| Flops behind clock gates | >= 90% | 98.83% | 98.83% | `make check-gated-flops` | met |
-| Starting utilization | 47% to 51% | 48.99% (49.29% with spares); 53.39% in the final layout, 53.08% without spares | the same | `make check-utilization` | met |
-| Spare cells | kept through repair and routing | 800 in 40 clusters, none used | the same | `make check-spares` | met |
-| Idle standard-cell power | <= 15% of full load | 2.9% (timed), 3.1% (zero delay) | 3.1%, 3.3% | `make check-power` | met |
-| Decoders alone | <= 65% of full load | 43.8%, 44.7% | 43.9%, 44.9% | `make check-power` | met |
-| Encoders alone | <= 65% of full load | 59.3%, 58.5% | 59.4%, 58.6% | `make check-power` | met |
-| Full load, standard cells, and its leakage | figure | 17.62 mW, 0.60% leakage (timed) | 14.72 mW, 0.72% | `make check-power` | figure |
-| Macro enables of idle directions | low in every cycle | low | low | `make check-power` | met |
-| Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | the same | `make check-reset-x` | met |
-| Scan shift | every chain | 17 chains, 11,003 flops | the same | `make check-scan` | met |
-| Hand-off LEF | reserved M7 strips open | 74 strips open | the same | `make check-lef-reserve` | met |
-| Copy compares equal to release 1.3's | every match bit, SHIFTS 8, 16, 32 | proved | the same | `make check-compare-proof` | met |
-| Encoder and parser equal to release 1.4's | every output and register | proved | the same | `make check-ready-proof` | met |
-| Stop rule at every cycle offset | tready per interface 4.3 | 5 cases pass at 0.8333 ns | 5 cases pass at 1.0 ns | `make check-stop` | met |
+| Target | Limit | Landscape 1.2 GHz (F15) | Landscape 1.0 GHz (F14) | Portrait 1.2 GHz (F17) | Portrait 1.0 GHz (F18) | By | Status |
+|---|---|---|---|---|---|---|---|
+| Core clock | 833.3 ps / 1000 ps | 833.3 ps | 1000 ps | 833.3 ps | 1000 ps | sign-off `sdc` | met |
+| Die area | at most 32,393.3 um2 (portrait) | 32,393 um2 | the same | 32,374 um2, 1 to 1.574 | the same | sign-off `goals`, `make flow-check` | met |
+| Synthesized cells | about 48,000, at most 96,000 | 49,063 | 49,063 | 49,063 | 49,063 | sign-off `size` | met |
+| Setup, SS with 5% OCV, both modes | >= 0 | +27.7 ps (flow +29.1) | +194.4 ps | +14.3 ps (flow +13.2) | +181.0 ps | sign-off `slack`, flow report | met |
+| Hold, SS and FF, both modes | >= 0 | +9.1 ps | +9.1 ps | +8.4 ps | +8.4 ps | sign-off `slack` | met |
+| Equivalence | to the RTL | to the RTL and its synthesis | the same | the same | the same | sign-off `equiv`, `rtl` | met |
+| Port-register skew | 30 ps | 13.0 ps | 13.0 ps | 13.2 ps | 13.2 ps | sign-off `clocks`, `make flow-clocks` | met |
+| Mean insertion delay | figure | 349.0 ps | 349.0 ps | 344.7 ps | 344.7 ps | sign-off `clocks` | figure |
+| Static IR drop, worst rail | 2.4% at full load | 1.71% VDD (47.3 mW) | 1.43% VDD (39.7 mW) | 2.03% VSS (47.1 mW); 1.92% VSS with the bump checkerboard turned over (run I1) | 1.70% VSS (39.6 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
+| DRC, LVS, routing | no error | 0 (drc on 69 windows) | 0 | 0 (drc on 69 windows) | 0 | sign-off `drc`, `lvs`, `routing` | met |
+| Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | 64, 76.8 Gpixel/s | 64 | bench `workload` | met |
+| Encoder excess cycles | <= 0 | 0 | 0 | 0 | 0 | bench `workload` | met |
+| Decoder latency | <= 9 cycles | 8 | 8 | 8 | 8 | bench `workload`, `offsets` | met |
+| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 86.7% and 85% | the same | the same | the same | sign-off `gatesim`, `coverage`, `mutants` | met |
+| SLVT share | <= 32% | 11.34% | 11.34% | 12.66% | 12.66% | `make check-slvt` | met |
+| Flops behind clock gates | >= 90% | 98.83% | 98.83% | 98.83% | 98.83% | `make check-gated-flops` | met |
+| Starting utilization | 47% to 51% | 48.99% (49.29% with spares); 53.39% final, 53.08% without spares | the same | 49.02% (49.32% with spares); 53.43% final, 53.13% without spares | the same | `make check-utilization` | met |
+| Spare cells | kept through repair and routing | 800 in 40 clusters, none used | the same | 800 in 40 clusters, none used | the same | `make check-spares` | met |
+| Idle standard-cell power | <= 15% of full load | 2.9% (timed), 3.1% (zero delay) | 3.1%, 3.3% | 2.8%, 3.0% | 3.1%, 3.3% | `make check-power` | met |
+| Decoders alone | <= 65% of full load | 43.8%, 44.7% | 43.9%, 44.9% | 44.2%, 45.2% | 44.4%, 45.3% | `make check-power` | met |
+| Encoders alone | <= 65% of full load | 59.3%, 58.5% | 59.4%, 58.6% | 58.8%, 58.0% | 58.9%, 58.1% | `make check-power` | met |
+| Full load, standard cells, and its leakage | figure | 17.62 mW, 0.60% (timed) | 14.72 mW, 0.72% | 17.44 mW, 0.68% | 14.57 mW, 0.82% | `make check-power` | figure |
+| Macro enables of idle directions | low in every cycle | low | low | low | low | `make check-power` | met |
+| Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | the same | the same | the same | `make check-reset-x` | met |
+| Scan shift | every chain | 17 chains, 11,003 flops | the same | 17 chains, 11,003 flops | the same | `make check-scan` | met |
+| Hand-off LEF | reserved M7 strips open | 74 strips open | the same | 47 strips open | the same | `make check-lef-reserve` | met |
+| Copy compares equal to release 1.3's | every match bit, SHIFTS 8, 16, 32 | proved | the same | the same RTL | the same | `make check-compare-proof` | met |
+| Encoder and parser equal to release 1.4's | every output and register | proved | the same | the same RTL | the same | `make check-ready-proof` | met |
+| Stop rule at every cycle offset | tready per interface 4.3 | 5 cases pass at 0.8333 ns | 5 cases pass at 1.0 ns | the same RTL | the same | `make check-stop` | met |
 
 The power figures, with both activities and each with its simulation, are
-in `doc/power.rst`, and the IR maps of both rails in `runs/ir_vdd_1g2.png`
-and `runs/ir_vss_1g2.png` (1.2 GHz) and `runs/ir_vdd.png` and
-`runs/ir_vss.png` (1.0 GHz).
+in `doc/power.rst`, and the IR maps of both rails in `runs/ir_vdd_1g2.png`,
+`runs/ir_vss_1g2.png`, `runs/ir_vdd.png` and `runs/ir_vss.png` for the
+landscape outline and in `runs/ir_vdd_tall_1g2.png`,
+`runs/ir_vss_tall_1g2.png`, `runs/ir_vdd_tall.png` and
+`runs/ir_vss_tall.png` for the portrait outline. The portrait outline's
+trial, layouts and comparison with the landscape layout are in
+`runs/portrait_trial.rst` and `runs/layout_1_6.rst`, and its chip
+integration (pins, bumps and slice pitch, M7 strips, clock) in section 9
+of `doc/integration.rst`.
 
 ## Status
 
@@ -86,9 +99,27 @@ compares removed, design review R14-14) and at `e1809a4` (the tready
 terms from registers, for the input handshakes that were the worst
 sign-off paths of trial G3 at 1.2 GHz). The grade's trial, plan and review
 are in section 14 of the implementation plan, section 9 of
-`doc/design_review.rst` and `runs/grade_trial.rst`. The outline is frozen
-at a die of 226.368 x 143.100 um (32,393 um2), with a core of 222.048 x
-138.780 um.
+`doc/design_review.rst` and `runs/grade_trial.rst`. The landscape outline
+is frozen at a die of 226.368 x 143.100 um (32,393 um2), with a core of
+222.048 x 138.780 um. Release 1.6 changes no RTL: the portrait outline's
+plan, trial and review are in section 15 of the implementation plan,
+section 10 of `doc/design_review.rst` and `runs/portrait_trial.rst`, and
+its die is 143.424 x 225.720 um (32,374 um2), with a core of 139.104 x
+221.400 um.
+
+Release 1.6 also:
+- builds the portrait outline as a variant of the one flow (`OUTLINE=tall`
+  reads `flow/outline_tall.mk` after `flow/config.mk`, and keeps its
+  results under `build/tall`); with the default settings the landscape
+  layout rebuilds byte for byte (run L9);
+- holds the portrait layout to its stacked macro plan, die ratio, area,
+  margins and width step in the floorplan check, which rejects nine faults
+  of a portrait DEF and three of portrait settings (`make flow-check-test
+  OUTLINE=tall`, in CI with the portrait outline's placement, bumps and
+  early sign-off runs);
+- analyses the static drop with the bump checkerboard turned over (`make
+  ir-flipped`), the case of every other slice when the chip places the
+  portrait slices at the required pitch of 150 um.
 
 Release 1.5 also:
 - trials release 1.4's RTL at 833.3 ps (`make flow-paths`: setup by path
@@ -108,6 +139,15 @@ Release 1.4 rebuilt from a clean clone of `1aac498` with an empty HOME is
 recorded in `runs/repeatability.rst` (run R14).
 
 Open points:
+- The portrait layout keeps +14.3 ps of setup at 1.2 GHz, 13.4 ps less
+  than the landscape layout, in the pixel data paths into the word stores,
+  and its worst static drop is about a fifth higher (VSS, 2.03% of 0.7 V
+  at full load), which leaves the chip 1.12 mV of its own drop at 1.25
+  times full load at 1.2 GHz. The chip must place the portrait slices at
+  a pitch of 150 um, or analyse the drop again at its own bump offsets.
+- The first portrait layout (run H2, die 142.940 um wide) broke the die
+  margin rule on its east side; its sign-off run F16 passed but it is not
+  the release layout.
 - Three mutants of the sign-off draw (22, 29 and 90) lie in the new tready
   terms and survive the locked bench, which never checks tready cycle by
   cycle around a stop; the stop-rule testbench, an extra bench of both
@@ -148,11 +188,14 @@ sign-off.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL with the extra benches, the benches at the 1.2 GHz period, the broken copies of the word store, dictionary-off and packer tests, the compare proof, the tready proof and the stop-rule testbench with their broken copies, the design grade check, synthesis, the flow through global placement, its equivalence proof, the early sign-off run of both grades and the floorplan check (`.ci/run` calls it) |
+| `make ci` | the test command: bench, coverage and mutants on the RTL with the extra benches, the benches at the 1.2 GHz period, the broken copies of the word store, dictionary-off and packer tests, the compare proof, the tready proof and the stop-rule testbench with their broken copies, the design grade check, synthesis, the flow through global placement, its equivalence proof, the early sign-off run of both grades and the floorplan check, and the portrait outline through global placement with its floorplan check, bumps and early sign-off runs (`.ci/run` calls it) |
 | `make synth` | synthesized netlist in `build/synth` |
 | `make layout` | `make flow-place flow-final flow-eco`: the layout through placement, to GDS, and its repair round |
 | `make signoff` | the layout from a clean checkout to GDS, the sign-off run at 1.2 GHz and at 1.0 GHz and the project's own checks at both grades |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the SDC files of both grades in `build/handoff` |
+| `make layout signoff handoff OUTLINE=tall` | the same for the portrait outline, under `build/tall`, with `signoff/rlc_slice_tall_1g2.toml` and `signoff/rlc_slice_tall.toml`; every own check, power, IR and flow target takes `OUTLINE=tall` |
+| `make flow-grt` | the flow through global routing, where a floorplan is judged |
+| `make ir-flipped GRADE=1g2` | the grade's static IR check with the bump checkerboard turned over, on the final layout |
 | `make liberty-table` | the timing model figures of the Liberty views |
 | `make check-power` | the timed and zero-delay power runs, ratios and macro enables on `CHECK_NETLIST` with `CHECK_SPEF` (`POWER_ACTIVITY=zero` for the zero-delay figures, `GRADE=1g0` for 1.0 GHz, 1.2 GHz by default) |
 | `make power-groups RUN=encode` | the split of one encoder lane by group |
