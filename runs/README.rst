@@ -66,6 +66,7 @@ H3   layout_1_6.rst           ``d6f037d`` ¹¹ ECO         +13.2 ⁷   0     +8.
 F17  layout_1_6.rst           ``d6f037d`` ¹¹ sign-off    +14.3 ⁹   0     +8.4   1 ²      0     9,377
 F18  layout_1_6.rst           ``d6f037d`` ¹¹ sign-off    +181.0    0     +8.4   1 ²      0     9,377
 I1   layout_1_6.rst           ``f4bf90f`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,377
+M8   release_1_6.rst          ``bd4578a``    sign-off    +14.3 ⁹   0     +8.4   1 ²      0     9,377
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
@@ -171,4 +172,8 @@ byte-identical to run G5. Run H1 is the trial of the portrait outline
 first and of the corrected die, F16 the whole 1.2 GHz sign-off run of H2,
 and F17 and F18 the whole runs of H3 at 1.2 GHz and 1.0 GHz with
 ``--record``; run I1 is the static IR check of H3 at 1.2 GHz with the
-bump checkerboard turned over (``layout_1_6.rst``).
+bump checkerboard turned over (``layout_1_6.rst``). Run M8 is release 1.6, ``make signoff``
+for both outlines, ``make handoff`` for both and the release runs of all
+four configurations from a clean checkout (``release_1_6.rst``); its row
+gives the portrait layout's figures at 1.2 GHz, the landscape ones being
+those of M7.

@@ -15,10 +15,10 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 
 ![Routed rlc_slice, portrait outline](runs/rlc_slice_tall_routed.png)
 
-**Release 1.5** is commit `86ac140`, **release 1.4** is commit
-`1aac498`, **release 1.3** is commit `5b7ac9e`, **release 1.2** is commit
-`b5f28e6`, **release 1.1** is commit `1fd7d6c` and **release 1.0** is
-commit `8e0fffd`. Release 1.6 adds the
+**Release 1.6** is commit `bd4578a`, **release 1.5** is commit
+`86ac140`, **release 1.4** is commit `1aac498`, **release 1.3** is commit
+`5b7ac9e`, **release 1.2** is commit `b5f28e6`, **release 1.1** is commit
+`1fd7d6c` and **release 1.0** is commit `8e0fffd`. Release 1.6 adds the
 portrait outline with the RTL, netlist, macros, modes, interfaces and
 testbench of release 1.5 (section 15 of the implementation plan): its
 layout gives **SIGNOFF PASS** as `rlc_slice_tall_1g2` (run F17) and as
@@ -40,7 +40,10 @@ both layouts of release 1.6 at both grades. The landscape layout is run G5
 commit `7c9897e`. The portrait layout is run H3 (the same netlist), with
 the whole sign-off runs F17 and F18 and its own checks at commit
 `d6f037d`, as recorded in `runs/layout_1_6.rst`. Every sign-off run was
-made with `--record`. The power figures are at the typical corner. Timing
+made with `--record`. Run M8, a clean checkout of `bd4578a`, rebuilt both
+layouts byte for byte, gave SIGNOFF PASS in all four configurations with
+the records matched and every own check passed in both outlines, and all
+four release runs passed (`runs/release_1_6.rst`). The power figures are at the typical corner. Timing
 and power rest on the typical-only views of the fake SRAM macros and are
 estimates.
 
