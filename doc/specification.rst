@@ -1598,3 +1598,185 @@ about a fifth higher, with the worst point between the decoders' stacks
 at the centre, and stays within the limit in both bump polarities. Run L9
 rebuilt the landscape layout with the variant's scripts and their default
 settings, byte for byte equal to run G5 in every final file.
+
+16 Clock network and power recovery
+===================================
+
+16.1 Derivative
+---------------
+
+Release 1.7 plans the clock network of both outlines at both grades. The
+levels (``rlc_slice``, ``rlc_slice_1g2``, ``rlc_slice_tall``,
+``rlc_slice_tall_1g2``), the locked limits, the RTL of ``e1809a4``, the
+netlist, macros, modes, clocks, pins, outlines and testbench are those of
+release 1.6. Only flow settings and flow scripts change, and both outlines
+read the same scripts. The tree of releases 1.0 to 1.6 was the tree
+builder's stock tree on RVT buffers with a skew bound of 35 ps and the
+macros on early taps. Its survey on layouts G5 and H3 is the *Clock
+network baseline of release 1.6* record, and its figures are those of the
+table in 16.9.
+
+16.2 Where the baseline loses
+-----------------------------
+
+The survey points at four causes, each with its own fix below.
+
+* About two thirds of the 345 to 349 ps of insertion delay lie between a
+  root gate and the lower gates of its branch, on three to six RVT buffer
+  levels. Faster buffers shorten exactly that part.
+* The skew is set by the offsets of whole gate domains from the mean, up
+  to 15 ps either way, and not by the spread inside a domain. Each gate
+  domain ends on a leaf stage of its own, which the builder does not
+  balance against the other domains to better than that.
+* Of about 3,850 hold buffers, about half pad the input ports' first
+  registers by three to four BUFx2 or BUFx4 cells each, and about two
+  fifths pad scan shift paths between registers of different gate
+  domains, which the stitching by location joins. The worst hold slack
+  through most buffers lies 20 to 40 ps above the repair's margin, because
+  the repair also pads ends that meet their margin narrowly.
+* The leakage is that of the SLVT cells (85% of it), and almost all of them
+  lie on paths with 40 ps or more of setup slack at the slow corner.
+
+16.3 Tree cells and balance
+---------------------------
+
+The tree is built from the twelve LVT buffers of the kit (BUFx2 to BUFx24,
+``CLOCK_BUFFERS``) and is balanced on the clock alone, with no skew spent
+on data paths (``CLOCK_TIMING_DRIVEN`` 0). The builder's bound stays at
+the release target of 25 ps (``CLOCK_SKEW_LIMIT``), and its leaves keep
+their own sizing: up to 64 register pins and a slew aim of 37.5 ps at the
+slow corner. In the trial an LVT tree came out about 50 ps shorter than an
+RVT tree built with the same options, with fewer buffers and less internal
+power. LVT buffers leak more than RVT ones, and the clock cells' leakage
+is part of the leakage figure of 16.9.
+
+After the tree the builder's own evening-out runs once with a skew aim of
+20 ps (``CLOCK_EVEN_SKEW``), for skew alone. The offsets of whole gate
+domains are trimmed on the routed layout by threshold voltage
+(``flow/skew_trim.tcl``), with the extracted parasitics at which the
+figure is judged. The earliest or the latest registers, alternately, get
+the lowest clock cell on their path whose registers all lie clear of the
+other end moved to a slower or a faster flavour. A swap keeps the cell's
+size, footprint and pins, so it needs no new placement or routing. It is
+kept only if the skew falls, the worst setup slack at the slow corner in
+the functional mode stays at or above the lower of 16 ps
+(``CLOCK_TRIM_SETUP_FLOOR``) and its value before the trim, and the worst
+hold slack over both corners and both modes stays at or above the lower
+of 0 ps and its value before the trim. Cells above a macro clock pin keep
+their flavour, so that the taps' lead stays. The trim was also tried right
+after the tree (``CLOCK_TRIM_AT_TREE``), where routing then undid most of
+its gain (16.8).
+
+The tree's root nets and the upper half of its levels take the builder's
+non-default rule of double spacing (``CLOCK_NDR`` half). Leaf nets keep
+the default rule. The rule costs one track beside each of some 300 clock
+nets on M4 to M6, against the M7 reservation and the portrait columns'
+15 um beside the dictionaries, and it lowers the coupling of the nets that
+switch at every cycle. The kit's LEF gives no current rating, and the
+trunk's mean current is about 40 uA at 1.2 GHz (C V f with some 50 fF),
+so no net is widened. A rule on every level was tried (16.8).
+
+16.4 Gates
+----------
+
+The four root gates stay one row group under the clock pin at the centre
+of the north edge (``flow/root_gates.tcl``). Moving each one towards the
+centre of its column would lengthen the ungated trunk, which switches at
+every cycle, by more than it shortens the gated branch, and at full load
+all four branches switch. The lower gates stay where placement puts them,
+beside their registers. Two further steps were tried and are not adopted
+(16.8): placement that prices the registers' clock pins and lines them up
+along their clock (``CLOCK_PLACEMENT_POWER``), and lower gates that drive
+their registers directly as leaves of the tree
+(``CLOCK_GATES_AS_LEAVES``).
+
+16.5 Macro taps
+---------------
+
+The macros' clock pins stay on early taps of their own gated tree, 40 ps
+ahead of their drivers at the slow corner (``MACRO_CLOCK_LEAD``), each
+through one tap buffer beside its pins. The worst static drop of release
+1.6 lies at a tap buffer of the lane 0 decoder's history bank, a cell that
+switches at every cycle next to a macro that draws its own current. The
+tap cells keep their sizes (BUFx2 to BUFx12f, chosen by the script for
+the lead), and the drop at the taps is read in the IR maps of both rails.
+
+16.6 Scan chains
+----------------
+
+The chains stay 16 on ``clk`` and one on ``ring_clk``, cut into slices of
+equal length from north to south and walked as a snake of two lanes from
+and back to the west edge. Within a lane the registers of one gate domain
+now follow each other, the domains in the order of their mean position
+along the lane (``SCAN_GROUP_DOMAINS``), so that few shift paths cross
+from one branch of the tree to another. The move of a synchroniser's
+first stage off a chain's end stays as it was.
+
+16.7 Hold repair and leakage recovery
+-------------------------------------
+
+Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
+platform's list of cells not to use had barred together with every other
+``xp`` cell. They give two to four times the delay of a BUFx2 for their
+area. The repair after the tree and at global route aims at 0 ps
+(``HOLD_SLACK_MARGIN``), the repair round on the extracted wires at 0 ps
+again (``ECO_HOLD_MARGIN``), and sign-off judges the result. At both steps
+the repair also pads ends that meet hold narrowly, which keeps 8 to 10 ps
+of hold at the fast corner. A margin just under 0, at which it pads none,
+halved the hold buffers at the tree but moved 550 to 650 of them into the
+repair round, onto the pixel input paths among others, and cost up to
+12 ps of setup after routing (16.8). Its setup repair aims at 20 ps (``ECO_SETUP_MARGIN``) for the
+15 ps target, and its power recovery by resizing is left out
+(``ECO_RECOVER_POWER`` 0), since every resized cell is routed again.
+
+A stage on the routed layout (``flow/leakage.tcl``, variant ``leak``)
+follows the repair round. It first trims the skew (16.3) and then
+recovers leakage. It moves cells from SLVT to LVT
+and from LVT to RVT, same cell and size, only where every path through the
+cell keeps 15 ps of setup slack at the slow corner in the functional mode
+(``LEAKAGE_SETUP_MARGIN``) and hold of 0 ps at both corners in both modes,
+on the extracted parasitics. Clock cells, spare cells and tie cells stay.
+A flavour swap changes no geometry, so the stage needs no routing, and
+its end check fails the run if any slack fell under its floor. The
+thread count is pinned, so that the stage repeats exactly.
+
+16.8 Trial
+----------
+
+Each change was tried at the tree and at global route in both outlines,
+from the placement of G5 and H3 (*Clock network trial of release 1.7*).
+The table there lists insertion delay, skew, clock and hold buffers,
+setup and hold by path group, overflow, wire and an estimate of clock
+power from the workload's activity. The changes that the trial justified
+are those of 16.3 to 16.7.
+
+16.9 Targets
+------------
+
+The figures to reach are listed below, for each outline against its
+release 1.6 layout. Every figure is taken at sign-off or from the final
+layout's own checks, at the slow corner unless stated.
+
+===================================== =============== =============== =====================
+Figure                                G5 (landscape)  H3 (portrait)   Target, each outline
+===================================== =============== =============== =====================
+Clock power, full load, 1.2 GHz,      4.96 mW         see record      at least 15% lower
+timed
+Skew over all registers               21.7 ps         29.7 ps         at most 25 ps
+Hold buffers                          3,874           3,814           at least 40% fewer
+Leakage, standard cells, TT           0.106 mW        0.119 mW        at least 30% lower
+Mean insertion delay                  349.0 ps        344.7 ps        no longer
+Port-register spread, every corner    13.0 ps         13.2 ps         within 30 ps
+Setup at 1.2 GHz, sign-off            +27.7 ps        +14.3 ps        at least +15 ps
+Setup, flow's final report            +29.1 ps        +13.2 ps        non-negative
+Hold, both corners, both modes        +9.1 ps         +8.4 ps         non-negative
+Power ratios, SLVT share, gated       release 1.6     release 1.6     within their limits
+flops, utilization band
+===================================== =============== =============== =====================
+
+Each item of 16.3 to 16.7 serves the figures as follows. The LVT tree and
+the evening-out serve insertion delay and clock power. The trim serves
+skew and, through it, the hold buffers between gate domains. The scan
+order serves the shift hold buffers, the hold cells and margin the port
+hold buffers, and the leakage stage the leakage. A figure that three
+different attempts miss stays open with its best value and its cause.
