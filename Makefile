@@ -140,6 +140,8 @@ include tools/trace.mk
 include tools/pulse.mk
 include flow/ir_maps.mk
 include flow/bump_sources.mk
+include flow/survey.mk
+include flow/power_parts.mk
 include flow/drc_draws.mk
 
 CHECK_DEF   ?= $(FLOW_RESULTS)/3_3_place_gp.def
@@ -174,7 +176,7 @@ SPARES_PLACED ?= $(FLOW_RESULTS)/3_3_place_gp.v
 
 check-spares:
 	python3 scripts/check_spares.py $(LEF_ARGS) --placed $(SPARES_PLACED) $(FLOW_RESULTS)/6_final.v
-	python3 scripts/check_spares.py $(LEF_ARGS) --placed $(SPARES_PLACED) $(FLOW_ECO_RESULTS)/6_final.v
+	python3 scripts/check_spares.py $(LEF_ARGS) --placed $(SPARES_PLACED) $(FLOW_FINAL_RESULTS)/6_final.v
 
 check-spares-bad:
 	python3 scripts/check_spares.py $(LEF_ARGS) --placed $(CHECK_CASES)/spares_placed.v \
@@ -329,18 +331,22 @@ ci-early:
 
 # FINAL_VARIANT names the layout that the own checks read: eco, the base
 # after its repair round, or the variant of a metal-only change built on it.
-FINAL_VARIANT ?= eco
+FINAL_VARIANT ?= leak
 FINAL_RESULTS  = $(FLOW_WORK)/results/asap7/$(TOP)/$(FINAL_VARIANT)
 FINAL_NETLIST  = $(FINAL_RESULTS)/6_final.v
 FINAL_SPEF     = $(FINAL_RESULTS)/6_final.spef
 
 .PHONY: signoff layout own-checks
 
-# From a clean checkout to GDS, then the sign-off command at both grades,
-# one after the other, and the project's own checks. Every step runs even
-# when an earlier check fails, and the target fails at the end if any did.
+# From a clean checkout to GDS and the hand-off views, then the sign-off
+# command at both grades, one after the other, and the project's own checks.
+# The views come first because sign-off compares the committed ones with
+# them. Every step runs even when an earlier check fails, and the target
+# fails at the end if any did.
 signoff: layout macro-views
 	status=0; \
+	$(MAKE) handoff HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb HANDOFF_GDS=$(FINAL_RESULTS)/6_final.gds \
+	  HANDOFF_DEF=$(FINAL_RESULTS)/6_final.def HANDOFF_SPEF=$(FINAL_SPEF) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_1G2) --out $(SIGNOFF_OUT)/full_1g2 || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -350,6 +356,7 @@ layout: synth
 	$(MAKE) flow-place
 	$(MAKE) flow-final
 	$(MAKE) flow-eco
+	$(MAKE) flow-leakage
 
 # The spare check holds the base's unused spares, so it reads the base's
 # netlists whatever the variant. The power checks depend on the core clock

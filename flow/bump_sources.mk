@@ -2,7 +2,7 @@
 # bump_sources.mk               power sources under the bump pads
 # ==============================================================================
 
-BUMP_DEF     ?= $(FLOW_ECO_RESULTS)/6_final.def
+BUMP_DEF     ?= $(FLOW_FINAL_RESULTS)/6_final.def
 BUMP_OUT     ?= signoff/$(LEVEL).power.toml
 BUMP_DIR     ?= $(LAYOUT_BUILD)/bump_sources
 BUMP_CASES   := tests/cases/checks/bump_bad

@@ -100,6 +100,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 # Spare cells for metal-only changes, in percent of the placed cells
 export SPARE_PERCENT        = 1.5
 
+# Scan chains keep each gate domain's flops together within a lane, so that
+# few shift paths cross from one branch of the tree to another.
+export SCAN_GROUP_DOMAINS   = 1
+
+# Placement lines registers up along their clock (router's price of clock
+# power against area, 0 for none).
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/pre_place.tcl
+export CLOCK_PLACEMENT_POWER = 0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -109,12 +118,48 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 
+# Tree cells. LVT buffers give the tree about 50 ps less insertion delay and
+# less internal power than the stock RVT set, whose leakage is negligible on
+# either flavour.
+export CLOCK_BUFFERS          = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                                BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# Skew over all register sinks in ps, the release target at sign-off
+export CLOCK_SKEW_LIMIT       = 25
+
+# The tree is balanced on the clock alone, with no skew spent on data paths.
+export CLOCK_TIMING_DRIVEN    = 0
+
+# The standing tree is evened out to this skew in ps before the macro taps.
+export CLOCK_EVEN_SKEW        = 20
+
+# The earliest and latest register groups are then moved towards each other
+# by threshold-voltage swaps on their clock paths, up to this skew in ps or
+# this many tries, after the tree and again on the routed layout. A swap may
+# not take setup at the slow corner under the floor in ps.
+export CLOCK_TRIM_SKEW        = 20
+export CLOCK_TRIM_MOVES       = 150
+export CLOCK_TRIM_SETUP_FLOOR = 16
+export CLOCK_TRIM_AT_TREE     = 0
+
+# Non-default rule (double spacing) on the upper half of the tree's levels,
+# never on the leaf nets
+export CLOCK_NDR              = half
+
+# Inferred clock gates drive their registers as leaves of the tree (1), or
+# through a leaf buffer of their own (0).
+export CLOCK_GATES_AS_LEAVES  = 0
+
 # Macro clock pins lead the registers that drive them, in ps at the slow corner
 export MACRO_CLOCK_LEAD       = 40
 
-# Hold is repaired to this margin in ps at both corners, for the difference
-# between estimated and extracted wires.
-export HOLD_SLACK_MARGIN      = 5
+# Hold is repaired to this margin in ps at both corners. Just under 0 the
+# repair no longer pads ends that meet hold narrowly, but the repair round
+# then added 550 to 650 hold buffers on the extracted wires, on the pixel
+# input paths among others, and setup after routing fell by up to 12 ps.
+export HOLD_SLACK_MARGIN      = 0
 
 # Setup is repaired to this margin in ps after the tree, so that the routed
 # layout keeps some of it: the 1.2 GHz grade's trial, repaired to 0 ps, ended
@@ -146,12 +191,40 @@ export EXTRACT_EXE           ?= openroad
 export ECO_HOLD_MARGIN        = 0
 
 # Setup margin in ps to which the repair round first mends setup on the
-# extracted wires, before it recovers power
-export ECO_SETUP_MARGIN       = 5
+# extracted wires, before it recovers power. 20 ps leaves the 15 ps setup
+# target of the 1.2 GHz grade after legalizing and routing.
+export ECO_SETUP_MARGIN       = 20
 
 # Setup slack in ps that the power recovery of the repair round leaves on
 # every path. Legalizing and routing the resized cells take a few ps of it.
 export ECO_RECOVER_MARGIN     = 18
+export ECO_RECOVER_POWER      = 0
+
+# ------------------------------------------------------------------------------
+# Leakage recovery
+# ------------------------------------------------------------------------------
+
+# A cell moves to a slower threshold voltage only where every path through it
+# keeps this setup slack in ps at the slow corner in the functional mode: the
+# 1.2 GHz grade's target of 15 ps at sign-off, plus 2 ps because sign-off
+# timed release 1.6's landscape layout 1.4 ps below the flow's final report.
+export LEAKAGE_SETUP_MARGIN      = 17
+
+# Hold slack in ps that every path keeps at both corners in both modes
+export LEAKAGE_HOLD_MARGIN       = 0
+
+# Extra setup slack in ps on port paths, whose budgets are timed against a
+# register that each timer run picks anew near the mean clock arrival. The
+# picks of sign-off and of this stage put the worst input path of release
+# 1.6's portrait layout 2.3 ps apart.
+export LEAKAGE_PORT_GUARD        = 4
+
+# Scan shift is timed beside the functional mode.
+export LEAKAGE_SHIFT_CONSTRAINTS = $(PROJECT_DIR)/constraints/rlc_slice.shift.sdc
+
+# 1 moves the worst setup path to slower cells after the recovery, so that
+# the end check can be seen to fail
+export LEAKAGE_TEST_BREAK       ?= 0
 
 # ------------------------------------------------------------------------------
 # Outline variant

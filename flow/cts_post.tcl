@@ -11,6 +11,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_CONSTRAINTS)
 estimate_parasitics -placement
 
+# Tree evened out by skew alone, ahead of the macro taps and repair
+source $::env(FLOW_TOOL_HOOKS)
+tool_cts_even
+if {$::env(CLOCK_TRIM_AT_TREE)} {
+  source $::env(FLOW_SCRIPTS)/skew_trim.tcl
+}
+
 source $::env(FLOW_SCRIPTS)/macro_taps.tcl
 
 # ------------------------------------------------------------------------------

@@ -23,3 +23,7 @@ if {[llength $::macro_clock_pins] != 20} {
   utl::error FLW 960 "Found [llength $::macro_clock_pins] of the 20 macro clock pins."
 }
 puts "Macro clock pins off the tree: [llength $::macro_clock_pins]"
+
+# Tree options and leaf gates from the clock settings
+source $::env(FLOW_TOOL_HOOKS)
+tool_cts_settings

@@ -47,8 +47,12 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Power recovery
 # Cells whose paths keep more than the margin of setup slack take a smaller
-# size or a slower flavour, on the extracted parasitics.
-repair_timing -recover_power 100 -match_cell_footprint -setup_margin $::env(ECO_RECOVER_MARGIN)
+# size or a slower flavour, on the extracted parasitics. Every resized cell
+# is routed again, which cost 5 to 7 ps of setup on 5,000 cells, so the
+# leakage stage after the round may take its place (ECO_RECOVER_POWER 0).
+if {$::env(ECO_RECOVER_POWER)} {
+  repair_timing -recover_power 100 -match_cell_footprint -setup_margin $::env(ECO_RECOVER_MARGIN)
+}
 
 # Against extracted wires the hold margin of the flow is no longer needed,
 # and it would pad a thousand ends that meet hold narrowly.

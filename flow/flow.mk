@@ -20,14 +20,17 @@ FLOW_THREADS  ?= 8
 FLOW_STAGE    ?= 3_3_place_gp
 
 # The platform sets its own list of cells not to use, so this one goes on the
-# command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# command line. DFFHQx4 has no scan twin. The platform's list bars every xp
+# cell, and this one frees the hold buffers HB1xp67 to HB4xp67, which give
+# hold repair two to four times the delay of a BUFx2 for its area.
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* N*xp*_ASAP7* \
+                 X*xp*_ASAP7* MAJIxp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_OUTLINE=$(OUTLINE) WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_TOOL_HOOKS=$(abspath $(PNR_HOOKS)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # FLOW_FROM=stage runs that stage again and every later one, where its
@@ -91,12 +94,34 @@ flow-final:
 # flow's final report and GDS merge make 6_final.* there.
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/rlc_slice/eco
 
+# The final layout is that of the leakage stage after the repair round.
+FLOW_FINAL_RESULTS = $(FLOW_WORK)/results/asap7/rlc_slice/leak
+
 flow-eco:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	$(FLOW_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_DATABASE=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 	python3 scripts/gds_dates.py $(FLOW_ECO_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Leakage recovery on the repaired database
+# ------------------------------------------------------------------------------
+
+# The stage reads the repair round's final database and its parasitics, and
+# moves cells to slower threshold voltages in a variant of its own. The old
+# results go first, so that a failed run leaves none behind.
+FLOW_LEAKAGE_RESULTS = $(FLOW_WORK)/results/asap7/rlc_slice/leak
+
+.PHONY: flow-leakage
+
+flow-leakage:
+	rm -rf $(FLOW_LEAKAGE_RESULTS)
+	mkdir -p $(FLOW_LEAKAGE_RESULTS)
+	$(FLOW_MAKE) FLOW_VARIANT=leak run RUN_SCRIPT=$(abspath flow/leakage.tcl) RUN_LOG_NAME_STEM=6_leakage \
+	  LEAKAGE_DATABASE=$(FLOW_ECO_RESULTS)/6_final.odb LEAKAGE_SPEF=$(FLOW_ECO_RESULTS)/6_final.spef
+	$(FLOW_MAKE) FLOW_VARIANT=leak do-6_report do-gds
+	python3 scripts/gds_dates.py $(FLOW_LEAKAGE_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Clock report of a database

@@ -5,10 +5,10 @@
 # The views come from the final database of the repair round. The placed
 # DEF still holds the M7 routing blockages, which the final DEF drops.
 HANDOFF_DIR         ?= $(LAYOUT_BUILD)/handoff
-HANDOFF_ODB         ?= $(FLOW_ECO_RESULTS)/6_final.odb
-HANDOFF_GDS         ?= $(FLOW_ECO_RESULTS)/6_final.gds
-HANDOFF_DEF         ?= $(FLOW_ECO_RESULTS)/6_final.def
-HANDOFF_SPEF        ?= $(FLOW_ECO_RESULTS)/6_final.spef
+HANDOFF_ODB         ?= $(FLOW_FINAL_RESULTS)/6_final.odb
+HANDOFF_GDS         ?= $(FLOW_FINAL_RESULTS)/6_final.gds
+HANDOFF_DEF         ?= $(FLOW_FINAL_RESULTS)/6_final.def
+HANDOFF_SPEF        ?= $(FLOW_FINAL_RESULTS)/6_final.spef
 HANDOFF_RESERVE_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
 HANDOFF_CORNERS     := slow typical fast
 HANDOFF_TECH_LEF    := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
@@ -35,7 +35,13 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v) \
 HANDOFF_SESSION = HANDOFF_DESIGN=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
   HANDOFF_SPEF=$(HANDOFF_SPEF) $(PNR_EXE) -exit -no_init -no_splash flow/handoff.tcl
 
-.PHONY: handoff check-lef-reserve check-lef-reserve-bad liberty-table check-liberty-table-bad
+# The writers put the router's name and version on the first line of each
+# file. The line is dropped from the abstract, the timing views and the
+# constraints, because they are committed and sign-off compares the abstract
+# and the constraints byte for byte with the ones built here.
+HANDOFF_UNSTAMP = sed -i '1{/generated-by: /d}'
+
+.PHONY: handoff handoff-views check-lef-reserve check-lef-reserve-bad liberty-table check-liberty-table-bad
 
 handoff: $(HANDOFF_VIEWS) check-lef-reserve
 	@ls -l $(HANDOFF_VIEWS)
@@ -50,12 +56,13 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 
 $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/$(TOP).lef
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_ODB) flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_ODB) flow/handoff.tcl flow/handoff.mk
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "abstract and netlist, log in $(HANDOFF_DIR)/logs/abstract.log"
 	@HANDOFF_STEP=abstract HANDOFF_LIBS= $(HANDOFF_SESSION) \
 	  > $(HANDOFF_DIR)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
 	@grep '^Hand-off LEF' $(HANDOFF_DIR)/logs/abstract.log
+	@$(HANDOFF_UNSTAMP) $@
 
 # ------------------------------------------------------------------------------
 # Timing views and parasitics
@@ -72,7 +79,8 @@ $(HANDOFF_SDC_DIR)/$(TOP).func.sdc: $(wildcard constraints/*.sdc)
 
 $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_DIR)/$(TOP).%.lib ;
 
-$(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_SDC_DIR)/$(TOP).func.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_SDC_DIR)/$(TOP).func.sdc flow/handoff.tcl \
+    flow/handoff.mk
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@test $(words $(HANDOFF_LIBS_$*)) -eq 15 || { echo "handoff: expected 15 libraries at corner $*"; exit 1; }
 	@echo "timing view and parasitics at corner $*, log in $(HANDOFF_DIR)/logs/$*.log"
@@ -80,13 +88,14 @@ $(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_SDC_DIR)/$
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*) $(MACRO_LIBS)" $(HANDOFF_SESSION) \
 	  > $(HANDOFF_DIR)/logs/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
 	@test -s $(HANDOFF_DIR)/$(TOP).$*.spef
+	@$(HANDOFF_UNSTAMP) $@
 
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_ODB) \
-    $(HANDOFF_SDC_DIR)/$(TOP).func.sdc flow/handoff.tcl
+    $(HANDOFF_SDC_DIR)/$(TOP).func.sdc flow/handoff.tcl flow/handoff.mk
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "constraints $*, log in $(HANDOFF_DIR)/logs/sdc_$*.log"
 	@HANDOFF_STEP=sdc HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$*.sdc HANDOFF_SDC_OUT=$@ \
@@ -94,6 +103,7 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_OD
 	  > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
 	@grep -q '^create_clock -name clk ' $@ || { echo "handoff: $@ has no clock clk"; rm -f $@; exit 1; }
 	@! grep -q set_driving_cell $@ || { echo "handoff: $@ sets a driving cell"; rm -f $@; exit 1; }
+	@$(HANDOFF_UNSTAMP) $@
 
 # ------------------------------------------------------------------------------
 # M7 reservation in the abstract
@@ -150,3 +160,25 @@ check-liberty-table-bad: $(HANDOFF_LIB_VIEWS)
 	  > /dev/null 2> $(HANDOFF_DIR)/bad/empty.log; test $$? -eq 1
 	grep -q 'the view is empty' $(HANDOFF_DIR)/bad/empty.log
 	@echo "timing model table fails on every bad view, as it must"
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The abstract, the timing view of each corner and the constraints are kept
+# in views/, one folder per outline, and sign-off holds them equal to the
+# ones just built. The target only copies, so it runs after make handoff
+# with the same layout.
+VIEWS_DIR   := views/$(LEVEL)
+VIEWS_FILES := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP).$(corner).lib) $(HANDOFF_SDCS)
+
+handoff-views:
+	@for file in $(VIEWS_FILES); do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff-views: no $(HANDOFF_DIR)/$$file, run make handoff first"; exit 1; }; \
+	  ! grep -q 'generated-by: ' $(HANDOFF_DIR)/$$file || \
+	    { echo "handoff-views: $(HANDOFF_DIR)/$$file keeps the writer's stamp, run make handoff"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)

@@ -49,16 +49,63 @@ if {[llength $core_flops] + [llength $ring_flops] != $scan_total} {
 # ------------------------------------------------------------------------------
 
 # Slices of equal count from north to south, each walked as a snake of two
-# lanes, so that a chain starts and ends at the west edge.
+# lanes, so that a chain starts and ends at the west edge. Within a lane the
+# flops of one gate domain follow each other (SCAN_GROUP_DOMAINS), because a
+# shift path between two domains sees their skew and needs hold buffers.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set gate [$driver getInst]
+    set master [[$gate getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$gate getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return [$gate getName]
+    }
+    set net [[$gate findITerm A] getNet]
+  }
+  return none
+}
+
+proc lane {placed direction} {
+  if {!$::env(SCAN_GROUP_DOMAINS)} {
+    return [lsort -integer $direction -index 1 $placed]
+  }
+  array set sum {}
+  array set count {}
+  foreach item $placed {
+    set domain [lindex $item 3]
+    set sum($domain) [expr {[info exists sum($domain)] ? $sum($domain) + [lindex $item 1] : [lindex $item 1]}]
+    incr count($domain)
+  }
+  set keyed [lmap item $placed {
+    set domain [lindex $item 3]
+    list {*}$item [expr {$sum($domain) / $count($domain)}]
+  }]
+  set keyed [lsort -integer $direction -index 1 $keyed]
+  set keyed [lsort -dictionary -index 3 $keyed]
+  return [lsort -real $direction -index 4 $keyed]
+}
+
 proc snake {flops} {
   set placed [lmap inst $flops {
     lassign [$inst getLocation] x y
-    list $inst $x $y
+    list $inst $x $y [clock_domain $inst]
   }]
   set placed [lsort -integer -decreasing -index 2 $placed]
   set half [expr {[llength $placed] / 2}]
-  set upper [lsort -integer -increasing -index 1 [lrange $placed 0 [expr {$half - 1}]]]
-  set lower [lsort -integer -decreasing -index 1 [lrange $placed $half end]]
+  set upper [lane [lrange $placed 0 [expr {$half - 1}]] -increasing]
+  set lower [lane [lrange $placed $half end] -decreasing]
   return [lmap item [concat $upper $lower] {lindex $item 0}]
 }
 

@@ -31,5 +31,23 @@ sdc  = ["constraints/rlc_slice.shift.sdc"]
 
 [files]
 synth = "build/synth/rlc_slice.v"
-def   = "build/flow/results/asap7/rlc_slice/eco/6_final.def"
-gds   = "build/flow/results/asap7/rlc_slice/eco/6_final.gds"
+def   = "build/flow/results/asap7/rlc_slice/leak/6_final.def"
+gds   = "build/flow/results/asap7/rlc_slice/leak/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The committed copies are written by make handoff and make handoff-views
+# (views/README.rst).
+[[rebuilt]]
+committed = "views/rlc_slice/rlc_slice.lef"
+built     = "build/handoff/rlc_slice.lef"
+
+[[rebuilt]]
+committed = "views/rlc_slice/rlc_slice.*.lib"
+built     = "build/handoff/rlc_slice.*.lib"
+
+[[rebuilt]]
+committed = "views/rlc_slice/*.sdc"
+built     = "build/handoff/*.sdc"

@@ -30,5 +30,23 @@ sdc  = ["constraints/rlc_slice.shift.sdc"]
 
 [files]
 synth = "build/synth/rlc_slice.v"
-def   = "build/tall/flow/results/asap7/rlc_slice/eco/6_final.def"
-gds   = "build/tall/flow/results/asap7/rlc_slice/eco/6_final.gds"
+def   = "build/tall/flow/results/asap7/rlc_slice/leak/6_final.def"
+gds   = "build/tall/flow/results/asap7/rlc_slice/leak/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The committed copies are written by make handoff and make handoff-views,
+# each with OUTLINE=tall (views/README.rst).
+[[rebuilt]]
+committed = "views/rlc_slice_tall/rlc_slice.lef"
+built     = "build/tall/handoff/rlc_slice.lef"
+
+[[rebuilt]]
+committed = "views/rlc_slice_tall/rlc_slice.*.lib"
+built     = "build/tall/handoff/rlc_slice.*.lib"
+
+[[rebuilt]]
+committed = "views/rlc_slice_tall/*.sdc"
+built     = "build/tall/handoff/*.sdc"
