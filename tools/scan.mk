@@ -3,7 +3,7 @@
 # ==============================================================================
 
 SCAN_DIR      ?= $(LAYOUT_BUILD)/scan
-SCAN_NETLIST  ?= $(FLOW_ECO_RESULTS)/6_final.v
+SCAN_NETLIST  ?= $(FLOW_FINAL_RESULTS)/6_final.v
 SCAN_THREADS  ?= 2
 SCAN_BAD_EDIT := tests/cases/scan/scan_enable_cut.awk
 

@@ -26,10 +26,9 @@ EQ_VERSION = eqcheck --version
 PNR_EXE     = /usr/local/bin/laypnr
 PNR_VERSION = laypnr -version
 
-# Tree builder options in place of the flow's. Without a bound the builder
-# spends skew on timing, and the lane 1 encoder tree came out 20 ps early,
-# which put its port registers 31 ps from the mean after routing.
-PNR_CTS_ARGS = -max_skew 35
+# The router's own commands that the layout hooks call: placement and tree
+# settings from the flow's clock settings, and the evening-out of the tree
+PNR_HOOKS = tools/flow_hooks.tcl
 
 SIM_CMD     = poppy
 SIM_VERSION = poppy --version
