@@ -1725,20 +1725,27 @@ the repair also pads ends that meet hold narrowly, which keeps 8 to 10 ps
 of hold at the fast corner. A margin just under 0, at which it pads none,
 halved the hold buffers at the tree but moved 550 to 650 of them into the
 repair round, onto the pixel input paths among others, and cost up to
-12 ps of setup after routing (16.8). Its setup repair aims at 20 ps (``ECO_SETUP_MARGIN``) for the
-15 ps target, and its power recovery by resizing is left out
-(``ECO_RECOVER_POWER`` 0), since every resized cell is routed again.
+12 ps of setup after routing (16.8). The repair round's setup repair aims
+at 25 ps (``ECO_SETUP_MARGIN``), since its own hold repair and the
+rerouting of the nets that it changes take 4 to 5 ps, and its power
+recovery by resizing is left out (``ECO_RECOVER_POWER`` 0), since every
+resized cell is routed again.
 
 A stage on the routed layout (``flow/leakage.tcl``, variant ``leak``)
 follows the repair round. It first trims the skew (16.3) and then
-recovers leakage. It moves cells from SLVT to LVT
-and from LVT to RVT, same cell and size, only where every path through the
-cell keeps 15 ps of setup slack at the slow corner in the functional mode
-(``LEAKAGE_SETUP_MARGIN``) and hold of 0 ps at both corners in both modes,
-on the extracted parasitics. Clock cells, spare cells and tie cells stay.
-A flavour swap changes no geometry, so the stage needs no routing, and
-its end check fails the run if any slack fell under its floor. The
-thread count is pinned, so that the stage repeats exactly.
+recovers leakage. It moves cells from SLVT to LVT and from LVT to RVT,
+same cell and size, only where every path through the cell keeps 20 ps of
+setup slack at the slow corner in the functional mode
+(``LEAKAGE_SETUP_MARGIN``), and port paths 4 ps more
+(``LEAKAGE_PORT_GUARD``), and hold of 0 ps at both corners in both modes,
+on the extracted parasitics. The 20 ps are the 15 ps target with room for
+the difference between the flow's timer and sign-off's. A path already
+under the margin keeps its slack. Clock cells, spare cells, tie cells and
+the synchronizers' flops stay, the synchronizers because a slower flop
+resolves more slowly. A flavour swap changes no geometry, so the stage
+needs no routing, and its end check fails the run if any slack fell
+under its floor. The thread count is pinned, so that the stage repeats
+exactly.
 
 16.8 Trial
 ----------

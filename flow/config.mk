@@ -191,9 +191,9 @@ export EXTRACT_EXE           ?= openroad
 export ECO_HOLD_MARGIN        = 0
 
 # Setup margin in ps to which the repair round first mends setup on the
-# extracted wires, before it recovers power. 20 ps leaves the 15 ps setup
-# target of the 1.2 GHz grade after legalizing and routing.
-export ECO_SETUP_MARGIN       = 20
+# extracted wires. Its hold repair and the rerouting of the changed nets
+# took 4 to 5 ps of it on the portrait layout (trial K4 against K5).
+export ECO_SETUP_MARGIN       = 25
 
 # Setup slack in ps that the power recovery of the repair round leaves on
 # every path. Legalizing and routing the resized cells take a few ps of it.
@@ -206,9 +206,10 @@ export ECO_RECOVER_POWER      = 0
 
 # A cell moves to a slower threshold voltage only where every path through it
 # keeps this setup slack in ps at the slow corner in the functional mode: the
-# 1.2 GHz grade's target of 15 ps at sign-off, plus 2 ps because sign-off
-# timed release 1.6's landscape layout 1.4 ps below the flow's final report.
-export LEAKAGE_SETUP_MARGIN      = 17
+# 1.2 GHz grade's target of 15 ps at sign-off, plus 5 ps because sign-off
+# timed release 1.6's landscape layout 1.4 ps below the flow's final report
+# and the stage's own timer reads port paths up to 3.4 ps apart from it.
+export LEAKAGE_SETUP_MARGIN      = 20
 
 # Hold slack in ps that every path keeps at both corners in both modes
 export LEAKAGE_HOLD_MARGIN       = 0

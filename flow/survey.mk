@@ -100,3 +100,20 @@ flow-survey-bad:
 	grep -q "FLW-0997" $(FLOW_SURVEY_BAD)/swapped.log
 	grep -q "^FAIL clk reaches 0 of the 4 root gates" $(FLOW_SURVEY_BAD)/bad.rpt
 	@echo "clock survey rejects every bad input"
+
+# ------------------------------------------------------------------------------
+# Clock power estimate of a trial at global route
+# ------------------------------------------------------------------------------
+
+# The released layout's timed workload at the 1.2 GHz grade gives the
+# activity (scripts/clock_power_estimate.tcl).
+FLOW_ESTIMATE_SAIF ?= $(CHECKS_DIR)/power/1g2/timed/workload.saif
+
+.PHONY: flow-power-estimate
+
+flow-power-estimate:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/clock_power_estimate.tcl) RUN_LOG_NAME_STEM=5_1_grt_power_estimate \
+	  ESTIMATE_DATABASE=$(FLOW_RESULTS)/5_1_grt.odb ESTIMATE_SAIF=$(abspath $(FLOW_ESTIMATE_SAIF)) \
+	  ESTIMATE_SCOPE=rlc_power_dump/bench/dut ESTIMATE_SDC=$(abspath constraints/rlc_slice_1g2.func.sdc) \
+	  ESTIMATE_OUT=$(FLOW_WORK)/reports/asap7/rlc_slice/base/5_1_grt_power_estimate.txt
+	@cat $(FLOW_WORK)/reports/asap7/rlc_slice/base/5_1_grt_power_estimate.txt
