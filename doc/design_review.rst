@@ -1133,3 +1133,156 @@ follow from its core, and run H3 built the corrected outline.
      - 15.2 gives the reason: at 48% the die would exceed the landscape
        die's area.
      - ``make check-utilization``; the floorplan check.
+
+11 Review of the clock network plan
+===================================
+
+Section 16 of the implementation plan, the clock network and power
+recovery of release 1.7, was reviewed against the requirements and the
+plan's other sections by a reader who had no part in it and saw neither
+the flow scripts nor the run records. The reader set the skew trim's
+acceptance rule against the state of the layout at each stage where it
+runs and against the checks of sign-off, the hold margins against the
+timers of the flow and of sign-off, the hold cells against the worst setup
+paths, the leakage stage against the registers and the trimmed skew, the
+non-default rule against the M7 reservation and the portrait columns, the
+scan order against the clock order, and the mode change from shift to
+function against the test enables. The findings are listed below with the
+fix that followed and the run that covers it. Runs C, D, J and K are the
+trials (*Clock network trial of release 1.7*), G6 and H4 the release
+layouts and F19 to F22 their sign-off runs (*Layouts of release 1.7*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17-1
+     - The trim's rule (setup above 16 ps, hold above 0 ps) could keep no
+       swap where the layout already stood under a floor: after the tree
+       before the hold repair, and on the routed portrait layout, whose
+       worst setup path stood at +14.3 ps in release 1.6.
+     - serious
+     - Each floor is the lower of its value and the slack before the
+       trim, so that a swap may never make the worst slack worse (16.3).
+       The trim runs on the routed layout only, after the repair round.
+     - Runs K4 and K5 (9 and 6 swaps kept on the portrait layout); the
+       trim's lines in the leakage stage's log of G6 and H4.
+   * - R17-2
+     - The trim judged setup at the slow corner and hold at the fast
+       corner only, while a swap moves launch and capture clocks of its
+       registers in both modes, and its place in the flow was not stated.
+     - serious
+     - The trim runs inside the leakage stage on the extracted wires,
+       after the repair round, and judges hold over both corners in both
+       modes (the stage loads the shift mode as two scenes of its own).
+       The port-register spread is read after the stage. A layout with a
+       domain unbalanced on purpose was not built.
+     - Sign-off hold in both modes (F19 to F22); ``make flow-clocks`` on
+       the ``leak`` variant of G6 and H4 for the spread.
+   * - R17-3
+     - Hold repaired to 0 ps leaves nothing for the difference between
+       the flow's timer and sign-off's, which read one arc 4.6 ps apart.
+     - serious
+     - The repairs keep a margin of 0 ps, at which they still pad ends
+       that meet hold narrowly, so the flow's final report keeps about
+       10 ps at the fast corner (runs J7 to K5). The margin just under 0
+       ps was tried and dropped (J5, J6, K3). Sign-off judges hold.
+     - Sign-off hold at both corners in both modes (F19 to F22) against
+       the flow's final report.
+   * - R17-4
+     - Hold cells padding the input ports sit on the pixel data paths into
+       the word stores, the worst setup paths at 1.2 GHz, and could take
+       the portrait layout under the +15 ps target.
+     - serious
+     - The repair round aims setup at 25 ps, and the leakage stage keeps
+       20 ps and port paths 4 ps more (16.7). Runs K4 and K5 showed the
+       round's hold repair taking 4 ps.
+     - Sign-off setup at 1.2 GHz (F19, F21) and the path groups of the
+       final layouts.
+   * - R17-5
+     - The leakage stage could move flops, time only paths through a
+       cell and not through its driver, and fail on swaps that add up on
+       one path.
+     - moderate
+     - Clock cells, tie cells, spare cells and the synchronizers' flops
+       stay. Each batch is timed again, and every cell on a path that fell
+       under its floor goes back, with the cells that share a net with it.
+       The final skew is read after the stage.
+     - The stage's report of G6 and H4 (moves by kind, slack before and
+       after at both corners in both modes); its end check, seen to fail
+       with ``LEAKAGE_TEST_BREAK=1``.
+   * - R17-6
+     - The trim is judged at the slow corner, while hold binds at the
+       fast one, where a flavour swap moves a clock by less.
+     - moderate
+     - No change. The skew is reported at both corners.
+     - The final clock reports of G6 and H4 at both corners.
+   * - R17-7
+     - The trim could slow the macros' taps or the cells above them and
+       take away the macros' 40 ps lead.
+     - moderate
+     - Every cell above a macro clock pin keeps its flavour.
+     - The macro lead table of the final clock reports of G6 and H4.
+   * - R17-8
+     - Clock wires may run on M7 beside the reserved strips, where the
+       chip's bus runs, with no coupling modelled.
+     - moderate
+     - Open. The clock's layers are not restricted in release 1.7.
+     - Not covered.
+   * - R17-9
+     - The margin just under 0 ps did not explain the 20 to 40 ps of
+       surplus hold slack of release 1.6.
+     - moderate
+     - The margin stays 0 ps (R17-3). The cause of the surplus was not
+       examined. The hold cells and the scan order took the count down
+       (C1, C11).
+     - Runs C0 to C11 (hold buffers at the tree and at global route).
+   * - R17-10
+     - The scan order follows position, not clock order, so about half
+       of the crossings between domains still launch from the earlier one.
+     - moderate
+     - Open. Ordering by arrival needs the chains stitched after the tree.
+     - Not covered.
+   * - R17-11
+     - The routed steps (trim, repair round, leakage stage) were planned
+       from trials that stopped at global route.
+     - moderate
+     - Routed trials J1 to J8 and K1 to K5 decided these settings.
+     - *Clock network trial of release 1.7*, section 3.
+   * - R17-12
+     - The trunk's current was given as a mean, which understates the RMS
+       and peak current.
+     - minor
+     - 16.3 gives the mean, RMS and peak figures and says that
+       electromigration is not checked, since the kit has no rating.
+     - Not covered.
+   * - R17-13
+     - ``scan_en`` is held by case analysis in both modes, so its fall at
+       the test enables is not timed.
+     - minor
+     - Open, unchanged from release 1.6.
+     - Not covered.
+   * - R17-14
+     - The evening-out was credited with insertion delay and clock power.
+     - minor
+     - 16.9 credits it with skew alone.
+     - Runs C10 and C11.
+   * - R17-15
+     - The hold repair now places HB1xp67, the spare delay cells' type,
+       on live paths, so a search by type also finds repair cells.
+     - minor
+     - Open. The spare check finds spares by their tie-low inputs; the
+       metal-only change's search was not run on a release 1.7 layout.
+     - ``make check-spares`` on G6 and H4.
+   * - R17-16
+     - Section 16 left the portrait clock power open, used two meanings
+       of the port-register spread and did not say that the release 1.6
+       layouts no longer rebuild with the new settings.
+     - minor
+     - 16.1 and 16.9 say so, and 16.9 defines the spread as in section 9.
+     - None needed.

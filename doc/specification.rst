@@ -1614,7 +1614,8 @@ read the same scripts. The tree of releases 1.0 to 1.6 was the tree
 builder's stock tree on RVT buffers with a skew bound of 35 ps and the
 macros on early taps. Its survey on layouts G5 and H3 is the *Clock
 network baseline of release 1.6* record, and its figures are those of the
-table in 16.9.
+table in 16.9. With the settings of release 1.7 the scripts no longer
+rebuild G5 and H3, which rebuild from release 1.6's own commit.
 
 16.2 Where the baseline loses
 -----------------------------
@@ -1672,9 +1673,11 @@ non-default rule of double spacing (``CLOCK_NDR`` half). Leaf nets keep
 the default rule. The rule costs one track beside each of some 300 clock
 nets on M4 to M6, against the M7 reservation and the portrait columns'
 15 um beside the dictionaries, and it lowers the coupling of the nets that
-switch at every cycle. The kit's LEF gives no current rating, and the
-trunk's mean current is about 40 uA at 1.2 GHz (C V f with some 50 fF),
-so no net is widened. A rule on every level was tried (16.8).
+switch at every cycle. The kit's LEF gives no current rating, so
+electromigration on the clock nets is not checked. A trunk net of some
+50 fF draws about 40 uA on average at 1.2 GHz, about 0.3 mA RMS and about
+1.4 mA during an edge of 25 ps, and no net is widened. A rule on every
+level was tried (16.8).
 
 16.4 Gates
 ----------
@@ -1781,9 +1784,12 @@ Power ratios, SLVT share, gated       release 1.6     release 1.6     within the
 flops, utilization band
 ===================================== =============== =============== =====================
 
-Each item of 16.3 to 16.7 serves the figures as follows. The LVT tree and
-the evening-out serve insertion delay and clock power. The trim serves
-skew and, through it, the hold buffers between gate domains. The scan
-order serves the shift hold buffers, the hold cells and margin the port
-hold buffers, and the leakage stage the leakage. A figure that three
-different attempts miss stays open with its best value and its cause.
+Each item of 16.3 to 16.7 serves the figures as follows. The LVT tree
+serves insertion delay and clock power, and the evening-out skew alone,
+at some cost in both. The trim serves skew and, through it, the hold
+buffers between gate domains. The scan order serves the shift hold
+buffers, the hold cells the port hold buffers, and the leakage stage the
+leakage. The port-register spread is the largest distance of a port
+register's clock arrival from the mean of all registers (section 9). A
+figure that three different attempts miss stays open with its best value
+and its cause.

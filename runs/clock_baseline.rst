@@ -252,7 +252,187 @@ Setup slack at least      G5 SLVT cells    H3 SLVT cells
 7 Clock power by part
 =====================
 
-This section follows from the power runs.
+The clock power of release 1.6 was split by part with ``make power-parts``
+on the power runs of both layouts. The script reads what the power report
+reads (the final netlist of the ``eco`` variant, its extracted parasitics,
+the grade's functional constraints, the timed activity of the measured
+window and the typical libraries) for the workload run at full load and
+for the encoder and decoder runs alone, at 1.2 and 1.0 GHz. The power runs
+had been made on netlists and parasitics identical to the kept copies
+(same SHA-256), and each split took about three minutes on one thread,
+three at a time. The commands were the following, and the same again with
+``GRADE=1g0`` and ``--period-ns 1.0``.
+
+.. code-block:: sh
+
+   make -j3 power-parts GRADE=1g2 POWER_PARTS_DIR=build/h_power_parts/land/1g2 \
+     POWER_PARTS_NETLIST=$G5/results/asap7/rlc_slice/eco/6_final.v \
+     POWER_PARTS_SPEF=$G5/results/asap7/rlc_slice/eco/6_final.spef
+   make -j3 power-parts OUTLINE=tall GRADE=1g2 POWER_PARTS_DIR=build/h_power_parts/tall/1g2 \
+     POWER_PARTS_NETLIST=$H3/results/asap7/rlc_slice/eco/6_final.v \
+     POWER_PARTS_SPEF=$H3/results/asap7/rlc_slice/eco/6_final.spef
+   python3 scripts/power_parts.py --period-ns 0.8333 --rst \
+     --outline G5=build/h_power_parts/land/1g2 --outline H3=build/h_power_parts/tall/1g2
+
+The clock group is the timer's own, which holds every cell whose outputs
+all carry a clock, so the flops lie outside it. Its nets are classed from
+the ``clk`` port down. The trunk runs from the port to the clock inputs of
+the four root gates. Below it, a net that clocks a macro is a tap, a net
+that clocks flops is a leaf, and a net that drives only buffers and gates
+is a branch. The ring clock's tree is one row. The timer charges a net's
+switching power to its driver, and the wire's share of it is taken as the
+wire's share of the net's capacitance. In all twelve runs the parts added
+up to the clock group within 0.0001%, and the clock group equalled the
+power report's ``clock_total_mw`` of the same run to the last printed
+digit (1 nW). The script fails beyond 0.5%. The nets of the two clock
+ports are driven from outside the block and get no power from the timer,
+so they are estimated as half C V squared times their transition density,
+with V taken from the clock nets that the timer does price (0.700 V in
+every run).
+
+The flops' share at the clock pin was found by holding every other pin of
+every flop still at its recorded duty and reading their internal power
+again. What remains is the clock pin's own internal power tables under the
+recorded states. The clock-to-output arcs draw power only when the output
+changes, so they stay with the data. The figure follows how the kit's
+tables divide a clock edge's energy between the clock pin and those arcs,
+and it holds for the clock slew of this tree. The macros' clock pins are
+in the macro group and are left out.
+
+The parts at 1.2 GHz are listed below in uW, for the workload run (full)
+and for the encoder (enc) and decoder (dec) runs alone. The wire rows are
+shares of the net rows above them, and the clock group is the sum of the
+other rows from the trunk nets to the ring clock tree.
+
+========================== ======= ======= ====== ======= ======= ======
+Part, uW                   G5 full G5 enc  G5 dec H3 full H3 enc  H3 dec
+========================== ======= ======= ====== ======= ======= ======
+Trunk nets                 9.8     9.8     9.8    3.7     3.7     3.7
+Branch nets                1157.9  699.8   507.0  1067.0  624.2   494.2
+Leaf nets                  1199.7  560.3   682.1  1257.0  593.8   709.4
+Macro tap nets             296.3   148.1   148.2  296.3   148.1   148.2
+Leaf nets, wire            364.6   199.4   175.1  421.9   232.9   202.5
+Wire of these nets         731.6   432.5   330.8  777.2   446.9   367.1
+Clock buffers, internal    2012.2  1125.2  1007.9 1507.0  795.3   796.6
+Lower gates, internal      262.6   162.7   104.0  262.5   163.1   103.5
+Root gates, internal       5.8     3.7     3.7    5.7     3.7     3.7
+Clock cells, leakage       0.5     0.5     0.5    0.4     0.4     0.4
+Ring clock tree            13.2    13.2    13.2   13.3    13.3    13.3
+Clock group                4957.9  2723.3  2476.3 4412.9  2345.6  2273.1
+Clock port nets, estimate  4.6     4.6     4.6    7.2     7.2     7.2
+Flops, internal            5539.1  2595.7  3111.8 5554.8  2597.3  3126.6
+Flops, at the clock pin    4140.6  1794.6  2519.2 4135.5  1792.5  2516.2
+Clock group and clock pins 9098.5  4517.9  4995.6 8548.4  4138.1  4789.2
+Standard cells             17622.3 10454.2 7716.6 17438.6 10258.6 7716.1
+Hold buffers, internal     278.5   216.0   49.5   289.8   208.7   67.7
+Hold buffers, switching    94.2    75.3    15.5   103.9   70.6    29.6
+Hold buffers, leakage      0.4     0.5     0.5    0.5     0.6     0.6
+Leakage of RVT cells       7.0     7.5     7.5    6.8     7.3     7.3
+Leakage of LVT cells       9.0     9.5     9.9    9.9     10.6    11.1
+Leakage of SLVT cells      90.0    94.3    110.9  102.6   110.0   125.3
+========================== ======= ======= ====== ======= ======= ======
+
+The same parts at 1.0 GHz are listed below.
+
+========================== ======= ====== ====== ======= ====== ======
+Part, uW                   G5 full G5 enc G5 dec H3 full H3 enc H3 dec
+========================== ======= ====== ====== ======= ====== ======
+Trunk nets                 8.2     8.2    8.2    3.1     3.1    3.1
+Branch nets                965.7   583.6  422.8  889.9   520.5  412.1
+Leaf nets                  1000.6  467.4  568.8  1048.4  495.3  591.6
+Macro tap nets             247.1   123.5  123.6  247.1   123.6  123.6
+Leaf nets, wire            304.1   166.3  146.1  351.9   194.3  168.9
+Wire of these nets         610.1   360.7  275.8  648.2   372.7  306.1
+Clock buffers, internal    1678.2  938.4  840.5  1256.9  663.3  664.3
+Lower gates, internal      219.1   135.8  86.8   219.0   136.1  86.4
+Root gates, internal       4.8     3.1    3.1    4.8     3.1    3.1
+Clock cells, leakage       0.5     0.5    0.5    0.4     0.4    0.4
+Ring clock tree            13.2    13.2   13.2   13.3    13.3   13.3
+Clock group                4137.3  2273.7 2067.4 3682.9  1958.7 1897.9
+Clock port nets, estimate  3.9     3.9    3.9    6.0     6.0    6.0
+Flops, internal            4621.9  2166.8 2596.8 4634.9  2168.1 2609.1
+Flops, at the clock pin    3455.2  1498.4 2102.5 3450.8  1496.6 2099.8
+Clock group and clock pins 7592.5  3772.1 4169.8 7133.7  3455.3 3997.7
+Standard cells             14720.2 8742.1 6462.2 14569.5 8581.6 6462.3
+Hold buffers, internal     232.2   180.2  41.3   241.6   174.1  56.4
+Hold buffers, switching    78.5    62.8   12.9   86.6    58.9   24.7
+Hold buffers, leakage      0.4     0.5    0.5    0.5     0.6    0.6
+Leakage of RVT cells       7.0     7.5    7.5    6.8     7.3    7.3
+Leakage of LVT cells       9.0     9.5    10.1   9.9     10.6   11.1
+Leakage of SLVT cells      90.0    94.4   112.5  102.7   110.1  125.3
+========================== ======= ====== ====== ======= ====== ======
+
+The counts of nets and cells below depend on the netlist alone, so every
+run of a layout gives the same.
+
+================ ====== ======
+Count            G5     H3
+================ ====== ======
+Trunk nets       4      2
+Branch nets      677    556
+Leaf nets        577    474
+Macro tap nets   12     12
+Clock buffers    911    685
+Lower gates      354    354
+Root gates       4      4
+Ring clock nets  48     46
+Ring clock cells 47     45
+Flops            11,083 11,083
+Hold buffers     3,874  3,814
+RVT cells        45,280 43,390
+LVT cells        7,884  8,754
+SLVT cells       6,801  7,559
+================ ====== ======
+
+At full load at 1.2 GHz the clock group is 4.96 mW in G5 and 4.41 mW in
+H3, 28% and 25% of the standard-cell power. The clock buffers' internal
+power is the largest part (2.01 and 1.51 mW), followed by the leaf nets
+(1.20 and 1.26 mW) and the branch nets (1.16 and 1.07 mW). The buffers'
+internal power is 0.51 mW lower in H3, which has 226 fewer clock buffers,
+and that is most of its 0.55 mW lead over G5. The macro taps take
+0.30 mW, of which only 2.5 uW is wire, and the lower gates' internal
+power is 0.26 mW. The trunk, the root gates, the ring clock tree and the
+clock cells' leakage stay under 30 uW together. With one direction alone
+the clock group falls to 54.9% (encoders) and 49.9% (decoders) of full
+load in G5, and to 53.2% and 51.5% in H3, because the idle direction's
+root gate stops its branches. At 1.0 GHz the dynamic figures are about
+0.83 times those at 1.2 GHz.
+
+A planned tree can change the buffers' internal power, the branch nets
+(0.36 and 0.35 mW of wire and the buffer inputs they drive) and the wire
+of the leaf nets (0.36 and 0.42 mW). These come to 3.53 mW of G5's clock
+group and 3.00 mW of H3's. Taken on the clock group, the target of 15%
+less clock-tree power is 0.74 and 0.66 mW, which is 21% and 22% of that
+share. A tree cannot change the flops' clock pins. Their internal power
+at the clock pin is 4.14 mW in both layouts, three quarters of the flops'
+internal power and nearly as much as the whole clock group, and the pins
+on the leaf nets account for another 0.84 mW of those nets' switching
+(835.1 uW in both layouts). Together with the macros' clock pins behind
+the taps (0.29 mW) and the lower gates' own internal power, about 1.4 mW of the
+clock group and all of the clock pins' 4.14 mW can only fall with fewer
+enabled cycles. The clock pins' tables also depend on the clock slew, so
+a tree with slower edges would raise them.
+
+The hold buffers take 0.37 mW at full load in G5 (0.28 mW internal and
+0.09 mW switching) and 0.39 mW in H3, about 2% of the standard-cell power,
+and leak 0.4 to 0.6 uW. Most of it is spent in the encoder run (0.29 and
+0.28 mW) and little in the decoder run (0.07 and 0.10 mW). The SLVT cells
+give 85% and 86% of the standard cells' leakage (90.0 of 106.0 uW and
+102.6 of 119.4 uW). The runs with one direction alone leak a little more
+than full load, since the leakage of a cell depends on the state of its
+inputs.
+
+The figures rest on the typical libraries and on the fake macros'
+typical-only views, so they are estimates at TT and say nothing of the
+corners. The idle runs and the zero-delay runs were not split, and the
+flops' clock-pin share was not checked by a second method such as a sum
+of the Liberty tables by hand. The bad-input target ``make
+power-parts-bad`` ran on G5 at 1.2 GHz, and each case ended with an error
+and the script's own message: parasitics that do not exist, activity
+recorded under another scope (the whole run's file, under the testbench's
+instance), and the workload's activity against the encoder run's power
+report, whose clock group of 2.723348 mW was 82% off the workload's
+4.957854 mW.
 
 8 Outcome
 =========
