@@ -46,7 +46,7 @@ FLOW_REDO        = $(if $(FLOW_FROM),$(or $(FLOW_REDO_$(FLOW_FROM)),\
                      $(error FLOW_FROM=$(FLOW_FROM) is not a stage)))
 
 .PHONY: flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-clocks flow-paths
-.PHONY: flow-check flow-check-test flow-picture flow-picture-routed
+.PHONY: flow-check flow-check-test flow-picture flow-picture-routed flow-picture-clock
 
 # ------------------------------------------------------------------------------
 # Through global placement
@@ -226,9 +226,15 @@ flow-picture:
 	  openroad -exit -no_init -no_splash flow/picture.tcl
 
 # The router draws no picture, so the DEF goes to OpenROAD.
-FLOW_ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
+FLOW_ROUTED_DEF ?= $(FLOW_FINAL_RESULTS)/6_final.def
 
 flow-picture-routed:
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_ROUTED_DEF) \
 	  PICTURE_FILE=$(FLOW_WORK)/rlc_slice_routed.png \
 	  openroad -exit -no_init -no_splash flow/picture.tcl
+
+# Clock nets and the cells that drive them, over the macros
+flow-picture-clock:
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(FLOW_ROUTED_DEF) \
+	  PICTURE_FILE=$(FLOW_WORK)/rlc_slice_clock.png \
+	  openroad -exit -no_init -no_splash flow/picture_clock.tcl

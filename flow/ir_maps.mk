@@ -5,7 +5,7 @@
 # The maps need matplotlib, which the system Python has from the Debian
 # package python3-matplotlib.
 IR_PYTHON    ?= /usr/bin/python3
-IR_DEF       ?= $(patsubst %/base,%/eco,$(FLOW_RESULTS))/6_final.def
+IR_DEF       ?= $(FLOW_FINAL_RESULTS)/6_final.def
 IR_SOURCES   ?= signoff/$(LEVEL).power.toml
 IR_BAD_CASES := tests/cases/checks/ir_bad
 IR_BAD       := truncated non_number missing_file empty_file no_header log_no_supply
