@@ -20,8 +20,14 @@ its floorplan and clocking in the implementation specification
 ================
 
 ``make handoff`` builds the views from the final database of the layout
-of release 1.5, the base layout after its repair round (variant ``eco``),
-into ``build/handoff``. One layout serves both speed grades, 1.0 GHz and
+of release 1.7 (run G6), after its repair round and leakage stage
+(variant ``leak``), into ``build/handoff``. The LEF, the Liberty views and
+the SDC files are also committed in ``views/rlc_slice`` (and the portrait
+outline's in ``views/rlc_slice_tall``), copied there by ``make
+handoff-views``, and every sign-off run holds them to the views built
+from its layout (``rebuilt``). The GDS, SPEF and netlist stay in
+``build/handoff``, since they are large (about 96, 120 and 8 MB) and are
+built again with the layout. One layout serves both speed grades, 1.0 GHz and
 1.2 GHz, so every view but the functional constraints serves both. Three
 other targets add the timing model tables, the power figures and the IR
 maps. The views are listed below with the
@@ -98,9 +104,14 @@ Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
 figures of this section are read by ``make liberty-table`` from the
-views of the layout of release 1.5 (sign-off runs F14 and F15), which were
-written with its final extraction. They rest on the typical-only views of the fake
-SRAM macros and are estimates.
+views of the layout of release 1.7 (run G6, sign-off runs F19 and F20),
+which were written with its final extraction. The clock tree of release
+1.7 is about 60 ps shorter than release 1.6's at the slow corner, and the
+leakage stage moved cells on paths with slack to slower flavours. At the
+slow corner the stream inputs' setup figures are 56 to 100 ps larger than
+release 1.6's, and the clocks to output moved by -50 to +24 ps. A chip top
+balanced to release 1.6's views must take these. The figures rest on the
+typical-only views of the fake SRAM macros and are estimates.
 
 3.1 Conditions
 --------------
@@ -135,17 +146,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk       -103.3    -73.3   -50.8
-``pix_enc1_*``  clk        -92.8    -68.6   -51.0
-``lnk_enc0_*``  clk        -77.2    -54.7   -34.5
-``lnk_enc1_*``  clk        -47.8    -34.0   -21.3
-``lnk_dec0_*``  clk        -56.1    -44.9   -32.6
-``lnk_dec1_*``  clk        -77.0    -57.9   -41.5
-``ring_in_*``   ring_clk   -23.4    -20.2   -15.7
-``scan_*``      clk        -61.9    -57.4   -51.3
-``scan_*``      ring_clk   -36.1    -27.4   -21.6
-resets          clk       -259.5   -178.6  -131.5
-resets          ring_clk   -79.1    -56.9   -42.8
+``pix_enc0_*``  clk        -22.1    -33.8   -33.9
+``pix_enc1_*``  clk        -28.7    -32.4   -24.4
+``lnk_enc0_*``  clk         22.9      9.4     1.9
+``lnk_enc1_*``  clk          8.7     -0.8    -6.7
+``lnk_dec0_*``  clk         32.4      4.3    -0.5
+``lnk_dec1_*``  clk         22.6      2.5    -2.6
+``ring_in_*``   ring_clk    29.4     11.4     4.1
+``scan_*``      clk        -25.5    -38.6   -42.4
+``scan_*``      ring_clk     2.1     -5.6    -7.7
+resets          clk       -195.0   -142.5  -111.4
+resets          ring_clk   -39.3    -33.9   -29.0
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -158,15 +169,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       262.1    185.5  142.4
-``pix_enc1_*``  clk       259.3    186.2  144.1
-``lnk_enc0_*``  clk       262.8    182.4  136.9
-``lnk_enc1_*``  clk       221.9    160.7  126.7
-``lnk_dec0_*``  clk       255.9    182.5  140.1
-``lnk_dec1_*``  clk       255.0    179.7  136.1
-``ring_in_*``   ring_clk   91.6     69.3   52.1
-``scan_*``      clk       237.0    172.9  136.0
-``scan_*``      ring_clk   90.1     67.2   52.0
+``pix_enc0_*``  clk       198.2    144.8  118.2
+``pix_enc1_*``  clk       225.1    162.8  129.1
+``lnk_enc0_*``  clk       165.5    125.6  103.0
+``lnk_enc1_*``  clk       165.2    123.1  100.2
+``lnk_dec0_*``  clk       180.9    138.6  114.1
+``lnk_dec1_*``  clk       178.7    137.2  112.6
+``ring_in_*``   ring_clk   39.7     36.6   32.4
+``scan_*``      clk       163.0    129.7  111.7
+``scan_*``      ring_clk   49.5     44.0   39.1
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -177,17 +188,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       521.9    366.0  276.4
-``pix_enc1_*``  clk       515.7    366.2  280.8
-``lnk_enc0_*``  clk       562.4    386.5  285.7
-``lnk_enc1_*``  clk       554.4    385.4  290.5
-``lnk_dec0_*``  clk       530.5    365.7  272.8
-``lnk_dec1_*``  clk       525.6    363.9  272.3
-``pix_dec0_*``  clk       552.4    383.4  288.2
-``pix_dec1_*``  clk       543.4    377.5  285.0
-``ring_out_*``  ring_clk  315.9    214.7  157.6
-``scan_*``      clk       542.9    375.3  283.0
-``scan_*``      ring_clk  267.7    185.1  138.3
+``pix_enc0_*``  clk       486.1    343.2  262.5
+``pix_enc1_*``  clk       498.1    354.5  272.6
+``lnk_enc0_*``  clk       547.5    379.4  284.0
+``lnk_enc1_*``  clk       509.6    353.6  264.5
+``lnk_dec0_*``  clk       553.1    378.7  281.2
+``lnk_dec1_*``  clk       549.7    380.4  284.9
+``pix_dec0_*``  clk       502.2    348.8  266.1
+``pix_dec1_*``  clk       503.7    353.8  269.9
+``ring_out_*``  ring_clk  306.6    209.6  154.8
+``scan_*``      clk       548.5    380.0  283.2
+``scan_*``      ring_clk  246.9    172.4  130.5
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -195,17 +206,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       487.9    346.8  264.4
-``pix_enc1_*``  clk       479.3    344.9  266.6
-``lnk_enc0_*``  clk       465.3    325.2  244.0
-``lnk_enc1_*``  clk       470.7    329.4  249.4
-``lnk_dec0_*``  clk       483.7    339.2  255.7
-``lnk_dec1_*``  clk       481.4    338.7  255.9
-``pix_dec0_*``  clk       455.1    320.5  242.9
-``pix_dec1_*``  clk       458.0    321.8  243.5
-``ring_out_*``  ring_clk  285.2    197.7  146.7
-``scan_*``      clk       452.5    320.8  244.2
-``scan_*``      ring_clk  256.3    179.7  133.8
+``pix_enc0_*``  clk       448.1    322.5  250.4
+``pix_enc1_*``  clk       473.3    340.7  261.6
+``lnk_enc0_*``  clk       439.0    312.5  239.5
+``lnk_enc1_*``  clk       447.7    316.0  239.5
+``lnk_dec0_*``  clk       492.4    347.2  263.7
+``lnk_dec1_*``  clk       494.2    351.7  269.0
+``pix_dec0_*``  clk       438.0    310.2  237.4
+``pix_dec1_*``  clk       439.5    315.3  243.6
+``ring_out_*``  ring_clk  271.3    190.8  143.6
+``scan_*``      clk       435.7    310.7  238.7
+``scan_*``      ring_clk  234.3    166.1  125.5
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -218,16 +229,16 @@ block's clock pins against its own registers by these figures.
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            383.6    269.2  208.6
-``clk`` insertion, min (ps)            272.8    191.6  144.7
-``clk`` minimum period (ps)            781.0    572.8  468.3
-``clk`` minimum pulse width (ps)       136.6     85.6   64.6
-``clk`` pin capacitance (fF)            7.16     7.43   7.84
-``ring_clk`` insertion, max (ps)       170.8    115.3   85.3
-``ring_clk`` insertion, min (ps)       132.0     96.8   74.7
-``ring_clk`` minimum period (ps)       792.1    559.2  430.5
-``ring_clk`` minimum pulse width (ps)   96.2     57.4   39.5
-``ring_clk`` pin capacitance (fF)       4.32     4.48   4.74
+``clk`` insertion, max (ps)            306.7    227.1  182.2
+``clk`` insertion, min (ps)            227.2    165.0  125.9
+``clk`` minimum period (ps)            813.3    594.1  494.4
+``clk`` minimum pulse width (ps)       137.4     89.4   63.2
+``clk`` pin capacitance (fF)            7.20     7.50   7.98
+``ring_clk`` insertion, max (ps)       129.3     92.9   73.1
+``ring_clk`` insertion, min (ps)       103.8     77.9   62.7
+``ring_clk`` minimum period (ps)       935.2    636.7  466.6
+``ring_clk`` minimum pulse width (ps)   82.5     51.5   38.2
+``ring_clk`` pin capacitance (fF)       4.32     4.50   4.78
 =====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
@@ -236,18 +247,18 @@ sets it. The output transition is read at the same load as the delays.
 =======  ====================================  =====  ================================
 Corner   Figure                                Value  Port
 =======  ====================================  =====  ================================
-slow     Largest data input capacitance (fF)   12.60  ``pix_enc0_tdata[96]``
-slow     Smallest input max transition (ps)    299.6  ``pix_enc1_tdata[79]``
-slow     Largest output transition (ps)         94.1  ``pix_enc0_tready``
-slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 538 more
-typical  Largest data input capacitance (fF)   12.65  ``pix_enc0_tdata[96]``
-typical  Smallest input max transition (ps)    299.6  ``pix_enc1_tdata[79]``
-typical  Largest output transition (ps)         68.9  ``pix_enc0_tready``
-typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 538 more
-fast     Largest data input capacitance (fF)   12.72  ``pix_enc0_tdata[96]``
-fast     Smallest input max transition (ps)    299.4  ``pix_enc1_tdata[79]``
-fast     Largest output transition (ps)         55.8  ``pix_enc0_tready``
-fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 538 more
+slow     Largest data input capacitance (fF)   18.87  ``pix_enc0_tlast``
+slow     Smallest input max transition (ps)    280.0  ``pix_enc0_tlast``
+slow     Largest output transition (ps)        149.8  ``lnk_enc0_tdata[40]``
+slow     Smallest output max capacitance (fF)  23.04  ``lnk_dec0_tready`` and 345 more
+typical  Largest data input capacitance (fF)   18.91  ``pix_enc0_tlast``
+typical  Smallest input max transition (ps)    279.9  ``pix_enc0_tlast``
+typical  Largest output transition (ps)         95.0  ``pix_dec1_tdata[97]``
+typical  Smallest output max capacitance (fF)  23.04  ``lnk_dec0_tready`` and 345 more
+fast     Largest data input capacitance (fF)   18.97  ``pix_enc0_tlast``
+fast     Smallest input max transition (ps)    279.6  ``pix_enc0_tlast``
+fast     Largest output transition (ps)         70.4  ``pix_dec1_tdata[97]``
+fast     Smallest output max capacitance (fF)  23.04  ``lnk_dec0_tready`` and 345 more
 =======  ====================================  =====  ================================
 
 3.5 Scan shift
@@ -306,8 +317,8 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the layout of release 1.5 (sign-off runs F14 and
-F15), with ``dict_off`` at 0 and with the timed activity of the power
+activity. They come from the layout of release 1.7 (run G6, sign-off runs
+F19 and F20), with ``dict_off`` at 0 and with the timed activity of the power
 datasheet's section 2, which counts the glitches of the logic. They rest
 on the typical-only fake SRAM views, so they are estimates.
 
@@ -315,27 +326,27 @@ on the typical-only fake SRAM views, so they are estimates.
 Figure           Grade  Standard cells Macros, fake Of full load Limit Result
                                        views
 ================ ====== ============== ============ ============ ===== ======
-Full load        1.2    17.622         66.069       100%
-Encoders alone   1.2    10.454         33.811       59.3%        65%   met
-Decoders alone   1.2    7.717          33.808       43.8%        65%   met
-Idle             1.2    0.510          1.547        2.9%         15%   met
-Full load        1.0    14.720         55.360       100%
-Encoders alone   1.0    8.742          28.456       59.4%        65%   met
-Decoders alone   1.0    6.462          28.451       43.9%        65%   met
-Idle             1.0    0.458          1.547        3.1%         15%   met
+Full load        1.2    16.409         66.069       100%
+Encoders alone   1.2    9.684          33.811       59.0%        65%   met
+Decoders alone   1.2    7.140          33.808       43.5%        65%   met
+Idle             1.2    0.365          1.547        2.2%         15%   met
+Full load        1.0    13.696         55.360       100%
+Encoders alone   1.0    8.088          28.456       59.1%        65%   met
+Decoders alone   1.0    5.965          28.451       43.6%        65%   met
+Idle             1.0    0.320          1.547        2.3%         15%   met
 ================ ====== ============== ============ ============ ===== ======
 
-Every figure meets its limit at both grades. Leakage is 0.106 mW of the
-standard cells' full load (0.60% at 1.2 GHz, 0.72% at 1.0 GHz), about five
-times that of release 1.4, with the faster cells of the 1.2 GHz grade.
-Zero-delay activity on the same netlist, which misses the glitches of the
-logic, gives 58.5%, 44.7% and 3.1% at 1.2 GHz and 58.6%, 44.9% and 3.3% at
-1.0 GHz for the encoders alone, the decoders alone and idle.
+Every figure meets its limit at both grades. Leakage is 0.034 mW of the
+standard cells' full load (0.21% at 1.2 GHz, 0.25% at 1.0 GHz), after the
+leakage stage left 1.93% SLVT cells. Zero-delay activity on the same
+netlist, which misses the glitches of the logic, gives 57.9%, 44.8% and
+2.4% at 1.2 GHz and 57.9%, 44.8% and 2.5% at 1.0 GHz for the encoders
+alone, the decoders alone and idle.
 
 For the IR analysis the specification's macro powers replace the views'
 own figures (1.5 mW a 1R1W macro and 3 mW a 256x128 macro at 1.0 GHz, 1.2
 times that at 1.2 GHz), and the sign-off power check puts full load at
-39.7 mW at 1.0 GHz and 47.3 mW at 1.2 GHz.
+38.5 mW at 1.0 GHz and 45.9 mW at 1.2 GHz.
 
 6.2 Feed points
 ---------------
@@ -367,31 +378,28 @@ third column is the second times 1.25.
 ==== ====== ============ ============== =============== ===============
 Net  Grade  Full load    1.25 x load    Limit           Left to the chip
 ==== ====== ============ ============== =============== ===============
-VDD  1.2    11.94 mV     14.92 mV       18.90 mV        3.98 mV
-            (1.89%)      (2.37%)        (3% of 0.63 V)  (0.63%)
-VSS  1.2    9.93 mV      12.41 mV       18.90 mV        6.49 mV
-            (1.58%)      (1.97%)        (3% of 0.63 V)  (1.03%)
-VDD  1.0    10.00 mV     12.50 mV       18.90 mV        6.40 mV
-            (1.59%)      (1.98%)        (3% of 0.63 V)  (1.02%)
-VSS  1.0    8.32 mV      10.40 mV       18.90 mV        8.50 mV
-            (1.32%)      (1.65%)        (3% of 0.63 V)  (1.35%)
+VDD  1.2    11.64 mV     14.55 mV       18.90 mV        4.35 mV
+            (1.85%)      (2.31%)        (3% of 0.63 V)  (0.69%)
+VSS  1.2    9.87 mV      12.33 mV       18.90 mV        6.57 mV
+            (1.57%)      (1.96%)        (3% of 0.63 V)  (1.04%)
+VDD  1.0    9.75 mV      12.18 mV       18.90 mV        6.72 mV
+            (1.55%)      (1.93%)        (3% of 0.63 V)  (1.07%)
+VSS  1.0    8.27 mV      10.33 mV       18.90 mV        8.57 mV
+            (1.31%)      (1.64%)        (3% of 0.63 V)  (1.36%)
 ==== ====== ============ ============== =============== ===============
 
-The figures come from sign-off runs F15 (1.2 GHz) and F14 (1.0 GHz) of
-the release 1.5 layout, at the full loads given in section 6.1. The worst
-VDD point lies at the clock tap of lane 0's encoder history low bank, at
-the west edge, and the worst VSS point at that of lane 0's decoder history
-low bank. The drops of the block and of the chip's grid up to the bumps
-add, so the chip must keep its own static drop at each of the block's
-bumps within the last column at 1.25 times full load, which at 1.2 GHz
-leaves 3.98 mV on VDD.
+The figures come from sign-off runs F19 (1.2 GHz) and F20 (1.0 GHz) of
+the release 1.7 layout, at the full loads given in section 6.1. The worst
+VDD point lies in the centre of the core, 35.9 um from a feed point, and
+the worst VSS point at the clock tap of lane 0's decoder history low bank.
+The drops of the block and of the chip's grid up to the bumps add, so the
+chip must keep its own static drop at each of the block's bumps within
+the last column at 1.25 times full load, which at 1.2 GHz leaves 4.35 mV
+on VDD.
 
 The sign-off power check takes its activity from a run without cell
-delays, so its 17.0 mW of standard cells at 1.2 GHz leave out the glitch
-power that the timed figure of 17.6 mW contains. Full load with the timed
-figure would be about 1.4% higher, which would scale the VDD drop at 1.25
-times full load to about 15.1 mV (2.40% of 0.63 V), still within the
-limit. This was not analysed. The figures rest on the fake SRAM views and
+delays, so it leaves out the glitch power that the timed figure contains.
+The drop with the timed figure was not analysed. The figures rest on the fake SRAM views and
 the specification's macro powers, and the analysis turns power into
 current at 0.7 V, so they are estimates.
 
@@ -425,7 +433,7 @@ Software must write the reserved bits of an update's image as 0, since bit
 The block carries 800 spare cells for later metal-only changes, in 40
 clusters of 20 over each lane's encoder and decoder, the ring, the control
 and the port rows (implementation specification, section 7.5). Release
-1.5 uses none of them, so all 800 remain, among them 80 scan flops.
+1.7 uses none of them, so all 800 remain, among them 80 scan flops.
 Unused spares have their inputs on their cluster's tie-low cell and their
 outputs open. They switch nothing and are no clock sinks, and they stand
 in the netlist, the LEF's area and the leakage, but in no scan chain.
@@ -451,11 +459,13 @@ ports, behaviour, modes and constraints, laid out in a die of 143.424 x
 225.720 um for a chip that places the slices side by side along their
 link edge (implementation specification, section 15). ``make handoff
 OUTLINE=tall`` builds the views of section 2 from its final database into
-``build/tall/handoff`` under the same file names, and ``make liberty-table
+``build/tall/handoff`` under the same file names, ``make handoff-views
+OUTLINE=tall`` copies the LEF, Liberty and SDC views into
+``views/rlc_slice_tall``, and ``make liberty-table
 OUTLINE=tall``, ``make check-power OUTLINE=tall`` and ``make ir-maps
 OUTLINE=tall`` give its timing tables, power figures and IR maps. One
 layout serves both speed grades, as in the landscape outline. Its figures
-come from layout run H3 and sign-off runs F17 (1.2 GHz) and F18 (1.0 GHz),
+come from layout run H4 and sign-off runs F21 (1.2 GHz) and F22 (1.0 GHz),
 and they rest on the typical-only fake SRAM views, so they are estimates.
 
 9.2 Pins
@@ -523,56 +533,57 @@ and the static drop must be checked again at the chip level.
 ---------
 
 ``clk`` enters at the centre of the north edge. The insertion delays of
-the timing views are listed below in ps. The port-register spread is 13.2
-ps at sign-off (F17), and the macro clock pins lead their drivers as in
-the landscape outline.
+the timing views of release 1.7 (run H4) are listed below in ps. The
+port-register spread is 12.5 ps at sign-off (F21), and the macro clock
+pins lead their drivers by 41 ps on average at the slow corner.
 
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            361.5    260.7  203.7
-``clk`` insertion, min (ps)            264.5    186.3  142.0
-``clk`` minimum period (ps)            769.1    563.5  461.2
-``ring_clk`` insertion, max (ps)       155.0    109.5   85.3
-``ring_clk`` insertion, min (ps)       124.6     88.8   67.3
+``clk`` insertion, max (ps)            293.7    220.3  180.6
+``clk`` insertion, min (ps)            199.5    144.5  113.4
+``clk`` minimum period (ps)            813.3    589.8  473.8
+``ring_clk`` insertion, max (ps)       104.4     76.6   61.7
+``ring_clk`` insertion, min (ps)        86.0     64.8   52.0
 =====================================  =====  =======  =====
 
-Against the landscape outline's views, the slow corner's ``clk``
-insertion is 22 ps shorter at its maximum and 8 ps shorter at its
+Against the landscape outline's views of release 1.7, the slow corner's
+``clk`` insertion is 13 ps shorter at its maximum and 28 ps shorter at its
 minimum, and the input setup and hold and the output delays of every
-stream group lie within 50 ps of the landscape figures of section 3.
+stream group lie within 33 ps of the landscape figures of section 3.
 The whole tables come from ``make liberty-table OUTLINE=tall``.
 
 9.6 Power and IR drop
 ---------------------
 
-The standard cells draw 17.44 mW at full load at 1.2 GHz and 14.57 mW at
-1.0 GHz with timed activity, and every ratio of section 6.1 is met at
-both grades: the encoders alone 58.8% and 58.9%, the decoders alone
-44.2% and 44.4%, idle 2.8% and 3.1% (power datasheet, section 3.4). The
-sign-off power check puts full load for the IR analysis at 47.1 mW at
-1.2 GHz and 39.6 mW at 1.0 GHz.
+The standard cells of the portrait layout of release 1.7 (run H4) draw
+16.49 mW at full load at 1.2 GHz and 13.77 mW at 1.0 GHz with timed
+activity, and every ratio of section 6.1 is met at both grades: the
+encoders alone 57.3% and 57.4%, the decoders alone 45.2% and 45.2%, idle
+2.1% and 2.2% (power datasheet, section 3.5). The sign-off power check puts
+full load for the IR analysis at 46.3 mW at 1.2 GHz and 38.8 mW at
+1.0 GHz.
 
 The static drop of each rail is listed below against the limit of 3% of
-0.63 V at 1.25 times full load, from sign-off runs F17 and F18 with the
+0.63 V at 1.25 times full load, from sign-off runs F21 and F22 with the
 bump map of section 9.4 and from ``make ir-flipped`` with the
-checkerboard turned over (run I1).
+checkerboard turned over (run I2).
 
 ==== ====== ========== ============ ============== ===============
 Net  Grade  Bumps      Full load    1.25 x load    Left to the chip
 ==== ====== ========== ============ ============== ===============
-VDD  1.2    as placed  11.75 mV     14.69 mV       4.21 mV
-                       (1.87%)      (2.33%)        (0.67%)
-VSS  1.2    as placed  14.22 mV     17.78 mV       1.12 mV
-                       (2.26%)      (2.82%)        (0.18%)
-VDD  1.0    as placed  9.83 mV      12.29 mV       6.61 mV
-                       (1.56%)      (1.95%)        (1.05%)
-VSS  1.0    as placed  11.91 mV     14.89 mV       4.01 mV
-                       (1.89%)      (2.36%)        (0.64%)
-VDD  1.2    turned     12.36 mV     15.46 mV       3.44 mV
-            over       (1.96%)      (2.45%)        (0.55%)
-VSS  1.2    turned     13.44 mV     16.81 mV       2.09 mV
-            over       (2.13%)      (2.67%)        (0.33%)
+VDD  1.2    as placed  11.60 mV     14.50 mV       4.40 mV
+                       (1.84%)      (2.30%)        (0.70%)
+VSS  1.2    as placed  14.18 mV     17.72 mV       1.18 mV
+                       (2.25%)      (2.81%)        (0.19%)
+VDD  1.0    as placed  9.71 mV      12.13 mV       6.77 mV
+                       (1.54%)      (1.93%)        (1.07%)
+VSS  1.0    as placed  11.87 mV     14.84 mV       4.06 mV
+                       (1.88%)      (2.35%)        (0.64%)
+VDD  1.2    turned     12.23 mV     15.29 mV       3.61 mV
+            over       (1.94%)      (2.43%)        (0.57%)
+VSS  1.2    turned     13.41 mV     16.77 mV       2.13 mV
+            over       (2.13%)      (2.66%)        (0.34%)
 ==== ====== ========== ============ ============== ===============
 
 At 1.0 GHz every current is lower than at 1.2 GHz, the macros' powers
@@ -580,10 +591,9 @@ too, so the turned-over checkerboard was analysed at 1.2 GHz only.
 
 The worst point of both rails is the clock tap of lane 0's decoder
 history low bank at (58.6, 66.4) um, between the decoders' stacks at the
-centre, 35 um from the nearest VSS feed point. The drop is about a fifth
-above the landscape outline's, so the chip keeps only 1.12 mV of its own
-drop on VSS at 1.2 GHz at each of the block's bumps. The maps are
-``runs/ir_vdd_tall_1g2.png``, ``runs/ir_vss_tall_1g2.png``,
-``runs/ir_vdd_tall.png`` and ``runs/ir_vss_tall.png``. The figures rest
-on the fake SRAM views and the specification's macro powers, so they
-are estimates.
+centre, 17.7 um from the nearest VDD and 34.9 um from the nearest VSS feed
+point. The chip keeps only 1.18 mV of its own drop on VSS at 1.2 GHz at
+each of the block's bumps. The maps are ``runs/ir_vdd_tall_1g2.png``,
+``runs/ir_vss_tall_1g2.png``, ``runs/ir_vdd_tall.png`` and
+``runs/ir_vss_tall.png``. The figures rest on the fake SRAM views and the
+specification's macro powers, so they are estimates.

@@ -282,7 +282,9 @@ Idle           ``+test=idle``     1    71 to 4027   ``eco/6_final.v`` at e1809a4
 ============== ================== ==== ============ ============================ ==================== ===================== ===============================================
 
 The netlist and parasitics are those of the repair round in
-``build/flow/results/asap7/rlc_slice/eco``. The activity covers every
+``build/flow/results/asap7/rlc_slice/eco`` of release 1.5. From release
+1.7 on the power checks read the final layout in
+``build/flow/results/asap7/rlc_slice/leak`` (section 3.5). The activity covers every
 pin of the netlist. Each run was made with one seed only, and no corner
 other than the typical one was computed.
 
@@ -317,6 +319,64 @@ buffers. Leakage is 0.119 mW (0.68% of full load at 1.2 GHz and 0.82% at
 against 11.34%. With the macros' views full load is 83.51 mW at 1.2 GHz
 and 69.93 mW at 1.0 GHz. The idle macros' chip enables stayed low in
 every cycle of every run at both grades.
+
+3.5 Release 1.7
+---------------
+
+Release 1.7 keeps the netlist and changes the clock network, the hold
+repair and the threshold voltages of both layouts (implementation
+specification, section 16). The standard-cell figures of its layouts, run
+G6 (landscape) and run H4 (portrait), are listed below in mW, from ``make
+check-power`` on the final layout (variant ``leak``) with the runs,
+seeds and windows of section 3.3.
+
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Figure         Grade G6     Of full load G6     Of full load H4     Of full load H4     Of full load Limit
+                     timed               zero                timed               zero
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Full load      1.2   16.409 100.0%       15.182 100.0%       16.494 100.0%       15.466 100.0%
+Encoders alone 1.2   9.684  59.0%        8.783  57.9%        9.457  57.3%        8.746  56.5%        65%
+Decoders alone 1.2   7.140  43.5%        6.801  44.8%        7.448  45.2%        7.118  46.0%        65%
+Idle           1.2   0.365  2.2%         0.365  2.4%         0.352  2.1%         0.352  2.3%         15%
+Full load      1.0   13.696 100.0%       12.670 100.0%       13.765 100.0%       12.906 100.0%
+Encoders alone 1.0   8.088  59.1%        7.335  57.9%        7.896  57.4%        7.302  56.6%        65%
+Decoders alone 1.0   5.965  43.6%        5.682  44.8%        6.220  45.2%        5.945  46.1%        65%
+Idle           1.0   0.320  2.3%         0.320  2.5%         0.307  2.2%         0.307  2.4%         15%
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+
+Every ratio meets its limit, and the idle macros' chip enables stayed low
+in every cycle of every run. Full load at 1.2 GHz with timed activity is
+6.9% below release 1.6's landscape layout (17.622 mW) and 5.4% below its
+portrait layout (17.439 mW). Leakage is 0.034 mW in G6 (0.21% of full
+load at 1.2 GHz) and 0.028 mW in H4 (0.17%), about a quarter of release
+1.6's, with 1.93% and 1.40% SLVT cells.
+
+The clock power at full load at 1.2 GHz with timed activity is split by
+part below in mW, from ``make power-parts`` (the method is given in the
+*Clock network baseline of release 1.6* record). The clock group holds the
+clock cells and the clock nets, and the flops' clock pins are in the
+sequential group.
+
+======================== ====== ====== ====== ======
+Part                     G5     G6     H3     H4
+======================== ====== ====== ====== ======
+Clock buffers, internal  2.012  1.273  1.507  1.406
+Branch nets              1.158  0.987  1.067  1.058
+Leaf nets                1.200  1.220  1.257  1.250
+Macro tap nets           0.296  0.296  0.296  0.296
+Lower gates, internal    0.263  0.262  0.263  0.263
+Trunk, root gates, ring  0.029  0.031  0.023  0.024
+and leakage
+Clock group              4.958  4.068  4.413  4.297
+Flops at the clock pin   4.141  4.131  4.136  4.130
+Hold buffers             0.373  0.132  0.394  0.158
+======================== ====== ====== ====== ======
+
+The clock group is 17.9% below release 1.6's in the landscape outline and
+2.6% below in the portrait outline, whose stock tree had already 226 fewer
+buffers. The leaf nets, the macro taps and the lower gates carry the
+registers' own load and stay as they were. Every figure rests on the
+typical-only views of the fake SRAM macros and is an estimate.
 
 4 Estimates
 ===========

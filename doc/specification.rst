@@ -1770,7 +1770,7 @@ layout's own checks, at the slow corner unless stated.
 ===================================== =============== =============== =====================
 Figure                                G5 (landscape)  H3 (portrait)   Target, each outline
 ===================================== =============== =============== =====================
-Clock power, full load, 1.2 GHz,      4.96 mW         see record      at least 15% lower
+Clock power, full load, 1.2 GHz,      4.96 mW         4.41 mW         at least 15% lower
 timed
 Skew over all registers               21.7 ps         29.7 ps         at most 25 ps
 Hold buffers                          3,874           3,814           at least 40% fewer
@@ -1793,3 +1793,36 @@ leakage. The port-register spread is the largest distance of a port
 register's clock arrival from the mean of all registers (section 9). A
 figure that three different attempts miss stays open with its best value
 and its cause.
+
+16.10 Outcome
+-------------
+
+The release layouts are runs G6 (landscape) and H4 (portrait), built at
+833.3 ps with the settings of 16.3 to 16.7 (*Runs G6, H4 and F19 to F22:
+layouts of release 1.7*). Both give SIGNOFF PASS at both grades with the
+committed views judged by ``rebuilt``, and every own check passes. The
+figures against the targets of 16.9 are listed below.
+
+=================================== ================= =================
+Figure                              G6 (landscape)    H4 (portrait)
+=================================== ================= =================
+Clock power, full load, 1.2 GHz     4.068 mW (-17.9%) 4.297 mW (-2.6%)
+Skew over all registers, slow       23.2 ps           21.1 ps
+Hold buffers                        2,196 (-43.3%)    1,922 (-49.6%)
+Leakage, standard cells, TT         0.034 mW (-68%)   0.028 mW (-76%)
+Mean insertion delay, slow          289.3 ps          285.7 ps
+Port-register spread, slow and fast 10.9, 10.6 ps     12.4, 10.7 ps
+Setup at 1.2 GHz, sign-off          +18.9 ps          +20.6 ps
+Setup, flow's final report          +20.0 ps          +19.8 ps
+Hold, sign-off, fast                +10.1 ps          +10.7 ps
+SLVT cells                          1.93%             1.40%
+=================================== ================= =================
+
+Every target is met but the portrait outline's clock power. Its stock tree
+of release 1.6 already had 226 fewer buffers than the landscape one's, and
+the balanced LVT tree took its clock buffers' internal power down by 7%
+only, while the leaf nets, the macro taps and the lower gates, which carry
+the registers' own load, stayed as they were. The two changes that saved
+more in the trial, placement that prices the clock pins and lower gates
+as leaves of the tree, broke the skew target, so the figure stays open at
+-2.6%.

@@ -67,10 +67,32 @@ F17  layout_1_6.rst           ``d6f037d`` ¹¹ sign-off    +14.3 ⁹   0     +8.
 F18  layout_1_6.rst           ``d6f037d`` ¹¹ sign-off    +181.0    0     +8.4   1 ²      0     9,377
 I1   layout_1_6.rst           ``f4bf90f`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,377
 M8   release_1_6.rst          ``bd4578a``    sign-off    +14.3 ⁹   0     +8.4   1 ²      0     9,377
+C0   clock_trial.rst          ``e1809a4`` ¹² global rt.  +35.4 ⁹   0     +10.2  1        n/a   9,367
+C10  clock_trial.rst          ``e1809a4`` ¹² global rt.  +38.1 ⁹   0     +10.1  5        n/a   9,111
+D0   clock_trial.rst          ``e1809a4`` ¹² global rt.  +27.9 ⁹   0     +7.0   1        n/a   9,373
+D12  clock_trial.rst          ``e1809a4`` ¹² global rt.  +32.5 ⁹   0     +9.7   1        n/a   9,093
+J8   clock_trial.rst          ``e1809a4`` ¹² leakage     +20.0 ⁷   0     +10.2  5 ¹³     0     9,134
+K5   clock_trial.rst          ``e1809a4`` ¹² leakage     +19.8 ⁷   0     +10.7  1 ²      0     9,101
+G6   layout_1_7.rst           ``81ef72a``    leakage     +20.0 ⁷   0     +10.2  5 ¹³     0     9,134
+F19  layout_1_7.rst           ``81ef72a``    sign-off    +18.9 ⁹   0     +10.1  5 ¹³     0     9,134
+F20  layout_1_7.rst           ``81ef72a``    sign-off    +185.6    0     +10.1  5 ¹³     0     9,134
+H4   layout_1_7.rst           ``81ef72a`` ¹¹ leakage     +19.8 ⁷   0     +10.7  1 ²      0     9,101
+F21  layout_1_7.rst           ``81ef72a`` ¹¹ sign-off    +20.6 ⁹   0     +10.7  1 ²      0     9,101
+F22  layout_1_7.rst           ``81ef72a`` ¹¹ sign-off    +187.3    0     +10.7  1 ²      0     9,101
+I2   layout_1_7.rst           ``81ef72a`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,101
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
 ``e1809a4``; the commit is that of the flow settings.
+
+¹² Trials of the clock network of release 1.7 on release 1.5's netlist,
+with the settings of their row in ``clock_trial.rst``, run in the working
+tree ahead of the commits of those settings. C and J are the landscape
+outline, D and K the portrait outline. A C or D row gives the flow's
+figures at global route, a J or K row the flow's final report after the
+leakage stage.
+
+¹³ As ¹, with 5 gcell edges.
 
 ⁸ Release 1.4's RTL synthesized and laid out at 833.3 ps.
 
@@ -177,3 +199,12 @@ for both outlines, ``make handoff`` for both and the release runs of all
 four configurations from a clean checkout (``release_1_6.rst``); its row
 gives the portrait layout's figures at 1.2 GHz, the landscape ones being
 those of M7.
+
+Runs C0 to C19 and D0 to D20 are the trials of release 1.7's clock
+network at the tree and global route, and J1 to J8 and K1 to K5 its routed
+trials (``clock_trial.rst``); the table lists the rows of release 1.6's
+settings, of the tree that the release took, and of the routed trials of
+the release settings. Runs G6 and H4 are release 1.7's landscape and
+portrait layouts, F19 to F22 their whole sign-off runs at 1.2 and 1.0 GHz
+with ``--record`` (``layout_1_7.rst``), and run I2 the static IR check of
+H4 at 1.2 GHz with the bump checkerboard turned over.

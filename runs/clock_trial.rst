@@ -100,6 +100,31 @@ The rows show the following.
   routed layout.
 * No trial left more than six gcell edges in overflow.
 
+The worst path groups at global route (``make flow-paths
+FLOW_PATHS_STAGE=5_1_grt``) of the release 1.6 settings and of the tree
+that the release took are listed below, in ps at the slow corner.
+
+=== ======================================= =========== ==========
+Run Group                                   Endpoints   Worst
+                                            under 60 ps
+=== ======================================= =========== ==========
+C0  encoders, e2_slot to e3                 18          +32.1
+C0  port pix_enc0 into the word store       393         +37.8
+C10 decoder core to port pix_dec1           132         +6.9
+C10 packer to port lnk_enc0                 17          +32.9
+C10 port pix_enc1 into the word store       330         +39.9
+D0  port pix_enc0 into the word store       768         +16.7
+D0  port pix_enc1 into the word store       750         +16.7
+D12 decoder core to port pix_dec1           116         +12.8
+D12 port pix_enc1 into the word store       559         +31.6
+=== ======================================= =========== ==========
+
+With the LVT tree the pixel inputs into the word stores gain 2 to 16 ps,
+and the decoders' pixel outputs become the worst group in this report
+only: the report's own session picks the port budgets' reference register
+anew, and the flow's summary of the same database read +38.1 and
++32.5 ps. Sign-off judged these paths on the release layouts (F19, F21).
+
 3 Routed layouts
 ================
 

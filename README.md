@@ -15,62 +15,66 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 
 ![Routed rlc_slice, portrait outline](runs/rlc_slice_tall_routed.png)
 
-**Release 1.6** is commit `bd4578a`, **release 1.5** is commit
-`86ac140`, **release 1.4** is commit `1aac498`, **release 1.3** is commit
-`5b7ac9e`, **release 1.2** is commit `b5f28e6`, **release 1.1** is commit
-`1fd7d6c` and **release 1.0** is commit `8e0fffd`. Release 1.6 adds the
-portrait outline with the RTL, netlist, macros, modes, interfaces and
-testbench of release 1.5 (section 15 of the implementation plan): its
-layout gives **SIGNOFF PASS** as `rlc_slice_tall_1g2` (run F17) and as
-`rlc_slice_tall` (run F18) and passes every one of the project's own
-checks at both grades, and the landscape layout of release 1.5 rebuilds
-byte for byte and stays signed off as `rlc_slice_1g2` and `rlc_slice`.
-`signoff/pending` is empty, so both outlines are **signed off** at 1.2 GHz
-and at 1.0 GHz. Release 1.5 was signed off at both grades in the
-landscape outline, release 1.4 at 1.0 GHz, release 1.3 was not signed off
-(encoders alone 66.2% against 65%), release 1.2 was signed off on
-zero-delay activity, release 1.1 was signed off and release 1.0 was not.
+**Release 1.6** is commit `bd4578a`,
+**release 1.5** is commit `86ac140`, **release 1.4** is commit `1aac498`,
+**release 1.3** is commit `5b7ac9e`, **release 1.2** is commit `b5f28e6`,
+**release 1.1** is commit `1fd7d6c` and **release 1.0** is commit
+`8e0fffd`. Release 1.7 plans the clock network of both outlines with the
+RTL, netlist, macros, modes, interfaces, outlines and testbench of release
+1.6 (section 16 of the implementation plan): an LVT tree balanced on the
+clock, a skew trim by threshold voltage on the routed layout, scan chains
+grouped by gate domain, hold repair with the kit's hold cells, and a
+leakage stage that moves cells to slower threshold voltages. Its landscape
+layout (run G6) gives **SIGNOFF PASS** as `rlc_slice_1g2` (F19) and
+`rlc_slice` (F20), its portrait layout (run H4) as `rlc_slice_tall_1g2`
+(F21) and `rlc_slice_tall` (F22), each `rebuilt` check judging the
+committed views in `views/`, and every one of the project's own checks
+passes in both outlines at both grades. `signoff/pending` is empty, so
+both outlines are **signed off** at 1.2 GHz and at 1.0 GHz. Of the
+release's own targets, the portrait outline's clock power stays open
+(section Status). Release 1.6 and release 1.5 were signed off at both
+grades, release 1.4 at 1.0 GHz, release 1.3 was not signed off (encoders
+alone 66.2% against 65%), release 1.2 was signed off on zero-delay
+activity, release 1.1 was signed off and release 1.0 was not. With the
+settings of release 1.7 the flow no longer rebuilds the layouts of
+release 1.6, which rebuild from `bd4578a`.
 
 ## Targets and results
 
 The table below holds the specification's targets against the figures of
-both layouts of release 1.6 at both grades. The landscape layout is run G5
-(RTL of `e1809a4`), with the whole sign-off runs F15 (1.2 GHz) and F14
-(1.0 GHz) and its own checks, as recorded in `runs/layout_1_5.rst` at
-commit `7c9897e`. The portrait layout is run H3 (the same netlist), with
-the whole sign-off runs F17 and F18 and its own checks at commit
-`d6f037d`, as recorded in `runs/layout_1_6.rst`. Every sign-off run was
-made with `--record`. Run M8, a clean checkout of `bd4578a`, rebuilt both
-layouts byte for byte, gave SIGNOFF PASS in all four configurations with
-the records matched and every own check passed in both outlines, and all
-four release runs passed (`runs/release_1_6.rst`). The power figures are at the typical corner. Timing
-and power rest on the typical-only views of the fake SRAM macros and are
-estimates.
+both layouts of release 1.7 at both grades: run G6 (landscape) with the
+whole sign-off runs F19 (1.2 GHz) and F20 (1.0 GHz), and run H4
+(portrait) with F21 and F22, each made with `--record` on the flow of
+commit `81ef72a`, and the own checks of both, as recorded in
+`runs/layout_1_7.rst`. The power figures are at the typical
+corner. Timing and power rest on the typical-only views of the fake SRAM
+macros and are estimates.
 
-| Target | Limit | Landscape 1.2 GHz (F15) | Landscape 1.0 GHz (F14) | Portrait 1.2 GHz (F17) | Portrait 1.0 GHz (F18) | By | Status |
+| Target | Limit | Landscape 1.2 GHz (F19) | Landscape 1.0 GHz (F20) | Portrait 1.2 GHz (F21) | Portrait 1.0 GHz (F22) | By | Status |
 |---|---|---|---|---|---|---|---|
 | Core clock | 833.3 ps / 1000 ps | 833.3 ps | 1000 ps | 833.3 ps | 1000 ps | sign-off `sdc` | met |
 | Die area | at most 32,393.3 um2 (portrait) | 32,393 um2 | the same | 32,374 um2, 1 to 1.574 | the same | sign-off `goals`, `make flow-check` | met |
 | Synthesized cells | about 48,000, at most 96,000 | 49,063 | 49,063 | 49,063 | 49,063 | sign-off `size` | met |
-| Setup, SS with 5% OCV, both modes | >= 0 | +27.7 ps (flow +29.1) | +194.4 ps | +14.3 ps (flow +13.2) | +181.0 ps | sign-off `slack`, flow report | met |
-| Hold, SS and FF, both modes | >= 0 | +9.1 ps | +9.1 ps | +8.4 ps | +8.4 ps | sign-off `slack` | met |
+| Setup, SS with 5% OCV, both modes | >= 0 | +18.9 ps (flow +20.0) | +185.6 ps | +20.6 ps (flow +19.8) | +187.3 ps | sign-off `slack`, flow report | met |
+| Hold, SS and FF, both modes | >= 0 | +10.1 ps | +10.1 ps | +10.7 ps | +10.7 ps | sign-off `slack` | met |
 | Equivalence | to the RTL | to the RTL and its synthesis | the same | the same | the same | sign-off `equiv`, `rtl` | met |
-| Port-register skew | 30 ps | 13.0 ps | 13.0 ps | 13.2 ps | 13.2 ps | sign-off `clocks`, `make flow-clocks` | met |
-| Mean insertion delay | figure | 349.0 ps | 349.0 ps | 344.7 ps | 344.7 ps | sign-off `clocks` | figure |
-| Static IR drop, worst rail | 2.4% at full load | 1.71% VDD (47.3 mW) | 1.43% VDD (39.7 mW) | 2.03% VSS (47.1 mW); 1.92% VSS with the bump checkerboard turned over (run I1) | 1.70% VSS (39.6 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
+| Port-register skew | 30 ps | 10.8 ps | 10.8 ps | 12.5 ps | 12.5 ps | sign-off `clocks`, `make flow-clocks` | met |
+| Mean insertion delay | figure | 289.3 ps | 289.3 ps | 285.7 ps | 285.7 ps | sign-off `clocks` | figure |
+| Static IR drop, worst rail | 2.4% at full load | 1.66% VDD (45.9 mW) | 1.39% VDD (38.5 mW) | 2.03% VSS (46.3 mW); 1.92% VSS (run I2) with the bump checkerboard turned over | 1.70% VSS (38.8 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
 | DRC, LVS, routing | no error | 0 (drc on 69 windows) | 0 | 0 (drc on 69 windows) | 0 | sign-off `drc`, `lvs`, `routing` | met |
+| Hand-off views | equal to the committed ones | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `rebuilt` | met |
 | Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | 64, 76.8 Gpixel/s | 64 | bench `workload` | met |
 | Encoder excess cycles | <= 0 | 0 | 0 | 0 | 0 | bench `workload` | met |
 | Decoder latency | <= 9 cycles | 8 | 8 | 8 | 8 | bench `workload`, `offsets` | met |
 | Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 86.7% and 85% | the same | the same | the same | sign-off `gatesim`, `coverage`, `mutants` | met |
-| SLVT share | <= 32% | 11.34% | 11.34% | 12.66% | 12.66% | `make check-slvt` | met |
+| SLVT share | <= 32% | 1.93% | 1.93% | 1.40% | 1.40% | `make check-slvt` | met |
 | Flops behind clock gates | >= 90% | 98.83% | 98.83% | 98.83% | 98.83% | `make check-gated-flops` | met |
-| Starting utilization | 47% to 51% | 48.99% (49.29% with spares); 53.39% final, 53.08% without spares | the same | 49.02% (49.32% with spares); 53.43% final, 53.13% without spares | the same | `make check-utilization` | met |
-| Spare cells | kept through repair and routing | 800 in 40 clusters, none used | the same | 800 in 40 clusters, none used | the same | `make check-spares` | met |
-| Idle standard-cell power | <= 15% of full load | 2.9% (timed), 3.1% (zero delay) | 3.1%, 3.3% | 2.8%, 3.0% | 3.1%, 3.3% | `make check-power` | met |
-| Decoders alone | <= 65% of full load | 43.8%, 44.7% | 43.9%, 44.9% | 44.2%, 45.2% | 44.4%, 45.3% | `make check-power` | met |
-| Encoders alone | <= 65% of full load | 59.3%, 58.5% | 59.4%, 58.6% | 58.8%, 58.0% | 58.9%, 58.1% | `make check-power` | met |
-| Full load, standard cells, and its leakage | figure | 17.62 mW, 0.60% (timed) | 14.72 mW, 0.72% | 17.44 mW, 0.68% | 14.57 mW, 0.82% | `make check-power` | figure |
+| Starting utilization | 47% to 51% | 48.99% (49.29% with spares); routed 54.37%, 54.07% without spares | the same | 49.02% (49.32% with spares); routed 54.28%, 53.98% without spares | the same | `make check-utilization` | met |
+| Spare cells | kept through repair and routing | 800, none used | the same | 800, none used | the same | `make check-spares` | met |
+| Idle standard-cell power | <= 15% of full load | 2.2% (timed), 2.4% (zero delay) | 2.3%, 2.5% | 2.1%, 2.3% | 2.2%, 2.4% | `make check-power` | met |
+| Decoders alone | <= 65% of full load | 43.5%, 44.8% | 43.6%, 44.8% | 45.2%, 46.0% | 45.2%, 46.1% | `make check-power` | met |
+| Encoders alone | <= 65% of full load | 59.0%, 57.9% | 59.1%, 57.9% | 57.3%, 56.5% | 57.4%, 56.6% | `make check-power` | met |
+| Full load, standard cells, and its leakage | figure | 16.41 mW, 0.21% (timed) | 13.70 mW, 0.25% | 16.49 mW, 0.17% | 13.77 mW, 0.20% | `make check-power` | figure |
 | Macro enables of idle directions | low in every cycle | low | low | low | low | `make check-power` | met |
 | Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | the same | the same | the same | `make check-reset-x` | met |
 | Scan shift | every chain | 17 chains, 11,003 flops | the same | 17 chains, 11,003 flops | the same | `make check-scan` | met |
@@ -79,16 +83,33 @@ estimates.
 | Encoder and parser equal to release 1.4's | every output and register | proved | the same | the same RTL | the same | `make check-ready-proof` | met |
 | Stop rule at every cycle offset | tready per interface 4.3 | 5 cases pass at 0.8333 ns | 5 cases pass at 1.0 ns | the same RTL | the same | `make check-stop` | met |
 
+The targets of release 1.7's clock network are held below against the
+release 1.6 layouts (G5 landscape, H3 portrait), at 1.2 GHz with timed
+activity at full load, from the same runs.
+
+| Target | Landscape G5 to G6 | Portrait H3 to H4 | Status |
+|---|---|---|---|
+| Clock-tree power at full load, at least 15% lower | 4.958 to 4.068 mW, -17.9% | 4.413 to 4.297 mW, -2.6% | met; portrait open |
+| Skew over all registers, slow corner, at most 25 ps | 21.7 to 23.2 ps | 29.7 to 21.1 ps | met |
+| Hold buffers, at least 40% fewer | 3,874 to 2,196, -43.3% | 3,814 to 1,922, -49.6% | met |
+| Leakage, at least 30% lower | 0.106 to 0.034 mW, -68% | 0.119 to 0.028 mW, -76% | met |
+| Mean insertion delay, no longer | 349.0 to 289.3 ps | 344.7 to 285.7 ps | met |
+| Port-register spread within 30 ps at every corner | 10.9 and 10.6 ps | 12.4 and 10.7 ps | met |
+| Setup at 1.2 GHz, sign-off at least +15 ps, flow non-negative | +18.9 ps, flow +20.0 ps | +20.6 ps, flow +19.8 ps | met |
+| Hold non-negative at both corners in both modes | +10.1 ps | +10.7 ps | met |
+
 The power figures, with both activities and each with its simulation, are
-in `doc/power.rst`, and the IR maps of both rails in `runs/ir_vdd_1g2.png`,
-`runs/ir_vss_1g2.png`, `runs/ir_vdd.png` and `runs/ir_vss.png` for the
-landscape outline and in `runs/ir_vdd_tall_1g2.png`,
-`runs/ir_vss_tall_1g2.png`, `runs/ir_vdd_tall.png` and
-`runs/ir_vss_tall.png` for the portrait outline. The portrait outline's
-trial, layouts and comparison with the landscape layout are in
-`runs/portrait_trial.rst` and `runs/layout_1_6.rst`, and its chip
-integration (pins, bumps and slice pitch, M7 strips, clock) in section 9
-of `doc/integration.rst`.
+in `doc/power.rst`, the clock power by part in its section 3.5, and the
+IR maps of both rails in `runs/ir_vdd_1g2.png`, `runs/ir_vss_1g2.png`,
+`runs/ir_vdd.png` and `runs/ir_vss.png` for the landscape outline and in
+`runs/ir_vdd_tall_1g2.png`, `runs/ir_vss_tall_1g2.png`,
+`runs/ir_vdd_tall.png` and `runs/ir_vss_tall.png` for the portrait
+outline. The clock trees are drawn in `runs/rlc_slice_clock.png` and
+`runs/rlc_slice_tall_clock.png`. The clock network's survey, trial and
+layouts are in `runs/clock_baseline.rst`, `runs/clock_trial.rst` and
+`runs/layout_1_7.rst`, and the portrait outline's chip integration (pins,
+bumps and slice pitch, M7 strips, clock) in section 9 of
+`doc/integration.rst`.
 
 ## Status
 
@@ -108,7 +129,31 @@ is frozen at a die of 226.368 x 143.100 um (32,393 um2), with a core of
 plan, trial and review are in section 15 of the implementation plan,
 section 10 of `doc/design_review.rst` and `runs/portrait_trial.rst`, and
 its die is 143.424 x 225.720 um (32,374 um2), with a core of 139.104 x
-221.400 um.
+221.400 um. Release 1.7 changes no RTL either: the clock network's
+survey, plan, trial and review are in `runs/clock_baseline.rst`, section
+16 of the implementation plan, `runs/clock_trial.rst` and section 11 of
+`doc/design_review.rst`.
+
+Release 1.7 also:
+- sets the clock network in `flow/config.mk` for both outlines (tree
+  buffers, skew limit, evening-out, skew trim, non-default rule, scan
+  order by gate domain, hold margins, repair round and leakage stage), read
+  by the same scripts; the router's own commands for them stand in
+  `tools/flow_hooks.tcl`;
+- ends `make layout` with the leakage stage (`make flow-leakage`, variant
+  `leak`), which first trims the skew by threshold-voltage swaps on the
+  clock paths and then moves cells to slower threshold voltages where
+  every path keeps 20 ps of setup and 0 ps of hold at both corners in both
+  modes; its end check fails the run on a slack under its floor
+  (`LEAKAGE_TEST_BREAK=1` shows it);
+- commits the hand-off views of both outlines in `views/` (`make
+  handoff-views`), which each sign-off configuration names under
+  `[[rebuilt]]`; `make signoff` writes the hand-off before its sign-off
+  runs;
+- surveys a layout's clock network and hold buffers (`make flow-survey`),
+  splits its clock power by part (`make power-parts`), estimates a trial's
+  clock power at global route (`make flow-power-estimate`) and draws the
+  clock tree (`make flow-picture-clock`).
 
 Release 1.6 also:
 - builds the portrait outline as a variant of the one flow (`OUTLINE=tall`
@@ -142,36 +187,53 @@ Release 1.4 rebuilt from a clean clone of `1aac498` with an empty HOME is
 recorded in `runs/repeatability.rst` (run R14).
 
 Open points:
-- The portrait layout keeps +14.3 ps of setup at 1.2 GHz, 13.4 ps less
-  than the landscape layout, in the pixel data paths into the word stores,
-  and its worst static drop is about a fifth higher (VSS, 2.03% of 0.7 V
-  at full load), which leaves the chip 1.12 mV of its own drop at 1.25
-  times full load at 1.2 GHz. The chip must place the portrait slices at
-  a pitch of 150 um, or analyse the drop again at its own bump offsets.
-- The first portrait layout (run H2, die 142.940 um wide) broke the die
-  margin rule on its east side; its sign-off run F16 passed but it is not
-  the release layout.
-- Three mutants of the sign-off draw (22, 29 and 90) lie in the new tready
+- The portrait outline's clock power at full load fell by 2.6% (4.413 to
+  4.297 mW at 1.2 GHz), against the target of 15%. Three different trials
+  beyond the balanced LVT tree (placement that prices the clock pins,
+  lower gates as leaves of the tree, SLVT tree buffers) saved up to 17% in
+  the estimate but broke the skew target by up to 41 ps, or saved 3 to 7%
+  (`runs/clock_trial.rst`). The leaf nets, the macro taps and the lower
+  gates, 1.8 mW of the 4.3 mW, carry the registers' own load, and the
+  portrait outline's stock tree had already 226 fewer buffers than the
+  landscape one's. The landscape outline meets the target (-17.9%).
+- With the hold cells freed, placement's own repair takes them as small
+  buffers (975 in G6), which left the landscape placement 311 ps short on
+  the encoders' history address paths; the repair after the tree mended
+  them by resizing about 16,500 cells. Freeing the hold cells for hold
+  repair alone was not tried.
+- The landscape skew (23.2 ps at the slow corner) is 1.5 ps above release
+  1.6's, inside the 25 ps target.
+- The utilization check's layout figure reads the placed DEF, in this and
+  earlier releases; the routed figures (54.37% and 54.28%) were taken
+  with the same script on the final DEF.
+- Clock wires may run on M7 beside the reserved strips (design review
+  R17-8), the scan chains are ordered by position rather than by clock
+  arrival (R17-10), `scan_en`'s fall at the test enables is not timed
+  (R17-13), and the metal-only change's spare search by type was not run
+  on a release 1.7 layout (R17-15).
+- The portrait layout's worst static drop (VSS, 2.03% of 0.7 V at full
+  load at 1.2 GHz) lies at the lane 0 decoder history bank's clock tap in
+  both rails and leaves the chip about 1.2 mV at 1.25 times full load.
+  The chip must place the portrait slices at a pitch of 150 um, or
+  analyse the drop again at its own bump offsets.
+- Three mutants of the sign-off draw (22, 29 and 90) lie in the tready
   terms and survive the locked bench, which never checks tready cycle by
   cycle around a stop; the stop-rule testbench, an extra bench of both
   configurations, and the proof catch each of them. With the other four
   survivors of earlier releases (7, 15, 91, 94), the locked bench alone
   catches 86.7% of all mutants and 85.0% of the control mutants, which is
   the figure that binds.
-- The repair round's power recovery was taken back by the router because
-  it cost setup slack, so the layout keeps 11.34% SLVT cells and about five
-  times the leakage of release 1.4 (0.106 mW, at most 0.72% of full load).
 - The synchronizers' MTBF at 1.2 GHz is an estimate under assumed flop
   figures (section 14.7 of the implementation plan); it was not simulated.
+  The leakage stage keeps the synchronizers' flops at their flavour.
 - The 1.2 GHz power runs clock at 834 ps, since the testbench rounds the
   half period to 1 ps.
 - Between layouts of the same encoder RTL the encode run moved by up to
   0.41 mW, mostly in the clock tree, so a figure holds for its own layout.
 - The glitch power is a simulation estimate under the simulator's pulse
   rejection, at the typical corner. The pulse case ran on three cells.
-- The IR analysis takes zero-delay activity; with the timed figure the VDD
-  drop at 1.25 times full load at 1.2 GHz would be about 15.1 mV (2.40% of
-  0.63 V), which was not analysed.
+- The IR analysis takes zero-delay activity; with timed activity the drop
+  would be higher, which was not analysed for release 1.7.
 - The drc check judges sampled windows only (69 of 345 in each run).
 - The hazards run counts different underrun cycles in the two simulators,
   because of the locked bench; the bench stays as it is.
@@ -193,11 +255,16 @@ sign-off.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL with the extra benches, the benches at the 1.2 GHz period, the broken copies of the word store, dictionary-off and packer tests, the compare proof, the tready proof and the stop-rule testbench with their broken copies, the design grade check, synthesis, the flow through global placement, its equivalence proof, the early sign-off run of both grades and the floorplan check, and the portrait outline through global placement with its floorplan check, bumps and early sign-off runs (`.ci/run` calls it) |
 | `make synth` | synthesized netlist in `build/synth` |
-| `make layout` | `make flow-place flow-final flow-eco`: the layout through placement, to GDS, and its repair round |
-| `make signoff` | the layout from a clean checkout to GDS, the sign-off run at 1.2 GHz and at 1.0 GHz and the project's own checks at both grades |
+| `make layout` | `make flow-place flow-final flow-eco flow-leakage`: the layout through placement, to GDS, its repair round and the leakage stage with the skew trim |
+| `make signoff` | the layout from a clean checkout to GDS, the hand-off views, the sign-off run at 1.2 GHz and at 1.0 GHz and the project's own checks at both grades |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and the SDC files of both grades in `build/handoff` |
+| `make handoff-views` | LEF, Liberty and SDC copied into `views/rlc_slice` (`views/rlc_slice_tall` with `OUTLINE=tall`), the views that sign-off's `rebuilt` check holds to the built ones |
 | `make layout signoff handoff OUTLINE=tall` | the same for the portrait outline, under `build/tall`, with `signoff/rlc_slice_tall_1g2.toml` and `signoff/rlc_slice_tall.toml`; every own check, power, IR and flow target takes `OUTLINE=tall` |
 | `make flow-grt` | the flow through global routing, where a floorplan is judged |
+| `make flow-survey` | the clock network, insertion delay by stage, skew by gate domain, hold buffers by class and leakage by threshold voltage of a layout (`FLOW_SURVEY_VARIANT=leak`) |
+| `make power-parts` | the clock power by part of the power runs of a grade |
+| `make flow-power-estimate` | a trial's clock power at global route from the released layout's workload activity |
+| `make flow-picture-clock` | the picture of the clock nets of the final layout |
 | `make ir-flipped GRADE=1g2` | the grade's static IR check with the bump checkerboard turned over, on the final layout |
 | `make liberty-table` | the timing model figures of the Liberty views |
 | `make check-power` | the timed and zero-delay power runs, ratios and macro enables on `CHECK_NETLIST` with `CHECK_SPEF` (`POWER_ACTIVITY=zero` for the zero-delay figures, `GRADE=1g0` for 1.0 GHz, 1.2 GHz by default) |
