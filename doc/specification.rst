@@ -1720,8 +1720,9 @@ first stage off a chain's end stays as it was.
 
 Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
 platform's list of cells not to use had barred together with every other
-``xp`` cell. They give two to four times the delay of a BUFx2 for their
-area. The repair after the tree and at global route aims at 0 ps
+``xp`` cell. At the fast corner, where hold binds, and a light load,
+HB2xp67 to HB4xp67 give 1.3 to 2.3 times the delay of a BUFx2 in one cell,
+and HB1xp67 about the same delay in 20% less area. The repair after the tree and at global route aims at 0 ps
 (``HOLD_SLACK_MARGIN``), the repair round on the extracted wires at 0 ps
 again (``ECO_HOLD_MARGIN``), and sign-off judges the result. At both steps
 the repair also pads ends that meet hold narrowly, which keeps 8 to 10 ps

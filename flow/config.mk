@@ -135,10 +135,11 @@ export CLOCK_TIMING_DRIVEN    = 0
 # The standing tree is evened out to this skew in ps before the macro taps.
 export CLOCK_EVEN_SKEW        = 20
 
-# The earliest and latest register groups are then moved towards each other
-# by threshold-voltage swaps on their clock paths, up to this skew in ps or
-# this many tries, after the tree and again on the routed layout. A swap may
-# not take setup at the slow corner under the floor in ps.
+# The earliest and latest register groups are moved towards each other by
+# threshold-voltage swaps on their clock paths, up to this skew in ps or this
+# many tries, on the routed layout in the leakage stage. A swap may not take
+# setup at the slow corner under the floor in ps. A trim right after the
+# tree as well (CLOCK_TRIM_AT_TREE 1) was undone by routing in the trials.
 export CLOCK_TRIM_SKEW        = 20
 export CLOCK_TRIM_MOVES       = 150
 export CLOCK_TRIM_SETUP_FLOOR = 16

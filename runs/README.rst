@@ -80,6 +80,7 @@ H4   layout_1_7.rst           ``81ef72a`` ¹¹ leakage     +19.8 ⁷   0     +10
 F21  layout_1_7.rst           ``81ef72a`` ¹¹ sign-off    +20.6 ⁹   0     +10.7  1 ²      0     9,101
 F22  layout_1_7.rst           ``81ef72a`` ¹¹ sign-off    +187.3    0     +10.7  1 ²      0     9,101
 I2   layout_1_7.rst           ``81ef72a`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,101
+M9   release_1_7.rst          ``9906c13``    sign-off    +20.6 ⁹   0     +10.7  1 ²      0     9,101
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
@@ -207,4 +208,8 @@ settings, of the tree that the release took, and of the routed trials of
 the release settings. Runs G6 and H4 are release 1.7's landscape and
 portrait layouts, F19 to F22 their whole sign-off runs at 1.2 and 1.0 GHz
 with ``--record`` (``layout_1_7.rst``), and run I2 the static IR check of
-H4 at 1.2 GHz with the bump checkerboard turned over.
+H4 at 1.2 GHz with the bump checkerboard turned over. Run M9 is release 1.7,
+the layouts of both outlines, their hand-off views and the release runs of
+all four configurations from a clean checkout (``release_1_7.rst``); its
+row gives the portrait layout's figures at 1.2 GHz, the landscape ones
+being those of F19 and F20.

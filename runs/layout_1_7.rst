@@ -35,10 +35,12 @@ Leakage stage, setup, hold n/a          +20.0, +10.2  n/a          +19.8, +10.7
 
 The landscape placement missed by 311 ps on the encoders' history address
 paths (12 endpoints), against +1.8 ps in G5. With the hold cells freed,
-placement's own repair took 975 HB1xp67 cells as small buffers, some on
-those long nets, and the repair after the tree mended the paths by
-resizing about 16,500 cells. Every later stage met its margin. The
-portrait placement used 788 of them and missed by 5.9 ps on one path.
+placement's own repair placed about 935 HB1xp67 cells besides the 40
+spare ones, where G5's placement had the spares alone. Whether they lie on
+those paths was not traced. The repair after the tree mended the paths
+(-369.5 ps before it, +2.5 ps after resizing 16,504 cells and adding 743
+buffers), and every later stage met its margin. The portrait placement
+placed about 750 of them and missed by 5.9 ps on one path.
 
 In the leakage stage the skew trim swapped 19 clock cells in G6 (skew of
 the trim's own measure 35.7 to 26.7 ps, of the late arrivals) and 6 in H4
@@ -240,19 +242,21 @@ gives it.
 5 Open
 ======
 
-* The clock power of the portrait outline fell by 2.7% (4.413 to
-  4.294 mW) against the target of 15%. The trials tried three different
+* The clock power of the portrait outline fell by 2.6% (4.413 to
+  4.297 mW) against the target of 15%. The trials tried three different
   ways beyond the balanced LVT tree: placement that prices the clock pins
-  (D15, D18: 7% below D0 in the estimate, at 7 to 8 ps more skew and 6 ps
+  (D15, D18: 7% below D0 in the estimate, at 7 ps more skew and 2 to 6 ps
   less setup at global route), lower gates as leaves of the tree (D16,
-  D17, D19: 12 to 17%, at 42 to 66 ps of skew) and SLVT tree buffers (D13:
-  3%). None met the target with the skew target held. What limits it is
-  that the leaf nets, the macro taps and the lower gates, 1.8 mW of the
-  portrait's 4.3 mW clock group, carry the registers' own load, and that
-  H3's stock tree was already lean.
-* Placement's repair takes the freed hold cells as small buffers, which
-  left G6's placement 311 ps short on the history address paths, mended
-  after the tree. Freeing them for hold repair alone was not tried.
+  D17: 12 and 17%, at 44 to 66 ps of skew; D19 with the gates' sizes
+  free, 42 ps) and SLVT tree buffers (D13: 3%). None met the target with
+  the skew target held. What limits it is that the leaf nets, the macro
+  taps and the lower gates, 1.8 mW of the portrait's 4.3 mW clock group,
+  carry the registers' own load, and that H3's stock tree was already
+  lean.
+* With the hold cells freed, placement's own repair also places them, and
+  G6's placement came out 311 ps short on the history address paths,
+  mended after the tree. Whether the hold cells cause it was not traced,
+  and freeing them for hold repair alone was not tried.
 * The utilization check's layout figure reads the placed DEF (section 3).
 * The skew trim on the routed layout judges its floors on the extracted
   wires of the flow's timer, and sign-off's figures differ from the flow's

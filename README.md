@@ -15,7 +15,7 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 
 ![Routed rlc_slice, portrait outline](runs/rlc_slice_tall_routed.png)
 
-**Release 1.6** is commit `bd4578a`,
+**Release 1.7** is commit `9906c13`, **release 1.6** is commit `bd4578a`,
 **release 1.5** is commit `86ac140`, **release 1.4** is commit `1aac498`,
 **release 1.3** is commit `5b7ac9e`, **release 1.2** is commit `b5f28e6`,
 **release 1.1** is commit `1fd7d6c` and **release 1.0** is commit
@@ -46,7 +46,10 @@ both layouts of release 1.7 at both grades: run G6 (landscape) with the
 whole sign-off runs F19 (1.2 GHz) and F20 (1.0 GHz), and run H4
 (portrait) with F21 and F22, each made with `--record` on the flow of
 commit `81ef72a`, and the own checks of both, as recorded in
-`runs/layout_1_7.rst`. The power figures are at the typical
+`runs/layout_1_7.rst`. Run M9, a clean checkout of `9906c13` with an
+empty HOME, rebuilt both layouts byte for byte, built hand-off views equal
+to the committed ones, and all four release runs passed with the records
+matched (`runs/release_1_7.rst`). The power figures are at the typical
 corner. Timing and power rest on the typical-only views of the fake SRAM
 macros and are estimates.
 
@@ -196,10 +199,11 @@ Open points:
   gates, 1.8 mW of the 4.3 mW, carry the registers' own load, and the
   portrait outline's stock tree had already 226 fewer buffers than the
   landscape one's. The landscape outline meets the target (-17.9%).
-- With the hold cells freed, placement's own repair takes them as small
-  buffers (975 in G6), which left the landscape placement 311 ps short on
-  the encoders' history address paths; the repair after the tree mended
-  them by resizing about 16,500 cells. Freeing the hold cells for hold
+- With the hold cells freed, placement's own repair also places them
+  (about 935 in G6 besides the 40 spares), and the landscape placement
+  came out 311 ps short on the encoders' history address paths; the
+  repair after the tree mended them by resizing 16,504 cells. Whether the
+  hold cells cause the miss was not traced, and freeing them for hold
   repair alone was not tried.
 - The landscape skew (23.2 ps at the slow corner) is 1.5 ps above release
   1.6's, inside the 25 ps target.
