@@ -139,8 +139,11 @@ include tools/toggles.mk
 include tools/trace.mk
 include tools/pulse.mk
 include flow/ir_maps.mk
+include flow/ir_timed.mk
 include flow/bump_sources.mk
 include flow/survey.mk
+include flow/hold_cells.mk
+include flow/handoff_survey.mk
 include flow/power_parts.mk
 include flow/drc_draws.mk
 

@@ -46,10 +46,75 @@ $(ECO_METAL_WORK)/patch.json: $(ECO_METAL_NETLIST) $(ECO_METAL_BASE)/6_final.v s
 	python3 scripts/eco_patch.py --base $(ECO_METAL_BASE)/6_final.v --patched $(ECO_METAL_NETLIST) \
 	  $(ECO_METAL_LIB_ARGS) --constant scan_en=0 --skip-output 'scan_out*' --skip-output scan_ring_out --out $(@D)
 
-$(ECO_METAL_WORK)/spare_types.txt: $(ECO_METAL_BASE)/6_final.def $(ECO_METAL_BASE)/6_final.v scripts/eco_assign.py
+$(ECO_METAL_WORK)/spare_types.txt: $(ECO_METAL_WORK)/spares.txt $(ECO_METAL_BASE)/6_final.def \
+    $(ECO_METAL_BASE)/6_final.v scripts/eco_assign.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_assign.py --base $(ECO_METAL_BASE)/6_final.v --def $(ECO_METAL_BASE)/6_final.def \
 	  $(ECO_METAL_LIB_ARGS) $(ECO_METAL_LEF_ARGS) --spare-types $@
+
+# ------------------------------------------------------------------------------
+# Spare search
+# ------------------------------------------------------------------------------
+
+# Spares are found by their mark (name, tied inputs, open outputs) and must
+# come to the count that the spare setting placed: 40 clusters of 20 cells.
+ECO_SPARE_COUNT ?= 800
+ECO_SPARE_RUN    = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) ECO_STEP=spares \
+  ECO_SPARE_COUNT=$(ECO_SPARE_COUNT)
+
+$(ECO_METAL_WORK)/spares.txt: $(ECO_METAL_BASE)/6_final.odb flow/eco_metal.tcl flow/spares.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	$(ECO_SPARE_RUN) FLOW_VARIANT=$(ECO_METAL_VARIANT) RUN_LOG_NAME_STEM=6_$(ECO_NAME)_spares \
+	  ECO_DATABASE=$< ECO_SPARES_LIST=$@
+	@test -s $@ || { echo "make: the spare search wrote no list"; exit 1; }
+
+# The search on any routed database, such as a kept release layout
+SPARE_SEARCH_DIR ?= $(FLOW_FINAL_RESULTS)
+SPARE_SEARCH_OUT ?= $(FLOW_WORK)/spares
+SPARE_SEARCH_LIST = $(abspath $(SPARE_SEARCH_OUT))/spares.txt
+
+.PHONY: spare-search metal-eco-spares-bad
+
+spare-search:
+	mkdir -p $(SPARE_SEARCH_OUT)
+	rm -f $(SPARE_SEARCH_LIST)
+	$(ECO_SPARE_RUN) FLOW_VARIANT=spares RUN_LOG_NAME_STEM=6_final_spares \
+	  ECO_DATABASE=$(abspath $(SPARE_SEARCH_DIR))/6_final.odb ECO_SPARES_LIST=$(SPARE_SEARCH_LIST)
+	@test -s $(SPARE_SEARCH_LIST) || { echo "make: the spare search wrote no list"; exit 1; }
+
+# Each edit of the routed base must stop the search with its own message: a
+# live hold pad renamed into a cluster, and a spare inverter whose output
+# joins a live net. A count one above the placed spares must stop it too. The name check-spares-bad is the Makefile's own check of
+# the spare netlists.
+SPARE_BAD_DIR = $(abspath $(SPARE_SEARCH_OUT))/bad
+
+define spare_bad_case
+	$(FLOW_MAKE) run FLOW_VARIANT=spares RUN_SCRIPT=$(abspath tests/cases/spares_bad/edit.tcl) \
+	  RUN_LOG_NAME_STEM=spares_bad_$(1) SPARES_BAD_EDIT=$(1) \
+	  SPARES_BAD_DATABASE=$(SPARE_SEARCH_DIR)/6_final.odb SPARES_BAD_OUT=$(SPARE_BAD_DIR)/$(1).odb \
+	  > $(SPARE_BAD_DIR)/$(1)_edit.log 2>&1 || { tail -5 $(SPARE_BAD_DIR)/$(1)_edit.log; exit 1; }
+	$(ECO_SPARE_RUN) FLOW_VARIANT=spares RUN_LOG_NAME_STEM=spares_bad_$(1)_search \
+	  ECO_DATABASE=$(SPARE_BAD_DIR)/$(1).odb ECO_SPARES_LIST=$(SPARE_BAD_DIR)/$(1).txt \
+	  > $(SPARE_BAD_DIR)/$(1).log 2>&1; test $$? -ne 0
+	grep -q "FLW-0976.*a spare must have its inputs tied and drive no live net" $(SPARE_BAD_DIR)/$(1).log
+	test ! -e $(SPARE_BAD_DIR)/$(1).txt
+
+endef
+
+metal-eco-spares-bad:
+	mkdir -p $(SPARE_BAD_DIR)
+	$(call spare_bad_case,rename)
+	$(call spare_bad_case,connect)
+	grep -q "spare_lane0_enc_00_delay_1/Y drives the live net" $(SPARE_BAD_DIR)/rename.log
+	grep -q "spare_lane0_enc_00_inv_0/Y drives the live net" $(SPARE_BAD_DIR)/connect.log
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) ECO_STEP=spares ECO_SPARE_COUNT=801 \
+	  FLOW_VARIANT=spares RUN_LOG_NAME_STEM=spares_bad_count \
+	  ECO_DATABASE=$(abspath $(SPARE_SEARCH_DIR))/6_final.odb ECO_SPARES_LIST=$(SPARE_BAD_DIR)/count.txt \
+	  > $(SPARE_BAD_DIR)/count.log 2>&1; test $$? -ne 0
+	grep -q "FLW-0977.*800 spares found, 801 expected" $(SPARE_BAD_DIR)/count.log
+	test ! -e $(SPARE_BAD_DIR)/count.txt
+	@echo "the spare search refuses a renamed hold pad, a connected spare and a wrong count"
 
 # Synthesis maps the patch onto the types of the free spares alone.
 $(ECO_METAL_WORK)/mapped.v: $(ECO_METAL_WORK)/patch.json $(ECO_METAL_WORK)/spare_types.txt tools/eco_synth.tcl
@@ -78,6 +143,7 @@ $(ECO_METAL_RESULTS)/6_1_fill.odb: $(ECO_METAL_WORK)/changes.txt $(ECO_METAL_BAS
 	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_METAL_VARIANT) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) \
 	  RUN_LOG_NAME_STEM=6_$(ECO_NAME) ECO_NAME=$(ECO_NAME) ECO_DATABASE=$(ECO_METAL_BASE)/6_final.odb \
 	  ECO_SPEF=$(ECO_METAL_BASE)/6_final.spef ECO_CHANGES=$(ECO_METAL_WORK)/changes.txt \
+	  ECO_SPARES_LIST=$(ECO_METAL_WORK)/spares.txt \
 	  $(if $(strip $(ECO_METAL_REROUTE)),ECO_REROUTE="$(ECO_METAL_REROUTE)")
 	@test -f $@ -a -f $(ECO_METAL_RESULTS)/6_1_fill.sdc || \
 	  { echo "make: the ECO run wrote no database, see $(ECO_METAL_LOGS)/6_$(ECO_NAME).log"; exit 1; }

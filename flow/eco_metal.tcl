@@ -6,20 +6,26 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/timing_summary.tcl
 
+# ECO_STEP=report times the routed change itself, after the final report
+# has extracted it, and ECO_STEP=spares only lists the free spares.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "apply"}]
+
 # ------------------------------------------------------------------------------
 # Endpoint slack
 # ------------------------------------------------------------------------------
 
 # Registers whose next state the change makes, from the change list
 set endpoints {}
-set channel [open $::env(ECO_CHANGES)]
-while {[gets $channel line] >= 0} {
-  set words [regexp -all -inline {\S+} $line]
-  if {[lindex $words 0] eq "endpoint"} {
-    lappend endpoints [lindex $words 1]/[lindex $words 2]
+if {$step ne "spares"} {
+  set channel [open $::env(ECO_CHANGES)]
+  while {[gets $channel line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "endpoint"} {
+      lappend endpoints [lindex $words 1]/[lindex $words 2]
+    }
   }
+  close $channel
 }
-close $channel
 
 # Worst setup and hold slack at each endpoint and corner, in ps. A pin with
 # no timed path (a spare flop that is still tied) reads "-".
@@ -50,9 +56,113 @@ proc endpoint_report {file pins} {
 # Database and its extracted wires
 # ------------------------------------------------------------------------------
 
-# ECO_STEP=report times the routed change itself, after the final report
-# has extracted it.
-set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "apply"}]
+
+# ------------------------------------------------------------------------------
+# Spare search
+# ------------------------------------------------------------------------------
+
+# The repairs place cells of the spares' own types (HB1xp67 hold pads among
+# them), so a spare is known by its mark and never by its type: a name of
+# the spare script's form, every input on its own cluster's tie-low net and
+# every output open. The types are counted too, to show what a search by
+# type would take.
+if {$step eq "spares"} {
+  read_db $::env(ECO_DATABASE)
+  set block [ord::get_db_block]
+
+  set channel [open $::env(FLOW_SCRIPTS)/spares.tcl]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set spare_vt\s+(\S+)} $text -> spare_vt] || ![regexp {set spare_mix \{([^\}]*)\}} $text -> mix]} {
+    utl::error FLW 975 "Spare search: no spare_vt or spare_mix in $::env(FLOW_SCRIPTS)/spares.tcl"
+  }
+  set types {}
+  foreach {type cell count} $mix {
+    dict set types ${cell}_ASAP7_75t_$spare_vt $type
+  }
+
+  set pattern {^spare_(.+)_(\d\d)_([a-z0-9]+)(_\d+)?$}
+  set found {}
+  set faults {}
+  array unset by_type
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    set marked [regexp $pattern $name -> region cluster type]
+    if {[dict exists $types $master]} {
+      set kind [expr {$marked ? "spare" : [regexp {^(hold|rebuffer|split|input|output|place|repair|wire|load_slew|max_length|fanout)} $name] ? "repair" : "other"}]
+      dict incr by_type($master) $kind
+      dict incr by_type($master) all
+    }
+    if {!$marked} {
+      continue
+    }
+    set tie spare_${region}_${cluster}_tielo
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set source ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set source [string map {\\ {}} [[$other getInst] getName]]/[[$other getMTerm] getName]
+            }
+          }
+        }
+        if {$source ne "$tie/L"} {
+          lappend faults "$name/$pin is held by [expr {$source eq {} ? {nothing} : $source}], not by $tie/L"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set loads 0
+        foreach other [$net getITerms] {
+          if {$other ne $iterm && ![string match "spare_${region}_${cluster}_*" [string map {\\ {}} [[$other getInst] getName]]]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$type ne "tielo" || $loads} {
+          lappend faults "$name/$pin drives the live net [$net getName] ($loads loads outside its cluster)"
+        }
+      }
+    }
+    lappend found [list $name $master]
+  }
+
+  puts [format "%-24s %7s %7s %7s %7s" "type (search by type)" cells spares repair other]
+  foreach master [lsort [dict keys $types]] {
+    set counts [expr {[info exists by_type($master)] ? $by_type($master) : {}}]
+    set row [format "%-24s" $master]
+    foreach kind {all spare repair other} {
+      append row [format " %7d" [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
+    }
+    puts $row
+  }
+
+  set channel [open $::env(ECO_SPARES_LIST) w]
+  foreach item $found {
+    puts $channel [join $item]
+  }
+  close $channel
+
+  foreach fault [lrange $faults 0 19] {
+    puts "  $fault"
+  }
+  set expected $::env(ECO_SPARE_COUNT)
+  if {[llength $faults]} {
+    file delete $::env(ECO_SPARES_LIST)
+    utl::error FLW 976 "Spare search: [llength $faults] faults in [llength $found] marked cells, a spare must have its inputs tied and drive no live net"
+  }
+  if {[llength $found] != $expected} {
+    file delete $::env(ECO_SPARES_LIST)
+    utl::error FLW 977 "Spare search: [llength $found] spares found, $expected expected"
+  }
+  puts "Spare search: [llength $found] spares found, inputs tied low, outputs open"
+  exit
+}
 if {$step eq "report"} {
   read_db $::env(RESULTS_DIR)/6_final.odb
   set spef $::env(RESULTS_DIR)/6_final.spef
@@ -119,6 +229,14 @@ proc eco_release {object} {
   }
 }
 
+# Spares that the search found
+set free [dict create]
+set channel [open $::env(ECO_SPARES_LIST)]
+while {[gets $channel line] >= 0} {
+  dict set free [lindex $line 0] [lindex $line 1]
+}
+close $channel
+
 global_route -start_incremental
 
 set touched [dict create]
@@ -146,6 +264,9 @@ while {[gets $channel line] >= 0} {
       set inst [$block findInst $inst_name]
       if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
         utl::error FLW 985 "ECO line $number: no spare $inst_name of type $master"
+      }
+      if {![dict exists $free $inst_name]} {
+        utl::error FLW 978 "ECO line $number: $inst_name is not a free spare of the search"
       }
       incr spares
     }

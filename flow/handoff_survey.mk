@@ -1,0 +1,52 @@
+# ==============================================================================
+# handoff_survey.mk             clock wire layers and scan enable network
+# ==============================================================================
+
+# HANDOFF_SURVEY_DIR is a results folder, read only, such as a kept copy of
+# a released layout. Reports go to HANDOFF_SURVEY_OUT and logs to FLOW_WORK.
+HANDOFF_SURVEY_VARIANT ?= leak
+HANDOFF_SURVEY_STAGE   ?= 6_final
+HANDOFF_SURVEY_DIR     ?= $(FLOW_WORK)/results/asap7/rlc_slice/$(HANDOFF_SURVEY_VARIANT)
+HANDOFF_SURVEY_OUT     ?= $(FLOW_WORK)/survey/$(HANDOFF_SURVEY_VARIANT)
+HANDOFF_SURVEY_THREADS ?= 4
+HANDOFF_SURVEY_RUN      = $(FLOW_MAKE) run NUM_CORES=$(HANDOFF_SURVEY_THREADS) FLOW_VARIANT=$(HANDOFF_SURVEY_VARIANT)
+
+.PHONY: flow-clock-layers flow-scan-en flow-scan-en-bad
+
+# ------------------------------------------------------------------------------
+# Clock wire by layer
+# ------------------------------------------------------------------------------
+
+flow-clock-layers:
+	mkdir -p $(HANDOFF_SURVEY_OUT)
+	$(HANDOFF_SURVEY_RUN) RUN_SCRIPT=$(abspath scripts/clock_layers.tcl) \
+	  RUN_LOG_NAME_STEM=$(HANDOFF_SURVEY_STAGE)_clock_layers \
+	  CLOCK_LAYERS_DATABASE=$(HANDOFF_SURVEY_DIR)/$(HANDOFF_SURVEY_STAGE).odb \
+	  CLOCK_LAYERS_REPORT=$(HANDOFF_SURVEY_OUT)/$(HANDOFF_SURVEY_STAGE)_clock_layers.rpt
+
+# ------------------------------------------------------------------------------
+# Scan enable network
+# ------------------------------------------------------------------------------
+
+# Timed at the shift period, with the case analysis on scan_en lifted
+HANDOFF_SCAN_EN_SDC ?= constraints/rlc_slice.shift.sdc
+HANDOFF_SCAN_EN_RUN  = $(HANDOFF_SURVEY_RUN) RUN_SCRIPT=$(abspath scripts/scan_en_report.tcl) \
+  FLOW_CONSTRAINTS=$(abspath $(HANDOFF_SCAN_EN_SDC)) \
+  SCAN_EN_DATABASE=$(HANDOFF_SURVEY_DIR)/$(HANDOFF_SURVEY_STAGE).odb
+
+flow-scan-en:
+	mkdir -p $(HANDOFF_SURVEY_OUT)
+	$(HANDOFF_SCAN_EN_RUN) RUN_LOG_NAME_STEM=$(HANDOFF_SURVEY_STAGE)_scan_en \
+	  SCAN_EN_SPEF=$(HANDOFF_SURVEY_DIR)/$(HANDOFF_SURVEY_STAGE).spef \
+	  SCAN_EN_REPORT=$(HANDOFF_SURVEY_OUT)/$(HANDOFF_SURVEY_STAGE)_scan_en.rpt \
+	  SCAN_EN_TABLE=$(HANDOFF_SURVEY_OUT)/$(HANDOFF_SURVEY_STAGE)_scan_en.tsv
+
+# Missing parasitics must stop the report with its own message.
+flow-scan-en-bad:
+	mkdir -p $(HANDOFF_SURVEY_OUT)/bad
+	$(HANDOFF_SCAN_EN_RUN) RUN_LOG_NAME_STEM=$(HANDOFF_SURVEY_STAGE)_scan_en_bad \
+	  SCAN_EN_SPEF=$(HANDOFF_SURVEY_OUT)/bad/missing.spef \
+	  SCAN_EN_REPORT=$(HANDOFF_SURVEY_OUT)/bad/scan_en.rpt SCAN_EN_TABLE=$(HANDOFF_SURVEY_OUT)/bad/scan_en.tsv \
+	  > $(HANDOFF_SURVEY_OUT)/bad/scan_en.log 2>&1; test $$? -ne 0
+	grep -q "FLW-0962.*missing.spef are missing or empty" $(HANDOFF_SURVEY_OUT)/bad/scan_en.log
+	@echo "the scan enable report stops on missing parasitics"
