@@ -43,6 +43,22 @@ proc tool_cts_settings {} {
 # Even out the standing tree by skew alone, before the macro taps and repair
 proc tool_cts_even {} {
   if {$::env(CLOCK_EVEN_SKEW) > 0} {
-    repair_clock_tree -no_timing -max_skew $::env(CLOCK_EVEN_SKEW)
+    repair_clock_tree -no_timing -max_skew $::env(CLOCK_EVEN_SKEW) -rounds $::env(CLOCK_EVEN_ROUNDS) -more_rounds
   }
+}
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Options of a hold repair at one stage (tree, grt or eco). By default the
+# repair also pads ends that meet their margin narrowly, which left padded
+# ends of release 1.7 a median 33 ps above it. At the stages named in
+# HOLD_MISSED_ONLY it pads only the ends that miss.
+proc tool_hold_options {stage} {
+  set options {}
+  if {$stage in $::env(HOLD_MISSED_ONLY)} {
+    lappend options -hold_missed_only
+  }
+  return $options
 }
