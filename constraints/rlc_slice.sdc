@@ -64,9 +64,14 @@ set_load $port_load [all_outputs]
 # Mode
 # ------------------------------------------------------------------------------
 
-# scan_en selects the mode: 0 holds the scan muxes on functional data and
-# the root gates on their enables, 1 shifts every chain.
-set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# scan_en is left free in scan shift, so that both of its transitions at the
+# scan enables and clock gate test enables are timed against the tester's
+# budget under Core scan.
+if {$sdc_mode eq "func"} {
+    # Functional mode holds scan_en at 0, which keeps the scan muxes on
+    # functional data and the clock gates on their enables.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets
@@ -115,6 +120,14 @@ set_input_delay  {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$clk_outside -min 0            $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$clk_outside -min 0            $scan_outputs
+
+# The ring chain shifts on ring_clk, whose registers take scan_en too. In
+# scan shift the port is timed against ring_clk as well, with the same
+# budget, so that its setup and hold at the ring chain are checked.
+if {$sdc_mode eq "shift"} {
+    set_input_delay {*}$ring_clk_outside -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_clk_outside -min 0            -add_delay [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -78,6 +78,11 @@ export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
 export POST_TAPCELL_TCL     = $(FLOW_SCRIPTS)/root_gates.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
 
+# 1 adds an M5 strap of each net at the row ends beside the history banks'
+# clock pins where the mesh has none (flow/pdn.tcl). The landscape outline's
+# worst drop stays 0.5 points under the limit without them.
+export PDN_TAP_STRAPS      ?= 0
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
@@ -103,6 +108,10 @@ export SPARE_PERCENT        = 1.5
 # Scan chains keep each gate domain's flops together within a lane, so that
 # few shift paths cross from one branch of the tree to another.
 export SCAN_GROUP_DOMAINS   = 1
+
+# 1 orders each domain's scan flops again by clock arrival once the tree
+# stands (flow/scan_restitch.tcl).
+export SCAN_ORDER_BY_ARRIVAL ?= 1
 
 # Placement lines registers up along their clock (router's price of clock
 # power against area, 0 for none).
@@ -135,15 +144,23 @@ export CLOCK_TIMING_DRIVEN    = 0
 # The standing tree is evened out to this skew in ps before the macro taps.
 export CLOCK_EVEN_SKEW        = 20
 
+# Rounds of the evening-out. A round that makes the skew worse is taken back
+# and tried again, and counts only once it is kept.
+export CLOCK_EVEN_ROUNDS     ?= 2
+
 # The earliest and latest register groups are moved towards each other by
 # threshold-voltage swaps on their clock paths, up to this skew in ps or this
 # many tries, on the routed layout in the leakage stage. A swap may not take
 # setup at the slow corner under the floor in ps. A trim right after the
 # tree as well (CLOCK_TRIM_AT_TREE 1) was undone by routing in the trials.
 export CLOCK_TRIM_SKEW        = 20
-export CLOCK_TRIM_MOVES       = 150
+export CLOCK_TRIM_MOVES       = 300
 export CLOCK_TRIM_SETUP_FLOOR = 16
 export CLOCK_TRIM_AT_TREE     = 0
+
+# 1 lets the trim move cells above macro clock pins that also feed
+# registers, judged by the same setup and hold floors.
+export CLOCK_TRIM_ABOVE_MACROS ?= 1
 
 # Non-default rule (double spacing) on the upper half of the tree's levels,
 # never on the leaf nets
@@ -162,6 +179,13 @@ export MACRO_CLOCK_LEAD       = 40
 # input paths among others, and setup after routing fell by up to 12 ps.
 export HOLD_SLACK_MARGIN      = 0
 
+# The kit's hold cells, barred but for hold repair (flow/hold_pads.tcl)
+export HOLD_CELLS             = HB*xp67_ASAP7*
+
+# Stages whose hold repair pads only the ends that miss the margin (tree,
+# grt, eco). Elsewhere it also pads ends that meet it narrowly.
+export HOLD_MISSED_ONLY      ?= grt eco
+
 # Setup is repaired to this margin in ps after the tree, so that the routed
 # layout keeps some of it: the 1.2 GHz grade's trial, repaired to 0 ps, ended
 # at +4.3 ps after its repair round.
@@ -171,7 +195,12 @@ export SETUP_SLACK_MARGIN     = 20
 # Routing
 # ------------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# The tree is routed below M7, whose free tracks run beside the reserved
+# strips of the chip's bus.
+export CLOCK_ROUTING_LAYERS  ?= M4-M6
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -188,13 +217,18 @@ export EXTRACT_EXE           ?= openroad
 # ECO
 # ------------------------------------------------------------------------------
 
-# Hold margin in ps of the repair round on extracted wires
-export ECO_HOLD_MARGIN        = 0
+# Hold margin in ps of the repair round on extracted wires. The round pads
+# only the ends under it (HOLD_MISSED_ONLY), so it is what the ends keep
+# against the rerouting of the changed nets and the sign-off timer.
+export ECO_HOLD_MARGIN        = 5
 
 # Setup margin in ps to which the repair round first mends setup on the
 # extracted wires. Its hold repair and the rerouting of the changed nets
 # took 4 to 5 ps of it on the portrait layout (trial K4 against K5).
 export ECO_SETUP_MARGIN       = 25
+
+# 1 mends setup again after the round's hold repair.
+export ECO_SETUP_AFTER_HOLD  ?= 1
 
 # Setup slack in ps that the power recovery of the repair round leaves on
 # every path. Legalizing and routing the resized cells take a few ps of it.
@@ -212,8 +246,9 @@ export ECO_RECOVER_POWER      = 0
 # and the stage's own timer reads port paths up to 3.4 ps apart from it.
 export LEAKAGE_SETUP_MARGIN      = 20
 
-# Hold slack in ps that every path keeps at both corners in both modes
-export LEAKAGE_HOLD_MARGIN       = 0
+# Hold slack in ps that every path keeps at both corners in both modes, in
+# the skew trim as well
+export LEAKAGE_HOLD_MARGIN       = 2
 
 # Extra setup slack in ps on port paths, whose budgets are timed against a
 # register that each timer run picks anew near the mean clock arrival. The

@@ -17,6 +17,9 @@ tool_cts_even
 if {$::env(CLOCK_TRIM_AT_TREE)} {
   source $::env(FLOW_SCRIPTS)/skew_trim.tcl
 }
+if {$::env(SCAN_ORDER_BY_ARRIVAL)} {
+  source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+}
 
 source $::env(FLOW_SCRIPTS)/macro_taps.tcl
 
@@ -24,6 +27,8 @@ source $::env(FLOW_SCRIPTS)/macro_taps.tcl
 # Setup and hold at both corners
 # ------------------------------------------------------------------------------
 
+set ::hold_stage tree
+source $::env(FLOW_SCRIPTS)/hold_pads.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -21,6 +21,7 @@ foreach pass {tree timing} {
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/hold_pads.tcl
 
 timing_summary 6_eco_before
 
@@ -64,7 +65,14 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_hold eco -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Pads on the pixel input paths took up to 25 ps of setup there in the
+# portrait trial, so setup is mended once more around them.
+if {$::env(ECO_SETUP_AFTER_HOLD)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  pads_to_hold_cells
+}
 
 # Only new and resized cells move: the others are locked while the placement
 # is made legal.

@@ -21,11 +21,12 @@ FLOW_STAGE    ?= 3_3_place_gp
 
 # The platform sets its own list of cells not to use, so this one goes on the
 # command line. DFFHQx4 has no scan twin. The platform's list bars every xp
-# cell, and this one frees the hold buffers HB1xp67 to HB4xp67. At the fast
-# corner HB2xp67 to HB4xp67 give 1.3 to 2.3 times a BUFx2's delay in one
-# cell, and HB1xp67 about the same delay in 20% less area.
+# cell, and this one bars only the families below. The hold cells HB1xp67 to
+# HB4xp67 are among them and are freed for hold repair alone (HOLD_CELLS). At
+# the fast corner HB2xp67 to HB4xp67 give 1.3 to 2.3 times a BUFx2's delay in
+# one cell, and HB1xp67 about the same delay in 20% less area.
 FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* INVxp*_ASAP7* N*xp*_ASAP7* \
-                 X*xp*_ASAP7* MAJIxp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
+                 X*xp*_ASAP7* MAJIxp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4* HB*xp67_ASAP7*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_OUTLINE=$(OUTLINE) WORK_HOME=$(FLOW_WORK) \

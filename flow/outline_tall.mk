@@ -32,3 +32,9 @@ export OUTLINE_DIE_AREA_MAX  = 32393.3
 # Step of the die width that keeps abutted slices' sites and M3, M5 and M7
 # tracks on one grid
 export OUTLINE_DIE_WIDTH_STEP = 1.728
+
+# The clock tap of the lane 0 decoder's low history bank sits at a row end
+# fed from one side, where the drop on VSS reached 3.05% of 0.63 V at 1.25
+# times full load with timed activity. Straps at the row ends take it to
+# 2.24%.
+export PDN_TAP_STRAPS       = 1

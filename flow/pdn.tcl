@@ -90,6 +90,81 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
+# Straps beside the macro clock taps
+# ------------------------------------------------------------------------------
+
+# Rows beside a macro's clock pin edge end in its keep-out, where the last M5
+# strap of a net may stand up to one pitch back. The clock tap buffer at the
+# row end is then fed from one side over up to 4.3 um of M2 rail. With
+# PDN_TAP_STRAPS set, each net without a strap in the last 1.5 um of those rows
+# gets one there, kept 0.6 um clear of every other M5 strap.
+if {[info exists ::env(PDN_TAP_STRAPS)] && $::env(PDN_TAP_STRAPS)} {
+  set m5_pitch  4.32
+  set m5_first  [dict create VSS [expr {$core_x0 + 1.0}] VDD [expr {$core_x0 + 1.72}]]
+  set m5_clear  [expr {0.12 + 0.6}]
+  set added     {}
+
+  # The dictionaries' taps stand above them, clear of the row ends.
+  set tap_masters {fakeregfile_64x64}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tap_masters} {
+      continue
+    }
+    set box    [$inst getBBox]
+    set halo   [$inst getHalo]
+    set left   [expr {[$box xMin] / double($dbu)}]
+    set right  [expr {[$box xMax] / double($dbu)}]
+    set clocks {}
+    foreach iterm [$inst getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]]} {
+        set pin [$iterm getBBox]
+        lappend clocks [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+      }
+    }
+    if {[llength $clocks] == 0} {
+      continue
+    }
+    set west [expr {[tcl::mathop::+ {*}$clocks] / [llength $clocks] < ($left + $right) / 2}]
+    set inward [expr {$west ? -1 : 1}]
+    set edge [expr {$west ? $left - ($halo eq "NULL" ? 0 : [$halo xMin] / double($dbu)) \
+                          : $right + ($halo eq "NULL" ? 0 : [$halo xMax] / double($dbu))}]
+
+    # Every M5 strap centre near the edge, of both nets
+    set taken [lmap strap $added {lindex $strap 1}]
+    dict for {net first} $m5_first {
+      for {set k [expr {int(($edge - $first) / $m5_pitch) - 2}]} {$k <= int(($edge - $first) / $m5_pitch) + 2} {incr k} {
+        lappend taken [expr {$first + $k * $m5_pitch}]
+      }
+    }
+
+    dict for {net first} $m5_first {
+      set nearest [expr {$first + $m5_pitch * ($inward > 0 ? ceil(($edge + 0.09 - $first) / $m5_pitch) \
+                                                             : floor(($edge - 0.09 - $first) / $m5_pitch))}]
+      foreach strap $added {
+        set x [lindex $strap 1]
+        if {[lindex $strap 0] eq $net && $inward * ($x - $edge) > 0 && $inward * ($x - $nearest) < 0} {
+          set nearest $x
+        }
+      }
+      if {abs($nearest - $edge) <= 1.5} {
+        continue
+      }
+      for {set inset 0.3} {$inset <= 2.0} {set inset [expr {$inset + 0.054}]} {
+        set x [expr {$edge + $inward * $inset}]
+        if {[tcl::mathfunc::min {*}[lmap other $taken {expr {abs($other - $x)}}]] >= $m5_clear} {
+          add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $m5_pitch -nets $net \
+            -number_of_straps 1 -offset [expr {$x - $core_x0}]
+          lappend added [list $net $x]
+          lappend taken $x
+          puts [format "PDN tap strap: %s M5 at x = %.3f um beside %s" $net $x [$inst getName]]
+          break
+        }
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Macro grids
 # ------------------------------------------------------------------------------
 

@@ -119,7 +119,11 @@ foreach pin $skew_trim::pins {
 }
 
 # Cells above a macro clock pin keep their flavour, so that the macros' lead
-# over their drivers stays as the taps set it.
+# over their drivers stays as the taps set it. With CLOCK_TRIM_ABOVE_MACROS
+# the cells that also feed registers may move, which shifts a whole gate
+# domain and its macros together. The builder balances the decoders' root
+# gates by buffers above them that also feed the decoders' macros, so their
+# domains could not move otherwise.
 array unset skew_trim::above_macro
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -151,13 +155,14 @@ lassign [skew_trim::spread $skew_trim::pins] first last
 set start_skew [expr {$last - $first}]
 
 # A swap may not take setup at the slow corner under the floor, nor hold at
-# the fast corner under 0 ps, unless the slack stood lower before the trim.
+# the fast corner under the leakage stage's hold margin, unless the slack
+# stood lower before the trim.
 # Hold is judged in every scene that the session holds: both corners, and
 # the shift mode's where it is loaded.
 set slow_scene  [lindex $::env(CORNERS) 0]
 set hold_scenes [lmap scene [sta::scenes] {$scene name}]
 set setup_floor [expr {min([skew_trim::worst max $slow_scene], $::env(CLOCK_TRIM_SETUP_FLOOR))}]
-set hold_floor  [expr {min([skew_trim::worst_hold $hold_scenes], 0.0)}]
+set hold_floor  [expr {min([skew_trim::worst_hold $hold_scenes], $::env(LEAKAGE_HOLD_MARGIN))}]
 puts [format "Skew trim: %d registers, skew %.1f ps, target %s ps" \
   [llength $skew_trim::pins] $start_skew $::env(CLOCK_TRIM_SKEW)]
 
@@ -192,7 +197,8 @@ while {$tried < $::env(CLOCK_TRIM_MOVES)} {
   foreach item [lrange $ordered 0 199] {
     foreach cell $skew_trim::path_of([lindex $item 0]) {
       set key [$cell getName]/$step
-      if {[info exists refused($key)] || [info exists skew_trim::above_macro([$cell getName])]} {
+      if {[info exists refused($key)] || ([info exists skew_trim::above_macro([$cell getName])]
+                                          && !$::env(CLOCK_TRIM_ABOVE_MACROS))} {
         continue
       }
       set master [skew_trim::variant $cell $step]
