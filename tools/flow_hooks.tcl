@@ -62,3 +62,22 @@ proc tool_hold_options {stage} {
   }
   return $options
 }
+
+# ------------------------------------------------------------------------------
+# Clock layers
+# ------------------------------------------------------------------------------
+
+# The router's clock range of set_routing_layers binds only the nets above
+# the leaves, and its detailed route moves nets with timing to the layers
+# that their slack asks, which put 1.5 mm of the landscape tree back on M7.
+# Every net of the clock networks keeps to CLOCK_ROUTING_LAYERS instead.
+proc tool_clock_layers {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets [get_nets -quiet [$net getName]]
+    }
+  }
+  set_net_routing -layers $::env(CLOCK_ROUTING_LAYERS) $nets
+  puts "Clock layers: [llength $nets] clock nets on $::env(CLOCK_ROUTING_LAYERS)"
+}
