@@ -230,6 +230,9 @@ export ECO_SETUP_MARGIN       = 25
 # 1 mends setup again after the round's hold repair.
 export ECO_SETUP_AFTER_HOLD  ?= 1
 
+# The round's hold repair sees scan shift too.
+export ECO_SHIFT_CONSTRAINTS  = $(PROJECT_DIR)/constraints/rlc_slice.shift.sdc
+
 # Setup slack in ps that the power recovery of the repair round leaves on
 # every path. Legalizing and routing the resized cells take a few ps of it.
 export ECO_RECOVER_MARGIN     = 18

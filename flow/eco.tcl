@@ -11,6 +11,7 @@ source $::env(FLOW_SCRIPTS)/timing_summary.tcl
 # parasitics are read again after them.
 read_db $::env(ECO_DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
+set_mode func
 foreach pass {tree timing} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
@@ -20,6 +21,24 @@ foreach pass {tree timing} {
     read_sdc $::env(FLOW_CONSTRAINTS)
   }
 }
+
+# Scan shift in scenes of its own, so that the hold repair also sees the
+# paths from scan_en, which the functional mode holds constant. The one
+# beside the port into the ring reset synchronizer's scan enable missed by
+# 2.7 ps in the portrait layout.
+set_mode shift
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+foreach pass {tree timing} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner shift_$corner $::env(ECO_SPEF)
+  }
+  if {$pass eq "tree"} {
+    read_sdc -mode shift $::env(ECO_SHIFT_CONSTRAINTS)
+  }
+}
+set_mode func
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/hold_pads.tcl
 
@@ -126,4 +145,4 @@ global_connect
 check_placement
 
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -mode func $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -41,7 +41,8 @@ flow-scan-en:
 	  SCAN_EN_REPORT=$(HANDOFF_SURVEY_OUT)/$(HANDOFF_SURVEY_STAGE)_scan_en.rpt \
 	  SCAN_EN_TABLE=$(HANDOFF_SURVEY_OUT)/$(HANDOFF_SURVEY_STAGE)_scan_en.tsv
 
-# Missing parasitics must stop the report with its own message.
+# Missing parasitics must stop the report with its own message, and a
+# budget of 9.99 ns for scan_en must fail it on setup.
 flow-scan-en-bad:
 	mkdir -p $(HANDOFF_SURVEY_OUT)/bad
 	$(HANDOFF_SCAN_EN_RUN) RUN_LOG_NAME_STEM=$(HANDOFF_SURVEY_STAGE)_scan_en_bad \
@@ -49,4 +50,15 @@ flow-scan-en-bad:
 	  SCAN_EN_REPORT=$(HANDOFF_SURVEY_OUT)/bad/scan_en.rpt SCAN_EN_TABLE=$(HANDOFF_SURVEY_OUT)/bad/scan_en.tsv \
 	  > $(HANDOFF_SURVEY_OUT)/bad/scan_en.log 2>&1; test $$? -ne 0
 	grep -q "FLW-0962.*missing.spef are missing or empty" $(HANDOFF_SURVEY_OUT)/bad/scan_en.log
-	@echo "the scan enable report stops on missing parasitics"
+	printf '%s\n' 'source $(abspath $(HANDOFF_SCAN_EN_SDC))' \
+	  'set_input_delay {*}$$clk_outside -max 9990 -add_delay [get_ports scan_en]' > $(HANDOFF_SURVEY_OUT)/bad/budget.sdc
+	$(HANDOFF_SURVEY_RUN) RUN_SCRIPT=$(abspath scripts/scan_en_report.tcl) \
+	  FLOW_CONSTRAINTS=$(HANDOFF_SURVEY_OUT)/bad/budget.sdc \
+	  SCAN_EN_DATABASE=$(HANDOFF_SURVEY_DIR)/$(HANDOFF_SURVEY_STAGE).odb \
+	  RUN_LOG_NAME_STEM=$(HANDOFF_SURVEY_STAGE)_scan_en_budget \
+	  SCAN_EN_SPEF=$(HANDOFF_SURVEY_DIR)/$(HANDOFF_SURVEY_STAGE).spef \
+	  SCAN_EN_REPORT=$(HANDOFF_SURVEY_OUT)/bad/budget.rpt SCAN_EN_TABLE=$(HANDOFF_SURVEY_OUT)/bad/budget.tsv \
+	  > $(HANDOFF_SURVEY_OUT)/bad/budget.log 2>&1; test $$? -ne 0
+	grep -q "^clk *slow *setup *-" $(HANDOFF_SURVEY_OUT)/bad/budget.rpt
+	grep -q "^FAIL slew, capacitance or slack from the port" $(HANDOFF_SURVEY_OUT)/bad/budget.rpt
+	@echo "the scan enable report stops on missing parasitics and on a budget that cannot be met"

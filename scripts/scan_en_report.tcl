@@ -371,12 +371,58 @@ foreach row [lrange [lsort -real -decreasing -index 3 $latest] 0 9] {
   line [format "%-56s %-10s %5d %9.1f %9.1f" $name $kind $level $rise $fall]
 }
 
+# ------------------------------------------------------------------------------
+# Slack from the port and the requirement at the clock port
+# ------------------------------------------------------------------------------
+
+# The port's budget counts from the clock's mean arrival at the registers,
+# which report_arrival gives as the port's early (minimum delay) and late
+# (maximum delay) arrival. Moved by the worst slack, these give the latest
+# change before a capture edge and the earliest after a launch edge that
+# the sinks of each clock still meet, both from the edge at the clock port.
+title "Slack from the port and requirement at the clock port, ps"
+line [format "%-9s %-6s %-6s %9s %9s %12s" clock corner check slack port budget]
+foreach clock {clk ring_clk} {
+  set period [get_property [get_clocks $clock] period]
+  foreach corner {slow fast} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_ports scan_en]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+      utl::error FLW 969 "scan_en has no arrival against $clock in the $corner corner."
+    }
+    foreach {check delay} {setup max hold min} {
+      set worst ""
+      foreach path [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] \
+                      -path_delay $delay -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst eq ""} {
+        utl::error FLW 969 "No $check path from scan_en to $clock in the $corner corner."
+      }
+      if {$check eq "setup"} {
+        set required [expr {$period - ($late + $worst)}]
+        set budget [format "%.1f before" $required]
+      } else {
+        set required [expr {$early - $worst}]
+        set budget [format "%.1f after" $required]
+      }
+      line [format "%-9s %-6s %-6s %9.1f %9.1f %12s" $clock $corner $check $worst \
+        [expr {$check eq "setup" ? $late : $early}] $budget]
+      if {$worst < 0} {
+        incr failures
+      }
+    }
+  }
+}
+
 line ""
 if {$failures} {
-  line "FAIL slew or capacitance over its Liberty limit"
+  line "FAIL slew, capacitance or slack from the port over its limit"
   close $report
   exit 1
 }
-line "PASS scan_en network timed at both corners within its Liberty limits"
+line "PASS scan_en network timed at both corners within its Liberty limits and its slack"
 close $report
 exit

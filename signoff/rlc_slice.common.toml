@@ -92,19 +92,19 @@ reason = "the chains are stitched after global placement, and the RTL ties the s
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The reset entries hold in functional mode only. Scan shift selects the scan
-# input of every synchronizer stage, so it has no crossing of its own and the
-# check does not search it.
+# The reset entries hold in both modes. The shift mode no longer holds
+# scan_en at 1, so the reset input of each synchronizer stage is a path of
+# scan shift as well.
 [[crossing]]
 scheme = "reset"
-modes  = ["func"]
+modes  = ["func", "shift"]
 from   = ["rst_n"]
 to     = ["u_rst_sync.first_stage"]
 reason = "asynchronous core reset into its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
-modes  = ["func"]
+modes  = ["func", "shift"]
 from   = ["ring_rst_n"]
 to     = ["u_ring_rst_sync.first_stage"]
 reason = "asynchronous ring reset into its own two-flop synchronizer"
