@@ -1286,3 +1286,178 @@ layouts and F19 to F22 their sign-off runs (*Layouts of release 1.7*).
      - minor
      - 16.1 and 16.9 say so, and 16.9 defines the spread as in section 9.
      - None needed.
+
+12 Review of the hand-off clean-up plan
+=======================================
+
+Section 17 of the implementation plan, the hand-off clean-up of release
+1.8, was reviewed against the requirements and the plan's other sections
+by a reader who had no part in it and saw neither the flow scripts nor the
+run records. The reader set the hold cells' removal from the setup repairs
+against the placement target and the port paths, the clock layers against
+M7's direction and the portrait columns, ``scan_en``'s budget against the
+corners and the ring chain, the restitched chains against shift hold and
+scan wire, the repair margins against the timers and the skew trim, the
+straps against the worst point of the drop, and the targets against
+release 1.7's figures. The findings are listed below with the fix that
+followed and the run that covers it. Runs A, B, C and D are the survey
+(*Hand-off survey of release 1.7*), runs P to W and E the trials
+(*Hand-off trial of release 1.8*), G7 and H5 the release layouts and F23 to
+F26 their sign-off runs (*Layouts of release 1.8*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18-1
+     - The placement target of -41.7 ps has no change aimed at its cause:
+       G6's 12 history address paths at -311.2 ps hold no hold cell.
+     - serious
+     - The trial placed the netlist again with the settings of 17.3
+       rather than starting at the tree. With the hold cells barred the
+       same paths no longer fail. Which net weight moved the logic back
+       towards its column was not traced.
+     - Runs P1 and P2 (+3.2 and +12.6 ps after detailed placement), G7
+       and H5 (``make flow-paths`` on ``3_place``).
+   * - R18-2
+     - Port buffers of BUFx2 in place of HB1xp67 make input paths faster
+       at the fast corner and could add port hold pads, and resizing a
+       port buffer to a hold cell costs setup on the pixel paths.
+     - minor
+     - None. The hold pads fell in both outlines, and the resized port
+       buffers are counted by role.
+     - Runs W1 and W2 (978 and 1,159 hold pads), ``make flow-hold-cells``
+       on G7 and H5.
+   * - R18-3
+     - The M7 clock wire to move is 2.7 to 3.2 mm, not 1.3 to 1.8 mm, and
+       all of it goes to M5, the only other vertical layer of the tree.
+     - moderate
+     - 17.4 corrected. The tree is built on an M5 estimate already. A miss
+       of the delay target keeps the layers and is listed.
+     - Runs Q1 and Q2 (3.2 and 2.9 ps more at global route), G7 and H5
+       (``make flow-clock-layers``: no clock wire on M7), overflow of H5.
+   * - R18-4
+     - ``scan_en``'s minimum input delay counts from the mean clock
+       arrival, which differs by corner, and no flow step repairs shift
+       hold.
+     - serious
+     - The arrival is read from a register near the mean at each corner,
+       so the fast corner's hold is timed against the fast tree. The
+       integration notes give the requirement against the ``clk`` port's
+       edge at both corners.
+     - Runs C1 and C2 (least ``scan_en`` hold 28.5 and 39.4 ps at the
+       fast corner), F23 to F26 (shift hold at both corners). A bad
+       minimum delay was not run; run C3 shows the timing failing on a
+       setup budget that cannot be met.
+   * - R18-5
+     - ``scan_en``'s worst slew is 309.2 and 315.8 ps against 320 ps, and
+       the release changes the routing around its tree.
+     - moderate
+     - No target of its own. The slew is reported on each layout and
+       judged by sign-off's electrical check.
+     - ``make flow-scan-en`` on W1 (298.8 ps) and on G7 and H5, the
+       ``electrical`` check of F23 to F26.
+   * - R18-6
+     - The ring chain's scan flops take ``scan_en`` across the ``clk`` to
+       ``ring_clk`` crossing, so their setup is only bounded and their hold
+       is not timed.
+     - moderate
+     - In the shift mode ``scan_en`` also has an input delay against
+       ``ring_clk`` with the same budget (17.5).
+     - F23 to F26, shift mode.
+   * - R18-7
+     - The capture cycle's period is not stated, and an at-speed capture
+       pulse could not be met.
+     - minor
+     - 17.5 and section 6 state that capture runs at the shift period,
+       and the integration notes say so.
+     - None needed.
+   * - R18-8
+     - An order by arrival within a domain ignores position, costs scan
+       wire, and pairs the earliest register of one domain with the latest
+       of the next at every boundary.
+     - moderate
+     - The script orders by the fast corner's hold skew, net of the shared
+       clock path, swaps neighbouring domain runs and caps the added wire
+       at 1% (17.6).
+     - Runs E1 to E12 (scan path pads 342 to 143 and 431 to 238 at 1.00%
+       more and 3.49% less wire), G7 and H5.
+   * - R18-9
+     - The order uses slow-corner arrivals after the tree, while hold binds
+       at the fast corner and the trim later moves arrivals.
+     - minor
+     - The order is judged by the fast corner's hold skew. The trim's
+       swaps are judged by hold in all scenes.
+     - F23 to F26, shift hold.
+   * - R18-10
+     - With ends padded only below a 0 ps margin in the repair round and
+       the rerouting and timer differences after it, sign-off hold could
+       go negative.
+     - serious
+     - The round's margin is 5 ps, the leakage stage and the trim keep
+       2 ps, and the hold target is non-negative at sign-off, not release
+       1.7's surplus (17.7).
+     - Runs W1 and W2 (+5.1 and +4.2 ps in the flow's report), F23 to F26.
+   * - R18-11
+     - Ends left unpadded at global route are padded in the repair round
+       on the pixel input paths, at a cost to setup.
+     - moderate
+     - The round mends setup again after its hold repair
+       (``ECO_SETUP_AFTER_HOLD``).
+     - Run V2 (+14.4 ps without it), W2 (+20.0 ps), F25.
+   * - R18-12
+     - With hold near 0 ps the trim's hold floor blocks swaps and skew
+       could exceed 25 ps.
+     - moderate
+     - The trim's floor is 2 ps, and the trim may move cells above macro
+       clock pins that also feed registers, which lets it shift a whole
+       gate domain.
+     - Runs L3 (41.3 ps by the trim's timer), L3b (23.9 ps), W1 and W2
+       (23.8 and 21.2 ps), F23 and F25.
+   * - R18-13
+     - The hold buffer count has no stated basis.
+     - minor
+     - Counted by role: every instance inserted by a hold repair, of any
+       cell (17.7).
+     - ``make flow-hold-cells`` on G6, H4, G7 and H5.
+   * - R18-14
+     - The strap rule measured distance, and the VSS strap beside the
+       worst point would have counted as within 1.5 um.
+     - serious
+     - The rule counts only straps inside the rows, and that strap stands
+       in the keep-out beyond the row end (17.8).
+     - Run D5 (a VSS strap added at x = 58.594 um, 3.05% to 2.24%),
+       ``make ir-timed`` on H5.
+   * - R18-15
+     - The drop is stated against 0.7 V in some places and 0.63 V in
+       others, which decides whether the strengthening rule applies.
+     - moderate
+     - 17.8 states the two bases and keeps them apart: the maps against
+       0.63 V at 1.25 times full load, sign-off against its 0.7 V supply
+       at full load.
+     - ``make ir-timed`` on G7 and H5.
+   * - R18-16
+     - Section 7.5 says spares are never found by name, and the search's
+       fixed count fails on a layout after a change.
+     - minor
+     - 7.5 and 17.9 amended; the count is a setting.
+     - ``make metal-eco-spares-bad``.
+   * - R18-17
+     - "Release 1.7's figures are the floor" conflicts with targets that
+       allow more.
+     - minor
+     - 17.12 says which figures are floors.
+     - None needed.
+   * - R18-18
+     - The new checks have no failing case.
+     - minor
+     - Bad inputs: ``make flow-hold-cells-bad``, ``flow-scan-en-bad``,
+       ``metal-eco-spares-bad``, ``check-ir-timed-bad``, and the restitch
+       stop on a chain ending on a synchronizer (FLW-0947). The clock layer
+       report was not run on a bad input.
+     - The runs named in the survey and the trial record.

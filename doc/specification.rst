@@ -250,10 +250,13 @@ so every gated register sees at least 37 reset edges.
 ======
 
 Full scan uses 16 chains on ``clk`` and one on ``ring_clk``, stitched by
-location after the first global placement. The scan flops are swapped in
-after the floorplan. A chain never ends on a synchronizer's first stage. In
+location after the first global placement and ordered again by clock
+arrival once the tree stands (17.6). The scan flops are swapped in after
+the floorplan. A chain never ends on a synchronizer's first stage. In
 scan shift (``scan_en`` = 1) the clock gates are open through their test
-enable, the macro chip enables are low and ``clk`` runs at 10 ns.
+enable, the macro chip enables are low and ``clk`` runs at 10 ns. The
+shift mode's constraints time ``scan_en`` in both transitions (17.5), and
+capture runs at the shift period.
 
 The modes are listed below.
 
@@ -334,8 +337,9 @@ The base layout carries spare cells for metal-only changes. They are added
 after the first global placement, once the scan chains are stitched, in
 clusters of 20 cells of one fixed mix that is not sized for any particular
 change. The spares are RVT, the flavour of most of the netlist (29,661 of
-the 47,400 synthesized cells of release 1.3). A change finds them by type and by distance
-to a pin, never by name or coordinates.
+the 47,400 synthesized cells of release 1.3). A change takes only cells
+that the spare search finds by their mark (17.9), and among those it
+chooses by type and by distance to a pin, never by coordinates.
 
 Each cluster holds the cells listed below.
 
@@ -1827,3 +1831,234 @@ the registers' own load, stayed as they were. The two changes that saved
 more in the trial, placement that prices the clock pins and lower gates
 as leaves of the tree, broke the skew target, so the figure stays open at
 -2.6%.
+
+17 Hand-off clean-up
+====================
+
+17.1 Derivative
+---------------
+
+Release 1.8 takes up the points of release 1.7 that a receiving physical
+design team reads first. The levels, the locked limits, the RTL of
+``e1809a4``, the netlist, macros, modes (``func``, ``shift``), clocks,
+pins and outlines are those of release 1.7. Flow settings, flow scripts,
+the shift mode's constraints and the power grid at the macro clock taps
+change, and both outlines read the same scripts. Release 1.7's layouts G6
+and H4 were measured first (*Hand-off survey of release 1.7*), and the
+items below give each change with the figure that it must reach.
+
+17.2 Findings
+-------------
+
+The survey of G6 and H4 found the following.
+
+* The kit's hold cells HB1xp67 to HB4xp67 were free for every repair.
+  Port buffering took HB1xp67 as its smallest buffer (597 and 433 port
+  buffers), and the setup repairs took it as a repeater (201 in G6 and 295
+  in H4). G6's placement missed by 311.2 ps on the lane 0 encoder's
+  history addresses, whose logic placement pulled 70 um towards the
+  row-length registers of the control unit and drove over x1 cells. No
+  hold cell lies on those 12 paths.
+* Clock wire ran on M4 to M7, the platform's default for clock nets. M7
+  carried 2,707 um of G6's 23,532 um of clock wire and 3,211 um of H4's,
+  of which 731 and 614 um ran in the second track beside a reserved strip.
+  No clock wire used the first track.
+* ``scan_en`` reaches 11,003 scan flops, 366 clock gate test enables and
+  9 gates of the macro enable logic through 620 (G6) and 597 (H4) buffers
+  and inverters on 11 levels. Its worst slew is 309.2 and 315.8 ps against
+  the 320 ps of Liberty. It was held by case analysis in both modes and
+  was never timed.
+* Padded ends finish with a median hold slack of 33 ps at the fast corner.
+  The repairs pad ends that meet hold already: the repair round found no
+  violation and still padded 1,388 ends of G6, and the global route repair
+  padded 915 ends beyond its 276 violations. Each pad is at least one
+  HB1xp67 of about 16 ps.
+* The worst static drop with timed activity is 3.05% of 0.63 V on H4's
+  VSS at 1.25 times full load at 1.2 GHz, at the clock tap of the lane 0
+  decoder's low history bank. The rows there end at the bank's keep-out.
+  The nearest M5 strap of VSS stands just outside the rows, in the
+  keep-out, where it meets no rail, so the tap is fed from one side over
+  4 um of M2 rail from the next strap inside the rows.
+* A search for spares by type finds 25,473 cells of the 16 spare types in
+  G6, of which 800 are spares. The change's own assignment already takes
+  spares by name and open outputs, and nothing checked their count.
+
+17.3 Hold cells
+---------------
+
+The hold cells join the cells that no repair may use
+(``DONT_USE_CELLS``) and are freed only while hold is repaired
+(``HOLD_CELLS``, ``flow/hold_pads.tcl``): after the tree, at global route
+and in the repair round. The flow's helper, which mends setup and hold in
+one call, is split into a setup call and a hold call for that. Port
+buffering, placement repair and the setup repairs then take BUFx2 and
+larger buffers. Hold repair may still resize a port buffer to a hold cell,
+which serves hold. The setup call keeps its own hold check, whose pads are
+BUF cells.
+
+The figures to reach: no hold cell in a role other than a hold pad or a
+cell resized by hold repair, placement's worst setup at 1.2 GHz at least
+-41.7 ps (5% of the period) in both outlines, and cells and cell area no
+more than G6's and H4's.
+
+17.4 Clock layers
+-----------------
+
+The tree is routed on M4 to M6 (``CLOCK_ROUTING_LAYERS``, set before
+global route in ``flow/grt_pre.tcl``). M7 then carries no clock wire, so
+the bound on clock wire beside a reserved strip is 0 um and no coupling to
+the chip's bus needs to be modelled. The cost is the M7 share of the clock
+wire, 2.7 mm in G6 and 3.2 mm in H4. M7 runs north to south, so its wire
+moves to M5, the only other vertical layer of the tree, of about the same
+resistance per um on the tree's wide nets. The tree is built on an M5
+estimate (``flow/parasitics.tcl``) and is not built again for the change.
+The figures to reach: no clock wire on M7, skew at most 25 ps, and mean
+insertion delay no more than 5 ps above release 1.7's (289.3 ps in G6,
+285.7 ps in H4). A layout that misses the delay keeps the layers and
+lists the miss with its cause.
+
+17.5 Scan enable
+----------------
+
+The shift mode's constraints no longer hold ``scan_en`` by case analysis.
+It keeps the input budget of the scan ports, 40% of the shift period
+(4 ns) at most and 0 ns at least after the clock's mean arrival at the
+registers. The arrival is read at each corner from a register near the
+mean, so the fast corner's hold is timed against the fast corner's tree.
+The ring chain shifts on ``ring_clk``, so in the shift mode the port is
+timed against ``ring_clk`` too, with the same budget. Sign-off then times
+both transitions at the slow and fast corners to every scan flop's
+``SE``, every clock gate's test enable and the macro enable logic, setup
+and hold, at 10 ns. Capture runs at the shift period too, with no
+at-speed capture. The functional mode keeps ``scan_en`` at 0. The net
+stays a buffered tree built by the design repair, with its slews within
+Liberty's, and its worst slew is reported by ``make flow-scan-en``. The
+integration notes give the required setup and hold at the block's port
+against the clock edge at ``clk``. The timing run is shown to fail on a
+budget that cannot be met.
+
+17.6 Scan order
+---------------
+
+The chains are stitched again after the tree
+(``SCAN_ORDER_BY_ARRIVAL``, ``flow/scan_restitch.tcl``). Most shift hold
+buffers of release 1.7 pad links from one gate domain into the next, with
+a hold skew at the fast corner of 10 ps or more net of the clock path that
+the two registers share. Each chain keeps its registers and its ends, and
+each run of one gate domain stays in one piece. A run is reversed or
+ordered again (its leaf clock nets by falling arrival, each band of leaves
+within 5 ps walked from the nearest register), and neighbouring blocks of
+one to three runs are swapped, so that a link crosses from the later
+domain into the earlier one. The changes are taken by the hold skew above
+8 ps that they remove per um of scan wire that they add, while the net
+added wire stays within 1%. The change is taken if a trial shows fewer
+hold buffers on scan paths at no more than 2% more scan wire, and no chain
+may end on a synchronizer's first stage.
+
+17.7 Hold surplus
+-----------------
+
+Hold repair at global route and in the repair round pads only the ends
+that miss their margin (``HOLD_MISSED_ONLY``). The repair after the tree
+keeps its padding of ends that meet hold narrowly, since its wires are
+estimates from placement. The repair round's margin is 5 ps
+(``ECO_HOLD_MARGIN``), and it mends setup once more after its hold repair
+(``ECO_SETUP_AFTER_HOLD``), since pads on the pixel input paths can take
+their setup. The leakage stage and the skew trim keep 2 ps of hold
+(``LEAKAGE_HOLD_MARGIN``). Hold buffers are counted by role: every
+instance that a hold repair inserted, of any cell, which gives release
+1.7's 2,196 and 1,922. The figures to reach: hold buffers no more than
+those, padded ends' median hold slack at the fast corner at most 20 ps,
+and hold non-negative at both corners in both modes at sign-off. Release
+1.7's hold of +10.1 and +10.7 ps is not a floor, since it was the
+surplus that this item removes.
+
+17.8 IR drop with timed activity
+--------------------------------
+
+The static drop is mapped on both rails at 1.25 times each grade's full
+load with the activity of the timed workload (``make ir-timed``), beside
+sign-off's figure on zero-delay activity. The map runs the router's grid
+analysis with sign-off's macro powers and feed points. Where a rail comes
+within 0.2 points of 3%, the grid is strengthened at its worst point. In
+the portrait outline an M5 strap of each net is added at the row ends
+beside each history bank's clock pins wherever no strap of that net lies
+inside the rows within 1.5 um of their end (``PDN_TAP_STRAPS``). A strap
+in the keep-out beyond the row end meets no rail and does not count. The
+straps stay on M5 and change nothing on M7, M8 or M9.
+
+The percentages of these maps are taken of 0.63 V, the supply of the slow
+corner at which the block is specified, at 1.25 times full load, against
+the requirements' 3%. Sign-off's own figure is a share of its 0.7 V
+supply at full load, against the locked 2.4%, and the two are not
+compared as percentages. The router's solver reads 1% to 11% more drop
+than sign-off's on the same inputs (*Hand-off survey of release 1.7*,
+section 8), so the maps are the more pessimistic figure. The figure to
+reach: every rail under 2.8% of 0.63 V at 1.25 times full load with timed
+activity.
+
+17.9 Spare search
+-----------------
+
+The metal-only change finds its spares by their mark: the spare script's
+instance names, every input on its cluster's tie-low net and every output
+open (``make spare-search``, ``ECO_STEP=spares``). The search must find
+exactly the 800 spares on each release layout and none of the repair's
+cells, and it stops on a wrong count, on a marked cell with a live output
+and on a renamed live cell (``make metal-eco-spares-bad``). The change's
+later steps take spares only from its list. On a layout after a change,
+whose used spares drive live nets, the count to expect is the base
+layout's less the spares used (``ECO_SPARE_COUNT``).
+
+17.10 Portrait clock power
+--------------------------
+
+The portrait outline's clock power target of release 1.7 stays open
+unless a fourth attempt of a different kind meets it with the skew held.
+No such attempt is planned for this release.
+
+17.11 Trial
+-----------
+
+Each change is tried at the tree and at global route in both outlines and
+set beside G6 and H4 (*Hand-off trial of release 1.8*): insertion delay,
+skew, clock and hold buffers, setup and hold by path group, overflow,
+wire and the clock power estimate.
+
+17.12 Targets
+-------------
+
+The figures to reach are listed below. Where the target says "no more",
+release 1.7's figure is the floor in each outline, with no tolerance. The
+other figures have the targets given.
+
+===================================== =============== =============== =====================
+Figure                                G6 (landscape)  H4 (portrait)   Target, each outline
+===================================== =============== =============== =====================
+Hold cells outside hold repair        798             728             none
+Placement setup at 1.2 GHz            -311.2 ps       +12.6 ps        at least -41.7 ps
+Cells, cell area                      57,945,         57,579,         no more
+                                      9,134 um2       9,101 um2
+Clock wire on M7                      2,707 um        3,211 um        none
+Skew over all registers               23.2 ps         21.1 ps         at most 25 ps
+Mean insertion delay                  289.3 ps        285.7 ps        at most 5 ps longer
+``scan_en`` slack, both transitions,  not timed       not timed       non-negative
+both corners, setup and hold
+Shift hold buffers, scan wire         353             437             fewer, at most 2%
+                                                                      more wire
+Hold buffers                          2,196           1,922           no more
+Padded ends, median hold, fast        33.2 ps         32.6 ps         at most 20 ps
+IR, 1.25 x full load, timed           2.45% VDD       3.05% VSS       under 2.8%
+Spares found                          by type only    by type only    800 exactly
+Clock group power, 1.2 GHz            4.068 mW        4.297 mW        no more
+Leakage, standard cells, TT           0.034 mW        0.028 mW        no more
+Port-register spread, every corner    10.9 ps         12.4 ps         within 30 ps
+Setup at 1.2 GHz, sign-off            +18.9 ps        +20.6 ps        at least +15 ps
+Setup, flow's final report            +20.0 ps        +19.8 ps        non-negative
+Hold, both corners, both modes        +10.1 ps        +10.7 ps        non-negative at
+                                                                      sign-off
+===================================== =============== =============== =====================
+
+The power ratios, the SLVT share, the gated flops and the utilization band
+stay within their limits. A figure that three different attempts miss
+stays open with its best value and its cause.
