@@ -123,7 +123,9 @@ set_output_delay {*}$clk_outside -min 0            $scan_outputs
 
 # The ring chain shifts on ring_clk, whose registers take scan_en too. In
 # scan shift the port is timed against ring_clk as well, with the same
-# budget, so that its setup and hold at the ring chain are checked.
+# budget, so that its setup and hold at the ring chain are checked. At the
+# clk registers this arrival falls under the ring_clk to clk bound below,
+# and the clk budget above times them in full.
 if {$sdc_mode eq "shift"} {
     set_input_delay {*}$ring_clk_outside -max $scan_budget -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_clk_outside -min 0            -add_delay [get_ports scan_en]
