@@ -1300,10 +1300,11 @@ corners and the ring chain, the restitched chains against shift hold and
 scan wire, the repair margins against the timers and the skew trim, the
 straps against the worst point of the drop, and the targets against
 release 1.7's figures. The findings are listed below with the fix that
-followed and the run that covers it. Runs A, B, C and D are the survey
-(*Hand-off survey of release 1.7*), runs P to W and E the trials
-(*Hand-off trial of release 1.8*), G7 and H5 the release layouts and F23 to
-F26 their sign-off runs (*Layouts of release 1.8*).
+followed and the run that covers it. Runs A1, A2, B1, B2, N1 to N3 and
+Y1 to Y4 are the survey (*Hand-off survey of release 1.7*), runs Q1 to
+Q21, Y5 and Z1 to Z12 the trials (*Hand-off trial of release 1.8*), G7 and
+H5 the release layouts and F23 to F26 their sign-off runs (*Layouts of
+release 1.8*).
 
 .. list-table::
    :header-rows: 1
@@ -1322,7 +1323,7 @@ F26 their sign-off runs (*Layouts of release 1.8*).
        rather than starting at the tree. With the hold cells barred the
        same paths no longer fail. Which net weight moved the logic back
        towards its column was not traced.
-     - Runs P1 and P2 (+3.2 and +12.6 ps after detailed placement), G7
+     - Runs Q1 and Q2 (+3.2 and +12.6 ps after detailed placement), G7
        and H5 (``make flow-paths`` on ``3_place``).
    * - R18-2
      - Port buffers of BUFx2 in place of HB1xp67 make input paths faster
@@ -1331,7 +1332,7 @@ F26 their sign-off runs (*Layouts of release 1.8*).
      - minor
      - None. The hold pads fell in both outlines, and the resized port
        buffers are counted by role.
-     - Runs W1 and W2 (978 and 1,159 hold pads), ``make flow-hold-cells``
+     - Runs Q18 and Q19 (978 and 1,159 hold pads), ``make flow-hold-cells``
        on G7 and H5.
    * - R18-3
      - The M7 clock wire to move is 2.7 to 3.2 mm, not 1.3 to 1.8 mm, and
@@ -1339,7 +1340,7 @@ F26 their sign-off runs (*Layouts of release 1.8*).
      - moderate
      - 17.4 corrected. The tree is built on an M5 estimate already. A miss
        of the delay target keeps the layers and is listed.
-     - Runs Q1 and Q2 (3.2 and 2.9 ps more at global route), G7 and H5
+     - Runs Q3 and Q4 (3.2 and 2.9 ps more at global route), G7 and H5
        (``make flow-clock-layers``: no clock wire on M7), overflow of H5.
    * - R18-4
      - ``scan_en``'s minimum input delay counts from the mean clock
@@ -1350,9 +1351,9 @@ F26 their sign-off runs (*Layouts of release 1.8*).
        so the fast corner's hold is timed against the fast tree. The
        integration notes give the requirement against the ``clk`` port's
        edge at both corners.
-     - Runs C1 and C2 (least ``scan_en`` hold 28.5 and 39.4 ps at the
+     - Runs N1 and N2 (least ``scan_en`` hold 28.5 and 39.4 ps at the
        fast corner), F23 to F26 (shift hold at both corners). A bad
-       minimum delay was not run; run C3 shows the timing failing on a
+       minimum delay was not run; run N3 shows the timing failing on a
        setup budget that cannot be met.
    * - R18-5
      - ``scan_en``'s worst slew is 309.2 and 315.8 ps against 320 ps, and
@@ -1360,7 +1361,7 @@ F26 their sign-off runs (*Layouts of release 1.8*).
      - moderate
      - No target of its own. The slew is reported on each layout and
        judged by sign-off's electrical check.
-     - ``make flow-scan-en`` on W1 (298.8 ps) and on G7 and H5, the
+     - ``make flow-scan-en`` on Q18 (298.8 ps) and on G7 and H5, the
        ``electrical`` check of F23 to F26.
    * - R18-6
      - The ring chain's scan flops take ``scan_en`` across the ``clk`` to
@@ -1385,7 +1386,7 @@ F26 their sign-off runs (*Layouts of release 1.8*).
      - The script orders by the fast corner's hold skew, net of the shared
        clock path, swaps neighbouring domain runs and caps the added wire
        at 1% (17.6).
-     - Runs E1 to E12 (scan path pads 342 to 143 and 431 to 238 at 1.00%
+     - Runs Z1 to Z12 (scan path pads 342 to 143 and 431 to 238 at 1.00%
        more and 3.49% less wire), G7 and H5.
    * - R18-9
      - The order uses slow-corner arrivals after the tree, while hold binds
@@ -1402,14 +1403,14 @@ F26 their sign-off runs (*Layouts of release 1.8*).
      - The round's margin is 5 ps, the leakage stage and the trim keep
        2 ps, and the hold target is non-negative at sign-off, not release
        1.7's surplus (17.7).
-     - Runs W1 and W2 (+5.1 and +4.2 ps in the flow's report), F23 to F26.
+     - Runs Q18 and Q19 (+5.1 and +4.2 ps in the flow's report), F23 to F26.
    * - R18-11
      - Ends left unpadded at global route are padded in the repair round
        on the pixel input paths, at a cost to setup.
      - moderate
      - The round mends setup again after its hold repair
        (``ECO_SETUP_AFTER_HOLD``).
-     - Run V2 (+14.4 ps without it), W2 (+20.0 ps), F25.
+     - Run Q17 (+14.4 ps without it), Q19 (+20.0 ps), F25.
    * - R18-12
      - With hold near 0 ps the trim's hold floor blocks swaps and skew
        could exceed 25 ps.
@@ -1417,7 +1418,7 @@ F26 their sign-off runs (*Layouts of release 1.8*).
      - The trim's floor is 2 ps, and the trim may move cells above macro
        clock pins that also feed registers, which lets it shift a whole
        gate domain.
-     - Runs L3 (41.3 ps by the trim's timer), L3b (23.9 ps), W1 and W2
+     - Runs Q13 (41.3 ps by the trim's timer), Q15 (23.9 ps), Q18 and Q19
        (23.8 and 21.2 ps), F23 and F25.
    * - R18-13
      - The hold buffer count has no stated basis.
@@ -1431,7 +1432,7 @@ F26 their sign-off runs (*Layouts of release 1.8*).
      - serious
      - The rule counts only straps inside the rows, and that strap stands
        in the keep-out beyond the row end (17.8).
-     - Run D5 (a VSS strap added at x = 58.594 um, 3.05% to 2.24%),
+     - Run Y5 (a VSS strap added at x = 58.594 um, 3.05% to 2.24%),
        ``make ir-timed`` on H5.
    * - R18-15
      - The drop is stated against 0.7 V in some places and 0.63 V in

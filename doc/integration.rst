@@ -20,7 +20,7 @@ its floorplan and clocking in the implementation specification
 ================
 
 ``make handoff`` builds the views from the final database of the layout
-of release 1.7 (run G6), after its repair round and leakage stage
+of release 1.8 (run G7), after its repair round and leakage stage
 (variant ``leak``), into ``build/handoff``. The LEF, the Liberty views and
 the SDC files are also committed in ``views/rlc_slice`` (and the portrait
 outline's in ``views/rlc_slice_tall``), copied there by ``make
@@ -104,14 +104,14 @@ Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
 figures of this section are read by ``make liberty-table`` from the
-views of the layout of release 1.7 (run G6, sign-off runs F19 and F20),
-which were written with its final extraction. The clock tree of release
-1.7 is about 60 ps shorter than release 1.6's at the slow corner, and the
-leakage stage moved cells on paths with slack to slower flavours. At the
-slow corner the stream inputs' setup figures are 56 to 100 ps larger than
-release 1.6's, and the clocks to output moved by -50 to +24 ps. A chip top
-balanced to release 1.6's views must take these. The figures rest on the
-typical-only views of the fake SRAM macros and are estimates.
+views of the layout of release 1.8 (run G7, sign-off runs F23 and F24),
+which were written with its final extraction. Against release 1.7's views
+the slow corner's ``clk`` insertion is 13 ps shorter at its maximum and 46
+ps shorter at its minimum, the stream inputs' setup figures moved by -13
+to +16 ps, and the streams' latest clocks to output by -68 to -5 ps, most
+on the link-side decoder outputs. A chip top balanced to release 1.7's views must take these. The
+figures rest on the typical-only views of the fake SRAM macros and are
+estimates.
 
 3.1 Conditions
 --------------
@@ -133,7 +133,7 @@ functional mode, with ``ring_clk`` at 10 ns and ``scan_en`` held at 0.
 They were written with ``clk`` at 1.0 ns. With the 1.2 GHz grade's 833.3
 ps the arcs are the same (two values of the slow view differed by less
 than 0.001 ps), so one set of views serves both grades; the slow view's
-minimum period of ``clk`` is 781.0 ps. The arcs are the block's own part of each port
+minimum period of ``clk`` is 813.3 ps. The arcs are the block's own part of each port
 path. The port budgets of the specification (450 ps on the link side,
 500 ps on the pixel side and 4 ns on the ring) are what the block was
 closed to, with the clock taken at the port registers.
@@ -146,17 +146,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk        -22.1    -33.8   -33.9
-``pix_enc1_*``  clk        -28.7    -32.4   -24.4
-``lnk_enc0_*``  clk         22.9      9.4     1.9
-``lnk_enc1_*``  clk          8.7     -0.8    -6.7
-``lnk_dec0_*``  clk         32.4      4.3    -0.5
-``lnk_dec1_*``  clk         22.6      2.5    -2.6
-``ring_in_*``   ring_clk    29.4     11.4     4.1
-``scan_*``      clk        -25.5    -38.6   -42.4
-``scan_*``      ring_clk     2.1     -5.6    -7.7
-resets          clk       -195.0   -142.5  -111.4
-resets          ring_clk   -39.3    -33.9   -29.0
+``pix_enc0_*``  clk        -19.9    -21.7   -19.2
+``pix_enc1_*``  clk        -20.0    -22.8   -16.9
+``lnk_enc0_*``  clk         23.2      3.9     2.2
+``lnk_enc1_*``  clk         25.1      9.0     4.2
+``lnk_dec0_*``  clk         19.2     -7.5   -14.4
+``lnk_dec1_*``  clk         21.7     -7.4   -14.8
+``ring_in_*``   ring_clk    21.2      8.6     3.4
+``scan_*``      clk        -62.9    -62.4   -58.7
+``scan_*``      ring_clk    11.8      2.3    -1.0
+resets          clk       -191.8   -138.5  -106.5
+resets          ring_clk   -38.4    -30.5   -24.9
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -169,15 +169,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       198.2    144.8  118.2
-``pix_enc1_*``  clk       225.1    162.8  129.1
-``lnk_enc0_*``  clk       165.5    125.6  103.0
-``lnk_enc1_*``  clk       165.2    123.1  100.2
-``lnk_dec0_*``  clk       180.9    138.6  114.1
-``lnk_dec1_*``  clk       178.7    137.2  112.6
-``ring_in_*``   ring_clk   39.7     36.6   32.4
-``scan_*``      clk       163.0    129.7  111.7
-``scan_*``      ring_clk   49.5     44.0   39.1
+``pix_enc0_*``  clk       219.3    159.5  127.0
+``pix_enc1_*``  clk       205.4    153.9  125.3
+``lnk_enc0_*``  clk       171.8    132.2  111.4
+``lnk_enc1_*``  clk       146.1    114.7   97.9
+``lnk_dec0_*``  clk       166.9    133.6  117.8
+``lnk_dec1_*``  clk       206.0    153.9  127.4
+``ring_in_*``   ring_clk   60.0     48.5   38.8
+``scan_*``      clk       197.8    146.7  122.4
+``scan_*``      ring_clk   39.6     35.7   31.8
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -188,17 +188,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       486.1    343.2  262.5
-``pix_enc1_*``  clk       498.1    354.5  272.6
-``lnk_enc0_*``  clk       547.5    379.4  284.0
-``lnk_enc1_*``  clk       509.6    353.6  264.5
-``lnk_dec0_*``  clk       553.1    378.7  281.2
-``lnk_dec1_*``  clk       549.7    380.4  284.9
-``pix_dec0_*``  clk       502.2    348.8  266.1
-``pix_dec1_*``  clk       503.7    353.8  269.9
-``ring_out_*``  ring_clk  306.6    209.6  154.8
-``scan_*``      clk       548.5    380.0  283.2
-``scan_*``      ring_clk  246.9    172.4  130.5
+``pix_enc0_*``  clk       470.5    332.4  253.7
+``pix_enc1_*``  clk       484.0    341.3  260.6
+``lnk_enc0_*``  clk       524.1    365.5  273.9
+``lnk_enc1_*``  clk       503.0    349.1  262.2
+``lnk_dec0_*``  clk       485.5    343.7  264.2
+``lnk_dec1_*``  clk       498.6    348.9  265.5
+``pix_dec0_*``  clk       497.0    345.1  261.4
+``pix_dec1_*``  clk       498.6    348.6  265.4
+``ring_out_*``  ring_clk  272.2    186.9  138.7
+``scan_*``      clk       481.3    341.1  260.1
+``scan_*``      ring_clk  234.5    162.6  122.2
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -206,17 +206,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       448.1    322.5  250.4
-``pix_enc1_*``  clk       473.3    340.7  261.6
-``lnk_enc0_*``  clk       439.0    312.5  239.5
-``lnk_enc1_*``  clk       447.7    316.0  239.5
-``lnk_dec0_*``  clk       492.4    347.2  263.7
-``lnk_dec1_*``  clk       494.2    351.7  269.0
-``pix_dec0_*``  clk       438.0    310.2  237.4
-``pix_dec1_*``  clk       439.5    315.3  243.6
-``ring_out_*``  ring_clk  271.3    190.8  143.6
-``scan_*``      clk       435.7    310.7  238.7
-``scan_*``      ring_clk  234.3    166.1  125.5
+``pix_enc0_*``  clk       435.3    313.7  243.1
+``pix_enc1_*``  clk       446.4    320.9  247.8
+``lnk_enc0_*``  clk       393.7    282.0  216.4
+``lnk_enc1_*``  clk       392.5    280.5  215.7
+``lnk_dec0_*``  clk       439.4    316.6  246.7
+``lnk_dec1_*``  clk       455.2    324.7  249.2
+``pix_dec0_*``  clk       404.7    288.9  223.2
+``pix_dec1_*``  clk       408.3    290.7  224.1
+``ring_out_*``  ring_clk  246.6    172.8  130.2
+``scan_*``      clk       390.2    280.2  216.6
+``scan_*``      ring_clk  221.2    156.0  117.1
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -229,16 +229,16 @@ block's clock pins against its own registers by these figures.
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            306.7    227.1  182.2
-``clk`` insertion, min (ps)            227.2    165.0  125.9
-``clk`` minimum period (ps)            813.3    594.1  494.4
-``clk`` minimum pulse width (ps)       137.4     89.4   63.2
-``clk`` pin capacitance (fF)            7.20     7.50   7.98
-``ring_clk`` insertion, max (ps)       129.3     92.9   73.1
-``ring_clk`` insertion, min (ps)       103.8     77.9   62.7
-``ring_clk`` minimum period (ps)       935.2    636.7  466.6
-``ring_clk`` minimum pulse width (ps)   82.5     51.5   38.2
-``ring_clk`` pin capacitance (fF)       4.32     4.50   4.78
+``clk`` insertion, max (ps)            293.3    220.2  180.7
+``clk`` insertion, min (ps)            181.4    129.1   98.6
+``clk`` minimum period (ps)            813.3    596.3  479.8
+``clk`` minimum pulse width (ps)       137.5     89.4   64.2
+``clk`` pin capacitance (fF)            8.16     8.48   8.98
+``ring_clk`` insertion, max (ps)       115.9     83.1   64.8
+``ring_clk`` insertion, min (ps)        94.9     70.6   56.7
+``ring_clk`` minimum period (ps)       788.5    553.0  424.4
+``ring_clk`` minimum pulse width (ps)   78.2     50.5   37.8
+``ring_clk`` pin capacitance (fF)       4.72     4.90   5.18
 =====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
@@ -247,39 +247,59 @@ sets it. The output transition is read at the same load as the delays.
 =======  ====================================  =====  ================================
 Corner   Figure                                Value  Port
 =======  ====================================  =====  ================================
-slow     Largest data input capacitance (fF)   18.87  ``pix_enc0_tlast``
-slow     Smallest input max transition (ps)    280.0  ``pix_enc0_tlast``
-slow     Largest output transition (ps)        149.8  ``lnk_enc0_tdata[40]``
-slow     Smallest output max capacitance (fF)  23.04  ``lnk_dec0_tready`` and 345 more
-typical  Largest data input capacitance (fF)   18.91  ``pix_enc0_tlast``
-typical  Smallest input max transition (ps)    279.9  ``pix_enc0_tlast``
-typical  Largest output transition (ps)         95.0  ``pix_dec1_tdata[97]``
-typical  Smallest output max capacitance (fF)  23.04  ``lnk_dec0_tready`` and 345 more
-fast     Largest data input capacitance (fF)   18.97  ``pix_enc0_tlast``
-fast     Smallest input max transition (ps)    279.6  ``pix_enc0_tlast``
-fast     Largest output transition (ps)         70.4  ``pix_dec1_tdata[97]``
-fast     Smallest output max capacitance (fF)  23.04  ``lnk_dec0_tready`` and 345 more
+slow     Largest data input capacitance (fF)   15.08  ``pix_enc1_tdata[79]``
+slow     Smallest input max transition (ps)    297.3  ``pix_enc1_tdata[70]``
+slow     Largest output transition (ps)        113.2  ``pix_enc0_tready``
+slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 453 more
+typical  Largest data input capacitance (fF)   15.09  ``pix_enc1_tdata[79]``
+typical  Smallest input max transition (ps)    297.2  ``pix_enc1_tdata[70]``
+typical  Largest output transition (ps)         81.3  ``pix_enc0_tready``
+typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 453 more
+fast     Largest data input capacitance (fF)   15.11  ``pix_enc1_tdata[79]``
+fast     Smallest input max transition (ps)    297.2  ``pix_enc1_tdata[70]``
+fast     Largest output transition (ps)         65.3  ``pix_enc0_tready``
+fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 453 more
 =======  ====================================  =====  ================================
 
 3.5 Scan shift
 --------------
 
 No Liberty view is written in scan shift. In the views ``scan_en`` has no
-arc, since it is held at 0. ``scan_in`` and ``scan_ring_in`` carry the
-setup and hold of the first flop of each chain, and ``scan_out`` and
-``scan_ring_out`` the clock to output of the last, at the functional
-clocks. Scan shift (``scan_en`` at 1, ``clk`` at 10 ns) must be timed at
-the chip from the netlist, the SPEF files and the shift-mode SDC, in which
-the scan ports have a budget of 4 ns. In scan shift the clock gates are
-open through their test enable and the macro chip enables are low.
+arc, since the functional mode holds it at 0. ``scan_in`` and
+``scan_ring_in`` carry the setup and hold of the first flop of each chain,
+and ``scan_out`` and ``scan_ring_out`` the clock to output of the last, at
+the functional clocks. Scan shift (``clk`` and ``ring_clk`` at 10 ns) must
+be timed at the chip from the netlist, the SPEF files and the shift-mode
+SDC, in which the scan ports have a budget of 4 ns after each clock's mean
+arrival at the registers. In scan shift the clock gates are open through
+their test enable and the macro chip enables are low. Capture runs at the
+shift period as well, with no at-speed capture.
 
-``scan_en`` is held by case analysis in both SDC files, so no path from it
-is timed in either mode. It reaches the scan enable of every scan flop and
-the test enable of all 366 clock gates: the four root gates, the 32 gates
-of the encoder dictionaries' valid flags and 330 gates from synthesis,
-among them those of the packer's slot groups. The chip must let it settle
-before the first ``clk`` edge after it changes, for example by changing it
-while ``clk`` is stopped.
+``scan_en`` reaches the scan enable of all 11,003 chained scan flops, the
+test enable of all 366 clock gates (the four root gates, the 32 gates of
+the encoder dictionaries' valid flags and 330 gates from synthesis) and
+the enable logic of the twelve macros, through a buffered tree of 571
+buffers and inverters. The shift-mode SDC times both of its transitions
+against ``clk`` and, for the ring chain, against ``ring_clk``. Its
+requirement at the block's ports is listed below, as a time from the clock
+edge at the block's clock pin, for both outlines of release 1.8 (layouts
+G7 and H5) at the slow and fast corners (``make flow-scan-en``).
+
+=================================================  =======  ============
+Requirement, ns                                    ``clk``  ``ring_clk``
+=================================================  =======  ============
+Stable before the capturing rising edge            1.50     1.00
+No change until after the launching rising edge    0.25     0.10
+=================================================  =======  ============
+
+The worst needs of both layouts at either corner are 1.29 ns before and
+0.16 ns after a ``clk`` edge, and 0.76 ns before and 0.05 ns after a
+``ring_clk`` edge, so the requirement leaves at least 0.21 ns and 90 ps of
+margin on ``clk``. It includes the clock uncertainty, the 5% derates and
+the ``BUFx4`` driver that the SDC sets at every input. At the 10 ns shift
+period ``scan_en`` may therefore change from 0.25 to 8.5 ns after a rising
+edge of ``clk``. The worst slew on the tree is 299.7 ps against the
+Liberty limit of 320 ps at the slow corner.
 
 4 Pins and routing
 ==================
@@ -296,6 +316,14 @@ block are reserved for the chip's beam-data bus, as 16 of every 48 tracks
 over the full height. The LEF leaves these strips open and obstructs the M7
 areas that the block uses, so the chip router may run the bus on the
 strips and nowhere else on M7. M8 and M9 carry the block's power mesh.
+
+The block's clock networks are routed on M4 to M6 only, leaf nets
+included, so no clock wire of the block runs on M7 beside the bus strips
+and the bus needs no coupling to the block's clocks modelled. In release
+1.8 the routed clock wire is 23.7 mm in the landscape outline (G7) and
+24.8 mm in the portrait outline (H5), none of it on M7, against 2.7 and
+3.2 mm on M7 in release 1.7. The signal nets that use M7 run in its free
+tracks between the strips only.
 
 5 Clocks and resets
 ===================
@@ -317,8 +345,8 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the layout of release 1.7 (run G6, sign-off runs
-F19 and F20), with ``dict_off`` at 0 and with the timed activity of the power
+activity. They come from the layout of release 1.8 (run G7, sign-off runs
+F23 and F24), with ``dict_off`` at 0 and with the timed activity of the power
 datasheet's section 2, which counts the glitches of the logic. They rest
 on the typical-only fake SRAM views, so they are estimates.
 
@@ -326,21 +354,21 @@ on the typical-only fake SRAM views, so they are estimates.
 Figure           Grade  Standard cells Macros, fake Of full load Limit Result
                                        views
 ================ ====== ============== ============ ============ ===== ======
-Full load        1.2    16.409         66.069       100%
-Encoders alone   1.2    9.684          33.811       59.0%        65%   met
-Decoders alone   1.2    7.140          33.808       43.5%        65%   met
-Idle             1.2    0.365          1.547        2.2%         15%   met
-Full load        1.0    13.696         55.360       100%
-Encoders alone   1.0    8.088          28.456       59.1%        65%   met
-Decoders alone   1.0    5.965          28.451       43.6%        65%   met
-Idle             1.0    0.320          1.547        2.3%         15%   met
+Full load        1.2    16.224         66.074       100%
+Encoders alone   1.2    9.494          33.814       58.5%        65%   met
+Decoders alone   1.2    7.131          33.808       44.0%        65%   met
+Idle             1.2    0.353          1.547        2.2%         15%   met
+Full load        1.0    13.541         55.361       100%
+Encoders alone   1.0    7.928          28.457       58.5%        65%   met
+Decoders alone   1.0    5.957          28.451       44.0%        65%   met
+Idle             1.0    0.309          1.547        2.3%         15%   met
 ================ ====== ============== ============ ============ ===== ======
 
-Every figure meets its limit at both grades. Leakage is 0.034 mW of the
-standard cells' full load (0.21% at 1.2 GHz, 0.25% at 1.0 GHz), after the
-leakage stage left 1.93% SLVT cells. Zero-delay activity on the same
-netlist, which misses the glitches of the logic, gives 57.9%, 44.8% and
-2.4% at 1.2 GHz and 57.9%, 44.8% and 2.5% at 1.0 GHz for the encoders
+Every figure meets its limit at both grades. Leakage is 0.030 mW of the
+standard cells' full load (0.18% at 1.2 GHz, 0.22% at 1.0 GHz), after the
+leakage stage left 1.48% SLVT cells. Zero-delay activity on the same
+netlist, which misses the glitches of the logic, gives 57.5%, 45.0% and
+2.3% at 1.2 GHz and 57.6%, 45.1% and 2.4% at 1.0 GHz for the encoders
 alone, the decoders alone and idle.
 
 For the IR analysis the specification's macro powers replace the views'
@@ -378,30 +406,47 @@ third column is the second times 1.25.
 ==== ====== ============ ============== =============== ===============
 Net  Grade  Full load    1.25 x load    Limit           Left to the chip
 ==== ====== ============ ============== =============== ===============
-VDD  1.2    11.64 mV     14.55 mV       18.90 mV        4.35 mV
-            (1.85%)      (2.31%)        (3% of 0.63 V)  (0.69%)
-VSS  1.2    9.87 mV      12.33 mV       18.90 mV        6.57 mV
-            (1.57%)      (1.96%)        (3% of 0.63 V)  (1.04%)
-VDD  1.0    9.75 mV      12.18 mV       18.90 mV        6.72 mV
-            (1.55%)      (1.93%)        (3% of 0.63 V)  (1.07%)
-VSS  1.0    8.27 mV      10.33 mV       18.90 mV        8.57 mV
-            (1.31%)      (1.64%)        (3% of 0.63 V)  (1.36%)
+VDD  1.2    11.69 mV     14.61 mV       18.90 mV        4.29 mV
+            (1.86%)      (2.32%)        (3% of 0.63 V)  (0.68%)
+VSS  1.2    10.48 mV     13.11 mV       18.90 mV        5.79 mV
+            (1.66%)      (2.08%)        (3% of 0.63 V)  (0.92%)
+VDD  1.0    9.79 mV      12.24 mV       18.90 mV        6.66 mV
+            (1.55%)      (1.94%)        (3% of 0.63 V)  (1.06%)
+VSS  1.0    8.78 mV      10.98 mV       18.90 mV        7.92 mV
+            (1.39%)      (1.74%)        (3% of 0.63 V)  (1.26%)
 ==== ====== ============ ============== =============== ===============
 
-The figures come from sign-off runs F19 (1.2 GHz) and F20 (1.0 GHz) of
-the release 1.7 layout, at the full loads given in section 6.1. The worst
-VDD point lies in the centre of the core, 35.9 um from a feed point, and
-the worst VSS point at the clock tap of lane 0's decoder history low bank.
-The drops of the block and of the chip's grid up to the bumps add, so the
-chip must keep its own static drop at each of the block's bumps within
-the last column at 1.25 times full load, which at 1.2 GHz leaves 4.35 mV
-on VDD.
+The figures come from sign-off runs F23 (1.2 GHz) and F24 (1.0 GHz) of
+the release 1.8 layout, at the full loads given in section 6.1. The worst
+VDD point lies at the clock tap of lane 0's encoder history low bank,
+37.9 um from a feed point, and the worst VSS point beside lane 0's
+decoder history low bank. The drops of the block and of the chip's grid
+up to the bumps add, so the chip must keep its own static drop at each of
+the block's bumps within the last column at 1.25 times full load, which
+at 1.2 GHz leaves 4.29 mV on VDD.
 
 The sign-off power check takes its activity from a run without cell
 delays, so it leaves out the glitch power that the timed figure contains.
-The drop with the timed figure was not analysed. The figures rest on the fake SRAM views and
-the specification's macro powers, and the analysis turns power into
-current at 0.7 V, so they are estimates.
+``make ir-timed`` maps the drop with the timed workload's activity, by
+the router's grid analysis with sign-off's macro powers and feed points,
+which reads 1% to 11% more than sign-off's analysis on the same inputs.
+Its worst figures at 1.25 times full load are listed below
+(``runs/ir_timed_vdd_1g2.png`` and ``runs/ir_timed_vss_1g2.png``).
+
+==== ====== ================ ================
+Net  Grade  Zero delay       Timed
+==== ====== ================ ================
+VDD  1.2    15.15 mV (2.40%) 15.28 mV (2.43%)
+VSS  1.2    12.87 mV (2.04%) 13.01 mV (2.06%)
+VDD  1.0    12.68 mV (2.01%) 12.80 mV (2.03%)
+VSS  1.0    10.78 mV (1.71%) 10.89 mV (1.73%)
+==== ====== ================ ================
+
+The timed activity raises the standard cells' power by about 7%, but the
+macros' power stays, so the drop rises by about 1%. With timed activity
+the chip keeps 3.62 mV on VDD at 1.2 GHz. The figures rest on the fake
+SRAM views and the specification's macro powers, and the analyses turn
+power into current at 0.7 V, so they are estimates.
 
 7 Operation
 ===========
@@ -433,7 +478,11 @@ Software must write the reserved bits of an update's image as 0, since bit
 The block carries 800 spare cells for later metal-only changes, in 40
 clusters of 20 over each lane's encoder and decoder, the ring, the control
 and the port rows (implementation specification, section 7.5). Release
-1.7 uses none of them, so all 800 remain, among them 80 scan flops.
+1.8 uses none of them, so all 800 remain, among them 80 scan flops. A
+change finds them by their mark (``make spare-search``): their instance
+names, their inputs on their cluster's tie-low cell and their outputs
+open, since the hold repair places cells of the spare delay cells' type
+on live paths.
 Unused spares have their inputs on their cluster's tie-low cell and their
 outputs open. They switch nothing and are no clock sinks, and they stand
 in the netlist, the LEF's area and the leakage, but in no scan chain.
@@ -465,7 +514,7 @@ OUTLINE=tall`` copies the LEF, Liberty and SDC views into
 OUTLINE=tall``, ``make check-power OUTLINE=tall`` and ``make ir-maps
 OUTLINE=tall`` give its timing tables, power figures and IR maps. One
 layout serves both speed grades, as in the landscape outline. Its figures
-come from layout run H4 and sign-off runs F21 (1.2 GHz) and F22 (1.0 GHz),
+come from layout run H5 and sign-off runs F25 (1.2 GHz) and F26 (1.0 GHz),
 and they rest on the typical-only fake SRAM views, so they are estimates.
 
 9.2 Pins
@@ -533,67 +582,74 @@ and the static drop must be checked again at the chip level.
 ---------
 
 ``clk`` enters at the centre of the north edge. The insertion delays of
-the timing views of release 1.7 (run H4) are listed below in ps. The
-port-register spread is 12.5 ps at sign-off (F21), and the macro clock
-pins lead their drivers by 41 ps on average at the slow corner.
+the timing views of release 1.8 (run H5) are listed below in ps. The
+port-register spread is 11.7 ps at sign-off (F25). The clock nets are
+routed on M4 to M6 as in the landscape outline (section 4), also in the
+portrait columns beside the dictionaries.
 
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            293.7    220.3  180.6
-``clk`` insertion, min (ps)            199.5    144.5  113.4
-``clk`` minimum period (ps)            813.3    589.8  473.8
-``ring_clk`` insertion, max (ps)       104.4     76.6   61.7
-``ring_clk`` insertion, min (ps)        86.0     64.8   52.0
+``clk`` insertion, max (ps)            312.6    226.3  184.9
+``clk`` insertion, min (ps)            208.0    153.8  122.1
+``clk`` minimum period (ps)            813.3    589.8  488.3
+``ring_clk`` insertion, max (ps)       130.7     92.9   72.4
+``ring_clk`` insertion, min (ps)       104.6     77.6   61.8
 =====================================  =====  =======  =====
 
-Against the landscape outline's views of release 1.7, the slow corner's
-``clk`` insertion is 13 ps shorter at its maximum and 28 ps shorter at its
+Against the landscape outline's views of release 1.8, the slow corner's
+``clk`` insertion is 19 ps longer at its maximum and 27 ps longer at its
 minimum, and the input setup and hold and the output delays of every
-stream group lie within 33 ps of the landscape figures of section 3.
+stream group lie within 62 ps of the landscape figures of section 3.
 The whole tables come from ``make liberty-table OUTLINE=tall``.
 
 9.6 Power and IR drop
 ---------------------
 
-The standard cells of the portrait layout of release 1.7 (run H4) draw
-16.49 mW at full load at 1.2 GHz and 13.77 mW at 1.0 GHz with timed
+The standard cells of the portrait layout of release 1.8 (run H5) draw
+16.52 mW at full load at 1.2 GHz and 13.79 mW at 1.0 GHz with timed
 activity, and every ratio of section 6.1 is met at both grades: the
-encoders alone 57.3% and 57.4%, the decoders alone 45.2% and 45.2%, idle
-2.1% and 2.2% (power datasheet, section 3.5). The sign-off power check puts
-full load for the IR analysis at 46.3 mW at 1.2 GHz and 38.8 mW at
+encoders alone 57.3% and 57.4%, the decoders alone 45.0% and 45.0%, idle
+2.0% and 2.1% (power datasheet, section 3.6). The sign-off power check puts
+full load for the IR analysis at 46.3 mW at 1.2 GHz and 38.9 mW at
 1.0 GHz.
 
-The static drop of each rail is listed below against the limit of 3% of
-0.63 V at 1.25 times full load, from sign-off runs F21 and F22 with the
-bump map of section 9.4 and from ``make ir-flipped`` with the
-checkerboard turned over (run I2).
+The portrait grid has M5 straps of both nets at the row ends beside the
+history banks' clock pins, where release 1.7's worst drop lay. The static
+drop of each rail is listed below against the limit of 3% of 0.63 V at
+1.25 times full load, from sign-off runs F25 and F26 with the bump map of
+section 9.4 and from ``make ir-flipped`` with the checkerboard turned
+over (run I3).
 
 ==== ====== ========== ============ ============== ===============
 Net  Grade  Bumps      Full load    1.25 x load    Left to the chip
 ==== ====== ========== ============ ============== ===============
-VDD  1.2    as placed  11.60 mV     14.50 mV       4.40 mV
-                       (1.84%)      (2.30%)        (0.70%)
-VSS  1.2    as placed  14.18 mV     17.72 mV       1.18 mV
-                       (2.25%)      (2.81%)        (0.19%)
-VDD  1.0    as placed  9.71 mV      12.13 mV       6.77 mV
-                       (1.54%)      (1.93%)        (1.07%)
-VSS  1.0    as placed  11.87 mV     14.84 mV       4.06 mV
-                       (1.88%)      (2.35%)        (0.64%)
-VDD  1.2    turned     12.23 mV     15.29 mV       3.61 mV
-            over       (1.94%)      (2.43%)        (0.57%)
-VSS  1.2    turned     13.41 mV     16.77 mV       2.13 mV
-            over       (2.13%)      (2.66%)        (0.34%)
+VDD  1.2    as placed  9.25 mV      11.56 mV       7.34 mV
+                       (1.47%)      (1.84%)        (1.16%)
+VSS  1.2    as placed  10.10 mV     12.63 mV       6.27 mV
+                       (1.60%)      (2.00%)        (1.00%)
+VDD  1.0    as placed  7.78 mV      9.73 mV        9.17 mV
+                       (1.24%)      (1.54%)        (1.46%)
+VSS  1.0    as placed  8.50 mV      10.62 mV       8.28 mV
+                       (1.35%)      (1.69%)        (1.31%)
+VDD  1.2    turned     8.68 mV      10.85 mV       8.05 mV
+            over       (1.38%)      (1.72%)        (1.28%)
+VSS  1.2    turned     10.27 mV     12.84 mV       6.06 mV
+            over       (1.63%)      (2.04%)        (0.96%)
 ==== ====== ========== ============ ============== ===============
 
 At 1.0 GHz every current is lower than at 1.2 GHz, the macros' powers
 too, so the turned-over checkerboard was analysed at 1.2 GHz only.
 
-The worst point of both rails is the clock tap of lane 0's decoder
-history low bank at (58.6, 66.4) um, between the decoders' stacks at the
-centre, 17.7 um from the nearest VDD and 34.9 um from the nearest VSS feed
-point. The chip keeps only 1.18 mV of its own drop on VSS at 1.2 GHz at
-each of the block's bumps. The maps are ``runs/ir_vdd_tall_1g2.png``,
-``runs/ir_vss_tall_1g2.png``, ``runs/ir_vdd_tall.png`` and
-``runs/ir_vss_tall.png``. The figures rest on the fake SRAM views and the
-specification's macro powers, so they are estimates.
+The worst points are the supply pins of lane 0's history high banks, on
+VSS beside the decoder's (34.7 um from the nearest VSS feed point) and on
+VDD beside the encoder's (39.4 um). With the timed workload's activity
+(``make ir-timed``, the router's grid analysis) the drop at 1.25 times
+full load is 13.21 mV (2.10%) on VDD and 14.26 mV (2.26%) on VSS at
+1.2 GHz, and 11.11 mV (1.76%) and 12.00 mV (1.90%) at 1.0 GHz, against
+3.05% on VSS for release 1.7's layout. The maps are
+``runs/ir_vdd_tall_1g2.png``, ``runs/ir_vss_tall_1g2.png``,
+``runs/ir_vdd_tall.png``, ``runs/ir_vss_tall.png`` and, with timed
+activity, ``runs/ir_timed_vdd_tall_1g2.png`` and
+``runs/ir_timed_vss_tall_1g2.png``. The figures rest on the fake SRAM
+views and the specification's macro powers, so they are estimates.

@@ -378,6 +378,61 @@ buffers. The leaf nets, the macro taps and the lower gates carry the
 registers' own load and stay as they were. Every figure rests on the
 typical-only views of the fake SRAM macros and is an estimate.
 
+3.6 Release 1.8
+---------------
+
+Release 1.8 keeps the netlist and changes the hold repair, the clock
+layers, the scan order and the portrait grid (implementation
+specification, section 17). The standard-cell figures of its layouts, run
+G7 (landscape) and run H5 (portrait), are listed below in mW, from ``make
+check-power`` on the final layout (variant ``leak``) with the runs, seeds
+and windows of section 3.3.
+
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Figure         Grade G7     Of full load G7     Of full load H5     Of full load H5     Of full load Limit
+                     timed               zero                timed               zero
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Full load      1.2   16.224 100.0%       15.163 100.0%       16.524 100.0%       15.463 100.0%
+Encoders alone 1.2   9.494  58.5%        8.722  57.5%        9.476  57.3%        8.722  56.4%        65%
+Decoders alone 1.2   7.131  44.0%        6.830  45.0%        7.437  45.0%        7.118  46.0%        65%
+Idle           1.2   0.353  2.2%         0.353  2.3%         0.334  2.0%         0.334  2.2%         15%
+Full load      1.0   13.541 100.0%       12.654 100.0%       13.791 100.0%       12.904 100.0%
+Encoders alone 1.0   7.928  58.5%        7.283  57.6%        7.913  57.4%        7.283  56.4%        65%
+Decoders alone 1.0   5.957  44.0%        5.705  45.1%        6.212  45.0%        5.945  46.1%        65%
+Idle           1.0   0.309  2.3%         0.308  2.4%         0.293  2.1%         0.292  2.3%         15%
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+
+Every ratio meets its limit, and the idle macros' chip enables stayed low
+in every cycle of every run. Full load at 1.2 GHz with timed activity is
+1.1% below release 1.7's landscape layout (16.409 mW) and 0.2% above its
+portrait layout (16.494 mW). Leakage is 0.030 mW in G7 (0.18% of full
+load at 1.2 GHz) and 0.027 mW in H5 (0.16%), with 1.48% and 1.20% SLVT
+cells.
+
+The clock power at full load at 1.2 GHz with timed activity is split by
+part below in mW, from ``make power-parts``.
+
+======================== ====== ====== ====== ======
+Part                     G6     G7     H4     H5
+======================== ====== ====== ====== ======
+Clock buffers, internal  1.273  1.260  1.406  1.358
+Branch nets              0.987  0.992  1.058  1.013
+Leaf nets                1.220  1.214  1.250  1.257
+Macro tap nets           0.296  0.297  0.296  0.296
+Lower gates, internal    0.262  0.261  0.263  0.262
+Trunk, root gates, ring  0.031  0.026  0.024  0.029
+and leakage
+Clock group              4.068  4.050  4.297  4.215
+Flops at the clock pin   4.131  4.129  4.130  4.131
+Hold buffers             0.132  0.112  0.158  0.168
+======================== ====== ====== ====== ======
+
+The clock group is 0.4% below release 1.7's in the landscape outline and
+1.9% below in the portrait outline, most of it in the clock buffers'
+internal power and the branch nets. The clock nets moved from M2 and M3 to M4 and M5
+with little change in their power. Every figure rests on the typical-only
+views of the fake SRAM macros and is an estimate.
+
 4 Estimates
 ===========
 

@@ -2036,7 +2036,7 @@ other figures have the targets given.
 Figure                                G6 (landscape)  H4 (portrait)   Target, each outline
 ===================================== =============== =============== =====================
 Hold cells outside hold repair        798             728             none
-Placement setup at 1.2 GHz            -311.2 ps       +12.6 ps        at least -41.7 ps
+Placement setup at 1.2 GHz            -311.2 ps       -5.9 ps         at least -41.7 ps
 Cells, cell area                      57,945,         57,579,         no more
                                       9,134 um2       9,101 um2
 Clock wire on M7                      2,707 um        3,211 um        none
@@ -2062,3 +2062,45 @@ Hold, both corners, both modes        +10.1 ps        +10.7 ps        non-negati
 The power ratios, the SLVT share, the gated flops and the utilization band
 stay within their limits. A figure that three different attempts miss
 stays open with its best value and its cause.
+
+17.13 Outcome
+-------------
+
+The release layouts are runs G7 (landscape) and H5 (portrait), built at
+833.3 ps with the settings of 17.3 to 17.9 (*Runs G7, H5 and F23 to F26:
+layouts of release 1.8*). Both give SIGNOFF PASS at both grades with the
+committed views judged by ``rebuilt``, and every own check passes. The
+figures against the targets of 17.12 are listed below.
+
+===================================== ================ ================
+Figure                                G7 (landscape)   H5 (portrait)
+===================================== ================ ================
+Hold cells outside hold repair        none             none
+Placement setup at 1.2 GHz            +3.2 ps          +12.9 ps
+Cells, cell area                      57,009,          57,075,
+                                      9,092.1 um2      9,101.2 um2
+Clock wire on M7                      none             none
+Skew over all registers, slow         23.3 ps          20.3 ps
+Mean insertion delay, slow            282.2 ps         288.1 ps
+``scan_en`` least hold, fast          27.0 ps          17.6 ps
+Shift hold buffers, scan wire         36, +1.0%        84, -4.6%
+Hold buffers                          912              1,149
+Padded ends, median hold, fast        25 to 30 ps      25 to 30 ps
+IR, 1.25 x full load, timed           2.43% VDD        2.26% VSS
+Spares found                          800              800
+Clock group power, 1.2 GHz            4.050 mW         4.215 mW
+Leakage, standard cells, TT           0.030 mW         0.027 mW
+Port-register spread, slow and fast   12.4, 10.5 ps    9.9, 8.3 ps
+Setup at 1.2 GHz, sign-off            +20.3 ps         +20.3 ps
+Setup, flow's final report            +20.0 ps         +20.0 ps
+Hold, sign-off, fast                  +4.9 ps          +6.1 ps
+===================================== ================ ================
+
+Every target is met but two. The padded ends finish a median of 25 to
+30 ps above their margin, against 20 ps: the tree's repair pads on
+placement estimates, routing then adds delay to the padded paths, and
+padding only misses at the tree as well left the portrait layout short of
+setup and shift hold. The portrait cell area is 0.3 um2 over H4's, since
+its port buffers are BUFx2 where H4's were HB1xp67. Both stay open with
+these figures, and so does the portrait clock power target of release
+1.7 (4.215 mW, 4.5% below release 1.6's).

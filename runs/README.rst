@@ -81,6 +81,15 @@ F21  layout_1_7.rst           ``81ef72a`` ¹¹ sign-off    +20.6 ⁹   0     +10
 F22  layout_1_7.rst           ``81ef72a`` ¹¹ sign-off    +187.3    0     +10.7  1 ²      0     9,101
 I2   layout_1_7.rst           ``81ef72a`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,101
 M9   release_1_7.rst          ``9906c13``    sign-off    +20.6 ⁹   0     +10.7  1 ²      0     9,101
+Q13  handoff_trial.rst        ``83cc41b``    leakage     +20.1 ⁷   0     +3.8   2        0     9,099
+Q19  handoff_trial.rst        ``83cc41b`` ¹¹ leakage     +20.0 ⁷   0     +4.2   0        0     9,099
+G7   layout_1_8.rst           ``d18e16d``    leakage     +20.0 ⁷   0     +4.8   6        0     9,092
+F23  layout_1_8.rst           ``d18e16d``    sign-off    +20.3 ⁹   0     +4.9   6        0     9,092
+F24  layout_1_8.rst           ``d18e16d``    sign-off    +187.0    0     +4.9   6        0     9,092
+H5   layout_1_8.rst           ``d18e16d`` ¹¹ leakage     +20.0 ⁷   0     +6.2   1        0     9,101
+F25  layout_1_8.rst           ``d18e16d`` ¹¹ sign-off    +20.3 ⁹   0     +6.1   1        0     9,101
+F26  layout_1_8.rst           ``d18e16d`` ¹¹ sign-off    +187.0    0     +6.1   1        0     9,101
+I3   layout_1_8.rst           ``d18e16d`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,101
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
@@ -213,3 +222,14 @@ the layouts of both outlines, their hand-off views and the release runs of
 all four configurations from a clean checkout (``release_1_7.rst``); its
 row gives the portrait layout's figures at 1.2 GHz, the landscape ones
 being those of F19 and F20.
+
+Runs A1, A2, B1, B2, N1 to N3 and Y1 to Y4 survey release 1.7's layouts
+for the hand-off clean-up (``handoff_survey.rst``). Runs Q1 to Q21 are
+its trials at global route and whole, Y5 the trial of the portrait
+grid's straps and Z1 to Z12 the trials of the scan order
+(``handoff_trial.rst``); the table lists the whole layouts of the
+settings with pads for misses only (Q13) and of the first release
+settings (Q19). Runs G7 and H5 are release 1.8's landscape and portrait
+layouts, F23 to F26 their whole sign-off runs at 1.2 and 1.0 GHz with
+``--record`` (``layout_1_8.rst``), and run I3 the static IR check of H5
+at 1.2 GHz with the bump checkerboard turned over.

@@ -347,6 +347,21 @@ The script lifts the case analysis on ``scan_en`` itself. B1 gave the same
 report line for line with the shift constraints of release 1.7 and with
 those of release 1.8, which no longer hold ``scan_en``.
 
+Runs N1 and N2 then timed ``scan_en`` with sign-off's timing group
+(``signoff run signoff/rlc_slice_1g2.toml --only timing``, and the portrait
+configuration), on G6 and H4 with shift constraints that no longer hold
+``scan_en`` by case analysis, before the ``ring_clk`` budget of release 1.8
+was added. Every check of the group passed in both (17.6 and 17.1 min).
+The timed endpoints rose from 48,114 to 59,503, exactly the 11,389 sinks
+of ``scan_en``. The shift mode's worst setup was 4.77 ns (G6) and 4.70 ns
+(H4) at the slow corner, and the least hold of a ``scan_en`` path 28.5 and
+39.4 ps at the fast corner, at a scan flop's enable on the falling edge.
+Run N3 gave ``scan_en`` a maximum input delay of 9.99 ns in a copy of the
+constraints outside the repository and failed on setup at all 11,937
+``scan_en`` sinks (-1.217 ns at the slow corner). Its four other checks
+ended in an error when the disk filled during the run, and N3 was not
+repeated.
+
 7 Spare search
 ==============
 
@@ -415,7 +430,7 @@ Every run annotated 100.00% of the pins (259,072 in G6, 258,348 in H4).
 8.1 Calibration
 ---------------
 
-D1 ran the script with the zero-delay SAIF of the power checks and set it
+Y1 ran the script with the zero-delay SAIF of the power checks and set it
 beside sign-off's figures of F19 to F22 (runs/layout_1_7.rst). The
 script's full-load power matches sign-off's ir check within 0.5% (46.10
 against 46.3 mW for H4 at 1.2 GHz, 45.83 against 45.9 mW for G6), and the
@@ -424,7 +439,7 @@ history low bank's clock tap, G6 VDD at the row end beside lane 1's
 decoder history low bank). The drops are higher, as listed below.
 
 ======= ===== ======= ===================== ===================== =======
-Layout  Grade Rail    Sign-off, 1.25x       D1, 1.25x             Ratio
+Layout  Grade Rail    Sign-off, 1.25x       Y1, 1.25x             Ratio
 ======= ===== ======= ===================== ===================== =======
 G6      1.2   VDD     14.55 mV, 2.31%       15.30 mV, 2.43%       1.052
 G6      1.2   VSS     12.33 mV, 1.96%       12.47 mV, 1.98%       1.011
@@ -436,7 +451,7 @@ H4      1.0   VDD     12.13 mV, 1.93%       13.44 mV, 2.13%       1.108
 H4      1.0   VSS     14.84 mV, 2.35%       15.93 mV, 2.53%       1.073
 ======= ===== ======= ===================== ===================== =======
 
-D2 found the cause. Sign-off's own ir scripts of the 1.2 GHz runs
+Y2 found the cause. Sign-off's own ir scripts of the 1.2 GHz runs
 (its instance powers, layer resistances and source boxes) were run in the
 router on the final DEF, with only the database read and the power command
 changed to the router's. The router gave 12.2, 9.98, 12.9 and 15.2 mV at

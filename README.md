@@ -19,65 +19,67 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 **release 1.5** is commit `86ac140`, **release 1.4** is commit `1aac498`,
 **release 1.3** is commit `5b7ac9e`, **release 1.2** is commit `b5f28e6`,
 **release 1.1** is commit `1fd7d6c` and **release 1.0** is commit
-`8e0fffd`. Release 1.7 plans the clock network of both outlines with the
-RTL, netlist, macros, modes, interfaces, outlines and testbench of release
-1.6 (section 16 of the implementation plan): an LVT tree balanced on the
-clock, a skew trim by threshold voltage on the routed layout, scan chains
-grouped by gate domain, hold repair with the kit's hold cells, and a
-leakage stage that moves cells to slower threshold voltages. Its landscape
-layout (run G6) gives **SIGNOFF PASS** as `rlc_slice_1g2` (F19) and
-`rlc_slice` (F20), its portrait layout (run H4) as `rlc_slice_tall_1g2`
-(F21) and `rlc_slice_tall` (F22), each `rebuilt` check judging the
-committed views in `views/`, and every one of the project's own checks
-passes in both outlines at both grades. `signoff/pending` is empty, so
-both outlines are **signed off** at 1.2 GHz and at 1.0 GHz. Of the
-release's own targets, the portrait outline's clock power stays open
-(section Status). Release 1.6 and release 1.5 were signed off at both
-grades, release 1.4 at 1.0 GHz, release 1.3 was not signed off (encoders
-alone 66.2% against 65%), release 1.2 was signed off on zero-delay
-activity, release 1.1 was signed off and release 1.0 was not. With the
-settings of release 1.7 the flow no longer rebuilds the layouts of
-release 1.6, which rebuild from `bd4578a`.
+`8e0fffd`. Release 1.8 is the hand-off clean-up of both outlines, with the
+RTL, netlist, macros, modes, interfaces and outlines of release 1.7
+(section 17 of the implementation plan): the kit's hold cells serve hold
+repair alone, every clock net is routed on M4 to M6 and none on M7 beside
+the chip's bus strips, the shift mode times `scan_en` in both transitions
+against `clk` and `ring_clk`, the scan chains are ordered again by clock
+arrival after the tree, hold repair at global route and in the repair
+round pads only the ends that miss, the portrait grid has M5 straps at the
+history banks' clock pins, and the metal-only change finds its spares by
+their mark. Its landscape layout (run G7) gives **SIGNOFF PASS** as
+`rlc_slice_1g2` (F23) and `rlc_slice` (F24), its portrait layout (run H5)
+as `rlc_slice_tall_1g2` (F25) and `rlc_slice_tall` (F26), each `rebuilt`
+check judging the committed views in `views/`, and every one of the
+project's own checks passes in both outlines at both grades.
+`signoff/pending` is empty, so both outlines are **signed off** at
+1.2 GHz and at 1.0 GHz. Of the release's own targets, the padded ends'
+hold surplus and the portrait cell area stay open, and the portrait clock
+power target of release 1.7 stays open (section Status). Releases 1.5 to
+1.7 were signed off at both grades, release 1.4 at 1.0 GHz, release 1.3
+was not signed off (encoders alone 66.2% against 65%), release 1.2 was
+signed off on zero-delay activity, release 1.1 was signed off and release
+1.0 was not. With the settings of release 1.8 the flow no longer rebuilds
+the layouts of release 1.7, which rebuild from `9906c13`.
 
 ## Targets and results
 
 The table below holds the specification's targets against the figures of
-both layouts of release 1.7 at both grades: run G6 (landscape) with the
-whole sign-off runs F19 (1.2 GHz) and F20 (1.0 GHz), and run H4
-(portrait) with F21 and F22, each made with `--record` on the flow of
-commit `81ef72a`, and the own checks of both, as recorded in
-`runs/layout_1_7.rst`. Run M9, a clean checkout of `9906c13` with an
-empty HOME, rebuilt both layouts byte for byte, built hand-off views equal
-to the committed ones, and all four release runs passed with the records
-matched (`runs/release_1_7.rst`). The power figures are at the typical
-corner. Timing and power rest on the typical-only views of the fake SRAM
-macros and are estimates.
+both layouts of release 1.8 at both grades: run G7 (landscape) with the
+whole sign-off runs F23 (1.2 GHz) and F24 (1.0 GHz), and run H5
+(portrait) with F25 and F26, each made with `--record` on the flow of
+commit `d18e16d`, and the own checks of both, as recorded in
+`runs/layout_1_8.rst`. The release run from a clean checkout is recorded
+in `runs/release_1_8.rst`. The power figures are at the typical corner.
+Timing and power rest on the typical-only views of the fake SRAM macros
+and are estimates.
 
-| Target | Limit | Landscape 1.2 GHz (F19) | Landscape 1.0 GHz (F20) | Portrait 1.2 GHz (F21) | Portrait 1.0 GHz (F22) | By | Status |
+| Target | Limit | Landscape 1.2 GHz (F23) | Landscape 1.0 GHz (F24) | Portrait 1.2 GHz (F25) | Portrait 1.0 GHz (F26) | By | Status |
 |---|---|---|---|---|---|---|---|
 | Core clock | 833.3 ps / 1000 ps | 833.3 ps | 1000 ps | 833.3 ps | 1000 ps | sign-off `sdc` | met |
 | Die area | at most 32,393.3 um2 (portrait) | 32,393 um2 | the same | 32,374 um2, 1 to 1.574 | the same | sign-off `goals`, `make flow-check` | met |
 | Synthesized cells | about 48,000, at most 96,000 | 49,063 | 49,063 | 49,063 | 49,063 | sign-off `size` | met |
-| Setup, SS with 5% OCV, both modes | >= 0 | +18.9 ps (flow +20.0) | +185.6 ps | +20.6 ps (flow +19.8) | +187.3 ps | sign-off `slack`, flow report | met |
-| Hold, SS and FF, both modes | >= 0 | +10.1 ps | +10.1 ps | +10.7 ps | +10.7 ps | sign-off `slack` | met |
+| Setup, SS with 5% OCV, both modes | >= 0 | +20.3 ps (flow +20.0) | +187.0 ps | +20.3 ps (flow +20.0) | +187.0 ps | sign-off `slack`, flow report | met |
+| Hold, SS and FF, both modes | >= 0 | +4.9 ps | +4.9 ps | +6.1 ps | +6.1 ps | sign-off `slack` | met |
 | Equivalence | to the RTL | to the RTL and its synthesis | the same | the same | the same | sign-off `equiv`, `rtl` | met |
-| Port-register skew | 30 ps | 10.8 ps | 10.8 ps | 12.5 ps | 12.5 ps | sign-off `clocks`, `make flow-clocks` | met |
-| Mean insertion delay | figure | 289.3 ps | 289.3 ps | 285.7 ps | 285.7 ps | sign-off `clocks` | figure |
-| Static IR drop, worst rail | 2.4% at full load | 1.66% VDD (45.9 mW) | 1.39% VDD (38.5 mW) | 2.03% VSS (46.3 mW); 1.92% VSS (run I2) with the bump checkerboard turned over | 1.70% VSS (38.8 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
+| Port-register skew | 30 ps | 12.7 ps | 12.7 ps | 11.7 ps | 11.7 ps | sign-off `clocks`, `make flow-clocks` | met |
+| Mean insertion delay | figure | 282.2 ps | 282.2 ps | 288.2 ps | 288.2 ps | sign-off `clocks` | figure |
+| Static IR drop, worst rail | 2.4% at full load | 1.67% VDD (45.9 mW) | 1.40% VDD (38.5 mW) | 1.44% VSS (46.3 mW); 1.47% VSS (run I3) with the bump checkerboard turned over | 1.21% VSS (38.9 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
 | DRC, LVS, routing | no error | 0 (drc on 69 windows) | 0 | 0 (drc on 69 windows) | 0 | sign-off `drc`, `lvs`, `routing` | met |
 | Hand-off views | equal to the committed ones | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `rebuilt` | met |
 | Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | 64, 76.8 Gpixel/s | 64 | bench `workload` | met |
 | Encoder excess cycles | <= 0 | 0 | 0 | 0 | 0 | bench `workload` | met |
 | Decoder latency | <= 9 cycles | 8 | 8 | 8 | 8 | bench `workload`, `offsets` | met |
-| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 86.7% and 85% | the same | the same | the same | sign-off `gatesim`, `coverage`, `mutants` | met |
-| SLVT share | <= 32% | 1.93% | 1.93% | 1.40% | 1.40% | `make check-slvt` | met |
+| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 93.3% and 90.0% | the same | the same | the same | sign-off `gatesim`, `coverage`, `mutants` | met |
+| SLVT share | <= 32% | 1.48% | 1.48% | 1.20% | 1.20% | `make check-slvt` | met |
 | Flops behind clock gates | >= 90% | 98.83% | 98.83% | 98.83% | 98.83% | `make check-gated-flops` | met |
-| Starting utilization | 47% to 51% | 48.99% (49.29% with spares); routed 54.37%, 54.07% without spares | the same | 49.02% (49.32% with spares); routed 54.28%, 53.98% without spares | the same | `make check-utilization` | met |
+| Starting utilization | 47% to 51% | 48.99% (49.29% with spares); routed 54.24%, 53.94% without spares | the same | 49.02% (49.32% with spares); routed 54.28%, 53.98% without spares | the same | `make check-utilization` | met |
 | Spare cells | kept through repair and routing | 800, none used | the same | 800, none used | the same | `make check-spares` | met |
-| Idle standard-cell power | <= 15% of full load | 2.2% (timed), 2.4% (zero delay) | 2.3%, 2.5% | 2.1%, 2.3% | 2.2%, 2.4% | `make check-power` | met |
-| Decoders alone | <= 65% of full load | 43.5%, 44.8% | 43.6%, 44.8% | 45.2%, 46.0% | 45.2%, 46.1% | `make check-power` | met |
-| Encoders alone | <= 65% of full load | 59.0%, 57.9% | 59.1%, 57.9% | 57.3%, 56.5% | 57.4%, 56.6% | `make check-power` | met |
-| Full load, standard cells, and its leakage | figure | 16.41 mW, 0.21% (timed) | 13.70 mW, 0.25% | 16.49 mW, 0.17% | 13.77 mW, 0.20% | `make check-power` | figure |
+| Idle standard-cell power | <= 15% of full load | 2.2% (timed), 2.3% (zero delay) | 2.3%, 2.4% | 2.0%, 2.2% | 2.1%, 2.3% | `make check-power` | met |
+| Decoders alone | <= 65% of full load | 44.0%, 45.0% | 44.0%, 45.1% | 45.0%, 46.0% | 45.0%, 46.1% | `make check-power` | met |
+| Encoders alone | <= 65% of full load | 58.5%, 57.5% | 58.5%, 57.6% | 57.3%, 56.4% | 57.4%, 56.4% | `make check-power` | met |
+| Full load, standard cells, and its leakage | figure | 16.22 mW, 0.18% (timed) | 13.54 mW, 0.22% | 16.52 mW, 0.16% | 13.79 mW, 0.20% | `make check-power`, `make power-parts` | figure |
 | Macro enables of idle directions | low in every cycle | low | low | low | low | `make check-power` | met |
 | Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | the same | the same | the same | `make check-reset-x` | met |
 | Scan shift | every chain | 17 chains, 11,003 flops | the same | 17 chains, 11,003 flops | the same | `make check-scan` | met |
@@ -86,33 +88,47 @@ macros and are estimates.
 | Encoder and parser equal to release 1.4's | every output and register | proved | the same | the same RTL | the same | `make check-ready-proof` | met |
 | Stop rule at every cycle offset | tready per interface 4.3 | 5 cases pass at 0.8333 ns | 5 cases pass at 1.0 ns | the same RTL | the same | `make check-stop` | met |
 
-The targets of release 1.7's clock network are held below against the
-release 1.6 layouts (G5 landscape, H3 portrait), at 1.2 GHz with timed
-activity at full load, from the same runs.
+The targets of release 1.8's hand-off clean-up are held below against
+the release 1.7 layouts (G6 landscape, H4 portrait), from the same runs,
+the survey (`runs/handoff_survey.rst`) and `runs/layout_1_8.rst`. Power is
+at 1.2 GHz with timed activity at full load.
 
-| Target | Landscape G5 to G6 | Portrait H3 to H4 | Status |
+| Target | Landscape G6 to G7 | Portrait H4 to H5 | Status |
 |---|---|---|---|
-| Clock-tree power at full load, at least 15% lower | 4.958 to 4.068 mW, -17.9% | 4.413 to 4.297 mW, -2.6% | met; portrait open |
-| Skew over all registers, slow corner, at most 25 ps | 21.7 to 23.2 ps | 29.7 to 21.1 ps | met |
-| Hold buffers, at least 40% fewer | 3,874 to 2,196, -43.3% | 3,814 to 1,922, -49.6% | met |
-| Leakage, at least 30% lower | 0.106 to 0.034 mW, -68% | 0.119 to 0.028 mW, -76% | met |
-| Mean insertion delay, no longer | 349.0 to 289.3 ps | 344.7 to 285.7 ps | met |
-| Port-register spread within 30 ps at every corner | 10.9 and 10.6 ps | 12.4 and 10.7 ps | met |
-| Setup at 1.2 GHz, sign-off at least +15 ps, flow non-negative | +18.9 ps, flow +20.0 ps | +20.6 ps, flow +19.8 ps | met |
-| Hold non-negative at both corners in both modes | +10.1 ps | +10.7 ps | met |
+| Hold cells in hold repair only | 798 to 0 outside hold repair | 728 to 0 | met |
+| Placement setup at 1.2 GHz at least -41.7 ps | -311.2 to +3.2 ps | -5.9 to +12.9 ps | met |
+| Cells and cell area no more | 57,945 to 57,009; 9,133.5 to 9,092.1 um2 | 57,579 to 57,075; 9,100.9 to 9,101.2 um2 | met; portrait area open (+0.3 um2) |
+| No clock wire on M7 | 2,707 to 0 um | 3,211 to 0 um | met |
+| Skew at most 25 ps | 23.2 to 23.3 ps | 21.1 to 20.3 ps | met |
+| Insertion delay at most 5 ps longer | 289.3 to 282.2 ps | 285.7 to 288.2 ps | met |
+| `scan_en` timed, both transitions, both corners | least hold 27.0 ps, setup 4.45 ns | least hold 17.6 ps, setup 4.39 ns | met |
+| Shift hold buffers fewer at no more than 2% more scan wire | 353 to 36; scan wire +1.0% by the order | 437 to 84; scan wire -4.6% | met |
+| Hold buffers no more | 2,196 to 912 | 1,922 to 1,149 | met |
+| Padded ends' median hold at the fast corner at most 20 ps | 33.2 to 25 to 30 ps | 32.6 to 25 to 30 ps | open |
+| IR under 2.8% of 0.63 V at 1.25x, timed | 2.45% to 2.43% VDD | 3.05% to 2.26% VSS | met |
+| Spare search finds exactly 800 and no repair cell | 800 | 800 | met |
+| Clock group power no higher | 4.068 to 4.050 mW | 4.297 to 4.215 mW | met |
+| Leakage no higher | 0.034 to 0.030 mW | 0.028 to 0.027 mW | met |
+| Port-register spread within 30 ps | 12.4 and 10.5 ps | 9.9 and 8.3 ps | met |
+| Setup at 1.2 GHz, sign-off at least +15 ps, flow non-negative | +20.3 ps, flow +20.0 ps | +20.3 ps, flow +20.0 ps | met |
+| Hold non-negative at both corners in both modes | +4.9 ps | +6.1 ps | met |
+| Portrait clock power 15% below release 1.6 (release 1.7's target) | | 4.413 to 4.215 mW, -4.5% | open |
 
 The power figures, with both activities and each with its simulation, are
-in `doc/power.rst`, the clock power by part in its section 3.5, and the
-IR maps of both rails in `runs/ir_vdd_1g2.png`, `runs/ir_vss_1g2.png`,
-`runs/ir_vdd.png` and `runs/ir_vss.png` for the landscape outline and in
-`runs/ir_vdd_tall_1g2.png`, `runs/ir_vss_tall_1g2.png`,
-`runs/ir_vdd_tall.png` and `runs/ir_vss_tall.png` for the portrait
-outline. The clock trees are drawn in `runs/rlc_slice_clock.png` and
-`runs/rlc_slice_tall_clock.png`. The clock network's survey, trial and
-layouts are in `runs/clock_baseline.rst`, `runs/clock_trial.rst` and
-`runs/layout_1_7.rst`, and the portrait outline's chip integration (pins,
-bumps and slice pitch, M7 strips, clock) in section 9 of
-`doc/integration.rst`.
+in `doc/power.rst`, the clock power by part in its sections 3.5 and 3.6,
+and the IR maps of both rails in `runs/ir_vdd_1g2.png`,
+`runs/ir_vss_1g2.png`, `runs/ir_vdd.png` and `runs/ir_vss.png` for the
+landscape outline and in `runs/ir_vdd_tall_1g2.png`,
+`runs/ir_vss_tall_1g2.png`, `runs/ir_vdd_tall.png` and
+`runs/ir_vss_tall.png` for the portrait outline, with timed activity in
+`runs/ir_timed_vdd_1g2.png`, `runs/ir_timed_vss_1g2.png`,
+`runs/ir_timed_vdd_tall_1g2.png` and `runs/ir_timed_vss_tall_1g2.png`.
+The clock trees are drawn in `runs/rlc_slice_clock.png` and
+`runs/rlc_slice_tall_clock.png`. The hand-off clean-up's survey, trial and
+layouts are in `runs/handoff_survey.rst`, `runs/handoff_trial.rst` and
+`runs/layout_1_8.rst`, and the clock layers, `scan_en`'s requirement and
+the drop with timed activity for the chip in sections 3.5, 4, 6.3 and 9.6
+of `doc/integration.rst`.
 
 ## Status
 
@@ -135,7 +151,34 @@ its die is 143.424 x 225.720 um (32,374 um2), with a core of 139.104 x
 221.400 um. Release 1.7 changes no RTL either: the clock network's
 survey, plan, trial and review are in `runs/clock_baseline.rst`, section
 16 of the implementation plan, `runs/clock_trial.rst` and section 11 of
+`doc/design_review.rst`. Release 1.8 changes no RTL: its survey, plan,
+trial and review are in `runs/handoff_survey.rst`, section 17 of the
+implementation plan, `runs/handoff_trial.rst` and section 12 of
 `doc/design_review.rst`.
+
+Release 1.8 also:
+- keeps the kit's hold cells for hold repair (`flow/hold_pads.tcl`,
+  `HOLD_CELLS`), routes every clock net on M4 to M6
+  (`CLOCK_ROUTING_LAYERS`, `flow/grt_pre.tcl`), orders the scan chains
+  again by clock arrival after the tree (`flow/scan_restitch.tcl`), pads
+  only the ends that miss at global route and in the repair round
+  (`HOLD_MISSED_ONLY`, `ECO_HOLD_MARGIN` 5), repairs hold in scan shift too
+  and mends setup again after the round's hold repair, lets the skew trim
+  move cells above macro clock pins that also feed registers, and adds M5
+  straps at the history banks' clock pins in the portrait outline
+  (`PDN_TAP_STRAPS`);
+- times `scan_en` in the shift mode against `clk` and `ring_clk` and
+  reports its slack and port requirement (`make flow-scan-en`, seen to
+  fail on a budget of 9.99 ns in `make flow-scan-en-bad`);
+- reports the hold cells by stage and role and the padded ends' hold
+  (`make flow-hold-cells`), G6's placement paths (`make
+  flow-place-paths`), the clock wire by layer and beside the M7 strips
+  (`make flow-clock-layers`), and the static drop with timed activity
+  (`make ir-timed`), each seen to fail on a bad input but the clock layer
+  report;
+- finds the metal-only change's spares by their mark (`make
+  spare-search`), which stops on a renamed hold pad, a connected spare
+  and a wrong count (`make metal-eco-spares-bad`).
 
 Release 1.7 also:
 - sets the clock network in `flow/config.mk` for both outlines (tree
@@ -190,36 +233,38 @@ Release 1.4 rebuilt from a clean clone of `1aac498` with an empty HOME is
 recorded in `runs/repeatability.rst` (run R14).
 
 Open points:
-- The portrait outline's clock power at full load fell by 2.6% (4.413 to
-  4.297 mW at 1.2 GHz), against the target of 15%. Three different trials
-  beyond the balanced LVT tree (placement that prices the clock pins,
-  lower gates as leaves of the tree, SLVT tree buffers) saved up to 17% in
-  the estimate but broke the skew target by up to 41 ps, or saved 3 to 7%
-  (`runs/clock_trial.rst`). The leaf nets, the macro taps and the lower
-  gates, 1.8 mW of the 4.3 mW, carry the registers' own load, and the
-  portrait outline's stock tree had already 226 fewer buffers than the
-  landscape one's. The landscape outline meets the target (-17.9%).
-- With the hold cells freed, placement's own repair also places them
-  (about 935 in G6 besides the 40 spares), and the landscape placement
-  came out 311 ps short on the encoders' history address paths; the
-  repair after the tree mended them by resizing 16,504 cells. Whether the
-  hold cells cause the miss was not traced, and freeing them for hold
-  repair alone was not tried.
-- The landscape skew (23.2 ps at the slow corner) is 1.5 ps above release
-  1.6's, inside the 25 ps target.
+- The padded ends of both release 1.8 layouts finish a median of 25 to
+  30 ps above 0 ps of hold at the fast corner, against the plan's 20 ps.
+  Three attempts (pads for misses only at global route and in the repair
+  round, a repair-round margin of 5 ps, pads for misses only at the tree
+  too) moved it from 33 ps; the third left the portrait layout short of
+  setup and shift hold. The tree's repair pads on placement estimates,
+  routing adds delay to the padded paths, and one hold cell adds 16 to
+  42 ps at the fast corner (`runs/layout_1_8.rst`, section 5).
+- The portrait layout's cell area is 9,101.2 um2 against H4's 9,100.9 um2
+  (+0.003%), with 504 fewer cells: its port buffers are BUFx2 where H4's
+  were HB1xp67. Its trials without the clock layer and shift hold fixes
+  were under H4's area.
+- The portrait outline's clock power at full load is 4.215 mW at 1.2 GHz,
+  4.5% below release 1.6's 4.413 mW, against release 1.7's target of 15%.
+  No fourth attempt of a different kind was made in release 1.8. The leaf
+  nets, the macro taps and the lower gates carry the registers' own load,
+  and the portrait outline's stock tree had already 226 fewer buffers
+  than the landscape one's.
+- Sign-off hold is +4.9 and +6.1 ps, against +10.1 and +10.7 ps in
+  release 1.7, since the padding of ends that met hold narrowly was
+  removed; the flow keeps 5 ps in the repair round and 2 ps after it.
+- `scan_en`'s worst slew is 299.7 ps against Liberty's 320 ps, with no
+  target of its own. A minimum input delay that hold cannot meet was not
+  tried on the timing check.
+- The clock layer report (`make flow-clock-layers`) was not run on a bad
+  input.
 - The utilization check's layout figure reads the placed DEF, in this and
-  earlier releases; the routed figures (54.37% and 54.28%) were taken
+  earlier releases; the routed figures (54.24% and 54.28%) were taken
   with the same script on the final DEF.
-- Clock wires may run on M7 beside the reserved strips (design review
-  R17-8), the scan chains are ordered by position rather than by clock
-  arrival (R17-10), `scan_en`'s fall at the test enables is not timed
-  (R17-13), and the metal-only change's spare search by type was not run
-  on a release 1.7 layout (R17-15).
-- The portrait layout's worst static drop (VSS, 2.03% of 0.7 V at full
-  load at 1.2 GHz) lies at the lane 0 decoder history bank's clock tap in
-  both rails and leaves the chip about 1.2 mV at 1.25 times full load.
-  The chip must place the portrait slices at a pitch of 150 um, or
-  analyse the drop again at its own bump offsets.
+- The drop with timed activity is the router's grid analysis, which reads
+  1% to 11% more than sign-off's on the same inputs; sign-off's figure
+  remains the judged one.
 - Three mutants of the sign-off draw (22, 29 and 90) lie in the tready
   terms and survive the locked bench, which never checks tready cycle by
   cycle around a stop; the stop-rule testbench, an extra bench of both
@@ -236,8 +281,6 @@ Open points:
   0.41 mW, mostly in the clock tree, so a figure holds for its own layout.
 - The glitch power is a simulation estimate under the simulator's pulse
   rejection, at the typical corner. The pulse case ran on three cells.
-- The IR analysis takes zero-delay activity; with timed activity the drop
-  would be higher, which was not analysed for release 1.7.
 - The drc check judges sampled windows only (69 of 345 in each run).
 - The hazards run counts different underrun cycles in the two simulators,
   because of the locked bench; the bench stays as it is.
