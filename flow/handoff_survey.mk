@@ -59,6 +59,6 @@ flow-scan-en-bad:
 	  SCAN_EN_SPEF=$(HANDOFF_SURVEY_DIR)/$(HANDOFF_SURVEY_STAGE).spef \
 	  SCAN_EN_REPORT=$(HANDOFF_SURVEY_OUT)/bad/budget.rpt SCAN_EN_TABLE=$(HANDOFF_SURVEY_OUT)/bad/budget.tsv \
 	  > $(HANDOFF_SURVEY_OUT)/bad/budget.log 2>&1; test $$? -ne 0
-	grep -q "^clk *slow *setup *-" $(HANDOFF_SURVEY_OUT)/bad/budget.rpt
+	grep -q "^clk *slow *setup *rise *-" $(HANDOFF_SURVEY_OUT)/bad/budget.rpt
 	grep -q "^FAIL slew, capacitance or slack from the port" $(HANDOFF_SURVEY_OUT)/bad/budget.rpt
 	@echo "the scan enable report stops on missing parasitics and on a budget that cannot be met"

@@ -381,7 +381,7 @@ foreach row [lrange [lsort -real -decreasing -index 3 $latest] 0 9] {
 # change before a capture edge and the earliest after a launch edge that
 # the sinks of each clock still meet, both from the edge at the clock port.
 title "Slack from the port and requirement at the clock port, ps"
-line [format "%-9s %-6s %-6s %9s %9s %12s" clock corner check slack port budget]
+line [format "%-9s %-6s %-6s %-5s %9s %9s %12s" clock corner check edge slack port budget]
 foreach clock {clk ring_clk} {
   set period [get_property [get_clocks $clock] period]
   foreach corner {slow fast} {
@@ -390,28 +390,30 @@ foreach clock {clk ring_clk} {
       utl::error FLW 969 "scan_en has no arrival against $clock in the $corner corner."
     }
     foreach {check delay} {setup max hold min} {
-      set worst ""
-      foreach path [find_timing_paths -from [get_ports scan_en] -to [get_clocks $clock] \
-                      -path_delay $delay -scenes $corner -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
+      foreach edge {rise fall} {
+        set worst ""
+        foreach path [find_timing_paths -${edge}_from [get_ports scan_en] -to [get_clocks $clock] \
+                        -path_delay $delay -scenes $corner -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
         }
-      }
-      if {$worst eq ""} {
-        utl::error FLW 969 "No $check path from scan_en to $clock in the $corner corner."
-      }
-      if {$check eq "setup"} {
-        set required [expr {$period - ($late + $worst)}]
-        set budget [format "%.1f before" $required]
-      } else {
-        set required [expr {$early - $worst}]
-        set budget [format "%.1f after" $required]
-      }
-      line [format "%-9s %-6s %-6s %9.1f %9.1f %12s" $clock $corner $check $worst \
-        [expr {$check eq "setup" ? $late : $early}] $budget]
-      if {$worst < 0} {
-        incr failures
+        if {$worst eq ""} {
+          utl::error FLW 969 "No $check path from the $edge of scan_en to $clock in the $corner corner."
+        }
+        if {$check eq "setup"} {
+          set required [expr {$period - ($late + $worst)}]
+          set budget [format "%.1f before" $required]
+        } else {
+          set required [expr {$early - $worst}]
+          set budget [format "%.1f after" $required]
+        }
+        line [format "%-9s %-6s %-6s %-5s %9.1f %9.1f %12s" $clock $corner $check $edge $worst \
+          [expr {$check eq "setup" ? $late : $early}] $budget]
+        if {$worst < 0} {
+          incr failures
+        }
       }
     }
   }
