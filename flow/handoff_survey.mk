@@ -11,18 +11,37 @@ HANDOFF_SURVEY_OUT     ?= $(FLOW_WORK)/survey/$(HANDOFF_SURVEY_VARIANT)
 HANDOFF_SURVEY_THREADS ?= 4
 HANDOFF_SURVEY_RUN      = $(FLOW_MAKE) run NUM_CORES=$(HANDOFF_SURVEY_THREADS) FLOW_VARIANT=$(HANDOFF_SURVEY_VARIANT)
 
-.PHONY: flow-clock-layers flow-scan-en flow-scan-en-bad
+.PHONY: flow-clock-layers flow-clock-layers-bad flow-scan-en flow-scan-en-bad
 
 # ------------------------------------------------------------------------------
 # Clock wire by layer
 # ------------------------------------------------------------------------------
 
+# The clock nets keep off M7, so the report fails on any clock wire there
+# (specification 17.4). CLOCK_LAYERS_MAX_M7= measures without a bound.
+CLOCK_LAYERS_MAX_M7 ?= 0
+
 flow-clock-layers:
 	mkdir -p $(HANDOFF_SURVEY_OUT)
 	$(HANDOFF_SURVEY_RUN) RUN_SCRIPT=$(abspath scripts/clock_layers.tcl) \
-	  RUN_LOG_NAME_STEM=$(HANDOFF_SURVEY_STAGE)_clock_layers \
+	  RUN_LOG_NAME_STEM=$(HANDOFF_SURVEY_STAGE)_clock_layers CLOCK_LAYERS_MAX_M7=$(CLOCK_LAYERS_MAX_M7) \
 	  CLOCK_LAYERS_DATABASE=$(HANDOFF_SURVEY_DIR)/$(HANDOFF_SURVEY_STAGE).odb \
 	  CLOCK_LAYERS_REPORT=$(HANDOFF_SURVEY_OUT)/$(HANDOFF_SURVEY_STAGE)_clock_layers.rpt
+
+# A layout of release 1.7, whose clock nets ran on M7, must fail the bound:
+# make flow-clock-layers-bad CLOCK_LAYERS_BAD_DIR=<its leak results folder>
+CLOCK_LAYERS_BAD_DIR ?=
+
+flow-clock-layers-bad:
+	@test -n "$(CLOCK_LAYERS_BAD_DIR)" || { echo "flow-clock-layers-bad: set CLOCK_LAYERS_BAD_DIR"; exit 1; }
+	mkdir -p $(HANDOFF_SURVEY_OUT)/bad
+	$(HANDOFF_SURVEY_RUN) RUN_SCRIPT=$(abspath scripts/clock_layers.tcl) \
+	  RUN_LOG_NAME_STEM=clock_layers_bad CLOCK_LAYERS_MAX_M7=0 \
+	  CLOCK_LAYERS_DATABASE=$(abspath $(CLOCK_LAYERS_BAD_DIR))/6_final.odb \
+	  CLOCK_LAYERS_REPORT=$(HANDOFF_SURVEY_OUT)/bad/clock_layers.rpt \
+	  > $(HANDOFF_SURVEY_OUT)/bad/clock_layers.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL .* um of clock wire on M7, over the bound of 0 um" $(HANDOFF_SURVEY_OUT)/bad/clock_layers.rpt
+	@echo "the clock layer report fails on clock wire on M7"
 
 # ------------------------------------------------------------------------------
 # Scan enable network

@@ -232,5 +232,16 @@ foreach group {clk/tree clk/leaf ring_clk/tree ring_clk/leaf clock/tree clock/le
 }
 line ""
 line "Only vertical M7 pieces are placed against the strips; M7 jogs count in the total alone."
+
+# With a bound set, clock wire on M7 above it fails the report.
+if {[info exists ::env(CLOCK_LAYERS_MAX_M7)] && $::env(CLOCK_LAYERS_MAX_M7) ne ""} {
+  set on_m7 [expr {[value length clock/tree,M7] + [value length clock/leaf,M7]}]
+  if {$on_m7 > $::env(CLOCK_LAYERS_MAX_M7)} {
+    line [format "FAIL %.1f um of clock wire on M7, over the bound of %s um" $on_m7 $::env(CLOCK_LAYERS_MAX_M7)]
+    close $report
+    exit 1
+  }
+  line [format "PASS %.1f um of clock wire on M7, within the bound of %s um" $on_m7 $::env(CLOCK_LAYERS_MAX_M7)]
+}
 close $report
 exit
