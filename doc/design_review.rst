@@ -1459,6 +1459,7 @@ release 1.8*).
      - minor
      - Bad inputs: ``make flow-hold-cells-bad``, ``flow-scan-en-bad``,
        ``metal-eco-spares-bad``, ``check-ir-timed-bad``, and the restitch
-       stop on a chain ending on a synchronizer (FLW-0947). The clock layer
-       report was not run on a bad input.
+       stop on a chain ending on a synchronizer (FLW-0947), and
+       ``flow-clock-layers-bad``, which fails release 1.7's landscape
+       layout on its 2,706.8 um of clock wire on M7.
      - The runs named in the survey and the trial record.

@@ -90,6 +90,7 @@ H5   layout_1_8.rst           ``d18e16d`` ¹¹ leakage     +20.0 ⁷   0     +6.
 F25  layout_1_8.rst           ``d18e16d`` ¹¹ sign-off    +20.3 ⁹   0     +6.1   1        0     9,101
 F26  layout_1_8.rst           ``d18e16d`` ¹¹ sign-off    +187.0    0     +6.1   1        0     9,101
 I3   layout_1_8.rst           ``d18e16d`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,101
+M10  release_1_8.rst          ``efd1d0d``    sign-off    +20.3 ⁹   0     +6.1   1        0     9,101
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
@@ -232,4 +233,8 @@ settings with pads for misses only (Q13) and of the first release
 settings (Q19). Runs G7 and H5 are release 1.8's landscape and portrait
 layouts, F23 to F26 their whole sign-off runs at 1.2 and 1.0 GHz with
 ``--record`` (``layout_1_8.rst``), and run I3 the static IR check of H5
-at 1.2 GHz with the bump checkerboard turned over.
+at 1.2 GHz with the bump checkerboard turned over. Run M10 is release 1.8, the layouts
+of both outlines, their hand-off views and the release runs of all four
+configurations from a clean checkout (``release_1_8.rst``); its row gives
+the portrait layout's figures at 1.2 GHz, the landscape ones being those
+of F23 and F24.

@@ -215,6 +215,23 @@ Ratios, 1.2 GHz timed                59.0, 43.5, 58.5, 44.0,        57.3, 45.2, 
                                      2.2%        2.2%               2.1%        2.0%
 ==================================== =========== =========== ====== =========== =========== ======
 
+The clock wire of ``clk`` and ``ring_clk`` together (tree and leaf nets)
+is split by layer below in um (``make flow-clock-layers``; G6 and H4 from
+runs B1 and B2). No clock wire lies on M1, M8 or M9. The power of the
+clock group by part is in the power datasheet, section 3.6.
+
+====== ======== ======== ======== ========
+Layer  G6       G7       H4       H5
+====== ======== ======== ======== ========
+M2     2,440.8  172.7    2,349.9  172.4
+M3     6,227.6  147.2    6,578.6  145.2
+M4     5,430.9  8,320.9  5,348.1  8,516.9
+M5     3,864.3  12,250.3 3,802.1  13,359.1
+M6     2,861.3  2,852.8  2,839.0  2,614.4
+M7     2,706.8  0        3,210.6  0
+Total  23,531.7 23,743.9 24,128.3 24,808.2
+====== ======== ======== ======== ========
+
 The differences over a few percent have the causes below.
 
 * Hold cells and cells. Port buffering and the setup repairs take BUFx2

@@ -15,7 +15,8 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 
 ![Routed rlc_slice, portrait outline](runs/rlc_slice_tall_routed.png)
 
-**Release 1.7** is commit `9906c13`, **release 1.6** is commit `bd4578a`,
+**Release 1.8** is commit `efd1d0d`, **release 1.7** is commit `9906c13`,
+**release 1.6** is commit `bd4578a`,
 **release 1.5** is commit `86ac140`, **release 1.4** is commit `1aac498`,
 **release 1.3** is commit `5b7ac9e`, **release 1.2** is commit `b5f28e6`,
 **release 1.1** is commit `1fd7d6c` and **release 1.0** is commit
@@ -50,8 +51,10 @@ both layouts of release 1.8 at both grades: run G7 (landscape) with the
 whole sign-off runs F23 (1.2 GHz) and F24 (1.0 GHz), and run H5
 (portrait) with F25 and F26, each made with `--record` on the flow of
 commit `d18e16d`, and the own checks of both, as recorded in
-`runs/layout_1_8.rst`. The release run from a clean checkout is recorded
-in `runs/release_1_8.rst`. The power figures are at the typical corner.
+`runs/layout_1_8.rst`. Run M10, a clean checkout of `efd1d0d` with an
+empty HOME, rebuilt both layouts byte for byte, built hand-off views equal
+to the committed ones, and all four release runs passed with the records
+matched (`runs/release_1_8.rst`). The power figures are at the typical corner.
 Timing and power rest on the typical-only views of the fake SRAM macros
 and are estimates.
 
@@ -174,8 +177,9 @@ Release 1.8 also:
   (`make flow-hold-cells`), G6's placement paths (`make
   flow-place-paths`), the clock wire by layer and beside the M7 strips
   (`make flow-clock-layers`), and the static drop with timed activity
-  (`make ir-timed`), each seen to fail on a bad input but the clock layer
-  report;
+  (`make ir-timed`), each seen to fail on a bad input (the clock layer
+  report on release 1.7's landscape layout, with 2.7 mm of clock wire on
+  M7, in `make flow-clock-layers-bad`);
 - finds the metal-only change's spares by their mark (`make
   spare-search`), which stops on a renamed hold pad, a connected spare
   and a wrong count (`make metal-eco-spares-bad`).
@@ -257,8 +261,6 @@ Open points:
 - `scan_en`'s worst slew is 299.7 ps against Liberty's 320 ps, with no
   target of its own. A minimum input delay that hold cannot meet was not
   tried on the timing check.
-- The clock layer report (`make flow-clock-layers`) was not run on a bad
-  input.
 - The utilization check's layout figure reads the placed DEF, in this and
   earlier releases; the routed figures (54.24% and 54.28%) were taken
   with the same script on the final DEF.
