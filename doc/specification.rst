@@ -1889,7 +1889,7 @@ The survey of G6 and H4 found the following.
 The hold cells join the cells that no repair may use
 (``DONT_USE_CELLS``) and are freed only while hold is repaired
 (``HOLD_CELLS``, ``flow/hold_pads.tcl``): after the tree, at global route
-and in the repair round. The flow's helper, which mends setup and hold in
+and in the repair round. The flow's repair step, which mends setup and hold in
 one call, is split into a setup call and a hold call for that. Port
 buffering, placement repair and the setup repairs then take BUFx2 and
 larger buffers. Hold repair may still resize a port buffer to a hold cell,

@@ -41,7 +41,7 @@ proc repair_hold {stage args} {
   set_dont_use $::hold_cells
 }
 
-# The flow's helper mends setup and hold in one call, so it is split in two.
+# The flow's repair step mends setup and hold in one call, so it is split in two.
 # The setup call also pads ends that its own moves push under the hold
 # margin, with the buffers that it may use.
 if {[info procs flow_repair_timing_helper] eq ""} {
