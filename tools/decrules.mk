@@ -1,0 +1,118 @@
+# ==============================================================================
+# decrules.mk        simulator runs of the decoder rules testbench
+# ==============================================================================
+
+DECRULES_DIR     := $(BUILD)/decrules
+DECRULES_THREADS ?= 2
+DECRULES_BENCH   := tests/decrules/rlc_decrules_tb.sv
+DECRULES_TOP     := rlc_decrules_tb
+DECRULES_MODELS  := models/ICGx2_ASAP7_75t_R.sv models/fakeregfile_64x64.sv models/fakeram_256x128.sv
+DECRULES_GEN     := tests/decrules/gen_decrules.py
+DECRULES_DATA    := tests/cases/decrules
+DECRULES_CASES   := stop copy_rows late_literal uneven stray_start blank_row cut_row random
+
+# Each run is SHIFTS:period_ns
+DECRULES_RUNS    := 32:1.0 32:0.8333 8:1.0 8:0.8333
+
+# The RTL under test (rtl, or a copy such as build/decrules/head/rtl), and
+# the commit whose RTL the decoder rules were first seen to fail on
+DECRULES_RTL     ?= rtl
+DECRULES_BEFORE  ?= 52997025fc0adce3b87c16d21673539fc72e6d85
+
+# Every run ends in a few seconds, so one still going after two minutes has
+# hung.
+DECRULES_SIM = timeout 120 $(SIM_CMD) sim --threads $(DECRULES_THREADS)
+
+# Run case $$name of $$run on the files in $$files into $$log, leaving its
+# exit in $$result
+define DECRULES_RUN
+result=0; \
+shifts=$${run%%:*}; \
+period=$${run##*:}; \
+$(DECRULES_SIM) $$files $(DECRULES_MODELS) $(DECRULES_BENCH) --top $(DECRULES_TOP) +define+DECRULES_SHIFTS=$$shifts \
+  +case=$$name +period_ns=$$period +cases=$(DECRULES_DATA) > $$log 2>&1 || result=$$?
+endef
+
+.PHONY: decrules-cases check-decrules-cases check-decrules check-decrules-before
+
+# ------------------------------------------------------------------------------
+# Case files
+# ------------------------------------------------------------------------------
+
+decrules-cases:
+	python3 $(DECRULES_GEN) $(DECRULES_DATA)
+
+# The committed case files must be what the generator and the reference
+# model give now.
+check-decrules-cases:
+	@rm -rf $(DECRULES_DIR)/cases
+	@mkdir -p $(DECRULES_DIR)
+	@python3 $(DECRULES_GEN) $(DECRULES_DIR)/cases
+	@diff -r -q $(DECRULES_DATA) $(DECRULES_DIR)/cases \
+	  || { echo "$(DECRULES_DATA) differs from what $(DECRULES_GEN) writes, run make decrules-cases"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Testbench on the RTL
+# ------------------------------------------------------------------------------
+
+# A run passes on exit 0 with the PASS line of its case and BENCH PASS last.
+check-decrules: check-decrules-cases
+	@test -d $(DECRULES_RTL) || { echo "no RTL folder $(DECRULES_RTL)"; exit 1; }
+	@mkdir -p $(DECRULES_DIR)/runs
+	@status=0; \
+	files="$(patsubst rtl/%,$(DECRULES_RTL)/%,$(RTL_FILES))"; \
+	for run in $(DECRULES_RUNS); do \
+	  for name in $(DECRULES_CASES); do \
+	    log=$(DECRULES_DIR)/runs/$$name-$${run/:/-}.log; \
+	    $(DECRULES_RUN); \
+	    line=$$(grep -E "^(PASS|FAIL) $$name:" $$log | tail -1); \
+	    echo "SHIFTS $$shifts, $$period ns, $${line:-$$name: no result line}" | cut -c1-160; \
+	    if test $$result -ne 0 || ! grep -q "^PASS $$name:" $$log || grep -q "^FAIL $$name:" $$log \
+	       || test "$$(grep -v '^\s*$$' $$log | tail -1)" != "BENCH PASS"; then \
+	      echo "  log in $$log"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$status -eq 0 || { echo "decoder rules testbench failed on $(DECRULES_RTL)"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# RTL before the mend
+# ------------------------------------------------------------------------------
+
+# Every case runs on the RTL of commit DECRULES_BEFORE in every run. A run
+# whose last line is BENCH FAIL, with the FAIL line of its case, catches
+# the RTL (x in the table). A run that passes shows . and one that ends
+# otherwise, in a crash or a time-out, shows ?. The target fails unless
+# every case is caught in every run.
+check-decrules-before: check-decrules-cases
+	@rm -rf $(DECRULES_DIR)/before
+	@mkdir -p $(DECRULES_DIR)/before
+	@git archive $(DECRULES_BEFORE) rtl | tar -x -C $(DECRULES_DIR)/before
+	@status=0; \
+	files="$(addprefix $(DECRULES_DIR)/before/,$(RTL_FILES))"; \
+	printf '%-14s' "case"; \
+	for run in $(DECRULES_RUNS); do printf ' %-9s' $$run; done; \
+	echo; \
+	for name in $(DECRULES_CASES); do \
+	  printf '%-14s' $$name; \
+	  for run in $(DECRULES_RUNS); do \
+	    log=$(DECRULES_DIR)/before/$$name-$${run/:/-}.log; \
+	    $(DECRULES_RUN); \
+	    verdict=$$(grep -v '^\s*$$' $$log | tail -1); \
+	    if test "$${verdict%%:*}" = "BENCH FAIL" && grep -q "^FAIL $$name:" $$log; then \
+	      mark=x; \
+	    elif test "$$verdict" = "BENCH PASS" && test $$result -eq 0; then \
+	      mark=.; \
+	      status=1; \
+	    else \
+	      mark=?; \
+	      status=1; \
+	    fi; \
+	    printf ' %-9s' $$mark; \
+	  done; \
+	  echo; \
+	done; \
+	echo "logs in $(DECRULES_DIR)/before"; \
+	test $$status -eq 0 || { echo "decoder rules testbench: some case passed or did not run on $(DECRULES_BEFORE)"; exit 1; }; \
+	echo "every case ends in BENCH FAIL in every run on the RTL of $(DECRULES_BEFORE)"
