@@ -135,6 +135,8 @@ include tools/store.mk
 include tools/dictoff.mk
 include tools/flat.mk
 include tools/stop.mk
+include tools/held.mk
+include tools/decrules.mk
 include tools/toggles.mk
 include tools/trace.mk
 include tools/pulse.mk
@@ -298,7 +300,7 @@ SIGNOFF_OUT         := $(LAYOUT_BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-bumps ci-tall
 
-ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-ready-proof-bad check-stop check-stop-bad check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test ci-tall
+ci: ci-function check-store-bad check-dictoff-bad check-flat-bad check-compare-proof-bad check-ready-proof-bad check-stop check-stop-bad check-held-bad check-decrules check-design-grade-bad ci-flow ci-early ci-bumps flow-check flow-check-test ci-tall
 
 # Both benches, coverage and mutants on the RTL, and the benches again at
 # the 1.2 GHz grade's period. The dictionary-off bench is an extra bench of

@@ -203,7 +203,10 @@ the rule of no logic between an input port and its first register. A
 input then stays open until that row ends. A direction with
 no row open closes its input at once. A direction has no row open while it
 is starting, between rows, and while it drops input (before a stripe start
-or after an error).
+or after an error). The decoder drops input from the cycle after it finds
+an error up to the next link word with ``tuser``. Where that word has been
+transferred already, the drop ends at it, and the row that it opens is
+open.
 
 The pipeline then drains. The encoder stops once its last link word, with
 ``tlast``, has been taken. The decoder stops once the last pixel word of the
@@ -355,7 +358,9 @@ sent as zero words with ``underrun`` high, up to ``row_words`` words, with
 including the first link word with ``tlast`` at or after the word in which
 the error was found. Link words are then dropped up to the next link word
 with ``tuser``, and for each dropped link word with ``tlast`` one row of
-zero words with ``underrun`` high is sent. The word with ``tuser`` starts a
+zero words with ``underrun`` high is sent. A dropped row that a word with
+``tuser`` cuts off before its ``tlast`` gives no row. This holds for every
+error, whichever stage finds it. The word with ``tuser`` starts a
 new stripe, where the dictionary and history are cleared. A link word with
 ``tuser`` always ends the drop and starts a stripe, also while the broken
 row's own link words are being dropped. A stray stripe start is itself such
@@ -401,13 +406,24 @@ the token has waited one cycle at the head of the queue. Once a row has
 started, its words follow on consecutive cycles, and a cycle without its
 word raises ``underrun`` with ``tvalid`` low.
 
-The decoder takes the first link word of a row only when at most 6 words of
-earlier rows remain to be sent, and holds ``lnk_decL_tready`` low before it
-until then. The latency of a row is counted from the cycle in which the link
-word with its first token is transferred to the cycle in which its first
-pixel word is sent. It is at most 9 cycles when the link words of the row
-arrive on consecutive cycles, and rows follow each other without a gap
-while the link keeps up. ``tuser`` is set on the first word of the first row of a
+The decoder takes the first link word of a row only when at most 6 pixel
+words of earlier rows remain to be sent after that clock edge, and holds
+``lnk_decL_tready`` low before it until then. A word sent at that edge is
+not counted, and the blank rows of dropped link words are. The latency of a
+row is counted from the cycle in which the link word with its first token
+is transferred to the cycle in which its first pixel word is sent. It is at
+most 9 cycles when the link words of the row are offered on consecutive
+cycles, whatever the pacing of the rows before. Rows follow each other
+without a gap while the link keeps up, except that a row taken with 6
+words of earlier rows still to send, whose first pixel word needs 8 or 9
+cycles (a first token that waits at the head of the queue, or a first
+literal that runs into the row's second link word), follows them after a
+gap of one or two cycles. A row started by a link word with
+``tuser`` that is transferred before the ``tlast`` of the row in progress
+(a stray stripe start, also one that ends the drop of a broken row's link
+words) cannot be held back, because ``tready`` is high inside a row. Such a
+row is exempt from the 6-word rule and from the latency bound, and no other
+row is. ``tuser`` is set on the first word of the first row of a
 stripe, and ``tlast`` on the last word of every row.
 
 6 Register ring

@@ -38,8 +38,7 @@ module rlc_dec #(
   output logic [7:0]   dict_address,
   output logic [127:0] dict_write_data,
   output logic         dict_clear,
-  input  logic [127:0] dict_read_data,
-  input  logic         dict_read_valid
+  input  logic [127:0] dict_read_data
 );
 
   // The clear state resets the decoder, all but the last word on the
@@ -53,7 +52,7 @@ module rlc_dec #(
   // ------------------------------------------------------------------------
 
   logic [2:0]   queue_level;
-  logic         word_issued;
+  logic         word_sending;
   logic         core_empty;
   logic         token_valid;
   logic [1:0]   token_kind;
@@ -79,8 +78,7 @@ module rlc_dec #(
     .lnk_tuser          (lnk_tuser),
     .lnk_tready         (lnk_tready),
     .queue_level        (queue_level),
-    .word_issued        (word_issued),
-    .core_empty         (core_empty),
+    .word_sending       (word_sending),
     .token_valid        (token_valid),
     .token_kind         (token_kind),
     .token_fields       (token_fields),
@@ -135,8 +133,7 @@ module rlc_dec #(
     .dict_write_data    (dict_write_data),
     .dict_clear         (core_clear),
     .dict_read_data     (dict_read_data),
-    .dict_read_valid    (dict_read_valid),
-    .word_issued        (word_issued),
+    .word_sending       (word_sending),
     .core_empty         (core_empty)
   );
 

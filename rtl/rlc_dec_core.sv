@@ -41,9 +41,8 @@ module rlc_dec_core #(
   output logic [127:0] dict_write_data,
   output logic         dict_clear,
   input  logic [127:0] dict_read_data,
-  input  logic         dict_read_valid,
 
-  output logic         word_issued,
+  output logic         word_sending,
   output logic         core_empty
 );
 
@@ -361,15 +360,13 @@ module rlc_dec_core #(
   // After an error every word is blanked up to the next stripe start
   logic         broken;
   logic         broken_before;
-  logic         dict_invalid;
   logic         blanked;
   logic         error_found;
   logic [127:0] selected;
 
   assign broken_before = broken && !d5_stripe_first;
-  assign dict_invalid  = d5_kind == KIND_DICT && !dict_read_valid;
-  assign blanked       = broken_before || d5_kind == KIND_NONE || dict_invalid;
-  assign error_found   = d5_word && (d5_error || dict_invalid);
+  assign blanked       = broken_before || d5_kind == KIND_NONE;
+  assign error_found   = d5_word && d5_error;
 
   always_comb begin
     case (d5_kind)
@@ -419,7 +416,7 @@ module rlc_dec_core #(
   assign hist_write_enable = pix_tvalid;
   assign hist_write_data   = pix_tdata;
 
-  assign word_issued = d4_word;
+  assign word_sending = d5_word;
 
   assign core_empty = !have_head && !in_row && !d4_word && !d4_gap && !dict_clear &&
                       !d5_word && !d5_gap && !pix_tvalid && !pix_underrun;

@@ -18,8 +18,7 @@ module rlc_dec_parser #(
   output logic         lnk_tready,
 
   input  logic [2:0]   queue_level,
-  input  logic         word_issued,
-  input  logic         core_empty,
+  input  logic         word_sending,
   output logic         token_valid,
   output logic [1:0]   token_kind,
   output logic [9:0]   token_fields,
@@ -35,8 +34,10 @@ module rlc_dec_parser #(
   localparam int HALF = SHIFTS / 2;
 
   // A row start is taken only when at most this many words of earlier
-  // rows are still to issue, which bounds the row latency.
-  localparam logic [5:0] OWED_WORDS_MAX = 6'd6;
+  // rows remain to be sent, and only when those words can all be sent in
+  // time for the new row's first word to follow within the latency bound.
+  localparam logic [8:0] UNSENT_MAX = 9'd6;
+  localparam logic [8:0] FINISH_MAX = 9'd8;
 
   localparam logic [1:0] KIND_NONE    = 2'd0;
   localparam logic [1:0] KIND_COPY    = 2'd1;
@@ -46,6 +47,19 @@ module rlc_dec_parser #(
   localparam logic [1:0] MODE_WAIT  = 2'd0;
   localparam logic [1:0] MODE_PARSE = 2'd1;
   localparam logic [1:0] MODE_DROP  = 2'd2;
+
+  // Parser state read by the input logic
+  logic [1:0] mode;
+  logic [4:0] row_less;
+  logic       row_first;
+  logic       skip_user;
+  logic       produce_kept;
+  logic       produce_row_start;
+  logic [5:0] produce_words;
+  logic [8:0] adjust_words;
+  logic       row_cancel;
+  logic       d2_invalid;
+  logic       d2_row_last;
 
   // ------------------------------------------------------------------------
   // D0 link word store
@@ -65,12 +79,8 @@ module rlc_dec_parser #(
   logic         row_open_in;
   logic         row_open_in_next;
   logic         stripe_seen;
-  logic         closing;
   logic         row_start_in;
   logic         row_start_taken;
-  logic [5:0]   owed_words;
-  logic [5:0]   owed_words_left;
-  logic         pipeline_quiet;
 
   assign transfer       = lnk_tvalid & lnk_tready;
   assign fill_word_next = fill_word + {2'b00, transfer};
@@ -87,19 +97,120 @@ module rlc_dec_parser #(
     end
   end
 
+  // Stored words
+  logic [2:0] available;
+  logic [3:0] slot_stored;
+  logic [3:0] slot_newest;
+  logic [3:0] slot_parse;
+  logic       stored_last_early;
+  logic       stored_last_any;
+  logic       stored_user_ahead;
+
+  assign available = fill_word - parse_word;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_stored[i] = 3'(2'(i) - parse_word[1:0]) < available;
+      slot_newest[i] = available != 3'd0 && 2'(i) == 2'(fill_word[1:0] - 2'd1);
+      slot_parse[i]  = 2'(i) == parse_word[1:0];
+    end
+  end
+
+  // A word with tlast other than the newest means that the stored words
+  // hold more than the row being parsed. A stored word with tuser that the
+  // drop does not skip ends the drop.
+  assign stored_last_early = |(store_last & slot_stored & ~slot_newest);
+  assign stored_last_any   = |(store_last & slot_stored);
+  assign stored_user_ahead = |(store_user & slot_stored & ~(slot_parse & {4{skip_user}}));
+
+  // ------------------------------------------------------------------------
+  // Input stop
+  // ------------------------------------------------------------------------
+
   // Port tvalid, tlast and tuser reach tready through logic, which the
   // port budget allows for tready alone. A stop closes the input after the
-  // word with tlast, or at once with no row open.
-  assign row_open_in_next = transfer ? (!lnk_tlast && (lnk_tuser || stripe_seen)) : row_open_in;
-  assign closing          = dir_stop && !row_open_in_next;
+  // word with tlast, or at once with no row open. While the parser drops
+  // input and no stored word with tuser ends the drop, every word taken is
+  // dropped, so no row is open.
+  logic dropping;
+  logic stop_open;
+  logic stop_open_next;
+  logic closing;
 
-  // Output words owed to the rows taken so far. A row start adds its words
-  // one cycle late, to keep the adder off the port path, and shuts the
-  // gate meanwhile. The count restarts from an empty pipeline, so that a
-  // miscount on a broken stream cannot stall the input.
-  assign row_start_in    = transfer && (lnk_tuser || (stripe_seen && !row_open_in));
-  assign owed_words_left = pipeline_quiet || owed_words == 6'd0 ? 6'd0 :
-                           owed_words - {5'd0, word_issued};
+  assign dropping         = mode != MODE_PARSE && !stored_user_ahead;
+  assign row_open_in_next = transfer ? (!lnk_tlast && (lnk_tuser || stripe_seen)) : row_open_in;
+  assign stop_open        = row_open_in && !dropping;
+  assign stop_open_next   = transfer ? (!lnk_tlast && (lnk_tuser || (stripe_seen && !dropping))) : stop_open;
+  assign closing          = dir_stop && !stop_open_next;
+
+  // ------------------------------------------------------------------------
+  // Row start gate
+  // ------------------------------------------------------------------------
+
+  // Words owed to the rows taken so far, counted down as they enter the
+  // output register. A row start adds its words one cycle late, to keep
+  // the adder off the port path, and shuts the gate meanwhile. A dropped
+  // row that a stripe start cuts off sends nothing, so its words are
+  // taken back.
+  logic [8:0] unsent;
+  logic [8:0] unsent_next;
+  logic [8:0] unsent_after;
+
+  assign unsent_after = unsent - {8'd0, word_sending};
+  assign unsent_next  = unsent_after + (row_start_taken ? {3'd0, row_words} : 9'd0) -
+                        (row_cancel ? {3'd0, row_words} : 9'd0);
+
+  // Cycles from now to the last word of the tokens produced so far. A
+  // token produced now sends its first word 5 cycles later at the earliest,
+  // one more where it opens a row, and its words follow each other.
+  logic [8:0] finish;
+  logic [8:0] finish_base;
+  logic [8:0] finish_first;
+  logic [8:0] finish_next;
+  assign finish_base  = finish + adjust_words;
+  assign finish_first = produce_row_start ? 9'd5 : 9'd4;
+
+  always_comb begin
+    if (produce_kept) begin
+      finish_next = (finish_base > finish_first ? finish_base : finish_first) +
+                    {3'd0, produce_words} - 9'd1;
+    end else begin
+      finish_next = finish_base == 9'd0 ? 9'd0 : finish_base - 9'd1;
+    end
+  end
+
+  // A row start may follow when the words of earlier rows still unsent
+  // after the next edge are at most 6, and all of them will be out within
+  // 8 cycles, so that the new row's first word is out within 9. With the
+  // parser in the last row taken, that row's words still to be parsed
+  // follow the tokens produced, one token a cycle, 5 cycles behind. Any
+  // other state waits until the parser holds no word.
+  logic [8:0] late_words;
+  logic [8:0] late_held;
+  logic [8:0] late_taken;
+  logic [8:0] finish_held;
+  logic [8:0] finish_taken;
+  logic       time_held;
+  logic       time_taken;
+  logic       start_held;
+  logic       start_taken;
+
+  assign late_words   = {4'd0, row_less} + 9'd1;
+  assign late_held    = (finish > 9'd4 ? finish : 9'd4) + {8'd0, row_first} + late_words;
+  assign late_taken   = (finish > 9'd5 ? finish : 9'd5) + {8'd0, row_first} + late_words;
+  assign finish_held  = available == 3'd0 ? finish : late_held;
+  assign finish_taken = late_taken;
+
+  assign time_held  = mode == MODE_PARSE ? !d2_invalid && !stored_last_early && finish_held <= FINISH_MAX
+                                         : available == 3'd0 && finish <= FINISH_MAX;
+  assign time_taken = mode == MODE_PARSE && !d2_invalid && !stored_last_any && finish_taken <= FINISH_MAX;
+
+  assign start_held  = !stripe_seen || (!row_start_taken && unsent_after <= UNSENT_MAX && time_held);
+  assign start_taken = !stripe_seen || (!row_start_taken && unsent_after <= UNSENT_MAX && time_taken);
+
+  // ------------------------------------------------------------------------
+  // tready
+  // ------------------------------------------------------------------------
 
   // tready's next value is formed from registers for a cycle with and one
   // without a transfer, and the port's tvalid, tuser and tlast only select
@@ -108,26 +219,28 @@ module rlc_dec_parser #(
   // port inputs back into them.
   logic [2:0] stored_held;
   logic [2:0] stored_taken;
-  logic       owed_room;
 
   (* keep *) logic ready_held;
   (* keep *) logic ready_base;
+  (* keep *) logic ready_in_row;
   (* keep *) logic ready_plain_start;
   logic            ready_taken;
   logic            lnk_tready_next;
 
   assign stored_held  = fill_word - parse_word;
   assign stored_taken = fill_word + 3'd1 - parse_word;
-  assign owed_room    = !row_start_taken && owed_words_left <= OWED_WORDS_MAX;
 
   assign ready_held        = dir_run && !input_closed && stored_held < 3'd4 &&
-                             (row_open_in || (!dir_stop && owed_room));
+                             (dir_stop ? stop_open : row_open_in || start_held);
   assign ready_base        = dir_run && !input_closed && stored_taken < 3'd4;
-  assign ready_plain_start = !dir_stop && owed_room && !(stripe_seen && !row_open_in);
+  assign ready_in_row      = stripe_seen && !(dir_stop && dropping);
+  assign ready_plain_start = !dir_stop && start_taken && !(stripe_seen && !row_open_in);
 
   assign ready_taken     = ready_base && (lnk_tuser ? !lnk_tlast
-                                                    : (!lnk_tlast && stripe_seen) || ready_plain_start);
+                                                    : (!lnk_tlast && ready_in_row) || ready_plain_start);
   assign lnk_tready_next = transfer ? ready_taken : ready_held;
+
+  assign row_start_in = transfer && (lnk_tuser || (stripe_seen && !row_open_in));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,8 +248,8 @@ module rlc_dec_parser #(
       row_open_in     <= 1'b0;
       stripe_seen     <= 1'b0;
       row_start_taken <= 1'b0;
-      owed_words      <= '0;
-      pipeline_quiet  <= 1'b1;
+      unsent          <= '0;
+      finish          <= '0;
       input_closed    <= 1'b0;
       lnk_tready      <= 1'b0;
     end else begin
@@ -144,8 +257,8 @@ module rlc_dec_parser #(
       row_open_in     <= row_open_in_next;
       stripe_seen     <= stripe_seen || (transfer && lnk_tuser);
       row_start_taken <= row_start_in;
-      owed_words      <= owed_words_left + (row_start_taken ? row_words : 6'd0);
-      pipeline_quiet  <= parser_empty && core_empty;
+      unsent          <= unsent_next;
+      finish          <= finish_next;
       input_closed    <= input_closed || closing;
       lnk_tready      <= lnk_tready_next;
     end
@@ -155,18 +268,15 @@ module rlc_dec_parser #(
   // D1 pointer loop
   // ------------------------------------------------------------------------
 
-  logic [1:0]   mode;
   logic [4:0]   parse_nibble;
-  logic [4:0]   row_less;
-  logic         skip_user;
   logic         broken_row_open;
+  logic         dropped_open;
   logic         d2_valid;
 
   // The pointer is also held one-hot, word slot and nibble, so that the
   // opcode read is an AND-OR and not a binary mux on the loop.
   logic [3:0]   slot_select;
   logic [31:0]  nibble_select;
-  logic [2:0]   available;
   logic [127:0] current;
   logic [7:0]   following;
   logic [135:0] view;
@@ -175,8 +285,6 @@ module rlc_dec_parser #(
   logic         current_user;
   logic         following_last;
   logic         following_user;
-
-  assign available = fill_word - parse_word;
 
   always_comb begin
     current        = '0;
@@ -216,7 +324,6 @@ module rlc_dec_parser #(
   logic       ready_single;
   logic       single_left;
   logic [4:0] row_less_single;
-  logic       row_first;
 
   assign wide            = nibble_select[30] || nibble_select[31];
   assign next_short      = {parse_word, parse_nibble} + 8'd3;
@@ -310,6 +417,7 @@ module rlc_dec_parser #(
   logic       push_error;
   logic       push_row_last;
   logic       push_stripe_first;
+  logic       squash;
 
   always_comb begin
     produce           = 1'b0;
@@ -317,20 +425,35 @@ module rlc_dec_parser #(
     push_error        = 1'b0;
     push_row_last     = 1'b0;
     push_stripe_first = 1'b0;
+    produce_words     = row_words;
     if (mode == MODE_PARSE) begin
       produce           = ready && room;
       push_stripe_first = row_first && current_user;
+      produce_words     = {1'b0, row_less} + 6'd1;
       if (fault_before) begin
         push_error = 1'b1;
       end else begin
         push_kind     = is_copy ? KIND_COPY : (is_dict ? KIND_DICT : KIND_LITERAL);
         push_error    = long_row || short_row;
         push_row_last = completes;
+        if (!short_row) begin
+          produce_words = is_copy ? {1'b0, run} + 6'd1 : 6'd1;
+        end
       end
     end else if (available != 3'd0 && !(current_user && !skip_user)) begin
       produce = blank_due && room;
     end
   end
+
+  // An invalid dictionary entry found at D2 ends the row there, as an
+  // error found at D1 does. The token that D1 parses in the same cycle is
+  // dropped and the pointer holds, so that the drop starts right after
+  // the broken token.
+  assign squash            = d2_invalid && mode == MODE_PARSE;
+  assign produce_kept      = produce && !squash;
+  assign produce_row_start = mode == MODE_PARSE && row_first;
+  assign row_cancel        = mode == MODE_DROP && available != 3'd0 && current_user && !skip_user &&
+                             dropped_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -342,10 +465,17 @@ module rlc_dec_parser #(
       row_less        <= '0;
       skip_user       <= 1'b0;
       broken_row_open <= 1'b0;
+      dropped_open    <= 1'b0;
       d2_valid        <= 1'b0;
     end else begin
-      d2_valid <= produce;
-      if (mode == MODE_PARSE) begin
+      d2_valid <= produce_kept;
+      if (squash) begin
+        mode            <= MODE_DROP;
+        skip_user       <= !nibble_select[0];
+        broken_row_open <= !d2_row_last;
+        dropped_open    <= 1'b0;
+
+      end else if (mode == MODE_PARSE) begin
 
         // Parse one token
         if (ready && room) begin
@@ -353,6 +483,7 @@ module rlc_dec_parser #(
             mode            <= MODE_DROP;
             skip_user       <= !user_at_start;
             broken_row_open <= 1'b1;
+            dropped_open    <= 1'b0;
           end else begin
             {parse_word, parse_nibble} <= next_pointer;
             slot_select                <= 4'd1 << next_pointer[6:5];
@@ -362,17 +493,20 @@ module rlc_dec_parser #(
               mode            <= MODE_DROP;
               skip_user       <= 1'b0;
               broken_row_open <= long_row;
+              dropped_open    <= 1'b0;
             end
           end
         end
 
-      // Drop words up to the next stripe start
+      // Drop words up to the next stripe start. A dropped row is open from
+      // its first word up to its word with tlast.
       end else if (available != 3'd0) begin
         if (current_user && !skip_user) begin
           mode          <= MODE_PARSE;
           parse_nibble  <= '0;
           nibble_select <= 32'd1;
           row_less      <= row_words[4:0] - 5'd1;
+          dropped_open  <= 1'b0;
         end else if (room || !blank_due) begin
           parse_word  <= parse_word + 3'd1;
           slot_select <= {slot_select[2:0], slot_select[3]};
@@ -380,24 +514,31 @@ module rlc_dec_parser #(
           if (current_last) begin
             broken_row_open <= 1'b0;
           end
+          if (mode == MODE_DROP && !broken_row_open) begin
+            dropped_open <= !current_last;
+          end
         end
       end
     end
   end
 
   // ------------------------------------------------------------------------
-  // D2 token extraction
+  // D2 token extraction and dictionary entry check
   // ------------------------------------------------------------------------
 
   logic [1:0] d2_slot;
   logic [4:0] d2_nibble;
+  logic [1:0] d2_kind;
+  logic       d2_error;
+  logic [5:0] d2_row_rest;
 
   always_ff @(posedge clk) begin
-    if (produce) begin
-      token_kind         <= push_kind;
+    if (produce_kept) begin
+      d2_kind            <= push_kind;
       token_fields       <= {head[11:4], head[1:0]};
-      token_error        <= push_error;
-      token_row_last     <= push_row_last;
+      d2_error           <= push_error;
+      d2_row_last        <= push_row_last;
+      d2_row_rest        <= {1'b0, row_less} + 6'd1;
       token_stripe_first <= push_stripe_first;
       d2_slot            <= parse_word[1:0];
       d2_nibble          <= parse_nibble;
@@ -407,7 +548,38 @@ module rlc_dec_parser #(
   // The literal word is nibbles 1 to 32 of the token
   assign token_word = 128'({store_data[d2_slot + 2'd1], store_data[d2_slot][127:4]} >> {d2_nibble, 2'b00});
 
-  assign token_valid  = d2_valid;
-  assign parser_empty = available == 3'd0 && !d2_valid;
+  // The parser keeps the entries' valid flags in token order, so that a
+  // dict token is checked before any later token issues. A literal sets
+  // its entry one cycle before the next token reaches D2, and a stripe
+  // start clears them all with its first token.
+  logic [255:0] entry_valid;
+  logic [7:0]   insert_index;
+  logic         stripe_clear;
+
+  rlc_hash u_hash (
+    .word  (token_word),
+    .index (insert_index)
+  );
+
+  assign stripe_clear = produce_kept && push_stripe_first;
+
+  always_ff @(posedge clk) begin
+    if (rst || stripe_clear) begin
+      entry_valid <= '0;
+    end else if (d2_valid && d2_kind == KIND_LITERAL) begin
+      entry_valid[insert_index] <= 1'b1;
+    end
+  end
+
+  assign d2_invalid = d2_valid && d2_kind == KIND_DICT && !entry_valid[token_fields[7:0]];
+
+  // A token found invalid goes on as an error token, which blanks the rest
+  // of its row. Its words beyond its own are added to the finish count.
+  assign token_valid    = d2_valid;
+  assign token_kind     = d2_invalid ? KIND_NONE : d2_kind;
+  assign token_error    = d2_error || d2_invalid;
+  assign token_row_last = d2_row_last;
+  assign adjust_words   = d2_invalid && !d2_error ? {3'd0, d2_row_rest} - 9'd1 : 9'd0;
+  assign parser_empty   = available == 3'd0 && !d2_valid;
 
 endmodule

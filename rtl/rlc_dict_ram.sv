@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module rlc_dict_ram #(
-  parameter int FLAG_GROUP = 1
+  parameter bit VALID_FLAGS = 1'b1,
+  parameter int FLAG_GROUP  = 1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -36,7 +37,9 @@ module rlc_dict_ram #(
   // flags stand in groups behind clock gates of their own, so that an
   // insert clocks only its group. Synthesis would give each flag an enable
   // of its own and leave them all on the direction's clock.
-  if (FLAG_GROUP == 1) begin : g_flags
+  if (!VALID_FLAGS) begin : g_no_flags
+    assign entry_valid = '0;
+  end else if (FLAG_GROUP == 1) begin : g_flags
     always_ff @(posedge clk) begin
       if (rst || clear) begin
         entry_valid <= '0;
@@ -73,11 +76,15 @@ module rlc_dict_ram #(
   end
 
   // The flag travels with the word that the SRAM puts out
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
-    end else if (select) begin
-      read_valid <= entry_valid[address];
+  if (!VALID_FLAGS) begin : g_no_read_valid
+    assign read_valid = 1'b0;
+  end else begin : g_read_valid
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_valid <= 1'b0;
+      end else if (select) begin
+        read_valid <= entry_valid[address];
+      end
     end
   end
 

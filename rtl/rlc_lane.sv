@@ -191,7 +191,6 @@ module rlc_lane #(
   logic [127:0] dec_dict_write_data;
   logic         dec_dict_clear;
   logic [127:0] dec_dict_read_data;
-  logic         dec_dict_read_valid;
 
   rlc_dec #(
     .SHIFTS (SHIFTS)
@@ -225,8 +224,7 @@ module rlc_lane #(
     .dict_address       (dec_dict_address),
     .dict_write_data    (dec_dict_write_data),
     .dict_clear         (dec_dict_clear),
-    .dict_read_data     (dec_dict_read_data),
-    .dict_read_valid    (dec_dict_read_valid)
+    .dict_read_data     (dec_dict_read_data)
   );
 
   rlc_hist_ram u_dec_hist (
@@ -240,7 +238,10 @@ module rlc_lane #(
     .write_data    (dec_hist_write_data)
   );
 
-  rlc_dict_ram u_dec_dict (
+  // The decoder's parser keeps the valid flags of its entries
+  rlc_dict_ram #(
+    .VALID_FLAGS (1'b0)
+  ) u_dec_dict (
     .clk          (dec_clk),
     .rst          (rst),
     .test_enable  (scan_en),
@@ -251,7 +252,7 @@ module rlc_lane #(
     .write_data   (dec_dict_write_data),
     .clear        (dec_dict_clear),
     .read_data    (dec_dict_read_data),
-    .read_valid   (dec_dict_read_valid)
+    .read_valid   ()
   );
 
 endmodule

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# ready_proof.py            encoder and parser proved equal to release 1.4's
+# ready_proof.py            encoder proved equal to release 1.4's
 # ==============================================================================
 
 import argparse
@@ -10,7 +10,7 @@ import shutil
 import subprocess
 import sys
 
-# Both modules have the registers of release 1.4 under the same names, so
+# The module has the registers of release 1.4 under the same names, so
 # every output and register input is proved equal for every input and
 # register state, submodules flattened. The simulation assertions are
 # left out, since the induction step cannot read them.
@@ -32,8 +32,6 @@ equiv_status -assert
 UNITS = {
     "encoder": ("rlc_enc_1_4", "rlc_enc", "tests/formal/rlc_enc_1_4.sv",
                 ["rlc_enc.sv", "rlc_enc_store.sv", "rlc_enc_match.sv", "rlc_enc_packer.sv", "rlc_hash.sv"]),
-    "parser": ("rlc_dec_parser_1_4", "rlc_dec_parser", "tests/formal/rlc_dec_parser_1_4.sv",
-               ["rlc_dec_parser.sv"]),
 }
 
 
@@ -88,9 +86,9 @@ def broken(args, patch):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove the encoder and parser equal to release 1.4's")
+    parser = argparse.ArgumentParser(description="Prove the encoder equal to release 1.4's")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL to prove")
-    parser.add_argument("--unit", action="append", choices=sorted(UNITS), help="units (default both)")
+    parser.add_argument("--unit", action="append", choices=sorted(UNITS), help="units (default all)")
     parser.add_argument("--work", required=True, help="folder for scripts and logs")
     parser.add_argument("--bad", nargs="+", metavar="PATCH",
                         help="broken copies of the RTL, each of which must fail the proof of its unit")

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# make_bad.py        broken copies of the encoder and parser tready terms
+# make_bad.py        broken copies of the encoder tready terms
 # ==============================================================================
 
 # Run from the project's root. Each fault is written as a patch of the RTL
@@ -44,14 +44,6 @@ fault("encoder_mutant_end_first_column", "row end at column 0 after a row (draw 
       "column_next == last_column : last_column == 5'd0);", "column_next == last_column : 1'b1);")
 fault("encoder_mutant_taken_low", "ready_taken held at 0 (draw mutant 90)", "rtl/rlc_enc.sv",
       "assign ready_taken      = ready_base && (!dir_stop", "assign ready_taken      = 1'b0 && (!dir_stop")
-
-# Parser lnk_tready
-fault("parser_room_three", "three stored words taken as full", "rtl/rlc_dec_parser.sv",
-      "stored_taken < 3'd4;", "stored_taken < 3'd3;")
-fault("parser_user_last", "tuser word with tlast keeps tready", "rtl/rlc_dec_parser.sv",
-      "(lnk_tuser ? !lnk_tlast", "(lnk_tuser ? 1'b1")
-fault("parser_stop_ignored", "stop ignored between rows", "rtl/rlc_dec_parser.sv",
-      "(row_open_in || (!dir_stop && owed_room));", "(row_open_in || owed_room);")
 
 os.makedirs(out, exist_ok=True)
 os.makedirs("build/ready_proof", exist_ok=True)

@@ -40,10 +40,10 @@ fault("enc_close_in_row_stall", "a cycle without a transfer closes an open row",
 
 # Parser lnk_tready
 fault("parser_close_tlast_only", "input closed only by a tlast word", "rtl/rlc_dec_parser.sv",
-      "assign closing          = dir_stop && !row_open_in_next;",
+      "assign closing          = dir_stop && !stop_open_next;",
       "assign closing          = dir_stop && transfer && lnk_tlast;")
 fault("parser_tlast_keeps_ready", "tlast word in a stripe keeps lnk_tready", "rtl/rlc_dec_parser.sv",
-      ": (!lnk_tlast && stripe_seen) || ready_plain_start);", ": stripe_seen || ready_plain_start);")
+      ": (!lnk_tlast && ready_in_row) || ready_plain_start);", ": ready_in_row || ready_plain_start);")
 
 os.makedirs(out, exist_ok=True)
 os.makedirs("build/stop", exist_ok=True)
