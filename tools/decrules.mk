@@ -9,7 +9,8 @@ DECRULES_TOP     := rlc_decrules_tb
 DECRULES_MODELS  := models/ICGx2_ASAP7_75t_R.sv models/fakeregfile_64x64.sv models/fakeram_256x128.sv
 DECRULES_GEN     := tests/decrules/gen_decrules.py
 DECRULES_DATA    := tests/cases/decrules
-DECRULES_CASES   := stop copy_rows late_literal uneven stray_start blank_row cut_row random
+DECRULES_CASES   := stop copy_rows late_literal uneven stray_start blank_row cut_row literal_wait first_token \
+                    literal_rows literal_stray dict_blank random
 
 # Each run is SHIFTS:period_ns
 DECRULES_RUNS    := 32:1.0 32:0.8333 8:1.0 8:0.8333
