@@ -341,6 +341,55 @@ def uneven_case():
     return [exact, pairs]
 
 
+# A row whose literal waits for its tail word, offered long after the
+# row's first link word, then a row offered right after that tail word
+def literal_wait_case():
+    words = Words(81)
+    variants = []
+    for name, tail in (("exact", []), ("tail_copy", [copy(0, 4)])):
+        variant = Variant(name, 8)
+        variant.add(words.literals(8), user=True)
+        for pause in (19, 12, 30):
+            for opener in ([copy(0, 8)], [copy(0, 1), copy(0, 7)], [literal(words()), copy(1, 7)]):
+                front = [copy(0, 3)] if tail else [copy(0, 7)]
+                variant.add(front + [literal(words())] + tail, inner=pause)
+                variant.add(opener)
+        variants.append(variant)
+    return variants
+
+
+# A row of short copies whose second link word comes late, then a row
+# whose first token gives one word
+def first_token_case():
+    words = Words(91)
+    variants = []
+    stored = words()
+    openers = (("one_copy", lambda: [copy(0, 1)]),
+               ("dict", lambda: [entry(model.word_hash(stored))]),
+               ("literal", lambda: [literal(words())]))
+    for name, opener in openers:
+        variant = Variant(name, 16)
+        variant.add([literal(stored), copy(0, 15)], user=True)
+        for pause in (24, 40, 17):
+            variant.add([copy(0, 2)] + ones(14), inner=pause)
+            variant.add(opener() + [copy(0, 15)])
+        variants.append(variant)
+    return variants
+
+
+# Rows of a literal and a copy of 31 words in two link words, back to back
+def literal_rows_case():
+    words = Words(101)
+    exact = Variant("exact", 32)
+    for row in range(16):
+        exact.add([literal(words()), copy(0, 31)], user=row == 0)
+
+    stripes = Variant("stripes", 32)
+    for row in range(16):
+        stripes.add([literal(words()), copy((0, -1, 1, 2)[row % 4], 31)], user=row % 4 == 0)
+    return [exact, stripes]
+
+
 # ==============================================================================
 # Row starts after errors
 # ==============================================================================
@@ -451,17 +500,78 @@ def cut_row_case():
 
 
 # ==============================================================================
+# Tokens cut off by an error
+# ==============================================================================
+
+# A literal that runs from a row's link word into a stray stripe start,
+# then good rows of the new stripe
+def literal_stray_case():
+    words = Words(111)
+    variants = []
+
+    def stripe(variant, long_start=False):
+        if long_start:
+            variant.add([literal(words()), copy(0, 31)], user=True)
+        else:
+            variant.add([copy(0, 32)], user=True)
+        variant.add([literal(words()), copy(0, 31)])
+        variant.add(words.literals(2) + [copy(1, 30)])
+        variant.add([copy(-1, 32)])
+
+    for name, row, blanks, long_start in (
+            ("nibble_31", [literal(words())] + ones(10) + [literal(words())], 21, False),
+            ("nibble_31_long", [literal(words())] + ones(10) + [literal(words())], 21, True),
+            ("nibble_3", [copy(0, 1), literal(words())], 31, False)):
+        variant = Variant(name, 32, words=32 + 32 + 32 * 4, blanks=blanks)
+        variant.add(words.literals(2) + [copy(0, 30)], user=True)
+        variant.add(row, last=False, cut=len(model.pack_nibbles(nibbles_of(row))) - 1)
+        stripe(variant, long_start)
+        variants.append(variant)
+    return variants
+
+
+# A row completed by a dict token of an invalid entry, dropped rows offered
+# right after it, then a new stripe
+def dict_blank_case():
+    words = Words(121)
+    variants = []
+
+    def fresh(count):
+        return [literal(words(avoid_hash=0x36)) for _ in range(count)]
+
+    for name, row, dropped in (("ones", ones(7), [[copy(0, 8)]]),
+                               ("run", [copy(0, 7)], [[copy(0, 8)]]),
+                               ("split", fresh(1) + ones(6), [[copy(0, 8)]]),
+                               ("long_next", ones(7), [fresh(8), [copy(0, 8)]])):
+        variant = Variant(name, 8, words=8 * (5 + len(dropped)), blanks=1 + 8 * len(dropped))
+        variant.add(fresh(8), user=True)
+        variant.add(row + [entry(0x36)])
+        for items in dropped:
+            variant.add(items)
+        variant.add(fresh(2) + [copy(0, 6)], user=True)
+        variant.add([copy(0, 8)])
+        variant.add(fresh(1) + [copy(1, 7)])
+        variants.append(variant)
+    return variants
+
+
+# ==============================================================================
 # Command line
 # ==============================================================================
 
 CASES = {
-    "stop":        stop_case,
-    "copy_rows":   copy_rows_case,
-    "late_literal": late_literal_case,
-    "uneven":      uneven_case,
-    "stray_start": stray_start_case,
-    "blank_row":   blank_row_case,
-    "cut_row":     cut_row_case,
+    "stop":          stop_case,
+    "copy_rows":     copy_rows_case,
+    "late_literal":  late_literal_case,
+    "uneven":        uneven_case,
+    "stray_start":   stray_start_case,
+    "blank_row":     blank_row_case,
+    "cut_row":       cut_row_case,
+    "literal_wait":  literal_wait_case,
+    "first_token":   first_token_case,
+    "literal_rows":  literal_rows_case,
+    "literal_stray": literal_stray_case,
+    "dict_blank":    dict_blank_case,
 }
 
 

@@ -211,6 +211,7 @@ module rlc_decrules_tb;
   int           ready_fall    [Lanes];
   int           latency       [Lanes];
   bit           calibrated;
+  bit           show_rows;
 
   // Ring
   logic [127:0] ring_read;
@@ -880,6 +881,8 @@ module rlc_decrules_tb;
     int over_latency;
     int gaps;
     int gap;
+    int gap_sizes [3];
+    int latency_row;
 
     pointer      = 0;
     most_owed    = -1;
@@ -890,6 +893,8 @@ module rlc_decrules_tb;
     over_owed    = 0;
     over_latency = 0;
     gaps         = 0;
+    gap_sizes    = '{0, 0, 0};
+    latency_row  = -1;
     for (int i = 0; i < sent[lane] && i < link_count[lane]; i++) begin
       if (!link_flags[lane][i][FlagRowStart])
         continue;
@@ -924,8 +929,10 @@ module rlc_decrules_tb;
         continue;
       judged++;
       delay = out_cycle[lane][first] - taken_cycle[lane][i];
-      if (delay > most_latency)
+      if (delay > most_latency) begin
         most_latency = delay;
+        latency_row  = link_row[lane][i];
+      end
       if (delay > worst_latency) begin
         worst_latency    = delay;
         worst_latency_at = $sformatf("%s dec%0d row %0d", label, lane, link_row[lane][i]);
@@ -942,6 +949,7 @@ module rlc_decrules_tb;
         gap = out_cycle[lane][first] - out_cycle[lane][first - 1] - 1;
         if (gap > 0) begin
           gaps++;
+          gap_sizes[(gap < 3) ? gap - 1 : 2]++;
           if (gap > longest_gap)
             longest_gap = gap;
         end
@@ -953,19 +961,57 @@ module rlc_decrules_tb;
     owed_faults    += over_owed;
     latency_faults += over_latency;
     gap_count      += gaps;
-    summary = $sformatf("%0d row starts (%0d exempt), most owed %0d (%0d over 6), %0d rows judged, latency %0d (%0d over 9), %0d gaps",
-                        started, exempt, most_owed, over_owed, judged, most_latency, over_latency, gaps);
+    summary = $sformatf("%0d row starts (%0d exempt), most owed %0d (%0d over 6), %0d rows judged, latency %0d at row %0d (%0d over 9), %0d gaps (%0d of 1 cycle, %0d of 2, %0d longer)",
+                        started, exempt, most_owed, over_owed, judged, most_latency, latency_row, over_latency, gaps,
+                        gap_sizes[0], gap_sizes[1], gap_sizes[2]);
+  endtask
+
+  // One line for each row start of lane 0
+  task automatic print_rows(input string label);
+    int    pointer;
+    int    first;
+    string timing;
+    string judged;
+    string exempt;
+
+    pointer = 0;
+    for (int i = 0; i < sent[0] && i < link_count[0]; i++) begin
+      if (!link_flags[0][i][FlagRowStart])
+        continue;
+      while (pointer < received[0] && pointer < MaxPixels && out_cycle[0][pointer] <= taken_cycle[0][i])
+        pointer++;
+      judged = "not judged";
+      if (link_flags[0][i][FlagJudged] && back_to_back(0, i))
+        judged = "judged";
+      exempt = "";
+      if (link_flags[0][i][FlagExempt])
+        exempt = " (exempt)";
+      first  = link_owed[0][i];
+      timing = "no pixel word";
+      if (first < received[0] && first < MaxPixels)
+        timing = $sformatf("first pixel word at %0d (%0d cycles, %s), last word before at %0d", out_cycle[0][first],
+                           out_cycle[0][first] - taken_cycle[0][i], judged, (first > 0) ? out_cycle[0][first - 1] : -1);
+      $display("  %s row %0d%s: link word %0d offered at %0d, taken at %0d with %0d words to send, %s", label,
+               link_row[0][i], exempt, i, offer_cycle[0][i], taken_cycle[0][i], link_owed[0][i] - pointer, timing);
+    end
   endtask
 
   task automatic analyse(input string label);
     string summary;
+    int    span;
 
     for (int lane = 0; lane < lane_count; lane++) begin
       check_pixels(lane, label);
       check_rows(lane, label, summary);
-      $display("%s dec%0d: %0d of %0d link words taken, %0d of %0d pixel words, %0d underrun cycles, %s", label,
-               lane, sent[lane], link_count[lane], received[lane], expect_count[lane], missing[lane], summary);
+      span = 0;
+      if (received[lane] > 0 && received[lane] <= MaxPixels)
+        span = out_cycle[lane][received[lane] - 1] - out_cycle[lane][0] + 1;
+      $display("%s dec%0d: %0d of %0d link words taken, %0d of %0d pixel words in %0d cycles, %0d underrun cycles, %s",
+               label, lane, sent[lane], link_count[lane], received[lane], expect_count[lane], span, missing[lane],
+               summary);
     end
+    if (show_rows)
+      print_rows(label);
   endtask
 
   // ==========================================================================
@@ -1260,6 +1306,7 @@ module rlc_decrules_tb;
       case_folder = "tests/cases/decrules";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    show_rows = $test$plusargs("rows");
     random_state = 32'h6d2b79f5 ^ (32'(seed) * 32'h9e3779b9);
     $display("case %s, clk period %0.4f ns, SHIFTS %0d", case_name, period_ns, SHIFTS);
     clocks_ready = 1'b1;
