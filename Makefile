@@ -256,10 +256,9 @@ check-compare-proof-bad: check-compare-proof
 # Proof of the tready terms
 # ------------------------------------------------------------------------------
 
-# The encoder and the decoder's parser form their tready from registers for
-# the 1.2 GHz grade. Both are proved equal to the kept copies of release
-# 1.4's modules in tests/formal, and each broken copy in tests/formal/bad
-# must fail the proof.
+# The encoder forms its tready from registers for the 1.2 GHz grade. It is
+# proved equal to the kept copy of release 1.4's module in tests/formal,
+# and each broken copy in tests/formal/bad must fail the proof.
 READY_DIR := $(BUILD)/ready_proof
 READY_BAD := $(wildcard tests/formal/bad/*.patch)
 

@@ -129,7 +129,8 @@ to     = ["u_ring.u_core_reset_sync.first_stage"]
 reason = "core reset state, which makes the ring ignore a stale acknowledge"
 
 # Held data, taken only while a synchronized request or acknowledge says that
-# the other side keeps it steady
+# the other side keeps it steady. make check-held checks in simulation that
+# neither side changes it under the handshake.
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.cfg_enables", "u_ring.cfg_row_words", "u_ring.cfg_counter_clear", "u_ring.cfg_dict_off"]
@@ -164,3 +165,22 @@ plusargs = ["+case=flat_edges", "+case=flat_alternating +stall +backpressure", "
 top      = "rlc_stop_tb"
 files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/stop/rlc_stop_tb.sv"]
 plusargs = ["+case=no_bubble", "+case=rows_32", "+case=rows_16", "+case=framing", "+case=drop"]
+
+# Decoder row start, latency, stop and drop rules
+[[extra_bench]]
+top      = "rlc_decrules_tb"
+files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/decrules/rlc_decrules_tb.sv"]
+plusargs = ["+case=stop", "+case=copy_rows", "+case=late_literal", "+case=uneven", "+case=stray_start",
+            "+case=blank_row", "+case=cut_row", "+case=random"]
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The status snapshot written while the acknowledge is high shows at no port,
+# so only the held-data testbench catches it
+[[fault]]
+name    = "status_snapshot_unheld"
+build   = "patch -p0 -s < tests/held/bad/status_take_unqualified.patch"
+command = "make check-held"
+says    = "held-data testbench failed"
