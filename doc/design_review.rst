@@ -1463,3 +1463,122 @@ release 1.8*).
        ``flow-clock-layers-bad``, which fails release 1.7's landscape
        layout on its 2,706.8 um of clock wire on M7.
      - The runs named in the survey and the trial record.
+
+13 Review of the decoder mend
+=============================
+
+Section 18 of the implementation plan, the decoder's row start gate, stop
+and drop of release 1.9, was reviewed against the requirements and the
+plan's sections 3, 4 and 18 and sections 4.3, 5.5 and 5.7 of the interface
+specification, by a reader who had no part in it and saw neither the RTL
+nor the testbenches. The reader worked the gate's two counts, the stop
+around errors and the check of dictionary entries at D2 through concrete
+streams cycle by cycle, and set the 6-word rule against the throughput
+requirement. The findings are listed below with the fix that followed and
+the run or case that covers it. The cases are those of the decoder rules
+testbench (``tests/decrules``), and F27 to F30 are the sign-off runs of
+release 1.9 (*Layouts of release 1.9*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19-1
+     - A literal that passes D1 on its opcode and waits at D2 for a tail
+       word that comes late is counted as done by the finish count, so the
+       next row is taken a cycle early and starts 10 cycles after its
+       first link word.
+     - serious
+     - None needed in the RTL: a literal leaves D1 only once its last link
+       word is stored, so it stays among the words still to be parsed. The
+       plan now says so (section 4).
+     - Case ``literal_wait``: at most 6 words owed, latency at most 8.
+   * - R19-2
+     - A row whose first token is one word long sits at D1 behind the
+       unparsed tokens of a slow row, then waits for its second token, and
+       starts 10 cycles after its first link word.
+     - serious
+     - None needed in the RTL: the token at D1 in the cycle of the decision
+       counts among the words still to be parsed, and the row's first word
+       is taken to follow the last word of earlier rows by at most 2
+       cycles, so the earlier rows are held to 8 cycles. The plan now says
+       so.
+     - Case ``first_token``: latency 9 in all three variants.
+   * - R19-3
+     - Rows that open with a literal, offered back to back, are each taken
+       with 6 words to send and need 8 cycles, so every row leaves a gap of
+       one cycle: 32 words in 33 cycles, against the requirement's one word
+       a cycle while the compressed input keeps up. Release 1.8 took such
+       rows with 7 words to send and had no gap.
+     - serious
+     - None. The 6-word rule and the row's own 8 cycles force the gap, and
+       a first literal formed from the word being transferred would put
+       logic between the port and D1. Section 5.7 of the interface
+       specification states the gap, and the point stays open.
+     - Case ``literal_rows``: 512 words in 527 cycles (97.2%). Locked
+       bench ``workload``: 64 pixels a cycle.
+   * - R19-4
+     - The owed count could gain rows that never send a word: the tail of
+       a row before the first stripe of a start, or a dropped row whose
+       input a stop closes. The gate would then stay shut.
+     - serious
+     - None needed in the RTL: before the first stripe no word starts a
+       row, and the clear cycles of every start clear both counts. The
+       plan now says so.
+     - Case ``stop``: each variant starts the decoders again, without a
+       reset, after the previous variant stopped them while dropping.
+   * - R19-5
+     - A literal at nibble 31 runs entirely into a stray stripe start, so
+       D1 reads no opcode from that word and no stage sees its ``tuser``.
+     - serious
+     - None needed in the RTL: D1 rejects a token that runs into a word
+       with ``tuser``, since it reads the ``tuser`` of the following word.
+       The plan now says so.
+     - Case ``literal_stray`` at nibbles 31 and 3: output equal to the
+       model's.
+   * - R19-6
+     - The blank row of a dropped row of five link words comes 10 cycles
+       after its first link word, which the interface's latency bound did
+       not exempt.
+     - minor
+     - Section 5.7 of the interface specification: a dropped row has no
+       token, so its blank row is held to the 6-word rule only.
+     - Cases ``blank_row`` and ``dict_blank``.
+   * - R19-7
+     - The interface gave a first token that waits at the head of the
+       queue 8 or 9 cycles, the plan 7.
+     - minor
+     - The interface's gap sentence now names a row that opens with a
+       literal.
+     - Case ``literal_rows``.
+   * - R19-8
+     - The finish count's width is not derived.
+     - note
+     - Section 4: at most six tokens of at most 32 words each plus 6
+       cycles, so 9 bits do not wrap.
+     - Random case at ``row_words`` 32.
+   * - R19-9
+     - "D1 is not parsing" in the stop rule can be read as a cycle without
+       a token, which would close the input inside a slow row.
+     - note
+     - Section 18.2: D1 in its drop or stripe-wait mode.
+     - Case ``stop``; stop-rule testbench.
+   * - R19-10
+     - The plan does not say whether the stripe's clear or the old
+       stripe's last literal wins on the same edge in the decoder.
+     - note
+     - Section 3: the clear wins.
+     - Locked bench ``errors`` and ``random``.
+   * - R19-11
+     - The D2 check adds a cone into D1's registers, and the parser's
+       tready terms leave the proof.
+     - note
+     - The sign-off timing judges the new paths at both corners and both
+       modes, and the port budgets judge the path from the inputs to the
+       tready register.
+     - F27 and F29.

@@ -415,10 +415,11 @@ is transferred to the cycle in which its first pixel word is sent. It is at
 most 9 cycles when the link words of the row are offered on consecutive
 cycles, whatever the pacing of the rows before. Rows follow each other
 without a gap while the link keeps up, except that a row taken with 6
-words of earlier rows still to send, whose first pixel word needs 8 or 9
-cycles (a first token that waits at the head of the queue, or a first
-literal that runs into the row's second link word), follows them after a
-gap of one or two cycles. A row started by a link word with
+words of earlier rows still to send whose first pixel word needs 8 or 9
+cycles (a row that opens with a literal, for example, which waits for the
+row's second link word) follows them after a gap of one or two cycles. A
+dropped row has no token, so its blank row is held to the 6-word rule and
+not to the latency bound. A row started by a link word with
 ``tuser`` that is transferred before the ``tlast`` of the row in progress
 (a stray stripe start, also one that ends the drop of a broken row's link
 words) cannot be held back, because ``tready`` is high inside a row. Such a

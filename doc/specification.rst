@@ -31,14 +31,14 @@ clock and function.
 Module             Clock      Function
 ================== ========== ===========================================================
 rlc_enc_match      enc        window of three previous-row words, SHIFTS compares, dictionary compare
-rlc_dec_parser     dec        three-word view, one-cycle pointer loop, token extraction
+rlc_dec_parser     dec        three-word view, one-cycle pointer loop, token extraction, row start gate, dictionary valid flags
 rlc_dec_core       dec        token queue, copy shifter, dictionary and literal path, output
 rlc_enc_packer     enc        nibble packing into 128-bit link words, row flush, output skid
 rlc_enc            enc        input stage, hash, history and dictionary control, token decision
 rlc_dec            dec        decoder lane top, history and dictionary control
 rlc_hash           none       128-bit word to 8-bit dictionary index
 rlc_hist_ram       enc, dec   two ``fakeregfile_64x64`` as one 64 x 128 1R1W array
-rlc_dict_ram       enc, dec   one ``fakeram_256x128`` and 256 valid flags
+rlc_dict_ram       enc, dec   one ``fakeram_256x128``, and in the encoder 256 valid flags
 rlc_lane           enc, dec   one lane, both directions and their six macros
 rlc_control        clk        direction state machines, root gate enables, counters, core side of the ring crossings
 rlc_ring           ring_clk   ring segment, control and status registers
@@ -87,15 +87,26 @@ in the pipeline.
 The dictionary has no reset, so 256 valid flags in flops mark the written
 entries. In the encoder they stand in 16 groups of 16 behind clock gates of
 their own, so that an insert clocks only its group. The decoder's flags
-keep an enable each on the direction's clock, since a saving there would
-lower full-load power and raise the encoders' one-direction share. The flags are cleared at a stripe start in token order on both
+stand in its parser and keep an enable each on the direction's clock,
+since a saving there would lower full-load power and raise the encoders'
+one-direction share. The flags are cleared at a stripe start in token order on both
 sides. The encoder reads the flags in E2 and clears them on the edge that
 moves the new stripe's first word from E2 to E3. On that edge E3's flag set
 and macro write also take place, so a hold of the pipeline by the link
 output cannot separate them, and the clear wins over the flag set of the
 old stripe's last literal, and the first word
 of a stripe is forced to miss, so no bypass crosses the stripe boundary. The
-decoder clears at D4 before the new stripe's first token issues. In the encoder, a read
+decoder's parser clears its flags when D1 passes the new stripe's first
+token, sets the flag of a literal at D2 through the hash of the extracted
+word, and checks the flag of a dict token at D2, one cycle after the
+literal before it. A dict token whose entry is not valid leaves D2 as an
+error token, and the parser drops the token that D1 parsed in the same
+cycle and starts the drop right behind the broken token, as for an error
+that D1 finds. The clear wins over the flag set of the old stripe's last
+literal on the same edge. No later row is parsed into tokens after the error, so the
+drop rule of section 5.5 of the interface specification holds for this
+error as for the others. The macro's own clear still goes out at D4 before
+the new stripe's first token issues. In the encoder, a read
 of the entry that E3 writes in the same cycle is served by a bypass
 register. E1 issues no read in a cycle in which E3 writes. The decoder needs
 no bypass, because a read issued in the cycle after a write returns the new
@@ -165,7 +176,8 @@ Stage  Work
 D0     input skid register
 D1     pointer loop: opcode at the pointer, token length, row word count,
        next pointer
-D2     token field extraction at the registered pointer
+D2     token field extraction at the registered pointer, dictionary
+       entry check
 D3     token queue of four entries
 D4     issue: shift select, dictionary read or literal write with its hash
 D5     window of three history words, copy shifter, dictionary data
@@ -179,16 +191,43 @@ from the window's second word or the skid word while D2 still extracts a
 literal from the first two, so a literal at nibble 31 costs no cycle.
 
 The decoder takes the first link word of a row only when at most 6 words of
-earlier rows remain to be sent. Without this, compressible rows would queue
-in the decoder and the latency of later rows would grow by nearly a row for
-each row (7 + 7k cycles for the k-th of a run of 8-word single-token rows).
+earlier rows remain to be sent after that edge, and only when all of them
+will be out within 8 cycles, so that the row's first word can follow within
+9. Without this, compressible rows would queue in the decoder and the
+latency of later rows would grow by nearly a row for each row (7 + 7k
+cycles for the k-th of a run of 8-word single-token rows). The parser
+holds two 9-bit counts for the gate. The first holds the pixel words owed
+to the rows taken so far. It adds ``row_words`` one cycle after a row
+start, which shuts the gate for that cycle, counts down as words enter the
+output register, and takes back the words of a dropped row that a stripe
+start cuts off. The second holds the cycles until the last word of the
+tokens produced so far is out. A token produced at D1 sends its first
+word 5 cycles later at the earliest, or 6 where it opens a row, and its
+words follow each other, so each token sets the count to the larger of the
+count and that start, plus its words. An error token counts the rest of
+its row, and a blank row ``row_words``. While the parser works in the last
+row taken and the stored link words hold no later row, the words of that
+row still to be parsed, the token at D1 in this cycle included, follow at
+one token a cycle and are added to the bound. A literal leaves D1 only once
+its last link word is stored, so a literal that waits for its tail is still
+among them. In every other state (dropping, waiting for a stripe start, or
+stored words beyond the row being parsed) a row start waits until the
+parser holds no link word. A row start taken with a transfer of the word
+with ``tlast`` counts one cycle more, because that word reaches D1 a cycle
+later. Before the first stripe of a start no word starts a row, so the
+counts gain nothing, and both are cleared in the clear cycles of every
+start. The finish count never exceeds the words of six tokens (D2, four
+queue entries and the token issuing), each at most a row of 32 words, plus
+6 cycles, so 9 bits do not wrap.
 
 A token whose link word is transferred in cycle 0 reaches D1 in cycle 1, D3
 in cycle 3 and D4 in cycle 4. D5 and D6 share one cycle, so its first pixel
 word is registered at the output in cycle 6. The row start rule of the
 interface specification (section 5.7) waits at most one cycle for a second
-token, and a row's first token may wait at D4 for the previous row's last
-words, so the latency is 6 to 8 cycles against the limit of 9.
+token, a first literal waits for the row's second link word, and a row's
+first token may wait at D4 for the last words of earlier rows, which the
+gate bounds, so the latency is 6 to 9 cycles against the limit of 9. The
+decoder rules testbench measures 9 at most.
 
 The decoder needs no dictionary bypass, because every read and write
 happens at D4 in token order. The stripe-start clear goes out with the old
@@ -234,6 +273,10 @@ The enables travel with ``row_words`` under the controls handshake, so a
 direction never starts with an enable from one update and a row length from
 another, and after a core reset no direction starts before the ring has
 sent its controls again.
+
+The held-data testbench (``make check-held``) checks in simulation that the
+controls never change while the controls request is high and the snapshot
+never changes while the status acknowledge is high.
 
 5.3 Resets
 ----------
@@ -2104,3 +2147,70 @@ setup and shift hold. The portrait cell area is 0.3 um2 over H4's, since
 its port buffers are BUFx2 where H4's were HB1xp67. Both stay open with
 these figures, and so does the portrait clock power target of release
 1.7 (4.215 mW, 4.5% below release 1.6's).
+
+18 Decoder row start, stop and drop
+===================================
+
+18.1 Derivative
+---------------
+
+Release 1.9 mends the decoder's parser and core so that four rules of the
+interface specification hold for every input: the stop at once while a
+direction drops input (section 4.3), the drop of section 5.5 for every
+error whichever stage finds it, and the 6-word rule and the latency bound
+of section 5.7 for every row that a link word with ``tuser`` does not start
+inside the row in progress. The levels, locked limits, macros, modes,
+clocks, pins, outlines and flow settings are those of release 1.8. The RTL
+changes in ``rlc_dec_parser``, ``rlc_dec_core``, ``rlc_dec``, ``rlc_lane``
+and ``rlc_dict_ram``, and both outlines are laid out again from a new
+synthesis.
+
+18.2 Design
+-----------
+
+The changes are listed below, each with the rule that it serves.
+
+* Stop (4.3). The parser's input side treats the direction as dropping
+  while D1 is in its drop or stripe-wait mode and no stored link word with
+  ``tuser`` ends the drop. A stop pending then closes the input at once, and a link word
+  taken meanwhile opens no row unless it has ``tuser``. D1 enters the drop
+  in the cycle after it finds an error, so ``tready`` is low from the
+  second cycle after the error. Without a stop pending the input stays open
+  within a row as before, so a dropped row's words keep flowing.
+* Row start gate (5.7). The count of owed words of section 4 counts words
+  entering the output register, not issues at D4, so the rule is judged
+  at the port. It is 9 bits wide, enough for the rows that stray stripe
+  starts can queue (at most eleven rows of 32 words), and it is never
+  cleared while the direction runs, so a dropped row's blank row stays
+  owed until its ``tlast`` word comes. The finish count of section 4
+  bounds the time to the last word of earlier rows, so a row is taken only
+  when its first word can follow within 9 cycles.
+* Drop (5.5). The decoder's dictionary valid flags move into the parser
+  and the dict token is checked at D2 (section 3). An invalid entry then
+  ends its row at D2 as a reserved opcode does at D1: the rest of the row
+  is blanked, D1's token of the same cycle is dropped, and the link words
+  are dropped from right behind the broken token. The core no longer reads
+  the macro wrapper's flag. A dropped row that a link word with ``tuser``
+  cuts off gives no row, and its words leave the owed count. A token that
+  runs into a word with ``tuser``, a literal at nibble 31 included, is
+  rejected at D1 as before, since D1 reads the ``tuser`` of the word that
+  follows.
+
+Words sent at the port and the order of the output do not change for a
+stream without errors. The gate takes a row one or two cycles later than
+before, where the old count at D4 had let it in with 7 words to send, so a
+row whose first word needs 8 or 9 cycles now follows the rows before it
+after a gap (section 5.7 of the interface specification).
+
+18.3 Checks
+-----------
+
+The decoder rules testbench (``tests/decrules``, ``make check-decrules``)
+was written from the interface specification for these rules. It runs
+eight cases at ``SHIFTS`` 32 and 8 and at 1.0 and 0.8333 ns, and judges
+every row start, every row whose link words come back to back, every stop
+and every pixel word against the reference model. It fails in every run on
+the RTL of release 1.8 (``make check-decrules-before``). The sign-off
+configurations take it as an extra bench. The proof of the tready terms
+against release 1.4 (section 14.4.2) now covers the encoder alone, since
+the parser's terms change by design.

@@ -261,9 +261,14 @@ a direction uses is seen only through the traffic that follows a start.
 The mutants below survive the runs (sign-off runs F5 and F6 of release
 1.1, where 28 of 30 mutants and 17 of 20 control mutants were caught, the
 same five as in release 1.0 under new numbers). None of them lies in the
-word store, the E3 ranking or the grouped valid flags. The first two change no port or ring
-register value that this specification fixes, no run reaches the third, and
-the last shows only at the macro pins.
+word store, the E3 ranking or the grouped valid flags. The first changes no port or ring
+register value that this specification fixes, no run reaches the second, and
+the last shows only at the macro pins. The mutant that writes the status
+snapshot while the acknowledge is high also survives these runs, and the
+held-data testbench of section 11 catches it. The sign-off configurations
+plant that mutant as a fault of their own and see the held-data testbench
+fail on it (check ``faults``), since the bench holds no slice and cannot
+join the draw.
 
 ============================ ==================================================
 Mutant                       Reason
@@ -273,16 +278,14 @@ synchronizer without reset   first stage resets in the same cycle, so the stage
                              is 0 from the second cycle of a ring reset, and
                              every register that reads it is held in reset. A
                              ring reset of 40 ns spans at least three cycles.
-Status snapshot taken while  the core copies its counters and states in every
-the acknowledge is high      cycle of a request instead of its first. The ring
-                             still takes one snapshot per handshake, only
-                             fresher, within the 100 ns age of section 6.3.
 Decoder drop waits for room  a broken stream's link word is dropped only with
 in the token queue           room in the token queue, and a blanked row due
                              with the queue full is skipped. No run reaches a
-                             blanked row due with a full queue, which the
-                             6-word input gate of section 5.7 keeps short, and
-                             section 5.5 does not time the dropped words.
+                             blanked row due with a full queue, which the row
+                             start gate keeps short (a dropped row is taken
+                             only with the parser empty and the words before
+                             it out within 8 cycles), and section 5.5 does not
+                             time the dropped words.
 History read and write       the history macros' enables held high while the
 enables held high            direction runs; the accesses change no port, and
                              the bench does not see the macro pins.
@@ -447,6 +450,10 @@ the encoder and 1,155 of the parser, in about 40 s. ``make
 check-ready-proof-bad`` sees it fail on ten broken copies
 (``tests/formal/bad``, written by ``tests/formal/make_bad.py``), among them
 the three mutants below.
+Since release 1.9 the proof covers the encoder alone, with its seven
+broken copies, because the parser's terms change with the decoder's row
+start gate and stop rule (section 18 of the implementation plan), which the
+decoder rules testbench of section 12 checks.
 
 The sign-off mutant draw on this RTL caught 86.7% of all mutants (26 of 30)
 and 85.0% of the control mutants (17 of 20) with the locked bench alone.
@@ -484,3 +491,81 @@ alone, 86.7% and 85.0%. The sources never
 withdraw ``tvalid`` in a row and the encoders' links are always ready, so
 a pending stop in a cycle without a transfer is reached only through the
 encoders' literal stalls and the decoders' own holds.
+
+11 Testbench of the held data
+=============================
+
+The controls and the status snapshot cross between ``clk`` and
+``ring_clk`` as held data (section 5.2 of the implementation plan), which
+must not change while the other side may take it. ``tests/held/rlc_held_tb.sv``
+checks this rule, which no zero-delay run can see at the slice ports. It
+holds ``rlc_ring`` and ``rlc_control`` with the reset synchronizers,
+connected as in the slice, and a lane model in which both decoders
+underrun in every cycle, errors come at random and the directions start
+and stop under random ring updates, captures and counter clears
+(``tests/held/README.rst``). At every ``ring_clk`` edge the bench checks
+that no control field (``cfg_enables``, ``cfg_row_words``,
+``cfg_counter_clear``, ``cfg_dict_off``) was changed by an edge before
+which ``cfg_request`` was high, outside a ring reset. At every ``clk``
+edge it checks that ``status_snapshot`` was not changed by an edge before
+which ``status_acknowledge`` was high.
+
+Its two cases run for 20 us each at 1.0 and 0.8333 ns, the second with
+core and ring resets at random points. The runs on the RTL are listed
+below, with the changes made under the handshake in parentheses.
+
+======== ====== ================ =========== ================ ===========
+Case     Period Snapshot changes Ring takes  Control changes  Core takes
+         (ns)
+======== ====== ================ =========== ================ ===========
+traffic  1.0    336 (0)          337         93 (0)           136
+resets   1.0    320 (0)          318         90 (0)           137
+traffic  0.8333 336 (0)          337         93 (0)           136
+resets   0.8333 320 (0)          318         90 (0)           137
+======== ====== ================ =========== ================ ===========
+
+On the RTL the ring took each snapshot at least 27.5 ns after the core had
+written it, and the core took the controls at least 11.6 ns after the
+ring had loaded them. ``make check-held`` runs the four runs in about
+0.7 s. ``make check-held-bad`` applies two broken copies
+(``tests/held/bad/``) to copies of ``rtl/`` and fails unless each ends in
+``BENCH FAIL`` with a change under a handshake. Both fail every run. The
+copy without ``&& !status_acknowledge`` in ``status_take`` changed the
+snapshot 9,762 times under the acknowledge in the traffic run at 1.0 ns,
+with the ring taking it 0.8 ns after a change. The copy in which the ring
+loads the controls on ``transfer_start || cfg_request`` changed them 32
+times under the request in the same run. The broken copies take about
+1.4 s more. The bench does not hold ``rlc_slice``, so the sign-off
+configuration cannot take it as an extra bench, and its runs do not count
+in the sign-off mutant draw.
+
+12 Testbench of the decoder rules
+=================================
+
+``tests/decrules/rlc_decrules_tb.sv`` checks the decoder's row start,
+latency, stop and drop rules (sections 4.3, 5.5 and 5.7 of the interface
+specification) at the slice ports (``tests/decrules/README.rst``). It was
+written from the interface specification and not from the RTL. The
+directed streams are written with the reference model by
+``tests/decrules/gen_decrules.py`` into ``tests/cases/decrules``, and the
+random case builds legal stripes of copy, dict and literal tokens with
+rows that come back to back, late, after an idle stretch or with gaps
+between their link words. Every row start that a ``tuser`` word does not
+make inside the row in progress is held to 6 words of earlier rows still to
+send after its edge, every such row whose link words were offered back to
+back to 9 cycles of latency, every stop to a closed input and state 0
+within 1 us, and every pixel word to the model's.
+
+``make check-decrules`` runs every case at ``SHIFTS`` 32 and 8 and at 1.0
+and 0.8333 ns, 32 runs in about 13 s, and ``make ci`` runs it. The sign-off
+configurations take the bench as an extra bench at ``SHIFTS`` 32 and
+1.0 ns, so its runs count for coverage and mutants. ``make
+check-decrules-before`` runs it on the RTL of release 1.8, where every case
+fails in every run (``tests/decrules/README.rst``, section 3). On the RTL of
+release 1.9 every run passes: at most 6 words are left to send at a row
+start and the latency is at most 9 cycles. The bench counts gaps between
+rows whose first link word came in time for a start right after the row
+before. The random case at ``SHIFTS`` 32 and 1.0 ns gives 1,418 gaps of
+one cycle in 5,364 rows judged, against 29 on the RTL of release 1.8,
+which took rows with 7 words to send. The locked bench's workload run
+keeps 64 pixels a cycle.
