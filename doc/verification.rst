@@ -556,10 +556,12 @@ send after its edge, every such row whose link words were offered back to
 back to 9 cycles of latency, every stop to a closed input and state 0
 within 1 us, and every pixel word to the model's.
 
-``make check-decrules`` runs every case at ``SHIFTS`` 32 and 8 and at 1.0
-and 0.8333 ns, 32 runs in about 13 s, and ``make ci`` runs it. The sign-off
-configurations take the bench as an extra bench at ``SHIFTS`` 32 and
-1.0 ns, so its runs count for coverage and mutants. ``make
+``make check-decrules`` runs its 13 cases at ``SHIFTS`` 32 and 8 and at
+1.0 and 0.8333 ns, 52 runs in about 10 s, and ``make ci`` runs it. The
+sign-off configurations take its first eight cases as an extra bench at
+``SHIFTS`` 32 and 1.0 ns, so those runs count for coverage and mutants.
+The five cases added from the design review of the mend (section 13 of
+the design review) run in ``make check-decrules`` only. ``make
 check-decrules-before`` runs it on the RTL of release 1.8, where every case
 fails in every run (``tests/decrules/README.rst``, section 3). On the RTL of
 release 1.9 every run passes: at most 6 words are left to send at a row
