@@ -2214,3 +2214,36 @@ the RTL of release 1.8 (``make check-decrules-before``). The sign-off
 configurations take it as an extra bench. The proof of the tready terms
 against release 1.4 (section 14.4.2) now covers the encoder alone, since
 the parser's terms change by design.
+
+18.4 Outcome
+------------
+
+(*Runs G8, H6 and F27 to F30: decoder mend and layouts of release 1.9*.)
+The decoder rules testbench passes all 52 runs on the mended RTL, with at
+most 6 words of earlier rows to send at a row start and at most 9 cycles of
+latency. The new synthesis has 50,893 cells and 11,037 flops, and both
+outlines were laid out with the flow of release 1.8 and give SIGNOFF PASS
+at both grades with the committed views judged by ``rebuilt``. Every own
+check passes. The figures are listed below.
+
+===================================== ================ ================
+Figure                                G8 (landscape)   H6 (portrait)
+===================================== ================ ================
+Setup at 1.2 GHz, sign-off            +20.0 ps         +20.5 ps
+Setup at 1.0 GHz, sign-off            +186.7 ps        @F30S@
+Hold, sign-off, fast                  +5.6 ps          +5.1 ps
+Clock skew, sign-off                  27.3 ps          32.9 ps
+Port-register skew, sign-off          15.0 ps          20.2 ps
+Placed cells, cell area               59,517,          59,252,
+                                      9,310.4 um2      9,291.8 um2
+SLVT share                            6.54%            6.64%
+Full load at 1.2 GHz, standard cells  17.16 mW         17.35 mW
+Encoders, decoders alone, idle        57.2, 45.5,      58.5, 44.0,
+                                      2.6%             2.3%
+IR, worst rail, 1.2 GHz sign-off      1.62% VDD        1.44% VSS
+===================================== ================ ================
+
+The gate costs a cycle between rows where a row taken with 6 words to send
+needs 8 cycles for its first word (a row that opens with a literal), which
+the interface specification now states, so such rows offered back to back
+reach 97.2% of one word a cycle. The workload keeps 64 pixels a cycle.

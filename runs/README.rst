@@ -91,6 +91,13 @@ F25  layout_1_8.rst           ``d18e16d`` ¹¹ sign-off    +20.3 ⁹   0     +6.
 F26  layout_1_8.rst           ``d18e16d`` ¹¹ sign-off    +187.0    0     +6.1   1        0     9,101
 I3   layout_1_8.rst           ``d18e16d`` ¹¹ IR          n/a       n/a   n/a    n/a      n/a   9,101
 M10  release_1_8.rst          ``efd1d0d``    sign-off    +20.3 ⁹   0     +6.1   1        0     9,101
+G8   layout_1_9.rst           ``468b58a``    leakage     +15.0 ⁷   0     +4.9   8        0     9,310
+F27  layout_1_9.rst           ``468b58a``    sign-off    +20.0 ⁹   0     +5.6   8        0     9,310
+F28  layout_1_9.rst           ``468b58a``    sign-off    +186.7    0     +5.6   8        0     9,310
+H6   layout_1_9.rst           ``468b58a`` ¹⁴ leakage     +19.1 ⁷   0     +5.2   5        0     9,292
+F29  layout_1_9.rst           ``468b58a`` ¹⁴ sign-off    +20.5 ⁹   0     +5.1   5        0     9,292
+F30  layout_1_9.rst           ``468b58a`` ¹⁴ sign-off    @F30S@    0     @F30H@  5        0     9,292
+I4   layout_1_9.rst           ``468b58a`` ¹⁴ IR          n/a       n/a   n/a    n/a      n/a   9,292
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
@@ -104,6 +111,9 @@ figures at global route, a J or K row the flow's final report after the
 leakage stage.
 
 ¹³ As ¹, with 5 gcell edges.
+
+¹⁴ The portrait outline (``OUTLINE=tall``), the netlist of the RTL of
+``468b58a``.
 
 ⁸ Release 1.4's RTL synthesized and laid out at 833.3 ps.
 
@@ -238,3 +248,9 @@ of both outlines, their hand-off views and the release runs of all four
 configurations from a clean checkout (``release_1_8.rst``); its row gives
 the portrait layout's figures at 1.2 GHz, the landscape ones being those
 of F23 and F24.
+
+Runs G8 and H6 are release 1.9's landscape and portrait layouts of the
+mended decoder RTL with release 1.8's flow, F27 to F30 their whole
+sign-off runs at 1.2 and 1.0 GHz with ``--record``, and run I4 the static
+IR check of H6 at 1.2 GHz with the bump checkerboard turned over
+(``layout_1_9.rst``). Release 1.9 was not rebuilt from a clean checkout.
