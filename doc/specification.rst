@@ -2230,7 +2230,7 @@ check passes. The figures are listed below.
 Figure                                G8 (landscape)   H6 (portrait)
 ===================================== ================ ================
 Setup at 1.2 GHz, sign-off            +20.0 ps         +20.5 ps
-Setup at 1.0 GHz, sign-off            +186.7 ps        @F30S@
+Setup at 1.0 GHz, sign-off            +186.7 ps        +187.2 ps
 Hold, sign-off, fast                  +5.6 ps          +5.1 ps
 Clock skew, sign-off                  27.3 ps          32.9 ps
 Port-register skew, sign-off          15.0 ps          20.2 ps

@@ -96,7 +96,7 @@ F27  layout_1_9.rst           ``468b58a``    sign-off    +20.0 ⁹   0     +5.6 
 F28  layout_1_9.rst           ``468b58a``    sign-off    +186.7    0     +5.6   8        0     9,310
 H6   layout_1_9.rst           ``468b58a`` ¹⁴ leakage     +19.1 ⁷   0     +5.2   5        0     9,292
 F29  layout_1_9.rst           ``468b58a`` ¹⁴ sign-off    +20.5 ⁹   0     +5.1   5        0     9,292
-F30  layout_1_9.rst           ``468b58a`` ¹⁴ sign-off    @F30S@    0     @F30H@  5        0     9,292
+F30  layout_1_9.rst           ``468b58a`` ¹⁴ sign-off    +187.2    0     +5.1   5        0     9,292
 I4   layout_1_9.rst           ``468b58a`` ¹⁴ IR          n/a       n/a   n/a    n/a      n/a   9,292
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 

@@ -104,7 +104,7 @@ exceptions audit of the slow corner (57 min in F27).
    SIGNOFF PASS rlc_slice_1g2: 30 passed; not applicable: frozen, antenna, levels, record
    SIGNOFF PASS rlc_slice: 30 passed; not applicable: frozen, antenna, levels, record
    SIGNOFF PASS rlc_slice_tall_1g2: 30 passed; not applicable: frozen, antenna, levels, record
-   (pending F30)
+   SIGNOFF PASS rlc_slice_tall: 30 passed; not applicable: frozen, antenna, levels, record
    PASS  faults       1 of 1 items passed, 3 s
    PASS  mutants      2 of 2 items passed, 1752 s
    PASS  exceptions   3 of 3 items passed, 3438 s
@@ -115,18 +115,18 @@ The main figures of the four runs are listed below.
 Figure                     F27       F28       F29       F30
 ========================== ========= ========= ========= =========
 Core clock                 833.3 ps  1000 ps   833.3 ps  1000 ps  
-Setup, slow corner         +20.0 ps  +186.7 ps +20.5 ps  (pending)
-Hold, fast corner          +5.6 ps   +5.6 ps   +5.1 ps   (pending)
-Shift setup, slow corner   4.358 ns  4.358 ns  4.650 ns  (pending)
-Mean insertion delay       293.2 ps  293.2 ps  295.5 ps  (pending)
-Clock skew                 27.3 ps   27.3 ps   32.9 ps   (pending)
-Port-register skew         15.0 ps   15.0 ps   20.2 ps   (pending)
-Clock power                4.36 mW   3.64 mW   4.12 mW   (pending)
-Full load for IR           46.5 mW   39.1 mW   46.7 mW   (pending)
-Static IR drop, worst rail 1.62% VDD 1.36% VDD 1.44% VSS (pending)
-Mutants, every bench       90%, 90%  90%, 90%  90%, 90%  (pending)
-Timed endpoints            59,673    59,673    59,673    (pending)
-Run time                   57.6 min  40.3 min  48.1 min  (pending)
+Setup, slow corner         +20.0 ps  +186.7 ps +20.5 ps  +187.2 ps
+Hold, fast corner          +5.6 ps   +5.6 ps   +5.1 ps   +5.1 ps  
+Shift setup, slow corner   4.358 ns  4.358 ns  4.650 ns  4.650 ns 
+Mean insertion delay       293.2 ps  293.2 ps  295.5 ps  295.5 ps 
+Clock skew                 27.3 ps   27.3 ps   32.9 ps   32.9 ps  
+Port-register skew         15.0 ps   15.0 ps   20.2 ps   20.2 ps  
+Clock power                4.36 mW   3.64 mW   4.12 mW   3.44 mW  
+Full load for IR           46.5 mW   39.1 mW   46.7 mW   39.2 mW  
+Static IR drop, worst rail 1.62% VDD 1.36% VDD 1.44% VSS 1.21% VSS
+Mutants, every bench       90%, 90%  90%, 90%  90%, 90%  90%, 90% 
+Timed endpoints            59,673    59,673    59,673    59,673   
+Run time                   57.6 min  40.3 min  48.1 min  47.5 min 
 ========================== ========= ========= ========= =========
 
 4 Own checks
@@ -167,8 +167,8 @@ ir-timed``).
 ================================ ========= ========= ========= =========
 Rail, 1.25 times full load       G8 1.2    G8 1.0    H6 1.2    H6 1.0
 ================================ ========= ========= ========= =========
-VDD, sign-off, zero delay        2.25%     1.88%     1.84%     (pending)
-VSS, sign-off, zero delay        1.98%     1.66%     2.00%     (pending)
+VDD, sign-off, zero delay        2.25%     1.88%     1.84%     1.55%
+VSS, sign-off, zero delay        1.98%     1.66%     2.00%     1.68%
 VDD, ``ir-timed``, timed         2.46%     not run   2.10%     not run
 VSS, ``ir-timed``, timed         2.10%     not run   2.27%     not run
 ================================ ========= ========= ========= =========

@@ -77,7 +77,7 @@ rlc_slice_dictoff,timed_endpoints,48134
 rlc_slice_dictoff,wire_length_um,490287
 rlc_slice_tall,bench_dec_latency_cycles,8
 rlc_slice_tall,bench_dec_pixels_per_cycle,64
-rlc_slice_tall,bench_decode_end_ns,3752
+rlc_slice_tall,bench_decode_end_ns,3760
 rlc_slice_tall,bench_decode_start_ns,1442
 rlc_slice_tall,bench_enc_excess_cycles,0
 rlc_slice_tall,bench_encode_end_ns,3846
@@ -87,19 +87,19 @@ rlc_slice_tall,bench_idle_start_ns,71
 rlc_slice_tall,bench_short_rows_enc_excess_cycles,0
 rlc_slice_tall,bench_workload_end_ns,3846
 rlc_slice_tall,bench_workload_start_ns,1442
-rlc_slice_tall,cell_area_um2,9101.23
+rlc_slice_tall,cell_area_um2,9291.76
 rlc_slice_tall,core_area_um2,30797.6
 rlc_slice_tall,die_area_um2,32373.7
-rlc_slice_tall,excepted_endpoints,24366
+rlc_slice_tall,excepted_endpoints,23406
 rlc_slice_tall,exceptions,9
-rlc_slice_tall,hold_slack_ns,0.006136
+rlc_slice_tall,hold_slack_ns,0.005129
 rlc_slice_tall,max_delays_ns,11
 rlc_slice_tall,period_ns,1
-rlc_slice_tall,power_mw,38.8596
-rlc_slice_tall,setup_slack_ns,0.187015
-rlc_slice_tall,synth_cells,49063
-rlc_slice_tall,timed_endpoints,59503
-rlc_slice_tall,wire_length_um,536503
+rlc_slice_tall,power_mw,39.229
+rlc_slice_tall,setup_slack_ns,0.187174
+rlc_slice_tall,synth_cells,50893
+rlc_slice_tall,timed_endpoints,59673
+rlc_slice_tall,wire_length_um,557856
 rlc_slice_tall_1g2,bench_dec_latency_cycles,8
 rlc_slice_tall_1g2,bench_dec_pixels_per_cycle,64
 rlc_slice_tall_1g2,bench_decode_end_ns,3373

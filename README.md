@@ -19,8 +19,8 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 `9906c13`, **release 1.6** is commit `bd4578a`, **release 1.5** is commit
 `86ac140`, **release 1.4** is commit `1aac498`, **release 1.3** is commit
 `5b7ac9e`, **release 1.2** is commit `b5f28e6`, **release 1.1** is commit
-`1fd7d6c` and **release 1.0** is commit `8e0fffd`. Release 1.9 mends the decoder (section 18 of the
-implementation plan): a disable while the decoder drops a broken row
+`1fd7d6c` and **release 1.0** is commit `8e0fffd`. Release 1.9 mends the
+decoder (section 18 of the implementation plan): a disable while the decoder drops a broken row
 closes its input at once, the decoder takes a row's first link word only
 when at most 6 pixel words of earlier rows remain to be sent and the row's
 first word can follow within 9 cycles, its count of owed words neither
@@ -58,12 +58,12 @@ macros and are estimates.
 | Core clock | 833.3 ps / 1000 ps | 833.3 ps | 1000 ps | 833.3 ps | 1000 ps | sign-off `sdc` | met |
 | Die area | at most 32,393.3 um2 (portrait) | 32,393 um2 | the same | 32,374 um2, 1 to 1.574 | the same | sign-off `goals`, `make flow-check` | met |
 | Synthesized cells | about 48,000, at most 96,000 | 50,893 | 50,893 | 50,893 | 50,893 | sign-off `size` | met |
-| Setup, SS with 5% OCV, both modes | >= 0 | +20.0 ps (flow +15.0) | +186.7 ps | +20.5 ps (flow +19.1) | (pending F30) | sign-off `slack`, flow report | met |
-| Hold, SS and FF, both modes | >= 0 | +5.6 ps | +5.6 ps | +5.1 ps | (pending F30) | sign-off `slack` | met |
+| Setup, SS with 5% OCV, both modes | >= 0 | +20.0 ps (flow +15.0) | +186.7 ps | +20.5 ps (flow +19.1) | +187.2 ps | sign-off `slack`, flow report | met |
+| Hold, SS and FF, both modes | >= 0 | +5.6 ps | +5.6 ps | +5.1 ps | +5.1 ps | sign-off `slack` | met |
 | Equivalence | to the RTL | to the RTL and its synthesis | the same | the same | the same | sign-off `equiv`, `rtl` | met |
-| Port-register skew | 30 ps | 15.0 ps | 15.0 ps | 20.2 ps | (pending F30) | sign-off `clocks`, `make flow-clocks` | met |
-| Mean insertion delay | figure | 293.2 ps | 293.2 ps | 295.5 ps | (pending F30) | sign-off `clocks` | figure |
-| Static IR drop, worst rail | 2.4% at full load | 1.62% VDD (46.5 mW) | 1.36% VDD (39.1 mW) | 1.44% VSS (46.7 mW); 1.47% VSS (run I4) with the bump checkerboard turned over | (pending F30) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
+| Port-register skew | 30 ps | 15.0 ps | 15.0 ps | 20.2 ps | 20.2 ps | sign-off `clocks`, `make flow-clocks` | met |
+| Mean insertion delay | figure | 293.2 ps | 293.2 ps | 295.5 ps | 295.5 ps | sign-off `clocks` | figure |
+| Static IR drop, worst rail | 2.4% at full load | 1.62% VDD (46.5 mW) | 1.36% VDD (39.1 mW) | 1.44% VSS (46.7 mW); 1.47% VSS (run I4) with the bump checkerboard turned over | 1.21% VSS (39.2 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
 | DRC, LVS, routing | no error | 0 (drc on 69 windows) | 0 | 0 (drc on 69 windows) | 0 | sign-off `drc`, `lvs`, `routing` | met |
 | Hand-off views | equal to the committed ones | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `rebuilt` | met |
 | Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | 64, 76.8 Gpixel/s | 64 | bench `workload` | met on the workload; rows opening with a literal 97.2% (`make check-decrules`) |
@@ -72,7 +72,7 @@ macros and are estimates.
 | Decoder row start | at most 6 words of earlier rows to send | 6 | 6 | 6 | 6 | `make check-decrules` | met |
 | Decoder stop and drop | interface 4.3 and 5.5 | 13 cases pass | the same RTL | the same | the same | `make check-decrules` | met |
 | Held data of the crossings | no change under the handshake | 4 runs pass | the same RTL | the same | the same | `make check-held`, sign-off `faults` | met |
-| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 90.0% and 90.0% (86.7% and 85.0% by the locked bench alone) | pass; 100% and 99.5%; 90.0% and 90.0% | pass; 100% and 99.5%; 90.0% and 90.0% | (pending F30) | sign-off `gatesim`, `coverage`, `mutants` | met |
+| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 90.0% and 90.0% (86.7% and 85.0% by the locked bench alone) | pass; 100% and 99.5%; 90.0% and 90.0% | pass; 100% and 99.5%; 90.0% and 90.0% | pass; 100% and 99.5%; 90.0% and 90.0% | sign-off `gatesim`, `coverage`, `mutants` | met |
 | SLVT share | <= 32% | 6.54% | 6.54% | 6.64% | 6.64% | `make check-slvt` | met |
 | Flops behind clock gates | >= 90% | 98.83% | 98.83% | 98.83% | 98.83% | `make check-gated-flops` | met |
 | Starting utilization | 47% to 51% | 49.40% (49.72% with spares); routed 53.93%, 53.61% without spares | the same | 49.43% (49.75% with spares); routed 53.99%, 53.67% without spares | the same | `make check-utilization` | met |
