@@ -429,7 +429,8 @@ its part. Detailed placement then makes the places legal.
 The figures of the layout of release 1.4 are listed below. The 40
 clusters are 1.50% of the 53,233 cells placed at that point (release 1.3's
 layout had 40 clusters in 52,733 cells, and release 1.2's layout of the
-release 1.1 RTL 41 clusters in 54,746 cells).
+release 1.1 RTL 41 clusters in 54,746 cells). The layouts of release 1.9
+hold 42 clusters, 840 spares, in their larger netlist.
 
 ============= ======= ======== =====
 Unit          Cells   Clusters Spares

@@ -57,8 +57,12 @@ $(ECO_METAL_WORK)/spare_types.txt: $(ECO_METAL_WORK)/spares.txt $(ECO_METAL_BASE
 # ------------------------------------------------------------------------------
 
 # Spares are found by their mark (name, tied inputs, open outputs) and must
-# come to the count that the spare setting placed: 40 clusters of 20 cells.
-ECO_SPARE_COUNT ?= 800
+# come to the count that the spare setting placed, read from the placed
+# netlist, the clusters' tie cells included (840 in the layouts of release
+# 1.9). A missing netlist leaves the count empty, which the search refuses.
+ECO_SPARE_PLACED ?= $(FLOW_RESULTS)/3_3_place_gp.v
+ECO_SPARE_MARK   := '^ *[A-Za-z0-9_]+ spare_[a-z0-9_]+ [(]'
+ECO_SPARE_COUNT  ?= $(shell grep -cE $(ECO_SPARE_MARK) $(ECO_SPARE_PLACED) 2>/dev/null)
 ECO_SPARE_RUN    = $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) ECO_STEP=spares \
   ECO_SPARE_COUNT=$(ECO_SPARE_COUNT)
 
@@ -108,11 +112,11 @@ metal-eco-spares-bad:
 	$(call spare_bad_case,connect)
 	grep -q "spare_lane0_enc_00_delay_1/Y drives the live net" $(SPARE_BAD_DIR)/rename.log
 	grep -q "spare_lane0_enc_00_inv_0/Y drives the live net" $(SPARE_BAD_DIR)/connect.log
-	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) ECO_STEP=spares ECO_SPARE_COUNT=801 \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_metal.tcl) ECO_STEP=spares ECO_SPARE_COUNT=$$(($(ECO_SPARE_COUNT) + 1)) \
 	  FLOW_VARIANT=spares RUN_LOG_NAME_STEM=spares_bad_count \
 	  ECO_DATABASE=$(abspath $(SPARE_SEARCH_DIR))/6_final.odb ECO_SPARES_LIST=$(SPARE_BAD_DIR)/count.txt \
 	  > $(SPARE_BAD_DIR)/count.log 2>&1; test $$? -ne 0
-	grep -q "FLW-0977.*800 spares found, 801 expected" $(SPARE_BAD_DIR)/count.log
+	grep -q "FLW-0977.*$(ECO_SPARE_COUNT) spares found, $$(($(ECO_SPARE_COUNT) + 1)) expected" $(SPARE_BAD_DIR)/count.log
 	test ! -e $(SPARE_BAD_DIR)/count.txt
 	@echo "the spare search refuses a renamed hold pad, a connected spare and a wrong count"
 

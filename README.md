@@ -149,8 +149,9 @@ the implementation plan, its review in section 13 of
 `doc/design_review.rst`, and its runs in `runs/layout_1_9.rst`. No ECO or
 metal-only change was made for release 1.9. The metal-only engine and its
 spare search (`make metal-eco-patch`, `make spare-search`) hold no change
-of their own and run on any layout; their checks were last run on the
-layouts of release 1.8 at `efd1d0d`.
+of their own and run on any layout. The spare search now takes its count
+from the placed netlist and finds the 840 spares of G8 and H6, and `make
+metal-eco-spares-bad` still refuses its three bad inputs on G8.
 
 Release 1.9 also:
 - checks the decoder's row start, latency, stop and drop rules at the
