@@ -20,13 +20,13 @@ its floorplan and clocking in the implementation specification
 ================
 
 ``make handoff`` builds the views from the final database of the layout
-of release 1.8 (run G7), after its repair round and leakage stage
+of release 1.9 (run G8), after its repair round and leakage stage
 (variant ``leak``), into ``build/handoff``. The LEF, the Liberty views and
 the SDC files are also committed in ``views/rlc_slice`` (and the portrait
 outline's in ``views/rlc_slice_tall``), copied there by ``make
 handoff-views``, and every sign-off run holds them to the views built
 from its layout (``rebuilt``). The GDS, SPEF and netlist stay in
-``build/handoff``, since they are large (about 96, 120 and 8 MB) and are
+``build/handoff``, since they are large (about 96, 118 and 8 MB) and are
 built again with the layout. One layout serves both speed grades, 1.0 GHz and
 1.2 GHz, so every view but the functional constraints serves both. Three
 other targets add the timing model tables, the power figures and the IR
@@ -104,14 +104,14 @@ Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
 figures of this section are read by ``make liberty-table`` from the
-views of the layout of release 1.8 (run G7, sign-off runs F23 and F24),
-which were written with its final extraction. Against release 1.7's views
-the slow corner's ``clk`` insertion is 13 ps shorter at its maximum and 46
-ps shorter at its minimum, the stream inputs' setup figures moved by -13
-to +16 ps, and the streams' latest clocks to output by -68 to -5 ps, most
-on the link-side decoder outputs. A chip top balanced to release 1.7's views must take these. The
-figures rest on the typical-only views of the fake SRAM macros and are
-estimates.
+views of the layout of release 1.9 (run G8, sign-off runs F27 and F28),
+which were written with its final extraction. Against release 1.8's views
+the slow corner's ``clk`` insertion is 11 ps longer at its maximum and 34
+ps longer at its minimum, the stream inputs' setup figures moved by -9 to
+-1 ps and their hold figures by -6 to +52 ps, most on ``lnk_enc1_*`` and
+``lnk_dec0_*``, and the streams' latest clocks to output by -26 to +24 ps.
+A chip top balanced to release 1.8's views must take these. The figures
+rest on the typical-only views of the fake SRAM macros and are estimates.
 
 3.1 Conditions
 --------------
@@ -132,8 +132,9 @@ of 4 fF on top of the pin's own capacitance. The views stand for
 functional mode, with ``ring_clk`` at 10 ns and ``scan_en`` held at 0.
 They were written with ``clk`` at 1.0 ns. With the 1.2 GHz grade's 833.3
 ps the arcs are the same (two values of the slow view differed by less
-than 0.001 ps), so one set of views serves both grades; the slow view's
-minimum period of ``clk`` is 813.3 ps. The arcs are the block's own part of each port
+than 0.001 ps when both were written from the layout of release 1.5), so
+one set of views serves both grades. The slow view's minimum period of
+``clk`` is 821.9 ps. The arcs are the block's own part of each port
 path. The port budgets of the specification (450 ps on the link side,
 500 ps on the pixel side and 4 ns on the ring) are what the block was
 closed to, with the clock taken at the port registers.
@@ -146,17 +147,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk        -19.9    -21.7   -19.2
-``pix_enc1_*``  clk        -20.0    -22.8   -16.9
-``lnk_enc0_*``  clk         23.2      3.9     2.2
-``lnk_enc1_*``  clk         25.1      9.0     4.2
-``lnk_dec0_*``  clk         19.2     -7.5   -14.4
-``lnk_dec1_*``  clk         21.7     -7.4   -14.8
-``ring_in_*``   ring_clk    21.2      8.6     3.4
-``scan_*``      clk        -62.9    -62.4   -58.7
-``scan_*``      ring_clk    11.8      2.3    -1.0
-resets          clk       -191.8   -138.5  -106.5
-resets          ring_clk   -38.4    -30.5   -24.9
+``pix_enc0_*``  clk        -28.9    -34.4   -32.8
+``pix_enc1_*``  clk        -28.7    -31.6   -28.5
+``lnk_enc0_*``  clk         22.2      2.5    -4.5
+``lnk_enc1_*``  clk         16.2     -2.1    -6.4
+``lnk_dec0_*``  clk         14.0     -4.3    -9.3
+``lnk_dec1_*``  clk         15.6     -8.6   -12.7
+``ring_in_*``   ring_clk    30.1     11.0     3.3
+``scan_*``      clk        -40.0    -51.4   -55.4
+``scan_*``      ring_clk     4.8     -4.6    -7.2
+resets          clk       -190.9   -139.1  -107.6
+resets          ring_clk   -49.2    -39.5   -32.9
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -169,15 +170,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       219.3    159.5  127.0
-``pix_enc1_*``  clk       205.4    153.9  125.3
-``lnk_enc0_*``  clk       171.8    132.2  111.4
-``lnk_enc1_*``  clk       146.1    114.7   97.9
-``lnk_dec0_*``  clk       166.9    133.6  117.8
-``lnk_dec1_*``  clk       206.0    153.9  127.4
-``ring_in_*``   ring_clk   60.0     48.5   38.8
-``scan_*``      clk       197.8    146.7  122.4
-``scan_*``      ring_clk   39.6     35.7   31.8
+``pix_enc0_*``  clk       239.7    174.3  139.6
+``pix_enc1_*``  clk       228.9    164.5  131.9
+``lnk_enc0_*``  clk       189.1    144.2  119.4
+``lnk_enc1_*``  clk       197.6    146.2  113.6
+``lnk_dec0_*``  clk       219.2    161.4  130.8
+``lnk_dec1_*``  clk       199.7    155.2  129.9
+``ring_in_*``   ring_clk   62.6     52.5   43.5
+``scan_*``      clk       191.2    148.5  127.8
+``scan_*``      ring_clk   47.4     42.7   38.9
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -188,17 +189,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       470.5    332.4  253.7
-``pix_enc1_*``  clk       484.0    341.3  260.6
-``lnk_enc0_*``  clk       524.1    365.5  273.9
-``lnk_enc1_*``  clk       503.0    349.1  262.2
-``lnk_dec0_*``  clk       485.5    343.7  264.2
-``lnk_dec1_*``  clk       498.6    348.9  265.5
-``pix_dec0_*``  clk       497.0    345.1  261.4
-``pix_dec1_*``  clk       498.6    348.6  265.4
-``ring_out_*``  ring_clk  272.2    186.9  138.7
-``scan_*``      clk       481.3    341.1  260.1
-``scan_*``      ring_clk  234.5    162.6  122.2
+``pix_enc0_*``  clk       486.7    346.5  268.3
+``pix_enc1_*``  clk       508.2    354.2  265.9
+``lnk_enc0_*``  clk       509.8    359.3  272.8
+``lnk_enc1_*``  clk       502.7    347.8  259.0
+``lnk_dec0_*``  clk       502.1    351.0  265.7
+``lnk_dec1_*``  clk       472.5    336.5  259.4
+``pix_dec0_*``  clk       507.9    353.8  266.9
+``pix_dec1_*``  clk       509.7    354.7  266.9
+``ring_out_*``  ring_clk  279.1    193.7  145.4
+``scan_*``      clk       487.5    341.8  259.0
+``scan_*``      ring_clk  249.8    174.4  132.3
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -206,17 +207,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       435.3    313.7  243.1
-``pix_enc1_*``  clk       446.4    320.9  247.8
-``lnk_enc0_*``  clk       393.7    282.0  216.4
-``lnk_enc1_*``  clk       392.5    280.5  215.7
-``lnk_dec0_*``  clk       439.4    316.6  246.7
-``lnk_dec1_*``  clk       455.2    324.7  249.2
-``pix_dec0_*``  clk       404.7    288.9  223.2
-``pix_dec1_*``  clk       408.3    290.7  224.1
-``ring_out_*``  ring_clk  246.6    172.8  130.2
-``scan_*``      clk       390.2    280.2  216.6
-``scan_*``      ring_clk  221.2    156.0  117.1
+``pix_enc0_*``  clk       452.2    326.9  253.9
+``pix_enc1_*``  clk       469.5    334.3  255.2
+``lnk_enc0_*``  clk       404.3    291.9  227.0
+``lnk_enc1_*``  clk       395.4    280.5  214.6
+``lnk_dec0_*``  clk       459.0    327.8  251.1
+``lnk_dec1_*``  clk       431.1    312.5  243.8
+``pix_dec0_*``  clk       417.4    298.6  230.5
+``pix_dec1_*``  clk       406.7    291.7  225.5
+``ring_out_*``  ring_clk  254.5    180.2  137.0
+``scan_*``      clk       392.4    284.0  221.3
+``scan_*``      ring_clk  233.0    165.2  125.6
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -229,37 +230,43 @@ block's clock pins against its own registers by these figures.
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            293.3    220.2  180.7
-``clk`` insertion, min (ps)            181.4    129.1   98.6
-``clk`` minimum period (ps)            813.3    596.3  479.8
-``clk`` minimum pulse width (ps)       137.5     89.4   64.2
-``clk`` pin capacitance (fF)            8.16     8.48   8.98
-``ring_clk`` insertion, max (ps)       115.9     83.1   64.8
-``ring_clk`` insertion, min (ps)        94.9     70.6   56.7
-``ring_clk`` minimum period (ps)       788.5    553.0  424.4
-``ring_clk`` minimum pulse width (ps)   78.2     50.5   37.8
-``ring_clk`` pin capacitance (fF)       4.72     4.90   5.18
+``clk`` insertion, max (ps)            304.4    227.8  185.1
+``clk`` insertion, min (ps)            215.4    155.1  118.4
+``clk`` minimum period (ps)            821.9    593.7  478.9
+``clk`` minimum pulse width (ps)       131.5     86.1   61.7
+``clk`` pin capacitance (fF)           10.86    11.23  11.80
+``ring_clk`` insertion, max (ps)       129.7     92.5   72.5
+``ring_clk`` insertion, min (ps)       102.2     76.7   62.0
+``ring_clk`` minimum period (ps)       943.1    644.9  482.3
+``ring_clk`` minimum pulse width (ps)   82.8     51.1   39.8
+``ring_clk`` pin capacitance (fF)       4.36     4.54   4.82
 =====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
 sets it. The output transition is read at the same load as the delays.
 
-=======  ====================================  =====  ================================
+=======  ====================================  =====  ==================================
 Corner   Figure                                Value  Port
-=======  ====================================  =====  ================================
-slow     Largest data input capacitance (fF)   15.08  ``pix_enc1_tdata[79]``
-slow     Smallest input max transition (ps)    297.3  ``pix_enc1_tdata[70]``
-slow     Largest output transition (ps)        113.2  ``pix_enc0_tready``
-slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 453 more
-typical  Largest data input capacitance (fF)   15.09  ``pix_enc1_tdata[79]``
-typical  Smallest input max transition (ps)    297.2  ``pix_enc1_tdata[70]``
-typical  Largest output transition (ps)         81.3  ``pix_enc0_tready``
-typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 453 more
-fast     Largest data input capacitance (fF)   15.11  ``pix_enc1_tdata[79]``
-fast     Smallest input max transition (ps)    297.2  ``pix_enc1_tdata[70]``
-fast     Largest output transition (ps)         65.3  ``pix_enc0_tready``
-fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 453 more
-=======  ====================================  =====  ================================
+=======  ====================================  =====  ==================================
+slow     Largest data input capacitance (fF)   15.83  ``pix_enc0_tlast``
+slow     Smallest input max transition (ps)    286.3  ``pix_enc1_tlast``
+slow     Largest output transition (ps)        103.0  ``lnk_enc1_tdata[58]``
+slow     Smallest output max capacitance (fF)  23.04  ``lnk_enc1_tdata[12]`` and 26 more
+typical  Largest data input capacitance (fF)   15.92  ``pix_enc0_tlast``
+typical  Smallest input max transition (ps)    286.1  ``pix_enc1_tlast``
+typical  Largest output transition (ps)         64.9  ``pix_dec1_tdata[79]``
+typical  Smallest output max capacitance (fF)  23.04  ``lnk_enc1_tdata[12]`` and 26 more
+fast     Largest data input capacitance (fF)   16.06  ``pix_enc0_tlast``
+fast     Smallest input max transition (ps)    285.9  ``pix_enc1_tlast``
+fast     Largest output transition (ps)         48.0  ``pix_dec1_tdata[89]``
+fast     Smallest output max capacitance (fF)  23.04  ``lnk_enc1_tdata[12]`` and 26 more
+=======  ====================================  =====  ==================================
+
+In the landscape layout of release 1.9 (G8), 27 bits of
+``lnk_enc1_tdata`` are driven by an ``HB1xp67`` output cell instead of
+``BUFx2``, so the chip must keep the load on those pins within 23.04 fF.
+The other outputs allow at least 92.16 fF, as in release 1.8 and in the
+portrait layout.
 
 3.5 Scan shift
 --------------
@@ -275,31 +282,36 @@ arrival at the registers. In scan shift the clock gates are open through
 their test enable and the macro chip enables are low. Capture runs at the
 shift period as well, with no at-speed capture.
 
-``scan_en`` reaches the scan enable of all 11,003 chained scan flops, the
+``scan_en`` reaches the scan enable of all 11,037 chained scan flops, the
 test enable of all 366 clock gates (the four root gates, the 32 gates of
 the encoder dictionaries' valid flags and 330 gates from synthesis) and
-the enable logic of the twelve macros, through a buffered tree of 571
-buffers and inverters. The shift-mode SDC times both of its transitions
-against ``clk`` and, for the ring chain, against ``ring_clk``. Its
-requirement at the block's ports is listed below, as a time from the clock
-edge at the block's clock pin, for both outlines of release 1.8 (layouts
-G7 and H5) at the slow and fast corners (``make flow-scan-en``).
+the enable logic of the twelve macros, through a buffered tree of 579
+buffers and inverters (550 in the portrait outline). The shift-mode SDC
+times both of its transitions against ``clk`` and, for the ring chain,
+against ``ring_clk``. Its requirement at the block's ports is listed
+below, as a time from the clock edge at the block's clock pin, for both
+outlines of release 1.9 (layouts G8 and H6) at the slow and fast corners
+(``make flow-scan-en``).
 
 =================================================  =======  ============
 Requirement, ns                                    ``clk``  ``ring_clk``
 =================================================  =======  ============
-Stable before the capturing rising edge            1.50     1.00
+Stable before the capturing rising edge            1.50     1.25
 No change until after the launching rising edge    0.25     0.10
 =================================================  =======  ============
 
-The worst needs of both layouts at either corner are 1.29 ns before and
-0.16 ns after a ``clk`` edge, and 0.76 ns before and 0.05 ns after a
-``ring_clk`` edge, so the requirement leaves at least 0.21 ns and 90 ps of
-margin on ``clk``. It includes the clock uncertainty, the 5% derates and
-the ``BUFx4`` driver that the SDC sets at every input. At the 10 ns shift
-period ``scan_en`` may therefore change from 0.25 to 8.5 ns after a rising
-edge of ``clk``. The worst slew on the tree is 299.7 ps against the
-Liberty limit of 320 ps at the slow corner.
+The worst needs of both layouts at either corner are 1.32 ns before and
+0.18 ns after a ``clk`` edge (G8, slow corner), and 1.17 ns before and
+0.06 ns after a ``ring_clk`` edge (H6, slow corner), so the requirement
+leaves at least 0.18 ns and 74 ps of margin on ``clk`` and 84 ps and 37
+ps on ``ring_clk``. The ``ring_clk`` requirement before the edge was 1.00
+ns up to release 1.8, which H6 misses by 0.17 ns, so a chip built to the
+old figure must be checked again. The requirement includes the clock
+uncertainty, the 5% derates and the ``BUFx4`` driver that the SDC sets at
+every input. At the 10 ns shift period ``scan_en`` may therefore change
+from 0.25 to 8.5 ns after a rising edge of ``clk``. The worst slew on the
+tree is 315.9 ps against the Liberty limit of 320 ps at the slow corner
+(G8, 277.6 ps in H6).
 
 4 Pins and routing
 ==================
@@ -320,10 +332,11 @@ strips and nowhere else on M7. M8 and M9 carry the block's power mesh.
 The block's clock networks are routed on M4 to M6 only, leaf nets
 included, so no clock wire of the block runs on M7 beside the bus strips
 and the bus needs no coupling to the block's clocks modelled. In release
-1.8 the routed clock wire is 23.7 mm in the landscape outline (G7) and
-24.8 mm in the portrait outline (H5), none of it on M7, against 2.7 and
-3.2 mm on M7 in release 1.7. The signal nets that use M7 run in its free
-tracks between the strips only.
+1.9 the routed clock wire is 25.1 mm in the landscape outline (G8) and
+25.9 mm in the portrait outline (H6), none of it on M7
+(``make flow-clock-layers``), against 2.7 and 3.2 mm on M7 in release
+1.7. The signal nets that use M7 run in its free tracks between the
+strips only.
 
 5 Clocks and resets
 ===================
@@ -345,8 +358,8 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the layout of release 1.8 (run G7, sign-off runs
-F23 and F24), with ``dict_off`` at 0 and with the timed activity of the power
+activity. They come from the layout of release 1.9 (run G8, sign-off runs
+F27 and F28), with ``dict_off`` at 0 and with the timed activity of the power
 datasheet's section 2, which counts the glitches of the logic. They rest
 on the typical-only fake SRAM views, so they are estimates.
 
@@ -354,27 +367,27 @@ on the typical-only fake SRAM views, so they are estimates.
 Figure           Grade  Standard cells Macros, fake Of full load Limit Result
                                        views
 ================ ====== ============== ============ ============ ===== ======
-Full load        1.2    16.224         66.074       100%
-Encoders alone   1.2    9.494          33.814       58.5%        65%   met
-Decoders alone   1.2    7.131          33.808       44.0%        65%   met
-Idle             1.2    0.353          1.547        2.2%         15%   met
-Full load        1.0    13.541         55.361       100%
-Encoders alone   1.0    7.928          28.457       58.5%        65%   met
-Decoders alone   1.0    5.957          28.451       44.0%        65%   met
-Idle             1.0    0.309          1.547        2.3%         15%   met
+Full load        1.2    17.158         66.071       100%
+Encoders alone   1.2    9.823          33.813       57.2%        65%   met
+Decoders alone   1.2    7.812          33.809       45.5%        65%   met
+Idle             1.2    0.444          1.547        2.6%         15%   met
+Full load        1.0    14.326         55.362       100%
+Encoders alone   1.0    8.210          28.458       57.3%        65%   met
+Decoders alone   1.0    6.530          28.451       45.6%        65%   met
+Idle             1.0    0.392          1.547        2.7%         15%   met
 ================ ====== ============== ============ ============ ===== ======
 
-Every figure meets its limit at both grades. Leakage is 0.030 mW of the
-standard cells' full load (0.18% at 1.2 GHz, 0.22% at 1.0 GHz), after the
-leakage stage left 1.48% SLVT cells. Zero-delay activity on the same
-netlist, which misses the glitches of the logic, gives 57.5%, 45.0% and
-2.3% at 1.2 GHz and 57.6%, 45.1% and 2.4% at 1.0 GHz for the encoders
+Every figure meets its limit at both grades. Leakage is 0.061 mW of the
+standard cells' full load (0.36% at 1.2 GHz, 0.43% at 1.0 GHz), after the
+leakage stage left 6.54% SLVT cells. Zero-delay activity on the same
+netlist, which misses the glitches of the logic, gives 56.3%, 46.6% and
+2.8% at 1.2 GHz and 56.4%, 46.7% and 3.0% at 1.0 GHz for the encoders
 alone, the decoders alone and idle.
 
 For the IR analysis the specification's macro powers replace the views'
 own figures (1.5 mW a 1R1W macro and 3 mW a 256x128 macro at 1.0 GHz, 1.2
 times that at 1.2 GHz), and the sign-off power check puts full load at
-38.5 mW at 1.0 GHz and 45.9 mW at 1.2 GHz.
+39.1 mW at 1.0 GHz and 46.5 mW at 1.2 GHz.
 
 6.2 Feed points
 ---------------
@@ -406,24 +419,25 @@ third column is the second times 1.25.
 ==== ====== ============ ============== =============== ===============
 Net  Grade  Full load    1.25 x load    Limit           Left to the chip
 ==== ====== ============ ============== =============== ===============
-VDD  1.2    11.69 mV     14.61 mV       18.90 mV        4.29 mV
-            (1.86%)      (2.32%)        (3% of 0.63 V)  (0.68%)
-VSS  1.2    10.48 mV     13.11 mV       18.90 mV        5.79 mV
-            (1.66%)      (2.08%)        (3% of 0.63 V)  (0.92%)
-VDD  1.0    9.79 mV      12.24 mV       18.90 mV        6.66 mV
-            (1.55%)      (1.94%)        (3% of 0.63 V)  (1.06%)
-VSS  1.0    8.78 mV      10.98 mV       18.90 mV        7.92 mV
-            (1.39%)      (1.74%)        (3% of 0.63 V)  (1.26%)
+VDD  1.2    11.34 mV     14.18 mV       18.90 mV        4.72 mV
+            (1.80%)      (2.25%)        (3% of 0.63 V)  (0.75%)
+VSS  1.2    10.00 mV     12.50 mV       18.90 mV        6.40 mV
+            (1.59%)      (1.98%)        (3% of 0.63 V)  (1.02%)
+VDD  1.0    9.50 mV      11.87 mV       18.90 mV        7.03 mV
+            (1.51%)      (1.88%)        (3% of 0.63 V)  (1.12%)
+VSS  1.0    8.38 mV      10.48 mV       18.90 mV        8.42 mV
+            (1.33%)      (1.66%)        (3% of 0.63 V)  (1.34%)
 ==== ====== ============ ============== =============== ===============
 
-The figures come from sign-off runs F23 (1.2 GHz) and F24 (1.0 GHz) of
-the release 1.8 layout, at the full loads given in section 6.1. The worst
-VDD point lies at the clock tap of lane 0's encoder history low bank,
-37.9 um from a feed point, and the worst VSS point beside lane 0's
-decoder history low bank. The drops of the block and of the chip's grid
-up to the bumps add, so the chip must keep its own static drop at each of
-the block's bumps within the last column at 1.25 times full load, which
-at 1.2 GHz leaves 4.29 mV on VDD.
+The figures come from sign-off runs F27 (1.2 GHz) and F28 (1.0 GHz) of
+the release 1.9 layout (G8), at the full loads given in section 6.1. At
+both grades the worst VDD point lies at the clock tap of lane 1's decoder
+history low bank, 35.9 um from a feed point, and the worst VSS point at
+the clock tap of lane 0's decoder history low bank, 23.4 um from a feed
+point. The drops of the block and of the chip's grid up to the bumps
+add, so the chip must keep its own static drop at each of the block's
+bumps within the last column at 1.25 times full load, which at 1.2 GHz
+leaves 4.72 mV on VDD.
 
 The sign-off power check takes its activity from a run without cell
 delays, so it leaves out the glitch power that the timed figure contains.
@@ -436,15 +450,15 @@ Its worst figures at 1.25 times full load are listed below
 ==== ====== ================ ================
 Net  Grade  Zero delay       Timed
 ==== ====== ================ ================
-VDD  1.2    15.15 mV (2.40%) 15.28 mV (2.43%)
-VSS  1.2    12.87 mV (2.04%) 13.01 mV (2.06%)
-VDD  1.0    12.68 mV (2.01%) 12.80 mV (2.03%)
-VSS  1.0    10.78 mV (1.71%) 10.89 mV (1.73%)
+VDD  1.2    15.31 mV (2.43%) 15.50 mV (2.46%)
+VSS  1.2    13.00 mV (2.06%) 13.25 mV (2.10%)
+VDD  1.0    12.82 mV (2.03%) 12.98 mV (2.06%)
+VSS  1.0    10.88 mV (1.73%) 11.10 mV (1.76%)
 ==== ====== ================ ================
 
-The timed activity raises the standard cells' power by about 7%, but the
-macros' power stays, so the drop rises by about 1%. With timed activity
-the chip keeps 3.62 mV on VDD at 1.2 GHz. The figures rest on the fake
+The timed activity raises the standard cells' power by about 9%, but the
+macros' power stays, so the drop rises by 1% to 2%. With timed activity
+the chip keeps 3.40 mV on VDD at 1.2 GHz. The figures rest on the fake
 SRAM views and the specification's macro powers, and the analyses turn
 power into current at 0.7 V, so they are estimates.
 
@@ -455,9 +469,12 @@ A direction is enabled and disabled through the ring (section 6 of the
 interface specification). A disable completes only at a row boundary, once
 the link partner has taken the last link word (encoder) or the last pixel
 word is out (decoder). A direction whose link partner holds ``tready`` low,
-or never ends its row, therefore stays in the stopping state. Disable an
-encoder before its far decoder, and a decoder before its far encoder is
-reset. A core reset clears a stuck stop in both lanes.
+or never ends its row, therefore stays in the stopping state. A decoder
+that drops link words after a format error has no row open, so from
+release 1.9 on it closes its input at once on a disable and does not wait
+for the broken row's ``tlast`` (interface specification, section 4.3).
+Disable an encoder before its far decoder, and a decoder before its far
+encoder is reset. A core reset clears a stuck stop in both lanes.
 
 7.1 Dictionary off
 ------------------
@@ -475,10 +492,10 @@ Software must write the reserved bits of an update's image as 0, since bit
 7.2 Spare cells
 ---------------
 
-The block carries 800 spare cells for later metal-only changes, in 40
+The block carries 840 spare cells for later metal-only changes, in 42
 clusters of 20 over each lane's encoder and decoder, the ring, the control
 and the port rows (implementation specification, section 7.5). Release
-1.8 uses none of them, so all 800 remain, among them 80 scan flops. A
+1.9 uses none of them, so all 840 remain, among them 84 scan flops. A
 change finds them by their mark (``make spare-search``): their instance
 names, their inputs on their cluster's tie-low cell and their outputs
 open, since the hold repair places cells of the spare delay cells' type
@@ -514,7 +531,7 @@ OUTLINE=tall`` copies the LEF, Liberty and SDC views into
 OUTLINE=tall``, ``make check-power OUTLINE=tall`` and ``make ir-maps
 OUTLINE=tall`` give its timing tables, power figures and IR maps. One
 layout serves both speed grades, as in the landscape outline. Its figures
-come from layout run H5 and sign-off runs F25 (1.2 GHz) and F26 (1.0 GHz),
+come from layout run H6 and sign-off runs F29 (1.2 GHz) and F30 (1.0 GHz),
 and they rest on the typical-only fake SRAM views, so they are estimates.
 
 9.2 Pins
@@ -582,73 +599,82 @@ and the static drop must be checked again at the chip level.
 ---------
 
 ``clk`` enters at the centre of the north edge. The insertion delays of
-the timing views of release 1.8 (run H5) are listed below in ps. The
-port-register spread is 11.7 ps at sign-off (F25). The clock nets are
-routed on M4 to M6 as in the landscape outline (section 4), also in the
-portrait columns beside the dictionaries.
+the timing views of release 1.9 (run H6) are listed below in ps. The
+port-register spread of ``clk`` at sign-off (F29) is 12.5 ps at the slow
+corner and 16.4 ps at the fast corner, within the specification's 30 ps.
+The clock nets are routed on M4 to M6 as in the landscape outline
+(section 4), also in the portrait columns beside the dictionaries.
 
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            312.6    226.3  184.9
-``clk`` insertion, min (ps)            208.0    153.8  122.1
-``clk`` minimum period (ps)            813.3    589.8  488.3
-``ring_clk`` insertion, max (ps)       130.7     92.9   72.4
-``ring_clk`` insertion, min (ps)       104.6     77.6   61.8
+``clk`` insertion, max (ps)            314.1    237.7  196.0
+``clk`` insertion, min (ps)            225.1    165.5  129.1
+``clk`` minimum period (ps)            813.3    607.4  492.9
+``ring_clk`` insertion, max (ps)       127.4     91.3   71.6
+``ring_clk`` insertion, min (ps)       103.1     77.2   62.0
 =====================================  =====  =======  =====
 
-Against the landscape outline's views of release 1.8, the slow corner's
-``clk`` insertion is 19 ps longer at its maximum and 27 ps longer at its
-minimum, and the input setup and hold and the output delays of every
-stream group lie within 62 ps of the landscape figures of section 3.
+Against the landscape outline's views of release 1.9, the slow corner's
+``clk`` insertion is 10 ps longer at its maximum and at its minimum, and
+the input setup and hold and the output delays of every stream group lie
+within 56 ps of the landscape figures of section 3. Against the portrait
+views of release 1.8 (H5) the slow corner's ``clk`` insertion is 2 ps
+longer at its maximum and 17 ps longer at its minimum, and the stream
+groups moved by up to 45 ps, most on the clock to output of
+``lnk_dec0_tready`` and ``lnk_dec1_tready``, whose logic release 1.9
+changed.
 The whole tables come from ``make liberty-table OUTLINE=tall``.
 
 9.6 Power and IR drop
 ---------------------
 
-The standard cells of the portrait layout of release 1.8 (run H5) draw
-16.52 mW at full load at 1.2 GHz and 13.79 mW at 1.0 GHz with timed
+The standard cells of the portrait layout of release 1.9 (run H6) draw
+17.35 mW at full load at 1.2 GHz and 14.48 mW at 1.0 GHz with timed
 activity, and every ratio of section 6.1 is met at both grades: the
-encoders alone 57.3% and 57.4%, the decoders alone 45.0% and 45.0%, idle
-2.0% and 2.1% (power datasheet, section 3.6). The sign-off power check puts
-full load for the IR analysis at 46.3 mW at 1.2 GHz and 38.9 mW at
+encoders alone 58.5% and 58.6%, the decoders alone 44.0% and 44.0%, idle
+2.3% and 2.4% (power datasheet, section 3.7). The sign-off power check puts
+full load for the IR analysis at 46.7 mW at 1.2 GHz and 39.2 mW at
 1.0 GHz.
 
 The portrait grid has M5 straps of both nets at the row ends beside the
 history banks' clock pins, where release 1.7's worst drop lay. The static
 drop of each rail is listed below against the limit of 3% of 0.63 V at
-1.25 times full load, from sign-off runs F25 and F26 with the bump map of
+1.25 times full load, from sign-off runs F29 and F30 with the bump map of
 section 9.4 and from ``make ir-flipped`` with the checkerboard turned
-over (run I3).
+over (run I4).
 
 ==== ====== ========== ============ ============== ===============
 Net  Grade  Bumps      Full load    1.25 x load    Left to the chip
 ==== ====== ========== ============ ============== ===============
-VDD  1.2    as placed  9.25 mV      11.56 mV       7.34 mV
+VDD  1.2    as placed  9.26 mV      11.57 mV       7.33 mV
                        (1.47%)      (1.84%)        (1.16%)
-VSS  1.2    as placed  10.10 mV     12.63 mV       6.27 mV
+VSS  1.2    as placed  10.07 mV     12.59 mV       6.31 mV
                        (1.60%)      (2.00%)        (1.00%)
-VDD  1.0    as placed  7.78 mV      9.73 mV        9.17 mV
+VDD  1.0    as placed  7.79 mV      9.73 mV        9.17 mV
                        (1.24%)      (1.54%)        (1.46%)
-VSS  1.0    as placed  8.50 mV      10.62 mV       8.28 mV
-                       (1.35%)      (1.69%)        (1.31%)
-VDD  1.2    turned     8.68 mV      10.85 mV       8.05 mV
-            over       (1.38%)      (1.72%)        (1.28%)
-VSS  1.2    turned     10.27 mV     12.84 mV       6.06 mV
+VSS  1.0    as placed  8.47 mV      10.59 mV       8.31 mV
+                       (1.34%)      (1.68%)        (1.32%)
+VDD  1.2    turned     8.75 mV      10.94 mV       7.96 mV
+            over       (1.39%)      (1.74%)        (1.26%)
+VSS  1.2    turned     10.28 mV     12.85 mV       6.05 mV
             over       (1.63%)      (2.04%)        (0.96%)
 ==== ====== ========== ============ ============== ===============
 
 At 1.0 GHz every current is lower than at 1.2 GHz, the macros' powers
 too, so the turned-over checkerboard was analysed at 1.2 GHz only.
 
-The worst points are the supply pins of lane 0's history high banks, on
-VSS beside the decoder's (34.7 um from the nearest VSS feed point) and on
-VDD beside the encoder's (39.4 um). With the timed workload's activity
-(``make ir-timed``, the router's grid analysis) the drop at 1.25 times
-full load is 13.21 mV (2.10%) on VDD and 14.26 mV (2.26%) on VSS at
-1.2 GHz, and 11.11 mV (1.76%) and 12.00 mV (1.90%) at 1.0 GHz, against
-3.05% on VSS for release 1.7's layout. The maps are
-``runs/ir_vdd_tall_1g2.png``, ``runs/ir_vss_tall_1g2.png``,
+With the bumps as placed the worst points at both grades are the supply
+pins of lane 0's history high banks, on VSS beside the decoder's (34.7 um
+from the nearest VSS feed point) and on VDD beside the encoder's (39.4
+um). With the checkerboard turned over the worst VSS point lies beside
+lane 0's encoder history high bank and the worst VDD point at a leaf
+clock buffer at x = 88.2 um, y = 70.5 um, both 38.1 um from the nearest
+feed point of their net. With the timed workload's activity (``make
+ir-timed``, the router's grid analysis) the drop at 1.25 times full load
+is 13.24 mV (2.10%) on VDD and 14.29 mV (2.27%) on VSS at 1.2 GHz, and
+11.14 mV (1.77%) and 12.03 mV (1.91%) at 1.0 GHz, against 2.26% on VSS
+for release 1.8's layout. The maps are ``runs/ir_vdd_tall_1g2.png``, ``runs/ir_vss_tall_1g2.png``,
 ``runs/ir_vdd_tall.png``, ``runs/ir_vss_tall.png`` and, with timed
 activity, ``runs/ir_timed_vdd_tall_1g2.png`` and
 ``runs/ir_timed_vss_tall_1g2.png``. The figures rest on the fake SRAM

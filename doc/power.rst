@@ -433,6 +433,69 @@ internal power and the branch nets. The clock nets moved from M2 and M3 to M4 an
 with little change in their power. Every figure rests on the typical-only
 views of the fake SRAM macros and is an estimate.
 
+3.7 Release 1.9
+---------------
+
+Release 1.9 changes the decoder's parser and core (implementation
+specification, section 18). Both outlines are synthesized and laid out
+again with the flow of release 1.8. The standard-cell figures of its
+layouts, run G8 (landscape) and run H6 (portrait), are listed below in
+mW, from ``make check-power`` on the final layout (variant ``leak``) with
+the runs and seeds of section 3.3. The windows are those of section 3.3,
+except that the decode runs end 7 ns later at 1.2 GHz (3373 ns) and 8 ns
+later at 1.0 GHz (3760 ns). In release 1.9 a row whose first word needs 8
+or 9 cycles follows the rows before it after a gap of one or two cycles
+(implementation specification, section 18.2).
+
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Figure         Grade G8     Of full load G8     Of full load H6     Of full load H6     Of full load Limit
+                     timed               zero                timed               zero
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Full load      1.2   17.158 100.0%       15.784 100.0%       17.346 100.0%       15.867 100.0%
+Encoders alone 1.2   9.823  57.2%        8.893  56.3%        10.149 58.5%        9.056  57.1%        65%
+Decoders alone 1.2   7.812  45.5%        7.356  46.6%        7.630  44.0%        7.233  45.6%        65%
+Idle           1.2   0.444  2.6%         0.444  2.8%         0.399  2.3%         0.399  2.5%         15%
+Full load      1.0   14.326 100.0%       13.177 100.0%       14.482 100.0%       13.246 100.0%
+Encoders alone 1.0   8.210  57.3%        7.433  56.4%        8.481  58.6%        7.569  57.1%        65%
+Decoders alone 1.0   6.530  45.6%        6.149  46.7%        6.378  44.0%        6.047  45.6%        65%
+Idle           1.0   0.392  2.7%         0.391  3.0%         0.354  2.4%         0.354  2.7%         15%
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+
+Every ratio meets its limit, and the idle macros' chip enables stayed low
+in every cycle of every run. Full load at 1.2 GHz with timed activity is
+5.8% above release 1.8's landscape layout (16.224 mW) and 5.0% above its
+portrait layout (16.524 mW). In the landscape layout the decoders alone
+rose by 0.681 mW (9.5%) and the encoders alone by 0.329 mW (3.5%).
+Synthesis gives 50,893 cells against 49,063 in release 1.8. Leakage is
+0.061 mW in G8 (0.36% of full load at 1.2 GHz) and 0.062 mW in H6
+(0.36%), about twice release 1.8's, since the leakage stage left 6.54%
+and 6.64% SLVT cells against 1.48% and 1.20%.
+
+The clock power at full load at 1.2 GHz with timed activity is split by
+part below in mW, from ``make power-parts``.
+
+======================== ====== ====== ====== ======
+Part                     G7     G8     H5     H6
+======================== ====== ====== ====== ======
+Clock buffers, internal  1.260  1.464  1.358  1.261
+Branch nets              0.992  1.100  1.013  0.990
+Leaf nets                1.214  1.212  1.257  1.282
+Macro tap nets           0.297  0.297  0.296  0.296
+Lower gates, internal    0.261  0.262  0.262  0.261
+Trunk, root gates, ring  0.026  0.027  0.029  0.026
+and leakage
+Clock group              4.050  4.362  4.215  4.118
+Flops at the clock pin   4.129  4.173  4.131  4.168
+Hold buffers             0.112  0.115  0.168  0.149
+======================== ====== ====== ====== ======
+
+The clock group is 7.7% above release 1.8's in the landscape outline,
+most of it in the clock buffers' internal power (0.204 mW more) and the
+branch nets (0.108 mW more), and 2.3% below it in the portrait outline.
+The landscape tree has 877 clock buffers and the portrait tree 710. Every
+figure rests on the typical-only views of the fake SRAM macros and is an
+estimate.
+
 4 Estimates
 ===========
 
