@@ -159,7 +159,7 @@ Leakage of full load, 1.2 GHz     0.061 mW (0.36%)     0.062 mW (0.36%)
 Idle macros' enables              low                  low
 ================================= ==================== ====================
 
-The static drop of both rails at 1.25 times the 1.2 GHz grade's full load
+The static drop of both rails at 1.25 times each grade's full load
 is listed below in percent of 0.63 V, with sign-off's zero-delay activity
 (``make ir-maps``) and with the timed workload's activity (``make
 ir-timed``).
@@ -169,9 +169,14 @@ Rail, 1.25 times full load       G8 1.2    G8 1.0    H6 1.2    H6 1.0
 ================================ ========= ========= ========= =========
 VDD, sign-off, zero delay        2.25%     1.88%     1.84%     1.55%
 VSS, sign-off, zero delay        1.98%     1.66%     2.00%     1.68%
-VDD, ``ir-timed``, timed         2.46%     not run   2.10%     not run
-VSS, ``ir-timed``, timed         2.10%     not run   2.27%     not run
+VDD, ``ir-timed``, timed         2.46%     2.06%     2.10%     1.77%
+VSS, ``ir-timed``, timed         2.10%     1.76%     2.27%     1.91%
 ================================ ========= ========= ========= =========
+
+With the bump checkerboard turned over (``make ir-flipped OUTLINE=tall
+GRADE=1g2``, run I4, ``--only ir`` in 12.2 min) H6 gives 1.25% on VDD and
+1.47% on VSS of 0.7 V at full load, 10.94 and 12.85 mV at 1.25 times full
+load (1.74% and 2.04% of 0.63 V). Every figure is under 2.8% of 0.63 V.
 
 5 Against release 1.8
 =====================
@@ -218,9 +223,12 @@ portrait outline's encoders now draw the larger share (58.5%).
   ends' hold, scan path pads, ``scan_en`` slew and slack, clock wire by
   layer) were not measured again on G8 and H6, but where the integration
   notes give them (``doc/integration.rst``).
-* ``ir-timed`` ran at 1.2 GHz with timed activity only.
 * The flow's final report of G8 (+15.0 ps) and its leakage stage's end
   check (+20.0 ps) were not compared.
+* In G8, 27 bits of ``lnk_enc1_tdata`` leave through HB1xp67 port cells
+  (23.04 fF of load at most, against BUFx2's 92.16 fF), which hold repair
+  took for those port buffers. The integration notes give the limit. H6
+  has none.
 * Mutant 20 of the sign-off draw (the finish count dropped from the gate's
   bound while the parser works in the last row taken) survives every bench
   (``doc/verification.rst``, section 6).

@@ -269,6 +269,15 @@ Open points:
 - Release 1.9 was not rebuilt from a clean checkout with `signoff run
   --release`, as releases 1.0 to 1.8 were; the sign-off runs F27 to F30
   ran in the working tree, on layouts built from the files of the release.
+- In G8, 27 bits of `lnk_enc1_tdata` leave through an HB1xp67 port cell,
+  whose Liberty limit is 23.04 fF against BUFx2's 92.16 fF: hold repair
+  took the kit's hold cell for those port buffers. Sign-off's electrical
+  check passes with the constraints' loads, and the integration notes give
+  the chip the 23.04 fF limit; H6 has none. Keeping the port buffers out of
+  hold repair needs a new layout and was not done.
+- `scan_en` must be stable 1.25 ns before a `ring_clk` edge in release
+  1.9 (1.00 ns in release 1.8), since H6 needs 1.17 ns, and its worst slew
+  in G8 is 315.9 ps of Liberty's 320 ps (integration notes, section 3.5).
 - The flow's final report of G8 reads +15.0 ps of setup at 1.2 GHz where
   the leakage stage's end check and sign-off (F27) read +20.0 ps. The
   difference was not traced.
