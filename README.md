@@ -16,23 +16,24 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 ![Routed rlc_slice, portrait outline](runs/rlc_slice_tall_routed.png)
 
 **Release 1.9** is commit `13f31e5`, **release 1.8** is commit `efd1d0d`,
-**release 1.7** is commit `9906c13`, **release 1.6** is commit `bd4578a`, **release 1.5** is commit
-`86ac140`, **release 1.4** is commit `1aac498`, **release 1.3** is commit
-`5b7ac9e`, **release 1.2** is commit `b5f28e6`, **release 1.1** is commit
-`1fd7d6c` and **release 1.0** is commit `8e0fffd`. Release 1.9 mends the
-decoder (section 18 of the implementation plan): a disable while the decoder drops a broken row
-closes its input at once, the decoder takes a row's first link word only
-when at most 6 pixel words of earlier rows remain to be sent and the row's
-first word can follow within 9 cycles, its count of owed words neither
-wraps nor is cleared while words are still due, and an invalid dictionary
-entry is found at D2 and dropped as the parser's own errors are, so that a
-row cut off by a stripe start after it gives no blank row. The RTL of
-`468b58a` is synthesized and laid out again in both outlines with the
-flow of release 1.8. Its landscape layout (run G8) gives **SIGNOFF PASS**
-as `rlc_slice_1g2` (F27) and `rlc_slice` (F28), its portrait layout (run
-H6) as `rlc_slice_tall_1g2` (F29) and `rlc_slice_tall` (F30), each
-`rebuilt` check judging the committed views in `views/`, and every one of
-the project's own checks passes in both outlines at both grades.
+**release 1.7** is commit `9906c13`, **release 1.6** is commit `bd4578a`,
+**release 1.5** is commit `86ac140`, **release 1.4** is commit `1aac498`,
+**release 1.3** is commit `5b7ac9e`, **release 1.2** is commit `b5f28e6`,
+**release 1.1** is commit `1fd7d6c` and **release 1.0** is commit
+`8e0fffd`. Release 1.9 mends the decoder (section 18 of the implementation
+plan): a disable while the decoder drops a broken row closes its input at
+once, the decoder takes a row's first link word only when at most 6 pixel
+words of earlier rows remain to be sent and the row's first word can
+follow within 9 cycles, its count of owed words neither wraps nor is
+cleared while words are still due, and an invalid dictionary entry is
+found at D2 and dropped as the parser's own errors are, so that a row cut
+off by a stripe start after it gives no blank row. The RTL of `468b58a` is
+synthesized and laid out again in both outlines with the flow of release
+1.8. Its landscape layout (run G8) gives **SIGNOFF PASS** as
+`rlc_slice_1g2` (F27) and `rlc_slice` (F28), its portrait layout (run H6)
+as `rlc_slice_tall_1g2` (F29) and `rlc_slice_tall` (F30), each `rebuilt`
+check judging the committed views in `views/`, and every one of the
+project's own checks passes in both outlines at both grades.
 `signoff/pending` is empty, so both outlines are **signed off** at 1.2 GHz
 and at 1.0 GHz. Rows that open with a literal, offered back to back, now
 leave a gap of one cycle after the row before, which the 6-word rule
