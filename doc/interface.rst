@@ -107,7 +107,9 @@ and ends with ``tlast``. A stripe is a sequence of rows whose first word has
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is taken
 into its own domain by a two-flop synchronizer, and every register resets
-synchronously. Each reset must be held low for at least 40 ns (4
+synchronously. The ring takes its inputs from the third ``ring_clk`` edge
+after ``ring_rst_n`` rises (the fourth if it rises in the synchronizer's
+setup window). Each reset must be held low for at least 40 ns (4
 ``ring_clk`` cycles) with both clocks running. The resets can be applied
 alone or together, in any order.
 
@@ -118,12 +120,12 @@ Reset                Effect
 ==================== =========================================================
 core (rst_n)         Clears every encoder and decoder, the error counters and
                      the core copies of the ring controls. Every ``tready``
-                     and ``tvalid`` output is low from the fourth ``clk``
-                     edge after ``rst_n`` falls (the fifth if ``rst_n``
-                     falls in the synchronizer's setup window) until the
-                     direction has started again. Two edges pass the
-                     synchronizer, one sets the root gate enables and one
-                     passes the gate. The ring keeps its registers and its
+                     and ``tvalid`` output, and ``pix_decL_underrun``, is low
+                     from the fourth ``clk`` edge after ``rst_n`` falls (the
+                     fifth if ``rst_n`` falls in the synchronizer's setup
+                     window) until the direction has started again. Two edges
+                     pass the synchronizer, one sets the root gate enables and
+                     one passes the gate. The ring keeps its registers and its
                      status snapshot. A stream row in flight is cut short.
 ring (ring_rst_n)    Returns the ring segment (all 0) and control registers
                      to their defaults (all enables 0, ``dict_off`` 0,
@@ -347,7 +349,8 @@ invalid entry            a dict token whose entry is not valid
 row too short            the row is not complete at the end of a link word
                          with ``tlast``
 row too long             the link word in which the row's last token ends has
-                         no ``tlast``
+                         no ``tlast``; the row's words are all sent as
+                         decoded
 stray stripe start       ``tuser`` on a link word that does not start a row
 ======================== =====================================================
 
@@ -406,26 +409,26 @@ the token has waited one cycle at the head of the queue. Once a row has
 started, its words follow on consecutive cycles, and a cycle without its
 word raises ``underrun`` with ``tvalid`` low.
 
-The decoder takes the first link word of a row only when at most 6 pixel
-words of earlier rows remain to be sent after that clock edge, and holds
-``lnk_decL_tready`` low before it until then. A word sent at that edge is
-not counted, and the blank rows of dropped link words are. The latency of a
-row is counted from the cycle in which the link word with its first token
-is transferred to the cycle in which its first pixel word is sent. It is at
-most 9 cycles when the link words of the row are offered on consecutive
-cycles, whatever the pacing of the rows before. Rows follow each other
-without a gap while the link keeps up, except that a row taken with 6
-words of earlier rows still to send whose first pixel word needs 8 or 9
-cycles (a row that opens with a literal, for example, which waits for the
-row's second link word) follows them after a gap of one or two cycles. A
-dropped row has no token, so its blank row is held to the 6-word rule and
-not to the latency bound. A row started by a link word with
-``tuser`` that is transferred before the ``tlast`` of the row in progress
-(a stray stripe start, also one that ends the drop of a broken row's link
-words) cannot be held back, because ``tready`` is high inside a row. Such a
-row is exempt from the 6-word rule and from the latency bound, and no other
-row is. ``tuser`` is set on the first word of the first row of a
-stripe, and ``tlast`` on the last word of every row.
+The decoder takes the first link word of a row only when at most 6 words of
+earlier rows remain to be sent after the clock edge of that transfer, and
+holds ``lnk_decL_tready`` low before it until then. The blank rows of
+dropped link words count among them. The latency of a row is counted from
+the cycle in which the link word with its first token is transferred to the
+cycle in which its first pixel word is sent. It is at most 9 cycles when the
+link words of the row are offered on consecutive cycles, whatever the pacing
+of the rows before. Rows follow each other without a gap while the link
+keeps up, except that a row taken with 6 words of earlier rows still to send
+whose first pixel word needs 8 or 9 cycles (a row that opens with a literal,
+for example, which waits for the row's second link word) follows them after
+a gap of one or two cycles. A dropped row has no token, so its blank row is
+held to the 6-word rule and not to the latency bound. A link word with
+``tuser`` that comes before the ``tlast`` of the row in progress is taken at
+once, and the row that it starts is exempt from the 6-word rule and from the
+latency bound. Such a word is a stray stripe start, also one that ends the
+drop of a broken row's link words; it cannot be held back, because
+``tready`` is high inside a row. No other row is exempt. ``tuser`` is set on
+the first word of the first row of a stripe, and ``tlast`` on the last word
+of every row.
 
 6 Register ring
 ===============
@@ -458,7 +461,9 @@ Bits        Field              Access Meaning
 3:2         dec_enable         rw     decoder enables, bit 2+L for lane L
 9:4         row_words          rw     row length in words; an update with a value
                                       outside 8 to 32 leaves it unchanged
-10          counter_clear      w      1 clears the six counters; reads 0
+10          counter_clear      w      1 in an update clears the six counters
+                                      once, when the core takes those controls;
+                                      reads 0
 11          dict_off           rw     1 sends no dict token (section 5.4), both
                                       lanes
 15:12       reserved           r      reads 0
@@ -492,7 +497,7 @@ The ring asks the core for a status snapshot continuously, by a request and
 acknowledge handshake. The core copies its counters and direction states
 into a snapshot register on each request, and the ring copies the snapshot
 into its status register on the acknowledge. A capture loads the status
-register, so a captured figure is at most about 100 ns old. A core reset
+register, so a captured figure is at most 100 ns old. A core reset
 alone clears the counters but not the snapshot. A counter clear in the same
 cycle as a count wins over the count.
 
