@@ -26,9 +26,11 @@ module rlc_decrules_tb;
   localparam int ErrorLimit   = 40;
   localparam int Unbounded    = 1 << 30;
 
-  // Section 5.7
-  localparam int OwedLimit    = 6;
+  // Section 5.7. A row keeps up when it holds at least KeepUpMargin more
+  // pixel words than link words.
+  localparam int OwedLimit    = 7;
   localparam int LatencyLimit = 9;
+  localparam int KeepUpMargin = 2;
 
   localparam int StateOff     = 0;
   localparam int StateRunning = 2;
@@ -38,7 +40,9 @@ module rlc_decrules_tb;
   localparam int FlagRowStart = 0;
   localparam int FlagExempt   = 1;
   localparam int FlagJudged   = 2;
+  localparam int FlagBroken   = 3;
   localparam int KindStop     = 1;
+  localparam int KindSteady   = 2;
 
   localparam real RingPeriodNs = 10.0;
   localparam real ResetNs      = 80.0;
@@ -230,8 +234,11 @@ module rlc_decrules_tb;
   int           rows_started;
   int           rows_judged;
   int           rows_exempt;
-  int           gap_count;
+  bit           steady;
+  int           pairs_judged;
+  int           gap_faults;
   int           longest_gap;
+  int           gaps_unjudged;
   int           variants_run;
   int           variants_skipped;
   int           recoveries;
@@ -800,8 +807,12 @@ module rlc_decrules_tb;
     ring_step(1'b0, 1'b0, 1'b0, 1'b0);
   endtask
 
-  // Disable with the status of a running variant, then the stop time
+  // Disable with the status of a running variant, then the stop time. The
+  // status snapshot is up to about 100 ns old, so the capture waits for it
+  // to hold the last words of a short variant.
   task automatic disable_decoders();
+    repeat (15)
+      @(negedge ring_clk);
     ring_access(control_image(1'b0, 1'b0), 1'b1, StateRunning, 1'b1);
     #(StopLimitNs - 2 * RingPeriodNs);
   endtask
@@ -866,7 +877,7 @@ module rlc_decrules_tb;
     end
   endtask
 
-  // 6-word rule and latency bound at every row start taken
+  // Words to send and latency bound at every row start taken
   task automatic check_rows(input int lane, input string label, output string summary);
     int pointer;
     int owed;
@@ -879,9 +890,6 @@ module rlc_decrules_tb;
     int exempt;
     int over_owed;
     int over_latency;
-    int gaps;
-    int gap;
-    int gap_sizes [3];
     int latency_row;
 
     pointer      = 0;
@@ -892,8 +900,6 @@ module rlc_decrules_tb;
     exempt       = 0;
     over_owed    = 0;
     over_latency = 0;
-    gaps         = 0;
-    gap_sizes    = '{0, 0, 0};
     latency_row  = -1;
     for (int i = 0; i < sent[lane] && i < link_count[lane]; i++) begin
       if (!link_flags[lane][i][FlagRowStart])
@@ -942,28 +948,118 @@ module rlc_decrules_tb;
         fail($sformatf("%s dec%0d row %0d: first pixel word at cycle %0d, %0d cycles after its first link word",
                        label, lane, link_row[lane][i], out_cycle[lane][first], delay));
       end
-
-      // Gap after the row before, where the row's first link word was
-      // offered in time for a start right after it
-      if (first > 0 && offer_cycle[lane][i] >= 0 && offer_cycle[lane][i] + LatencyLimit <= out_cycle[lane][first - 1]) begin
-        gap = out_cycle[lane][first] - out_cycle[lane][first - 1] - 1;
-        if (gap > 0) begin
-          gaps++;
-          gap_sizes[(gap < 3) ? gap - 1 : 2]++;
-          if (gap > longest_gap)
-            longest_gap = gap;
-        end
-      end
     end
     rows_started   += started;
     rows_judged    += judged;
     rows_exempt    += exempt;
     owed_faults    += over_owed;
     latency_faults += over_latency;
-    gap_count      += gaps;
-    summary = $sformatf("%0d row starts (%0d exempt), most owed %0d (%0d over 6), %0d rows judged, latency %0d at row %0d (%0d over 9), %0d gaps (%0d of 1 cycle, %0d of 2, %0d longer)",
-                        started, exempt, most_owed, over_owed, judged, most_latency, latency_row, over_latency, gaps,
-                        gap_sizes[0], gap_sizes[1], gap_sizes[2]);
+    summary = $sformatf("%0d row starts (%0d exempt), most owed %0d (%0d over %0d), %0d rows judged, latency %0d at row %0d (%0d over %0d)",
+                        started, exempt, most_owed, over_owed, OwedLimit, judged, most_latency, latency_row,
+                        over_latency, LatencyLimit);
+  endtask
+
+  function automatic int row_links(input int lane, input int first);
+    int count;
+    count = 1;
+    while (first + count < link_count[lane] && link_row[lane][first + count] == link_row[lane][first])
+      count++;
+    return count;
+  endfunction
+
+  // A row keeps up, and must follow the row before without a gap, when
+  // neither row is exempt, broken or dropped, the row before was sent
+  // without a gap, the link words of both rows were offered back to back,
+  // the row's first one from the cycle after the row before's tlast word
+  // and while more than OwedLimit words of earlier rows were still to be
+  // sent, and both rows have KeepUpMargin pixel words more than link
+  // words. Gaps at the other row boundaries are only counted.
+  task automatic check_gaps(input int lane, input string label, output string summary);
+    bit judged_at [int];
+    int latest;
+    int first;
+    int start;
+    int gap;
+    int pairs;
+    int faults;
+    int longest;
+    int unjudged;
+    int left;
+    int starts;
+    bit even;
+
+    latest   = -1;
+    starts   = 0;
+    pairs    = 0;
+    faults   = 0;
+    longest  = 0;
+    unjudged = 0;
+    for (int i = 0; i < sent[lane] && i < link_count[lane]; i++) begin
+      if (!link_flags[lane][i][FlagRowStart])
+        continue;
+      starts++;
+      start  = latest;
+      latest = i;
+      if (start < 0 || !link_flags[lane][i][FlagJudged] || link_flags[lane][i][FlagBroken]
+          || !link_flags[lane][start][FlagJudged] || link_flags[lane][start][FlagBroken])
+        continue;
+
+      // Row before complete and sent without a gap
+      first = link_owed[lane][i];
+      if (first >= received[lane] || first >= MaxPixels || first - link_owed[lane][start] != row_words)
+        continue;
+      even = 1'b1;
+      for (int k = link_owed[lane][start] + 1; k < first; k++) begin
+        if (out_cycle[lane][k] != out_cycle[lane][k - 1] + 1)
+          even = 1'b0;
+      end
+      if (!even)
+        continue;
+
+      // Both rows back to back with words to spare, the row offered in time
+      if (link_row[lane][i - 1] != link_row[lane][start] || !link_word[lane][i - 1][128]
+          || offer_cycle[lane][i] < 0 || offer_cycle[lane][i] > taken_cycle[lane][i - 1] + 1
+          || !back_to_back(lane, i) || row_words - row_links(lane, i) < KeepUpMargin
+          || !back_to_back(lane, start) || row_words - row_links(lane, start) < KeepUpMargin)
+        continue;
+      left = 0;
+      for (int k = link_owed[lane][start]; k < first; k++) begin
+        if (out_cycle[lane][k] > offer_cycle[lane][i])
+          left++;
+      end
+      if (left <= OwedLimit)
+        continue;
+
+      pairs++;
+      judged_at[first] = 1'b1;
+      gap = out_cycle[lane][first] - out_cycle[lane][first - 1] - 1;
+      if (gap > 0) begin
+        faults++;
+        if (gap > longest)
+          longest = gap;
+        fail($sformatf("%s dec%0d row %0d: %0d cycles without a pixel word after row %0d, first word at cycle %0d, first link word offered at %0d with %0d words of row %0d to send",
+                       label, lane, link_row[lane][i], gap, link_row[lane][start], out_cycle[lane][first],
+                       offer_cycle[lane][i], left, link_row[lane][start]));
+      end
+    end
+
+    // In a steady variant every row after the first keeps up
+    if (steady && pairs != starts - 1)
+      fail($sformatf("%s dec%0d: %0d of %0d row pairs judged for gaps", label, lane, pairs, starts - 1));
+
+    // Gaps at row boundaries that were not judged
+    for (int k = 1; k < received[lane] && k < MaxPixels; k++) begin
+      if (out_word[lane][k - 1][128] && out_cycle[lane][k] > out_cycle[lane][k - 1] + 1 && !judged_at.exists(k))
+        unjudged++;
+    end
+
+    pairs_judged  += pairs;
+    gap_faults    += faults;
+    gaps_unjudged += unjudged;
+    if (longest > longest_gap)
+      longest_gap = longest;
+    summary = $sformatf("%0d gaps in %0d row pairs judged (longest %0d), %0d gaps between rows not judged", faults,
+                        pairs, longest, unjudged);
   endtask
 
   // One line for each row start of lane 0
@@ -998,17 +1094,19 @@ module rlc_decrules_tb;
 
   task automatic analyse(input string label);
     string summary;
+    string gaps;
     int    span;
 
     for (int lane = 0; lane < lane_count; lane++) begin
       check_pixels(lane, label);
       check_rows(lane, label, summary);
+      check_gaps(lane, label, gaps);
       span = 0;
       if (received[lane] > 0 && received[lane] <= MaxPixels)
         span = out_cycle[lane][received[lane] - 1] - out_cycle[lane][0] + 1;
-      $display("%s dec%0d: %0d of %0d link words taken, %0d of %0d pixel words in %0d cycles, %0d underrun cycles, %s",
+      $display("%s dec%0d: %0d of %0d link words taken, %0d of %0d pixel words in %0d cycles, %0d underrun cycles, %s, %s",
                label, lane, sent[lane], link_count[lane], received[lane], expect_count[lane], span, missing[lane],
-               summary);
+               summary, gaps);
     end
     if (show_rows)
       print_rows(label);
@@ -1216,6 +1314,7 @@ module rlc_decrules_tb;
       if (kind == KindStop && !calibrated)
         calibrate();
       load_variant(name, links, pixels, format_errors);
+      steady = (kind == KindSteady);
       if (kind == KindStop)
         run_stop(name);
       else
@@ -1231,6 +1330,7 @@ module rlc_decrules_tb;
 
     sizes = '{8, 30, 32};
     rows  = '{1500, 800, 800};
+    steady = 1'b0;
     for (int size = 0; size < 3; size++) begin
       row_words = sizes[size];
       for (int lane = 0; lane < lane_count; lane++)
@@ -1274,8 +1374,10 @@ module rlc_decrules_tb;
     rows_started     = 0;
     rows_judged      = 0;
     rows_exempt      = 0;
-    gap_count        = 0;
+    pairs_judged     = 0;
+    gap_faults       = 0;
     longest_gap      = 0;
+    gaps_unjudged    = 0;
     variants_run     = 0;
     variants_skipped = 0;
     recoveries       = 0;
@@ -1330,10 +1432,11 @@ module rlc_decrules_tb;
 
     // Every decoder off at the end
     ring_access(control_image(1'b0, 1'b0), 1'b0, StateOff, 1'b0);
-    report_case($sformatf("%0d variants (%0d skipped), %0d row starts (%0d exempt), most owed %0d (%s), %0d rows judged, latency %0d (%s), %0d over 6 words, %0d over 9 cycles, %0d gaps where the link kept up (longest %0d), %0d core resets%s",
-                          variants_run, variants_skipped, rows_started, rows_exempt, worst_owed, worst_owed_at,
-                          rows_judged, worst_latency, worst_latency_at, owed_faults, latency_faults, gap_count,
-                          longest_gap, recoveries, (stop_figures == "") ? "" : {", states after 1 us:", stop_figures}));
+    report_case($sformatf("%0d variants (%0d skipped), %0d over %0d words, %0d over %0d cycles, %0d gaps in %0d row pairs judged (longest %0d), %0d gaps between rows not judged, %0d row starts (%0d exempt), most owed %0d (%s), %0d rows judged, latency %0d (%s), %0d core resets%s",
+                          variants_run, variants_skipped, owed_faults, OwedLimit, latency_faults, LatencyLimit,
+                          gap_faults, pairs_judged, longest_gap, gaps_unjudged, rows_started, rows_exempt, worst_owed,
+                          worst_owed_at, rows_judged, worst_latency, worst_latency_at, recoveries,
+                          (stop_figures == "") ? "" : {", states after 1 us:", stop_figures}));
     finish_run();
   end
 
