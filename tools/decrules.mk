@@ -10,15 +10,22 @@ DECRULES_MODELS  := models/ICGx2_ASAP7_75t_R.sv models/fakeregfile_64x64.sv mode
 DECRULES_GEN     := tests/decrules/gen_decrules.py
 DECRULES_DATA    := tests/cases/decrules
 DECRULES_CASES   := stop copy_rows late_literal uneven stray_start blank_row cut_row literal_wait first_token \
-                    literal_rows literal_stray dict_blank random
+                    literal_rows literal_stray dict_blank error_tail late_store literal_gap random \
+                    random_errors
 
 # Each run is SHIFTS:period_ns
 DECRULES_RUNS    := 32:1.0 32:0.8333 8:1.0 8:0.8333
 
 # The RTL under test (rtl, or a copy such as build/decrules/head/rtl), and
-# the commit whose RTL the decoder rules were first seen to fail on
-DECRULES_RTL     ?= rtl
-DECRULES_BEFORE  ?= 52997025fc0adce3b87c16d21673539fc72e6d85
+# the commits whose RTL the cases were first seen to fail on: the cases of
+# DECRULES_CASES_19 on DECRULES_BEFORE_19, those of DECRULES_KEPT on none
+# (the row start limit of 7 words makes both commits pass them), all others
+# on DECRULES_BEFORE
+DECRULES_RTL       ?= rtl
+DECRULES_BEFORE    ?= 52997025fc0adce3b87c16d21673539fc72e6d85
+DECRULES_BEFORE_19 ?= 13f31e5629ae2ced1370e2d55e282baa1e931669
+DECRULES_CASES_19  := literal_rows error_tail late_store literal_gap random_errors
+DECRULES_KEPT      := copy_rows
 
 # Every run ends in a few seconds, so one still going after two minutes has
 # hung.
@@ -67,7 +74,7 @@ check-decrules: check-decrules-cases
 	    log=$(DECRULES_DIR)/runs/$$name-$${run/:/-}.log; \
 	    $(DECRULES_RUN); \
 	    line=$$(grep -E "^(PASS|FAIL) $$name:" $$log | tail -1); \
-	    echo "SHIFTS $$shifts, $$period ns, $${line:-$$name: no result line}" | cut -c1-160; \
+	    echo "SHIFTS $$shifts, $$period ns, $${line:-$$name: no result line}" | cut -c1-180; \
 	    if test $$result -ne 0 || ! grep -q "^PASS $$name:" $$log || grep -q "^FAIL $$name:" $$log \
 	       || test "$$(grep -v '^\s*$$' $$log | tail -1)" != "BENCH PASS"; then \
 	      echo "  log in $$log"; \
@@ -81,22 +88,35 @@ check-decrules: check-decrules-cases
 # RTL before the mend
 # ------------------------------------------------------------------------------
 
-# Every case runs on the RTL of commit DECRULES_BEFORE in every run. A run
-# whose last line is BENCH FAIL, with the FAIL line of its case, catches
-# the RTL (x in the table). A run that passes shows . and one that ends
-# otherwise, in a crash or a time-out, shows ?. The target fails unless
-# every case is caught in every run.
+# Every case runs in every run on the RTL of the commit that it was
+# written against, DECRULES_BEFORE_19 for the cases of DECRULES_CASES_19
+# and DECRULES_BEFORE for the others but DECRULES_KEPT, which show - and
+# do not run. A run whose last line is BENCH FAIL,
+# with the FAIL line of its case, catches the RTL (x in the table). A run
+# that passes shows . and one that ends otherwise, in a crash or a
+# time-out, shows ?. The target fails unless every case is caught in every
+# run.
 check-decrules-before: check-decrules-cases
 	@rm -rf $(DECRULES_DIR)/before
-	@mkdir -p $(DECRULES_DIR)/before
-	@git archive $(DECRULES_BEFORE) rtl | tar -x -C $(DECRULES_DIR)/before
+	@mkdir -p $(DECRULES_DIR)/before/base $(DECRULES_DIR)/before/base_19
+	@git archive $(DECRULES_BEFORE) rtl | tar -x -C $(DECRULES_DIR)/before/base
+	@git archive $(DECRULES_BEFORE_19) rtl | tar -x -C $(DECRULES_DIR)/before/base_19
 	@status=0; \
-	files="$(addprefix $(DECRULES_DIR)/before/,$(RTL_FILES))"; \
-	printf '%-14s' "case"; \
+	printf '%-14s %-8s' "case" "commit"; \
 	for run in $(DECRULES_RUNS); do printf ' %-9s' $$run; done; \
 	echo; \
 	for name in $(DECRULES_CASES); do \
-	  printf '%-14s' $$name; \
+	  case " $(DECRULES_KEPT) " in \
+	    *" $$name "*) printf '%-14s %-8s' $$name none; \
+	                  for run in $(DECRULES_RUNS); do printf ' %-9s' -; done; \
+	                  echo; continue ;; \
+	  esac; \
+	  case " $(DECRULES_CASES_19) " in \
+	    *" $$name "*) tree=base_19; commit=$(DECRULES_BEFORE_19) ;; \
+	    *) tree=base; commit=$(DECRULES_BEFORE) ;; \
+	  esac; \
+	  files="$(addprefix $(DECRULES_DIR)/before/$$tree/,$(RTL_FILES))"; \
+	  printf '%-14s %-8s' $$name $${commit:0:8}; \
 	  for run in $(DECRULES_RUNS); do \
 	    log=$(DECRULES_DIR)/before/$$name-$${run/:/-}.log; \
 	    $(DECRULES_RUN); \
@@ -115,5 +135,5 @@ check-decrules-before: check-decrules-cases
 	  echo; \
 	done; \
 	echo "logs in $(DECRULES_DIR)/before"; \
-	test $$status -eq 0 || { echo "decoder rules testbench: some case passed or did not run on $(DECRULES_BEFORE)"; exit 1; }; \
-	echo "every case ends in BENCH FAIL in every run on the RTL of $(DECRULES_BEFORE)"
+	test $$status -eq 0 || { echo "decoder rules testbench: some case passed or did not run on the RTL it was written against"; exit 1; }; \
+	echo "every case ends in BENCH FAIL in every run on the RTL it was written against"
