@@ -34,10 +34,13 @@ module rlc_dec_parser #(
   localparam int HALF = SHIFTS / 2;
 
   // A row start is taken only when at most this many words of earlier
-  // rows remain to be sent, and only when those words can all be sent in
-  // time for the new row's first word to follow within the latency bound.
-  localparam logic [8:0] UNSENT_MAX = 9'd6;
+  // rows remain to be sent, when those words can all be sent in time for
+  // the new row's first word to follow within the latency bound, and when
+  // the parser reaches the new row's first token in time.
+  localparam logic [8:0] UNSENT_MAX = 9'd7;
   localparam logic [8:0] FINISH_MAX = 9'd8;
+  localparam logic [8:0] LATE_HELD  = 9'd3;
+  localparam logic [8:0] LATE_TAKEN = 9'd2;
 
   localparam logic [1:0] KIND_NONE    = 2'd0;
   localparam logic [1:0] KIND_COPY    = 2'd1;
@@ -49,17 +52,29 @@ module rlc_dec_parser #(
   localparam logic [1:0] MODE_DROP  = 2'd2;
 
   // Parser state read by the input logic
-  logic [1:0] mode;
-  logic [4:0] row_less;
-  logic       row_first;
-  logic       skip_user;
-  logic       produce_kept;
-  logic       produce_row_start;
-  logic [5:0] produce_words;
-  logic [8:0] adjust_words;
-  logic       row_cancel;
-  logic       d2_invalid;
-  logic       d2_row_last;
+  logic [1:0]  mode;
+  logic [4:0]  row_less;
+  logic        row_first;
+  logic        skip_user;
+  logic        produce_kept;
+  logic        produce_row_start;
+  logic [5:0]  produce_words;
+  logic [8:0]  adjust_words;
+  logic        row_cancel;
+  logic        d2_invalid;
+  logic        d2_row_last;
+  logic        parsing;
+  logic        wide;
+  logic        is_literal;
+  logic        completes;
+  logic        fault_before;
+  logic        user_at_start;
+  logic        room;
+  logic        blank_due;
+  logic [2:0]  skip_words;
+  logic        broken_row_open;
+  logic        push_row_last;
+  logic [31:0] nibble_select;
 
   // ------------------------------------------------------------------------
   // D0 link word store
@@ -162,29 +177,40 @@ module rlc_dec_parser #(
 
   // Cycles from now to the last word of the tokens produced so far. A
   // token produced now sends its first word 5 cycles later at the earliest,
-  // one more where it opens a row, and its words follow each other.
+  // and its words follow each other. A row's first token of one word waits
+  // a cycle more, unless it completes the row.
   logic [8:0] finish;
   logic [8:0] finish_base;
-  logic [8:0] finish_first;
+  logic [8:0] finish_plain;
+  logic [8:0] finish_wait;
+  logic       first_waits;
   logic [8:0] finish_next;
   assign finish_base  = finish + adjust_words;
-  assign finish_first = produce_row_start ? 9'd5 : 9'd4;
+  assign finish_plain = finish_base > 9'd4 ? finish_base : 9'd4;
+  assign finish_wait  = finish_base > 9'd5 ? finish_base : 9'd5;
+  assign first_waits  = produce_row_start && produce_words == 6'd1 && !push_row_last;
 
   always_comb begin
     if (produce_kept) begin
-      finish_next = (finish_base > finish_first ? finish_base : finish_first) +
-                    {3'd0, produce_words} - 9'd1;
+      finish_next = (first_waits ? finish_wait : finish_plain) + {3'd0, produce_words} - 9'd1;
     end else begin
       finish_next = finish_base == 9'd0 ? 9'd0 : finish_base - 9'd1;
     end
   end
 
   // A row start may follow when the words of earlier rows still unsent
-  // after the next edge are at most 6, and all of them will be out within
+  // after the next edge are at most 7, and all of them will be out within
   // 8 cycles, so that the new row's first word is out within 9. With the
   // parser in the last row taken, that row's words still to be parsed
   // follow the tokens produced, one token a cycle, 5 cycles behind. Any
   // other state waits until the parser holds no word.
+  //
+  // The new row's first token must also reach D1 by the third cycle after
+  // its transfer. The last row's remaining tokens take a cycle each, and
+  // an error among them costs one cycle more, for the skip to the word
+  // after its tlast. So at most 3 of its words may remain, or 2 when its
+  // word with tlast is transferred in this cycle and reaches D1 a cycle
+  // later.
   logic [8:0] late_words;
   logic [8:0] late_held;
   logic [8:0] late_taken;
@@ -201,9 +227,11 @@ module rlc_dec_parser #(
   assign finish_held  = available == 3'd0 ? finish : late_held;
   assign finish_taken = late_taken;
 
-  assign time_held  = mode == MODE_PARSE ? !d2_invalid && !stored_last_early && finish_held <= FINISH_MAX
+  assign time_held  = mode == MODE_PARSE ? !d2_invalid && !stored_last_early && finish_held <= FINISH_MAX &&
+                                           (available == 3'd0 || late_words <= LATE_HELD)
                                          : available == 3'd0 && finish <= FINISH_MAX;
-  assign time_taken = mode == MODE_PARSE && !d2_invalid && !stored_last_any && finish_taken <= FINISH_MAX;
+  assign time_taken = mode == MODE_PARSE && !d2_invalid && !stored_last_any && finish_taken <= FINISH_MAX &&
+                      late_words <= LATE_TAKEN;
 
   assign start_held  = !stripe_seen || (!row_start_taken && unsent_after <= UNSENT_MAX && time_held);
   assign start_taken = !stripe_seen || (!row_start_taken && unsent_after <= UNSENT_MAX && time_taken);
@@ -230,9 +258,28 @@ module rlc_dec_parser #(
   assign stored_held  = fill_word - parse_word;
   assign stored_taken = fill_word + 3'd1 - parse_word;
 
-  assign ready_held        = dir_run && !input_closed && stored_held < 3'd4 &&
+  // A token that leaves its word frees that slot at this edge, and so does
+  // a drop step. Counting them lets a row's second link word follow its
+  // first at once, which a row that opens with a literal needs. An error
+  // found at D1 frees the word one cycle later, at the drop step after it,
+  // which is still in time for a word loaded at that edge. That step then
+  // counts only the words it passes beyond the first.
+  logic leaving;
+  logic fault_leaving;
+  logic step_counted;
+  logic dropping_step;
+
+  assign fault_leaving = produce_kept && parsing && fault_before && !user_at_start;
+  assign dropping_step = !parsing && available != 3'd0 &&
+                         (mode == MODE_DROP && broken_row_open ? skip_words > {2'b00, step_counted}
+                                                               : room || !blank_due);
+  assign leaving       = fault_leaving || dropping_step ||
+                         (produce_kept && parsing && !fault_before &&
+                          (completes || is_literal || wide || nibble_select[29]));
+
+  assign ready_held        = dir_run && !input_closed && (stored_held < 3'd4 || leaving) &&
                              (dir_stop ? stop_open : row_open_in || start_held);
-  assign ready_base        = dir_run && !input_closed && stored_taken < 3'd4;
+  assign ready_base        = dir_run && !input_closed && (stored_taken < 3'd4 || leaving);
   assign ready_in_row      = stripe_seen && !(dir_stop && dropping);
   assign ready_plain_start = !dir_stop && start_taken && !(stripe_seen && !row_open_in);
 
@@ -252,6 +299,7 @@ module rlc_dec_parser #(
       finish          <= '0;
       input_closed    <= 1'b0;
       lnk_tready      <= 1'b0;
+      step_counted    <= 1'b0;
     end else begin
       fill_word       <= fill_word_next;
       row_open_in     <= row_open_in_next;
@@ -261,6 +309,7 @@ module rlc_dec_parser #(
       finish          <= finish_next;
       input_closed    <= input_closed || closing;
       lnk_tready      <= lnk_tready_next;
+      step_counted    <= fault_leaving;
     end
   end
 
@@ -269,14 +318,12 @@ module rlc_dec_parser #(
   // ------------------------------------------------------------------------
 
   logic [4:0]   parse_nibble;
-  logic         broken_row_open;
   logic         dropped_open;
   logic         d2_valid;
 
   // The pointer is also held one-hot, word slot and nibble, so that the
   // opcode read is an AND-OR and not a binary mux on the loop.
   logic [3:0]   slot_select;
-  logic [31:0]  nibble_select;
   logic [127:0] current;
   logic [7:0]   following;
   logic [135:0] view;
@@ -314,7 +361,6 @@ module rlc_dec_parser #(
 
   // Candidates from the registers alone, so that the loop only selects.
   // A copy or dict token spans two words from nibble 30, a literal always.
-  logic       wide;
   logic [7:0] next_short;
   logic [7:0] next_literal;
   logic [2:0] after_short;
@@ -340,10 +386,8 @@ module rlc_dec_parser #(
   // Opcode and row count
   logic        is_copy;
   logic        is_dict;
-  logic        is_literal;
   logic        reserved;
   logic [4:0]  run;
-  logic        completes;
   logic        ready;
   logic [7:0]  next_pointer;
   logic [31:0] next_select;
@@ -382,12 +426,8 @@ module rlc_dec_parser #(
   logic              ends_word;
   logic signed [4:0] shift;
   logic              shift_bad;
-  logic              user_at_start;
-  logic              fault_before;
   logic              long_row;
   logic              short_row;
-  logic              room;
-  logic              blank_due;
 
   assign spans         = is_literal || (!reserved && wide);
   assign end_last      = spans ? following_last : current_last;
@@ -411,11 +451,41 @@ module rlc_dec_parser #(
   assign room      = {1'b0, queue_level} + {3'b000, d2_valid} < 4'd4;
   assign blank_due = mode == MODE_DROP && current_last && !broken_row_open;
 
+  // A stored word with tuser that the drop does not skip starts a row, and
+  // its first token is parsed in the same cycle, so that leaving the drop
+  // costs no cycle.
+  logic entering;
+
+  assign entering = mode != MODE_PARSE && available != 3'd0 && current_user && !skip_user;
+  assign parsing  = mode == MODE_PARSE || entering;
+
+  // The broken row's own words give no blank row, so the drop passes them
+  // all in one cycle, up to the word after its tlast or up to a word with
+  // tuser that ends the drop.
+  logic       skip_end;
+  logic [1:0] skip_slot;
+
+  always_comb begin
+    skip_words = available;
+    skip_end   = 1'b0;
+    for (int d = 3; d >= 0; d--) begin
+      skip_slot = parse_word[1:0] + 2'(d);
+      if (3'(d) < available) begin
+        if (store_user[skip_slot] && !(d == 0 && skip_user)) begin
+          skip_words = 3'(d);
+          skip_end   = 1'b0;
+        end else if (store_last[skip_slot]) begin
+          skip_words = 3'(d + 1);
+          skip_end   = 1'b1;
+        end
+      end
+    end
+  end
+
   // Next state
   logic       produce;
   logic [1:0] push_kind;
   logic       push_error;
-  logic       push_row_last;
   logic       push_stripe_first;
   logic       squash;
 
@@ -426,7 +496,7 @@ module rlc_dec_parser #(
     push_row_last     = 1'b0;
     push_stripe_first = 1'b0;
     produce_words     = row_words;
-    if (mode == MODE_PARSE) begin
+    if (parsing) begin
       produce           = ready && room;
       push_stripe_first = row_first && current_user;
       produce_words     = {1'b0, row_less} + 6'd1;
@@ -440,7 +510,7 @@ module rlc_dec_parser #(
           produce_words = is_copy ? {1'b0, run} + 6'd1 : 6'd1;
         end
       end
-    end else if (available != 3'd0 && !(current_user && !skip_user)) begin
+    end else if (available != 3'd0) begin
       produce = blank_due && room;
     end
   end
@@ -451,7 +521,7 @@ module rlc_dec_parser #(
   // the broken token.
   assign squash            = d2_invalid && mode == MODE_PARSE;
   assign produce_kept      = produce && !squash;
-  assign produce_row_start = mode == MODE_PARSE && row_first;
+  assign produce_row_start = parsing && row_first;
   assign row_cancel        = mode == MODE_DROP && available != 3'd0 && current_user && !skip_user &&
                              dropped_open;
 
@@ -471,16 +541,27 @@ module rlc_dec_parser #(
       d2_valid <= produce_kept;
       if (squash) begin
         mode            <= MODE_DROP;
+        parse_nibble    <= '0;
+        nibble_select   <= 32'd1;
+        row_less        <= row_words[4:0] - 5'd1;
         skip_user       <= !nibble_select[0];
         broken_row_open <= !d2_row_last;
         dropped_open    <= 1'b0;
 
-      end else if (mode == MODE_PARSE) begin
+      end else if (parsing) begin
+        if (mode != MODE_PARSE) begin
+          mode         <= MODE_PARSE;
+          dropped_open <= 1'b0;
+        end
 
-        // Parse one token
+        // Parse one token. The drop that an error starts keeps the pointer
+        // at a word start with a whole row to go, for the next stripe start.
         if (ready && room) begin
           if (fault_before) begin
             mode            <= MODE_DROP;
+            parse_nibble    <= '0;
+            nibble_select   <= 32'd1;
+            row_less        <= row_words[4:0] - 5'd1;
             skip_user       <= !user_at_start;
             broken_row_open <= 1'b1;
             dropped_open    <= 1'b0;
@@ -491,6 +572,7 @@ module rlc_dec_parser #(
             row_less                   <= next_row_less;
             if (long_row || short_row) begin
               mode            <= MODE_DROP;
+              row_less        <= row_words[4:0] - 5'd1;
               skip_user       <= 1'b0;
               broken_row_open <= long_row;
               dropped_open    <= 1'b0;
@@ -500,14 +582,14 @@ module rlc_dec_parser #(
 
       // Drop words up to the next stripe start. A dropped row is open from
       // its first word up to its word with tlast.
-      end else if (available != 3'd0) begin
-        if (current_user && !skip_user) begin
-          mode          <= MODE_PARSE;
-          parse_nibble  <= '0;
-          nibble_select <= 32'd1;
-          row_less      <= row_words[4:0] - 5'd1;
-          dropped_open  <= 1'b0;
-        end else if (room || !blank_due) begin
+      end else begin
+        row_less <= row_words[4:0] - 5'd1;
+        if (available != 3'd0 && mode == MODE_DROP && broken_row_open) begin
+          parse_word      <= parse_word + skip_words;
+          slot_select     <= 4'd1 << 2'(parse_word[1:0] + skip_words[1:0]);
+          skip_user       <= 1'b0;
+          broken_row_open <= !skip_end;
+        end else if (available != 3'd0 && (room || !blank_due)) begin
           parse_word  <= parse_word + 3'd1;
           slot_select <= {slot_select[2:0], slot_select[3]};
           skip_user   <= 1'b0;
