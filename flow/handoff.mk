@@ -41,9 +41,10 @@ HANDOFF_SESSION = HANDOFF_DESIGN=$(TOP) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_ODB=$
 # and the constraints byte for byte with the ones built here.
 HANDOFF_UNSTAMP = sed -i '1{/generated-by: /d}'
 
-.PHONY: handoff handoff-views check-lef-reserve check-lef-reserve-bad liberty-table check-liberty-table-bad
+.PHONY: handoff handoff-views check-lef-reserve check-lef-reserve-bad liberty-table check-liberty-table-bad \
+        check-output-drive check-output-drive-bad
 
-handoff: $(HANDOFF_VIEWS) check-lef-reserve
+handoff: $(HANDOFF_VIEWS) check-lef-reserve check-output-drive
 	@ls -l $(HANDOFF_VIEWS)
 
 # ------------------------------------------------------------------------------
@@ -141,6 +142,26 @@ $(HANDOFF_DIR)/liberty_table.rst: $(HANDOFF_LIB_VIEWS) scripts/liberty_table.py
 	$(LIBERTY_TABLE) $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(HANDOFF_DIR)/$(TOP).$(corner).lib) > $@.tmp
 	@mv $@.tmp $@
 	@echo "timing model figures in $@"
+
+# Every output must allow the load of a BUFx2 port cell. The views of
+# release 1.9's landscape layout, with 27 outputs behind HB1xp67 cells,
+# must fail.
+OUTPUT_LOAD_MIN := 92.16
+DRIVE_BAD_COMMIT := 13f31e5629ae2ced1370e2d55e282baa1e931669
+
+check-output-drive: $(HANDOFF_LIB_VIEWS)
+	$(LIBERTY_TABLE) $(foreach corner,$(HANDOFF_CORNERS),--view $(corner)=$(HANDOFF_DIR)/$(TOP).$(corner).lib) \
+	  --output-capacitance $(OUTPUT_LOAD_MIN) > $(HANDOFF_DIR)/output_drive.txt
+	@tail -n $(words $(HANDOFF_CORNERS)) $(HANDOFF_DIR)/output_drive.txt
+
+check-output-drive-bad:
+	@mkdir -p $(BUILD)/output_drive
+	git show $(DRIVE_BAD_COMMIT):views/rlc_slice/rlc_slice.slow.lib > $(BUILD)/output_drive/small.slow.lib
+	$(LIBERTY_TABLE) --view slow=$(BUILD)/output_drive/small.slow.lib --output-capacitance $(OUTPUT_LOAD_MIN) \
+	  > /dev/null 2> $(BUILD)/output_drive/small.log; test $$? -eq 1
+	grep -q 'output lnk_enc1_tdata\[12\] allows 23.04 fF' $(BUILD)/output_drive/small.log
+	test $$(grep -c 'allows 23.04 fF' $(BUILD)/output_drive/small.log) -eq 27
+	@echo "27 outputs under $(OUTPUT_LOAD_MIN) fF found in the views of $(DRIVE_BAD_COMMIT)"
 
 # Each bad view must fail for its own reason, the empty one included.
 LIBERTY_GOOD = --view typical=$(HANDOFF_DIR)/$(TOP).typical.lib --view fast=$(HANDOFF_DIR)/$(TOP).fast.lib

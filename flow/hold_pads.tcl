@@ -10,6 +10,29 @@ set ::hold_cells $::env(HOLD_CELLS)
 
 source $::env(FLOW_TOOL_HOOKS)
 
+# The cells that drive output ports, and the port nets, are left alone by
+# hold repair. Resized to HB1xp67 or replaced by a pad, an output allows a
+# quarter of BUFx2's load (23.04 fF against 92.16 fF), so hold is padded
+# ahead of the port cell instead.
+proc output_ports {} {
+  set ::output_cells {}
+  set ::output_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    lappend ::output_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ::output_cells [[$iterm getInst] getName]
+      }
+    }
+  }
+  set ::output_cells [lsort -unique $::output_cells]
+  set ::output_nets [lsort -unique $::output_nets]
+}
+
 # Pads that the setup call inserted as buffers become hold cells of the same
 # flavour where the path keeps the setup margin: HB1xp67 has about 30% less
 # area than BUFx2 and more delay at the fast corner.
@@ -17,9 +40,14 @@ proc pads_to_hold_cells {} {
   set margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
   set swapped 0
   set kept 0
+  output_ports
+  array unset driving
+  foreach name $::output_cells {
+    set driving($name) 1
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![string match hold* $name]
+    if {![string match hold* $name] || [info exists driving($name)]
         || ![regexp {^BUFx2_ASAP7_75t(_SL|_L|_R)$} [[$inst getMaster] getName] -> flavour]} {
       continue
     }
@@ -34,11 +62,24 @@ proc pads_to_hold_cells {} {
   puts "Hold pads: $swapped buffers made hold cells, $kept kept for setup"
 }
 
-proc repair_hold {stage args} {
+proc hold_repair_start {} {
   unset_dont_use $::hold_cells
-  repair_timing -hold {*}$args {*}[tool_hold_options $stage]
+  output_ports
+  set_dont_touch [get_cells $::output_cells]
+  set_dont_touch [get_nets $::output_nets]
+}
+
+proc hold_repair_end {} {
+  unset_dont_touch [get_cells $::output_cells]
+  unset_dont_touch [get_nets $::output_nets]
   pads_to_hold_cells
   set_dont_use $::hold_cells
+}
+
+proc repair_hold {stage args} {
+  hold_repair_start
+  repair_timing -hold {*}$args {*}[tool_hold_options $stage]
+  hold_repair_end
 }
 
 # The flow's repair step mends setup and hold in one call, so it is split in two.
@@ -49,9 +90,8 @@ if {[info procs flow_repair_timing_helper] eq ""} {
 
   proc repair_timing_helper {args} {
     flow_repair_timing_helper -setup {*}$args
-    unset_dont_use $::hold_cells
+    hold_repair_start
     flow_repair_timing_helper -hold {*}$args {*}[tool_hold_options $::hold_stage]
-    pads_to_hold_cells
-    set_dont_use $::hold_cells
+    hold_repair_end
   }
 }

@@ -424,6 +424,18 @@ REQUIRED_ARCS = {
 }
 
 
+def small_outputs(view, floor):
+    """Output pins whose max_capacitance is under floor fF, or has none."""
+    small = []
+    for name, (base, group) in sorted(view.pins.items()):
+        if PORTS[base][0] != "output":
+            continue
+        limit = view.number(group, "max_capacitance", name)
+        if limit is None or limit * view.capacitance_scale < floor - 1e-6:
+            small.append((name, None if limit is None else limit * view.capacitance_scale))
+    return small
+
+
 def worst(figures, key, value, port, larger=True):
     if key not in figures or (value > figures[key][0] if larger else value < figures[key][0]):
         figures[key] = (value, port)
@@ -615,6 +627,8 @@ def main():
     parser.add_argument("--clock-transition", type=float, default=20.0, help="clock transition in ps")
     parser.add_argument("--input-transition", type=float, default=20.0, help="data input transition in ps")
     parser.add_argument("--load", type=float, default=4.0, help="output load in fF")
+    parser.add_argument("--output-capacitance", type=float, metavar="FF",
+                        help="fail unless every output allows at least this load in fF")
     args = parser.parse_args()
     reading = {"clock_transition": args.clock_transition, "input_transition": args.input_transition,
                "load": args.load}
@@ -633,6 +647,19 @@ def main():
         print(f"liberty_table: {error}", file=sys.stderr)
         return 1
     print(text)
+
+    if args.output_capacitance is not None:
+        failed = False
+        for view in views:
+            small = small_outputs(view, args.output_capacitance)
+            for name, limit in small:
+                shown = "none" if limit is None else f"{limit:.2f} fF"
+                print(f"liberty_table: {view.corner}: output {name} allows {shown}, "
+                      f"under {args.output_capacitance:.2f} fF", file=sys.stderr)
+            failed = failed or bool(small)
+            print(f"{view.corner}: {len(small)} outputs under {args.output_capacitance:.2f} fF")
+        if failed:
+            return 1
     return 0
 
 
