@@ -409,26 +409,31 @@ the token has waited one cycle at the head of the queue. Once a row has
 started, its words follow on consecutive cycles, and a cycle without its
 word raises ``underrun`` with ``tvalid`` low.
 
-The decoder takes the first link word of a row only when at most 6 words of
+The decoder takes the first link word of a row only when at most 7 words of
 earlier rows remain to be sent after the clock edge of that transfer, and
 holds ``lnk_decL_tready`` low before it until then. The blank rows of
 dropped link words count among them. The latency of a row is counted from
 the cycle in which the link word with its first token is transferred to the
 cycle in which its first pixel word is sent. It is at most 9 cycles when the
 link words of the row are offered on consecutive cycles, whatever the pacing
-of the rows before. Rows follow each other without a gap while the link
-keeps up, except that a row taken with 6 words of earlier rows still to send
-whose first pixel word needs 8 or 9 cycles (a row that opens with a literal,
-for example, which waits for the row's second link word) follows them after
-a gap of one or two cycles. A dropped row has no token, so its blank row is
-held to the 6-word rule and not to the latency bound. A link word with
-``tuser`` that comes before the ``tlast`` of the row in progress is taken at
-once, and the row that it starts is exempt from the 6-word rule and from the
-latency bound. Such a word is a stray stripe start, also one that ends the
-drop of a broken row's link words; it cannot be held back, because
-``tready`` is high inside a row. No other row is exempt. ``tuser`` is set on
-the first word of the first row of a stripe, and ``tlast`` on the last word
-of every row.
+and the format errors of the rows before.
+
+Rows follow each other without a gap while the link keeps up. This holds for
+a row and the row before it when the link words of both are offered on
+consecutive cycles, the row's first link word is offered by the cycle after
+the transfer of the row before's word with ``tlast`` and while more than 7
+words of earlier rows remain to be sent, the row before was sent without a
+gap, neither row has a format error, and each has at least two pixel words
+more than link words.
+
+A dropped row has no token, so its blank row is held to the 7-word rule and
+not to the latency bound. A link word with ``tuser`` that comes before the
+``tlast`` of the row in progress is taken at once, and the row that it
+starts is exempt from the 7-word rule and from the latency bound. Such a
+word is a stray stripe start, also one that ends the drop of a broken row's
+link words; it cannot be held back, because ``tready`` is high inside a row.
+No other row is exempt. ``tuser`` is set on the first word of the first row
+of a stripe, and ``tlast`` on the last word of every row.
 
 6 Register ring
 ===============

@@ -190,35 +190,57 @@ the next link word, so pad nibbles are never parsed. D1 reads its opcode
 from the window's second word or the skid word while D2 still extracts a
 literal from the first two, so a literal at nibble 31 costs no cycle.
 
-The decoder takes the first link word of a row only when at most 6 words of
-earlier rows remain to be sent after that edge, and only when all of them
-will be out within 8 cycles, so that the row's first word can follow within
-9. Without this, compressible rows would queue in the decoder and the
-latency of later rows would grow by nearly a row for each row (7 + 7k
-cycles for the k-th of a run of 8-word single-token rows). The parser
-holds two 9-bit counts for the gate. The first holds the pixel words owed
-to the rows taken so far. It adds ``row_words`` one cycle after a row
-start, which shuts the gate for that cycle, counts down as words enter the
-output register, and takes back the words of a dropped row that a stripe
-start cuts off. The second holds the cycles until the last word of the
-tokens produced so far is out. A token produced at D1 sends its first
-word 5 cycles later at the earliest, or 6 where it opens a row, and its
-words follow each other, so each token sets the count to the larger of the
-count and that start, plus its words. An error token counts the rest of
-its row, and a blank row ``row_words``. While the parser works in the last
-row taken and the stored link words hold no later row, the words of that
-row still to be parsed, the token at D1 in this cycle included, follow at
-one token a cycle and are added to the bound. A literal leaves D1 only once
-its last link word is stored, so a literal that waits for its tail is still
-among them. In every other state (dropping, waiting for a stripe start, or
-stored words beyond the row being parsed) a row start waits until the
-parser holds no link word. A row start taken with a transfer of the word
-with ``tlast`` counts one cycle more, because that word reaches D1 a cycle
-later. Before the first stripe of a start no word starts a row, so the
-counts gain nothing, and both are cleared in the clear cycles of every
-start. The finish count never exceeds the words of six tokens (D2, four
-queue entries and the token issuing), each at most a row of 32 words, plus
-6 cycles, so 9 bits do not wrap.
+The decoder takes the first link word of a row only when at most 7 words of
+earlier rows remain to be sent after that edge, when all of them will be
+out within 8 cycles, and when the parser will reach the row's first token
+by the third cycle after its transfer, so that the row's first word can
+follow within 9. Without this, compressible rows would queue in the decoder
+and the latency of later rows would grow by nearly a row for each row (7 +
+7k cycles for the k-th of a run of 8-word single-token rows). With 7 words,
+a row whose first word needs 8 cycles (one that opens with a literal)
+follows the rows before it without a gap.
+
+The parser holds two 9-bit counts for the gate. The first holds the pixel
+words owed to the rows taken so far. It adds ``row_words`` one cycle after
+a row start, which shuts the gate for that cycle, counts down as words
+enter the output register, and takes back the words of a dropped row that a
+stripe start cuts off. The second holds the cycles until the last word of
+the tokens produced so far is out. A token produced at D1 sends its first
+word 5 cycles later at the earliest, and its words follow each other, so
+each token sets the count to the larger of the count and that start, plus
+its words. A row's first token of one word waits a cycle more for the row
+start rule of the interface specification (section 5.7), unless it
+completes the row. An error token counts the rest of its row, and a blank
+row ``row_words``.
+
+While the parser works in the last row taken and the stored link words hold
+no later row, the words of that row still to be parsed, the token at D1 in
+this cycle included, follow at one token a cycle and are added to the
+bound. At most 3 of them may remain, or 2 when the row's word with
+``tlast`` is transferred in the same cycle, because each takes a cycle at
+D1 and an error among them costs the new row's first token one cycle more.
+A literal leaves D1 only once its last link word is stored, so a literal
+that waits for its tail is still among them. In every other state
+(dropping, waiting for a stripe start, or stored words beyond the row being
+parsed) a row start waits until the parser holds no link word. A row start
+taken with a transfer of the word with ``tlast`` counts one cycle more,
+because that word reaches D1 a cycle later. Before the first stripe of a
+start no word starts a row, so the counts gain nothing, and both are
+cleared in the clear cycles of every start. The finish count never exceeds
+the words of six tokens (D2, four queue entries and the token issuing),
+each at most a row of 32 words, plus 6 cycles, so 9 bits do not wrap.
+
+An error costs the next stripe's first row at most one cycle. After an
+error D1 passes the broken row's stored link words in one cycle, up to the
+word after its ``tlast`` or up to a word with ``tuser``, and it parses the
+first token of a word with ``tuser`` in the cycle that the word reaches the
+pointer, so leaving the drop costs no cycle. An invalid dictionary entry
+found at D2 starts the drop in the same way. Each of the four store slots
+is free again at the edge at which D1 leaves its word, and ``tready``
+counts that edge, as it counts the drop step after an error found at D1. So
+a row's second link word follows its first on the next cycle even when the
+last row's words fill the store, which a row that opens with a literal
+needs.
 
 A token whose link word is transferred in cycle 0 reaches D1 in cycle 1, D3
 in cycle 3 and D4 in cycle 4. D5 and D6 share one cycle, so its first pixel
@@ -227,7 +249,8 @@ interface specification (section 5.7) waits at most one cycle for a second
 token, a first literal waits for the row's second link word, and a row's
 first token may wait at D4 for the last words of earlier rows, which the
 gate bounds, so the latency is 6 to 9 cycles against the limit of 9. The
-decoder rules testbench measures 9 at most.
+decoder rules testbench measures 9 at most, after a format error in the row
+before, and 8 at most otherwise.
 
 The decoder needs no dictionary bypass, because every read and write
 happens at D4 in token order. The stripe-start clear goes out with the old
@@ -1251,8 +1274,8 @@ release 1.4, written out:
   word without ``tuser`` or ``tlast`` in a stripe already seen, or no stop
   pending with a row start allowed and no row started by the word itself.
   A row start is allowed when none was taken in the cycle before and at
-  most 6 words of earlier rows are owed, as in section 5.7 of the
-  interface specification. The parser's ``input_closed`` keeps its logic.
+  most 7 words of earlier rows are owed, as in section 5.7 of the
+  interface specification, and the time bounds of section 4.2 hold. The parser's ``input_closed`` keeps its logic.
 
 The terms are marked ``keep``, so that synthesis does not fold the inputs
 back into them. The path from the port is then a buffer, an inverter and

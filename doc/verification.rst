@@ -543,31 +543,30 @@ in the sign-off mutant draw.
 =================================
 
 ``tests/decrules/rlc_decrules_tb.sv`` checks the decoder's row start,
-latency, stop and drop rules (sections 4.3, 5.5 and 5.7 of the interface
-specification) at the slice ports (``tests/decrules/README.rst``). It was
-written from the interface specification and not from the RTL. The
+latency, gap, stop and drop rules (sections 4.3, 5.5 and 5.7 of the
+interface specification) at the slice ports (``tests/decrules/README.rst``).
+It was written from the interface specification and not from the RTL. The
 directed streams are written with the reference model by
 ``tests/decrules/gen_decrules.py`` into ``tests/cases/decrules``, and the
-random case builds legal stripes of copy, dict and literal tokens with
-rows that come back to back, late, after an idle stretch or with gaps
-between their link words. Every row start that a ``tuser`` word does not
-make inside the row in progress is held to 6 words of earlier rows still to
-send after its edge, every such row whose link words were offered back to
-back to 9 cycles of latency, every stop to a closed input and state 0
+random case builds legal stripes of copy, dict and literal tokens with rows
+that come back to back, late, after an idle stretch or with gaps between
+their link words. The ``random_errors`` case adds format errors of every
+kind of section 5.5 to such stripes, in about one row in six, many of them
+at a row's last tokens. Every row start that a ``tuser`` word does not make
+inside the row in progress is held to 7 words of earlier rows still to send
+after its edge, every such row whose link words were offered back to back to
+9 cycles of latency, every pair of rows that keeps up in the terms of
+section 5.7 to no gap between them, every stop to a closed input and state 0
 within 1 us, and every pixel word to the model's.
 
-``make check-decrules`` runs its 13 cases at ``SHIFTS`` 32 and 8 and at
-1.0 and 0.8333 ns, 52 runs in about 10 s, and ``make ci`` runs it. The
-sign-off configurations take its first eight cases as an extra bench at
-``SHIFTS`` 32 and 1.0 ns, so those runs count for coverage and mutants.
-The five cases added from the design review of the mend (section 13 of
-the design review) run in ``make check-decrules`` only. ``make
-check-decrules-before`` runs it on the RTL of release 1.8, where every case
-fails in every run (``tests/decrules/README.rst``, section 3). On the RTL of
-release 1.9 every run passes: at most 6 words are left to send at a row
-start and the latency is at most 9 cycles. The bench counts gaps between
-rows whose first link word came in time for a start right after the row
-before. The random case at ``SHIFTS`` 32 and 1.0 ns gives 1,418 gaps of
-one cycle in 5,364 rows judged, against 29 on the RTL of release 1.8,
-which took rows with 7 words to send. The locked bench's workload run
-keeps 64 pixels a cycle.
+``make check-decrules`` runs its 17 cases at ``SHIFTS`` 32 and 8 and at 1.0
+and 0.8333 ns, 68 runs, and ``make ci`` runs it. The sign-off configurations
+take its first eight cases as an extra bench at ``SHIFTS`` 32 and 1.0 ns, so
+those runs count for coverage and mutants. The other cases run in ``make
+check-decrules`` only. ``make check-decrules-before`` runs each case on the
+RTL that it was written against, release 1.8's for eleven cases and release
+1.9's for ``literal_rows``, ``error_tail``, ``late_store``, ``literal_gap``
+and ``random_errors``, and each fails there in every run
+(``tests/decrules/README.rst``, section 3). ``copy_rows`` fails on neither,
+since both take its rows with at most 7 words to send, and it is kept as a
+case of its own. The locked bench's workload run keeps 64 pixels a cycle.
