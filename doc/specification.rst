@@ -2221,10 +2221,10 @@ The changes are listed below, each with the rule that it serves.
   follows.
 
 Words sent at the port and the order of the output do not change for a
-stream without errors. The gate takes a row one or two cycles later than
-before, where the old count at D4 had let it in with 7 words to send, so a
-row whose first word needs 8 or 9 cycles now follows the rows before it
-after a gap (section 5.7 of the interface specification).
+stream without errors. In this release the gate took a row one or two
+cycles later than before, where the old count at D4 had let it in with 7
+words to send, so a row whose first word needed 8 or 9 cycles followed the
+rows before it after a gap. Section 19 removes that gap.
 
 18.3 Checks
 -----------
@@ -2267,7 +2267,73 @@ Encoders, decoders alone, idle        57.2, 45.5,      58.5, 44.0,
 IR, worst rail, 1.2 GHz sign-off      1.62% VDD        1.44% VSS
 ===================================== ================ ================
 
-The gate costs a cycle between rows where a row taken with 6 words to send
-needs 8 cycles for its first word (a row that opens with a literal), which
-the interface specification now states, so such rows offered back to back
-reach 97.2% of one word a cycle. The workload keeps 64 pixels a cycle.
+In this release the gate cost a cycle between rows where a row taken with 6
+words to send needed 8 cycles for its first word (a row that opens with a
+literal), so such rows offered back to back reached 97.2% of one word a
+cycle. The workload kept 64 pixels a cycle.
+
+19 Decoder row start without a gap
+==================================
+
+19.1 Derivative
+---------------
+
+Release 1.10 changes the decoder's row start gate so that the latency
+bound, the rate of one word a cycle and the row start rule of the interface
+specification (section 5.7) hold together. In release 1.9 the next stripe's
+first row took 10 or 11 cycles behind a row broken at one of its last
+tokens, a row that opens with a literal took 10 cycles behind a row whose
+link words filled the store, and every row that opens with a literal
+followed the row before after a gap of one cycle. The levels, locked
+limits, macros, modes, clocks, pins, outlines and flow settings are those
+of release 1.9, except that hold repair leaves the cells that drive output
+ports alone. The RTL changes in ``rlc_dec_parser`` only, and both outlines
+are laid out again from a new synthesis.
+
+19.2 Design
+-----------
+
+The changes are listed below, each with the rule that it serves.
+
+* Row start limit (5.7). The gate takes a row start with at most 7 words of
+  earlier rows to send after its edge, so a row whose first word needs 8
+  cycles follows the 7 words without a gap.
+* Finish count (5.7). A row's first token adds the cycle of the row start
+  rule only when it is a single word that does not complete its row.
+  Release 1.9 added it to every row start and so held back rows behind a
+  first copy run by a cycle.
+* Parse bound (5.7). With the parser in the last row taken, a row start
+  also needs at most 3 of that row's words left to parse, or 2 when its
+  word with ``tlast`` is transferred in the same cycle. The new row's first
+  token then reaches D1 by the third cycle after its transfer, one cycle of
+  it for an error among those tokens.
+* Drop (5.5, 5.7). After an error D1 passes every stored link word of the
+  broken row in one cycle, up to the word after its ``tlast`` or up to a
+  word with ``tuser``. A word with ``tuser`` that the drop reaches has its
+  first token parsed in that cycle, where release 1.9 spent a cycle leaving
+  the drop. The blank rows of dropped rows still leave one link word a
+  cycle.
+* Store (5.7). ``tready`` counts a store slot as free at the edge at which
+  D1 leaves its word or a drop step passes it. An error found at D1 counts
+  the drop step after it, once. A row's second link word then follows its
+  first on the next cycle although the last row's words fill the store,
+  which a first literal needs. One flop a lane holds the count of that
+  step.
+* Output ports. Hold repair runs with the cells that drive output ports and
+  the port nets marked ``dont_touch``, so hold is padded ahead of the port
+  cell, and the swap of setup pads to hold cells skips a pad that drives a
+  port. Every output then allows the 92.16 fF of a ``BUFx2`` port cell,
+  which ``make check-output-drive`` checks in the timing views.
+
+19.3 Checks
+-----------
+
+The decoder rules testbench (section 12 of the test plan) holds a row start
+to 7 words and fails on a gap between two rows that keep up in the terms of
+section 5.7 of the interface specification. Four cases are added:
+``error_tail``, ``late_store`` and ``literal_gap`` for the three faults of
+release 1.9, and ``random_errors``, stripes with a format error of every
+kind in about one row in six. Each fails on release 1.9's RTL in all four
+runs, as ``make check-decrules-before`` shows. ``make
+check-output-drive-bad`` sees the output check fail on release 1.9's
+landscape views.
