@@ -397,6 +397,41 @@ def first_token_case():
     return variants
 
 
+# A row whose copy of 3 to 6 words spans into its tlast word, which comes
+# after the output has run empty, then a row offered right behind it. Ten
+# tokens come before the copy, so that it starts at nibble 30 or 31.
+def idle_start_case():
+    words = Words(171)
+    variants = []
+
+    def pairs(variant, pause, head, opener_count=2):
+        stored = words()
+        openers = ([literal(words())], [copy(0, 1)], [entry(model.word_hash(stored))])
+        variant.add([literal(stored), copy(0, variant.row_words - 1)], user=True)
+        for run in range(3, 7):
+            for number, opener in enumerate(openers[:opener_count]):
+                shift = (0, -1, 1, 2)[(run + number) % 4]
+                tail = ones(min(7 - run, 3))
+                before = head(shift, variant.row_words - run - len(tail))
+                if len(nibbles_of(before)) % model.LINK_NIBBLES < 30:
+                    raise ValueError(f"{variant.name}: the copy of {run} words does not span two link words")
+                variant.add(before + [copy(shift, run)] + tail, gap=20)
+                variant.links[-1].gap = pause
+                variant.add(opener + [copy(-shift, variant.row_words - 1)])
+        variants.append(variant)
+
+    pairs(Variant("rw17", 17), 30, lambda shift, words_before: ones(9) + [copy(shift, words_before - 9)])
+    pairs(Variant("rw32", 32), 50, lambda shift, words_before: [copy(shift, words_before - 9)] + ones(9))
+
+    # A literal at nibble 0 puts the copy at nibble 31 of the second link
+    # word, and only the third comes late
+    pairs(Variant("literal_head", 20), 30,
+          lambda shift, words_before: ([literal(words())] + ones(4) + [copy(shift, 2)] + ones(4)
+                                       + [copy(0, words_before - 11)]),
+          opener_count=3)
+    return variants
+
+
 # Rows of a literal and a copy of 31 words in two link words, back to back
 def literal_rows_case():
     words = Words(101)
@@ -833,6 +868,7 @@ CASES = {
     "cut_row":       cut_row_case,
     "literal_wait":  literal_wait_case,
     "first_token":   first_token_case,
+    "idle_start":    idle_start_case,
     "literal_rows":  literal_rows_case,
     "literal_stray": literal_stray_case,
     "dict_blank":    dict_blank_case,
