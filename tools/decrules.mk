@@ -10,7 +10,7 @@ DECRULES_MODELS  := models/ICGx2_ASAP7_75t_R.sv models/fakeregfile_64x64.sv mode
 DECRULES_GEN     := tests/decrules/gen_decrules.py
 DECRULES_DATA    := tests/cases/decrules
 DECRULES_CASES   := stop copy_rows late_literal uneven stray_start blank_row cut_row literal_wait first_token \
-                    literal_rows literal_stray dict_blank error_tail late_store literal_gap random \
+                    idle_start literal_rows literal_stray dict_blank error_tail late_store literal_gap random \
                     random_errors
 
 # Each run is SHIFTS:period_ns
@@ -41,7 +41,7 @@ $(DECRULES_SIM) $$files $(DECRULES_MODELS) $(DECRULES_BENCH) --top $(DECRULES_TO
   +case=$$name +period_ns=$$period +cases=$(DECRULES_DATA) > $$log 2>&1 || result=$$?
 endef
 
-.PHONY: decrules-cases check-decrules-cases check-decrules check-decrules-before
+.PHONY: decrules-cases check-decrules-cases check-decrules check-decrules-before check-decrules-mutant20
 
 # ------------------------------------------------------------------------------
 # Case files
@@ -137,3 +137,53 @@ check-decrules-before: check-decrules-cases
 	echo "logs in $(DECRULES_DIR)/before"; \
 	test $$status -eq 0 || { echo "decoder rules testbench: some case passed or did not run on the RTL it was written against"; exit 1; }; \
 	echo "every case ends in BENCH FAIL in every run on the RTL it was written against"
+
+# ------------------------------------------------------------------------------
+# Row start gate mutant
+# ------------------------------------------------------------------------------
+
+DECRULES_MUTANT_DIR  := $(DECRULES_DIR)/mutant20
+DECRULES_MUTANT_CASE := idle_start
+
+# A copy of rtl whose row start gate ignores the finish count while the
+# parser still holds link words. The sed must change exactly one line, so
+# a change to that line in rtl fails the target rather than testing an
+# unbroken copy. idle_start must end in BENCH FAIL in every run, with a
+# FAIL line that counts rows over the latency bound (x in the table). A
+# run that passes shows . and one that fails otherwise shows ?.
+check-decrules-mutant20: check-decrules-cases
+	@rm -rf $(DECRULES_MUTANT_DIR)
+	@mkdir -p $(DECRULES_MUTANT_DIR)
+	@cp -r rtl $(DECRULES_MUTANT_DIR)/
+	@sed -i "s/assign late_held    = (finish > 9'd4 ? finish : 9'd4)/assign late_held    = (1'b0 ? finish : 9'd4)/" \
+	  $(DECRULES_MUTANT_DIR)/rtl/rlc_dec_parser.sv
+	@removed=$$(diff -r rtl $(DECRULES_MUTANT_DIR)/rtl | grep -c '^<'); \
+	added=$$(diff -r rtl $(DECRULES_MUTANT_DIR)/rtl | grep -c '^>'); \
+	test "$$removed $$added" = "1 1" \
+	  || { echo "the mutant sed removed $$removed and added $$added lines in the copy of rtl, not one each"; exit 1; }
+	@status=0; \
+	name=$(DECRULES_MUTANT_CASE); \
+	files="$(patsubst rtl/%,$(DECRULES_MUTANT_DIR)/rtl/%,$(RTL_FILES))"; \
+	printf '%-14s' "case"; \
+	for run in $(DECRULES_RUNS); do printf ' %-9s' $$run; done; \
+	echo; \
+	printf '%-14s' $$name; \
+	for run in $(DECRULES_RUNS); do \
+	  log=$(DECRULES_MUTANT_DIR)/$$name-$${run/:/-}.log; \
+	  $(DECRULES_RUN); \
+	  verdict=$$(grep -v '^\s*$$' $$log | tail -1); \
+	  if test "$${verdict%%:*}" = "BENCH FAIL" && grep -Eq "^FAIL $$name: .*, [1-9][0-9]* over [0-9]+ cycles" $$log; then \
+	    mark=x; \
+	  elif test "$$verdict" = "BENCH PASS" && test $$result -eq 0; then \
+	    mark=.; \
+	    status=1; \
+	  else \
+	    mark=?; \
+	    status=1; \
+	  fi; \
+	  printf ' %-9s' $$mark; \
+	done; \
+	echo; \
+	echo "logs in $(DECRULES_MUTANT_DIR)"; \
+	test $$status -eq 0 || { echo "decoder rules testbench: $$name passed or did not run on the row start gate mutant"; exit 1; }; \
+	echo "$$name ends in BENCH FAIL in every run on the row start gate mutant"
