@@ -559,14 +559,18 @@ after its edge, every such row whose link words were offered back to back to
 section 5.7 to no gap between them, every stop to a closed input and state 0
 within 1 us, and every pixel word to the model's.
 
-``make check-decrules`` runs its 17 cases at ``SHIFTS`` 32 and 8 and at 1.0
-and 0.8333 ns, 68 runs, and ``make ci`` runs it. The sign-off configurations
+``make check-decrules`` runs its 18 cases at ``SHIFTS`` 32 and 8 and at 1.0
+and 0.8333 ns, 72 runs, and ``make ci`` runs it. The sign-off configurations
 take its first eight cases as an extra bench at ``SHIFTS`` 32 and 1.0 ns, so
 those runs count for coverage and mutants. The other cases run in ``make
 check-decrules`` only. ``make check-decrules-before`` runs each case on the
-RTL that it was written against, release 1.8's for eleven cases and release
+RTL that it was written against, release 1.8's for twelve cases and release
 1.9's for ``literal_rows``, ``error_tail``, ``late_store``, ``literal_gap``
 and ``random_errors``, and each fails there in every run
 (``tests/decrules/README.rst``, section 3). ``copy_rows`` fails on neither,
 since both take its rows with at most 7 words to send, and it is kept as a
-case of its own. The locked bench's workload run keeps 64 pixels a cycle.
+case of its own. ``idle_start`` catches mutant 20 of the sign-off draw,
+which drops the finish count from the gate's bound and survives the draw's
+benches: ``make check-decrules-mutant20`` builds the mutant from ``rtl/``
+and sees the case fail on it in all four runs. The locked bench's workload
+run keeps 64 pixels a cycle.
