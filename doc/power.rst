@@ -496,6 +496,68 @@ The landscape tree has 877 clock buffers and the portrait tree 710. Every
 figure rests on the typical-only views of the fake SRAM macros and is an
 estimate.
 
+3.8 Release 1.10
+----------------
+
+Release 1.10 changes the decoder's row start gate (implementation
+specification, section 19) and keeps hold repair off the output port
+cells. Both outlines are synthesized and laid out again. The standard-cell
+figures of its layouts, run G9 (landscape) and run H7 (portrait), are
+listed below in mW, from ``make check-power`` on the final layout (variant
+``leak``) with the runs and seeds of section 3.3. The windows are those of
+section 3.3, except that the decode run at 1.0 GHz ends 1 ns earlier
+(3751 ns). Against release 1.9 the decode runs end 7 ns earlier at 1.2 GHz
+and 9 ns earlier at 1.0 GHz, since rows that open with a literal now
+follow the rows before them without a gap.
+
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Figure         Grade G9     Of full load G9     Of full load H7     Of full load H7     Of full load Limit
+                     timed               zero                timed               zero
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Full load      1.2   17.281 100.0%       15.728 100.0%       17.573 100.0%       15.978 100.0%
+Encoders alone 1.2   9.808  56.8%        8.743  55.6%        10.119 57.6%        8.942  56.0%        65%
+Decoders alone 1.2   7.906  45.8%        7.407  47.1%        7.881  44.8%        7.453  46.6%        65%
+Idle           1.2   0.394  2.3%         0.396  2.5%         0.390  2.2%         0.390  2.4%         15%
+Full load      1.0   14.428 100.0%       13.130 100.0%       14.670 100.0%       13.337 100.0%
+Encoders alone 1.0   8.197  56.8%        7.308  55.7%        8.454  57.6%        7.472  56.0%        65%
+Decoders alone 1.0   6.610  45.8%        6.193  47.2%        6.587  44.9%        6.229  46.7%        65%
+Idle           1.0   0.351  2.4%         0.352  2.7%         0.345  2.3%         0.344  2.6%         15%
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+
+Every ratio meets its limit, and the idle macros' chip enables stayed low
+in every cycle of every run. Full load at 1.2 GHz with timed activity is
+0.7% above release 1.9's landscape layout (17.158 mW) and 1.3% above its
+portrait layout (17.346 mW). The decoders alone draw 0.094 mW (1.2%) more
+in G9 than in G8, over a decode window 7 ns shorter. Synthesis gives
+50,099 cells against 50,893 in release 1.9. Leakage is 0.062 mW in G9
+(0.36% of full load at 1.2 GHz) and 0.054 mW in H7 (0.31%), with 5.53% and
+4.22% SLVT cells against 6.54% and 6.64%.
+
+The clock power at full load at 1.2 GHz with timed activity is split by
+part below in mW, from ``make power-parts``.
+
+======================== ====== ====== ====== ======
+Part                     G8     G9     H6     H7
+======================== ====== ====== ====== ======
+Clock buffers, internal  1.464  1.392  1.261  1.386
+Branch nets              1.100  1.026  0.990  1.060
+Leaf nets                1.212  1.254  1.282  1.261
+Macro tap nets           0.297  0.297  0.296  0.296
+Lower gates, internal    0.262  0.263  0.261  0.262
+Trunk, root gates, ring  0.027  0.028  0.026  0.020
+and leakage
+Clock group              4.362  4.260  4.118  4.284
+Flops at the clock pin   4.173  4.228  4.168  4.239
+Hold buffers             0.115  0.092  0.149  0.187
+======================== ====== ====== ====== ======
+
+The clock group is 2.3% below release 1.9's in the landscape outline and
+4.0% above it in the portrait outline, most of it there in the clock
+buffers' internal power (0.125 mW more) and the branch nets (0.070 mW
+more). The landscape tree has 756 clock buffers and the portrait tree
+723. Every figure rests on the typical-only views of the fake SRAM macros
+and is an estimate.
+
 4 Estimates
 ===========
 
