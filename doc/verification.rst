@@ -258,17 +258,18 @@ a direction uses is seen only through the traffic that follows a start.
 6 Surviving mutants
 ===================
 
-The mutants below survive the runs (sign-off runs F5 and F6 of release
-1.1, where 28 of 30 mutants and 17 of 20 control mutants were caught, the
-same five as in release 1.0 under new numbers). None of them lies in the
-word store, the E3 ranking or the grouped valid flags. The first changes no port or ring
-register value that this specification fixes, no run reaches the second, and
-the last shows only at the macro pins. The mutant that writes the status
-snapshot while the acknowledge is high also survives these runs, and the
-held-data testbench of section 11 catches it. The sign-off configurations
-plant that mutant as a fault of their own and see the held-data testbench
-fail on it (check ``faults``), since the bench holds no slice and cannot
-join the draw.
+The first three mutants below survive the runs of release 1.1 (sign-off runs
+F5 and F6, where 28 of 30 mutants and 17 of 20 control mutants were caught,
+the same five as in release 1.0 under new numbers) and every release since,
+and the fourth the draws of releases 1.9 and 1.10 (F27 to F34). None of them
+lies in the word store, the E3 ranking or the grouped valid flags. The first
+changes no port or ring register value that this specification fixes, no run
+reaches the second, and the third shows only at the macro pins. The mutant
+that writes the status snapshot while the acknowledge is high also survives
+these runs, and the held-data testbench of section 11 catches it. The
+sign-off configurations plant that mutant as a fault of their own and see
+the held-data testbench fail on it (check ``faults``), since the bench holds
+no slice and cannot join the draw.
 
 ============================ ==================================================
 Mutant                       Reason
@@ -289,6 +290,12 @@ in the token queue           room in the token queue, and a blanked row due
 History read and write       the history macros' enables held high while the
 enables held high            direction runs; the accesses change no port, and
                              the bench does not see the macro pins.
+Row start gate without the   the gate's bound ignores the finish count while
+finish count                 the parser works in the last row taken. The draw's
+                             benches run only the first eight decoder rules
+                             cases, and none of them starts a row behind a
+                             stalled copy; the case ``idle_start`` catches it
+                             (``make check-decrules-mutant20``, section 12).
 ============================ ==================================================
 
 7 Unit testbench of the word store
