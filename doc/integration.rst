@@ -20,13 +20,13 @@ its floorplan and clocking in the implementation specification
 ================
 
 ``make handoff`` builds the views from the final database of the layout
-of release 1.9 (run G8), after its repair round and leakage stage
+of release 1.10 (run G9), after its repair round and leakage stage
 (variant ``leak``), into ``build/handoff``. The LEF, the Liberty views and
 the SDC files are also committed in ``views/rlc_slice`` (and the portrait
 outline's in ``views/rlc_slice_tall``), copied there by ``make
 handoff-views``, and every sign-off run holds them to the views built
 from its layout (``rebuilt``). The GDS, SPEF and netlist stay in
-``build/handoff``, since they are large (about 96, 118 and 8 MB) and are
+``build/handoff``, since they are large (about 97, 119 and 8 MB) and are
 built again with the layout. One layout serves both speed grades, 1.0 GHz and
 1.2 GHz, so every view but the functional constraints serves both. Three
 other targets add the timing model tables, the power figures and the IR
@@ -104,14 +104,15 @@ Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
 figures of this section are read by ``make liberty-table`` from the
-views of the layout of release 1.9 (run G8, sign-off runs F27 and F28),
-which were written with its final extraction. Against release 1.8's views
-the slow corner's ``clk`` insertion is 11 ps longer at its maximum and 34
-ps longer at its minimum, the stream inputs' setup figures moved by -9 to
--1 ps and their hold figures by -6 to +52 ps, most on ``lnk_enc1_*`` and
-``lnk_dec0_*``, and the streams' latest clocks to output by -26 to +24 ps.
-A chip top balanced to release 1.8's views must take these. The figures
-rest on the typical-only views of the fake SRAM macros and are estimates.
+views of the layout of release 1.10 (run G9, sign-off runs F31 and F32),
+which were written with its final extraction. Against release 1.9's views
+the slow corner's ``clk`` insertion is 23 ps shorter at its maximum and 69
+ps shorter at its minimum, the stream inputs' setup figures moved by +17
+to +30 ps and their hold figures by -58 to +6 ps, most on ``lnk_dec0_*``
+and ``pix_enc0_*``, and the streams' latest clocks to output by -56 to -13
+ps. A chip top balanced to release 1.9's views must take these. The
+figures rest on the typical-only views of the fake SRAM macros and are
+estimates.
 
 3.1 Conditions
 --------------
@@ -134,7 +135,7 @@ They were written with ``clk`` at 1.0 ns. With the 1.2 GHz grade's 833.3
 ps the arcs are the same (two values of the slow view differed by less
 than 0.001 ps when both were written from the layout of release 1.5), so
 one set of views serves both grades. The slow view's minimum period of
-``clk`` is 821.9 ps. The arcs are the block's own part of each port
+``clk`` is 813.6 ps. The arcs are the block's own part of each port
 path. The port budgets of the specification (450 ps on the link side,
 500 ps on the pixel side and 4 ns on the ring) are what the block was
 closed to, with the clock taken at the port registers.
@@ -147,17 +148,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk        -28.9    -34.4   -32.8
-``pix_enc1_*``  clk        -28.7    -31.6   -28.5
-``lnk_enc0_*``  clk         22.2      2.5    -4.5
-``lnk_enc1_*``  clk         16.2     -2.1    -6.4
-``lnk_dec0_*``  clk         14.0     -4.3    -9.3
-``lnk_dec1_*``  clk         15.6     -8.6   -12.7
-``ring_in_*``   ring_clk    30.1     11.0     3.3
-``scan_*``      clk        -40.0    -51.4   -55.4
-``scan_*``      ring_clk     4.8     -4.6    -7.2
-resets          clk       -190.9   -139.1  -107.6
-resets          ring_clk   -49.2    -39.5   -32.9
+``pix_enc0_*``  clk         -0.3    -12.4   -12.8
+``pix_enc1_*``  clk        -11.3    -20.5   -24.2
+``lnk_enc0_*``  clk         48.7     23.0    12.0
+``lnk_enc1_*``  clk         45.8     20.5     9.1
+``lnk_dec0_*``  clk         40.5     10.4    -0.8
+``lnk_dec1_*``  clk         39.8     18.9    11.2
+``ring_in_*``   ring_clk    18.4      4.7    -1.9
+``scan_*``      clk        -64.0    -61.0   -55.9
+``scan_*``      ring_clk    13.2     -2.6    -7.3
+resets          clk       -175.9   -126.7   -96.5
+resets          ring_clk   -44.1    -36.2   -31.4
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -170,15 +171,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       239.7    174.3  139.6
-``pix_enc1_*``  clk       228.9    164.5  131.9
-``lnk_enc0_*``  clk       189.1    144.2  119.4
-``lnk_enc1_*``  clk       197.6    146.2  113.6
-``lnk_dec0_*``  clk       219.2    161.4  130.8
-``lnk_dec1_*``  clk       199.7    155.2  129.9
-``ring_in_*``   ring_clk   62.6     52.5   43.5
-``scan_*``      clk       191.2    148.5  127.8
-``scan_*``      ring_clk   47.4     42.7   38.9
+``pix_enc0_*``  clk       195.0    145.0  119.7
+``pix_enc1_*``  clk       199.7    149.1  124.0
+``lnk_enc0_*``  clk       183.5    137.3  111.3
+``lnk_enc1_*``  clk       171.6    131.8  109.6
+``lnk_dec0_*``  clk       161.1    127.8  110.5
+``lnk_dec1_*``  clk       205.9    152.7  119.7
+``ring_in_*``   ring_clk   42.8     40.8   35.6
+``scan_*``      clk       186.7    141.4  117.8
+``scan_*``      ring_clk   41.9     39.8   39.2
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -189,17 +190,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       486.7    346.5  268.3
-``pix_enc1_*``  clk       508.2    354.2  265.9
-``lnk_enc0_*``  clk       509.8    359.3  272.8
-``lnk_enc1_*``  clk       502.7    347.8  259.0
-``lnk_dec0_*``  clk       502.1    351.0  265.7
-``lnk_dec1_*``  clk       472.5    336.5  259.4
-``pix_dec0_*``  clk       507.9    353.8  266.9
-``pix_dec1_*``  clk       509.7    354.7  266.9
-``ring_out_*``  ring_clk  279.1    193.7  145.4
-``scan_*``      clk       487.5    341.8  259.0
-``scan_*``      ring_clk  249.8    174.4  132.3
+``pix_enc0_*``  clk       454.3    326.3  253.5
+``pix_enc1_*``  clk       452.6    326.8  255.2
+``lnk_enc0_*``  clk       454.3    318.0  242.0
+``lnk_enc1_*``  clk       490.1    343.1  259.2
+``lnk_dec0_*``  clk       451.4    323.0  251.8
+``lnk_dec1_*``  clk       438.1    307.9  234.6
+``pix_dec0_*``  clk       476.7    333.4  255.1
+``pix_dec1_*``  clk       482.6    336.6  254.7
+``ring_out_*``  ring_clk  267.5    187.4  142.0
+``scan_*``      clk       469.7    329.9  250.4
+``scan_*``      ring_clk  259.6    180.9  136.3
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -207,17 +208,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       452.2    326.9  253.9
-``pix_enc1_*``  clk       469.5    334.3  255.2
-``lnk_enc0_*``  clk       404.3    291.9  227.0
-``lnk_enc1_*``  clk       395.4    280.5  214.6
-``lnk_dec0_*``  clk       459.0    327.8  251.1
-``lnk_dec1_*``  clk       431.1    312.5  243.8
-``pix_dec0_*``  clk       417.4    298.6  230.5
-``pix_dec1_*``  clk       406.7    291.7  225.5
-``ring_out_*``  ring_clk  254.5    180.2  137.0
-``scan_*``      clk       392.4    284.0  221.3
-``scan_*``      ring_clk  233.0    165.2  125.6
+``pix_enc0_*``  clk       423.4    307.4  238.7
+``pix_enc1_*``  clk       422.2    308.8  242.0
+``lnk_enc0_*``  clk       355.6    255.9  199.0
+``lnk_enc1_*``  clk       357.1    259.1  202.2
+``lnk_dec0_*``  clk       408.6    298.5  235.6
+``lnk_dec1_*``  clk       397.5    285.3  220.5
+``pix_dec0_*``  clk       379.3    274.7  216.2
+``pix_dec1_*``  clk       383.9    273.3  210.7
+``ring_out_*``  ring_clk  245.4    174.0  132.8
+``scan_*``      clk       345.9    249.1  194.2
+``scan_*``      ring_clk  240.6    169.8  128.6
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -230,43 +231,44 @@ block's clock pins against its own registers by these figures.
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            304.4    227.8  185.1
-``clk`` insertion, min (ps)            215.4    155.1  118.4
-``clk`` minimum period (ps)            821.9    593.7  478.9
-``clk`` minimum pulse width (ps)       131.5     86.1   61.7
-``clk`` pin capacitance (fF)           10.86    11.23  11.80
-``ring_clk`` insertion, max (ps)       129.7     92.5   72.5
-``ring_clk`` insertion, min (ps)       102.2     76.7   62.0
-``ring_clk`` minimum period (ps)       943.1    644.9  482.3
-``ring_clk`` minimum pulse width (ps)   82.8     51.1   39.8
-``ring_clk`` pin capacitance (fF)       4.36     4.54   4.82
+``clk`` insertion, max (ps)            281.5    213.5  178.4
+``clk`` insertion, min (ps)            146.4    104.1   79.8
+``clk`` minimum period (ps)            813.6    596.0  481.4
+``clk`` minimum pulse width (ps)       135.8     89.0   64.7
+``clk`` pin capacitance (fF)            8.06     8.39   8.89
+``ring_clk`` insertion, max (ps)       127.0     91.4   72.2
+``ring_clk`` insertion, min (ps)       100.6     75.3   60.8
+``ring_clk`` minimum period (ps)       787.0    543.2  406.5
+``ring_clk`` minimum pulse width (ps)   82.5     51.9   38.8
+``ring_clk`` pin capacitance (fF)       4.38     4.56   4.84
 =====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
 sets it. The output transition is read at the same load as the delays.
 
-=======  ====================================  =====  ==================================
+=======  ====================================  =====  ================================
 Corner   Figure                                Value  Port
-=======  ====================================  =====  ==================================
-slow     Largest data input capacitance (fF)   15.83  ``pix_enc0_tlast``
-slow     Smallest input max transition (ps)    286.3  ``pix_enc1_tlast``
-slow     Largest output transition (ps)        103.0  ``lnk_enc1_tdata[58]``
-slow     Smallest output max capacitance (fF)  23.04  ``lnk_enc1_tdata[12]`` and 26 more
-typical  Largest data input capacitance (fF)   15.92  ``pix_enc0_tlast``
-typical  Smallest input max transition (ps)    286.1  ``pix_enc1_tlast``
-typical  Largest output transition (ps)         64.9  ``pix_dec1_tdata[79]``
-typical  Smallest output max capacitance (fF)  23.04  ``lnk_enc1_tdata[12]`` and 26 more
-fast     Largest data input capacitance (fF)   16.06  ``pix_enc0_tlast``
-fast     Smallest input max transition (ps)    285.9  ``pix_enc1_tlast``
-fast     Largest output transition (ps)         48.0  ``pix_dec1_tdata[89]``
-fast     Smallest output max capacitance (fF)  23.04  ``lnk_enc1_tdata[12]`` and 26 more
-=======  ====================================  =====  ==================================
+=======  ====================================  =====  ================================
+slow     Largest data input capacitance (fF)   15.64  ``pix_enc1_tvalid``
+slow     Smallest input max transition (ps)    283.6  ``pix_enc1_tvalid``
+slow     Largest output transition (ps)         77.6  ``pix_dec0_tdata[93]``
+slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 546 more
+typical  Largest data input capacitance (fF)   15.67  ``pix_enc1_tvalid``
+typical  Smallest input max transition (ps)    283.4  ``pix_enc1_tvalid``
+typical  Largest output transition (ps)         50.7  ``pix_dec0_tdata[93]``
+typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 546 more
+fast     Largest data input capacitance (fF)   15.71  ``pix_enc1_tvalid``
+fast     Smallest input max transition (ps)    283.2  ``pix_enc1_tvalid``
+fast     Largest output transition (ps)         37.0  ``pix_dec0_tdata[93]``
+fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 546 more
+=======  ====================================  =====  ================================
 
-In the landscape layout of release 1.9 (G8), 27 bits of
-``lnk_enc1_tdata`` are driven by an ``HB1xp67`` output cell instead of
-``BUFx2``, so the chip must keep the load on those pins within 23.04 fF.
-The other outputs allow at least 92.16 fF, as in release 1.8 and in the
-portrait layout.
+Every output of both layouts of release 1.10 (G9 and H7) allows at least
+92.16 fF at all three corners, the limit of a ``BUFx2`` port cell (``make
+check-output-drive``). Hold repair leaves the cells that drive the output
+ports and the port nets alone, so no output is driven by a hold cell, as
+27 bits of ``lnk_enc1_tdata`` were in the landscape layout of release 1.9
+(G8, 23.04 fF).
 
 3.5 Scan shift
 --------------
@@ -282,36 +284,36 @@ arrival at the registers. In scan shift the clock gates are open through
 their test enable and the macro chip enables are low. Capture runs at the
 shift period as well, with no at-speed capture.
 
-``scan_en`` reaches the scan enable of all 11,037 chained scan flops, the
+``scan_en`` reaches the scan enable of all 11,039 chained scan flops, the
 test enable of all 366 clock gates (the four root gates, the 32 gates of
 the encoder dictionaries' valid flags and 330 gates from synthesis) and
-the enable logic of the twelve macros, through a buffered tree of 579
-buffers and inverters (550 in the portrait outline). The shift-mode SDC
+the enable logic of the twelve macros, through a buffered tree of 591
+buffers and inverters (566 in the portrait outline). The shift-mode SDC
 times both of its transitions against ``clk`` and, for the ring chain,
 against ``ring_clk``. Its requirement at the block's ports is listed
 below, as a time from the clock edge at the block's clock pin, for both
-outlines of release 1.9 (layouts G8 and H6) at the slow and fast corners
+outlines of release 1.10 (layouts G9 and H7) at the slow and fast corners
 (``make flow-scan-en``).
 
 =================================================  =======  ============
 Requirement, ns                                    ``clk``  ``ring_clk``
 =================================================  =======  ============
-Stable before the capturing rising edge            1.50     1.25
+Stable before the capturing rising edge            1.75     1.25
 No change until after the launching rising edge    0.25     0.10
 =================================================  =======  ============
 
-The worst needs of both layouts at either corner are 1.32 ns before and
-0.18 ns after a ``clk`` edge (G8, slow corner), and 1.17 ns before and
-0.06 ns after a ``ring_clk`` edge (H6, slow corner), so the requirement
-leaves at least 0.18 ns and 74 ps of margin on ``clk`` and 84 ps and 37
-ps on ``ring_clk``. The ``ring_clk`` requirement before the edge was 1.00
-ns up to release 1.8, which H6 misses by 0.17 ns, so a chip built to the
-old figure must be checked again. The requirement includes the clock
-uncertainty, the 5% derates and the ``BUFx4`` driver that the SDC sets at
-every input. At the 10 ns shift period ``scan_en`` may therefore change
-from 0.25 to 8.5 ns after a rising edge of ``clk``. The worst slew on the
-tree is 315.9 ps against the Liberty limit of 320 ps at the slow corner
-(G8, 277.6 ps in H6).
+The worst needs of both layouts at either corner are 1.65 ns before and
+0.16 ns after a ``clk`` edge (G9, slow corner), and 0.94 ns before a
+``ring_clk`` edge (H7, slow corner) and 0.04 ns after it (G9, fast
+corner), so the requirement leaves at least 0.10 ns and 92 ps of margin
+on ``clk`` and 0.31 ns and 60 ps on ``ring_clk``. The ``clk`` requirement
+before the edge was 1.50 ns up to release 1.9, which G9 misses by 0.15
+ns, so a chip built to the old figure must be checked again. The
+requirement includes the clock uncertainty, the 5% derates and the
+``BUFx4`` driver that the SDC sets at every input. At the 10 ns shift
+period ``scan_en`` may therefore change from 0.25 to 8.25 ns after a
+rising edge of ``clk``. The worst slew on the tree is 319.2 ps against
+the Liberty limit of 320 ps at the slow corner (G9, 286.7 ps in H7).
 
 4 Pins and routing
 ==================
@@ -332,8 +334,8 @@ strips and nowhere else on M7. M8 and M9 carry the block's power mesh.
 The block's clock networks are routed on M4 to M6 only, leaf nets
 included, so no clock wire of the block runs on M7 beside the bus strips
 and the bus needs no coupling to the block's clocks modelled. In release
-1.9 the routed clock wire is 25.1 mm in the landscape outline (G8) and
-25.9 mm in the portrait outline (H6), none of it on M7
+1.10 the routed clock wire is 24.2 mm in the landscape outline (G9) and
+24.9 mm in the portrait outline (H7), none of it on M7
 (``make flow-clock-layers``), against 2.7 and 3.2 mm on M7 in release
 1.7. The signal nets that use M7 run in its free tracks between the
 strips only.
@@ -358,8 +360,8 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the layout of release 1.9 (run G8, sign-off runs
-F27 and F28), with ``dict_off`` at 0 and with the timed activity of the power
+activity. They come from the layout of release 1.10 (run G9, sign-off runs
+F31 and F32), with ``dict_off`` at 0 and with the timed activity of the power
 datasheet's section 2, which counts the glitches of the logic. They rest
 on the typical-only fake SRAM views, so they are estimates.
 
@@ -367,27 +369,27 @@ on the typical-only fake SRAM views, so they are estimates.
 Figure           Grade  Standard cells Macros, fake Of full load Limit Result
                                        views
 ================ ====== ============== ============ ============ ===== ======
-Full load        1.2    17.158         66.071       100%
-Encoders alone   1.2    9.823          33.813       57.2%        65%   met
-Decoders alone   1.2    7.812          33.809       45.5%        65%   met
-Idle             1.2    0.444          1.547        2.6%         15%   met
-Full load        1.0    14.326         55.362       100%
-Encoders alone   1.0    8.210          28.458       57.3%        65%   met
-Decoders alone   1.0    6.530          28.451       45.6%        65%   met
-Idle             1.0    0.392          1.547        2.7%         15%   met
+Full load        1.2    17.281         66.079       100%
+Encoders alone   1.2    9.808          33.817       56.8%        65%   met
+Decoders alone   1.2    7.906          33.808       45.8%        65%   met
+Idle             1.2    0.394          1.547        2.3%         15%   met
+Full load        1.0    14.428         55.362       100%
+Encoders alone   1.0    8.197          28.459       56.8%        65%   met
+Decoders alone   1.0    6.610          28.451       45.8%        65%   met
+Idle             1.0    0.351          1.547        2.4%         15%   met
 ================ ====== ============== ============ ============ ===== ======
 
-Every figure meets its limit at both grades. Leakage is 0.061 mW of the
+Every figure meets its limit at both grades. Leakage is 0.062 mW of the
 standard cells' full load (0.36% at 1.2 GHz, 0.43% at 1.0 GHz), after the
-leakage stage left 6.54% SLVT cells. Zero-delay activity on the same
-netlist, which misses the glitches of the logic, gives 56.3%, 46.6% and
-2.8% at 1.2 GHz and 56.4%, 46.7% and 3.0% at 1.0 GHz for the encoders
+leakage stage left 5.53% SLVT cells. Zero-delay activity on the same
+netlist, which misses the glitches of the logic, gives 55.6%, 47.1% and
+2.5% at 1.2 GHz and 55.7%, 47.2% and 2.7% at 1.0 GHz for the encoders
 alone, the decoders alone and idle.
 
 For the IR analysis the specification's macro powers replace the views'
 own figures (1.5 mW a 1R1W macro and 3 mW a 256x128 macro at 1.0 GHz, 1.2
 times that at 1.2 GHz), and the sign-off power check puts full load at
-39.1 mW at 1.0 GHz and 46.5 mW at 1.2 GHz.
+39.0 mW at 1.0 GHz and 46.5 mW at 1.2 GHz.
 
 6.2 Feed points
 ---------------
@@ -419,46 +421,46 @@ third column is the second times 1.25.
 ==== ====== ============ ============== =============== ===============
 Net  Grade  Full load    1.25 x load    Limit           Left to the chip
 ==== ====== ============ ============== =============== ===============
-VDD  1.2    11.34 mV     14.18 mV       18.90 mV        4.72 mV
-            (1.80%)      (2.25%)        (3% of 0.63 V)  (0.75%)
-VSS  1.2    10.00 mV     12.50 mV       18.90 mV        6.40 mV
-            (1.59%)      (1.98%)        (3% of 0.63 V)  (1.02%)
-VDD  1.0    9.50 mV      11.87 mV       18.90 mV        7.03 mV
-            (1.51%)      (1.88%)        (3% of 0.63 V)  (1.12%)
-VSS  1.0    8.38 mV      10.48 mV       18.90 mV        8.42 mV
-            (1.33%)      (1.66%)        (3% of 0.63 V)  (1.34%)
+VDD  1.2    11.88 mV     14.85 mV       18.90 mV        4.05 mV
+            (1.89%)      (2.36%)        (3% of 0.63 V)  (0.64%)
+VSS  1.2    9.91 mV      12.38 mV       18.90 mV        6.52 mV
+            (1.57%)      (1.97%)        (3% of 0.63 V)  (1.03%)
+VDD  1.0    9.95 mV      12.44 mV       18.90 mV        6.46 mV
+            (1.58%)      (1.97%)        (3% of 0.63 V)  (1.03%)
+VSS  1.0    8.30 mV      10.38 mV       18.90 mV        8.52 mV
+            (1.32%)      (1.65%)        (3% of 0.63 V)  (1.35%)
 ==== ====== ============ ============== =============== ===============
 
-The figures come from sign-off runs F27 (1.2 GHz) and F28 (1.0 GHz) of
-the release 1.9 layout (G8), at the full loads given in section 6.1. At
-both grades the worst VDD point lies at the clock tap of lane 1's decoder
-history low bank, 35.9 um from a feed point, and the worst VSS point at
-the clock tap of lane 0's decoder history low bank, 23.4 um from a feed
-point. The drops of the block and of the chip's grid up to the bumps
-add, so the chip must keep its own static drop at each of the block's
-bumps within the last column at 1.25 times full load, which at 1.2 GHz
-leaves 4.72 mV on VDD.
+The figures come from sign-off runs F31 (1.2 GHz) and F32 (1.0 GHz) of the
+release 1.10 layout (G9), at the full loads given in section 6.1. At both
+grades the worst VDD point lies at the clock tap of lane 0's encoder
+history low bank, 37.9 um from a feed point, and the worst VSS point at a
+leaf clock buffer, 24.7 um from a feed point. The drops of the block and
+of the chip's grid up to the bumps add, so the chip must keep its own
+static drop at each of the block's bumps within the last column at 1.25
+times full load, which at 1.2 GHz leaves 4.05 mV on VDD.
 
 The sign-off power check takes its activity from a run without cell
 delays, so it leaves out the glitch power that the timed figure contains.
 ``make ir-timed`` maps the drop with the timed workload's activity, by
 the router's grid analysis with sign-off's macro powers and feed points,
 which reads 1% to 11% more than sign-off's analysis on the same inputs.
-Its worst figures at 1.25 times full load are listed below
-(``runs/ir_timed_vdd_1g2.png`` and ``runs/ir_timed_vss_1g2.png``).
+Its worst figures at 1.25 times full load in the layout of release 1.10
+(G9) are listed below (``runs/ir_timed_vdd_1g2.png`` and
+``runs/ir_timed_vss_1g2.png``).
 
 ==== ====== ================ ================
 Net  Grade  Zero delay       Timed
 ==== ====== ================ ================
-VDD  1.2    15.31 mV (2.43%) 15.50 mV (2.46%)
-VSS  1.2    13.00 mV (2.06%) 13.25 mV (2.10%)
-VDD  1.0    12.82 mV (2.03%) 12.98 mV (2.06%)
-VSS  1.0    10.88 mV (1.73%) 11.10 mV (1.76%)
+VDD  1.2    15.15 mV (2.40%) 15.34 mV (2.43%)
+VSS  1.2    13.15 mV (2.09%) 13.38 mV (2.12%)
+VDD  1.0    12.69 mV (2.01%) 12.85 mV (2.04%)
+VSS  1.0    11.01 mV (1.75%) 11.20 mV (1.78%)
 ==== ====== ================ ================
 
-The timed activity raises the standard cells' power by about 9%, but the
+The timed activity raises the standard cells' power by about 10%, but the
 macros' power stays, so the drop rises by 1% to 2%. With timed activity
-the chip keeps 3.40 mV on VDD at 1.2 GHz. The figures rest on the fake
+the chip keeps 3.56 mV on VDD at 1.2 GHz. The figures rest on the fake
 SRAM views and the specification's macro powers, and the analyses turn
 power into current at 0.7 V, so they are estimates.
 
@@ -476,6 +478,14 @@ for the broken row's ``tlast`` (interface specification, section 4.3).
 Disable an encoder before its far decoder, and a decoder before its far
 encoder is reset. A core reset clears a stuck stop in both lanes.
 
+The decoder takes the first link word of a row only when at most 7 words
+of earlier rows remain to be sent, and holds ``lnk_decL_tready`` low
+before it until then. A row's first pixel word then follows its first
+link word within 9 cycles when the row's link words come on consecutive
+cycles, and rows follow each other at the pixel port without a gap while
+the link keeps up (interface specification, section 5.7, gives the
+conditions).
+
 7.1 Dictionary off
 ------------------
 
@@ -492,10 +502,10 @@ Software must write the reserved bits of an update's image as 0, since bit
 7.2 Spare cells
 ---------------
 
-The block carries 840 spare cells for later metal-only changes, in 42
+The block carries 820 spare cells for later metal-only changes, in 41
 clusters of 20 over each lane's encoder and decoder, the ring, the control
 and the port rows (implementation specification, section 7.5). Release
-1.9 uses none of them, so all 840 remain, among them 84 scan flops. A
+1.10 uses none of them, so all 820 remain, among them 82 scan flops. A
 change finds them by their mark (``make spare-search``): their instance
 names, their inputs on their cluster's tie-low cell and their outputs
 open, since the hold repair places cells of the spare delay cells' type
@@ -531,7 +541,7 @@ OUTLINE=tall`` copies the LEF, Liberty and SDC views into
 OUTLINE=tall``, ``make check-power OUTLINE=tall`` and ``make ir-maps
 OUTLINE=tall`` give its timing tables, power figures and IR maps. One
 layout serves both speed grades, as in the landscape outline. Its figures
-come from layout run H6 and sign-off runs F29 (1.2 GHz) and F30 (1.0 GHz),
+come from layout run H7 and sign-off runs F33 (1.2 GHz) and F34 (1.0 GHz),
 and they rest on the typical-only fake SRAM views, so they are estimates.
 
 9.2 Pins
@@ -599,66 +609,67 @@ and the static drop must be checked again at the chip level.
 ---------
 
 ``clk`` enters at the centre of the north edge. The insertion delays of
-the timing views of release 1.9 (run H6) are listed below in ps. The
-port-register spread of ``clk`` at sign-off (F29) is 12.5 ps at the slow
-corner and 16.4 ps at the fast corner, within the specification's 30 ps.
+the timing views of release 1.10 (run H7) are listed below in ps. The
+port-register spread of ``clk`` at sign-off (F33) is 13.5 ps at the slow
+corner and 12.9 ps at the fast corner, within the specification's 30 ps.
 The clock nets are routed on M4 to M6 as in the landscape outline
 (section 4), also in the portrait columns beside the dictionaries.
 
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            314.1    237.7  196.0
-``clk`` insertion, min (ps)            225.1    165.5  129.1
-``clk`` minimum period (ps)            813.3    607.4  492.9
-``ring_clk`` insertion, max (ps)       127.4     91.3   71.6
-``ring_clk`` insertion, min (ps)       103.1     77.2   62.0
+``clk`` insertion, max (ps)            312.1    231.3  191.6
+``clk`` insertion, min (ps)            220.7    164.3  131.8
+``clk`` minimum period (ps)            821.0    593.3  489.9
+``ring_clk`` insertion, max (ps)        98.2     71.0   55.6
+``ring_clk`` insertion, min (ps)        79.7     59.0   46.7
 =====================================  =====  =======  =====
 
-Against the landscape outline's views of release 1.9, the slow corner's
-``clk`` insertion is 10 ps longer at its maximum and at its minimum, and
-the input setup and hold and the output delays of every stream group lie
-within 56 ps of the landscape figures of section 3. Against the portrait
-views of release 1.8 (H5) the slow corner's ``clk`` insertion is 2 ps
-longer at its maximum and 17 ps longer at its minimum, and the stream
-groups moved by up to 45 ps, most on the clock to output of
-``lnk_dec0_tready`` and ``lnk_dec1_tready``, whose logic release 1.9
-changed.
-The whole tables come from ``make liberty-table OUTLINE=tall``.
+Against the landscape outline's views of release 1.10, the slow corner's
+``clk`` insertion is 31 ps longer at its maximum and 74 ps longer at its
+minimum, and the input setup and hold and the output delays of every
+stream group lie within 74 ps of the landscape figures of section 3.
+Against the portrait views of release 1.9 (H6) the slow corner's ``clk``
+insertion is 2 ps shorter at its maximum and 4 ps shorter at its minimum,
+and the stream groups moved by up to 74 ps, most on the clock to output
+of ``lnk_dec1_tready``, whose logic release 1.10 changed. The
+``ring_clk`` pin presents 9.15 fF at the slow corner, against 4.38 fF in
+the landscape outline. The whole tables come from ``make liberty-table
+OUTLINE=tall``.
 
 9.6 Power and IR drop
 ---------------------
 
-The standard cells of the portrait layout of release 1.9 (run H6) draw
-17.35 mW at full load at 1.2 GHz and 14.48 mW at 1.0 GHz with timed
+The standard cells of the portrait layout of release 1.10 (run H7) draw
+17.57 mW at full load at 1.2 GHz and 14.67 mW at 1.0 GHz with timed
 activity, and every ratio of section 6.1 is met at both grades: the
-encoders alone 58.5% and 58.6%, the decoders alone 44.0% and 44.0%, idle
-2.3% and 2.4% (power datasheet, section 3.7). The sign-off power check puts
-full load for the IR analysis at 46.7 mW at 1.2 GHz and 39.2 mW at
-1.0 GHz.
+encoders alone 57.6% and 57.6%, the decoders alone 44.8% and 44.9%, idle
+2.2% and 2.3% (power datasheet, section 3.8). The sign-off power check puts
+full load for the IR analysis at 46.8 mW at 1.2 GHz and 39.3 mW at 1.0
+GHz.
 
 The portrait grid has M5 straps of both nets at the row ends beside the
 history banks' clock pins, where release 1.7's worst drop lay. The static
 drop of each rail is listed below against the limit of 3% of 0.63 V at
-1.25 times full load, from sign-off runs F29 and F30 with the bump map of
+1.25 times full load, from sign-off runs F33 and F34 with the bump map of
 section 9.4 and from ``make ir-flipped`` with the checkerboard turned
-over (run I4).
+over (run I5).
 
 ==== ====== ========== ============ ============== ===============
 Net  Grade  Bumps      Full load    1.25 x load    Left to the chip
 ==== ====== ========== ============ ============== ===============
-VDD  1.2    as placed  9.26 mV      11.57 mV       7.33 mV
-                       (1.47%)      (1.84%)        (1.16%)
-VSS  1.2    as placed  10.07 mV     12.59 mV       6.31 mV
-                       (1.60%)      (2.00%)        (1.00%)
-VDD  1.0    as placed  7.79 mV      9.73 mV        9.17 mV
-                       (1.24%)      (1.54%)        (1.46%)
-VSS  1.0    as placed  8.47 mV      10.59 mV       8.31 mV
-                       (1.34%)      (1.68%)        (1.32%)
-VDD  1.2    turned     8.75 mV      10.94 mV       7.96 mV
-            over       (1.39%)      (1.74%)        (1.26%)
-VSS  1.2    turned     10.28 mV     12.85 mV       6.05 mV
-            over       (1.63%)      (2.04%)        (0.96%)
+VDD  1.2    as placed  9.14 mV      11.43 mV       7.47 mV
+                       (1.45%)      (1.81%)        (1.19%)
+VSS  1.2    as placed  9.95 mV      12.44 mV       6.46 mV
+                       (1.58%)      (1.97%)        (1.03%)
+VDD  1.0    as placed  7.69 mV      9.62 mV        9.28 mV
+                       (1.22%)      (1.53%)        (1.47%)
+VSS  1.0    as placed  8.37 mV      10.46 mV       8.44 mV
+                       (1.33%)      (1.66%)        (1.34%)
+VDD  1.2    turned     9.67 mV      12.09 mV       6.81 mV
+            over       (1.53%)      (1.92%)        (1.08%)
+VSS  1.2    turned     10.20 mV     12.75 mV       6.15 mV
+            over       (1.62%)      (2.02%)        (0.98%)
 ==== ====== ========== ============ ============== ===============
 
 At 1.0 GHz every current is lower than at 1.2 GHz, the macros' powers
@@ -666,16 +677,16 @@ too, so the turned-over checkerboard was analysed at 1.2 GHz only.
 
 With the bumps as placed the worst points at both grades are the supply
 pins of lane 0's history high banks, on VSS beside the decoder's (34.7 um
-from the nearest VSS feed point) and on VDD beside the encoder's (39.4
-um). With the checkerboard turned over the worst VSS point lies beside
-lane 0's encoder history high bank and the worst VDD point at a leaf
-clock buffer at x = 88.2 um, y = 70.5 um, both 38.1 um from the nearest
-feed point of their net. With the timed workload's activity (``make
-ir-timed``, the router's grid analysis) the drop at 1.25 times full load
-is 13.24 mV (2.10%) on VDD and 14.29 mV (2.27%) on VSS at 1.2 GHz, and
-11.14 mV (1.77%) and 12.03 mV (1.91%) at 1.0 GHz, against 2.26% on VSS
-for release 1.8's layout. The maps are ``runs/ir_vdd_tall_1g2.png``, ``runs/ir_vss_tall_1g2.png``,
-``runs/ir_vdd_tall.png``, ``runs/ir_vss_tall.png`` and, with timed
-activity, ``runs/ir_timed_vdd_tall_1g2.png`` and
-``runs/ir_timed_vss_tall_1g2.png``. The figures rest on the fake SRAM
-views and the specification's macro powers, so they are estimates.
+from the nearest VSS feed point) and on VDD beside the encoder's (39.4 um).
+With the checkerboard turned over the worst VSS point lies beside lane 0's
+encoder history high bank and the worst VDD point at a leaf clock buffer at
+x = 22.8 um, y = 117.5 um. With the timed workload's activity (``make
+ir-timed``, the router's grid analysis) the drop at 1.25 times full load is
+13.53 mV (2.15%) on VDD and 14.16 mV (2.25%) on VSS at 1.2 GHz, and 11.31
+mV (1.79%) and 11.92 mV (1.89%) at 1.0 GHz, against 2.27% on VSS for
+release 1.9's layout. The maps are ``runs/ir_vdd_tall_1g2.png``,
+``runs/ir_vss_tall_1g2.png``, ``runs/ir_vdd_tall.png``,
+``runs/ir_vss_tall.png`` and, with timed activity,
+``runs/ir_timed_vdd_tall_1g2.png`` and ``runs/ir_timed_vss_tall_1g2.png``.
+The figures rest on the fake SRAM views and the specification's macro
+powers, so they are estimates.
