@@ -2337,3 +2337,37 @@ kind in about one row in six. Each fails on release 1.9's RTL in all four
 runs, as ``make check-decrules-before`` shows. ``make
 check-output-drive-bad`` sees the output check fail on release 1.9's
 landscape views.
+
+19.4 Outcome
+------------
+
+(*Runs G9, H7, F31 to F34 and I5: row start gate and layouts of release
+1.10*.) The decoder rules testbench passes all 72 runs of its 18 cases on
+the new RTL, with at most 7 words of earlier rows to send at a row start,
+a latency of at most 9 cycles behind a format error and 8 otherwise, and
+no gap between rows that keep up. The new synthesis has 50,099 cells and
+11,039 flops. Both outlines were laid out again, give SIGNOFF PASS at both
+grades with the committed views judged by ``rebuilt``, and pass every own
+check. The figures are listed below.
+
+===================================== ================ ================
+Figure                                G9 (landscape)   H7 (portrait)
+===================================== ================ ================
+Setup at 1.2 GHz, sign-off            +20.2 ps         +20.1 ps
+Setup at 1.0 GHz, sign-off            +186.9 ps        +186.8 ps
+Hold, sign-off, fast                  +5.4 ps          +5.2 ps
+Clock skew, sign-off                  29.1 ps          27.5 ps
+Port-register skew, sign-off          14.9 ps          14.6 ps
+Placed cells, cell area               57,941,          57,705,
+                                      9,232.0 um2      9,198.8 um2
+Smallest output load limit            92.16 fF         92.16 fF
+SLVT share                            5.53%            4.22%
+Full load at 1.2 GHz, standard cells  17.28 mW         17.57 mW
+Encoders, decoders alone, idle        56.8, 45.8,      57.6, 44.8,
+                                      2.3%             2.2%
+IR, worst rail, 1.2 GHz sign-off      1.70% VDD        1.42% VSS
+===================================== ================ ================
+
+Rows that open with a literal now follow the rows before them without a
+gap (``literal_gap`` sends 192 words in 192 cycles at ``row_words`` 8),
+and the workload keeps 64 pixels a cycle.

@@ -98,6 +98,13 @@ H6   layout_1_9.rst           ``468b58a`` ¹⁴ leakage     +19.1 ⁷   0     +5
 F29  layout_1_9.rst           ``468b58a`` ¹⁴ sign-off    +20.5 ⁹   0     +5.1   5        0     9,292
 F30  layout_1_9.rst           ``468b58a`` ¹⁴ sign-off    +187.2    0     +5.1   5        0     9,292
 I4   layout_1_9.rst           ``468b58a`` ¹⁴ IR          n/a       n/a   n/a    n/a      n/a   9,292
+G9   layout_1_10.rst          ``c2e3303``    leakage     +20.0 ⁷   0     +5.4   8        0     9,232
+F31  layout_1_10.rst          ``c2e3303``    sign-off    +20.2 ⁹   0     +5.4   8        0     9,232
+F32  layout_1_10.rst          ``c2e3303``    sign-off    +186.9    0     +5.4   8        0     9,232
+H7   layout_1_10.rst          ``c2e3303`` ¹⁴ leakage     +20.0 ⁷   0     +5.6   4        0     9,199
+F33  layout_1_10.rst          ``c2e3303`` ¹⁴ sign-off    +20.1 ⁹   0     +5.2   4        0     9,199
+F34  layout_1_10.rst          ``c2e3303`` ¹⁴ sign-off    +186.8    0     +5.2   4        0     9,199
+I5   layout_1_10.rst          ``c2e3303`` ¹⁴ IR          n/a       n/a   n/a    n/a      n/a   9,199
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
@@ -113,7 +120,7 @@ leakage stage.
 ¹³ As ¹, with 5 gcell edges.
 
 ¹⁴ The portrait outline (``OUTLINE=tall``), the netlist of the RTL of
-``468b58a``.
+the row's commit.
 
 ⁸ Release 1.4's RTL synthesized and laid out at 833.3 ps.
 
@@ -254,3 +261,10 @@ mended decoder RTL with release 1.8's flow, F27 to F30 their whole
 sign-off runs at 1.2 and 1.0 GHz with ``--record``, and run I4 the static
 IR check of H6 at 1.2 GHz with the bump checkerboard turned over
 (``layout_1_9.rst``). Release 1.9 was not rebuilt from a clean checkout.
+
+Runs G9 and H7 are release 1.10's landscape and portrait layouts of the
+row start gate's RTL, with hold repair kept off the output port cells,
+F31 to F34 their whole sign-off runs at 1.2 and 1.0 GHz with
+``--record``, and run I5 the static IR check of H7 at 1.2 GHz with the
+bump checkerboard turned over (``layout_1_10.rst``). Release 1.10 was not
+rebuilt from a clean checkout.

@@ -20,93 +20,92 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 **release 1.5** is commit `86ac140`, **release 1.4** is commit `1aac498`,
 **release 1.3** is commit `5b7ac9e`, **release 1.2** is commit `b5f28e6`,
 **release 1.1** is commit `1fd7d6c` and **release 1.0** is commit
-`8e0fffd`. Release 1.9 mends the decoder (section 18 of the implementation
-plan): a disable while the decoder drops a broken row closes its input at
-once, the decoder takes a row's first link word only when at most 6 pixel
-words of earlier rows remain to be sent and the row's first word can
-follow within 9 cycles, its count of owed words neither wraps nor is
-cleared while words are still due, and an invalid dictionary entry is
-found at D2 and dropped as the parser's own errors are, so that a row cut
-off by a stripe start after it gives no blank row. The RTL of `468b58a` is
-synthesized and laid out again in both outlines with the flow of release
-1.8. Its landscape layout (run G8) gives **SIGNOFF PASS** as
-`rlc_slice_1g2` (F27) and `rlc_slice` (F28), its portrait layout (run H6)
-as `rlc_slice_tall_1g2` (F29) and `rlc_slice_tall` (F30), each `rebuilt`
-check judging the committed views in `views/`, and every one of the
-project's own checks passes in both outlines at both grades.
-`signoff/pending` is empty, so both outlines are **signed off** at 1.2 GHz
-and at 1.0 GHz. Rows that open with a literal, offered back to back, now
-leave a gap of one cycle after the row before, which the 6-word rule
-forces (section Status). Releases 1.5 to 1.8 were signed off at both
-grades, release 1.4 at 1.0 GHz, release 1.3 was not signed off (encoders
-alone 66.2% against 65%), release 1.2 was signed off on zero-delay
-activity, release 1.1 was signed off and release 1.0 was not. The layouts
-of release 1.8 rebuild from `efd1d0d`.
+`8e0fffd`. Release 1.10 changes the decoder's row start gate (section 19
+of the implementation plan): a row's first link word is taken with at most
+7 pixel words of earlier rows still to send, its first word follows within
+9 cycles when its own link words come on consecutive cycles, whatever
+format errors the rows before carry and however full the link word store
+is, and rows that keep up follow each other without a gap, rows that open
+with a literal included. Hold repair no longer touches the output port
+cells, so every output allows 92.16 fF again. The RTL of `c2e3303` is
+synthesized and laid out again in both outlines. Its landscape layout (run
+G9) gives **SIGNOFF PASS** as `rlc_slice_1g2` (F31) and `rlc_slice` (F32),
+its portrait layout (run H7) as `rlc_slice_tall_1g2` (F33) and
+`rlc_slice_tall` (F34), each `rebuilt` check judging the committed views
+in `views/`, and every one of the project's own checks passes in both
+outlines at both grades. `signoff/pending` is empty, so both outlines are
+**signed off** at 1.2 GHz and at 1.0 GHz. Releases 1.5 to 1.9 were signed
+off at both grades, release 1.4 at 1.0 GHz, release 1.3 was not signed off
+(encoders alone 66.2% against 65%), release 1.2 was signed off on
+zero-delay activity, release 1.1 was signed off and release 1.0 was not.
+The layouts of release 1.8 rebuild from `efd1d0d`.
 
 ## Targets and results
 
 The table below holds the specification's targets against the figures of
-both layouts of release 1.9 at both grades: run G8 (landscape) with the
-whole sign-off runs F27 (1.2 GHz) and F28 (1.0 GHz), and run H6
-(portrait) with F29 and F30, each made with `--record` on the RTL of
-`468b58a` and the flow of release 1.8, and the own checks of both, as
-recorded in `runs/layout_1_9.rst`. The power figures are at the typical
+both layouts of release 1.10 at both grades: run G9 (landscape) with the
+whole sign-off runs F31 (1.2 GHz) and F32 (1.0 GHz), and run H7
+(portrait) with F33 and F34, each made with `--record` on the RTL of
+`c2e3303` and the flow of `d8805e0`, and the own checks of both, as
+recorded in `runs/layout_1_10.rst`. The power figures are at the typical
 corner. Timing and power rest on the typical-only views of the fake SRAM
 macros and are estimates.
 
-| Target | Limit | Landscape 1.2 GHz (F27) | Landscape 1.0 GHz (F28) | Portrait 1.2 GHz (F29) | Portrait 1.0 GHz (F30) | By | Status |
+| Target | Limit | Landscape 1.2 GHz (F31) | Landscape 1.0 GHz (F32) | Portrait 1.2 GHz (F33) | Portrait 1.0 GHz (F34) | By | Status |
 |---|---|---|---|---|---|---|---|
 | Core clock | 833.3 ps / 1000 ps | 833.3 ps | 1000 ps | 833.3 ps | 1000 ps | sign-off `sdc` | met |
 | Die area | at most 32,393.3 um2 (portrait) | 32,393 um2 | the same | 32,374 um2, 1 to 1.574 | the same | sign-off `goals`, `make flow-check` | met |
-| Synthesized cells | about 48,000, at most 96,000 | 50,893 | 50,893 | 50,893 | 50,893 | sign-off `size` | met |
-| Setup, SS with 5% OCV, both modes | >= 0 | +20.0 ps (flow +15.0) | +186.7 ps | +20.5 ps (flow +19.1) | +187.2 ps | sign-off `slack`, flow report | met |
-| Hold, SS and FF, both modes | >= 0 | +5.6 ps | +5.6 ps | +5.1 ps | +5.1 ps | sign-off `slack` | met |
+| Synthesized cells | about 48,000, at most 96,000 | 50,099 | 50,099 | 50,099 | 50,099 | sign-off `size` | met |
+| Setup, SS with 5% OCV, both modes | >= 0 | +20.2 ps (flow +20.0) | +186.9 ps | +20.1 ps (flow +20.0) | +186.8 ps | sign-off `slack`, flow report | met |
+| Hold, SS and FF, both modes | >= 0 | +5.4 ps | +5.4 ps | +5.2 ps | +5.2 ps | sign-off `slack` | met |
 | Equivalence | to the RTL | to the RTL and its synthesis | the same | the same | the same | sign-off `equiv`, `rtl` | met |
-| Port-register skew | 30 ps | 15.0 ps | 15.0 ps | 20.2 ps | 20.2 ps | sign-off `clocks`, `make flow-clocks` | met |
-| Mean insertion delay | figure | 293.2 ps | 293.2 ps | 295.5 ps | 295.5 ps | sign-off `clocks` | figure |
-| Static IR drop, worst rail | 2.4% at full load | 1.62% VDD (46.5 mW) | 1.36% VDD (39.1 mW) | 1.44% VSS (46.7 mW); 1.47% VSS (run I4) with the bump checkerboard turned over | 1.21% VSS (39.2 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
+| Port-register skew | 30 ps | 14.9 ps | 14.9 ps | 14.6 ps | 14.6 ps | sign-off `clocks`, `make flow-clocks` | met |
+| Mean insertion delay | figure | 266.8 ps | 266.8 ps | 289.2 ps | 289.2 ps | sign-off `clocks` | figure |
+| Static IR drop, worst rail | 2.4% at full load | 1.70% VDD (46.5 mW) | 1.42% VDD (39.0 mW) | 1.42% VSS (46.8 mW); 1.46% VSS (run I5) with the bump checkerboard turned over | 1.20% VSS (39.3 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
 | DRC, LVS, routing | no error | 0 (drc on 69 windows) | 0 | 0 (drc on 69 windows) | 0 | sign-off `drc`, `lvs`, `routing` | met |
 | Hand-off views | equal to the committed ones | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `rebuilt` | met |
-| Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | 64, 76.8 Gpixel/s | 64 | bench `workload` | met on the workload; rows opening with a literal 97.2% (`make check-decrules`) |
+| Output load limit of the views | at least 92.16 fF, as a BUFx2 port cell | 92.16 fF at every output | the same views | 92.16 fF at every output | the same views | `make check-output-drive` | met |
+| Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | 64, 76.8 Gpixel/s | 64 | bench `workload`, `make check-decrules` | met; rows that keep up follow without a gap, rows that open with a literal included |
 | Encoder excess cycles | <= 0 | 0 | 0 | 0 | 0 | bench `workload` | met |
-| Decoder latency | <= 9 cycles | 9 (8 in the workload) | 9 (8) | 9 (8) | 9 (8) | `make check-decrules`, bench `workload` | met |
-| Decoder row start | at most 6 words of earlier rows to send | 6 | 6 | 6 | 6 | `make check-decrules` | met |
-| Decoder stop and drop | interface 4.3 and 5.5 | 13 cases pass | the same RTL | the same | the same | `make check-decrules` | met |
+| Decoder latency | <= 9 cycles | 9 behind a format error, 8 otherwise (8 in the workload) | the same RTL | the same | the same | `make check-decrules`, bench `workload` | met |
+| Decoder row start | at most 7 words of earlier rows to send | 7 | the same RTL | the same | the same | `make check-decrules` | met |
+| Decoder stop and drop | interface 4.3 and 5.5 | 18 cases pass | the same RTL | the same | the same | `make check-decrules` | met |
 | Held data of the crossings | no change under the handshake | 4 runs pass | the same RTL | the same | the same | `make check-held`, sign-off `faults` | met |
-| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.5%; 90.0% and 90.0% (86.7% and 85.0% by the locked bench alone) | pass; 100% and 99.5%; 90.0% and 90.0% | pass; 100% and 99.5%; 90.0% and 90.0% | pass; 100% and 99.5%; 90.0% and 90.0% | sign-off `gatesim`, `coverage`, `mutants` | met |
-| SLVT share | <= 32% | 6.54% | 6.54% | 6.64% | 6.64% | `make check-slvt` | met |
+| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.8%; 90.0% and 85.0% (86.7% and 80.0% by the locked bench alone) | pass; 100% and 99.8%; 90.0% and 85.0% | pass; 100% and 99.8%; 90.0% and 85.0% | pass; 100% and 99.8%; 90.0% and 85.0% | sign-off `gatesim`, `coverage`, `mutants` | met |
+| SLVT share | <= 32% | 5.53% | 5.53% | 4.22% | 4.22% | `make check-slvt` | met |
 | Flops behind clock gates | >= 90% | 98.83% | 98.83% | 98.83% | 98.83% | `make check-gated-flops` | met |
-| Starting utilization | 47% to 51% | 49.40% (49.72% with spares); routed 53.93%, 53.61% without spares | the same | 49.43% (49.75% with spares); routed 53.99%, 53.67% without spares | the same | `make check-utilization` | met |
-| Spare cells | kept through repair and routing | 840, none used | the same | 840, none used | the same | `make check-spares` | met |
-| Idle standard-cell power | <= 15% of full load | 2.6% (timed), 2.8% (zero delay) | 2.7%, 3.0% | 2.3%, 2.5% | 2.4%, 2.7% | `make check-power` | met |
-| Decoders alone | <= 65% of full load | 45.5%, 46.6% | 45.6%, 46.7% | 44.0%, 45.6% | 44.0%, 45.6% | `make check-power` | met |
-| Encoders alone | <= 65% of full load | 57.2%, 56.3% | 57.3%, 56.4% | 58.5%, 57.1% | 58.6%, 57.1% | `make check-power` | met |
-| Full load, standard cells, and its leakage | figure | 17.16 mW, 0.36% (timed) | 14.33 mW | 17.35 mW, 0.36% | 14.48 mW | `make check-power`, `make power-parts` | figure |
+| Starting utilization | 47% to 51% | 49.40% (49.71% with spares); routed 53.84%, 53.53% without spares | the same | 49.43% (49.74% with spares); routed 53.86%, 53.55% without spares | the same | `make check-utilization` | met |
+| Spare cells | kept through repair and routing | 820, none used | the same | 820, none used | the same | `make check-spares` | met |
+| Idle standard-cell power | <= 15% of full load | 2.3% (timed), 2.5% (zero delay) | 2.4%, 2.7% | 2.2%, 2.4% | 2.3%, 2.6% | `make check-power` | met |
+| Decoders alone | <= 65% of full load | 45.8%, 47.1% | 45.8%, 47.2% | 44.8%, 46.6% | 44.9%, 46.7% | `make check-power` | met |
+| Encoders alone | <= 65% of full load | 56.8%, 55.6% | 56.8%, 55.7% | 57.6%, 56.0% | 57.6%, 56.0% | `make check-power` | met |
+| Full load, standard cells, and its leakage | figure | 17.28 mW, 0.36% (timed) | 14.43 mW | 17.57 mW, 0.31% | 14.67 mW | `make check-power`, `make power-parts` | figure |
 | Macro enables of idle directions | low in every cycle | low | low | low | low | `make check-power` | met |
-| Control outputs after reset, four-state | never unknown | 22 outputs and 20 macro enables 0 | the same | the same | the same | `make check-reset-x` | met |
-| Scan shift | every chain | 17 chains, 11,037 flops | the same | 17 chains, 11,037 flops | the same | `make check-scan` | met |
+| Control outputs after reset, four-state | never unknown | 39 control outputs in the RTL and 22 in the netlist, 4 data outputs and 20 macro enables 0 | the same | the same | the same | `make check-reset-x` | met |
+| Scan shift | every chain | 17 chains, 11,039 flops | the same | 17 chains, 11,039 flops | the same | `make check-scan` | met |
 | Hand-off LEF | reserved M7 strips open | 74 strips open | the same | 47 strips open | the same | `make check-lef-reserve` | met |
 | Copy compares equal to release 1.3's | every match bit, SHIFTS 8, 16, 32 | proved | the same | the same RTL | the same | `make check-compare-proof` | met |
 | Encoder equal to release 1.4's | every output and register | proved | the same | the same RTL | the same | `make check-ready-proof` | met |
 | Stop rule at every cycle offset | tready per interface 4.3 | 5 cases pass at 0.8333 ns | 5 cases pass at 1.0 ns | the same RTL | the same | `make check-stop` | met |
 
-Release 1.9 against release 1.8's layouts (G7 landscape, H5 portrait), at
+Release 1.10 against release 1.9's layouts (G8 landscape, H6 portrait), at
 1.2 GHz with timed activity at full load, from the same runs and
-`runs/layout_1_8.rst`:
+`runs/layout_1_9.rst`:
 
-| Figure | Landscape G7 to G8 | Portrait H5 to H6 |
+| Figure | Landscape G8 to G9 | Portrait H6 to H7 |
 |---|---|---|
-| Synthesized cells, flops | 49,063 to 50,893; 11,003 to 11,037 | the same netlist |
-| Placed cells, cell area | 57,009 to 59,517; 9,092.1 to 9,310.4 um2 | 57,075 to 59,252; 9,101.2 to 9,291.8 um2 |
-| Setup, sign-off | +20.3 to +20.0 ps | +20.3 to +20.5 ps |
-| Hold, sign-off | +4.9 to +5.6 ps | +6.1 to +5.1 ps |
-| Clock skew, sign-off | 23.3 to 27.3 ps | 20.4 to 32.9 ps |
-| Mean insertion delay | 282.2 to 293.2 ps | 288.2 to 295.5 ps |
-| SLVT share | 1.48% to 6.54% | 1.20% to 6.64% |
-| Leakage, standard cells | 0.030 to 0.061 mW | 0.027 to 0.062 mW |
-| Full load, standard cells | 16.22 to 17.16 mW | 16.52 to 17.35 mW |
-| IR, worst rail, sign-off | 1.67% VDD to 1.62% VDD | 1.44% VSS to 1.44% VSS |
-| IR, 1.25x, timed (`make ir-timed`) | 2.43% VDD to 2.46% VDD | 2.26% VSS to 2.27% VSS |
+| Synthesized cells, flops | 50,893 to 50,099; 11,037 to 11,039 | the same netlist |
+| Placed cells, cell area | 59,517 to 57,941; 9,310.4 to 9,232.0 um2 | 59,252 to 57,705; 9,291.8 to 9,198.8 um2 |
+| Setup, sign-off | +20.0 to +20.2 ps | +20.5 to +20.1 ps |
+| Hold, sign-off | +5.6 to +5.4 ps | +5.1 to +5.2 ps |
+| Clock skew, sign-off | 27.3 to 29.1 ps | 32.9 to 27.5 ps |
+| Mean insertion delay | 293.2 to 266.8 ps | 295.5 to 289.2 ps |
+| Outputs under 92.16 fF | 27 to 0 | 0 to 0 |
+| SLVT share | 6.54% to 5.53% | 6.64% to 4.22% |
+| Leakage, standard cells | 0.061 to 0.062 mW | 0.062 to 0.054 mW |
+| Full load, standard cells | 17.16 to 17.28 mW | 17.35 to 17.57 mW |
+| IR, worst rail, sign-off | 1.62% VDD to 1.70% VDD | 1.44% VSS to 1.42% VSS |
+| IR, 1.25x, timed (`make ir-timed`) | 2.46% VDD to 2.43% VDD | 2.27% VSS to 2.25% VSS |
 
 The power figures, with both activities and each with its simulation, are
 in `doc/power.rst`, and the IR maps of both rails in `runs/ir_vdd_1g2.png`,
@@ -131,7 +130,10 @@ compares removed, design review R14-14) and at `e1809a4` (the tready
 terms from registers, for the input handshakes that were the worst
 sign-off paths of trial G3 at 1.2 GHz) and at `468b58a` (release 1.9, the
 decoder's stop, row start gate and drop, for the decoder rules testbench,
-which failed on release 1.8's RTL in every run). The grade's trial, plan and review
+which failed on release 1.8's RTL in every run) and at `c2e3303` (release
+1.10, the row start gate, for the decoder rules cases `error_tail`,
+`late_store`, `literal_gap` and `random_errors` and the gap check, which
+failed on release 1.9's RTL). The grade's trial, plan and review
 are in section 14 of the implementation plan, section 9 of
 `doc/design_review.rst` and `runs/grade_trial.rst`. The landscape outline
 is frozen at a die of 226.368 x 143.100 um (32,393 um2), with a core of
@@ -147,12 +149,26 @@ trial and review are in `runs/handoff_survey.rst`, section 17 of the
 implementation plan, `runs/handoff_trial.rst` and section 12 of
 `doc/design_review.rst`. Release 1.9's decoder mend is in section 18 of
 the implementation plan, its review in section 13 of
-`doc/design_review.rst`, and its runs in `runs/layout_1_9.rst`. No ECO or
-metal-only change was made for release 1.9. The metal-only engine and its
-spare search (`make metal-eco-patch`, `make spare-search`) hold no change
-of their own and run on any layout. The spare search now takes its count
-from the placed netlist and finds the 840 spares of G8 and H6, and `make
-metal-eco-spares-bad` still refuses its three bad inputs on G8.
+`doc/design_review.rst`, and its runs in `runs/layout_1_9.rst`. Release
+1.10's row start gate is in section 19 of the implementation plan and its
+runs in `runs/layout_1_10.rst`; it had no design review of its own. No ECO
+or metal-only change was made for release 1.9 or 1.10, so no ECO script or
+patch belongs to their layouts. The metal-only engine and its spare search
+(`make metal-eco-patch`, `make spare-search`) hold no change of their own
+and run on any layout; the spare search finds the 820 spares of G9 and H7.
+
+Release 1.10 also:
+- keeps hold repair off the cells that drive output ports and off the port
+  nets (`flow/hold_pads.tcl`), and checks that every output of the timing
+  views allows at least 92.16 fF (`make check-output-drive`, run by `make
+  handoff`), which fails on release 1.9's landscape views (`make
+  check-output-drive-bad`);
+- adds to the decoder rules testbench a gap check for rows that keep up and
+  the cases `error_tail`, `late_store`, `literal_gap`, `random_errors` and
+  `idle_start`, 18 cases in all; `make check-decrules-before` shows every
+  case but `copy_rows` failing on the RTL that it was written against, and `make
+  check-decrules-mutant20` shows `idle_start` catching mutant 20 of the
+  sign-off draw, which survives the draw's own benches.
 
 Release 1.9 also:
 - checks the decoder's row start, latency, stop and drop rules at the
@@ -246,42 +262,36 @@ Release 1.4 rebuilt from a clean clone of `1aac498` with an empty HOME is
 recorded in `runs/repeatability.rst` (run R14).
 
 Open points:
-- Rows that open with a literal, offered back to back, leave a gap of one
-  cycle after the row before: a row is taken with 6 words of earlier rows
-  still to send (the specification's rule), and its first word needs 8
-  cycles. The decoder rules testbench's `literal_rows` case sends 512 words
-  in 527 cycles (97.2%), and its random case counts 1,418 one-cycle gaps
-  in 5,364 rows (29 with release 1.8's gate, which took rows with 7 words
-  to send). The locked bench's workload keeps 64 pixels a cycle, but the
-  requirement's one word a cycle while the compressed input keeps up is
-  not met for such rows (design review R19-3).
+- Rows that do not keep up in the terms of section 5.7 of the interface
+  specification can still leave gaps between them: in the decoder rules
+  testbench's random case 1,654 gaps fall at row boundaries that the gap
+  check does not judge (rows offered late, with gaps inside them, or with
+  nearly a link word for each pixel word), none in the 2,714 pairs that it
+  judges. The bounds of the row start gate (3 words left in the last row,
+  one cycle for an error among them, the freed store slot) rest on the
+  reasoning of section 19 of the implementation plan and on the testbench,
+  not on a proof.
 - Mutant 20 of the sign-off draw, which drops the finish count from the
-  row start gate's bound while the parser works in the last row taken,
-  survives every bench: no case found lets a row exceed 9 cycles without
-  that term, since a new row's tokens follow the last row's at once. The
-  other survivors are mutants 7, 15 and 94 of earlier releases and 91,
-  release 1.1's drop that waits for room in the token queue
-  (`doc/verification.rst`, section 6). The draw catches 90% of all
-  mutants and 90% of the control mutants with every bench, and 86.7% and
-  85.0% with the locked bench alone, which is the figure that binds.
+  row start gate's bound, still survives the draw, whose extra bench runs
+  only the decoder rules testbench's first eight cases; the case
+  `idle_start` catches it outside the draw (`make
+  check-decrules-mutant20`). The other survivors are mutants 7, 15 and 94
+  of earlier releases, 91 (release 1.1's drop that waits for room in the
+  token queue) and 110 (the status snapshot taken under the acknowledge,
+  which the held-data testbench catches as the configurations' planted
+  fault) (`doc/verification.rst`, section 6). The draw catches 90% of all
+  mutants and 85% of the control mutants with every bench, and 86.7% and
+  80.0% with the locked bench alone, which is the figure that binds.
 - The sign-off configurations run the decoder rules testbench's first
-  eight cases; the five cases of the design review run in `make
-  check-decrules` and CI only.
-- Release 1.9 was not rebuilt from a clean checkout with `signoff run
-  --release`, as releases 1.0 to 1.8 were; the sign-off runs F27 to F30
-  ran in the working tree, on layouts built from the files of the release.
-- In G8, 27 bits of `lnk_enc1_tdata` leave through an HB1xp67 port cell,
-  whose Liberty limit is 23.04 fF against BUFx2's 92.16 fF: hold repair
-  took the kit's hold cell for those port buffers. Sign-off's electrical
-  check passes with the constraints' loads, and the integration notes give
-  the chip the 23.04 fF limit; H6 has none. Keeping the port buffers out of
-  hold repair needs a new layout and was not done.
-- `scan_en` must be stable 1.25 ns before a `ring_clk` edge in release
-  1.9 (1.00 ns in release 1.8), since H6 needs 1.17 ns, and its worst slew
-  in G8 is 315.9 ps of Liberty's 320 ps (integration notes, section 3.5).
-- The flow's final report of G8 reads +15.0 ps of setup at 1.2 GHz where
-  the leakage stage's end check and sign-off (F27) read +20.0 ps. The
-  difference was not traced.
+  eight cases; the other ten run in `make check-decrules` and CI only.
+- Release 1.10, like release 1.9, was not rebuilt from a clean checkout
+  with `signoff run --release`, as releases 1.0 to 1.8 were; the sign-off
+  runs F31 to F34 ran in the working tree, on layouts built from the files
+  of the release.
+- `scan_en` must now be stable 1.75 ns before a `clk` edge (1.50 ns up to
+  release 1.9), since G9 needs 1.65 ns with its shorter clock insertion,
+  and its worst slew in G9 is 319.2 ps of Liberty's 320 ps (integration
+  notes, section 3.5).
 - The portrait outline's clock power target of release 1.7 (15% below
   release 1.6's 4.413 mW) stays open, and the padded ends' median hold
   surplus of release 1.8 (25 to 30 ps against 20 ps) was not measured
@@ -343,7 +353,8 @@ sign-off.
 | `make check-compare-proof check-compare-proof-bad` | the proof of the copy compares against release 1.3's, and its broken copies |
 | `make check-ready-proof check-ready-proof-bad` | the proof of the encoder against release 1.4's, and its broken copies |
 | `make check-stop check-stop-bad` | the stop-rule testbench at both periods, on the RTL and on broken copies |
-| `make check-decrules` | the decoder rules testbench, 13 cases at `SHIFTS` 32 and 8 and at both periods (`DECRULES_RTL=folder` for another RTL; `make check-decrules-before` on release 1.8's RTL) |
+| `make check-decrules` | the decoder rules testbench, 18 cases at `SHIFTS` 32 and 8 and at both periods (`DECRULES_RTL=folder` for another RTL; `make check-decrules-before` on the RTL of releases 1.8 and 1.9, `make check-decrules-mutant20` on the sign-off draw's mutant 20) |
+| `make check-output-drive check-output-drive-bad` | every output's load limit in the hand-off timing views, and the check on release 1.9's landscape views |
 | `make check-held check-held-bad` | the held-data testbench of the clock crossings, on the RTL and on broken copies |
 | `make flow-paths FLOW_PATHS_STAGE=3_place` | setup slack of a flow database by path group, with a histogram and the threshold-voltage mix |
 | `make check-design-grade` | `design_1g2.json` against `design.json` with the 1.2 GHz grade applied |
