@@ -15,30 +15,31 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 
 ![Routed rlc_slice, portrait outline](runs/rlc_slice_tall_routed.png)
 
-**Release 1.9** is commit `13f31e5`, **release 1.8** is commit `efd1d0d`,
-**release 1.7** is commit `9906c13`, **release 1.6** is commit `bd4578a`,
-**release 1.5** is commit `86ac140`, **release 1.4** is commit `1aac498`,
-**release 1.3** is commit `5b7ac9e`, **release 1.2** is commit `b5f28e6`,
-**release 1.1** is commit `1fd7d6c` and **release 1.0** is commit
-`8e0fffd`. Release 1.10 changes the decoder's row start gate (section 19
-of the implementation plan): a row's first link word is taken with at most
-7 pixel words of earlier rows still to send, its first word follows within
-9 cycles when its own link words come on consecutive cycles, whatever
-format errors the rows before carry and however full the link word store
-is, and rows that keep up follow each other without a gap, rows that open
-with a literal included. Hold repair no longer touches the output port
-cells, so every output allows 92.16 fF again. The RTL of `c2e3303` is
-synthesized and laid out again in both outlines. Its landscape layout (run
-G9) gives **SIGNOFF PASS** as `rlc_slice_1g2` (F31) and `rlc_slice` (F32),
-its portrait layout (run H7) as `rlc_slice_tall_1g2` (F33) and
-`rlc_slice_tall` (F34), each `rebuilt` check judging the committed views
-in `views/`, and every one of the project's own checks passes in both
-outlines at both grades. `signoff/pending` is empty, so both outlines are
-**signed off** at 1.2 GHz and at 1.0 GHz. Releases 1.5 to 1.9 were signed
-off at both grades, release 1.4 at 1.0 GHz, release 1.3 was not signed off
-(encoders alone 66.2% against 65%), release 1.2 was signed off on
-zero-delay activity, release 1.1 was signed off and release 1.0 was not.
-The layouts of release 1.8 rebuild from `efd1d0d`.
+**Release 1.10** is commit `7207499`, **release 1.9** is commit `13f31e5`,
+**release 1.8** is commit `efd1d0d`, **release 1.7** is commit `9906c13`,
+**release 1.6** is commit `bd4578a`, **release 1.5** is commit `86ac140`,
+**release 1.4** is commit `1aac498`, **release 1.3** is commit `5b7ac9e`,
+**release 1.2** is commit `b5f28e6`, **release 1.1** is commit `1fd7d6c`
+and **release 1.0** is commit `8e0fffd`. Release 1.10 changes the
+decoder's row start gate (section 19 of the implementation plan): a row's
+first link word is taken with at most 7 pixel words of earlier rows still
+to send, its first word follows within 9 cycles when its own link words
+come on consecutive cycles, whatever format errors the rows before carry
+and however full the link word store is, and rows that keep up follow each
+other without a gap, rows that open with a literal included. Hold repair
+no longer touches the output port cells, so every output allows 92.16 fF
+again. The RTL of `c2e3303` is synthesized and laid out again in both
+outlines. Its landscape layout (run G9) gives **SIGNOFF PASS** as
+`rlc_slice_1g2` (F31) and `rlc_slice` (F32), its portrait layout (run H7)
+as `rlc_slice_tall_1g2` (F33) and `rlc_slice_tall` (F34), each `rebuilt`
+check judging the committed views in `views/`, and every one of the
+project's own checks passes in both outlines at both grades.
+`signoff/pending` is empty, so both outlines are **signed off** at 1.2 GHz
+and at 1.0 GHz. Releases 1.5 to 1.9 were signed off at both grades,
+release 1.4 at 1.0 GHz, release 1.3 was not signed off (encoders alone
+66.2% against 65%), release 1.2 was signed off on zero-delay activity,
+release 1.1 was signed off and release 1.0 was not. The layouts of release
+1.8 rebuild from `efd1d0d`.
 
 ## Targets and results
 
