@@ -39,8 +39,7 @@ module rlc_dec_parser #(
   // the parser reaches the new row's first token in time.
   localparam logic [8:0] UNSENT_MAX = 9'd7;
   localparam logic [8:0] FINISH_MAX = 9'd8;
-  localparam logic [8:0] LATE_HELD  = 9'd3;
-  localparam logic [8:0] LATE_TAKEN = 9'd2;
+  localparam logic [8:0] LATE_MAX   = 9'd2;
 
   localparam logic [1:0] KIND_NONE    = 2'd0;
   localparam logic [1:0] KIND_COPY    = 2'd1;
@@ -73,6 +72,7 @@ module rlc_dec_parser #(
   logic        blank_due;
   logic [2:0]  skip_words;
   logic        broken_row_open;
+  logic        current_last;
   logic        push_row_last;
   logic [31:0] nibble_select;
 
@@ -125,7 +125,7 @@ module rlc_dec_parser #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      slot_stored[i] = 3'(2'(i) - parse_word[1:0]) < available;
+      slot_stored[i] = {1'b0, 2'(2'(i) - parse_word[1:0])} < available;
       slot_newest[i] = available != 3'd0 && 2'(i) == 2'(fill_word[1:0] - 2'd1);
       slot_parse[i]  = 2'(i) == parse_word[1:0];
     end
@@ -206,12 +206,14 @@ module rlc_dec_parser #(
   // other state waits until the parser holds no word.
   //
   // The new row's first token must also reach D1 by the third cycle after
-  // its transfer. The last row's remaining tokens take a cycle each, and
-  // an error among them costs one cycle more, for the skip to the word
-  // after its tlast. So at most 3 of its words may remain, or 2 when its
-  // word with tlast is transferred in this cycle and reaches D1 a cycle
-  // later.
+  // its transfer. The last row's remaining tokens take a cycle each from
+  // the next cycle on, and an error among them costs one cycle more, for
+  // the skip to the word after its tlast. So at most 2 of its words may
+  // remain after this cycle. A token that D1 parses in this cycle is
+  // counted as gone when its words are stored and the queue has room.
   logic [8:0] late_words;
+  logic [8:0] late_limit;
+  logic       parse_now;
   logic [8:0] late_held;
   logic [8:0] late_taken;
   logic [8:0] finish_held;
@@ -222,16 +224,19 @@ module rlc_dec_parser #(
   logic       start_taken;
 
   assign late_words   = {4'd0, row_less} + 9'd1;
+  assign parse_now    = mode == MODE_PARSE && room && !d2_invalid &&
+                        (available > 3'd1 || (available != 3'd0 && current_last));
+  assign late_limit   = parse_now ? LATE_MAX + 9'd1 : LATE_MAX;
   assign late_held    = (finish > 9'd4 ? finish : 9'd4) + {8'd0, row_first} + late_words;
   assign late_taken   = (finish > 9'd5 ? finish : 9'd5) + {8'd0, row_first} + late_words;
   assign finish_held  = available == 3'd0 ? finish : late_held;
   assign finish_taken = late_taken;
 
   assign time_held  = mode == MODE_PARSE ? !d2_invalid && !stored_last_early && finish_held <= FINISH_MAX &&
-                                           (available == 3'd0 || late_words <= LATE_HELD)
+                                           (available == 3'd0 || late_words <= late_limit)
                                          : available == 3'd0 && finish <= FINISH_MAX;
   assign time_taken = mode == MODE_PARSE && !d2_invalid && !stored_last_any && finish_taken <= FINISH_MAX &&
-                      late_words <= LATE_TAKEN;
+                      late_words <= late_limit;
 
   assign start_held  = !stripe_seen || (!row_start_taken && unsent_after <= UNSENT_MAX && time_held);
   assign start_taken = !stripe_seen || (!row_start_taken && unsent_after <= UNSENT_MAX && time_taken);
@@ -328,7 +333,6 @@ module rlc_dec_parser #(
   logic [7:0]   following;
   logic [135:0] view;
   logic [11:0]  head;
-  logic         current_last;
   logic         current_user;
   logic         following_last;
   logic         following_user;
