@@ -45,6 +45,11 @@ fault("parser_close_tlast_only", "input closed only by a tlast word", "rtl/rlc_d
 fault("parser_tlast_keeps_ready", "tlast word in a stripe keeps lnk_tready", "rtl/rlc_dec_parser.sv",
       ": (!lnk_tlast && ready_in_row) || ready_plain_start);", ": ready_in_row || ready_plain_start);")
 
+# Parser link store
+fault("parser_slot_wrap", "slot distance at 3 bits, a wrapped slot unstored", "rtl/rlc_dec_parser.sv",
+      "slot_stored[i] = {1'b0, 2'(2'(i) - parse_word[1:0])} < available;",
+      "slot_stored[i] = 3'(2'(i) - parse_word[1:0]) < available;")
+
 os.makedirs(out, exist_ok=True)
 os.makedirs("build/stop", exist_ok=True)
 for name, (title, path, text) in sorted(faults.items()):
