@@ -26,11 +26,9 @@ module rlc_decrules_tb;
   localparam int ErrorLimit   = 40;
   localparam int Unbounded    = 1 << 30;
 
-  // Section 5.7. A row keeps up when it holds at least KeepUpMargin more
-  // pixel words than link words.
+  // Section 5.7
   localparam int OwedLimit    = 7;
   localparam int LatencyLimit = 9;
-  localparam int KeepUpMargin = 2;
 
   localparam int StateOff     = 0;
   localparam int StateRunning = 2;
@@ -967,69 +965,123 @@ module rlc_decrules_tb;
     return count;
   endfunction
 
-  // A row keeps up, and must follow the row before without a gap, when
-  // neither row is exempt, broken or dropped, the row before was sent
-  // without a gap, the link words of both rows were offered back to back,
-  // the row's first one from the cycle after the row before's tlast word
-  // and while more than OwedLimit words of earlier rows were still to be
-  // sent, and both rows have KeepUpMargin pixel words more than link
-  // words. Gaps at the other row boundaries are only counted.
+  // First cycle, from the transfer of link word i - 1 on, in which a
+  // transfer of link word i would leave at most OwedLimit words of earlier
+  // rows to send after its edge, the word sent at that edge counting as
+  // sent. -1 when those words were never all sent. When that is the cycle
+  // of word i - 1 itself, word i cannot be offered by then.
+  function automatic int admit_cycle(input int lane, input int i);
+    int admit;
+    int need;
+
+    admit = taken_cycle[lane][i - 1];
+    need  = link_owed[lane][i] - OwedLimit;
+    if (need > 0) begin
+      if (need > received[lane] || need > MaxPixels)
+        return -1;
+      if (out_cycle[lane][need - 1] > admit)
+        admit = out_cycle[lane][need - 1];
+    end
+    return admit;
+  endfunction
+
+  // Words of earlier rows still to send after the edge of the transfer of
+  // link word i. The pixel words go out in order, so a binary search finds
+  // the last one sent by then.
+  function automatic int words_left(input int lane, input int i);
+    int low;
+    int high;
+    int middle;
+
+    low  = 0;
+    high = (received[lane] < MaxPixels) ? received[lane] : MaxPixels;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (out_cycle[lane][middle] <= taken_cycle[lane][i])
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    return link_owed[lane][i] - low;
+  endfunction
+
+  // Whether the pair of the row at link word i and the row before, at link
+  // word start, is judged for a gap, and the row's admit cycle
+  function automatic bit pair_judged(input int lane, input int start, input int i, output int admit);
+    int first;
+
+    admit = -1;
+    if (!link_flags[lane][i][FlagJudged] || link_flags[lane][i][FlagBroken]
+        || !link_flags[lane][start][FlagJudged] || link_flags[lane][start][FlagBroken])
+      return 1'b0;
+
+    // Row before complete and sent without a gap
+    first = link_owed[lane][i];
+    if (first >= received[lane] || first >= MaxPixels || first - link_owed[lane][start] != row_words)
+      return 1'b0;
+    for (int k = link_owed[lane][start] + 1; k < first; k++) begin
+      if (out_cycle[lane][k] != out_cycle[lane][k - 1] + 1)
+        return 1'b0;
+    end
+
+    // Both rows back to back, neither with more link words than pixel words
+    if (link_row[lane][i - 1] != link_row[lane][start] || !link_word[lane][i - 1][128]
+        || !back_to_back(lane, i) || row_links(lane, i) > row_words
+        || !back_to_back(lane, start) || row_links(lane, start) > row_words)
+      return 1'b0;
+
+    // Offered by the admit cycle
+    admit = admit_cycle(lane, i);
+    return admit >= 0 && offer_cycle[lane][i] >= 0 && offer_cycle[lane][i] <= admit;
+  endfunction
+
+  // A row must follow the row before without a gap when neither row is
+  // exempt, broken or dropped, the row before was sent without a gap, the
+  // link words of both rows were offered back to back, the row's first one
+  // by the cycle in which the 7-word rule admits it, and neither row has
+  // more link words than pixel words. Gaps at the other row boundaries are
+  // only counted.
   task automatic check_gaps(input int lane, input string label, output string summary);
     bit judged_at [int];
     int latest;
     int first;
     int start;
+    int admit;
     int gap;
     int pairs;
     int faults;
     int longest;
     int unjudged;
-    int left;
-    int starts;
-    bit even;
+    int offered;
+    int missed;
 
     latest   = -1;
-    starts   = 0;
     pairs    = 0;
     faults   = 0;
     longest  = 0;
     unjudged = 0;
+    offered  = 0;
+    missed   = 0;
     for (int i = 0; i < sent[lane] && i < link_count[lane]; i++) begin
       if (!link_flags[lane][i][FlagRowStart])
         continue;
-      starts++;
       start  = latest;
       latest = i;
-      if (start < 0 || !link_flags[lane][i][FlagJudged] || link_flags[lane][i][FlagBroken]
-          || !link_flags[lane][start][FlagJudged] || link_flags[lane][start][FlagBroken])
+      if (start < 0)
         continue;
+      if (link_gap[lane][i] == 0)
+        offered++;
+      if (!pair_judged(lane, start, i, admit)) begin
+        if (steady && link_gap[lane][i] == 0) begin
+          missed++;
+          if (missed <= 3)
+            fail($sformatf("%s dec%0d row %0d: offered right after row %0d and not judged for a gap", label, lane,
+                           link_row[lane][i], link_row[lane][start]));
+        end
+        continue;
+      end
 
-      // Row before complete and sent without a gap
       first = link_owed[lane][i];
-      if (first >= received[lane] || first >= MaxPixels || first - link_owed[lane][start] != row_words)
-        continue;
-      even = 1'b1;
-      for (int k = link_owed[lane][start] + 1; k < first; k++) begin
-        if (out_cycle[lane][k] != out_cycle[lane][k - 1] + 1)
-          even = 1'b0;
-      end
-      if (!even)
-        continue;
-
-      // Both rows back to back with words to spare, the row offered in time
-      if (link_row[lane][i - 1] != link_row[lane][start] || !link_word[lane][i - 1][128]
-          || offer_cycle[lane][i] < 0 || offer_cycle[lane][i] > taken_cycle[lane][i - 1] + 1
-          || !back_to_back(lane, i) || row_words - row_links(lane, i) < KeepUpMargin
-          || !back_to_back(lane, start) || row_words - row_links(lane, start) < KeepUpMargin)
-        continue;
-      left = 0;
-      for (int k = link_owed[lane][start]; k < first; k++) begin
-        if (out_cycle[lane][k] > offer_cycle[lane][i])
-          left++;
-      end
-      if (left <= OwedLimit)
-        continue;
-
       pairs++;
       judged_at[first] = 1'b1;
       gap = out_cycle[lane][first] - out_cycle[lane][first - 1] - 1;
@@ -1037,15 +1089,17 @@ module rlc_decrules_tb;
         faults++;
         if (gap > longest)
           longest = gap;
-        fail($sformatf("%s dec%0d row %0d: %0d cycles without a pixel word after row %0d, first word at cycle %0d, first link word offered at %0d with %0d words of row %0d to send",
+        fail($sformatf("%s dec%0d row %0d: %0d cycles without a pixel word after row %0d, first word at cycle %0d, first link word offered at %0d, admitted from %0d, taken at %0d with %0d words to send",
                        label, lane, link_row[lane][i], gap, link_row[lane][start], out_cycle[lane][first],
-                       offer_cycle[lane][i], left, link_row[lane][start]));
+                       offer_cycle[lane][i], admit, taken_cycle[lane][i], words_left(lane, i)));
       end
     end
 
-    // In a steady variant every row after the first keeps up
-    if (steady && pairs != starts - 1)
-      fail($sformatf("%s dec%0d: %0d of %0d row pairs judged for gaps", label, lane, pairs, starts - 1));
+    // In a steady variant every row offered right after the row before is
+    // judged
+    if (missed > 0)
+      fail($sformatf("%s dec%0d: %0d of %0d row pairs offered back to back not judged for gaps", label, lane, missed,
+                     offered));
 
     // Gaps at row boundaries that were not judged
     for (int k = 1; k < received[lane] && k < MaxPixels; k++) begin
@@ -1066,11 +1120,15 @@ module rlc_decrules_tb;
   task automatic print_rows(input string label);
     int    pointer;
     int    first;
+    int    start;
+    int    admit;
     string timing;
     string judged;
     string exempt;
+    string pair;
 
     pointer = 0;
+    start   = -1;
     for (int i = 0; i < sent[0] && i < link_count[0]; i++) begin
       if (!link_flags[0][i][FlagRowStart])
         continue;
@@ -1082,13 +1140,20 @@ module rlc_decrules_tb;
       exempt = "";
       if (link_flags[0][i][FlagExempt])
         exempt = " (exempt)";
+      pair = "";
+      if (start >= 0) begin
+        pair = pair_judged(0, start, i, admit) ? "pair judged" : "pair not judged";
+        pair = $sformatf(", admitted from %0d, %s", admit_cycle(0, i), pair);
+      end
+      start  = i;
       first  = link_owed[0][i];
       timing = "no pixel word";
       if (first < received[0] && first < MaxPixels)
         timing = $sformatf("first pixel word at %0d (%0d cycles, %s), last word before at %0d", out_cycle[0][first],
                            out_cycle[0][first] - taken_cycle[0][i], judged, (first > 0) ? out_cycle[0][first - 1] : -1);
-      $display("  %s row %0d%s: link word %0d offered at %0d, taken at %0d with %0d words to send, %s", label,
-               link_row[0][i], exempt, i, offer_cycle[0][i], taken_cycle[0][i], link_owed[0][i] - pointer, timing);
+      $display("  %s row %0d%s: link word %0d offered at %0d, taken at %0d with %0d words to send%s, %s", label,
+               link_row[0][i], exempt, i, offer_cycle[0][i], taken_cycle[0][i], link_owed[0][i] - pointer, pair,
+               timing);
     end
   endtask
 
