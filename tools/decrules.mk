@@ -10,22 +10,27 @@ DECRULES_MODELS  := models/ICGx2_ASAP7_75t_R.sv models/fakeregfile_64x64.sv mode
 DECRULES_GEN     := tests/decrules/gen_decrules.py
 DECRULES_DATA    := tests/cases/decrules
 DECRULES_CASES   := stop copy_rows late_literal uneven stray_start blank_row cut_row literal_wait first_token \
-                    idle_start literal_rows literal_stray dict_blank error_tail late_store literal_gap random \
-                    random_errors
+                    idle_start literal_rows literal_stray dict_blank error_tail late_store literal_gap \
+                    literal_admit late_error random random_errors
 
 # Each run is SHIFTS:period_ns
 DECRULES_RUNS    := 32:1.0 32:0.8333 8:1.0 8:0.8333
 
 # The RTL under test (rtl, or a copy such as build/decrules/head/rtl), and
 # the commits whose RTL the cases were first seen to fail on: the cases of
-# DECRULES_CASES_19 on DECRULES_BEFORE_19, those of DECRULES_KEPT on none
-# (the row start limit of 7 words makes both commits pass them), all others
-# on DECRULES_BEFORE
-DECRULES_RTL       ?= rtl
-DECRULES_BEFORE    ?= 52997025fc0adce3b87c16d21673539fc72e6d85
-DECRULES_BEFORE_19 ?= 13f31e5629ae2ced1370e2d55e282baa1e931669
-DECRULES_CASES_19  := literal_rows error_tail late_store literal_gap random_errors
-DECRULES_KEPT      := copy_rows
+# DECRULES_CASES_19 on DECRULES_BEFORE_19 (release 1.9), those of
+# DECRULES_CASES_110 on DECRULES_BEFORE_110 (release 1.10), those of
+# DECRULES_KEPT on none (copy_rows passes on the older commits, since the
+# row start limit of 7 words lets both in, and late_error on release 1.10,
+# whose gate keeps the same cycle for an error), all others on
+# DECRULES_BEFORE
+DECRULES_RTL        ?= rtl
+DECRULES_BEFORE     ?= 52997025fc0adce3b87c16d21673539fc72e6d85
+DECRULES_BEFORE_19  ?= 13f31e5629ae2ced1370e2d55e282baa1e931669
+DECRULES_BEFORE_110 ?= 72074999b7841289af45bdc773aea80c06076e6b
+DECRULES_CASES_19   := literal_rows error_tail late_store literal_gap random_errors
+DECRULES_CASES_110  := literal_admit
+DECRULES_KEPT       := copy_rows late_error
 
 # Every run ends in a few seconds, so one still going after two minutes has
 # hung.
@@ -41,7 +46,8 @@ $(DECRULES_SIM) $$files $(DECRULES_MODELS) $(DECRULES_BENCH) --top $(DECRULES_TO
   +case=$$name +period_ns=$$period +cases=$(DECRULES_DATA) > $$log 2>&1 || result=$$?
 endef
 
-.PHONY: decrules-cases check-decrules-cases check-decrules check-decrules-before check-decrules-mutant20
+.PHONY: decrules-cases check-decrules-cases check-decrules check-decrules-before check-decrules-mutant20 \
+        check-decrules-late-bound
 
 # ------------------------------------------------------------------------------
 # Case files
@@ -89,18 +95,19 @@ check-decrules: check-decrules-cases
 # ------------------------------------------------------------------------------
 
 # Every case runs in every run on the RTL of the commit that it was
-# written against, DECRULES_BEFORE_19 for the cases of DECRULES_CASES_19
-# and DECRULES_BEFORE for the others but DECRULES_KEPT, which show - and
-# do not run. A run whose last line is BENCH FAIL,
-# with the FAIL line of its case, catches the RTL (x in the table). A run
-# that passes shows . and one that ends otherwise, in a crash or a
-# time-out, shows ?. The target fails unless every case is caught in every
-# run.
+# written against, DECRULES_BEFORE_19 for the cases of DECRULES_CASES_19,
+# DECRULES_BEFORE_110 for those of DECRULES_CASES_110 and DECRULES_BEFORE
+# for the others but DECRULES_KEPT, which show - and do not run. A run
+# whose last line is BENCH FAIL, with the FAIL line of its case, catches
+# the RTL (x in the table). A run that passes shows . and one that ends
+# otherwise, in a crash or a time-out, shows ?. The target fails unless
+# every case is caught in every run.
 check-decrules-before: check-decrules-cases
 	@rm -rf $(DECRULES_DIR)/before
-	@mkdir -p $(DECRULES_DIR)/before/base $(DECRULES_DIR)/before/base_19
+	@mkdir -p $(DECRULES_DIR)/before/base $(DECRULES_DIR)/before/base_19 $(DECRULES_DIR)/before/base_110
 	@git archive $(DECRULES_BEFORE) rtl | tar -x -C $(DECRULES_DIR)/before/base
 	@git archive $(DECRULES_BEFORE_19) rtl | tar -x -C $(DECRULES_DIR)/before/base_19
+	@git archive $(DECRULES_BEFORE_110) rtl | tar -x -C $(DECRULES_DIR)/before/base_110
 	@status=0; \
 	printf '%-14s %-8s' "case" "commit"; \
 	for run in $(DECRULES_RUNS); do printf ' %-9s' $$run; done; \
@@ -111,10 +118,9 @@ check-decrules-before: check-decrules-cases
 	                  for run in $(DECRULES_RUNS); do printf ' %-9s' -; done; \
 	                  echo; continue ;; \
 	  esac; \
-	  case " $(DECRULES_CASES_19) " in \
-	    *" $$name "*) tree=base_19; commit=$(DECRULES_BEFORE_19) ;; \
-	    *) tree=base; commit=$(DECRULES_BEFORE) ;; \
-	  esac; \
+	  tree=base; commit=$(DECRULES_BEFORE); \
+	  case " $(DECRULES_CASES_19) " in *" $$name "*) tree=base_19; commit=$(DECRULES_BEFORE_19) ;; esac; \
+	  case " $(DECRULES_CASES_110) " in *" $$name "*) tree=base_110; commit=$(DECRULES_BEFORE_110) ;; esac; \
 	  files="$(addprefix $(DECRULES_DIR)/before/$$tree/,$(RTL_FILES))"; \
 	  printf '%-14s %-8s' $$name $${commit:0:8}; \
 	  for run in $(DECRULES_RUNS); do \
@@ -187,3 +193,51 @@ check-decrules-mutant20: check-decrules-cases
 	echo "logs in $(DECRULES_MUTANT_DIR)"; \
 	test $$status -eq 0 || { echo "decoder rules testbench: $$name passed or did not run on the row start gate mutant"; exit 1; }; \
 	echo "$$name ends in BENCH FAIL in every run on the row start gate mutant"
+
+# ------------------------------------------------------------------------------
+# Parse bound one word higher
+# ------------------------------------------------------------------------------
+
+DECRULES_BOUND_DIR  := $(DECRULES_DIR)/late_bound
+DECRULES_BOUND_CASE := late_error
+
+# A copy of rtl whose row start gate admits one more word of the last row
+# still to parse, so that it keeps no cycle for an error among them. The
+# sed must change exactly one line. late_error must end in BENCH FAIL in
+# every run, with a FAIL line that counts rows over the latency bound.
+check-decrules-late-bound: check-decrules-cases
+	@rm -rf $(DECRULES_BOUND_DIR)
+	@mkdir -p $(DECRULES_BOUND_DIR)
+	@cp -r rtl $(DECRULES_BOUND_DIR)/
+	@sed -i "s/localparam logic \[8:0\] LATE_MAX   = 9'd2;/localparam logic [8:0] LATE_MAX   = 9'd3;/" \
+	  $(DECRULES_BOUND_DIR)/rtl/rlc_dec_parser.sv
+	@removed=$$(diff -r rtl $(DECRULES_BOUND_DIR)/rtl | grep -c '^<'); \
+	added=$$(diff -r rtl $(DECRULES_BOUND_DIR)/rtl | grep -c '^>'); \
+	test "$$removed $$added" = "1 1" \
+	  || { echo "the bound sed removed $$removed and added $$added lines in the copy of rtl, not one each"; exit 1; }
+	@status=0; \
+	name=$(DECRULES_BOUND_CASE); \
+	files="$(patsubst rtl/%,$(DECRULES_BOUND_DIR)/rtl/%,$(RTL_FILES))"; \
+	printf '%-14s' "case"; \
+	for run in $(DECRULES_RUNS); do printf ' %-9s' $$run; done; \
+	echo; \
+	printf '%-14s' $$name; \
+	for run in $(DECRULES_RUNS); do \
+	  log=$(DECRULES_BOUND_DIR)/$$name-$${run/:/-}.log; \
+	  $(DECRULES_RUN); \
+	  verdict=$$(grep -v '^\s*$$' $$log | tail -1); \
+	  if test "$${verdict%%:*}" = "BENCH FAIL" && grep -Eq "^FAIL $$name: .*, [1-9][0-9]* over [0-9]+ cycles" $$log; then \
+	    mark=x; \
+	  elif test "$$verdict" = "BENCH PASS" && test $$result -eq 0; then \
+	    mark=.; \
+	    status=1; \
+	  else \
+	    mark=?; \
+	    status=1; \
+	  fi; \
+	  printf ' %-9s' $$mark; \
+	done; \
+	echo; \
+	echo "logs in $(DECRULES_BOUND_DIR)"; \
+	test $$status -eq 0 || { echo "decoder rules testbench: $$name passed or did not run with the parse bound one word higher"; exit 1; }; \
+	echo "$$name ends in BENCH FAIL in every run with the parse bound one word higher"

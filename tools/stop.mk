@@ -8,7 +8,7 @@ STOP_BENCH   := tests/stop/rlc_stop_tb.sv
 STOP_TOP     := rlc_stop_tb
 STOP_MODELS  := models/ICGx2_ASAP7_75t_R.sv models/fakeregfile_64x64.sv models/fakeram_256x128.sv
 STOP_BAD     := $(sort $(wildcard tests/stop/bad/*.patch))
-STOP_CASES   := no_bubble rows_32 rows_16 framing drop
+STOP_CASES   := no_bubble rows_32 rows_16 framing drop too_long
 STOP_PERIODS := 1.0 0.8333
 
 # Every run ends in about a second, so one still going after two minutes
@@ -23,7 +23,7 @@ $(STOP_SIM) $$files $(STOP_MODELS) $(STOP_BENCH) --top $(STOP_TOP) +case=$$name 
   > $$log 2>&1 || result=$$?
 endef
 
-.PHONY: check-stop check-stop-bad
+.PHONY: check-stop check-stop-bad check-stop-before
 
 # ------------------------------------------------------------------------------
 # Testbench on the RTL
@@ -113,3 +113,37 @@ check-stop-bad: check-stop
 	done; \
 	test $$status -eq 0 || { echo "stop testbench: broken copies left uncaught"; exit 1; }; \
 	echo "every one of $(words $(STOP_BAD)) broken copies ends in BENCH FAIL in some run"
+
+# ------------------------------------------------------------------------------
+# RTL before the mend
+# ------------------------------------------------------------------------------
+
+# The decoder of release 1.10 counts a wrapped slot of its link store as
+# empty, so too_long hangs it in a row when the stop is pending at a row
+# start. Every run of STOP_BEFORE_CASES on that RTL must end in BENCH FAIL
+# with the FAIL line of its case and a decoder closed inside a row.
+STOP_BEFORE       ?= 72074999b7841289af45bdc773aea80c06076e6b
+STOP_BEFORE_CASES := too_long
+
+check-stop-before:
+	@rm -rf $(STOP_DIR)/before
+	@mkdir -p $(STOP_DIR)/before
+	@git archive $(STOP_BEFORE) rtl | tar -x -C $(STOP_DIR)/before
+	@status=0; \
+	files="$(addprefix $(STOP_DIR)/before/,$(RTL_FILES))"; \
+	for period in $(STOP_PERIODS); do \
+	  for name in $(STOP_BEFORE_CASES); do \
+	    log=$(STOP_DIR)/before/$$name-$$period.log; \
+	    $(STOP_RUN); \
+	    verdict=$$(grep -v '^\s*$$' $$log | tail -1); \
+	    if test "$${verdict%%:*}" = "BENCH FAIL" && grep -q "^FAIL $$name:" $$log \
+	       && grep -qE "^ERROR at cycle [0-9]+: dec[01] input closed after r[0-9.]+, inside a row" $$log; then \
+	      echo "$$period ns, $$name: $$verdict"; \
+	    else \
+	      echo "$$period ns, $$name: $${verdict:-no result}, not the expected failure, log in $$log"; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$status -eq 0 || { echo "stop testbench: a case passed or did not run on the RTL of $(STOP_BEFORE)"; exit 1; }; \
+	echo "every run of $(STOP_BEFORE_CASES) ends in BENCH FAIL on the RTL of $(STOP_BEFORE)"
