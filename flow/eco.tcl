@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 # Setup repair
 # Paths under the margin on the extracted wires are mended first, by sizes
 # and buffers, as the flow's repair after the tree does.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Power recovery
 # Cells whose paths keep more than the margin of setup slack take a smaller
@@ -71,7 +71,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 # is routed again, which cost 5 to 7 ps of setup on 5,000 cells, so the
 # leakage stage after the round may take its place (ECO_RECOVER_POWER 0).
 if {$::env(ECO_RECOVER_POWER)} {
+  ports_keep
   repair_timing -recover_power 100 -match_cell_footprint -setup_margin $::env(ECO_RECOVER_MARGIN)
+  ports_free
 }
 
 # Against extracted wires the hold margin of the flow is no longer needed,
@@ -82,14 +84,16 @@ global_route -start_incremental
 # passes over constant nets, while sign-off holds its slew in both modes.
 # The case is lifted for the design repair.
 unset_case_analysis [get_ports scan_en]
+ports_keep
 repair_design_helper
+ports_free
 set_case_analysis 0 [get_ports scan_en]
 repair_hold eco -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Pads on the pixel input paths took up to 25 ps of setup there in the
 # portrait trial, so setup is mended once more around them.
 if {$::env(ECO_SETUP_AFTER_HOLD)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   pads_to_hold_cells
 }
 

@@ -11,9 +11,10 @@ set ::hold_cells $::env(HOLD_CELLS)
 source $::env(FLOW_TOOL_HOOKS)
 
 # The cells that drive output ports, and the port nets, are left alone by
-# hold repair. Resized to HB1xp67 or replaced by a pad, an output allows a
-# quarter of BUFx2's load (23.04 fF against 92.16 fF), so hold is padded
-# ahead of the port cell instead.
+# every repair after placement. Resized to HB1xp67 or replaced by a pad in
+# hold repair, an output allows a quarter of BUFx2's load (23.04 fF against
+# 92.16 fF), and sized down to INVx1 by a setup repair half of it, so hold
+# and setup are mended ahead of the port cell instead.
 proc output_ports {} {
   set ::output_cells {}
   set ::output_nets {}
@@ -62,24 +63,38 @@ proc pads_to_hold_cells {} {
   puts "Hold pads: $swapped buffers made hold cells, $kept kept for setup"
 }
 
-proc hold_repair_start {} {
-  unset_dont_use $::hold_cells
+proc ports_keep {} {
   output_ports
   set_dont_touch [get_cells $::output_cells]
   set_dont_touch [get_nets $::output_nets]
 }
 
-proc hold_repair_end {} {
+proc ports_free {} {
   unset_dont_touch [get_cells $::output_cells]
   unset_dont_touch [get_nets $::output_nets]
+}
+
+proc hold_repair_start {} {
+  unset_dont_use $::hold_cells
+}
+
+proc hold_repair_end {} {
   pads_to_hold_cells
   set_dont_use $::hold_cells
 }
 
+proc repair_setup {args} {
+  ports_keep
+  repair_timing -setup {*}$args
+  ports_free
+}
+
 proc repair_hold {stage args} {
+  ports_keep
   hold_repair_start
   repair_timing -hold {*}$args {*}[tool_hold_options $stage]
   hold_repair_end
+  ports_free
 }
 
 # The flow's repair step mends setup and hold in one call, so it is split in two.
@@ -89,9 +104,11 @@ if {[info procs flow_repair_timing_helper] eq ""} {
   rename repair_timing_helper flow_repair_timing_helper
 
   proc repair_timing_helper {args} {
+    ports_keep
     flow_repair_timing_helper -setup {*}$args
     hold_repair_start
     flow_repair_timing_helper -hold {*}$args {*}[tool_hold_options $::hold_stage]
     hold_repair_end
+    ports_free
   }
 }
