@@ -4,22 +4,33 @@
 
 STOP_DIR     := $(BUILD)/stop
 STOP_THREADS ?= 2
-STOP_BENCH   := tests/stop/rlc_stop_tb.sv
-STOP_TOP     := rlc_stop_tb
 STOP_MODELS  := models/ICGx2_ASAP7_75t_R.sv models/fakeregfile_64x64.sv models/fakeram_256x128.sv
 STOP_BAD     := $(sort $(wildcard tests/stop/bad/*.patch))
-STOP_CASES   := no_bubble rows_32 rows_16 framing drop too_long
 STOP_PERIODS := 1.0 0.8333
+
+# The stop testbench is locked at its release 1.10 form, so the case of a
+# stop during a drop runs in a copy of it that adds the case. Each run is
+# BENCH:CASE.
+STOP_BENCH       := tests/stop/rlc_stop_tb.sv
+STOP_TOP         := rlc_stop_tb
+STOP_CASES       := no_bubble rows_32 rows_16 framing drop
+STOP_DROP_BENCH  := tests/stop/rlc_stop_drop_tb.sv
+STOP_DROP_TOP    := rlc_stop_drop_tb
+STOP_DROP_CASES  := too_long
+STOP_JOBS        := $(addprefix main:,$(STOP_CASES)) $(addprefix drop:,$(STOP_DROP_CASES))
 
 # Every run ends in about a second, so one still going after two minutes
 # has hung.
 STOP_SIM = timeout 120 $(SIM_CMD) sim --threads $(STOP_THREADS)
 
-# Run case $$name at $$period on the files in $$files into $$log, leaving
-# its exit in $$result
+# Run job $$job (BENCH:CASE) at $$period on the files in $$files into $$log,
+# leaving the case in $$name and its exit in $$result
 define STOP_RUN
 result=0; \
-$(STOP_SIM) $$files $(STOP_MODELS) $(STOP_BENCH) --top $(STOP_TOP) +case=$$name +period_ns=$$period \
+name=$${job#*:}; \
+if test "$${job%%:*}" = drop; then bench=$(STOP_DROP_BENCH); top=$(STOP_DROP_TOP); \
+else bench=$(STOP_BENCH); top=$(STOP_TOP); fi; \
+$(STOP_SIM) $$files $(STOP_MODELS) $$bench --top $$top +case=$$name +period_ns=$$period \
   > $$log 2>&1 || result=$$?
 endef
 
@@ -35,8 +46,8 @@ check-stop:
 	@status=0; \
 	files="$(RTL_FILES)"; \
 	for period in $(STOP_PERIODS); do \
-	  for name in $(STOP_CASES); do \
-	    log=$(STOP_DIR)/rtl/$$name-$$period.log; \
+	  for job in $(STOP_JOBS); do \
+	    log=$(STOP_DIR)/rtl/$${job#*:}-$$period.log; \
 	    $(STOP_RUN); \
 	    line=$$(grep -E "^(PASS|FAIL) $$name:" $$log | tail -1); \
 	    echo "$$period ns, $${line:-$$name: no result line}"; \
@@ -65,9 +76,9 @@ check-stop-bad: check-stop
 	@status=0; \
 	column=0; \
 	for period in $(STOP_PERIODS); do \
-	  for name in $(STOP_CASES); do \
+	  for job in $(STOP_JOBS); do \
 	    column=$$((column + 1)); \
-	    echo "run $$column: $$name at $$period ns"; \
+	    echo "run $$column: $${job#*:} at $$period ns"; \
 	  done; \
 	done; \
 	printf '%-30s' "broken copy"; \
@@ -87,8 +98,8 @@ check-stop-bad: check-stop
 	  caught=0; \
 	  printf '%-30s' $$copy; \
 	  for period in $(STOP_PERIODS); do \
-	    for name in $(STOP_CASES); do \
-	      log=$$tree/$$name-$$period.log; \
+	    for job in $(STOP_JOBS); do \
+	      log=$$tree/$${job#*:}-$$period.log; \
 	      $(STOP_RUN); \
 	      verdict=$$(grep -v '^\s*$$' $$log | tail -1); \
 	      if ! grep -q "^case $$name," $$log; then \
@@ -123,7 +134,7 @@ check-stop-bad: check-stop
 # start. Every run of STOP_BEFORE_CASES on that RTL must end in BENCH FAIL
 # with the FAIL line of its case and a decoder closed inside a row.
 STOP_BEFORE       ?= 72074999b7841289af45bdc773aea80c06076e6b
-STOP_BEFORE_CASES := too_long
+STOP_BEFORE_CASES := drop:too_long
 
 check-stop-before:
 	@rm -rf $(STOP_DIR)/before
@@ -132,8 +143,8 @@ check-stop-before:
 	@status=0; \
 	files="$(addprefix $(STOP_DIR)/before/,$(RTL_FILES))"; \
 	for period in $(STOP_PERIODS); do \
-	  for name in $(STOP_BEFORE_CASES); do \
-	    log=$(STOP_DIR)/before/$$name-$$period.log; \
+	  for job in $(STOP_BEFORE_CASES); do \
+	    log=$(STOP_DIR)/before/$${job#*:}-$$period.log; \
 	    $(STOP_RUN); \
 	    verdict=$$(grep -v '^\s*$$' $$log | tail -1); \
 	    if test "$${verdict%%:*}" = "BENCH FAIL" && grep -q "^FAIL $$name:" $$log \
@@ -146,4 +157,4 @@ check-stop-before:
 	  done; \
 	done; \
 	test $$status -eq 0 || { echo "stop testbench: a case passed or did not run on the RTL of $(STOP_BEFORE)"; exit 1; }; \
-	echo "every run of $(STOP_BEFORE_CASES) ends in BENCH FAIL on the RTL of $(STOP_BEFORE)"
+	echo "every run of $(STOP_DROP_CASES) ends in BENCH FAIL on the RTL of $(STOP_BEFORE)"
