@@ -164,7 +164,14 @@ plusargs = ["+case=flat_edges", "+case=flat_alternating +stall +backpressure", "
 [[extra_bench]]
 top      = "rlc_stop_tb"
 files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/stop/rlc_stop_tb.sv"]
-plusargs = ["+case=no_bubble", "+case=rows_32", "+case=rows_16", "+case=framing", "+case=drop", "+case=too_long"]
+plusargs = ["+case=no_bubble", "+case=rows_32", "+case=rows_16", "+case=framing", "+case=drop"]
+
+# Stop while the decoder drops the rest of a row too long, in a copy of the
+# locked stop testbench that adds the case
+[[extra_bench]]
+top      = "rlc_stop_drop_tb"
+files    = ["models/fakeregfile_64x64.sv", "models/fakeram_256x128.sv", "tests/stop/rlc_stop_drop_tb.sv"]
+plusargs = ["+case=too_long"]
 
 # Decoder row start, latency, stop and drop rules
 [[extra_bench]]
