@@ -418,20 +418,23 @@ cycle in which its first pixel word is sent. It is at most 9 cycles when the
 link words of the row are offered on consecutive cycles, whatever the pacing
 and the format errors of the rows before.
 
-Rows follow each other without a gap while the link keeps up. This holds for
-a row and the row before it when the link words of both are offered on
-consecutive cycles, the row's first link word is offered by the cycle after
-the transfer of the row before's word with ``tlast`` and while more than 7
-words of earlier rows remain to be sent, the row before was sent without a
-gap, neither row has a format error, and each has at least two pixel words
-more than link words.
+Rows follow each other without a gap when the link words of a row and of
+the row before are offered on consecutive cycles, the row's first link word
+is offered by the cycle in which the row start rule admits it, the row
+before was sent without a gap, and neither row has a format error or needs
+more link words than pixel words. The rule admits a row from the first
+cycle, counted from the transfer of the row before's word with ``tlast``,
+whose edge would leave at most 7 words of earlier rows to send. Where that
+is the cycle of the ``tlast`` word itself, the row's first link word cannot
+be offered by then, and a gap of one cycle can follow.
 
 A dropped row has no token, so its blank row is held to the 7-word rule and
 not to the latency bound. A link word with ``tuser`` that comes before the
 ``tlast`` of the row in progress is taken at once, and the row that it
 starts is exempt from the 7-word rule and from the latency bound. Such a
 word is a stray stripe start, also one that ends the drop of a broken row's
-link words; it cannot be held back, because ``tready`` is high inside a row.
+link words; it cannot be held back, because the row start rule does not
+apply to the words of a row in progress.
 No other row is exempt. ``tuser`` is set on the first word of the first row
 of a stripe, and ``tlast`` on the last word of every row.
 
