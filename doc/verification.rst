@@ -261,7 +261,7 @@ a direction uses is seen only through the traffic that follows a start.
 The first three mutants below survive the runs of release 1.1 (sign-off runs
 F5 and F6, where 28 of 30 mutants and 17 of 20 control mutants were caught,
 the same five as in release 1.0 under new numbers) and every release since,
-and the fourth the draws of releases 1.9 and 1.10 (F27 to F34). None of them
+and the fourth the draws of releases 1.9 to 1.11 (F27 to F38). None of them
 lies in the word store, the E3 ranking or the grouped valid flags. The first
 changes no port or ring register value that this specification fixes, no run
 reaches the second, and the third shows only at the macro pins. The mutant
@@ -487,9 +487,15 @@ sets a disable so that it becomes pending in each cycle of a row of 32 and
 of 16 words, around framing errors and around dropped words, in all four
 directions, and checks the last transfer, tready in every cycle after it,
 the encoders' rate of one word a cycle and every output word. ``make
-check-stop`` runs its five cases at 1.0 and 0.8333 ns in about 6 s, and
-``make check-stop-bad`` sees each of six broken copies fail, the three
-mutants above among them. The sign-off configurations take it as an extra
+check-stop`` runs its six cases at 1.0 and 0.8333 ns, and ``make
+check-stop-bad`` sees each of seven broken copies fail, the three mutants
+above among them. The case ``too_long`` sets the decoders' disable pending
+in each of 48 cycles around a row too long and the next stripe's first
+row, after 0 to 3 one-word rows that move the words across the link word
+store, and requires the next stripe's row to be taken whole or not at all
+and the decoder to stop. It fails on release 1.10's RTL, where the decoder
+closes its input inside that row and never stops (``make
+check-stop-before``). The sign-off configurations take it as an extra
 bench, so its runs count for coverage and mutants. With it, a sign-off
 run of the design, bench, coverage and mutant checks on the same RTL
 listed only survivors 7, 15, 91 and 94: the stop-rule bench catches 22, 29
@@ -566,17 +572,22 @@ after its edge, every such row whose link words were offered back to back to
 section 5.7 to no gap between them, every stop to a closed input and state 0
 within 1 us, and every pixel word to the model's.
 
-``make check-decrules`` runs its 18 cases at ``SHIFTS`` 32 and 8 and at 1.0
-and 0.8333 ns, 72 runs, and ``make ci`` runs it. The sign-off configurations
+``make check-decrules`` runs its 20 cases at ``SHIFTS`` 32 and 8 and at 1.0
+and 0.8333 ns, 80 runs, and ``make ci`` runs it. The sign-off configurations
 take its first eight cases as an extra bench at ``SHIFTS`` 32 and 1.0 ns, so
 those runs count for coverage and mutants. The other cases run in ``make
 check-decrules`` only. ``make check-decrules-before`` runs each case on the
-RTL that it was written against, release 1.8's for twelve cases and release
+RTL that it was written against, release 1.8's for twelve cases, release
 1.9's for ``literal_rows``, ``error_tail``, ``late_store``, ``literal_gap``
-and ``random_errors``, and each fails there in every run
-(``tests/decrules/README.rst``, section 3). ``copy_rows`` fails on neither,
-since both take its rows with at most 7 words to send, and it is kept as a
-case of its own. ``idle_start`` catches mutant 20 of the sign-off draw,
+and ``random_errors`` and release 1.10's for ``literal_admit``, and each
+fails there in every run (``tests/decrules/README.rst``, section 3).
+``copy_rows`` fails on none of them, since all take its rows with at most 7
+words to send, and it is kept as a case of its own. ``late_error`` passes
+on release 1.10 and holds the gate's reserve of one cycle for an error
+among the last row's remaining tokens: ``make check-decrules-late-bound``
+builds a copy of ``rtl/`` whose bound admits one word more and sees the
+case fail on it in all four runs, with 10 cycles of latency.
+``idle_start`` catches mutant 20 of the sign-off draw,
 which drops the finish count from the gate's bound and survives the draw's
 benches: ``make check-decrules-mutant20`` builds the mutant from ``rtl/``
 and sees the case fail on it in all four runs. The locked bench's workload
