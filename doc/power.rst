@@ -558,6 +558,66 @@ more). The landscape tree has 756 clock buffers and the portrait tree
 723. Every figure rests on the typical-only views of the fake SRAM macros
 and is an estimate.
 
+3.9 Release 1.11
+----------------
+
+Release 1.11 changes the decoder's parser (implementation specification,
+section 20) and keeps every repair after placement off the output port
+cells. Both outlines are synthesized and laid out again. The standard-cell
+figures of its layouts, run G10 (landscape) and run H8 (portrait), are
+listed below in mW, from ``make check-power`` on the final layout (variant
+``leak``) with the runs and seeds of section 3.3. The windows are those of
+release 1.10 (section 3.8).
+
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Figure         Grade G10    Of full load G10    Of full load H8     Of full load H8     Of full load Limit
+                     timed               zero                timed               zero
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+Full load      1.2   16.877 100.0%       15.629 100.0%       17.372 100.0%       15.947 100.0%
+Encoders alone 1.2   9.561  56.7%        8.731  55.9%        9.886  56.9%        8.877  55.7%        65%
+Decoders alone 1.2   7.742  45.9%        7.314  46.8%        7.937  45.7%        7.509  47.1%        65%
+Idle           1.2   0.384  2.3%         0.386  2.5%         0.405  2.3%         0.406  2.5%         15%
+Full load      1.0   14.090 100.0%       13.047 100.0%       14.504 100.0%       13.313 100.0%
+Encoders alone 1.0   7.990  56.7%        7.296  55.9%        8.261  57.0%        7.419  55.7%        65%
+Decoders alone 1.0   6.472  45.9%        6.114  46.9%        6.634  45.7%        6.277  47.1%        65%
+Idle           1.0   0.342  2.4%         0.342  2.6%         0.359  2.5%         0.359  2.7%         15%
+============== ===== ====== ============ ====== ============ ====== ============ ====== ============ =====
+
+Every ratio meets its limit, and the idle macros' chip enables stayed low
+in every cycle of every run. Full load at 1.2 GHz with timed activity is
+2.3% below release 1.10's landscape layout (17.281 mW) and 1.1% below its
+portrait layout (17.573 mW). Over the same decode window the decoders
+alone draw 0.164 mW (2.1%) less in G10 than in G9 and 0.055 mW (0.7%) more
+in H8 than in H7. Synthesis gives 49,939 cells against 50,099 in release
+1.10. Leakage is 0.056 mW in G10 (0.33% of full load at 1.2 GHz) and
+0.057 mW in H8 (0.33%), with 5.21% and 5.96% SLVT cells against 5.53% and
+4.22%.
+
+The clock power at full load at 1.2 GHz with timed activity is split by
+part below in mW, from ``make power-parts``.
+
+======================== ====== ====== ====== ======
+Part                     G9     G10    H7     H8
+======================== ====== ====== ====== ======
+Clock buffers, internal  1.392  1.328  1.386  1.387
+Branch nets              1.026  1.001  1.060  1.025
+Leaf nets                1.254  1.245  1.261  1.252
+Macro tap nets           0.297  0.297  0.296  0.297
+Lower gates, internal    0.263  0.262  0.262  0.262
+Trunk, root gates, ring  0.028  0.023  0.020  0.024
+and leakage
+Clock group              4.260  4.156  4.284  4.247
+Flops at the clock pin   4.228  4.192  4.239  4.191
+Hold buffers             0.092  0.121  0.187  0.115
+======================== ====== ====== ====== ======
+
+The clock group is 2.4% below release 1.10's in the landscape outline,
+most of it in the clock buffers' internal power (0.064 mW less) and the
+branch nets (0.025 mW less), and 0.9% below it in the portrait outline.
+The landscape tree has 728 clock buffers and the portrait tree 703. Every
+figure rests on the typical-only views of the fake SRAM macros and is an
+estimate.
+
 4 Estimates
 ===========
 
