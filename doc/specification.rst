@@ -216,11 +216,13 @@ row ``row_words``.
 While the parser works in the last row taken and the stored link words hold
 no later row, the words of that row still to be parsed, the token at D1 in
 this cycle included, follow at one token a cycle and are added to the
-bound. At most 3 of them may remain, or 2 when the row's word with
-``tlast`` is transferred in the same cycle, because each takes a cycle at
-D1 and an error among them costs the new row's first token one cycle more.
-A literal leaves D1 only once its last link word is stored, so a literal
-that waits for its tail is still among them. In every other state
+bound. At most 2 of them may remain after this cycle, because each takes a
+cycle at D1 and an error among them costs the new row's first token one
+cycle more. The token at D1 counts as parsed in this cycle when the queue
+has room, no invalid entry is found at D2, and its link words are stored
+(two stored words, or one with ``tlast``), so the gate admits 3 words in
+that case and 2 otherwise. A literal leaves D1 only once its last link
+word is stored, so a literal that waits for its tail is still among them. In every other state
 (dropping, waiting for a stripe start, or stored words beyond the row being
 parsed) a row start waits until the parser holds no link word. A row start
 taken with a transfer of the word with ``tlast`` counts one cycle more,
@@ -2303,10 +2305,10 @@ The changes are listed below, each with the rule that it serves.
   Release 1.9 added it to every row start and so held back rows behind a
   first copy run by a cycle.
 * Parse bound (5.7). With the parser in the last row taken, a row start
-  also needs at most 3 of that row's words left to parse, or 2 when its
-  word with ``tlast`` is transferred in the same cycle. The new row's first
-  token then reaches D1 by the third cycle after its transfer, one cycle of
-  it for an error among those tokens.
+  also needs few enough of that row's words left to parse that the new
+  row's first token reaches D1 by the third cycle after its transfer, one
+  cycle of it for an error among those tokens. Release 1.11 counts them
+  as section 4.2 gives (section 20).
 * Drop (5.5, 5.7). After an error D1 passes every stored link word of the
   broken row in one cycle, up to the word after its ``tlast`` or up to a
   word with ``tuser``. A word with ``tuser`` that the drop reaches has its
@@ -2371,3 +2373,93 @@ IR, worst rail, 1.2 GHz sign-off      1.70% VDD        1.42% VSS
 Rows that open with a literal now follow the rows before them without a
 gap (``literal_gap`` sends 192 words in 192 cycles at ``row_words`` 8),
 and the workload keeps 64 pixels a cycle.
+
+20 Decoder stop after a row too long, and the parse bound
+=========================================================
+
+20.1 Derivative
+---------------
+
+Release 1.11 mends two faults of release 1.10's decoder parser. A disable
+that became pending while the decoder dropped the rest of a row too long
+could close the input inside the next stripe's first row, so that the
+decoder never stopped (interface specification, section 4.3). A row that
+opens with a literal, offered in the cycle in which the row start rule
+admitted it behind a row of as many link words as pixel words, was taken a
+cycle late and followed the row before after a gap (section 5.7). The
+levels, locked limits, macros, modes, clocks, pins and outlines are those
+of release 1.10. The RTL changes in ``rlc_dec_parser`` only, and the flow
+keeps output port cells out of every repair after placement. Both outlines
+are laid out again from a new synthesis.
+
+20.2 Design
+-----------
+
+The changes are listed below, each with the rule that it serves.
+
+* Stored slots (4.3, 5.5, 5.7). Each store slot's offset from the parse
+  slot is formed in 2 bits, so a slot numbered below the parse slot counts
+  as stored when the store wraps. The stop, ``tready`` and the row start
+  gate read these flags. With a 3-bit offset the drop missed a stored word
+  with ``tuser`` after a row too long, and the stop took the input as
+  dropping while the next stripe's row was open.
+* Parse bound (5.7). At most 2 words of the last row may be left to parse
+  after the current cycle, and the token at D1 counts as parsed in this
+  cycle when its words are stored, the queue has room and D2 finds no
+  invalid entry (section 4.2). The held and the taken cases then share one
+  bound, and the reserve of one cycle for an error stays.
+* Output ports. The cells that drive output ports and the port nets are
+  ``dont_touch`` through every setup repair, the repair round's design
+  repair and its power recovery, as they were through hold repair. A
+  setup repair at global route had sized a port inverter down to ``INVx1``,
+  which allows 46.08 fF.
+
+20.3 Checks
+-----------
+
+The stop testbench (section 10 of the test plan) gains the case
+``too_long``, which sweeps the disable over 48 cycles around a row too long
+and the next stripe. The decoder rules testbench (section 12 of the test
+plan) judges the gap rule of section 5.7 as now worded and gains
+``literal_admit`` and ``late_error``. ``too_long`` and ``literal_admit``
+fail on release 1.10's RTL in every run (``make check-stop-before``, ``make
+check-decrules-before``), and ``late_error`` fails with the parse bound one
+word higher (``make check-decrules-late-bound``).
+
+
+20.4 Outcome
+------------
+
+(*Runs G10, H8, F35 to F38 and I6: parser mend and layouts of release
+1.11*.) The decoder rules testbench passes all 80 runs of its 20 cases and
+the stop testbenches all twelve runs of their six cases on the new RTL.
+At most 7 words of earlier rows are owed at a row start, the latency is at
+most 9 cycles behind a format error and 8 otherwise, no pair of rows that
+section 5.7 of the interface specification covers has a gap, and a stop
+in any of 48 cycles around a row too long ends in state 0. The new
+synthesis has 49,939 cells and 11,039 flops. Both outlines were laid out
+again, give SIGNOFF PASS at both grades with the committed views judged by
+``rebuilt``, and pass every own check. The figures are listed below.
+
+===================================== ================ ================
+Figure                                G10 (landscape)  H8 (portrait)
+===================================== ================ ================
+Setup at 1.2 GHz, sign-off            +20.1 ps         +12.6 ps
+Setup at 1.0 GHz, sign-off            +186.8 ps        +179.3 ps
+Hold, sign-off, fast                  +5.3 ps          +5.7 ps
+Clock skew, sign-off                  32.3 ps          39.6 ps
+Port-register skew, sign-off          17.6 ps          23.1 ps
+Placed cells, cell area               57,925,          58,531     ,
+                                      9,244.7 um2      9,253.4 um2
+Smallest output load limit            92.16 fF         92.16 fF
+SLVT share                            5.21%            5.96%
+Full load at 1.2 GHz, standard cells  16.88 mW         17.37 mW
+Encoders, decoders alone, idle        56.7, 45.9,      56.9, 45.7,
+                                      2.3%             2.3%
+IR, worst rail, 1.2 GHz sign-off      1.64% VDD        1.44% VSS
+===================================== ================ ================
+
+A row behind one whose link words the decoder held back with its store
+full, which section 5.7 does not cover, can still follow after a gap of
+one cycle (``orders32`` of ``literal_admit``: 768 words in 774 cycles).
+The workload keeps 64 pixels a cycle.
