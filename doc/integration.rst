@@ -20,13 +20,13 @@ its floorplan and clocking in the implementation specification
 ================
 
 ``make handoff`` builds the views from the final database of the layout
-of release 1.10 (run G9), after its repair round and leakage stage
+of release 1.11 (run G10), after its repair round and leakage stage
 (variant ``leak``), into ``build/handoff``. The LEF, the Liberty views and
 the SDC files are also committed in ``views/rlc_slice`` (and the portrait
 outline's in ``views/rlc_slice_tall``), copied there by ``make
 handoff-views``, and every sign-off run holds them to the views built
 from its layout (``rebuilt``). The GDS, SPEF and netlist stay in
-``build/handoff``, since they are large (about 97, 119 and 8 MB) and are
+``build/handoff``, since they are large (about 96, 117 and 8 MB) and are
 built again with the layout. One layout serves both speed grades, 1.0 GHz and
 1.2 GHz, so every view but the functional constraints serves both. Three
 other targets add the timing model tables, the power figures and the IR
@@ -104,13 +104,13 @@ Each Liberty view models the block as one cell, ``rlc_slice``, with the
 setup and hold of every input, the clock to output of every output, the
 insertion delay of each clock and the pin capacitances and limits. The
 figures of this section are read by ``make liberty-table`` from the
-views of the layout of release 1.10 (run G9, sign-off runs F31 and F32),
-which were written with its final extraction. Against release 1.9's views
-the slow corner's ``clk`` insertion is 23 ps shorter at its maximum and 69
-ps shorter at its minimum, the stream inputs' setup figures moved by +17
-to +30 ps and their hold figures by -58 to +6 ps, most on ``lnk_dec0_*``
-and ``pix_enc0_*``, and the streams' latest clocks to output by -56 to -13
-ps. A chip top balanced to release 1.9's views must take these. The
+views of the layout of release 1.11 (run G10, sign-off runs F35 and F36),
+which were written with its final extraction. Against release 1.10's views
+the slow corner's ``clk`` insertion is 2 ps longer at its maximum and 31
+ps longer at its minimum, the stream inputs' setup figures moved by -16
+to +7 ps and their hold figures by -61 to +39 ps, most on ``lnk_enc0_*``
+and ``lnk_dec0_*``, and the streams' latest clocks to output by -32 to +46
+ps. A chip top balanced to release 1.10's views must take these. The
 figures rest on the typical-only views of the fake SRAM macros and are
 estimates.
 
@@ -135,7 +135,7 @@ They were written with ``clk`` at 1.0 ns. With the 1.2 GHz grade's 833.3
 ps the arcs are the same (two values of the slow view differed by less
 than 0.001 ps when both were written from the layout of release 1.5), so
 one set of views serves both grades. The slow view's minimum period of
-``clk`` is 813.6 ps. The arcs are the block's own part of each port
+``clk`` is 813.3 ps. The arcs are the block's own part of each port
 path. The port budgets of the specification (450 ps on the link side,
 500 ps on the pixel side and 4 ns on the ring) are what the block was
 closed to, with the clock taken at the port registers.
@@ -148,17 +148,17 @@ The setup of each input group is listed below.
 ==============  ========  ======  =======  ======
 Group           Clock     slow    typical  fast
 ==============  ========  ======  =======  ======
-``pix_enc0_*``  clk         -0.3    -12.4   -12.8
-``pix_enc1_*``  clk        -11.3    -20.5   -24.2
-``lnk_enc0_*``  clk         48.7     23.0    12.0
-``lnk_enc1_*``  clk         45.8     20.5     9.1
-``lnk_dec0_*``  clk         40.5     10.4    -0.8
-``lnk_dec1_*``  clk         39.8     18.9    11.2
-``ring_in_*``   ring_clk    18.4      4.7    -1.9
-``scan_*``      clk        -64.0    -61.0   -55.9
-``scan_*``      ring_clk    13.2     -2.6    -7.3
-resets          clk       -175.9   -126.7   -96.5
-resets          ring_clk   -44.1    -36.2   -31.4
+``pix_enc0_*``  clk         -1.8    -17.9   -27.0
+``pix_enc1_*``  clk         -4.0    -17.3   -16.6
+``lnk_enc0_*``  clk         47.2     14.4     1.1
+``lnk_enc1_*``  clk         46.1     14.9     3.0
+``lnk_dec0_*``  clk         30.6      9.0     1.8
+``lnk_dec1_*``  clk         23.8      8.1     3.5
+``ring_in_*``   ring_clk    29.0     11.7     5.5
+``scan_*``      clk         24.2    -10.9   -27.8
+``scan_*``      ring_clk     3.9     -3.9    -5.1
+resets          clk       -180.8   -128.8   -97.3
+resets          ring_clk   -49.3    -38.1   -30.5
 ==============  ========  ======  =======  ======
 
 The resets have a setup arc only. It comes from the bound of one clock
@@ -171,15 +171,15 @@ The hold of each input group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       195.0    145.0  119.7
-``pix_enc1_*``  clk       199.7    149.1  124.0
-``lnk_enc0_*``  clk       183.5    137.3  111.3
-``lnk_enc1_*``  clk       171.6    131.8  109.6
-``lnk_dec0_*``  clk       161.1    127.8  110.5
-``lnk_dec1_*``  clk       205.9    152.7  119.7
-``ring_in_*``   ring_clk   42.8     40.8   35.6
-``scan_*``      clk       186.7    141.4  117.8
-``scan_*``      ring_clk   41.9     39.8   39.2
+``pix_enc0_*``  clk       183.2    142.9  122.7
+``pix_enc1_*``  clk       200.7    151.5  125.7
+``lnk_enc0_*``  clk       122.7    102.1   92.4
+``lnk_enc1_*``  clk       145.1    116.9  102.2
+``lnk_dec0_*``  clk       200.5    146.3  119.1
+``lnk_dec1_*``  clk       205.0    149.7  120.3
+``ring_in_*``   ring_clk   68.9     54.6   44.4
+``scan_*``      clk       125.3    106.8   99.7
+``scan_*``      ring_clk   48.5     41.9   36.6
 ==============  ========  =====  =======  =====
 
 3.3 Outputs
@@ -190,17 +190,17 @@ The latest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       454.3    326.3  253.5
-``pix_enc1_*``  clk       452.6    326.8  255.2
-``lnk_enc0_*``  clk       454.3    318.0  242.0
-``lnk_enc1_*``  clk       490.1    343.1  259.2
-``lnk_dec0_*``  clk       451.4    323.0  251.8
-``lnk_dec1_*``  clk       438.1    307.9  234.6
-``pix_dec0_*``  clk       476.7    333.4  255.1
-``pix_dec1_*``  clk       482.6    336.6  254.7
-``ring_out_*``  ring_clk  267.5    187.4  142.0
-``scan_*``      clk       469.7    329.9  250.4
-``scan_*``      ring_clk  259.6    180.9  136.3
+``pix_enc0_*``  clk       486.4    349.5  272.0
+``pix_enc1_*``  clk       476.8    338.2  259.8
+``lnk_enc0_*``  clk       476.0    339.3  262.5
+``lnk_enc1_*``  clk       458.4    326.6  251.3
+``lnk_dec0_*``  clk       485.5    335.3  250.9
+``lnk_dec1_*``  clk       484.1    336.4  254.2
+``pix_dec0_*``  clk       486.6    339.9  257.6
+``pix_dec1_*``  clk       483.2    335.3  252.2
+``ring_out_*``  ring_clk  279.3    191.8  142.2
+``scan_*``      clk       474.3    337.8  261.8
+``scan_*``      ring_clk  248.9    172.6  129.5
 ==============  ========  =====  =======  =====
 
 The earliest clock to output of each output group is listed below.
@@ -208,17 +208,17 @@ The earliest clock to output of each output group is listed below.
 ==============  ========  =====  =======  =====
 Group           Clock     slow   typical  fast
 ==============  ========  =====  =======  =====
-``pix_enc0_*``  clk       423.4    307.4  238.7
-``pix_enc1_*``  clk       422.2    308.8  242.0
-``lnk_enc0_*``  clk       355.6    255.9  199.0
-``lnk_enc1_*``  clk       357.1    259.1  202.2
-``lnk_dec0_*``  clk       408.6    298.5  235.6
-``lnk_dec1_*``  clk       397.5    285.3  220.5
-``pix_dec0_*``  clk       379.3    274.7  216.2
-``pix_dec1_*``  clk       383.9    273.3  210.7
-``ring_out_*``  ring_clk  245.4    174.0  132.8
-``scan_*``      clk       345.9    249.1  194.2
-``scan_*``      ring_clk  240.6    169.8  128.6
+``pix_enc0_*``  clk       460.5    331.9  258.8
+``pix_enc1_*``  clk       438.2    318.3  248.5
+``lnk_enc0_*``  clk       381.2    282.1  225.7
+``lnk_enc1_*``  clk       370.9    269.1  210.3
+``lnk_dec0_*``  clk       441.5    311.5  235.7
+``lnk_dec1_*``  clk       428.0    306.5  236.2
+``pix_dec0_*``  clk       392.1    279.7  215.8
+``pix_dec1_*``  clk       406.2    286.5  218.2
+``ring_out_*``  ring_clk  252.2    176.8  133.1
+``scan_*``      clk       373.1    274.5  217.8
+``scan_*``      ring_clk  234.3    165.2  124.1
 ==============  ========  =====  =======  =====
 
 3.4 Clocks and pin limits
@@ -231,44 +231,45 @@ block's clock pins against its own registers by these figures.
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            281.5    213.5  178.4
-``clk`` insertion, min (ps)            146.4    104.1   79.8
-``clk`` minimum period (ps)            813.6    596.0  481.4
-``clk`` minimum pulse width (ps)       135.8     89.0   64.7
-``clk`` pin capacitance (fF)            8.06     8.39   8.89
-``ring_clk`` insertion, max (ps)       127.0     91.4   72.2
-``ring_clk`` insertion, min (ps)       100.6     75.3   60.8
-``ring_clk`` minimum period (ps)       787.0    543.2  406.5
-``ring_clk`` minimum pulse width (ps)   82.5     51.9   38.8
-``ring_clk`` pin capacitance (fF)       4.38     4.56   4.84
+``clk`` insertion, max (ps)            283.6    218.5  181.9
+``clk`` insertion, min (ps)            177.4    133.9  109.1
+``clk`` minimum period (ps)            813.3    592.6  476.6
+``clk`` minimum pulse width (ps)       136.0     90.0   64.9
+``clk`` pin capacitance (fF)           10.88    11.28  11.89
+``ring_clk`` insertion, max (ps)       126.7     90.4   70.3
+``ring_clk`` insertion, min (ps)       103.5     77.4   61.7
+``ring_clk`` minimum period (ps)       873.2    600.0  443.5
+``ring_clk`` minimum pulse width (ps)   81.4     51.5   38.8
+``ring_clk`` pin capacitance (fF)       3.36     3.45   3.59
 =====================================  =====  =======  =====
 
 The pin capacitances and limits are listed below, each with the port that
 sets it. The output transition is read at the same load as the delays.
 
-=======  ====================================  =====  ================================
+=======  ====================================  =====  ===================
 Corner   Figure                                Value  Port
-=======  ====================================  =====  ================================
-slow     Largest data input capacitance (fF)   15.64  ``pix_enc1_tvalid``
-slow     Smallest input max transition (ps)    283.6  ``pix_enc1_tvalid``
-slow     Largest output transition (ps)         77.6  ``pix_dec0_tdata[93]``
-slow     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 546 more
-typical  Largest data input capacitance (fF)   15.67  ``pix_enc1_tvalid``
-typical  Smallest input max transition (ps)    283.4  ``pix_enc1_tvalid``
-typical  Largest output transition (ps)         50.7  ``pix_dec0_tdata[93]``
-typical  Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 546 more
-fast     Largest data input capacitance (fF)   15.71  ``pix_enc1_tvalid``
-fast     Smallest input max transition (ps)    283.2  ``pix_enc1_tvalid``
-fast     Largest output transition (ps)         37.0  ``pix_dec0_tdata[93]``
-fast     Smallest output max capacitance (fF)  92.16  ``lnk_dec0_tready`` and 546 more
-=======  ====================================  =====  ================================
+=======  ====================================  =====  ===================
+slow     Largest data input capacitance (fF)   13.37  ``pix_enc1_tlast``
+slow     Smallest input max transition (ps)    293.7  ``pix_enc1_tlast``
+slow     Largest output transition (ps)        128.2  ``pix_dec1_tvalid``
+slow     Smallest output max capacitance (fF)  92.16  every output
+typical  Largest data input capacitance (fF)   13.41  ``pix_enc1_tlast``
+typical  Smallest input max transition (ps)    293.5  ``pix_enc1_tlast``
+typical  Largest output transition (ps)         85.0  ``pix_dec1_tvalid``
+typical  Smallest output max capacitance (fF)  92.16  every output
+fast     Largest data input capacitance (fF)   13.48  ``pix_enc1_tlast``
+fast     Smallest input max transition (ps)    293.3  ``pix_enc1_tlast``
+fast     Largest output transition (ps)         63.2  ``pix_dec1_tvalid``
+fast     Smallest output max capacitance (fF)  92.16  every output
+=======  ====================================  =====  ===================
 
-Every output of both layouts of release 1.10 (G9 and H7) allows at least
-92.16 fF at all three corners, the limit of a ``BUFx2`` port cell (``make
-check-output-drive``). Hold repair leaves the cells that drive the output
-ports and the port nets alone, so no output is driven by a hold cell, as
-27 bits of ``lnk_enc1_tdata`` were in the landscape layout of release 1.9
-(G8, 23.04 fF).
+Every output of both layouts of release 1.11 (G10 and H8) allows 92.16 fF
+at all three corners, the limit of a ``BUFx2`` port cell (``make
+check-output-drive``). Every repair after placement leaves the cells that
+drive the output ports and the port nets alone, so no output is driven by
+a hold cell, as 27 bits of ``lnk_enc1_tdata`` were in the landscape layout
+of release 1.9 (G8, 23.04 fF), nor by a port cell that setup repair sized
+down.
 
 3.5 Scan shift
 --------------
@@ -287,12 +288,12 @@ shift period as well, with no at-speed capture.
 ``scan_en`` reaches the scan enable of all 11,039 chained scan flops, the
 test enable of all 366 clock gates (the four root gates, the 32 gates of
 the encoder dictionaries' valid flags and 330 gates from synthesis) and
-the enable logic of the twelve macros, through a buffered tree of 591
-buffers and inverters (566 in the portrait outline). The shift-mode SDC
+the enable logic of the twelve macros, through a buffered tree of 573
+buffers and inverters (595 in the portrait outline). The shift-mode SDC
 times both of its transitions against ``clk`` and, for the ring chain,
 against ``ring_clk``. Its requirement at the block's ports is listed
 below, as a time from the clock edge at the block's clock pin, for both
-outlines of release 1.10 (layouts G9 and H7) at the slow and fast corners
+outlines of release 1.11 (layouts G10 and H8) at the slow and fast corners
 (``make flow-scan-en``).
 
 =================================================  =======  ============
@@ -302,18 +303,18 @@ Stable before the capturing rising edge            1.75     1.25
 No change until after the launching rising edge    0.25     0.10
 =================================================  =======  ============
 
-The worst needs of both layouts at either corner are 1.65 ns before and
-0.16 ns after a ``clk`` edge (G9, slow corner), and 0.94 ns before a
-``ring_clk`` edge (H7, slow corner) and 0.04 ns after it (G9, fast
-corner), so the requirement leaves at least 0.10 ns and 92 ps of margin
-on ``clk`` and 0.31 ns and 60 ps on ``ring_clk``. The ``clk`` requirement
-before the edge was 1.50 ns up to release 1.9, which G9 misses by 0.15
-ns, so a chip built to the old figure must be checked again. The
+The worst needs of both layouts at either corner are 1.12 ns before and
+0.23 ns after a ``clk`` edge (H8, slow corner), and 0.96 ns before a
+``ring_clk`` edge (G10, slow corner) and 0.05 ns after it (H8, slow
+corner), so the requirement leaves at least 0.63 ns and 19 ps of margin
+on ``clk`` and 0.29 ns and 46 ps on ``ring_clk``. The ``clk`` requirement
+before the edge was 1.50 ns up to release 1.9 and is 1.75 ns since
+release 1.10, whose landscape layout (G9) needed 1.65 ns. The
 requirement includes the clock uncertainty, the 5% derates and the
 ``BUFx4`` driver that the SDC sets at every input. At the 10 ns shift
 period ``scan_en`` may therefore change from 0.25 to 8.25 ns after a
-rising edge of ``clk``. The worst slew on the tree is 319.2 ps against
-the Liberty limit of 320 ps at the slow corner (G9, 286.7 ps in H7).
+rising edge of ``clk``. The worst slew on the tree is 305.7 ps against
+the Liberty limit of 320 ps at the slow corner (G10, 289.1 ps in H8).
 
 4 Pins and routing
 ==================
@@ -334,8 +335,8 @@ strips and nowhere else on M7. M8 and M9 carry the block's power mesh.
 The block's clock networks are routed on M4 to M6 only, leaf nets
 included, so no clock wire of the block runs on M7 beside the bus strips
 and the bus needs no coupling to the block's clocks modelled. In release
-1.10 the routed clock wire is 24.2 mm in the landscape outline (G9) and
-24.9 mm in the portrait outline (H7), none of it on M7
+1.11 the routed clock wire is 23.7 mm in the landscape outline (G10) and
+in the portrait outline (H8) alike, none of it on M7
 (``make flow-clock-layers``), against 2.7 and 3.2 mm on M7 in release
 1.7. The signal nets that use M7 run in its free tracks between the
 strips only.
@@ -360,8 +361,8 @@ directions, which then stop at their next row boundary.
 The block's power figures at the typical corner are listed below in mW,
 from the power datasheet (*AARAU-RLC slice power*), where each figure is
 given with its split and with the testbench run that produced its
-activity. They come from the layout of release 1.10 (run G9, sign-off runs
-F31 and F32), with ``dict_off`` at 0 and with the timed activity of the power
+activity. They come from the layout of release 1.11 (run G10, sign-off runs
+F35 and F36), with ``dict_off`` at 0 and with the timed activity of the power
 datasheet's section 2, which counts the glitches of the logic. They rest
 on the typical-only fake SRAM views, so they are estimates.
 
@@ -369,27 +370,27 @@ on the typical-only fake SRAM views, so they are estimates.
 Figure           Grade  Standard cells Macros, fake Of full load Limit Result
                                        views
 ================ ====== ============== ============ ============ ===== ======
-Full load        1.2    17.281         66.079       100%
-Encoders alone   1.2    9.808          33.817       56.8%        65%   met
-Decoders alone   1.2    7.906          33.808       45.8%        65%   met
-Idle             1.2    0.394          1.547        2.3%         15%   met
-Full load        1.0    14.428         55.362       100%
-Encoders alone   1.0    8.197          28.459       56.8%        65%   met
-Decoders alone   1.0    6.610          28.451       45.8%        65%   met
-Idle             1.0    0.351          1.547        2.4%         15%   met
+Full load        1.2    16.877         66.075       100%
+Encoders alone   1.2    9.561          33.816       56.7%        65%   met
+Decoders alone   1.2    7.742          33.808       45.9%        65%   met
+Idle             1.2    0.384          1.547        2.3%         15%   met
+Full load        1.0    14.090         55.361       100%
+Encoders alone   1.0    7.990          28.458       56.7%        65%   met
+Decoders alone   1.0    6.472          28.451       45.9%        65%   met
+Idle             1.0    0.342          1.547        2.4%         15%   met
 ================ ====== ============== ============ ============ ===== ======
 
-Every figure meets its limit at both grades. Leakage is 0.062 mW of the
-standard cells' full load (0.36% at 1.2 GHz, 0.43% at 1.0 GHz), after the
-leakage stage left 5.53% SLVT cells. Zero-delay activity on the same
-netlist, which misses the glitches of the logic, gives 55.6%, 47.1% and
-2.5% at 1.2 GHz and 55.7%, 47.2% and 2.7% at 1.0 GHz for the encoders
+Every figure meets its limit at both grades. Leakage is 0.056 mW of the
+standard cells' full load (0.33% at 1.2 GHz, 0.39% at 1.0 GHz), after the
+leakage stage left 5.21% SLVT cells. Zero-delay activity on the same
+netlist, which misses the glitches of the logic, gives 55.9%, 46.8% and
+2.5% at 1.2 GHz and 55.9%, 46.9% and 2.6% at 1.0 GHz for the encoders
 alone, the decoders alone and idle.
 
 For the IR analysis the specification's macro powers replace the views'
 own figures (1.5 mW a 1R1W macro and 3 mW a 256x128 macro at 1.0 GHz, 1.2
 times that at 1.2 GHz), and the sign-off power check puts full load at
-39.0 mW at 1.0 GHz and 46.5 mW at 1.2 GHz.
+38.9 mW at 1.0 GHz and 46.4 mW at 1.2 GHz.
 
 6.2 Feed points
 ---------------
@@ -421,46 +422,47 @@ third column is the second times 1.25.
 ==== ====== ============ ============== =============== ===============
 Net  Grade  Full load    1.25 x load    Limit           Left to the chip
 ==== ====== ============ ============== =============== ===============
-VDD  1.2    11.88 mV     14.85 mV       18.90 mV        4.05 mV
-            (1.89%)      (2.36%)        (3% of 0.63 V)  (0.64%)
-VSS  1.2    9.91 mV      12.38 mV       18.90 mV        6.52 mV
-            (1.57%)      (1.97%)        (3% of 0.63 V)  (1.03%)
-VDD  1.0    9.95 mV      12.44 mV       18.90 mV        6.46 mV
-            (1.58%)      (1.97%)        (3% of 0.63 V)  (1.03%)
-VSS  1.0    8.30 mV      10.38 mV       18.90 mV        8.52 mV
-            (1.32%)      (1.65%)        (3% of 0.63 V)  (1.35%)
+VDD  1.2    11.51 mV     14.38 mV       18.90 mV        4.52 mV
+            (1.83%)      (2.28%)        (3% of 0.63 V)  (0.72%)
+VSS  1.2    9.70 mV      12.13 mV       18.90 mV        6.77 mV
+            (1.54%)      (1.93%)        (3% of 0.63 V)  (1.07%)
+VDD  1.0    9.64 mV      12.05 mV       18.90 mV        6.85 mV
+            (1.53%)      (1.91%)        (3% of 0.63 V)  (1.09%)
+VSS  1.0    8.13 mV      10.16 mV       18.90 mV        8.74 mV
+            (1.29%)      (1.61%)        (3% of 0.63 V)  (1.39%)
 ==== ====== ============ ============== =============== ===============
 
-The figures come from sign-off runs F31 (1.2 GHz) and F32 (1.0 GHz) of the
-release 1.10 layout (G9), at the full loads given in section 6.1. At both
+The figures come from sign-off runs F35 (1.2 GHz) and F36 (1.0 GHz) of the
+release 1.11 layout (G10), at the full loads given in section 6.1. At both
 grades the worst VDD point lies at the clock tap of lane 0's encoder
-history low bank, 37.9 um from a feed point, and the worst VSS point at a
-leaf clock buffer, 24.7 um from a feed point. The drops of the block and
-of the chip's grid up to the bumps add, so the chip must keep its own
-static drop at each of the block's bumps within the last column at 1.25
-times full load, which at 1.2 GHz leaves 4.05 mV on VDD.
+history low bank, 37.9 um from a feed point, and the worst VSS point at
+the clock tap of lane 0's decoder history low bank, 23.6 um from a feed
+point. The drops of the block and of the chip's grid up to the bumps add,
+so the chip must keep its own static drop at each of the block's bumps
+within the last column at 1.25 times full load, which at 1.2 GHz leaves
+4.52 mV on VDD.
 
 The sign-off power check takes its activity from a run without cell
 delays, so it leaves out the glitch power that the timed figure contains.
 ``make ir-timed`` maps the drop with the timed workload's activity, by
 the router's grid analysis with sign-off's macro powers and feed points,
 which reads 1% to 11% more than sign-off's analysis on the same inputs.
-Its worst figures at 1.25 times full load in the layout of release 1.10
-(G9) are listed below (``runs/ir_timed_vdd_1g2.png`` and
+Its worst figures at 1.25 times full load in the layout of release 1.11
+(G10) are listed below (``runs/ir_timed_vdd_1g2.png`` and
 ``runs/ir_timed_vss_1g2.png``).
 
 ==== ====== ================ ================
 Net  Grade  Zero delay       Timed
 ==== ====== ================ ================
-VDD  1.2    15.15 mV (2.40%) 15.34 mV (2.43%)
-VSS  1.2    13.15 mV (2.09%) 13.38 mV (2.12%)
-VDD  1.0    12.69 mV (2.01%) 12.85 mV (2.04%)
-VSS  1.0    11.01 mV (1.75%) 11.20 mV (1.78%)
+VDD  1.2    15.52 mV (2.46%) 15.71 mV (2.49%)
+VSS  1.2    12.77 mV (2.03%) 12.96 mV (2.06%)
+VDD  1.0    12.99 mV (2.06%) 13.15 mV (2.09%)
+VSS  1.0    10.69 mV (1.70%) 10.85 mV (1.72%)
 ==== ====== ================ ================
 
-The timed activity raises the standard cells' power by about 10%, but the
+The timed activity raises the standard cells' power by about 8%, but the
 macros' power stays, so the drop rises by 1% to 2%. With timed activity
-the chip keeps 3.56 mV on VDD at 1.2 GHz. The figures rest on the fake
+the chip keeps 3.19 mV on VDD at 1.2 GHz. The figures rest on the fake
 SRAM views and the specification's macro powers, and the analyses turn
 power into current at 0.7 V, so they are estimates.
 
@@ -475,16 +477,21 @@ or never ends its row, therefore stays in the stopping state. A decoder
 that drops link words after a format error has no row open, so from
 release 1.9 on it closes its input at once on a disable and does not wait
 for the broken row's ``tlast`` (interface specification, section 4.3).
-Disable an encoder before its far decoder, and a decoder before its far
-encoder is reset. A core reset clears a stuck stop in both lanes.
+In release 1.10 a disable that came while the decoder dropped the rest of
+a row too long could leave it in the stopping state, and release 1.11
+mends this. Disable an encoder before its far decoder, and a decoder
+before its far encoder is reset. A core reset clears a stuck stop in both
+lanes.
 
 The decoder takes the first link word of a row only when at most 7 words
 of earlier rows remain to be sent, and holds ``lnk_decL_tready`` low
 before it until then. A row's first pixel word then follows its first
 link word within 9 cycles when the row's link words come on consecutive
-cycles, and rows follow each other at the pixel port without a gap while
-the link keeps up (interface specification, section 5.7, gives the
-conditions).
+cycles. Rows follow each other at the pixel port without a gap when the
+link offers each row's first word by the cycle in which the decoder admits
+it, and a row admitted in the cycle of the row before's ``tlast`` word can
+follow after a gap of one cycle (interface specification, section 5.7,
+gives the conditions).
 
 7.1 Dictionary off
 ------------------
@@ -505,11 +512,11 @@ Software must write the reserved bits of an update's image as 0, since bit
 The block carries 820 spare cells for later metal-only changes, in 41
 clusters of 20 over each lane's encoder and decoder, the ring, the control
 and the port rows (implementation specification, section 7.5). Release
-1.10 uses none of them, so all 820 remain, among them 82 scan flops. A
-change finds them by their mark (``make spare-search``): their instance
-names, their inputs on their cluster's tie-low cell and their outputs
-open, since the hold repair places cells of the spare delay cells' type
-on live paths.
+1.11 uses none of them, so all 820 remain in both outlines, among them 82
+scan flops. A change finds them by their mark (``make spare-search``):
+their instance names, their inputs on their cluster's tie-low cell and
+their outputs open, since the hold repair places cells of the spare delay
+cells' type on live paths.
 Unused spares have their inputs on their cluster's tie-low cell and their
 outputs open. They switch nothing and are no clock sinks, and they stand
 in the netlist, the LEF's area and the leakage, but in no scan chain.
@@ -541,7 +548,7 @@ OUTLINE=tall`` copies the LEF, Liberty and SDC views into
 OUTLINE=tall``, ``make check-power OUTLINE=tall`` and ``make ir-maps
 OUTLINE=tall`` give its timing tables, power figures and IR maps. One
 layout serves both speed grades, as in the landscape outline. Its figures
-come from layout run H7 and sign-off runs F33 (1.2 GHz) and F34 (1.0 GHz),
+come from layout run H8 and sign-off runs F37 (1.2 GHz) and F38 (1.0 GHz),
 and they rest on the typical-only fake SRAM views, so they are estimates.
 
 9.2 Pins
@@ -609,67 +616,69 @@ and the static drop must be checked again at the chip level.
 ---------
 
 ``clk`` enters at the centre of the north edge. The insertion delays of
-the timing views of release 1.10 (run H7) are listed below in ps. The
-port-register spread of ``clk`` at sign-off (F33) is 13.5 ps at the slow
-corner and 12.9 ps at the fast corner, within the specification's 30 ps.
+the timing views of release 1.11 (run H8) are listed below in ps. The
+port-register skew at sign-off (F37) is 23.1 ps, and the spread of
+``clk`` at the port registers (``make flow-clocks``) is 10.8 ps at the
+slow corner and 12.2 ps at the fast corner, within the specification's
+30 ps.
 The clock nets are routed on M4 to M6 as in the landscape outline
 (section 4), also in the portrait columns beside the dictionaries.
 
 =====================================  =====  =======  =====
 Figure                                 slow   typical  fast
 =====================================  =====  =======  =====
-``clk`` insertion, max (ps)            312.1    231.3  191.6
-``clk`` insertion, min (ps)            220.7    164.3  131.8
-``clk`` minimum period (ps)            821.0    593.3  489.9
-``ring_clk`` insertion, max (ps)        98.2     71.0   55.6
-``ring_clk`` insertion, min (ps)        79.7     59.0   46.7
+``clk`` insertion, max (ps)            302.6    234.6  197.2
+``clk`` insertion, min (ps)            212.1    157.4  126.4
+``clk`` minimum period (ps)            813.3    593.8  474.1
+``ring_clk`` insertion, max (ps)       127.9     91.5   71.9
+``ring_clk`` insertion, min (ps)       102.8     77.3   62.4
 =====================================  =====  =======  =====
 
-Against the landscape outline's views of release 1.10, the slow corner's
-``clk`` insertion is 31 ps longer at its maximum and 74 ps longer at its
+Against the landscape outline's views of release 1.11, the slow corner's
+``clk`` insertion is 19 ps longer at its maximum and 35 ps longer at its
 minimum, and the input setup and hold and the output delays of every
-stream group lie within 74 ps of the landscape figures of section 3.
-Against the portrait views of release 1.9 (H6) the slow corner's ``clk``
-insertion is 2 ps shorter at its maximum and 4 ps shorter at its minimum,
-and the stream groups moved by up to 74 ps, most on the clock to output
-of ``lnk_dec1_tready``, whose logic release 1.10 changed. The
-``ring_clk`` pin presents 9.15 fF at the slow corner, against 4.38 fF in
-the landscape outline. The whole tables come from ``make liberty-table
-OUTLINE=tall``.
+stream group lie within 60 ps of the landscape figures of section 3.
+Against the portrait views of release 1.10 (H7) the slow corner's ``clk``
+insertion is 9 ps shorter at its maximum and at its minimum, and the
+stream groups moved by up to 41 ps, most on the clock to output of
+``lnk_dec0_tready`` and ``lnk_dec1_tready``, whose logic release 1.11
+changed. The ``ring_clk`` pin presents 4.58 fF at the slow corner, against
+3.36 fF in the landscape outline. The whole tables come from ``make
+liberty-table OUTLINE=tall``.
 
 9.6 Power and IR drop
 ---------------------
 
-The standard cells of the portrait layout of release 1.10 (run H7) draw
-17.57 mW at full load at 1.2 GHz and 14.67 mW at 1.0 GHz with timed
+The standard cells of the portrait layout of release 1.11 (run H8) draw
+17.37 mW at full load at 1.2 GHz and 14.50 mW at 1.0 GHz with timed
 activity, and every ratio of section 6.1 is met at both grades: the
-encoders alone 57.6% and 57.6%, the decoders alone 44.8% and 44.9%, idle
-2.2% and 2.3% (power datasheet, section 3.8). The sign-off power check puts
+encoders alone 56.9% and 57.0%, the decoders alone 45.7% and 45.7%, idle
+2.3% and 2.5% (power datasheet, section 3.9). The sign-off power check puts
 full load for the IR analysis at 46.8 mW at 1.2 GHz and 39.3 mW at 1.0
 GHz.
 
 The portrait grid has M5 straps of both nets at the row ends beside the
 history banks' clock pins, where release 1.7's worst drop lay. The static
 drop of each rail is listed below against the limit of 3% of 0.63 V at
-1.25 times full load, from sign-off runs F33 and F34 with the bump map of
+1.25 times full load, from sign-off runs F37 and F38 with the bump map of
 section 9.4 and from ``make ir-flipped`` with the checkerboard turned
-over (run I5).
+over (run I6).
 
 ==== ====== ========== ============ ============== ===============
 Net  Grade  Bumps      Full load    1.25 x load    Left to the chip
 ==== ====== ========== ============ ============== ===============
-VDD  1.2    as placed  9.14 mV      11.43 mV       7.47 mV
-                       (1.45%)      (1.81%)        (1.19%)
-VSS  1.2    as placed  9.95 mV      12.44 mV       6.46 mV
-                       (1.58%)      (1.97%)        (1.03%)
-VDD  1.0    as placed  7.69 mV      9.62 mV        9.28 mV
-                       (1.22%)      (1.53%)        (1.47%)
-VSS  1.0    as placed  8.37 mV      10.46 mV       8.44 mV
-                       (1.33%)      (1.66%)        (1.34%)
-VDD  1.2    turned     9.67 mV      12.09 mV       6.81 mV
-            over       (1.53%)      (1.92%)        (1.08%)
-VSS  1.2    turned     10.20 mV     12.75 mV       6.15 mV
-            over       (1.62%)      (2.02%)        (0.98%)
+VDD  1.2    as placed  9.26 mV      11.57 mV       7.33 mV
+                       (1.47%)      (1.84%)        (1.16%)
+VSS  1.2    as placed  10.07 mV     12.59 mV       6.31 mV
+                       (1.60%)      (2.00%)        (1.00%)
+VDD  1.0    as placed  7.79 mV      9.74 mV        9.16 mV
+                       (1.24%)      (1.55%)        (1.45%)
+VSS  1.0    as placed  8.47 mV      10.59 mV       8.31 mV
+                       (1.34%)      (1.68%)        (1.32%)
+VDD  1.2    turned     8.72 mV      10.90 mV       8.00 mV
+            over       (1.38%)      (1.73%)        (1.27%)
+VSS  1.2    turned     10.30 mV     12.88 mV       6.02 mV
+            over       (1.63%)      (2.04%)        (0.96%)
 ==== ====== ========== ============ ============== ===============
 
 At 1.0 GHz every current is lower than at 1.2 GHz, the macros' powers
@@ -679,12 +688,12 @@ With the bumps as placed the worst points at both grades are the supply
 pins of lane 0's history high banks, on VSS beside the decoder's (34.7 um
 from the nearest VSS feed point) and on VDD beside the encoder's (39.4 um).
 With the checkerboard turned over the worst VSS point lies beside lane 0's
-encoder history high bank and the worst VDD point at a leaf clock buffer at
-x = 22.8 um, y = 117.5 um. With the timed workload's activity (``make
+encoder history high bank and the worst VDD point at the clock tap of lane
+0's decoder history low bank, at x = 58.5 um, y = 67.2 um. With the timed workload's activity (``make
 ir-timed``, the router's grid analysis) the drop at 1.25 times full load is
-13.53 mV (2.15%) on VDD and 14.16 mV (2.25%) on VSS at 1.2 GHz, and 11.31
-mV (1.79%) and 11.92 mV (1.89%) at 1.0 GHz, against 2.27% on VSS for
-release 1.9's layout. The maps are ``runs/ir_vdd_tall_1g2.png``,
+13.26 mV (2.11%) on VDD and 14.29 mV (2.27%) on VSS at 1.2 GHz, and 11.16
+mV (1.77%) and 12.03 mV (1.91%) at 1.0 GHz, against 2.25% on VSS for
+release 1.10's layout. The maps are ``runs/ir_vdd_tall_1g2.png``,
 ``runs/ir_vss_tall_1g2.png``, ``runs/ir_vdd_tall.png``,
 ``runs/ir_vss_tall.png`` and, with timed activity,
 ``runs/ir_timed_vdd_tall_1g2.png`` and ``runs/ir_timed_vss_tall_1g2.png``.
