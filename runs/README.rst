@@ -105,6 +105,13 @@ H7   layout_1_10.rst          ``c2e3303`` ¹⁴ leakage     +20.0 ⁷   0     +5
 F33  layout_1_10.rst          ``c2e3303`` ¹⁴ sign-off    +20.1 ⁹   0     +5.2   4        0     9,199
 F34  layout_1_10.rst          ``c2e3303`` ¹⁴ sign-off    +186.8    0     +5.2   4        0     9,199
 I5   layout_1_10.rst          ``c2e3303`` ¹⁴ IR          n/a       n/a   n/a    n/a      n/a   9,199
+G10  layout_1_11.rst          ``c6a3bde``    final       +19.3 ⁹   0     +5.3   4        0     9,245
+F35  layout_1_11.rst          ``c6a3bde``    sign-off    +20.1 ⁹   0     +5.3   4        0     9,245
+F36  layout_1_11.rst          ``c6a3bde``    sign-off    +186.8    0     +5.3   4        0     9,245
+H8   layout_1_11.rst          ``c6a3bde`` ¹⁴ final       +10.6 ⁹   0     +5.8   0        0     9,253
+F37  layout_1_11.rst          ``c6a3bde`` ¹⁴ sign-off    +12.6 ⁹   0     +5.7   0        0     9,253
+F38  layout_1_11.rst          ``c6a3bde`` ¹⁴ sign-off    +179.3    0     +5.7   0        0     9,253
+I6   layout_1_11.rst          ``c6a3bde`` ¹⁴ IR          n/a       n/a   n/a    n/a      n/a   9,253
 ==== ======================== ============== =========== ========= ===== ====== ======== ===== ==========
 
 ¹¹ The portrait outline (``OUTLINE=tall``), release 1.5's netlist of
@@ -268,3 +275,11 @@ F31 to F34 their whole sign-off runs at 1.2 and 1.0 GHz with
 ``--record``, and run I5 the static IR check of H7 at 1.2 GHz with the
 bump checkerboard turned over (``layout_1_10.rst``). Release 1.10 was not
 rebuilt from a clean checkout.
+
+Runs G10 and H8 are release 1.11's landscape and portrait layouts of the
+mended parser, with every repair after placement kept off the output port
+cells, F35 to F38 their whole sign-off runs at 1.2 and 1.0 GHz with
+``--record``, and run I6 the static IR check of H8 at 1.2 GHz with the
+bump checkerboard turned over (``layout_1_11.rst``). The setup of G10 and
+H8 is the flow's final report after the leakage stage. Release 1.11 was
+not rebuilt from a clean checkout.

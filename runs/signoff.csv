@@ -11,19 +11,19 @@ rlc_slice,bench_idle_start_ns,71
 rlc_slice,bench_short_rows_enc_excess_cycles,0
 rlc_slice,bench_workload_end_ns,3846
 rlc_slice,bench_workload_start_ns,1442
-rlc_slice,cell_area_um2,9232.01
+rlc_slice,cell_area_um2,9244.65
 rlc_slice,core_area_um2,30815.8
 rlc_slice,die_area_um2,32393.3
 rlc_slice,excepted_endpoints,23410
 rlc_slice,exceptions,9
-rlc_slice,hold_slack_ns,0.005358
+rlc_slice,hold_slack_ns,0.005337
 rlc_slice,max_delays_ns,11
 rlc_slice,period_ns,1
-rlc_slice,power_mw,39.0312
-rlc_slice,setup_slack_ns,0.186893
-rlc_slice,synth_cells,50099
+rlc_slice,power_mw,38.9244
+rlc_slice,setup_slack_ns,0.186768
+rlc_slice,synth_cells,49939
 rlc_slice,timed_endpoints,59683
-rlc_slice,wire_length_um,508103
+rlc_slice,wire_length_um,502457
 rlc_slice_1g2,bench_dec_latency_cycles,8
 rlc_slice_1g2,bench_dec_pixels_per_cycle,64
 rlc_slice_1g2,bench_decode_end_ns,3366
@@ -36,20 +36,20 @@ rlc_slice_1g2,bench_idle_start_ns,71
 rlc_slice_1g2,bench_short_rows_enc_excess_cycles,0
 rlc_slice_1g2,bench_workload_end_ns,3445
 rlc_slice_1g2,bench_workload_start_ns,1440
-rlc_slice_1g2,cell_area_um2,9232.01
+rlc_slice_1g2,cell_area_um2,9244.65
 rlc_slice_1g2,core_area_um2,30815.8
 rlc_slice_1g2,dec_gpixel_per_s,76.8031
 rlc_slice_1g2,die_area_um2,32393.3
 rlc_slice_1g2,excepted_endpoints,23410
 rlc_slice_1g2,exceptions,9
-rlc_slice_1g2,hold_slack_ns,0.005358
+rlc_slice_1g2,hold_slack_ns,0.005337
 rlc_slice_1g2,max_delays_ns,10.8333
 rlc_slice_1g2,period_ns,0.8333
-rlc_slice_1g2,power_mw,46.4969
-rlc_slice_1g2,setup_slack_ns,0.020193
-rlc_slice_1g2,synth_cells,50099
+rlc_slice_1g2,power_mw,46.3705
+rlc_slice_1g2,setup_slack_ns,0.020068
+rlc_slice_1g2,synth_cells,49939
 rlc_slice_1g2,timed_endpoints,59683
-rlc_slice_1g2,wire_length_um,508103
+rlc_slice_1g2,wire_length_um,502457
 rlc_slice_dictoff,bench_dec_latency_cycles,8
 rlc_slice_dictoff,bench_dec_pixels_per_cycle,64
 rlc_slice_dictoff,bench_decode_end_ns,3752
@@ -87,19 +87,19 @@ rlc_slice_tall,bench_idle_start_ns,71
 rlc_slice_tall,bench_short_rows_enc_excess_cycles,0
 rlc_slice_tall,bench_workload_end_ns,3846
 rlc_slice_tall,bench_workload_start_ns,1442
-rlc_slice_tall,cell_area_um2,9198.77
+rlc_slice_tall,cell_area_um2,9253.36
 rlc_slice_tall,core_area_um2,30797.6
 rlc_slice_tall,die_area_um2,32373.7
 rlc_slice_tall,excepted_endpoints,23410
 rlc_slice_tall,exceptions,9
-rlc_slice_tall,hold_slack_ns,0.005216
+rlc_slice_tall,hold_slack_ns,0.005738
 rlc_slice_tall,max_delays_ns,11
 rlc_slice_tall,period_ns,1
-rlc_slice_tall,power_mw,39.293
-rlc_slice_tall,setup_slack_ns,0.186829
-rlc_slice_tall,synth_cells,50099
+rlc_slice_tall,power_mw,39.2518
+rlc_slice_tall,setup_slack_ns,0.179276
+rlc_slice_tall,synth_cells,49939
 rlc_slice_tall,timed_endpoints,59683
-rlc_slice_tall,wire_length_um,555644
+rlc_slice_tall,wire_length_um,544063
 rlc_slice_tall_1g2,bench_dec_latency_cycles,8
 rlc_slice_tall_1g2,bench_dec_pixels_per_cycle,64
 rlc_slice_tall_1g2,bench_decode_end_ns,3366
@@ -112,17 +112,17 @@ rlc_slice_tall_1g2,bench_idle_start_ns,71
 rlc_slice_tall_1g2,bench_short_rows_enc_excess_cycles,0
 rlc_slice_tall_1g2,bench_workload_end_ns,3445
 rlc_slice_tall_1g2,bench_workload_start_ns,1440
-rlc_slice_tall_1g2,cell_area_um2,9198.77
+rlc_slice_tall_1g2,cell_area_um2,9253.36
 rlc_slice_tall_1g2,core_area_um2,30797.6
 rlc_slice_tall_1g2,dec_gpixel_per_s,76.8031
 rlc_slice_tall_1g2,die_area_um2,32373.7
 rlc_slice_tall_1g2,excepted_endpoints,23410
 rlc_slice_tall_1g2,exceptions,9
-rlc_slice_tall_1g2,hold_slack_ns,0.005216
+rlc_slice_tall_1g2,hold_slack_ns,0.005738
 rlc_slice_tall_1g2,max_delays_ns,10.8333
 rlc_slice_tall_1g2,period_ns,0.8333
-rlc_slice_tall_1g2,power_mw,46.8136
-rlc_slice_tall_1g2,setup_slack_ns,0.020129
-rlc_slice_tall_1g2,synth_cells,50099
+rlc_slice_tall_1g2,power_mw,46.7623
+rlc_slice_tall_1g2,setup_slack_ns,0.012576
+rlc_slice_tall_1g2,synth_cells,49939
 rlc_slice_tall_1g2,timed_endpoints,59683
-rlc_slice_tall_1g2,wire_length_um,555644
+rlc_slice_tall_1g2,wire_length_um,544063

@@ -20,22 +20,21 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 **release 1.6** is commit `bd4578a`, **release 1.5** is commit `86ac140`,
 **release 1.4** is commit `1aac498`, **release 1.3** is commit `5b7ac9e`,
 **release 1.2** is commit `b5f28e6`, **release 1.1** is commit `1fd7d6c`
-and **release 1.0** is commit `8e0fffd`. Release 1.10 changes the
-decoder's row start gate (section 19 of the implementation plan): a row's
-first link word is taken with at most 7 pixel words of earlier rows still
-to send, its first word follows within 9 cycles when its own link words
-come on consecutive cycles, whatever format errors the rows before carry
-and however full the link word store is, and rows that keep up follow each
-other without a gap, rows that open with a literal included. Hold repair
-no longer touches the output port cells, so every output allows 92.16 fF
-again. The RTL of `c2e3303` is synthesized and laid out again in both
-outlines. Its landscape layout (run G9) gives **SIGNOFF PASS** as
-`rlc_slice_1g2` (F31) and `rlc_slice` (F32), its portrait layout (run H7)
-as `rlc_slice_tall_1g2` (F33) and `rlc_slice_tall` (F34), each `rebuilt`
+and **release 1.0** is commit `8e0fffd`. Release 1.11 mends the decoder's
+parser (section 20 of the implementation plan): a disable pending while
+the decoder drops the rest of a row too long no longer closes its input
+inside the next stripe's first row, and a row that opens with a literal,
+offered when the row start rule admits it, follows a row of as many link
+words as pixel words without a gap. The flow keeps the output port cells
+out of every repair after placement, so every output allows 92.16 fF. The
+RTL of `c6a3bde` is synthesized and laid out again in both outlines. Its
+landscape layout (run G10) gives **SIGNOFF PASS** as `rlc_slice_1g2` (F35)
+and `rlc_slice` (F36), its portrait layout (run H8) as
+`rlc_slice_tall_1g2` (F37) and `rlc_slice_tall` (F38), each `rebuilt`
 check judging the committed views in `views/`, and every one of the
 project's own checks passes in both outlines at both grades.
 `signoff/pending` is empty, so both outlines are **signed off** at 1.2 GHz
-and at 1.0 GHz. Releases 1.5 to 1.9 were signed off at both grades,
+and at 1.0 GHz. Releases 1.5 to 1.10 were signed off at both grades,
 release 1.4 at 1.0 GHz, release 1.3 was not signed off (encoders alone
 66.2% against 65%), release 1.2 was signed off on zero-delay activity,
 release 1.1 was signed off and release 1.0 was not. The layouts of release
@@ -44,69 +43,69 @@ release 1.1 was signed off and release 1.0 was not. The layouts of release
 ## Targets and results
 
 The table below holds the specification's targets against the figures of
-both layouts of release 1.10 at both grades: run G9 (landscape) with the
-whole sign-off runs F31 (1.2 GHz) and F32 (1.0 GHz), and run H7
-(portrait) with F33 and F34, each made with `--record` on the RTL of
-`c2e3303` and the flow of `d8805e0`, and the own checks of both, as
-recorded in `runs/layout_1_10.rst`. The power figures are at the typical
+both layouts of release 1.11 at both grades: run G10 (landscape) with the
+whole sign-off runs F35 (1.2 GHz) and F36 (1.0 GHz), and run H8
+(portrait) with F37 and F38, each made with `--record` on the RTL of
+`c6a3bde` and the flow of `c9c343e`, and the own checks of both, as
+recorded in `runs/layout_1_11.rst`. The power figures are at the typical
 corner. Timing and power rest on the typical-only views of the fake SRAM
 macros and are estimates.
 
-| Target | Limit | Landscape 1.2 GHz (F31) | Landscape 1.0 GHz (F32) | Portrait 1.2 GHz (F33) | Portrait 1.0 GHz (F34) | By | Status |
+| Target | Limit | Landscape 1.2 GHz (F35) | Landscape 1.0 GHz (F36) | Portrait 1.2 GHz (F37) | Portrait 1.0 GHz (F38) | By | Status |
 |---|---|---|---|---|---|---|---|
 | Core clock | 833.3 ps / 1000 ps | 833.3 ps | 1000 ps | 833.3 ps | 1000 ps | sign-off `sdc` | met |
 | Die area | at most 32,393.3 um2 (portrait) | 32,393 um2 | the same | 32,374 um2, 1 to 1.574 | the same | sign-off `goals`, `make flow-check` | met |
-| Synthesized cells | about 48,000, at most 96,000 | 50,099 | 50,099 | 50,099 | 50,099 | sign-off `size` | met |
-| Setup, SS with 5% OCV, both modes | >= 0 | +20.2 ps (flow +20.0) | +186.9 ps | +20.1 ps (flow +20.0) | +186.8 ps | sign-off `slack`, flow report | met |
-| Hold, SS and FF, both modes | >= 0 | +5.4 ps | +5.4 ps | +5.2 ps | +5.2 ps | sign-off `slack` | met |
+| Synthesized cells | about 48,000, at most 96,000 | 49,939 | 49,939 | 49,939 | 49,939 | sign-off `size` | met |
+| Setup, SS with 5% OCV, both modes | >= 0 | +20.1 ps (flow +19.3) | +186.8 ps | +12.6 ps (flow +10.6) | +179.3 ps | sign-off `slack`, flow report | met |
+| Hold, SS and FF, both modes | >= 0 | +5.3 ps | +5.3 ps | +5.7 ps | +5.7 ps | sign-off `slack` | met |
 | Equivalence | to the RTL | to the RTL and its synthesis | the same | the same | the same | sign-off `equiv`, `rtl` | met |
-| Port-register skew | 30 ps | 14.9 ps | 14.9 ps | 14.6 ps | 14.6 ps | sign-off `clocks`, `make flow-clocks` | met |
-| Mean insertion delay | figure | 266.8 ps | 266.8 ps | 289.2 ps | 289.2 ps | sign-off `clocks` | figure |
-| Static IR drop, worst rail | 2.4% at full load | 1.70% VDD (46.5 mW) | 1.42% VDD (39.0 mW) | 1.42% VSS (46.8 mW); 1.46% VSS (run I5) with the bump checkerboard turned over | 1.20% VSS (39.3 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
+| Port-register skew | 30 ps | 17.6 ps | 17.6 ps | 23.1 ps | 23.1 ps | sign-off `clocks`, `make flow-clocks` | met |
+| Mean insertion delay | figure | 273.2 ps | 273.2 ps | 292.1 ps | 292.1 ps | sign-off `clocks` | figure |
+| Static IR drop, worst rail | 2.4% at full load | 1.64% VDD (46.4 mW) | 1.38% VDD (38.9 mW) | 1.44% VSS (46.8 mW); 1.47% VSS (run I6) with the bump checkerboard turned over | 1.21% VSS (39.3 mW) | sign-off `ir`, `make ir-maps`, `make ir-flipped` | met |
 | DRC, LVS, routing | no error | 0 (drc on 69 windows) | 0 | 0 (drc on 69 windows) | 0 | sign-off `drc`, `lvs`, `routing` | met |
 | Hand-off views | equal to the committed ones | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 | sign-off `rebuilt` | met |
 | Output load limit of the views | at least 92.16 fF, as a BUFx2 port cell | 92.16 fF at every output | the same views | 92.16 fF at every output | the same views | `make check-output-drive` | met |
-| Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | 64, 76.8 Gpixel/s | 64 | bench `workload`, `make check-decrules` | met; rows that keep up follow without a gap, rows that open with a literal included |
+| Decoder throughput | >= 64 pixels a cycle; >= 76.8 Gpixel/s at 1.2 GHz | 64, 76.8 Gpixel/s | 64 | 64, 76.8 Gpixel/s | 64 | bench `workload`, `make check-decrules` | met; no gap in any pair of rows that interface 5.7 covers (3,524 in `random`, 82 in `literal_admit`); behind a row whose link words the decoder holds back with its store full, a gap of one cycle (`orders32`: 768 words in 774 cycles) |
 | Encoder excess cycles | <= 0 | 0 | 0 | 0 | 0 | bench `workload` | met |
-| Decoder latency | <= 9 cycles | 9 behind a format error, 8 otherwise (8 in the workload) | the same RTL | the same | the same | `make check-decrules`, bench `workload` | met |
+| Decoder latency | <= 9 cycles | 9 behind a format error (`late_error`, `error_tail`, `random_errors`), 8 otherwise (8 in the workload) | the same RTL | the same | the same | `make check-decrules`, bench `workload` | met |
 | Decoder row start | at most 7 words of earlier rows to send | 7 | the same RTL | the same | the same | `make check-decrules` | met |
-| Decoder stop and drop | interface 4.3 and 5.5 | 18 cases pass | the same RTL | the same | the same | `make check-decrules` | met |
+| Decoder stop and drop | interface 4.3 and 5.5 | 20 cases pass; a stop in each of 48 cycles around a row too long and the next stripe ends in state 0 with that stripe's row whole or not taken (`too_long`, 163 positions) | the same RTL | the same | the same | `make check-decrules`, `make check-stop` | met |
 | Held data of the crossings | no change under the handshake | 4 runs pass | the same RTL | the same | the same | `make check-held`, sign-off `faults` | met |
-| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100% and 99.8%; 90.0% and 85.0% (86.7% and 80.0% by the locked bench alone) | pass; 100% and 99.8%; 90.0% and 85.0% | pass; 100% and 99.8%; 90.0% and 85.0% | pass; 100% and 99.8%; 90.0% and 85.0% | sign-off `gatesim`, `coverage`, `mutants` | met |
-| SLVT share | <= 32% | 5.53% | 5.53% | 4.22% | 4.22% | `make check-slvt` | met |
+| Gate-level runs, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% | pass; 100.0% and 99.8%; 90.0% and 85.0% (86.7% and 80.0% by the locked bench alone) | pass; 100.0% and 99.8%; 90.0% and 85.0% | pass; 100.0% and 99.8%; 90.0% and 85.0% | pass; 100.0% and 99.8%; 90.0% and 85.0% | sign-off `gatesim`, `coverage`, `mutants` | met |
+| SLVT share | <= 32% | 5.21% | 5.21% | 5.96% | 5.96% | `make check-slvt` | met |
 | Flops behind clock gates | >= 90% | 98.83% | 98.83% | 98.83% | 98.83% | `make check-gated-flops` | met |
-| Starting utilization | 47% to 51% | 49.40% (49.71% with spares); routed 53.84%, 53.53% without spares | the same | 49.43% (49.74% with spares); routed 53.86%, 53.55% without spares | the same | `make check-utilization` | met |
+| Starting utilization | 47% to 51% | 49.42% (49.73% with spares); routed 53.89%, 53.58% without spares | the same | 49.45% (49.76% with spares); routed 53.92%, 53.61% without spares | the same | `make check-utilization` | met |
 | Spare cells | kept through repair and routing | 820, none used | the same | 820, none used | the same | `make check-spares` | met |
-| Idle standard-cell power | <= 15% of full load | 2.3% (timed), 2.5% (zero delay) | 2.4%, 2.7% | 2.2%, 2.4% | 2.3%, 2.6% | `make check-power` | met |
-| Decoders alone | <= 65% of full load | 45.8%, 47.1% | 45.8%, 47.2% | 44.8%, 46.6% | 44.9%, 46.7% | `make check-power` | met |
-| Encoders alone | <= 65% of full load | 56.8%, 55.6% | 56.8%, 55.7% | 57.6%, 56.0% | 57.6%, 56.0% | `make check-power` | met |
-| Full load, standard cells, and its leakage | figure | 17.28 mW, 0.36% (timed) | 14.43 mW | 17.57 mW, 0.31% | 14.67 mW | `make check-power`, `make power-parts` | figure |
+| Idle standard-cell power | <= 15% of full load | 2.3% (timed), 2.5% (zero delay) | 2.4%, 2.6% | 2.3%, 2.5% | 2.5%, 2.7% | `make check-power` | met |
+| Decoders alone | <= 65% of full load | 45.9%, 46.8% | 45.9%, 46.9% | 45.7%, 47.1% | 45.7%, 47.1% | `make check-power` | met |
+| Encoders alone | <= 65% of full load | 56.7%, 55.9% | 56.7%, 55.9% | 56.9%, 55.7% | 57.0%, 55.7% | `make check-power` | met |
+| Full load, standard cells, and its leakage | figure | 16.88 mW, 0.33% (timed) | 14.09 mW | 17.37 mW, 0.33% | 14.50 mW | `make check-power`, `make power-parts` | figure |
 | Macro enables of idle directions | low in every cycle | low | low | low | low | `make check-power` | met |
 | Control outputs after reset, four-state | never unknown | 39 control outputs in the RTL and 22 in the netlist, 4 data outputs and 20 macro enables 0 | the same | the same | the same | `make check-reset-x` | met |
 | Scan shift | every chain | 17 chains, 11,039 flops | the same | 17 chains, 11,039 flops | the same | `make check-scan` | met |
 | Hand-off LEF | reserved M7 strips open | 74 strips open | the same | 47 strips open | the same | `make check-lef-reserve` | met |
 | Copy compares equal to release 1.3's | every match bit, SHIFTS 8, 16, 32 | proved | the same | the same RTL | the same | `make check-compare-proof` | met |
 | Encoder equal to release 1.4's | every output and register | proved | the same | the same RTL | the same | `make check-ready-proof` | met |
-| Stop rule at every cycle offset | tready per interface 4.3 | 5 cases pass at 0.8333 ns | 5 cases pass at 1.0 ns | the same RTL | the same | `make check-stop` | met |
+| Stop rule at every cycle offset | tready per interface 4.3 | 6 cases pass at 0.8333 ns | 6 cases pass at 1.0 ns | the same RTL | the same | `make check-stop` | met |
 
-Release 1.10 against release 1.9's layouts (G8 landscape, H6 portrait), at
-1.2 GHz with timed activity at full load, from the same runs and
-`runs/layout_1_9.rst`:
+Release 1.11 against release 1.10's layouts (G9 landscape, H7 portrait),
+at 1.2 GHz with timed activity at full load, from the same runs and
+`runs/layout_1_10.rst`:
 
-| Figure | Landscape G8 to G9 | Portrait H6 to H7 |
+| Figure | Landscape G9 to G10 | Portrait H7 to H8 |
 |---|---|---|
-| Synthesized cells, flops | 50,893 to 50,099; 11,037 to 11,039 | the same netlist |
-| Placed cells, cell area | 59,517 to 57,941; 9,310.4 to 9,232.0 um2 | 59,252 to 57,705; 9,291.8 to 9,198.8 um2 |
-| Setup, sign-off | +20.0 to +20.2 ps | +20.5 to +20.1 ps |
-| Hold, sign-off | +5.6 to +5.4 ps | +5.1 to +5.2 ps |
-| Clock skew, sign-off | 27.3 to 29.1 ps | 32.9 to 27.5 ps |
-| Mean insertion delay | 293.2 to 266.8 ps | 295.5 to 289.2 ps |
-| Outputs under 92.16 fF | 27 to 0 | 0 to 0 |
-| SLVT share | 6.54% to 5.53% | 6.64% to 4.22% |
-| Leakage, standard cells | 0.061 to 0.062 mW | 0.062 to 0.054 mW |
-| Full load, standard cells | 17.16 to 17.28 mW | 17.35 to 17.57 mW |
-| IR, worst rail, sign-off | 1.62% VDD to 1.70% VDD | 1.44% VSS to 1.42% VSS |
-| IR, 1.25x, timed (`make ir-timed`) | 2.46% VDD to 2.43% VDD | 2.27% VSS to 2.25% VSS |
+| Synthesized cells, flops | 50,099 to 49,939; 11,039 to 11,039 | the same netlist |
+| Placed cells, cell area | 57,941 to 57,925; 9,232.0 to 9,244.7 um2 | 57,705 to 58,531; 9,198.8 to 9,253.4 um2 |
+| Setup, sign-off | +20.2 to +20.1 ps | +20.1 to +12.6 ps |
+| Hold, sign-off | +5.4 to +5.3 ps | +5.2 to +5.7 ps |
+| Clock skew, sign-off | 29.1 to 32.3 ps | 27.5 to 39.6 ps |
+| Mean insertion delay | 266.8 to 273.2 ps | 289.2 to 292.1 ps |
+| Outputs under 92.16 fF | 0 to 0 | 0 to 0 |
+| SLVT share | 5.53% to 5.21% | 4.22% to 5.96% |
+| Leakage, standard cells | 0.062 to 0.056 mW | 0.054 to 0.057 mW |
+| Full load, standard cells | 17.28 to 16.88 mW | 17.57 to 17.37 mW |
+| IR, worst rail, sign-off | 1.70% VDD to 1.64% VDD | 1.42% VSS to 1.44% VSS |
+| IR, 1.25x, timed (`make ir-timed`) | 2.43% VDD to 2.49% VDD | 2.25% VSS to 2.27% VSS |
 
 The power figures, with both activities and each with its simulation, are
 in `doc/power.rst`, and the IR maps of both rails in `runs/ir_vdd_1g2.png`,
@@ -134,7 +133,10 @@ decoder's stop, row start gate and drop, for the decoder rules testbench,
 which failed on release 1.8's RTL in every run) and at `c2e3303` (release
 1.10, the row start gate, for the decoder rules cases `error_tail`,
 `late_store`, `literal_gap` and `random_errors` and the gap check, which
-failed on release 1.9's RTL). The grade's trial, plan and review
+failed on release 1.9's RTL) and at `c6a3bde` (release 1.11, the
+parser's stored-slot count and parse bound, for the stop testbench case
+`too_long` and the decoder rules case `literal_admit`, which fail on
+release 1.10's RTL). The grade's trial, plan and review
 are in section 14 of the implementation plan, section 9 of
 `doc/design_review.rst` and `runs/grade_trial.rst`. The landscape outline
 is frozen at a die of 226.368 x 143.100 um (32,393 um2), with a core of
@@ -152,11 +154,29 @@ implementation plan, `runs/handoff_trial.rst` and section 12 of
 the implementation plan, its review in section 13 of
 `doc/design_review.rst`, and its runs in `runs/layout_1_9.rst`. Release
 1.10's row start gate is in section 19 of the implementation plan and its
-runs in `runs/layout_1_10.rst`; it had no design review of its own. No ECO
-or metal-only change was made for release 1.9 or 1.10, so no ECO script or
-patch belongs to their layouts. The metal-only engine and its spare search
-(`make metal-eco-patch`, `make spare-search`) hold no change of their own
-and run on any layout; the spare search finds the 820 spares of G9 and H7.
+runs in `runs/layout_1_10.rst`; it had no design review of its own.
+Release 1.11's parser mend is in section 20 of the implementation plan and
+its runs in `runs/layout_1_11.rst`; it had no design review either. No ECO
+or metal-only change was made for release 1.9, 1.10 or 1.11, so no ECO
+script or patch belongs to their layouts. The metal-only engine and its
+spare search (`make metal-eco-patch`, `make spare-search`) hold no change
+of their own and run on any layout.
+
+Release 1.11 also:
+- keeps the output port cells and port nets `dont_touch` through every
+  setup repair, the repair round's design repair and its power recovery
+  (`flow/hold_pads.tcl`, `flow/eco.tcl`), after a setup repair at global
+  route had sized a portrait port inverter down to 46.08 fF;
+- adds the stop testbench case `too_long` in `tests/stop/rlc_stop_drop_tb.sv`,
+  a copy of the locked stop testbench, taken by the sign-off
+  configurations as an extra bench of its own; `make check-stop-before`
+  shows it failing on release 1.10's RTL, and the broken copy
+  `parser_slot_wrap` in `make check-stop-bad`;
+- judges the decoder rules testbench's gap check by the rule of interface
+  5.7 as now worded and adds the cases `literal_admit` (failing on release
+  1.10's RTL in `make check-decrules-before`) and `late_error`, which `make
+  check-decrules-late-bound` sees fail when the gate's parse bound admits
+  one word more.
 
 Release 1.10 also:
 - keeps hold repair off the cells that drive output ports and off the port
@@ -263,15 +283,22 @@ Release 1.4 rebuilt from a clean clone of `1aac498` with an empty HOME is
 recorded in `runs/repeatability.rst` (run R14).
 
 Open points:
-- Rows that do not keep up in the terms of section 5.7 of the interface
-  specification can still leave gaps between them: in the decoder rules
-  testbench's random case 1,654 gaps fall at row boundaries that the gap
-  check does not judge (rows offered late, with gaps inside them, or with
-  nearly a link word for each pixel word), none in the 2,714 pairs that it
-  judges. The bounds of the row start gate (3 words left in the last row,
-  one cycle for an error among them, the freed store slot) rest on the
-  reasoning of section 19 of the implementation plan and on the testbench,
-  not on a proof.
+- The decoder holds `tready` low inside a row for a cycle or two when
+  copies early in a row of nearly a link word for each pixel word leave
+  its four-word link store full. The next row is then offered with 7 or
+  fewer words left to send, which the gap rule of interface 5.7 does not
+  cover, and a row that opens with a literal follows after a gap of one
+  cycle: `orders32` of `literal_admit` sends 768 words in 774 cycles in
+  each lane. Behind a row of as many link words as pixel words that opens
+  with a copy of one word, a row that opens with a literal also follows
+  after a gap, since its first word needs 8 cycles; no case holds that
+  pair. Interface 5.7 says which pairs it covers; the random case has 0
+  gaps in its 3,524 judged pairs and 1,646 at row boundaries that it does
+  not judge.
+- The bounds of the row start gate (2 words left in the last row after the
+  current cycle, one cycle for an error among them, the freed store slot)
+  rest on the reasoning of sections 4.2 and 20 of the implementation plan
+  and on the testbenches, not on a proof.
 - Mutant 20 of the sign-off draw, which drops the finish count from the
   row start gate's bound, still survives the draw, whose extra bench runs
   only the decoder rules testbench's first eight cases; the case
@@ -284,15 +311,26 @@ Open points:
   mutants and 85% of the control mutants with every bench, and 86.7% and
   80.0% with the locked bench alone, which is the figure that binds.
 - The sign-off configurations run the decoder rules testbench's first
-  eight cases; the other ten run in `make check-decrules` and CI only.
-- Release 1.10, like release 1.9, was not rebuilt from a clean checkout
-  with `signoff run --release`, as releases 1.0 to 1.8 were; the sign-off
-  runs F31 to F34 ran in the working tree, on layouts built from the files
-  of the release.
-- `scan_en` must now be stable 1.75 ns before a `clk` edge (1.50 ns up to
-  release 1.9), since G9 needs 1.65 ns with its shorter clock insertion,
-  and its worst slew in G9 is 319.2 ps of Liberty's 320 ps (integration
-  notes, section 3.5).
+  eight cases; the other twelve run in `make check-decrules` and CI only.
+- Releases 1.9 to 1.11 were not rebuilt from a clean checkout with
+  `signoff run --release`, as releases 1.0 to 1.8 were; the sign-off runs
+  F35 to F38 ran in the working tree, on layouts built from the files of
+  the release.
+- The stop testbench's file is locked at its release 1.10 form, so its
+  new case runs in a copy of it; both copies must be kept alike by hand.
+- `scan_en` must be stable 1.75 ns before a `clk` edge (1.50 ns up to
+  release 1.9), of which G10 and H8 need 1.12 ns. After the edge H8 needs
+  it held for 0.23 ns of the 0.25 ns required, 19 ps of margin (92 ps in
+  release 1.10), and its worst slew is 305.7 ps of Liberty's 320 ps in G10
+  (integration notes, section 3.5).
+- With the port cells kept out of the repairs, H8 met setup at 1.2 GHz by
+  +12.6 ps at sign-off (+20.1 ps in H7): its repair round padded 32 ends
+  that missed hold on the extracted wires and lost setup on the input
+  paths, and the flow's final report read +10.6 ps. Its clock skew is
+  39.6 ps and its port-register skew 23.1 ps of the 30 ps allowed (27.5
+  and 14.6 ps in H7). The largest output transition in the timing views
+  at the slow corner rose to 128.2 ps in G10 and 137.8 ps in H8 (77.6 ps
+  in G9). No further layout was tried to win these back.
 - The portrait outline's clock power target of release 1.7 (15% below
   release 1.6's 4.413 mW) stays open, and the padded ends' median hold
   surplus of release 1.8 (25 to 30 ps against 20 ps) was not measured
@@ -353,8 +391,8 @@ sign-off.
 | `make check-flat check-flat-bad` | the copy-compare and packer checkers on the RTL and on broken copies |
 | `make check-compare-proof check-compare-proof-bad` | the proof of the copy compares against release 1.3's, and its broken copies |
 | `make check-ready-proof check-ready-proof-bad` | the proof of the encoder against release 1.4's, and its broken copies |
-| `make check-stop check-stop-bad` | the stop-rule testbench at both periods, on the RTL and on broken copies |
-| `make check-decrules` | the decoder rules testbench, 18 cases at `SHIFTS` 32 and 8 and at both periods (`DECRULES_RTL=folder` for another RTL; `make check-decrules-before` on the RTL of releases 1.8 and 1.9, `make check-decrules-mutant20` on the sign-off draw's mutant 20) |
+| `make check-stop check-stop-bad` | the stop-rule testbenches at both periods, on the RTL and on broken copies (`make check-stop-before` on the RTL of release 1.10) |
+| `make check-decrules` | the decoder rules testbench, 20 cases at `SHIFTS` 32 and 8 and at both periods (`DECRULES_RTL=folder` for another RTL; `make check-decrules-before` on the RTL of releases 1.8, 1.9 and 1.10, `make check-decrules-mutant20` on the sign-off draw's mutant 20, `make check-decrules-late-bound` with the gate's parse bound one word higher) |
 | `make check-output-drive check-output-drive-bad` | every output's load limit in the hand-off timing views, and the check on release 1.9's landscape views |
 | `make check-held check-held-bad` | the held-data testbench of the clock crossings, on the RTL and on broken copies |
 | `make flow-paths FLOW_PATHS_STAGE=3_place` | setup slack of a flow database by path group, with a histogram and the threshold-voltage mix |
