@@ -15,12 +15,13 @@ the core clock at 1.2 GHz and at 1.0 GHz. The copy shift range is
 
 ![Routed rlc_slice, portrait outline](runs/rlc_slice_tall_routed.png)
 
-**Release 1.10** is commit `7207499`, **release 1.9** is commit `13f31e5`,
-**release 1.8** is commit `efd1d0d`, **release 1.7** is commit `9906c13`,
-**release 1.6** is commit `bd4578a`, **release 1.5** is commit `86ac140`,
-**release 1.4** is commit `1aac498`, **release 1.3** is commit `5b7ac9e`,
-**release 1.2** is commit `b5f28e6`, **release 1.1** is commit `1fd7d6c`
-and **release 1.0** is commit `8e0fffd`. Release 1.11 mends the decoder's
+**Release 1.11** is commit `364c58b`, **release 1.10** is commit
+`7207499`, **release 1.9** is commit `13f31e5`, **release 1.8** is commit
+`efd1d0d`, **release 1.7** is commit `9906c13`, **release 1.6** is commit
+`bd4578a`, **release 1.5** is commit `86ac140`, **release 1.4** is commit
+`1aac498`, **release 1.3** is commit `5b7ac9e`, **release 1.2** is commit
+`b5f28e6`, **release 1.1** is commit `1fd7d6c` and **release 1.0** is
+commit `8e0fffd`. Release 1.11 mends the decoder's
 parser (section 20 of the implementation plan): a disable pending while
 the decoder drops the rest of a row too long no longer closes its input
 inside the next stripe's first row, and a row that opens with a literal,
